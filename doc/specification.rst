@@ -1,0 +1,668 @@
+=========================
+lualaba-vrs specification
+=========================
+
+lualaba-vrs resamples the pixels of a light-sheet camera into a regular voxel
+grid. The camera sends 12-bit pixels over four serial lanes. A sweep tracker
+gives every sensor row a depth, from the phase of the axial scanner, and a
+position, from the stage. Four grid slices accumulate trilinear contributions
+in SRAM. When a grid row can receive no more contributions, its voxels are
+divided by their weight and streamed to the chip's DMA. The block runs at
+128 MHz (7.81 ns) in IHP SG13G2 and is hardened at two levels, the slice
+``vrs_slice`` (placed four times) and the top ``lualaba_vrs``.
+
+The ports, the register map and the voxel stream are specified in the
+interface document. The integration notes cover clocks, resets, test and the
+hand-off views.
+
+
+Rates and sizing
+================
+
+The sizing parameter ``PIXELS_PER_CYCLE`` (P) in ``vrs_pkg`` is 4. Values of 2
+to 4 are accepted, and the unpack unit, the weight unit, the slice and the
+bundle widths follow it. Every figure in this document is for P = 4.
+
+The lanes carry 4 x 40 MHz x 32 bits / 12 = 426.7 Mpixel/s. The core takes
+4 x 128.04 MHz = 512.2 Mpixel/s, so at the full lane rate pixels occupy five
+core cycles in six. Retirement runs in the sixth.
+
+
+Units and data flow
+===================
+
+Data flows from west to east, and the floorplan follows it.
+
+======================  ======================  ===========  ==================================================
+Unit                    Module                  Clock        Function
+======================  ======================  ===========  ==================================================
+Lane receiver (x4)      ``vrs_lane_rx``         ``rx_clkN``  Comma alignment, 8b/10b decoding, error flags,
+                                                             line markers
+Elastic buffer (x4)     ``vrs_elastic_buffer``  both         16 words of 36 bits in flip-flops, Gray pointers
+                                                             in both directions
+Deskew                  ``vrs_deskew``          core         Lines the lanes up on their markers, drops lines
+                                                             that do not line up
+Unpack                  ``vrs_unpack``          core         128-bit lane sets to P pixels a cycle
+Sweep tracker           ``vrs_sweep``           core         Phase lock to ``sweep_pulse``, depth from a sine
+                                                             table, stage position at each line start
+Weight unit             ``vrs_weight``          core         Column, row and depth mapping, retire scheduling,
+                                                             one registered bundle copy for each slice
+Slice (x4, hardened)    ``vrs_slice``           core         Four banks of voxel records, read-modify-write
+                                                             with merge, retirement
+Normalizer              ``vrs_normalizer``      core         Four dividers, 64-bit voxel beats, credits
+Registers               ``vrs_regs``            core         Register port, configuration, status, counters
+======================  ======================  ===========  ==================================================
+
+Each slice owns the grid columns with ``column mod 4 = slice_id``. With a
+grid pitch of at least two pixels, four adjacent pixels span at most 1.5 grid
+columns and touch at most four consecutive columns, which fall in four
+different slices. All four pixels of a cycle come from one sensor row, so they
+share their row and depth neighbours, and the four neighbours of a column fall
+in the four banks of one slice (bank = row parity, depth parity). Every bank
+therefore takes at most one update a cycle. The weight unit refuses a pitch
+under two pixels (``COL_STEP`` above 128).
+
+
+Lane input and deskew
+=====================
+
+Each lane receiver aligns its words on the comma, decodes four 8b/10b symbols
+a word and writes data words and line markers, with their error flags, into
+its elastic buffer. The word format and the alignment rule are given in the
+interface document.
+
+The elastic buffer holds 16 entries. Its write side runs on ``rx_clkN`` and
+its read side on ``core_clk``, and each side sees the other's pointer in Gray
+code through a two-flip-flop ``vrs_sync``. The core side passes the
+synchronized write pointer through one more register before using it (see
+Resets). The 16 entries are spent as follows:
+
+* 9 for a line marker and eight words of skew behind it,
+* 1 written but not yet seen by the core,
+* 3 by which the write side's copy of the read pointer trails,
+* 3 spare.
+
+The spare entries allow about 75 ns, or nine core cycles, of input hold right
+after a line start with full skew. Only a ring deadline holds input, and the
+lossless limit below keeps ring deadlines out of steady operation.
+
+The deskew unit has two states. In HUNT every lane whose head word is not a
+marker discards it, and a lane whose head is a marker waits. When all four
+lanes wait, the four markers are popped together and a line starts. If a lane
+waits at its marker while its buffer holds ten words or more (the marker
+included) and the other lanes have not all arrived, the line is dropped. The
+waiting markers are then popped and ``DROPPED_LINES`` counts one. In LINE one set
+of four words is popped in every cycle in which all four lanes have a word
+and unpack is ready, until the line's L = 3 x ``LINE_PIXELS`` / 32 sets are
+done. A marker in the middle of a line, a word flagged LOST or a lane reset
+aborts the line.
+
+Eight words of skew between the first and the last marker are always
+accepted, because the first lane then holds nine words. Ten words or more are
+always dropped. At nine words the outcome depends on the phases of the lane
+clocks, and either outcome is correct provided that the line is kept whole or
+dropped whole.
+
+Lines start only while ``STATUS.READY`` = 1 and ``CTRL.ENABLE`` = 1.
+Otherwise markers are discarded in HUNT like data and are not counted. A line
+in progress completes when ``ENABLE`` falls.
+
+Unpack turns each line into its bit string (set s gives bits 128s to 128s+127,
+lane 0 lowest) and each pixel x into bits 12x to 12x+11. It sends P pixels in
+every cycle in which it holds enough bits and adds no bubble of its own.
+``LINE_PIXELS`` is a multiple of 32 from 32 to 4096, so L is whole.
+
+
+Sweep tracking
+==============
+
+``sweep_pulse`` passes a ``vrs_sync`` and a rising-edge detector. A 32-bit
+phase accumulator adds ``inc`` in every cycle, modulo 2^32. At a pulse with
+``SWEEP.TRACK`` = 1 the tracker takes the error e = phase (as a signed
+number), restarts the phase so that it holds ``inc`` after that edge, and
+corrects the increment to inc - (e >>> ``SWEEP.GAIN``), with an arithmetic
+shift and a 32-bit wrap. ``STATUS.SWEEP_LOCKED`` is set to (\|e\| < 2^24) at
+every pulse. With ``TRACK`` = 0 the pulses are ignored, the phase runs free
+and ``SWEEP_LOCKED`` is 0.
+
+The sine is looked up in a quarter-wave table of 256 entries,
+T[i] = round(32767 x sin(2 pi (i + 0.5) / 1024)) with halves rounded away from
+zero. With q = phase[31:30] and i = phase[29:22], the signed 16-bit sine s is
+T[i], T[255-i], -T[i] or -T[255-i] for q = 0, 1, 2 or 3. The table is generated
+by a committed script into a committed source file.
+
+The depth is z = ``DEPTH_CENTER`` + ((s x ``DEPTH_AMP``) >>> 15), a signed
+product with an unsigned amplitude, clamped to 0 to Nz x 256 - 1. Its unit is
+1/256 of a grid depth. Each line is tagged in the cycle in which its markers
+are popped, with the depth of that cycle and the ``stage_pos`` value
+registered for that cycle, and keeps the tag to its end.
+
+
+Grid mapping
+============
+
+The slab is a ring of four grid rows by Nz depths by Nu columns, with
+Nu x Nz = 2,048 voxels a row. ``CTRL.SPLIT`` selects Nz = 4 << SPLIT and
+Nu = 2048 / Nz.
+
+Columns. Pixel x maps to u = x x ``COL_STEP``, where ``COL_STEP`` (1 to 128)
+is the grid column step per pixel in units of 1/256, so the pitch is
+256 / ``COL_STEP`` pixels. The pixel contributes to column c = u >> 8 with
+weight 256 - f and to column c + 1 with weight f, where f = u mod 256. A
+bundle carries the column of its first pixel, and for each pixel its offset
+from that column (0 to 2), its fraction f and its value. Columns at or above
+Nu are ignored by the slices.
+
+Rows. The stage offset is scaled to a row coordinate
+r = (((stage - ``ROW_ORIGIN``) mod 2^32) x ``ROW_SCALE``) >> 8, kept to 32
+bits (Q24.8). ``ROW_SCALE`` is therefore grid rows per stage unit in Q0.16.
+With r0 = r[31:8] and fr = r[7:0], the line contributes to row r0 with weight
+256 - fr and to row r0 + 1 with weight fr.
+
+Depths. With z0 = z >> 8 and fz = z[7:0], the line contributes to depth z0
+with weight 256 - fz and to z0 + 1 with weight fz. Depth z0 + 1 = Nz is out of
+range.
+
+Banks. Bank b = 2 rp + dp holds the rows of parity rp and the depths of parity
+dp. For each bank the weight unit takes, from the two rows and two depths of
+the line, the one of matching parity. It sends the bank's row bit
+(row >> 1) mod 2, its depth half (depth >> 1) and its weight
+w_row x w_depth (0 to 65536, 17 bits). A bank is enabled when its depth is
+below Nz and its weight is not zero.
+
+
+Slices
+======
+
+In every bundle, slice s works on exactly one column, c = col + k with
+k = (s - col) mod 4. For an update, each pixel's weight for that column is
+wc = 256 - f if its offset equals k, f if its offset plus one equals k, and
+0 otherwise. The slice forms the pixel sum S = sum of value x wc (22 bits)
+and the weight sum W = sum of wc (11 bits). For each enabled bank it then
+forms the addends S_add = (S x weight) >> 20 (18 bits) and
+W_add = (W x weight) >> 20 (7 bits). If c >= Nu or W = 0, no bank works.
+
+Both shifts truncate. A pixel of full trilinear weight adds 16 x value to S
+and 16 to W, so a record keeps sums in units of 1/16.
+
+A slice has no hold output and never stops the broadcast.
+
+
+Slice pipeline
+==============
+
+Each bank runs this pipeline. Edge e0 is the edge at which the bundle enters
+the slice's input register.
+
+===========  ============================================  =======================================
+Cycle        Work                                          Register at its end
+===========  ============================================  =======================================
+e0 to e1     Column select, bank address, read address to  SRAM samples the read address at
+             port A, S and W for the slice                 e1, registers S and W
+e1 to e2     SRAM access (6.63 ns at slow), while S and W  Read data ``RD`` (flip-flops at the
+             reach the bank and are multiplied by its      SRAM pins) and addend ``AD``
+             weight
+e2 to e3     Merge, which compares the 9-bit address with  Result ``WR``, which drives port B,
+             the three results in flight, takes the        and the bank's retire record
+             youngest match or ``RD``, adds ``AD`` and
+             clamps
+e3 to e4     Write through port B, while the retire        SRAM writes at e4, ``WR`` moves to
+             records move to the east end                  ``WR2`` and then ``WR3``, ``ret_*``
+                                                           are registered at e4
+===========  ============================================  =======================================
+
+An update is written at e4, four cycles after it enters and within the five
+that the requirements allow. When update U reads at e1, the updates that
+entered one, two and three cycles before it write at e3, e2 and e1. The SRAM
+has no collision handling, so U's read data is stale for any of those
+addresses, including the one written at the same edge. At U's merge those
+three results sit in ``WR``, ``WR2`` and ``WR3``. The merge window is
+therefore three updates deep, the forward select is 3:1 among them (youngest
+first) with ``RD`` as the default, and the merge closes in one cycle from
+registers. A simulation assertion in the slice checks that whenever a read
+and a write meet on one address at one edge, the merge takes a forwarded
+value. The kit's SRAM model may return the new data at such an edge and would
+then hide a missing forward.
+
+A ``RETIRE`` bundle runs through the same pipeline. Its two enabled banks
+read the record, take a forwarded value if there is one, write zero and
+present the old record. The slice drives the two records on ``ret_rec0``
+(depth parity 0) and ``ret_rec1`` (depth parity 1) with ``ret_valid`` = 1 in
+the cycle that starts at e4, four cycles after e0, in all four slices alike.
+``sts_saturate`` follows the same timing for the update that clamped.
+
+A retirement and an update are handled in bundle order like two updates. A
+``RETIRE`` that follows an update of the same record within the window
+returns the updated record. A record written zero by a ``RETIRE`` is the
+starting value of any later update of that address.
+
+
+Memories and bank addressing
+============================
+
+Each slice holds four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros, one a bank,
+16 in the block and 8,192 records of 32 bits in all. Port A reads and port B
+writes, both on ``core_clk``. The wrapper ``vrs_sram_512x32`` ties the BIST
+inputs off, ties ``A_DLY`` and ``B_DLY`` to 1 and sets every bit-mask bit.
+
+A bank address is ``{c >> 2, row bit, depth half}``, nine bits for every
+split:
+
+=====  ===  ===  ======================  ==========  ======================
+SPLIT  Nz   Nu   Column bits (c >> 2)    Row bit     Depth half
+=====  ===  ===  ======================  ==========  ======================
+0      4    512  [8:2]                   [1]         [0]
+1      8    256  [8:3]                   [2]         [1:0]
+2      16   128  [8:4]                   [3]         [2:0]
+3      32   64   [8:5]                   [4]         [3:0]
+=====  ===  ===  ======================  ==========  ======================
+
+Row k of the ring therefore lives in the banks of row parity k mod 2, at row bit
+(k >> 1) mod 2, and row k + 4 reuses its records.
+
+Slow-corner facts of the macro that shape the design: clock to ``A_DOUT``
+6.63 ns at 0.2 ns clock slew and 10 fF (2.39 ns at fast), address hold
+0.85 ns (0.34 ns at fast), ``B_DIN`` hold 1.03 ns (0.40 ns at fast),
+write-enable setup about 0.45 ns, negative address setup and a minimum clock
+pulse of 0.4 ns.
+
+
+Records and the quotient
+========================
+
+A record holds the weighted sum S in bits [31:10] and the weight sum W in bits
+[9:0]. The merge adds with saturation, S' = min(S + S_add, 2^22 - 1) and
+W' = min(W + W_add, 1023), and ``sts_saturate`` pulses when either clamps. W
+holds about 64 full pixel weights. A voxel collects roughly the column pitch
+times the number of lines that fall on its row and depth, so settings that
+bring this product near 64 saturate records.
+
+The normalizer divides each retired record to
+Q = min(floor(16 x S / W), 65535), and Q = 0 when W = 0. Q is an unsigned
+Q12.4 pixel value. The clamp is needed because the truncated addends can make
+S / W exceed the largest pixel value slightly.
+
+
+Retirement
+==========
+
+The weight unit tracks ``base``, the lowest resident row. Rows ``base`` to
+``base`` + 3 are resident. After reset and after a flush the ring is empty,
+and the first line sets ``base`` to its r0. The weight unit also keeps ``top``,
+the highest r0 of any line since the ring was last empty.
+
+* A line with r0 < ``top`` is late. It is dropped whole (its pixels are taken
+  and discarded) and ``LATE_LINES`` counts it. Rows below ``top`` may already
+  be in their walk, so no update may reach them.
+* A line with r0 + 1 <= ``base`` + 3 is processed at once.
+* When a line starts, rows ``base`` to r0 - 1 become retirable. Retirable rows
+  are walked one at a time, lowest first, and ``base`` advances by one when a
+  walk ends.
+* A line with r0 + 1 > ``base`` + 3 waits, and its pixels hold the input
+  (a ring deadline), until enough rows are walked. If r0 - ``base`` >= 4, the
+  four resident rows are walked and ``base`` becomes r0. The rows between are
+  not emitted, and ``SKIPPED_ROWS`` counts them (r0 - ``base`` - 4).
+
+Rows can only move forward, so the stage must scan in the direction of
+increasing r.
+
+The walk of row k has Nu / 4 x Nz / 2 steps (j, m), with j outer and m inner.
+Step (j, m) retires, in every slice s, column 4j + s at depths 2m (bank
+2(k mod 2)) and 2m + 1 (bank 2(k mod 2) + 1), at row bit (k >> 1) mod 2. One
+step retires two records in each slice, eight in all, which make two beats
+of the voxel stream. ``ROWS_RETIRED`` counts each walk when its last step is sent.
+
+The weight unit sends a step only in a cycle in which no pixel group is
+waiting to go, or while pixels wait at a ring deadline. A step also needs
+credit for two beats and never follows another step in the next cycle.
+
+Credits count beats in the normalizer's output FIFO. The weight unit starts
+with 8, a step takes 2, and the normalizer returns 1 for every beat that
+leaves the block. If the DMA holds ``vox_ready`` low, the walks stop, and
+after the ring deadline so does the input.
+
+A row k becomes retirable at the first line with r0 = k + 1 and must be
+walked before the first line with r0 = k + 3 can proceed. The deadline is
+thus two grid-row periods after the walk may begin.
+
+Writing 1 to ``CTRL.FLUSH`` walks every resident row (``base`` to
+``base`` + 3) after the line in progress, then empties the ring. A flush of an
+empty ring emits nothing and ends at once. A line that starts during a flush
+waits, and its pixels hold the input until the flush ends. A flush of a full
+ring takes at least 2,048 cycles, far longer than the buffers cover, so such
+a line loses words and is torn and counted. Stop the camera before you
+flush.
+
+
+Lossless grid-row period
+========================
+
+Every grid row needs one walk of Nu x Nz / 8 = 256 steps, for every split,
+since Nu x Nz = 2,048. In steady state one row becomes retirable in each
+grid-row period, so each walk must fit in the free cycles of one period. The
+second period before the deadline only absorbs jitter.
+
+At the full lane rate pixel groups take 426.7 / 512.2 = 5/6 of the core
+cycles, which leaves one cycle in six free. A walk of 256 steps then needs
+256 x 6 = 1,536 core cycles, in which the lanes deliver
+1,536 x 4 x 5/6 = 5,120 pixels. This is the shortest lossless grid-row period
+at the full lane rate. It does not depend on the split, but the number of
+sensor lines it takes does:
+
+=====  ====  ===========================  ===================================
+SPLIT  Nu    Line of Nu columns at        Shortest lossless period
+             pitch 2 (pixels)             (sensor lines of that length)
+=====  ====  ===========================  ===================================
+0      512   1,024                        5
+1      256   512                          10
+2      128   256                          20
+3      64    128                          40
+=====  ====  ===========================  ===================================
+
+At lower lane rates there are more free cycles. The limit then approaches
+one step every second cycle, 512 cycles a walk.
+
+The derivation counts every free cycle as usable. Two free cycles in a row
+occur in the lane cadence, and the second cannot carry a step when the first
+did. The bench run at the limit (``test=pitch2_limit``), which holds a period
+of 5,120 pixels over many consecutive rows, is what confirms the figure.
+
+A shorter period makes the walks fall behind, the ring deadline then holds
+the input for longer than the elastic buffers cover, words are lost and the
+deskew unit drops whole lines and counts them.
+
+
+Errors and counters
+===================
+
+==================================================  =================================  ==================
+Event                                               Effect                             Counted in
+==================================================  =================================  ==================
+Invalid symbol, unexpected K symbol, disparity      Word used with its flags           ``LANE_ERRORS0-3``
+error, in a word of a line                          (invalid symbols decode as 00)
+Markers not all within the window                   Line dropped                       ``DROPPED_LINES``
+Marker in the middle of a line                      Line aborted                       ``DROPPED_LINES``
+Word lost to a full buffer (flag LOST)              Line aborted                       ``DROPPED_LINES``
+Lane reset during a line                            Line aborted                       ``DROPPED_LINES``
+Line held through a flush until words are lost      Line aborted                       ``DROPPED_LINES``
+Line with r0 < ``top``                              Line dropped                       ``LATE_LINES``
+Ring jump of more than four rows                    Rows between not emitted           ``SKIPPED_ROWS``
+Update that clamps a record                         Record saturates                   ``SATURATIONS``
+Configuration write out of range, or to a static    Write dropped                      ``CFG_ERROR``
+register while it is locked
+==================================================  =================================  ==================
+
+A line aborted after some of its sets went out is torn. Its delivered pixels
+stay in the slab, and the next line's first set restarts unpack.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a ``vrs_reset_sync`` on its own clock: ``core_rst_n`` for the
+core and the slices, ``rx_rst_n0`` to ``rx_rst_n3`` for the lanes. The top
+sends each slice a registered copy of the synchronized core reset.
+
+Either reset clears both sides of a lane's elastic buffer. The write side is
+reset asynchronously by ``rx_rst_nN`` and ``core_rst_n`` together and released
+on ``rx_clkN``. The read side is reset asynchronously only by the core reset.
+A lane reset reaches it as data, through a ``vrs_sync`` on ``core_clk`` whose
+output ``lane_reset`` clears the read pointer and the synchronized write
+pointer synchronously and marks the lane absent. The synchronized write
+pointer passes one more register than ``lane_reset``, so the pointer's jump to
+zero is never seen before the reset indication.
+
+==============  =========================================================
+Reset           Minimum length
+==============  =========================================================
+``core_rst_n``  8 ``core_clk`` cycles and 2 ``rx_clk`` cycles of every
+                running lane, whichever is longer
+``rx_rst_nN``   4 ``rx_clkN`` cycles, with the clock running or stopped,
+                and 5 ``core_clk`` cycles
+==============  =========================================================
+
+At nominal rates 100 ns covers both. The lengths include margin over the
+edges strictly needed, which are one ``core_clk`` edge for the slices'
+registered copy and two for the synchronizer that carries a lane reset to the
+core side. The resets can be released in any order.
+
+A core reset alone returns every core register and both sides of all four
+elastic buffers to their reset values. Words held in the buffers and beats in
+the normalizer are lost, and the lane receivers keep their alignment. After
+the release each slice writes zero to addresses 0 to 511 of its four banks
+through port B (512 cycles, 4.0 us). ``STATUS.READY`` is 0 until all slices
+are done, and it becomes 1 between the 512th and the 520th rising edge of
+``core_clk`` after ``core_rst_n`` rises. Until then the
+deskew unit discards lane data, and the next line needs a new set of markers.
+
+A lane reset alone clears that lane's receiver (alignment is lost) and both
+sides of its buffer, and the core marks the lane absent
+(``STATUS.LANE_PRESENT``). A line in progress is dropped. While the lane is
+absent no line can start, so the lines that the other lanes carry are dropped
+and counted by the window rule. After the release the receiver aligns again,
+and the deskew unit takes the lane back at the first line whose four markers
+meet within the window. The rest of the core is not affected.
+
+
+Clocks and modes
+================
+
+=============================  =========  ==============================  ================================
+Clock                          Period     Source                          Loads
+=============================  =========  ==============================  ================================
+``core_clk``                   7.81 ns    Chip clock generator, pin at    Top core logic, all four slices,
+                                          the southwest corner            all SRAMs
+``rx_clk0`` to ``rx_clk3``     25.0 ns    Lane PHY, 45% high time,        That lane's receiver and the
+                                          +/-200 ppm, asynchronous        write side of its buffer
+``scan_clk``                   40.0 ns    Tester                          Every flip-flop in ``shift``
+=============================  =========  ==============================  ================================
+
+Only ``core_clk`` reaches the slices, and slower rates are enables. Every
+register uses the rising edge. A falling-edge register on a lane word would
+have 11.25 - 11.0 = 0.25 ns, so lane words are captured on the rising edge,
+and the constraints still state the 45% waveform.
+
+The functional mode ``func`` has ``test_mode`` = 0 and ``scan_en`` = 0. The
+shift mode ``shift`` has both at 1. In ``shift`` a ``vrs_clock_mux`` at the
+root of each domain (core and each lane) selects ``scan_clk``, each reset
+synchronizer passes its pin straight through, and every clock gate
+(``vrs_clock_gate``, an ``sg13g2_slgcp_1``) is held open by ``scan_en`` on its
+``SCE`` pin. Capture uses ``test_mode`` = 1 and ``scan_en`` = 0 on
+``scan_clk``. Its paths are those of ``func`` at five times the period, so it
+is not a timing mode of its own.
+
+Full scan covers every flip-flop. Wide enable-loaded register groups, such as
+the buffer entries, the configuration registers and the bank pipeline
+registers, sit behind ``vrs_clock_gate``. There are eight chains at the top's
+ports, and each runs through its top segment and then one chain of each slice,
+in the order ``u_slice0`` to ``u_slice3``. A lockup latch is placed wherever a
+chain changes clock tree, which is at the end of every top segment, at the end
+of every slice chain and wherever a top segment passes from one lane tree or
+the core tree to another.
+No chain ends on the first stage of a synchronizer. The RTL has no latches,
+and the lockup latches are added by scan insertion.
+
+
+Levels
+======
+
+======  ===============  ============================  ===================================
+Level   Top module       Sign-off configuration        Instances
+======  ===============  ============================  ===================================
+Slice   ``vrs_slice``    ``signoff/vrs_slice.toml``    ``u_slice0`` to ``u_slice3``
+Top     ``lualaba_vrs``  ``signoff/lualaba_vrs.toml``  \-
+======  ===============  ============================  ===================================
+
+The four slices are one hardened macro. Their ``slice_id`` is tied at each
+instance. Every functional slice input goes straight to a register and every
+output comes from one. The clock, the reset, ``scan_en`` and the static
+configuration are exempt. ``scan_en`` in particular runs from its pin as a
+buffered net to every scan-enable and clock-gate test pin, because a
+registered copy would either join a chain or lag the top by a cycle. In a
+slice's ``shift`` constraints the clock on its ``core_clk`` port is named
+``scan_clk``.
+
+
+Floorplan
+=========
+
+All areas and die sizes in this section are estimates from kit cell areas
+and the estimated cell counts. They are replaced by the first synthesis
+results, and the outline is fixed from them at RTL freeze.
+
+The block is a landscape rectangle. A west band of top logic holds the lane
+receivers, elastic buffers, deskew, unpack, sweep tracker, weight unit and
+registers. Four slice strips are stacked north to south east of it, from
+``u_slice0`` in the north to ``u_slice3`` in the south, with channels between
+them. An east band holds the normalizer.
+
+Under full scan every register is an ``sg13g2_sdfrbpq_1`` of 63.5 um2 and
+gates take 7 to 18 um2. With the clock tree and repair buffers, which add 15
+to 20%, a cell averages about 16 um2. The sizes follow from that:
+
+=====================  ==================================================  =============
+Quantity               Derivation                                          Estimate
+=====================  ==================================================  =============
+SRAMs of a slice       4 x 685.5 um x 219.8 um                             0.603 mm2
+Cells of a slice       24,000 x 16 um2                                     0.384 mm2
+Slice area             (0.384 + 0.603) mm2 at 62% utilization              1.59 mm2
+Strip width            4 x 685.5 um + 3 gaps of 80 um, with edge margins   3.0 mm
+Strip height           1.59 mm2 / 3.0 mm                                   0.53 mm
+Logic band of a slice  0.53 mm - 0.22 mm of SRAM row                       0.31 mm
+Die width              350 um west band + 3.0 mm + 150 um east band        3.5 mm
+Die height             4 x 0.53 mm + 3 channels of 60 um, with margins     2.4 mm
+Die area               3.5 mm x 2.4 mm, aspect 1.46:1                      8.4 mm2
+Top cells              32,000 x 16 um2 in 1.2 mm2 of bands                 43% density
+=====================  ==================================================  =============
+
+Slice utilization counts standard cells and macros over the slice's core.
+With the macros abutting, the strip would be 2.79 mm wide and 0.57 mm tall
+and the die only 1.3:1, so the macros are spaced up to 80 um apart with bank
+logic in the gaps. The die is larger than the requirements' estimate of
+6.5 mm2 because the scan flip-flops are large.
+
+Inside a slice the four SRAMs stand in one row along the north edge, in
+orientation R0 with their pins facing south into the logic band, and each
+bank's logic sits under its macro, bank 0 in the west. The input register,
+column select and pixel sums sit at the west end and the retire collector at
+the east end. Every west-to-east transfer in the strip has its own register
+stage.
+
+The channels between slices are at most 60 um wide. No top-level signal
+crosses a slice, so every wire between the bands runs in a channel. The
+middle channel, between ``u_slice1`` and ``u_slice2``, carries the clock and
+reset branches to the east band, the credit return and the east band's scan
+segments.
+
+=====  ==================================================================
+Side   Pins
+=====  ==================================================================
+West   Lanes 0 to 3 from north to south (``rx_clkN``, ``rx_rst_nN``,
+       ``rx_dataN``), with ``core_clk`` and ``core_rst_n`` at the south
+       end
+North  Register port, ``stage_pos`` and ``sweep_pulse``, above the west
+       band
+East   ``vox_data``, ``vox_valid`` and ``vox_ready``
+South  ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and
+       ``scan_out``, below the west band
+=====  ==================================================================
+
+About 170 pins fit the west edge at 14 um and 108 fit 350 um of the north
+edge at 3.2 um.
+
+A slice takes its clock, reset, bundle, configuration, status outputs and
+scan ports on its west edge, about 210 pins in 0.53 mm, and sends its retire
+outputs out of its east edge.
+
+
+Power
+=====
+
+A slice routes signals on Metal1 to Metal5 and uses TopMetal1 for its grid.
+Metal5 stripes run east to west across each SRAM's supply pins, which are
+vertical Metal4 bars near the macro's east side. The slice's power pins are
+its TopMetal1 stripes.
+
+The top routes signals on Metal1 to Metal5 and uses TopMetal1 and TopMetal2
+for power. Its TopMetal2 stripes run east to west, join each slice's
+TopMetal1 pins and form the block's power pins. Static IR drop is limited to
+3% of the supply, shared as 1% inside a slice and 2% in the top, because the
+drops of the two levels add.
+
+
+Clock tree
+==========
+
+``core_clk`` enters at the southwest corner. Its tree runs up the west band
+to the four slice clock pins and the west band's registers, and crosses to
+the east band through the middle channel. The top balances its own sinks
+against the latency in each slice's timing view. Insertion stays under
+5.1 ns, and skew under 0.5 ns within a slice and 0.8 ns across the block.
+
+Within a slice the tree runs along the strip. Each SRAM's ``A_CLK`` is tapped
+0.2 to 0.3 ns ahead of its ``RD`` flip-flops, from a branch shared with them.
+This is a rule, because the read path does not close without it (see
+Budgets). The early tap costs setup at the SRAM inputs, where address setup
+is negative and enable setup is about 0.45 ns, and it eases their hold.
+``B_DIN`` hold (1.03 ns at slow) still needs delay on the ``WR`` paths.
+
+Each lane's tree stays inside its receiver, with insertion under 2.7 ns and
+skew under 0.5 ns. Port registers sit within 300 ps of the mean clock arrival
+of their port group, because the port budgets count from that mean.
+
+
+Budgets
+=======
+
+===========================  ==============================================  ===============================================
+Item                         Budget                                          Basis
+===========================  ==============================================  ===============================================
+SRAM read, clock to ``RD``   6.63 x 1.05 + 0.05 wire + 0.30 setup            ``RD`` at the pins, no logic before it,
+                             + 0.235 uncertainty = 7.54 ns of 7.81 ns,       ``A_CLK`` 0.2 to 0.3 ns early from a shared
+                             plus 5% on any clock path that ``A_CLK`` and    branch, which brings the margin from 0.27 ns
+                             ``RD`` do not share                             to 0.47 to 0.57 ns
+Merge                        5.5 ns of logic, leaving 2.1 ns of 7.58 ns      Compare, select, 22-bit add, one cycle
+West-to-east in a strip      1.5 ns of buffered wire                         Each transfer has its own register stage
+Bundle into a slice          7.81 ns less uncertainty                        One copy a slice, at its west pins
+Crossings                    3.5 ns, bit-to-bit spread 0.8 ns                Requirements, the project's Gray bus report
+``core_clk`` tree            Insertion under 5.1 ns, skew 0.5 ns in a        Requirements, the project's flat timing
+                             slice, 0.8 ns across the block                  script
+Lane trees                   Insertion under 2.7 ns, skew 0.5 ns             Requirements
+Static IR drop               1.0% in a slice, 2.0% in the top                The 3% is shared, because the drops add
+Cells                        24,000 a slice, 32,000 in the top               Requirements' estimates, the limits hold
+                                                                             twice that as a ceiling
+Elastic buffer               16 = 9 + 1 + 3 + 3 words                        Nine core cycles of hold after a full-skew
+                                                                             line start
+Throughput                   4 pixels in every core cycle in which input     The bench prints ``FIGURE mpixel_per_s``
+                             waits
+===========================  ==============================================  ===============================================
+
+The throughput figure is the number of pixels the weight unit accepts,
+divided by the cycles in which unpack offered pixels, times 128.04 MHz.
+
+
+Protocol models
+===============
+
+Two small Murphi models, run by ``make model`` outside CI, check the
+protocols before their RTL. ``retire_credit`` covers the retire scheduling
+and credit exchange between the weight unit, the slices and the normalizer,
+with unexpected messages as errors. ``bank_pipeline`` covers one bank cycle
+by cycle with ``RD``, ``AD``, ``WR``, ``WR2`` and ``WR3``, the same-edge
+collision, retirement, the post-reset clear and input stalls. Both check
+ownership, data, order and deadlock at the smallest size at which requests
+collide. Each counterexample becomes a bench test, and what a model leaves
+out is recorded with its run.
+
+
+Open limitations
+================
+
+At a grid pitch of two pixels in both directions, with SPLIT = 0 (512
+columns) and the full lane rate, the block is not lossless. A grid row then
+has 2 x 1,024 = 2,048 pixels, which arrive in 614 core cycles, against 512
+cycles of pixel groups and 256 retire steps, 768 cycles of work. The shortest
+lossless period is 5,120 pixels, and the bench's beyond-limit run
+(``test=pitch2_beyond``) shows the loss, which is counted in
+``DROPPED_LINES``. This is not fixed in this release.
