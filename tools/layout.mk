@@ -1,0 +1,77 @@
+# Layout commands
+
+LAYOUT_THREADS := 4
+PLACE_STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_place
+CORNERS := slow typ fast
+SLICE_LAYOUT := build/vrs_slice/layout
+
+.PHONY: layout layout-slice layout-top layout-check layout-check-bad
+.SECONDARY: $(foreach level,vrs_slice lualaba_vrs,$(foreach stage,$(PLACE_STAGES),build/$(level)/layout/$(stage).odb))
+
+layout: layout-slice layout-top
+layout-slice: $(SLICE_LAYOUT)/6_place.png $(SLICE_LAYOUT)/vrs_slice.lef $(foreach corner,$(CORNERS),$(SLICE_LAYOUT)/vrs_slice_$(corner).lib)
+layout-top: build/lualaba_vrs/layout/6_place.png
+
+# Environment of every stage of a level
+layout_env = DESIGN=$(1) LAYOUT_DIR=build/$(1)/layout NETLIST=build/$(1)/synth.v \
+  SDC_FILE=flow/constraints/$(1)_func.sdc SLICE_LAYOUT_DIR=$(SLICE_LAYOUT) LAYOUT_TOOL_HOOK=tools/layout_hook.tcl
+
+# Run one stage script of a level in the router, with its log beside the database
+define run_stage
+	@mkdir -p build/$(1)/layout
+	@echo "layout $(1): $(2)"
+	@$(call layout_env,$(1)) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/layout/$(2).tcl \
+	  > build/$(1)/layout/$(2).log 2>&1 || { tail -20 build/$(1)/layout/$(2).log; exit 1; }
+endef
+
+LAYOUT_COMMON := flow/layout/setup.tcl flow/layout/kit.tcl flow/layout/outline.tcl tools/layout.mk tools/layout_hook.tcl
+
+# Stages, each from the database of the one before
+build/%/layout/1_floorplan.odb: build/%/synth.v flow/layout/floorplan.tcl flow/layout/floorplan_%.tcl \
+  flow/layout/settings_%.tcl flow/constraints/%_func.sdc flow/constraints/%_common.sdc $(LAYOUT_COMMON)
+	$(call run_stage,$*,floorplan)
+build/%/layout/2_scan_swap.odb: build/%/layout/1_floorplan.odb flow/layout/scan_swap.tcl
+	$(call run_stage,$*,scan_swap)
+build/%/layout/3_pdn.odb: build/%/layout/2_scan_swap.odb flow/layout/pdn.tcl flow/layout/pdn_%.tcl
+	$(call run_stage,$*,pdn)
+build/%/layout/4_global_place.odb: build/%/layout/3_pdn.odb flow/layout/global_place.tcl
+	$(call run_stage,$*,global_place)
+build/%/layout/5_scan_stitch.odb: build/%/layout/4_global_place.odb flow/layout/scan_stitch.tcl
+	$(call run_stage,$*,scan_stitch)
+build/%/layout/6_place.odb: build/%/layout/5_scan_stitch.odb flow/layout/place.tcl
+	$(call run_stage,$*,place)
+
+# The top reads the slice's abstract and its slow timing model
+build/lualaba_vrs/layout/1_floorplan.odb: $(SLICE_LAYOUT)/vrs_slice.lef $(SLICE_LAYOUT)/vrs_slice_slow.lib
+
+# Slice abstract, and a timing model for each corner in a session of its own
+$(SLICE_LAYOUT)/vrs_slice.lef: $(SLICE_LAYOUT)/6_place.odb flow/layout/abstract.tcl
+	$(call run_stage,vrs_slice,abstract)
+$(SLICE_LAYOUT)/vrs_slice_%.lib: $(SLICE_LAYOUT)/6_place.odb flow/layout/timing_model.tcl
+	@echo "layout vrs_slice: timing model $*"
+	@$(call layout_env,vrs_slice) CORNER=$* laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/layout/timing_model.tcl \
+	  > $(SLICE_LAYOUT)/timing_model_$*.log 2>&1 || { tail -20 $(SLICE_LAYOUT)/timing_model_$*.log; exit 1; }
+
+# Picture of a placed level, drawn from its DEF
+build/%/layout/6_place.png: build/%/layout/6_place.odb flow/layout/image.tcl
+	@echo "layout $*: picture"
+	@$(call layout_env,$*) STAGE=6_place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout/image.tcl \
+	  > build/$*/layout/image.log 2>&1 || { tail -20 build/$*/layout/image.log; exit 1; }
+
+# Floorplan and scan targets of both placed levels
+layout-check: build/vrs_slice/layout/6_place.odb build/lualaba_vrs/layout/6_place.odb
+	$(call layout_env,vrs_slice) openroad -no_splash -exit flow/check_floorplan.tcl
+	$(call layout_env,lualaba_vrs) openroad -no_splash -exit flow/check_floorplan.tcl
+
+# The check must reject a slice with a flipped SRAM and a pin on the wrong side
+BAD_CASE := build/vrs_slice/layout/bad_floorplan.def
+layout-check-bad: build/vrs_slice/layout/6_place.odb tests/cases/bad_floorplan/make_bad_floorplan.tcl
+	@$(call layout_env,vrs_slice) BAD_DEF=$(BAD_CASE) openroad -no_splash -exit tests/cases/bad_floorplan/make_bad_floorplan.tcl \
+	  > build/vrs_slice/layout/bad_floorplan.log 2>&1 || { tail -20 build/vrs_slice/layout/bad_floorplan.log; exit 1; }
+	@grep -E "^(flipped|moved)" build/vrs_slice/layout/bad_floorplan.log
+	@if $(call layout_env,vrs_slice) CHECK_DEF=$(BAD_CASE) openroad -no_splash -exit flow/check_floorplan.tcl \
+	  > build/vrs_slice/layout/check_bad.log 2>&1; then \
+	  echo "the check passed a bad floorplan"; exit 1; \
+	else \
+	  grep "^FAIL" build/vrs_slice/layout/check_bad.log; echo "the check rejected the bad floorplan"; \
+	fi
