@@ -1,0 +1,99 @@
+# lualaba_vrs, the top level with four hardened slices
+include = "signoff/lualaba_vrs.limits.toml"
+design = "designs/lualaba_vrs.json"
+
+# Folder of the slice's layout views; an early run may point it at other views with -D
+[vars]
+slice_views = "build/vrs_slice/layout"
+
+[files]
+synth = "build/lualaba_vrs/synth.v"
+def = "build/lualaba_vrs/layout/final.def"
+gds = "build/lualaba_vrs/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/lualaba_vrs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/lualaba_vrs_shift.sdc"]
+
+# Tester budget in shift mode, a fifth of the scan period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Scan ports in functional mode, timed like the register port on the core clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and chained after placement, so functional comparison holds the scan enable low"
+
+# Lane crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_buffer.write_gray"]
+reason = "Gray write pointer of each elastic buffer, from the lane clock to the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_buffer.read_gray"]
+reason = "Gray read pointer of each elastic buffer, from the core clock back to the lane clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane*.u_buffer.g_entry*.entry"]
+reason = "buffer words, read into the head register only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_lane_rx.aligned"]
+reason = "lane alignment status, a level read by the status register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_lane_invert"]
+reason = "static lane configuration, changed only while the lane is in reset or unused"
+
+# Sweep pulse
+[[crossing]]
+scheme = "synchroniser"
+from = ["sweep_pulse"]
+reason = "an outside pin with no clock, sampled by a two-flop synchronizer in the core clock"
+
+# Resets in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n*"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a synchronizer in every domain it clears; a lane reset also reaches the core as data through a two-flop synchronizer"
+
+# Resets in shift mode
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*"]
+modes = ["shift"]
+reason = "in shift mode every reset synchronizer passes its pin, so the tester drives the registers' resets directly"
+
+# The slice, hardened at its own level
+[[macro]]
+name = "vrs_slice"
+lef = "$slice_views/vrs_slice.lef"
+gds = "$slice_views/final.gds"
+lib = { slow = "$slice_views/vrs_slice_slow.lib", typical = "$slice_views/vrs_slice_typ.lib", fast = "$slice_views/vrs_slice_fast.lib" }
