@@ -1,0 +1,92 @@
+# Slice outline and SRAM row
+
+# Find the SRAMs, west to east by bank
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams [$inst getName]
+  }
+}
+set srams [lsort -dictionary $srams]
+if {[llength $srams] == 0} {
+  error "no instance of $sram_master"
+}
+set sram [$db findMaster $sram_master]
+set sram_width [microns [$sram getWidth]]
+set sram_height [microns [$sram getHeight]]
+
+# Size the core: the SRAM row sets the width, the utilization the height
+proc slice_size {gap} {
+  set width [expr {$::sram_count * $::sram_width + ($::sram_count - 1) * $gap + 2 * $::sram_end_margin}]
+  set width [expr {ceil($width / $::site_width) * $::site_width}]
+  set height [expr {($::cell_area * $::place_growth + $::macro_area) / $::utilization / $width}]
+  set height [expr {ceil($height / $::row_height) * $::row_height}]
+  return [list $width $height]
+}
+
+# Widen the gaps between SRAMs only as far as the top's die stays within its aspect ratio
+set sram_count [llength $srams]
+set sram_gap $sram_gap_max
+while {1} {
+  lassign [slice_size $sram_gap] core_width core_height
+  set top_width [expr {$west_band_width + $core_width + 2 * $core_margin_x + $east_band_width}]
+  set top_height [expr {$slice_count * ($core_height + 2 * $core_margin_y) + ($slice_count - 1) * $slice_channel + 2 * $slice_stack_margin}]
+  if {$top_width / $top_height <= $die_aspect || $sram_gap <= 0} {
+    break
+  }
+  set sram_gap [expr {max(0.0, $sram_gap - $site_width)}]
+}
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "outline: SRAM gap %.2f um, die %.2f x %.2f um, core %.2f x %.2f um, top about %.2f:1" \
+  $sram_gap $die_width $die_height $core_width $core_height [expr {$top_width / $top_height}]]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+# Turn the SRAMs so that their signal pins face south
+set pin_y 0.0
+set pin_count 0
+foreach mterm [$sram getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr pin_count
+    }
+  }
+}
+if {$pin_y / $pin_count < [$sram getHeight] / 2.0} {
+  set sram_orientation R0
+} else {
+  set sram_orientation MX
+}
+puts "srams: [llength $srams] in $sram_orientation, pins facing south"
+
+# Place the SRAM row flush with the core's north edge
+set sram_y [expr {floor(($core_margin_y + $core_height - $sram_height) / 0.005) * 0.005}]
+set x [expr {$core_margin_x + $sram_end_margin}]
+foreach name $srams {
+  set x [expr {$core_margin_x + ceil(($x - $core_margin_x) / $site_width) * $site_width}]
+  place_macro -macro_name $name -location [list $x $sram_y] -orientation $sram_orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  puts [format "  %s at %.3f %.3f" $name $x $sram_y]
+  set x [expr {$x + $sram_width + $sram_gap}]
+}
+
+# Keep the halos free of rows and cells
+cut_rows -halo_width_x $sram_halo_side -halo_width_y $sram_halo_south
+foreach name $srams {
+  set box [[$block findInst $name] getBBox]
+  create_blockage -region [list \
+    [expr {[microns [$box xMin]] - $sram_halo_side}] [expr {[microns [$box yMin]] - $sram_halo_south}] \
+    [expr {[microns [$box xMax]] + $sram_halo_side}] [microns [$box yMax]]]
+}
+
+# Keep the pins in the logic band, below the SRAM halos
+set band_top [expr {$sram_y - $sram_halo_south}]
+set pin_regions [list west "left:$core_margin_y-$band_top" east "right:$core_margin_y-$band_top"]
+set fixed_pins {}

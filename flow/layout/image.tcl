@@ -1,0 +1,12 @@
+# Layout picture
+
+source [file join [file dirname [info script]] setup.tcl]
+set stage $::env(STAGE)
+read_def [file join $layout_dir $stage.def]
+
+# Hide the supply nets so that cells and pins show
+set die [[ord::get_db_block] getDieArea]
+set width [expr {min(2400, max(1200, round([microns [$die dx]] / 2)))}]
+set picture [file join $layout_dir $stage.png]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+puts "picture $picture"

@@ -1,0 +1,30 @@
+# Placement
+
+source [file join [file dirname [info script]] setup.tcl]
+read_libraries slow
+open_stage 5_scan_stitch
+
+# Place again for timing, from the first places
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# Repair slew, load and fanout, the scan enable among them
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+connect_supplies
+check_placement -verbose -report_file_name [file join $report_dir place_legality.rpt]
+
+# Report area and slow-corner timing
+estimate_parasitics -placement
+tee -file [file join $report_dir place_area.rpt] {report_design_area}
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew capacitance fanout} -digits 3 \
+  > [file join $report_dir place_setup.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir place_limits.rpt]
+set summary [format "placed: setup WNS %.3f ns, TNS %.3f ns" [worst_slack -max] [total_negative_slack -max]]
+puts $summary
+set file [open [file join $report_dir place_summary.rpt] w]
+puts $file $summary
+close $file
+
+save_stage 6_place

@@ -1,0 +1,57 @@
+# Top layout settings
+
+# views
+set slice_master vrs_slice
+set slice_dir [file normalize $::env(SLICE_LAYOUT_DIR)]
+set macro_lefs [list [file join $slice_dir $slice_master.lef]]
+foreach corner {slow typ fast} {
+  set macro_libs($corner) [list [file join $slice_dir ${slice_master}_$corner.lib]]
+}
+
+# floorplan
+# The bands are widened beyond the outline's widths where their cells need it.
+source [file join $flow_dir outline.tcl]
+set east_band_modules {u_normalizer.*}
+set band_utilization 0.62
+set place_growth 1.12
+set slice_halo 5.0
+set core_margin_x 4.8
+set core_margin_y 3.78
+set core_clock_pin_offset 20.0
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_spacing_tracks 2
+set pin_sides {
+  west {core_rst_n rx_*}
+  north {reg_* stage_pos* sweep_pulse}
+  east {vox_*}
+  south {scan_clk test_mode scan_en scan_in* scan_out*}
+}
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 40.0
+set strap_offset 10.0
+set cross_strap_layer TopMetal2
+set cross_strap_width 4.0
+set cross_strap_pitch 40.0
+set cross_strap_offset 10.0
+
+# scan
+set scan_chain_count 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set sync_first_stage_pattern {*stage1*}
+set scan_block_master $slice_master
+set scan_block_clock_pin core_clk
+
+# placement
+set first_place_density 0.55
+set place_density 0.55
+set signal_layer_min Metal2
+set signal_layer_max Metal5

@@ -1,0 +1,58 @@
+# Slice layout settings
+
+# views
+set macro_lefs [list $sram_lef]
+foreach corner {slow typ fast} {
+  set macro_libs($corner) [list $sram_lib($corner)]
+}
+
+# floorplan
+# The placement stage adds about 5% of cell area in buffers and sizing, so the core is sized for it.
+# The SRAM gap is the widest up to sram_gap_max that keeps the top's die within its aspect ratio.
+source [file join $flow_dir outline.tcl]
+set utilization 0.62
+set place_growth 1.05
+set sram_gap_max 80.0
+set sram_end_margin 20.0
+set core_margin_x 4.8
+set core_margin_y 3.78
+set sram_halo_side 5.0
+set sram_halo_south 12.0
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_spacing_tracks 2
+set pin_sides {
+  west {core_clk core_rst_n slice_id* bc_* cfg_* scan_en scan_in* scan_out*}
+  east {ret_* sts_*}
+}
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 40.0
+set strap_offset 10.0
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 5.0
+
+# scan
+set scan_chain_count 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set sync_first_stage_pattern {*stage1*}
+set scan_block_master ""
+set scan_block_clock_pin ""
+
+# placement
+set first_place_density 0.55
+set place_density 0.55
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+
+# abstract
+set abstract_source 6_place
