@@ -2,19 +2,21 @@
 
 LAYOUT_THREADS := 4
 PLACE_STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_place
+ROUTE_STAGES := 7_cts 7_scan_clock 8_route final
 CORNERS := slow typ fast
 SLICE_LAYOUT := build/vrs_slice/layout
 
 .PHONY: layout layout-slice layout-top layout-check layout-check-bad
-.SECONDARY: $(foreach level,vrs_slice lualaba_vrs,$(foreach stage,$(PLACE_STAGES),build/$(level)/layout/$(stage).odb))
+.SECONDARY: $(foreach level,vrs_slice lualaba_vrs,$(foreach stage,$(PLACE_STAGES) $(ROUTE_STAGES),build/$(level)/layout/$(stage).odb))
 
 layout: layout-slice layout-top
-layout-slice: $(SLICE_LAYOUT)/6_place.png $(SLICE_LAYOUT)/vrs_slice.lef $(foreach corner,$(CORNERS),$(SLICE_LAYOUT)/vrs_slice_$(corner).lib)
-layout-top: build/lualaba_vrs/layout/6_place.png
+layout-slice: $(SLICE_LAYOUT)/final.gds $(SLICE_LAYOUT)/final.png $(SLICE_LAYOUT)/vrs_slice.lef \
+  $(foreach corner,$(CORNERS),$(SLICE_LAYOUT)/vrs_slice_$(corner).lib)
+layout-top: build/lualaba_vrs/layout/final.gds build/lualaba_vrs/layout/final.png
 
 # Environment of every stage of a level
 layout_env = DESIGN=$(1) LAYOUT_DIR=build/$(1)/layout NETLIST=build/$(1)/synth.v \
-  SDC_FILE=flow/constraints/$(1)_func.sdc SLICE_LAYOUT_DIR=$(SLICE_LAYOUT) LAYOUT_TOOL_HOOK=tools/layout_hook.tcl
+  SDC_FILE=flow/constraints/$(1)_func.sdc SHIFT_SDC_FILE=flow/constraints/$(1)_shift.sdc SLICE_LAYOUT_DIR=$(SLICE_LAYOUT) LAYOUT_TOOL_HOOK=tools/layout_hook.tcl
 
 # Run one stage script of a level in the router, with its log beside the database
 define run_stage
@@ -40,23 +42,43 @@ build/%/layout/5_scan_stitch.odb: build/%/layout/4_global_place.odb flow/layout/
 	$(call run_stage,$*,scan_stitch)
 build/%/layout/6_place.odb: build/%/layout/5_scan_stitch.odb flow/layout/place.tcl
 	$(call run_stage,$*,place)
+build/%/layout/7_cts.odb: build/%/layout/6_place.odb flow/layout/cts.tcl
+	$(call run_stage,$*,cts)
+build/%/layout/7_scan_clock.odb: build/%/layout/7_cts.odb flow/layout/scan_clock.tcl flow/constraints/%_shift.sdc
+	$(call run_stage,$*,scan_clock)
+build/%/layout/8_route.odb: build/%/layout/7_scan_clock.odb flow/layout/route.tcl
+	$(call run_stage,$*,route)
+build/%/layout/final.odb: build/%/layout/8_route.odb flow/layout/finish.tcl
+	$(call run_stage,$*,finish)
+
+# Merge the routed level with the layouts of its cells, SRAMs and slices
+build/%/layout/final.gds: build/%/layout/final.odb flow/layout/stream_gds.py
+	@echo "layout $*: GDS"
+	@klayout -zz -r flow/layout/stream_gds.py -rd design=$* -rd layout_dir=build/$*/layout -rd slice_dir=$(SLICE_LAYOUT) \
+	  > build/$*/layout/gds.log 2>&1 || { tail -20 build/$*/layout/gds.log; exit 1; }
+build/lualaba_vrs/layout/final.gds: $(SLICE_LAYOUT)/final.gds
 
 # The top reads the slice's abstract and its slow timing model
 build/lualaba_vrs/layout/1_floorplan.odb: $(SLICE_LAYOUT)/vrs_slice.lef $(SLICE_LAYOUT)/vrs_slice_slow.lib
 
-# Slice abstract, and a timing model for each corner in a session of its own
-$(SLICE_LAYOUT)/vrs_slice.lef: $(SLICE_LAYOUT)/6_place.odb flow/layout/abstract.tcl
+# Slice abstract, and a timing model for each corner in a session of its own, from the routed slice
+$(SLICE_LAYOUT)/vrs_slice.lef: $(SLICE_LAYOUT)/final.odb flow/layout/abstract.tcl
 	$(call run_stage,vrs_slice,abstract)
-$(SLICE_LAYOUT)/vrs_slice_%.lib: $(SLICE_LAYOUT)/6_place.odb flow/layout/timing_model.tcl
+$(SLICE_LAYOUT)/vrs_slice_%.lib: $(SLICE_LAYOUT)/final.odb flow/layout/timing_model.tcl
 	@echo "layout vrs_slice: timing model $*"
 	@$(call layout_env,vrs_slice) CORNER=$* laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/layout/timing_model.tcl \
 	  > $(SLICE_LAYOUT)/timing_model_$*.log 2>&1 || { tail -20 $(SLICE_LAYOUT)/timing_model_$*.log; exit 1; }
 
-# Picture of a placed level, drawn from its DEF
+# Pictures of a placed and a routed level, drawn from their DEFs
+define draw_stage
+	@echo "layout $(1): picture of $(2)"
+	@$(call layout_env,$(1)) STAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout/image.tcl \
+	  > build/$(1)/layout/image_$(2).log 2>&1 || { tail -20 build/$(1)/layout/image_$(2).log; exit 1; }
+endef
 build/%/layout/6_place.png: build/%/layout/6_place.odb flow/layout/image.tcl
-	@echo "layout $*: picture"
-	@$(call layout_env,$*) STAGE=6_place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout/image.tcl \
-	  > build/$*/layout/image.log 2>&1 || { tail -20 build/$*/layout/image.log; exit 1; }
+	$(call draw_stage,$*,6_place)
+build/%/layout/final.png: build/%/layout/final.odb flow/layout/image.tcl
+	$(call draw_stage,$*,final)
 
 # Floorplan and scan targets of both placed levels
 layout-check: build/vrs_slice/layout/6_place.odb build/lualaba_vrs/layout/6_place.odb

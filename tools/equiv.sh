@@ -1,0 +1,86 @@
+#!/usr/bin/env bash
+# Equivalence check of one level
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+level="$1"
+name="$2"
+netlist="$3"
+threads="${EQUIV_THREADS:-4}"
+wall_s="${EQUIV_WALL_S:-900}"
+start=$SECONDS
+
+kit="${PDK_ROOT}/ihp-sg13g2/libs.ref"
+libraries=(
+  "${kit}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+  "${kit}/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
+)
+
+# Level settings
+# The top holds the slices as boxes, compared at their pins, since each slice is proved at its own level.
+case "${level}" in
+  vrs_slice)
+    boxes=()
+    constants="scan_en: 0"
+    chain=()
+    ;;
+  lualaba_vrs)
+    boxes=(--blackbox vrs_slice)
+    constants="scan_en: 0, test_mode: 0"
+    chain=(--chain u_slice0 u_slice1 u_slice2 u_slice3)
+    ;;
+  *)
+    echo "no equivalence settings for ${level}"
+    exit 4
+    ;;
+esac
+
+# Work in the real folder with the inputs one below, since the checker refuses a linked path and inputs beside it
+mkdir -p "build/equiv/${name}/in"
+work="$(realpath "build/equiv/${name}")"
+rm -f "${work}"/in/* "${work}"/*.log "${work}"/*.json
+echo "equivalence ${name}: ${netlist} against the RTL of ${level}, in ${work}"
+
+# Write the reference from the RTL, without the scan outputs
+mapfile -t sources < <(jq -r '.files[]' "designs/${level}.json")
+library_options=()
+for library in "${libraries[@]}"; do
+  library_options+=(--lib "${library}")
+done
+gatesyn ref --top "${level}" "${boxes[@]}" "${library_options[@]}" --remove-port scan_out --ignore-assertions \
+  --findings "${work}/in/ref.findings" -o "${work}/in/ref.v" "${sources[@]}" > "${work}/ref.log" 2>&1 \
+  || { tail -20 "${work}/ref.log"; exit 4; }
+echo "equivalence ${name}: reference written"
+
+# Copy the netlist without its scan outputs and with the blocks' scan pins joined as in the RTL.
+# Between the slices the stitched chains pass through registers and lockup latches of the top, which carry shift data
+# alone. The slice check shows that a slice ignores its scan inputs while scan_en is low.
+python3 flow/scripts/functional_netlist.py "${netlist}" "${work}/in/net.v" --remove-output scan_out "${chain[@]}" \
+  > "${work}/netlist.log" 2>&1 || { cat "${work}/netlist.log"; exit 4; }
+echo "equivalence ${name}: candidate copied"
+
+# Fill in the job, with every clock of the design description
+mapfile -t clocks < <(jq -r '.clocks[].port' "designs/${level}.json")
+control_rule=on
+if [ "${#clocks[@]}" -gt 1 ]; then
+  control_rule=off
+fi
+clock_list="$(printf '%s, ' "${clocks[@]}")"
+liberty_list="$(printf "'%s', " "${libraries[@]}")"
+sed -e "s|@TOP@|${level}|g" \
+    -e "s|@LIBERTY@|${liberty_list%, }|" \
+    -e "s|@CLOCKS@|${clock_list%, }|" \
+    -e "s|@CONTROL_RULE@|${control_rule}|" \
+    -e "s|@CONSTANTS@|${constants}|" \
+    -e "s|@THREADS@|${threads}|" \
+    -e "s|@WALL_S@|${wall_s}|" \
+    tools/equiv_job.yaml.in > "${work}/job.yaml"
+
+# Prove, and pass only on exit 0
+echo "equivalence ${name}: checking on ${threads} threads, at most ${wall_s} s"
+status=0
+(cd "${work}" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
+grep -E "Found difference for|diagnosis: (points|suspect)" "${work}/run.log" | head -8 | cut -c 1-240 || true
+grep -h "Verdict:" "${work}/run.log" | tail -1 | sed 's/^.*\[eqcheck\] //' | cut -c 1-400
+echo "equivalence ${name}: exit ${status} after $((SECONDS - start)) s"
+exit "${status}"
