@@ -1,3 +1,13 @@
 run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 synthesis-first,2026-12-22,b8c8d57,vrs_slice,synthesis,0.485,0.000,-0.760,,,800461.6,15110
 synthesis-first,2026-12-22,b8c8d57,lualaba_vrs,synthesis,1.636,0.000,0.009,,,769323.4,43855
+layout-first-slice,2026-12-22,b341e0a,vrs_slice,6_place,-0.036,-0.062,,,,840104,17796
+layout-first-slice,2026-12-22,b341e0a,vrs_slice,7_cts,0.160,0.000,0.100,,,853233,18534
+layout-first-slice,2026-12-22,b341e0a,vrs_slice,7_scan_clock,,,0.100,,,853233,18534
+layout-first-slice,2026-12-22,b341e0a,vrs_slice,8_route,0.135,0.000,0.058,0,0,855063,18881
+layout-first-slice,2026-12-22,b341e0a,vrs_slice,final,0.085,0.000,0.071,,0,855063,18881
+layout-first-top,2026-12-22,b341e0a,lualaba_vrs,6_place,0.311,0.000,,,,936617,48933
+layout-first-top,2026-12-22,b341e0a,lualaba_vrs,7_cts,0.562,0.000,0.050,,,968064,50680
+layout-first-top,2026-12-22,b341e0a,lualaba_vrs,7_scan_clock,,,0.100,,,969383,50735
+layout-first-top,2026-12-22,b341e0a,lualaba_vrs,8_route,0.484,0.000,0.057,6,0,983087,52830
+layout-first-top,2026-12-22,b341e0a,lualaba_vrs,final,0.657,0.000,0.075,,0,983087,52830

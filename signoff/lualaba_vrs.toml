@@ -26,11 +26,10 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
-# Scan ports in functional mode, timed like the register port on the core clock
+# Scan outputs in functional mode, timed like the register port on the core clock
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = "scan_out*"
 modes = ["func"]
-input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.9]
 
 # Drivers and loads at every port

@@ -51,14 +51,15 @@ set_input_delay {*}$core_clock -max 3.9 [get_ports stage_pos*]
 set_input_delay {*}$core_clock -min 0.0 [get_ports stage_pos*]
 
 # Scan ports
-# The scan outputs carry the last flip-flop of each chain, timed like the register port. The chains may start in a
-# lane clock, so the scan inputs keep a delay on the core clock only to stay constrained.
-set_input_delay {*}$core_clock -max 3.9 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0.0 [get_ports scan_in*]
+# The scan outputs carry the last flip-flop of each chain, timed like the register port.
 set_output_delay {*}$core_clock -max 3.9 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
-# Scan data is ignored in functional mode, because scan_en holds every scan flip-flop on its data input.
-set_false_path -from [get_ports scan_in*]
+# Some chains start in a lane clock, so the scan inputs have no clock in functional mode, where scan_en holds every
+# scan flip-flop on its data input. Bound them like the other asynchronous inputs: a false path would leave the
+# wires into the lane registers without a bound.
+set_max_delay 3.5 -ignore_clock_latency -from [get_ports scan_in*]
+# Scan data without a clock has no hold relation to the registers that take it.
+set_false_path -hold -from [get_ports scan_in*]
 
 # Lane crossings
 foreach lane {0 1 2 3} {

@@ -72,9 +72,14 @@ foreach name $slices {
   lappend edges [microns [$box yMax]] [microns [$box yMin]]
 }
 lappend edges [microns [$core yMin]]
+# The margins above and below the stack reach the core edge, or their outer rows fill with logic of the bands.
+set core_top [microns [$core yMax]]
+set core_bottom [microns [$core yMin]]
 foreach {top bottom} $edges {
-  if {$top - $bottom > 2 * $slice_halo} {
-    create_blockage -soft -region [list $stack_left [expr {$bottom + $slice_halo}] $stack_right [expr {$top - $slice_halo}]]
+  set high [expr {$top == $core_top ? $top : $top - $slice_halo}]
+  set low [expr {$bottom == $core_bottom ? $bottom : $bottom + $slice_halo}]
+  if {$high - $low > 0} {
+    create_blockage -soft -region [list $stack_left $low $stack_right $high]
   }
 }
 

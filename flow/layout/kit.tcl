@@ -1,10 +1,19 @@
 # Kit files and cells
 
 set kit_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
-set tech_lef [file join $kit_dir sg13g2_stdcell lef sg13g2_tech.lef]
+set platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+
+# Read the technology LEF of the flow platform, which sign-off reads too. The kit's own copy names the top via rules
+# viaTop1Array and viaTop2Array, so a DEF written against it cannot be read back there.
+set tech_lef [file join $platform_dir lef sg13g2_tech.lef]
 set cell_lef [file join $kit_dir sg13g2_stdcell lef sg13g2_stdcell.lef]
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_lef [file join $kit_dir sg13g2_sram lef $sram_master.lef]
+set sram_clock_pins {A_CLK B_CLK}
+
+# Wire values and extraction rules of the flow platform
+set wire_rc_script [file join $platform_dir setRC.tcl]
+set extraction_rules [file join $platform_dir IHP_rcx_patterns.rules]
 
 # Liberty by corner
 set cell_lib(slow) [file join $kit_dir sg13g2_stdcell lib sg13g2_stdcell_slow_1p08V_125C.lib]
@@ -32,6 +41,15 @@ set scan_flop_map {
 set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 set tie_high_pin L_HI
+
+# Antenna diode and fillers
+# Decap cells are left out of the fill, because they break rule M1.b of the kit's DRC deck.
+set antenna_cell sg13g2_antennanp
+set antenna_pin A
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Buffer behind a clock port
+set clock_port_buffer sg13g2_buf_8
 
 # Cells that a clock passes on its way from the root to a register
 set clock_path_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*}

@@ -7,8 +7,9 @@ open_stage 5_scan_stitch
 # Place again for timing, from the first places
 global_placement -timing_driven -skip_initial_place -density $place_density
 
-# Repair slew, load and fanout, the scan enable among them
+# Put a buffer on every port, then repair slew, load and fanout, the scan enable among them
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 improve_placement

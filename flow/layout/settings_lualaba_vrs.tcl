@@ -55,3 +55,19 @@ set first_place_density 0.55
 set place_density 0.55
 set signal_layer_min Metal2
 set signal_layer_max Metal5
+
+# clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.5
+set hold_margin 0.05
+# The scan clock enters apart from the core clock and reaches every domain through its clock mux.
+set scan_clock_port scan_clk
+set shift_hold_margin 0.1
+
+# routing
+# The slices' west pins stand end to end, with a diode beside each, so the band's edge needs more Metal2 and Metal3
+# than the slice keeps back. Routing stops after global route where setup misses by more than the limit.
+set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set route_slack_limit 0.15
+set antenna_ratio_margin 30
+set antenna_blocks [list $slice_master]

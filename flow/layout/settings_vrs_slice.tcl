@@ -54,5 +54,25 @@ set place_density 0.55
 set signal_layer_min Metal2
 set signal_layer_max Metal5
 
+# clock tree
+# The SRAM clocks lead their read registers by 0.2 to 0.3 ns, tapped from the registers' own branch. The tap aims
+# at 0.2 to 0.25 ns, because the routed wires add up to 0.05 ns to the lead.
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set sram_clock_lead {0.2 0.25}
+set sram_clock_delay_cell sg13g2_buf_1
+set sram_clock_delay_limit 8
+set hold_margin 0.1
+set scan_clock_port ""
+set shift_hold_margin 0.05
+
+# routing
+# The global router keeps back most of Metal2, where the cells' pins crowd, and half of Metal3, so that detailed
+# routing finds room. Routing stops after global route where setup misses by more than the limit.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_slack_limit 0.15
+set antenna_ratio_margin 30
+set antenna_blocks {}
+
 # abstract
-set abstract_source 6_place
+set abstract_source final

@@ -18,10 +18,11 @@ foreach path [glob [file join [file dirname $::env(SDC_FILE)] *.sdc]] {
   close $source_file
   close $model_file
 }
+set ::clock_tree_built 1
 open_stage $abstract_source [file join $sdc_dir [file tail $::env(SDC_FILE)]]
 
 # Leave the derates to the parent, which applies its own to the model's arcs
 unset_timing_derate
-estimate_parasitics -placement
+read_spef [file join $layout_dir $abstract_source.spef]
 write_timing_model -library_name ${design}_$corner [file join $layout_dir ${design}_$corner.lib]
 puts "timing model [file join $layout_dir ${design}_$corner.lib]"

@@ -1,0 +1,202 @@
+# Clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+read_corner_libraries
+open_stage 6_place
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock before the tree is built. The tree builder would hang them on a macro tree
+# of their own, apart from the read registers that they must lead.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+    foreach pin $sram_clock_pins {
+      [$inst findITerm $pin] disconnect
+    }
+  }
+}
+puts "cts: [llength $srams] SRAMs taken off the clock"
+
+# Build the trees. Copies of a clock mux would each load the clock port, past the fanout limit of 8.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones
+
+# Put a buffer behind each clock port that drives a gate directly, as every switching port needs one
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $clock_port_buffer \
+        -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port
+      puts "cts: buffer behind port [$bterm getName]"
+    }
+  }
+}
+
+# Time the built trees with the port budgets that follow them
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Follow a clock pin up its tree, net by net, with the slow arrival at each net's driver
+proc clock_branch {pin_name} {
+  set branch {}
+  set iterm [[ord::get_db_block] findITerm $pin_name]
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set gated [expr {[[$driver getInst] findITerm GCLK] ne "NULL"}]
+    lappend branch [list $net [get_property [get_pins $driver_name] arrival_max_rise] $gated]
+    set net NULL
+    foreach term [[$driver getInst] getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} {
+        set net [$term getNet]
+      }
+    }
+  }
+  return $branch
+}
+
+proc clock_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# Tap each SRAM's clock from the branch of its read registers, ahead of them by the planned lead. The read path
+# (clock to A_DOUT, wire and setup at RD) does not fit a period without that lead. The tap lies above every clock
+# gate of the branch, because the SRAM clocks run free: a tap behind the read gate would stop port B too.
+set lead_report [open [file join $report_dir cts_sram_lead.rpt] w]
+foreach sram $srams {
+  set sram_name [$sram getName]
+  set read_clocks {}
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getInst] findITerm CLK] ne "NULL"} {
+        lappend read_clocks "[[$load getInst] getName]/CLK"
+      }
+    }
+  }
+  if {[llength $read_clocks] == 0} {
+    error "no read register behind $sram_name"
+  }
+  set read_arrival 0.0
+  foreach pin $read_clocks {
+    set read_arrival [expr {$read_arrival + [clock_arrival $pin]}]
+  }
+  set read_arrival [expr {$read_arrival / [llength $read_clocks]}]
+
+  # Climb from one read register past its last clock gate, until the branch is early enough
+  set branch [clock_branch [lindex $read_clocks 0]]
+  set free_from 0
+  for {set index 0} {$index < [llength $branch]} {incr index} {
+    if {[lindex $branch $index 2]} {
+      set free_from [expr {$index + 1}]
+    }
+  }
+  set tap ""
+  foreach level [lrange $branch $free_from end] {
+    lassign $level net arrival
+    if {$read_arrival - $arrival >= [lindex $sram_clock_lead 0]} {
+      set tap $net
+      break
+    }
+  }
+  if {$tap eq ""} {
+    error "no branch of $sram_name reaches [lindex $sram_clock_lead 0] ns ahead of its read registers"
+  }
+  foreach pin $sram_clock_pins {
+    [$sram findITerm $pin] connect $tap
+  }
+  estimate_parasitics -placement
+  set lead [expr {$read_arrival - [clock_arrival "$sram_name/[lindex $sram_clock_pins 0]"]}]
+
+  # Delay the tap where the branch leads by more than planned, and take back a cell that overshoots
+  set delays 0
+  while {$lead > [lindex $sram_clock_lead 1] && $delays < $sram_clock_delay_limit} {
+    set pins {}
+    foreach pin $sram_clock_pins {
+      lappend pins [get_pins "$sram_name/$pin"]
+    }
+    insert_buffer -buffer_cell $sram_clock_delay_cell -load_pins $pins -buffer_name sram_clock_delay -net_name sram_clock_delay
+    estimate_parasitics -placement
+    set shorter_lead [expr {$read_arrival - [clock_arrival "$sram_name/[lindex $sram_clock_pins 0]"]}]
+    if {$shorter_lead < [lindex $sram_clock_lead 0]} {
+      set delay_net [[$sram findITerm [lindex $sram_clock_pins 0]] getNet]
+      foreach term [$delay_net getITerms] {
+        if {[$term isOutputSignal]} {
+          set delay [$term getInst]
+        }
+      }
+      set input_net [[$delay findITerm A] getNet]
+      foreach pin $sram_clock_pins {
+        [$sram findITerm $pin] disconnect
+        [$sram findITerm $pin] connect $input_net
+      }
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      estimate_parasitics -placement
+      break
+    }
+    set lead $shorter_lead
+    incr delays
+  }
+  set line [format "%s: tap %s, %d delay cells, clock %.3f ns, read registers %.3f ns, lead %.3f ns" \
+    $sram_name [$tap getName] $delays [clock_arrival "$sram_name/[lindex $sram_clock_pins 0]"] $read_arrival $lead]
+  puts "cts: $line"
+  puts $lead_report $line
+}
+close $lead_report
+
+# Repair setup, then hold at both corners with a margin for the SRAM inputs
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+connect_supplies
+check_placement -verbose -report_file_name [file join $report_dir cts_legality.rpt]
+
+# Report the trees and timing at each corner
+estimate_parasitics -placement
+tee -file [file join $report_dir cts_area.rpt] {report_design_area}
+set clock_report [file join $report_dir cts_clocks.rpt]
+report_clock_latency -corner slow > $clock_report
+report_clock_latency -corner fast >> $clock_report
+report_clock_skew -corner slow >> $clock_report
+report_clock_skew -hold -corner fast >> $clock_report
+report_register_clocks [file join $report_dir cts_registers.rpt]
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -fields {slew capacitance fanout} -digits 3 \
+  > [file join $report_dir cts_setup.rpt]
+report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -fields {slew capacitance fanout} -digits 3 \
+  > [file join $report_dir cts_hold.rpt]
+set summary [format "clock tree: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+puts $summary
+set file [open [file join $report_dir cts_summary.rpt] w]
+puts $file $summary
+close $file
+
+save_stage 7_cts
