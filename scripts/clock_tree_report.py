@@ -1,0 +1,166 @@
+#!/usr/bin/env python3
+"""Clock insertion delay and skew of core_clk and the lane clocks, within each slice and across the block."""
+
+import argparse
+import math
+import sys
+from pathlib import Path
+
+import corner_sessions
+from corner_sessions import SessionError
+
+CORNERS = ("slow", "fast")
+SLICES = 4
+LANES = 4
+
+
+def latencies(rows, clock, kind):
+    return {row["pin"]: float(row["latency"]) for row in rows if row["clock"] == clock and row["kind"] == kind}
+
+
+def unknown_arrivals(rows):
+    return [row["pin"] for row in rows if not math.isfinite(float(row["latency"]))]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--slice-layout-dir", type=Path, default=Path("build/vrs_slice/layout"))
+    parser.add_argument("--top-layout-dir", type=Path, default=Path("build/lualaba_vrs/layout"))
+    parser.add_argument("--core-insertion", type=float, default=5.1)
+    parser.add_argument("--slice-skew", type=float, default=0.5)
+    parser.add_argument("--block-skew", type=float, default=0.8)
+    parser.add_argument("--lane-insertion", type=float, default=2.7)
+    parser.add_argument("--lane-skew", type=float, default=0.5)
+    parser.add_argument("--out-dir", type=Path, default=Path("build/checks/clock"))
+    parser.add_argument("--timeout", type=int, default=1200)
+    arguments = parser.parse_args()
+    root = Path(__file__).resolve().parent.parent
+    arguments.out_dir.mkdir(parents=True, exist_ok=True)
+
+    # Time every clock pin of both levels at both corners, once each level has its trees
+    layouts = {"vrs_slice": arguments.slice_layout_dir, "lualaba_vrs": arguments.top_layout_dir}
+    try:
+        stages = {}
+        for level, layout_dir in layouts.items():
+            try:
+                stages[level] = corner_sessions.choose_stage(layout_dir, corner_sessions.TREE_STAGES)
+            except SessionError:
+                raise SessionError(f"cannot run, {level} has no clock tree yet "
+                                   f"(no {', '.join(corner_sessions.TREE_STAGES)} DEF in {layout_dir})")
+            print(f"clock: {level} from stage {stages[level]}", flush=True)
+        rows = {}
+        for level, layout_dir in layouts.items():
+            spef_file = corner_sessions.parasitics(layout_dir, stages[level])
+            jobs = [{"name": f"{level} {corner}", "output": arguments.out_dir / f"{level}_{corner}.csv",
+                     "environment": {"DESIGN": level, "CORNER": corner,
+                                     "DEF_FILE": str(layout_dir / f"{stages[level]}.def"), "SPEF_FILE": spef_file,
+                                     "SLICE_LAYOUT_DIR": str(arguments.slice_layout_dir)}}
+                    for corner in CORNERS]
+            rows.update(corner_sessions.run(root / "scripts/clock_tree_timing.tcl", jobs, arguments.timeout))
+    except (SessionError, OSError, ValueError, KeyError) as error:
+        print(f"clock: FAIL, {error}")
+        return 1
+
+    # Gather the figures of each scope at each corner
+    # A slice register's arrival in the block is the top's arrival at that slice's clock pin plus its own latency.
+    figures = {}
+    problems = []
+    for corner in CORNERS:
+        slice_rows = rows[f"vrs_slice {corner}"]
+        top_rows = rows[f"lualaba_vrs {corner}"]
+        for level, level_rows in (("vrs_slice", slice_rows), ("lualaba_vrs", top_rows)):
+            unknown = unknown_arrivals(level_rows)
+            if unknown:
+                problems.append(f"{len(unknown)} clock pins of {level} without an arrival at {corner}, "
+                                f"for example {unknown[0]}")
+        slice_registers = list(latencies(slice_rows, "core_clk", "register").values())
+        top_registers = list(latencies(top_rows, "core_clk", "register").values())
+        slice_pins = latencies(top_rows, "core_clk", "block")
+        if not slice_registers or not top_registers:
+            problems.append(f"no core_clk registers at {corner}")
+            continue
+        if len(slice_pins) != SLICES:
+            problems.append(f"{len(slice_pins)} slice clock pins at {corner}, expected {SLICES}")
+        figures[("core_clk", "slice alone", corner)] = slice_registers
+        figures[("core_clk", "top registers", corner)] = top_registers
+        block = list(top_registers)
+        for pin, arrival in sorted(slice_pins.items()):
+            instance = pin.split("/")[0]
+            figures[("core_clk", instance, corner)] = [arrival + latency for latency in slice_registers]
+            block += figures[("core_clk", instance, corner)]
+        figures[("core_clk", "whole block", corner)] = block
+        srams = list(latencies(slice_rows, "core_clk", "macro").values())
+        if srams:
+            figures[("sram", "slice alone", corner)] = srams
+        for lane in range(LANES):
+            lane_registers = list(latencies(top_rows, f"rx_clk{lane}", "register").values())
+            if not lane_registers:
+                problems.append(f"no rx_clk{lane} registers at {corner}")
+                continue
+            figures[(f"rx_clk{lane}", f"lane {lane}", corner)] = lane_registers
+
+    # Hold each scope to its limits
+    scopes = [("core_clk", "slice alone", arguments.core_insertion, arguments.slice_skew)]
+    scopes += [("core_clk", f"u_slice{index}", arguments.core_insertion, arguments.slice_skew) for index in range(SLICES)]
+    scopes += [("core_clk", "top registers", arguments.core_insertion, None),
+               ("core_clk", "whole block", arguments.core_insertion, arguments.block_skew)]
+    scopes += [(f"rx_clk{lane}", f"lane {lane}", arguments.lane_insertion, arguments.lane_skew) for lane in range(LANES)]
+    header = ("Clock", "Scope", "Sinks", "Insertion slow", "Insertion fast", "Skew slow", "Skew fast", "Limits",
+              "Verdict")
+    table = []
+    failures = 0
+    for clock, scope, insertion_limit, skew_limit in scopes:
+        values = [figures.get((clock, scope, corner)) for corner in CORNERS]
+        if None in values:
+            table.append((clock, scope, "-", "-", "-", "-", "-", "-", "MISSING"))
+            failures += 1
+            continue
+        insertions = [max(value) for value in values]
+        skews = [max(value) - min(value) for value in values]
+        over = max(insertions) >= insertion_limit or (skew_limit is not None and max(skews) >= skew_limit)
+        failures += over
+        limits = f"{insertion_limit:.1f} / " + ("-" if skew_limit is None else f"{skew_limit:.1f}")
+        table.append((clock, scope, str(len(values[0])), *(f"{value:.3f}" for value in insertions + skews), limits,
+                      "FAIL" if over else "pass"))
+
+    lines = [
+        "Clock insertion and skew",
+        "",
+        f"Slice: {arguments.slice_layout_dir}/{stages['vrs_slice']}.def, top: "
+        f"{arguments.top_layout_dir}/{stages['lualaba_vrs']}.def, clocks propagated, functional mode.",
+        "Insertion is the latest late arrival of the rising edge at a register clock pin, from the clock port.",
+        "Skew is the latest minus the earliest of those arrivals in one scope. SRAM clock pins are left out,",
+        "because each is tapped early on purpose. A slice register in the block adds the top's arrival at its",
+        "slice's clock pin to its latency in the slice, so the slice's clock input slew is the one of its own run.",
+    ]
+    for level, layout_dir in layouts.items():
+        spef_file = corner_sessions.parasitics(layout_dir, stages[level])
+        lines.append(f"Parasitics of {level}: " + (f"extracted ({spef_file})." if spef_file
+                                                    else "estimated from the placement."))
+    lines.append("")
+    lines += corner_sessions.table(header, table) + [""]
+    for corner in CORNERS:
+        srams = figures.get(("sram", "slice alone", corner))
+        registers = figures.get(("core_clk", "slice alone", corner))
+        if srams and registers:
+            lines.append(f"SRAM clock pins at {corner}: {min(srams):.3f} to {max(srams):.3f} ns, "
+                         f"slice registers {min(registers):.3f} to {max(registers):.3f} ns.")
+    lines += [f"Problem: {problem}" for problem in problems]
+    for level in layouts:
+        note = corner_sessions.unmatched_parasitics(arguments.out_dir / f"{level}_slow.log")
+        if note:
+            lines.append(f"Note on {level}: {note}")
+
+    report = arguments.out_dir / "clock_tree_report.txt"
+    report.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"clock: report in {report}")
+    if failures or problems:
+        print(f"clock: FAIL, {failures} of {len(scopes)} scopes over a limit or missing, {len(problems)} problems")
+        return 1
+    print(f"clock: PASS, all {len(scopes)} scopes within their limits")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

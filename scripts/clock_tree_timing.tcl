@@ -1,0 +1,72 @@
+# Clock arrivals at every sink of one level and corner
+
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow layout]]
+set design $::env(DESIGN)
+source [file join $flow_dir kit.tcl]
+source [file join $flow_dir settings_$design.tcl]
+set corner $::env(CORNER)
+set def_file $::env(DEF_FILE)
+set output $::env(OUTPUT)
+
+# Read the views of one corner and the level's layout
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_liberty $cell_lib($corner)
+foreach lib $macro_libs($corner) {
+  read_liberty $lib
+}
+puts "clock: reading $def_file at the $corner corner"
+read_def $def_file
+
+# Functional mode with the trees propagated
+set ::clock_tree_built 1
+read_sdc [file join $flow_dir .. constraints ${design}_func.sdc]
+set_propagated_clock [all_clocks]
+
+source $wire_rc_script
+if {$::env(SPEF_FILE) ne ""} {
+  puts "clock: parasitics from $::env(SPEF_FILE)"
+  read_spef $::env(SPEF_FILE)
+} else {
+  puts "clock: parasitics estimated from the placement"
+  estimate_parasitics -placement
+}
+
+# Collect every register, SRAM and slice clock pin once
+set pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set pins [get_full_name $pin] $pin
+}
+foreach cell [get_cells -quiet * -filter "ref_name == vrs_slice"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+}
+
+# Read the late arrival of the rising edge at each pin before any clock query, which can leave arrivals unknown
+set arrivals {}
+dict for {name pin} $pins {
+  dict set arrivals $name [get_property $pin arrival_max_rise]
+}
+
+set file [open $output w]
+puts $file "clock,kind,pin,latency"
+dict for {name pin} $pins {
+  set master [get_property [get_property [$pin instance] liberty_cell] name]
+  set kind register
+  if {$master eq $sram_master} {
+    set kind macro
+  } elseif {$master eq "vrs_slice"} {
+    set kind block
+  }
+  foreach clock [get_property $pin clocks] {
+    puts $file [format "%s,%s,%s,%.4f" [get_name $clock] $kind $name [dict get $arrivals $name]]
+  }
+}
+close $file
+puts "clock: [dict size $pins] clock pins at the $corner corner written to $output"
