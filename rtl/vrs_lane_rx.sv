@@ -51,6 +51,7 @@ module vrs_lane_rx
   logic                        flag_code;
   logic                        idle_seen;
   logic [35:0]                 decoded_word;
+  logic [31:0]                 payload_data;
 
   // register the port
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
@@ -139,10 +140,15 @@ module vrs_lane_rx
   assign any_disparity_error = |disparity_error;
   assign idle = idle_shape && !any_disparity_error;
   assign marker = marker_shape && !any_disparity_error;
-  assign flag_code = (|code_error) || ((|control) && !idle_shape && !marker_shape);
+  assign flag_code = (|code_error) || ((|control) && !idle && !marker);
 
   // assemble the buffer word, LOST is added by the buffer
-  assign decoded_word[31:0] = data;
+  // zero the K bytes of any word that is not a marker
+  for (genvar s = 0; s < 4; s++) begin : g_payload_byte
+    assign payload_data[8*s +: 8] = (control[s] && !marker) ? 8'h00 : data[8*s +: 8];
+  end
+
+  assign decoded_word[31:0] = payload_data;
   assign decoded_word[FLAG_MARKER] = marker;
   assign decoded_word[FLAG_CODE] = flag_code;
   assign decoded_word[FLAG_DISPARITY] = any_disparity_error;

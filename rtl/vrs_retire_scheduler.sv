@@ -15,6 +15,7 @@ module vrs_retire_scheduler
   input  logic                       header_valid,
   input  logic [ROW_BITS-1:0]        header_row,
   input  logic                       line_torn,
+  input  logic                       groups_upstream,
   output logic                       group_hold,
   output logic                       group_send,
   output logic                       header_pop,
@@ -74,7 +75,7 @@ module vrs_retire_scheduler
   // classify the group at the decision stage
   assign new_line = group_valid && group_first;
   assign more_group = group_valid && !group_first;
-  assign line_over = !line_active || line_torn || new_line;
+  assign line_over = !line_active || new_line || (line_torn && !groups_upstream);
 
   assign flush_go = flush_request && !flushing && line_over;
   assign flush_done = flushing && (ring_empty || base == retire_limit);

@@ -168,6 +168,7 @@ module vrs_weight
   logic [19:0]                 stage4_position [P];
   group_t                      stage5;
   group_t                      delay [DELAY_STAGES];
+  logic                        groups_upstream;
   group_t                      decide;
   logic [9:0]                  step_times [P];
 
@@ -514,6 +515,16 @@ module vrs_weight
 
   assign decide = delay[DELAY_STAGES - 1];
 
+  // A torn line may still have groups on the way to the decision stage, and a
+  // flush must not start until they are sent.
+  always_comb begin
+    groups_upstream = set_valid || px_valid || skid_valid || stage1.valid || stage2.valid;
+    groups_upstream = groups_upstream || stage3.valid || stage4.valid || stage5.pixels.valid;
+    for (int stage = 0; stage < DELAY_STAGES - 1; stage++) begin
+      groups_upstream = groups_upstream || delay[stage].pixels.valid;
+    end
+  end
+
   vrs_retire_scheduler u_scheduler (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -527,6 +538,7 @@ module vrs_weight
     .header_valid    (header_valid),
     .header_row      (header_queue[0].row),
     .line_torn       (line_torn),
+    .groups_upstream (groups_upstream),
     .group_hold      (group_hold),
     .group_send      (group_send),
     .header_pop      (header_pop),
