@@ -53,24 +53,46 @@ step layout make layout
 step floorplan-check make layout-check
 step floorplan-check-bad make layout-check-bad
 
-# Placed slack of each level, unless the pending list names the miss
-placed_slack() {
+# Routed slack and router violations of each level, unless the pending list names the miss
+routed_level() {
   local level="$1"
-  local report="build/${level}/layout/reports/place_summary.rpt"
-  local wns
-  wns=$(sed -n 's/^placed: setup WNS \(-\{0,1\}[0-9.]*\) ns.*/\1/p' "${report}" 2>/dev/null)
-  if [ -z "${wns}" ]; then
-    echo "no placed slack in ${report}"
+  local reports="build/${level}/layout/reports"
+  local line
+  line=$(grep "^final: setup WNS" "${reports}/final_summary.rpt" 2>/dev/null)
+  local setup hold
+  setup=$(sed -n 's/^final: setup WNS \(-\{0,1\}[0-9.]*\) ns.*/\1/p' <<< "${line}")
+  hold=$(sed -n 's/.*hold WNS \(-\{0,1\}[0-9.]*\) ns.*/\1/p' <<< "${line}")
+  if [ -z "${setup}" ] || [ -z "${hold}" ]; then
+    echo "no routed slack in ${reports}/final_summary.rpt"
     return 1
   fi
-  echo "${level}: placed setup WNS ${wns} ns"
-  if awk -v wns="${wns}" 'BEGIN { exit !(wns < 0) }'; then
-    grep -q "^${level}:slack" signoff/pending 2>/dev/null || return 1
-    echo "negative slack listed in signoff/pending"
+  echo "${level}: routed setup WNS ${setup} ns, hold WNS ${hold} ns"
+  local status=0
+  if awk -v setup="${setup}" -v hold="${hold}" 'BEGIN { exit !(setup < 0 || hold < 0) }'; then
+    if grep -q "^${level}:slack" signoff/pending 2>/dev/null; then
+      echo "negative slack listed in signoff/pending"
+    else
+      status=1
+    fi
   fi
+  if [ ! -f "${reports}/route_drc.rpt" ]; then
+    echo "no router violation report"
+    return 1
+  fi
+  local markers
+  markers=$(grep -c "violation type" "${reports}/route_drc.rpt")
+  echo "${level}: ${markers} router violations"
+  if [ "${markers}" -gt 0 ] || [ -s "${reports}/route_drc.rpt" ]; then
+    if grep -q "^${level}:routing" signoff/pending 2>/dev/null; then
+      echo "router violations listed in signoff/pending"
+    else
+      status=1
+    fi
+  fi
+  return "${status}"
 }
-step slack-vrs_slice placed_slack vrs_slice
-step slack-lualaba_vrs placed_slack lualaba_vrs
+step routed-vrs_slice routed_level vrs_slice
+step routed-lualaba_vrs routed_level lualaba_vrs
 
 # Constraints of each level on its placed layout
 step early-vrs_slice verdict build/ci/early_vrs_slice.log \
@@ -78,10 +100,13 @@ step early-vrs_slice verdict build/ci/early_vrs_slice.log \
 step early-lualaba_vrs verdict build/ci/early_lualaba_vrs.log \
   signoff run signoff/lualaba_vrs.toml --early build/lualaba_vrs/layout/6_place.def
 
-# Equivalence of the last netlists with the RTL
-if [ -f tools/equiv.mk ]; then
-  step equivalence make equiv
-fi
+# Equivalence of the last netlists with the RTL, and its bad case
+step equivalence make equiv
+step equivalence-bad make equiv-bad
+
+# Own checks: reset in four states, scan shift, Gray buses, clock trees, and their bad cases
+step checks make checks
+step checks-bad make checks-bad
 
 echo
 for name in "${failures[@]}"; do
