@@ -321,6 +321,14 @@ with 8, a step takes 2, and the normalizer returns 1 for every beat that
 leaves the block. If the DMA holds ``vox_ready`` low, the walks stop, and
 after the ring deadline so does the input.
 
+A credit comes back about 19 cycles after its step was sent (slice pipeline,
+divider and output FIFO), so eight credits carry four steps in that loop. A
+walk that runs alone, at a ring deadline or in a flush, therefore takes about
+one step every five cycles, or about 1,200 cycles a row. In steady operation
+steps use only the free cycles, about one in six, and the credits do not bind.
+A credit returned in a cycle counts from the next cycle, and pixel groups
+always go before steps.
+
 A row k becomes retirable at the first line with r0 = k + 1 and must be
 walked before the first line with r0 = k + 3 can proceed. The deadline is
 thus two grid-row periods after the walk may begin.
@@ -536,6 +544,29 @@ Die area               3.5 mm x 2.4 mm, aspect 1.46:1                      8.4 m
 Top cells              32,000 x 16 um2 in 1.2 mm2 of bands                 43% density
 =====================  ==================================================  =============
 
+The first synthesis and the first layout replace these estimates (runs
+``synthesis-first``, ``layout-first-slice`` and ``layout-first-top``):
+
+=====================  =======================  ===========================
+Quantity               Estimate                 First layout
+=====================  =======================  ===========================
+Cells of a slice       24,000                   15,110 synthesized, 18,881
+                                                routed
+Slice outline          3.0 mm x 0.53 mm         2.792 mm x 0.491 mm, SRAMs
+                                                abutting, 62.1% utilization
+Top cells              32,000                   43,855 synthesized, 52,830
+                                                routed
+West and east bands    350 um and 150 um        587 um and 169 um
+Channels               at most 60 um            40 um
+Die                    3.5 mm x 2.4 mm,         3.548 mm x 2.166 mm,
+                       8.4 mm2, 1.46:1          7.69 mm2, 1.64:1
+=====================  =======================  ===========================
+
+The slice came out smaller than estimated, so no gap between its SRAMs is
+needed to reach 62%, and the strip is 2.79 mm wide. The top came out larger,
+which widens the west band and pushes the die to 1.64:1. The outline is set
+at RTL freeze, and until then the aspect ratio is an open item.
+
 Slice utilization counts standard cells and macros over the slice's core.
 With the macros abutting, the strip would be 2.79 mm wide and 0.57 mm tall
 and the die only 1.3:1, so the macros are spaced up to 80 um apart with bank
@@ -652,8 +683,21 @@ with unexpected messages as errors. ``bank_pipeline`` covers one bank cycle
 by cycle with ``RD``, ``AD``, ``WR``, ``WR2`` and ``WR3``, the same-edge
 collision, retirement, the post-reset clear and input stalls. Both check
 ownership, data, order and deadlock at the smallest size at which requests
-collide. Each counterexample becomes a bench test, and what a model leaves
-out is recorded with its run.
+collide. Each counterexample becomes a bench test.
+
+``retire_credit`` takes the four slices and divider lanes as one, because
+they take every step together and answer after one fixed latency. It uses
+walks of two steps, lines of two groups, an 8-beat FIFO with a shortened
+credit loop and a two-cycle clear, and it leaves out pixel values, depth
+pairs and a core reset in mid-traffic. It showed that a line is late when its
+row is below the highest row accepted since the ring was last empty, not only
+below ``base``, because otherwise a stage that steps back can update a record
+whose retire step has already been sent. ``bank_pipeline`` uses three
+addresses with a saturating count of contributions, and leaves out the real
+widths, weights and the 512-cycle clear. With an SRAM model that returns new
+data on a same-edge read and write, a missing ``WR3`` compare passes every
+data check, so the slice's collision assertion is required, not optional.
+``make model`` takes about 40 s.
 
 
 Open limitations
