@@ -785,6 +785,10 @@ module lualaba_vrs_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     note("core reset released");
+
+    // Keep the port quiet until its first sampling edge, the third after the release, so that every access here
+    // sees the ordinary latency. The first-cycle access is the reset runs' own case.
+    repeat (3) @(negedge core_clk);
     if (inverted != 0)
       reg_access(1, ADDR_LANES, 32'(inverted), unused, 0, 0);
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
