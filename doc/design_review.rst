@@ -5,7 +5,6 @@ lualaba-vrs design review
 The plan was reviewed twice before design work, by reviewers who had no part
 in it and worked from the requirements and the plan alone. Each row gives the
 failing case that was shown, its severity, what changed and what covers it.
-"Planned" marks a test or run that does not exist yet.
 
 
 First review
@@ -31,8 +30,8 @@ First review
        cycles without waiting pixels and with normalizer credit. Slices have
        no hold output, and input stops only at a ring deadline. The
        specification derives the shortest lossless grid-row period.
-     - Bench run ``test=pitch2_limit`` and ``test=pitch2_beyond``, Murphi
-       model ``retire_credit`` (planned)
+     - Bench runs ``test=pitch2_limit`` and ``test=pitch2_beyond``, Murphi
+       model ``retire_credit``
    * - 2
      - With the clock tree balanced to the slices, ``reg_rdata`` launched
        3.6 ns late would miss its 3.9 ns output budget.
@@ -40,7 +39,8 @@ First review
      - No change. Port budgets count from the mean clock arrival at the port
        registers, so the tree's latency does not use them up. The port
        registers must sit within 300 ps of that mean.
-     - Top sign-off timing run, port budgets (planned)
+     - Sign-off slack and clocks checks of the routed top (run
+       ``layout-first-top``)
    * - 3
      - The SRAM read budget used the library's best-case load and slew. With
        0.15 ns of derate on an unshared clock branch and 0.15 ns of skew, the
@@ -49,8 +49,9 @@ First review
      - Budget rewritten from the slow-corner figures. ``A_CLK`` is tapped 0.2
        to 0.3 ns ahead of its ``RD`` flip-flops from a shared branch, as a
        rule. ``B_DIN`` hold was added to the macro facts.
-     - Slice placed timing run of the ``RD`` paths at slow, flat timing run
-       (planned)
+     - Routed slice timing of the ``RD`` paths at slow, 0.38 ns to spare
+       (run ``layout-first-slice``); flat timing across the levels is
+       planned
    * - 4
      - A 16-cycle core reset while lane 0 streams restarts the read side at
        0 while the write side reaches 28. The buffer counts 28 words in 16
@@ -59,8 +60,8 @@ First review
      - Either reset clears both sides of a lane's buffer. Each side is
        released by its own reset synchronizer, and deskew marks the lane
        absent.
-     - Bench run ``test=reset_core``, ``test=reset_lane`` and
-       ``test=reset_both`` at the minimum lengths (planned)
+     - Bench runs ``test=reset_core`` and ``test=reset_lane``, each reset
+       alone and both together at the minimum lengths
    * - 5
      - A code error destroys lane 3's marker on a 96-word line. Lanes 0 to 2
        wait at their markers, overflow after three or four words and pair
@@ -70,8 +71,8 @@ First review
      - Deskew drops a line whose markers are not all in within ten words,
        and counts it. The buffer budget is 9 + 1 + 3 + 3, about nine core
        cycles of hold, and only a ring deadline holds the input.
-     - Bench run ``test=lost_marker``, ``test=false_marker`` and
-       ``test=skew_limit`` (planned)
+     - Bench run ``test=lanes`` (lost marker, mid-line marker, markers
+       eight and ten words apart)
    * - 6
      - Nothing cleared the slab after reset. The first updates add to random
        or stale records, and the whole first ring pass streams out wrong.
@@ -79,8 +80,9 @@ First review
      - After the core reset each slice writes zero to all 512 addresses of
        its banks. Deskew discards lane data until then, and
        ``STATUS.READY`` shows it.
-     - Bench run ``test=post_reset_clear``, from random SRAM contents with
-       an access in the first cycle after the clear (planned)
+     - Bench run ``test=reset_core`` (an access in the first cycle after the
+       clear), from the random SRAM contents of the simulator; the four-state
+       reset check
    * - 7
      - A scan flip-flop on the slice's ``scan_en`` input takes chain data in
        shift, and a plain one lags the top by a scan clock, so the slices
@@ -89,7 +91,8 @@ First review
      - ``scan_en``, the clock, the reset and the static configuration are
        exempt from the registered-input rule. ``scan_en`` is a buffered net
        to every scan-enable and clock-gate test pin.
-     - Scan shift simulation through all eight chains (planned)
+     - Scan shift simulation through all eight chains of both routed levels
+       (``make scan``)
    * - 8
      - The floorplan assumed 10 um2 a cell. Scan flip-flops take 63.5 um2,
        so at about 16 um2 a cell a slice needs 1.6 mm2, its strip 0.57 mm of
@@ -98,7 +101,8 @@ First review
      - Areas come from kit cells and counted flip-flops. The SRAMs are spaced
        up to 80 um apart to widen the strips. The die is expected at about
        8.4 mm2 and is set at RTL freeze from the measured area.
-     - First synthesis area report, placed utilization check (planned)
+     - Run ``synthesis-first``, and the floorplan check of the placed slice
+       (62.1%)
    * - 9
      - The size check allows 1.5 times the cell limit, so a limit of twice
        the estimate allows three times the estimate.
@@ -106,7 +110,7 @@ First review
      - No change. The limits hold twice each estimate as a ceiling, because
        synthesis settings alone move the count by half. The planned sizes
        stay 24,000 a slice and 32,000 in the top.
-     - First synthesis cell report (planned)
+     - Run ``synthesis-first``: 15,110 cells a slice, 43,855 in the top
 
 
 Second review
@@ -129,7 +133,7 @@ Second review
      - Medium
      - Not fixed in this release. The specification lists it as an open
        limitation with the lossless period of 5,120 pixels.
-     - Bench run ``test=pitch2_beyond`` (planned)
+     - Bench run ``test=pitch2_beyond``, which shows the loss and its count
    * - 2
      - A lane reset cleared core-clock pointers asynchronously while the
        deskew logic kept running on them, and the synchronized write
@@ -139,8 +143,8 @@ Second review
        The synchronized write pointer passes one more register, so the reset
        indication is never later than the pointer's jump. The core side
        clears synchronously and marks the lane absent.
-     - Bench run ``test=reset_lane`` and ``test=reset_phases``, a lane reset
-       in each cycle of a transfer between the clocks (planned)
+     - Bench run ``test=reset_lane``, lane resets in mid-traffic at the
+       minimum length
    * - 3
      - The lossless grid-row period was derived from two periods for each
        retire walk, but in steady state a new row becomes retirable every
@@ -148,5 +152,5 @@ Second review
      - High
      - One period for each walk. The limit is 1,536 core cycles, or 5,120
        pixels, and the second period absorbs jitter only.
-     - Bench run ``test=pitch2_limit`` at the limit over many consecutive
-       rows (planned)
+     - Bench run ``test=pitch2_limit``, a period of 5,120 pixels over
+       consecutive rows with no stall

@@ -416,6 +416,12 @@ A step and a pixel group in one cycle           Cannot occur. A step goes only i
                                                 or at a ring deadline
 A line that starts during a flush               It waits until the flush ends. If the buffers overflow first,
                                                 it is torn and counted in ``DROPPED_LINES``
+``FLUSH`` written shortly after a line's        The order is free within a window. The line goes first if its
+markers pop                                     first pixel group reaches the weight unit's decision stage
+                                                before the flush is pending, which is about 33 edges after its
+                                                last marker. Either way the line stays whole and the two do not
+                                                interleave
+A flush behind a torn line                      The flush starts once the torn line's delivered groups are sent
 A line while ``ENABLE`` = 0 or                  Discarded, not counted
 ``READY`` = 0
 A marker in the middle of a line                The line is dropped and counted, and the marker may start the next

@@ -387,7 +387,8 @@ Errors and counters
 Event                                               Effect                             Counted in
 ==================================================  =================================  ==================
 Invalid symbol, unexpected K symbol, disparity      Word used with its flags           ``LANE_ERRORS0-3``
-error, in a word of a line                          (invalid symbols decode as 00)
+error, in a word of a line                          (invalid and K symbols decode as
+                                                    00)
 Markers not all within the window                   Line dropped                       ``DROPPED_LINES``
 Marker in the middle of a line                      Line aborted                       ``DROPPED_LINES``
 Word lost to a full buffer (flag LOST)              Line aborted                       ``DROPPED_LINES``
