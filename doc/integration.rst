@@ -84,11 +84,11 @@ Scan chains
 The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Each
 chain runs through its segment of the top and then through chain i of each
 slice, in the order ``u_slice0`` to ``u_slice3``. A lockup latch, transparent
-while its clock is low, ends every top segment and every slice chain and sits
-wherever a top segment passes from one clock tree to another. ``scan_out``
-therefore changes on the falling edge of ``scan_clk``, and the tester should
-sample it at the next rising edge. No chain ends on the first stage of a
-synchronizer.
+while its clock is low, sits where a chain enters a slice (at the end of the
+top segment and between slices) and wherever a top segment passes from one
+clock tree to another. ``scan_out`` comes from the last flip-flop of
+``u_slice3``'s chain and changes after the rising edge of ``scan_clk``. No
+chain ends on the first stage of a synchronizer.
 
 The chains are balanced within each level, and their lengths are reported by
 scan insertion. The project's scan shift simulation shifts a pattern through

@@ -40,10 +40,10 @@ Port             Dir  Width  Clock            Budget                            
 ``sweep_pulse``  in   1      asynchronous     3.5 ns to the first synchronizer flop  Scanner zero crossing
 ``scan_clk``     in   1      \-               40.0 ns                                Scan clock, ``shift`` only
 ``test_mode``    in   1      static           \-                                     0 in ``func``, 1 in ``shift``
-``scan_en``      in   1      ``scan_clk``     10 ns input delay in ``shift``         Scan enable, 0 in ``func``
-``scan_in``      in   8      ``scan_clk``     10 ns input delay                      Chain inputs
-``scan_out``     out  8      ``scan_clk``     10 ns output delay, from the falling   Chain outputs, driven low in the RTL
-                                              edge (lockup latch)
+``scan_en``      in   1      ``scan_clk``     8 ns input delay in ``shift``          Scan enable, 0 in ``func``
+``scan_in``      in   8      ``scan_clk``     8 ns input delay                       Chain inputs
+``scan_out``     out  8      ``scan_clk``     8 ns output delay                      Chain outputs, driven low in the RTL
+
 ===============  ===  =====  ===============  =====================================  ====================================
 
 
@@ -305,28 +305,31 @@ Slice ports
 
 Every functional input of ``vrs_slice`` goes straight to a register and every
 output comes from one, except the clock, the reset, ``scan_en`` and the
-static inputs. The budgets below are the slice's own constraints. Minimum
-delays are 0 ns.
+static inputs. The budgets below are the slice's own constraints, derived in the
+slice SDC: an input comes from a top register at the west pins (0.5 ns clock to
+output, 0.2 ns across the channel, 0.8 ns of block skew), and an output goes
+to a register in the east band (0.3 ns setup, 0.9 ns of buffered wire, 0.8 ns of
+skew). Minimum delays are 0 ns.
 
 ====================  ===  =========  ============  ======================================  ==========================================
 Port                  Dir  Width      Clock         Budget                                  Function
 ====================  ===  =========  ============  ======================================  ==========================================
 ``core_clk``          in   1          \-            7.81 ns                                 Clock (``scan_clk`` in ``shift``)
-``core_rst_n``        in   1          ``core_clk``  2.5 ns input delay, recovery and        Asynchronous reset of every register, from
+``core_rst_n``        in   1          ``core_clk``  1.5 ns input delay, recovery and        Asynchronous reset of every register, from
                                                     removal checked                         a top register
 ``slice_id``          in   2          static        \-                                      Tied per instance
-``cfg_split``         in   2          ``core_clk``  2.5 ns input delay                      ``CTRL.SPLIT``
-``bc_*``              in   see below  ``core_clk``  2.5 ns input delay                      Bundle
-``ret_valid``         out  1          ``core_clk``  3.5 ns output delay                     Retire records valid
-``ret_rec0``          out  32         ``core_clk``  3.5 ns output delay                     Record of depth 2m
-``ret_rec1``          out  32         ``core_clk``  3.5 ns output delay                     Record of depth 2m+1
-``sts_ready``         out  1          ``core_clk``  3.5 ns output delay                     Post-reset clear done
-``sts_saturate``      out  1          ``core_clk``  3.5 ns output delay                     One-cycle pulse, a record clamped
-``scan_en``           in   1          ``scan_clk``  10 ns input delay in ``shift``          Buffered net to every scan-enable and
+``cfg_split``         in   2          ``core_clk``  1.5 ns input delay                      ``CTRL.SPLIT``
+``bc_*``              in   see below  ``core_clk``  1.5 ns input delay                      Bundle
+``ret_valid``         out  1          ``core_clk``  2.0 ns output delay                     Retire records valid
+``ret_rec0``          out  32         ``core_clk``  2.0 ns output delay                     Record of depth 2m
+``ret_rec1``          out  32         ``core_clk``  2.0 ns output delay                     Record of depth 2m+1
+``sts_ready``         out  1          ``core_clk``  2.0 ns output delay                     Post-reset clear done
+``sts_saturate``      out  1          ``core_clk``  2.0 ns output delay                     One-cycle pulse, a record clamped
+``scan_en``           in   1          ``scan_clk``  8 ns input delay in ``shift``           Buffered net to every scan-enable and
                                                                                             clock-gate test pin
-``scan_in``           in   8          ``scan_clk``  10 ns input delay                       Chain inputs
-``scan_out``          out  8          ``scan_clk``  10 ns output delay, from the falling    Chain outputs, driven low in the RTL
-                                                    edge (lockup latch)
+``scan_in``           in   8          ``scan_clk``  8 ns input delay                        Chain inputs
+``scan_out``          out  8          ``scan_clk``  8 ns output delay                       Chain outputs, driven low in the RTL
+
 ====================  ===  =========  ============  ======================================  ==========================================
 
 The bundle has these fields, element p of a packed field in bits p x w + w - 1

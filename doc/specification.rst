@@ -486,9 +486,9 @@ the buffer entries, the configuration registers and the bank pipeline
 registers, sit behind ``vrs_clock_gate``. There are eight chains at the top's
 ports, and each runs through its top segment and then one chain of each slice,
 in the order ``u_slice0`` to ``u_slice3``. A lockup latch is placed wherever a
-chain changes clock tree, which is at the end of every top segment, at the end
-of every slice chain and wherever a top segment passes from one lane tree or
-the core tree to another.
+chain changes clock tree, which is where it enters a slice (the end of the top
+segment and each step from one slice to the next) and wherever a top segment
+passes from one lane tree or the core tree to another.
 No chain ends on the first stage of a synchronizer. The RTL has no latches,
 and the lockup latches are added by scan insertion.
 
