@@ -2080,6 +2080,16 @@ module lualaba_vrs_tb;
 
   // Run
 
+  // Hold the design's assertions off until the first resets have reached every
+  // clock domain. A netlist started from random or all-ones state shows the old
+  // synchronizer outputs until the first clock edges, and the assertions would
+  // judge that state.
+  initial begin
+    $assertoff;
+    #(120.0);
+    $asserton;
+  end
+
   initial begin
     real    watchdog_us;
     string  name;
