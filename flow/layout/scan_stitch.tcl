@@ -244,12 +244,12 @@ foreach k $chain_order piece $pieces {
       set pin_box [$launch_pin getBBox]
       set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] "scan_lockup_${k}_$lockups"]
       set tie [odb::dbInst_create $block [$db findMaster $tie_high_cell] "scan_lockup_tie_${k}_$lockups"]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_${k}_$lockups"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_tie_net_${k}_$lockups"]
       [$tie findITerm $tie_high_pin] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $net
       [$latch findITerm GATE_N] connect $launch_clock
-      set net [output_net [$latch findITerm Q] "scan_lockup_${k}_$lockups"]
+      set net [output_net [$latch findITerm Q] "scan_lockup_net_${k}_$lockups"]
       foreach cell [list $latch $tie] {
         $cell setLocation [$pin_box xMin] [$pin_box yMin]
         $cell setPlacementStatus PLACED
