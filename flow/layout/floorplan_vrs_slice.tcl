@@ -31,10 +31,10 @@ while {1} {
   lassign [slice_size $sram_gap] core_width core_height
   set top_width [expr {$west_band_width + $core_width + 2 * $core_margin_x + $east_band_width}]
   set top_height [expr {$slice_count * ($core_height + 2 * $core_margin_y) + ($slice_count - 1) * $slice_channel + 2 * $slice_stack_margin}]
-  if {$top_width / $top_height <= $die_aspect || $sram_gap <= 0} {
+  if {$top_width / $top_height <= $die_aspect || $sram_gap <= $sram_gap_min} {
     break
   }
-  set sram_gap [expr {max(0.0, $sram_gap - $site_width)}]
+  set sram_gap [expr {max($sram_gap_min, $sram_gap - $site_width)}]
 }
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

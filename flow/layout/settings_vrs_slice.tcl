@@ -13,6 +13,8 @@ source [file join $flow_dir outline.tcl]
 set utilization 0.62
 set place_growth 1.05
 set sram_gap_max 80.0
+# Abutting SRAMs break the kit's NBL.c and NW.b1 spacing at their seams, so keep them 4.8 um apart at least.
+set sram_gap_min 4.8
 set sram_end_margin 20.0
 set core_margin_x 4.8
 set core_margin_y 3.78
