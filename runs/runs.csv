@@ -11,3 +11,4 @@ layout-first-top,2026-12-22,b341e0a,lualaba_vrs,7_cts,0.562,0.000,0.050,,,968064
 layout-first-top,2026-12-22,b341e0a,lualaba_vrs,7_scan_clock,,,0.100,,,969383,50735
 layout-first-top,2026-12-22,b341e0a,lualaba_vrs,8_route,0.484,0.000,0.057,6,0,983087,52830
 layout-first-top,2026-12-22,b341e0a,lualaba_vrs,final,0.657,0.000,0.075,,0,983087,52830
+signoff-first-slice,2026-12-22,973a409,vrs_slice,signoff,0.279,0.000,0.057,0,0,252100,18701

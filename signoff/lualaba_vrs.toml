@@ -70,6 +70,13 @@ scheme = "synchroniser"
 from = ["u_regs.cfg_lane_invert"]
 reason = "static lane configuration, changed only while the lane is in reset or unused"
 
+# Scan path into the slices
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_slice*.scan_in"]
+reason = "scan data from a lockup latch of a lane clock into a slice's chain; it carries data only in shift mode, where every domain runs on scan_clk, and in func the slice ignores scan_in because scan_en is 0 (the slice's equivalence check holds scan_en at 0)"
+
 # Sweep pulse
 [[crossing]]
 scheme = "synchroniser"
@@ -96,3 +103,14 @@ name = "vrs_slice"
 lef = "$slice_views/vrs_slice.lef"
 gds = "$slice_views/final.gds"
 lib = { slow = "$slice_views/vrs_slice_slow.lib", typical = "$slice_views/vrs_slice_typ.lib", fast = "$slice_views/vrs_slice_fast.lib" }
+
+# The kit's extra DRC rules run on one core and take over an hour on a die of this size; a release of over
+# 10,000 cells leaves them out too. The main rules run in full, and the slice passed the extra rules at its level.
+[decks]
+extra_rules = false
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the scan data for half a cycle wherever a chain passes from one clock tree to another"

@@ -274,8 +274,14 @@ foreach k $chain_order piece $pieces {
   set out_port [$block findBTerm "$scan_out_port\[$k\]"]
   set old [$out_port getNet]
   if {$old ne "NULL"} {
+    set old_name [$old getName]
     $out_port disconnect
     remove_dead_driver $old
+    # Rename a tie net that keeps other loads, so that no net but the port's own carries the port's name.
+    set kept [$block findNet $old_name]
+    if {$kept ne "NULL"} {
+      $kept rename "${scan_out_port}_tie_$k"
+    }
   }
   $out_port connect $net
 }
