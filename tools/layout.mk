@@ -97,3 +97,14 @@ layout-check-bad: build/vrs_slice/layout/6_place.odb tests/cases/bad_floorplan/m
 	else \
 	  grep "^FAIL" build/vrs_slice/layout/check_bad.log; echo "the check rejected the bad floorplan"; \
 	fi
+
+# Abstract and timing models of the top, for the hand-off
+TOP_LAYOUT := build/lualaba_vrs/layout
+.PHONY: layout-views
+layout-views: $(TOP_LAYOUT)/lualaba_vrs.lef $(foreach corner,$(CORNERS),$(TOP_LAYOUT)/lualaba_vrs_$(corner).lib)
+$(TOP_LAYOUT)/lualaba_vrs.lef: $(TOP_LAYOUT)/final.odb flow/layout/abstract.tcl
+	$(call run_stage,lualaba_vrs,abstract)
+$(TOP_LAYOUT)/lualaba_vrs_%.lib: $(TOP_LAYOUT)/final.odb flow/layout/timing_model.tcl
+	@echo "layout lualaba_vrs: timing model $*"
+	@$(call layout_env,lualaba_vrs) CORNER=$* laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/layout/timing_model.tcl \
+	  > $(TOP_LAYOUT)/timing_model_$*.log 2>&1 || { tail -20 $(TOP_LAYOUT)/timing_model_$*.log; exit 1; }
