@@ -12,3 +12,7 @@ layout-first-top,2026-12-22,b341e0a,lualaba_vrs,7_scan_clock,,,0.100,,,969383,50
 layout-first-top,2026-12-22,b341e0a,lualaba_vrs,8_route,0.484,0.000,0.057,6,0,983087,52830
 layout-first-top,2026-12-22,b341e0a,lualaba_vrs,final,0.657,0.000,0.075,,0,983087,52830
 signoff-first-slice,2026-12-22,973a409,vrs_slice,signoff,0.279,0.000,0.057,0,0,252100,18701
+layout-sram-gap,2026-12-22,5e1ce74,vrs_slice,6_place,-0.100,-0.197,,,,,
+layout-sram-gap,2026-12-22,5e1ce74,vrs_slice,final,0.062,0.000,0.065,7,0,854701,
+layout-sram-gap,2026-12-22,5e1ce74,lualaba_vrs,6_place,0.666,0.000,,,,,
+layout-sram-gap,2026-12-22,5e1ce74,lualaba_vrs,final,0.653,0.000,0.117,3,0,984125,

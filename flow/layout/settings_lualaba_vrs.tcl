@@ -71,3 +71,4 @@ set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set route_slack_limit 0.15
 set antenna_ratio_margin 30
 set antenna_blocks [list $slice_master]
+set abstract_source final
