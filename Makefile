@@ -25,22 +25,22 @@ place: layout
 bench:
 	signoff run signoff/lualaba_vrs.toml --only design,bench
 
-# Sign off each level from its own layout, the slice first
-signoff: build/vrs_slice/layout/final.gds build/lualaba_vrs/layout/final.gds
+# Sign off each level from its own layout, the slice first, then the project's own checks
+signoff: layout layout-views
 	signoff run signoff/vrs_slice.toml
 	signoff run signoff/lualaba_vrs.toml
+	$(MAKE) checks checks-bad equiv equiv-bad
 
-# Collect the views that chip integration takes
-# The netlists and parasitics are the ones that the last sign-off run wrote.
+# Collect the views that chip integration takes: GDS, abstracts, timing models, netlists, parasitics and constraints
 HANDOFF := build/handoff
-handoff: build/vrs_slice/layout/final.gds build/lualaba_vrs/layout/final.gds
+handoff: layout layout-views
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  echo "collecting $$level"; \
 	  cp build/$$level/layout/final.gds $(HANDOFF)/$$level.gds && \
 	  cp build/$$level/layout/$$level.lef build/$$level/layout/$${level}_*.lib $(HANDOFF)/ && \
-	  cp build/signoff/$$level/layout/final.v $(HANDOFF)/$$level.v && \
-	  for spef in build/signoff/$$level/parasitics/*.spef; do cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); done && \
+	  cp build/$$level/layout/final.v $(HANDOFF)/$$level.v && \
+	  cp build/$$level/layout/final.spef $(HANDOFF)/$$level.spef && \
 	  cp flow/constraints/$${level}_*.sdc $(HANDOFF)/ || exit 1; \
 	done
 

@@ -43,7 +43,7 @@ step lock signoff lock
 # Testbench on the RTL at each level
 for level in lualaba_vrs vrs_slice; do
   step "function-${level}" verdict "build/ci/function_${level}.log" \
-    signoff run "signoff/${level}.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" \
+    signoff run "signoff/${level}.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
     --out "build/signoff/${level}.function"
 done
 
