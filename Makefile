@@ -53,8 +53,8 @@ ci:
 
 .PHONY: checks checks-bad gray-report gray-report-bad clock-report clock-report-bad
 
-checks: fourstate scan gray-report clock-report
-checks-bad: fourstate-bad scan-bad gray-report-bad clock-report-bad
+checks: fourstate scan gray-report clock-report flat-timing
+checks-bad: fourstate-bad scan-bad gray-report-bad clock-report-bad flat-timing-bad
 
 # Gray pointer buses of the top at both corners, from its latest layout
 gray-report:
@@ -110,4 +110,22 @@ clock-report-bad: build/vrs_slice/layout/7_cts.def tests/cases/delayed_pin/delay
 	  echo "clock-report-bad: the report refused a slice without a tree, as it must"; \
 	else \
 	  echo "clock-report-bad: the report failed on the slice without a tree for another reason"; exit 1; \
+	fi
+
+# Setup and hold of the whole block with the slices flat in the top, every mode at both corners
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	python3 scripts/flat_timing.py --out-dir build/flat
+
+# The check must fail on the functional constraints with core_clk cut to 5 ns
+FLAT_BAD := build/flat/bad
+flat-timing-bad: tests/cases/flat_timing_bad/make_fast_clock_sdc.py
+	@rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)
+	@python3 $< flow/constraints $(FLAT_BAD)/constraints
+	@if python3 scripts/flat_timing.py --constraints-dir $(FLAT_BAD)/constraints --modes func --corners slow --out-dir $(FLAT_BAD); then \
+	  echo "flat-timing-bad: the check passed a 5 ns core clock"; exit 1; \
+	elif grep -q "^func  *slow  *-[0-9.]* .*FAIL$$" $(FLAT_BAD)/flat_timing_report.txt; then \
+	  echo "flat-timing-bad: the check rejected the 5 ns core clock on setup, as it must"; \
+	else \
+	  echo "flat-timing-bad: the check failed, but not on setup"; exit 1; \
 	fi

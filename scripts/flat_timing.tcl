@@ -1,0 +1,148 @@
+# Flat timing of the block
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $root flow layout kit.tcl]
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set build_dir $::env(BUILD_DIR)
+set constraints_dir $::env(CONSTRAINTS_DIR)
+set result_file $::env(RESULT)
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+
+proc stop {message} {
+  puts "flat: cannot run, $message"
+  exit 2
+}
+
+# Check every input before the long reads
+set slice_netlist [file join $build_dir vrs_slice layout final.v]
+set top_netlist [file join $build_dir lualaba_vrs layout final.v]
+set slice_spef [file join $build_dir vrs_slice layout final.spef]
+set top_spef [file join $build_dir lualaba_vrs layout final.spef]
+set sdc_file [file join $constraints_dir lualaba_vrs_$mode.sdc]
+foreach file [list $cell_lib($corner) $sram_lib($corner) $slice_netlist $top_netlist $slice_spef $top_spef $sdc_file] {
+  if {![file readable $file]} {
+    stop "$file is missing"
+  }
+}
+
+# Read the views of one corner
+puts "flat: $mode mode at the $corner corner"
+read_liberty $cell_lib($corner)
+read_liberty $sram_lib($corner)
+
+# Read the slice as a module ahead of the top, which only instantiates it
+puts "flat: reading $slice_netlist and $top_netlist"
+read_verilog $slice_netlist
+read_verilog $top_netlist
+if {![link_design lualaba_vrs]} {
+  stop "lualaba_vrs does not link"
+}
+
+# Refuse a black box anywhere in the hierarchy
+foreach slice $slices {
+  set cell [get_cells -quiet $slice]
+  if {[llength $cell] != 1 || ![get_property $cell is_hierarchical]} {
+    stop "$slice is not a hierarchical instance of the slice netlist"
+  }
+}
+set leaves [get_cells -hierarchical -quiet * -filter "is_hierarchical == 0"]
+set unbound 0
+foreach cell $leaves {
+  if {[get_property $cell liberty_cell] eq ""} {
+    incr unbound
+    if {$unbound == 1} {
+      puts "flat: [get_full_name $cell] ([get_property $cell ref_name]) has no liberty cell"
+    }
+  }
+}
+if {$unbound} {
+  stop "$unbound instances have no liberty cell"
+}
+puts "flat: linked [llength $leaves] cells"
+
+# Annotate the top, then each slice instance with the slice's own extraction
+puts "flat: reading $top_spef"
+read_spef $top_spef
+foreach slice $slices {
+  puts "flat: reading $slice_spef for $slice"
+  read_spef -path $slice $slice_spef
+}
+
+# Read the mode's constraints on propagated trees
+set ::clock_tree_built 1
+puts "flat: reading $sdc_file"
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Count the loaded drivers that the parasitics leave unannotated
+# The extraction skips a net without loads, such as those on the read data of each SRAM's write port, so those
+# drivers are left out. A slice read without its instance path leaves a fifth of the block unannotated, far above
+# the limit of 0.1%.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+  stop "report_parasitic_annotation gave no driver count"
+}
+set unannotated 0
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set loads -1
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net]] - 1 : 0}]
+  }
+  if {$loads == 0} {
+    incr unloaded
+  } else {
+    incr unannotated
+    if {$unannotated <= 5} {
+      puts "flat: no parasitics at $name"
+    }
+  }
+}
+if {$unannotated + $unloaded < $listed} {
+  stop "report_parasitic_annotation listed fewer drivers than it counted"
+}
+set drivers [llength [get_pins -hierarchical -quiet * -filter "direction == output"]]
+puts "flat: $unannotated of $drivers driver pins with loads but without full parasitics, $unloaded without loads"
+if {$drivers == 0 || $unannotated > 0.001 * $drivers} {
+  stop "parasitics missing on $unannotated of $drivers driver pins"
+}
+
+# Worst paths and violations
+puts "flat: timing"
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set setup_violations [sta::endpoint_violation_count max]
+set hold_violations [sta::endpoint_violation_count min]
+set start "-"
+set end "-"
+set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+if {$path ne ""} {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+}
+report_checks -path_delay max -format full_clock_expanded -digits 3
+report_checks -path_delay min -format full_clock_expanded -digits 3
+
+# Hand the figures to the driver
+set file [open $result_file w]
+puts $file "mode $mode"
+puts $file "corner $corner"
+puts $file "setup_slack $setup_slack"
+puts $file "hold_slack $hold_slack"
+puts $file "setup_violations $setup_violations"
+puts $file "hold_violations $hold_violations"
+puts $file "start $start"
+puts $file "end $end"
+puts $file "unannotated $unannotated"
+puts $file "unloaded $unloaded"
+puts $file "drivers $drivers"
+close $file
+puts "flat: setup $setup_slack ns ($setup_violations endpoints), hold $hold_slack ns ($hold_violations endpoints)"
+puts "flat: worst setup path from $start to $end"
