@@ -39,10 +39,17 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and chained after placement, so functional comparison holds the scan enable low"
+reason = "scan flip-flops are swapped in and chained after placement, and each slice's scan inputs are rewired to the chain's lockup latches, so functional comparison holds the scan enable low"
+
+# The rtl check cannot pair the normalizer's output and divider pipeline registers, which synthesis merges and
+# moves; the project's equivalence check (make equiv-top) proves the final netlist equal to the RTL with free
+# register matching, and the rest of the top is paired register by register.
+[[retimed]]
+registers = ["u_normalizer.*"]
+reason = "synthesis merges equal divider-lane registers and moves the output skid registers; proved by the project's equivalence check"
 
 # Lane crossings
 [[crossing]]
