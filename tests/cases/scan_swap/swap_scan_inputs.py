@@ -44,7 +44,10 @@ def main():
     (first, first_name), (second, second_name) = spans
     first_net = text[first[0]:first[1]]
     second_net = text[second[0]:second[1]]
-    text = text[:first[0]] + second_net + text[first[1]:second[0]] + first_net + text[second[1]:]
+    # An escaped name ends at white space, which the pin pattern leaves out, so give it back.
+    first_token = first_net + " " if first_net.startswith("\\") else first_net
+    second_token = second_net + " " if second_net.startswith("\\") else second_net
+    text = text[:first[0]] + second_token + text[first[1]:second[0]] + first_token + text[second[1]:]
     with open(arguments.output, "w") as file:
         file.write(text)
     print(f"swap: chain {arguments.chain}, SCD of {first_name} now {second_net}, SCD of {second_name} now {first_net}")
