@@ -16,3 +16,4 @@ layout-sram-gap,2026-12-22,5e1ce74,vrs_slice,6_place,-0.100,-0.197,,,,,
 layout-sram-gap,2026-12-22,5e1ce74,vrs_slice,final,0.062,0.000,0.065,7,0,854701,
 layout-sram-gap,2026-12-22,5e1ce74,lualaba_vrs,6_place,0.666,0.000,,,,,
 layout-sram-gap,2026-12-22,5e1ce74,lualaba_vrs,final,0.653,0.000,0.117,3,0,984125,
+signoff-first-top,2026-12-23,f148615,lualaba_vrs,signoff,0.956,0.000,0.054,0,0,984125,52921
