@@ -16,10 +16,12 @@ in the modes `func` and `shift`.
 The picture is the routed top of run `layout-sram-gap`, drawn by
 `flow/layout/image.tcl`; the routed slice is `doc/images/vrs_slice_final.png`.
 
-**Status: signed off at both levels.** `signoff run` gave
+**Status: both levels pass sign-off.** `signoff run` gave
 `SIGNOFF PASS vrs_slice: 28 passed` and `SIGNOFF PASS lualaba_vrs: 30 passed`
 (runs `signoff-first-slice` and `signoff-first-top`, commit `f148615`), and the
-project's own checks pass on the same layouts. At the top the kit's extra DRC
+project's own checks pass on the same layouts. These runs were made level by
+level on one build; a single `make signoff` from a clean checkout, which is
+what completes the sign-off, has not been run yet. At the top the kit's extra DRC
 rules were not run (`extra_rules = false`, as a release of this size does); the
 slice passed them at its level. Two items stay open, listed below. RTL freeze
 is declared below.
