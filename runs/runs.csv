@@ -11,9 +11,14 @@ layout-first-top,2026-12-22,b341e0a,lualaba_vrs,7_cts,0.562,0.000,0.050,,,968064
 layout-first-top,2026-12-22,b341e0a,lualaba_vrs,7_scan_clock,,,0.100,,,969383,50735
 layout-first-top,2026-12-22,b341e0a,lualaba_vrs,8_route,0.484,0.000,0.057,6,0,983087,52830
 layout-first-top,2026-12-22,b341e0a,lualaba_vrs,final,0.657,0.000,0.075,,0,983087,52830
-signoff-first-slice,2026-12-22,973a409,vrs_slice,signoff,0.279,0.000,0.057,0,0,252100,18701
+signoff-first-slice (run 1; failed gatesim drc record),2026-12-22,11dcd88,vrs_slice,signoff,0.382,0.000,0.062,0,30,855063,18881
+signoff-first-slice (run 2),2026-12-22,973a409,vrs_slice,signoff,0.279,0.000,0.057,0,0,854701,18701
+signoff-first-slice (run 3),2026-12-23,75c2098,vrs_slice,signoff,0.279,0.000,0.057,0,0,854701,18701
 layout-sram-gap,2026-12-22,5e1ce74,vrs_slice,6_place,-0.100,-0.197,,,,,
 layout-sram-gap,2026-12-22,5e1ce74,vrs_slice,final,0.062,0.000,0.065,7,0,854701,
 layout-sram-gap,2026-12-22,5e1ce74,lualaba_vrs,6_place,0.666,0.000,,,,,
 layout-sram-gap,2026-12-22,5e1ce74,lualaba_vrs,final,0.653,0.000,0.117,3,0,984125,
-signoff-first-top,2026-12-23,f148615,lualaba_vrs,signoff,0.956,0.000,0.054,0,0,984125,52921
+signoff-first-top (run 1; failed structure and crossings; stopped),2026-12-23,973a409,lualaba_vrs,signoff,,,,,,,
+signoff-first-top (run 2; failed equiv and rtl),2026-12-23,5e1ce74,lualaba_vrs,signoff,0.956,,0.054,,,,
+signoff-first-top (run 3),2026-12-23,f148615,lualaba_vrs,signoff,0.956,0.000,0.054,0,0,984125,52921
+flat-timing-final,2026-12-23,f148615,both,flat timing,0.379,0.000,0.045,,,,

@@ -61,3 +61,12 @@ DRC markers                            30           0
 The utilization counts cells and macros over the core after the clock tree and
 repairs, which add about 1.5 points to the placed 62.1%. Not run at this level:
 flat timing with the top, which the slice's own views stand in for at the top.
+
+Third run
+---------
+
+The scan stitch stage was changed for the top (a tie net kept the name of a
+scan output port), and the slice's layout was rebuilt with it at commit
+``75c2098``. A third whole run on that layout gave the same figures and
+``SIGNOFF PASS vrs_slice: 28 passed``; it is the run that the top's
+``levels`` check reads.

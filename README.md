@@ -28,27 +28,27 @@ is declared below.
 
 ## Targets and results
 
-Each figure names the run that made it; the runs are recorded in `runs/`
-(table `runs/runs.csv`). Sign-off figures are from `runs/signoff.csv`. All
-figures are from the layouts of commit `f148615` (the RTL last changed in
-`ca1efc5`); the own reports (clock, Gray, flat timing) ran on the same
-layouts.
+Each figure names the run and commit that made it; the runs are recorded in
+`runs/` (table `runs/runs.csv`), and sign-off figures are also in
+`runs/signoff.csv`. The own reports (clock tree, Gray buses, flat timing) ran
+on the layouts that the sign-off runs of commit `f148615` read. The RTL last
+changed in `ca1efc5`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.279 ns, top +0.956 ns, flat +0.379 ns | signoff-first-slice, signoff-first-top, own flat timing |
-| Hold, fast, both modes | slack >= 0 | slice +0.057 ns, top +0.054 ns, flat +0.045 ns | signoff-first-slice, signoff-first-top, own flat timing |
-| core_clk insertion | under 5.1 ns | 2.52 ns at slow (slice 1.39 ns) | own clock report, layout-sram-gap |
-| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.11 ns, 0.25 ns | own clock report, layout-sram-gap |
-| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.22 to 1.38 ns, at most 0.08 ns | own clock report, layout-sram-gap |
-| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 0.697 ns, spread 0.176 ns (slow) | own Gray report, layout-sram-gap |
-| Static IR drop | 1% slice, 2% top | slice 0.036%, top 0.060%, fed at every supply pin (no bump map) | signoff-first-slice, signoff-first-top |
-| Slice utilization | 62% | 62.1% placed, 63.7% routed | layout-first-slice, signoff-first-slice |
-| Channels between slices | at most 60 um | 40 um | layout-first-top |
-| Outline | about 1.5:1, about 6.5 mm2 | 3568.8 x 2150.8 um, 1.66:1, 7.68 mm2 | layout-sram-gap |
-| Cells | 24,000 a slice, 32,000 in the top | 15,110 and 43,855 synthesized | synthesis-first |
-| Sustained rate | 512 Mpixel/s | 512.16 Mpixel/s | bench run `workload` in signoff-first-slice |
-| DRC, LVS | clean | clean at both levels (top without the extra DRC rules) | signoff-first-slice, signoff-first-top |
+| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.279 ns, top +0.956 ns, flat +0.379 ns | signoff-first-slice run 3 (75c2098), signoff-first-top (f148615), own flat timing (f148615) |
+| Hold, fast, both modes | slack >= 0 | slice +0.057 ns, top +0.054 ns, flat +0.045 ns | signoff-first-slice run 3 (75c2098), signoff-first-top (f148615), own flat timing (f148615) |
+| core_clk insertion | under 5.1 ns | 2.52 ns at slow (slice 1.39 ns) | own clock report (f148615) |
+| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.11 ns, 0.25 ns | own clock report (f148615) |
+| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.22 to 1.38 ns, at most 0.08 ns | own clock report (f148615) |
+| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 0.697 ns, spread 0.176 ns (slow) | own Gray report (f148615) |
+| Static IR drop | 1% slice, 2% top | slice 0.036%, top 0.060%, fed at every supply pin (no bump map) | signoff-first-slice run 3 (75c2098), signoff-first-top (f148615) |
+| Slice utilization | 62% | 62.1% placed, 63.7% routed | layout-first-slice (b341e0a), signoff-first-slice run 3 (75c2098) |
+| Channels between slices | at most 60 um | 40 um | layout-first-top (b341e0a), unchanged since |
+| Outline | about 1.5:1, about 6.5 mm2 | 3568.8 x 2150.8 um, 1.66:1, 7.68 mm2 | signoff-first-top (f148615) |
+| Cells | 24,000 a slice, 32,000 in the top | 15,110 and 43,855 synthesized | synthesis-first (b8c8d57) |
+| Sustained rate | 512 Mpixel/s | 512.16 Mpixel/s | bench run `workload` in signoff-first-top (f148615) |
+| DRC, LVS | clean | clean at both levels (top without the extra DRC rules) | signoff-first-slice run 3 (75c2098), signoff-first-top (f148615) |
 
 `PIXELS_PER_CYCLE` stays 4: the slice is 37% under its estimate and the top
 37% over it, and a smaller value would take the slice further from 24,000
