@@ -14,7 +14,9 @@ in the modes `func` and `shift`.
 ![Routed top: west band, four slices and east band](doc/images/lualaba_vrs_final.png)
 
 The picture is the routed top of run `layout-sram-gap`, drawn by
-`flow/layout/image.tcl`; the routed slice is `doc/images/vrs_slice_final.png`.
+`flow/layout/image.tcl`; the routed slice is `doc/images/vrs_slice_final.png`,
+and the placed levels are `doc/images/vrs_slice_place.png` and
+`doc/images/lualaba_vrs_place.png`.
 
 **Status: both levels pass sign-off.** `signoff run` gave
 `SIGNOFF PASS vrs_slice: 28 passed` and `SIGNOFF PASS lualaba_vrs: 30 passed`
