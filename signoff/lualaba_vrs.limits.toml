@@ -79,6 +79,11 @@ output_ns = [0.0, 3.9]
 figure = "bench_mpixel_per_s"
 min = 512
 
+# outline at RTL freeze: 1.5:1, four slices at 62% utilization, channels of at most 60 um, bands for the top's logic
+[[goal]]
+figure = "die_area_um2"
+max = 8300000
+
 # the slices' memories
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -32,6 +32,11 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# outline at RTL freeze: four SRAMs in a row, 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1420000
+
 # four banks, one two-port macro each
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
