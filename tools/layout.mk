@@ -108,3 +108,78 @@ $(TOP_LAYOUT)/lualaba_vrs_%.lib: $(TOP_LAYOUT)/final.odb flow/layout/timing_mode
 	@echo "layout lualaba_vrs: timing model $*"
 	@$(call layout_env,lualaba_vrs) CORNER=$* laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/layout/timing_model.tcl \
 	  > $(TOP_LAYOUT)/timing_model_$*.log 2>&1 || { tail -20 $(TOP_LAYOUT)/timing_model_$*.log; exit 1; }
+
+# Hand-off views of both levels, from the routed layouts as they stand
+# The layouts are inputs here, not targets, because the dates of a fresh checkout would have make route them again.
+# A view is redone only when the content of one of its inputs changes, so its stamp holds their hash, not a date.
+VIEW_DIR := build/handoff
+VIEW_WORK := build/handoff_work
+VIEW_LEVELS := vrs_slice lualaba_vrs
+VIEW_MODES := func shift
+RC_RULES_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+rc_rules_slow := $(RC_RULES_DIR)/ihp-sg13g2.max.magic.rules
+rc_rules_typ := $(RC_RULES_DIR)/ihp-sg13g2.nom.magic.rules
+rc_rules_fast := $(RC_RULES_DIR)/ihp-sg13g2.min.magic.rules
+corner_libs_slow := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+corner_libs_typ := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+corner_libs_fast := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# Hash the stamp's prerequisites and the layout files with a tool's version, and rewrite the stamp only when the
+# hash differs. The layout files are no prerequisites, since make would rebuild them by date.
+# $(1) command that prints the version of the tool that makes the view, $(2) layout files
+define view_stamp
+	@mkdir -p $(@D)
+	@for input in $(filter-out FORCE,$^) $(2); do \
+	  [ -s $$input ] || { echo "handoff: $$input is missing or empty, so the view cannot be made"; exit 1; }; \
+	done
+	@hash=$$( { $(1); cat $(filter-out FORCE,$^) $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$hash" > $@; echo "handoff: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Layout files and scripts that every view session of a level reads
+view_layout = build/$(1)/layout/final.odb $(if $(filter lualaba_vrs,$(1)),$(SLICE_LAYOUT)/vrs_slice.lef)
+view_scripts = flow/layout/setup.tcl flow/layout/kit.tcl flow/layout/outline.tcl flow/layout/settings_$(1).tcl \
+  tools/layout_hook.tcl tools/layout.mk
+
+# Run one view session of a level; $(2) script, $(3) log name, $(4) further environment
+define run_view
+	@mkdir -p $(VIEW_DIR)/$(1) $(VIEW_WORK)
+	@echo "handoff $(1): $(3)"
+	@$(call layout_env,$(1)) VIEW_DIR=$(VIEW_DIR)/$(1) $(4) \
+	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/layout/$(2).tcl \
+	  > $(VIEW_WORK)/$(1)_$(3).log 2>&1 || { tail -20 $(VIEW_WORK)/$(1)_$(3).log; exit 1; }
+endef
+
+# Abstract and netlist with supplies of a level
+define level_views
+$(VIEW_WORK)/$(1)_abstract.hash: FORCE $(call view_scripts,$(1)) flow/layout/abstract.tcl $(corner_libs_slow)
+	$$(call view_stamp,laypnr -version,$(call view_layout,$(1)))
+$(VIEW_DIR)/$(1)/$(1).lef $(VIEW_DIR)/$(1)/$(1)_power.v &: $(VIEW_WORK)/$(1)_abstract.hash
+	$$(call run_view,$(1),abstract,abstract)
+endef
+
+# Timing model of a level in one mode at one corner, a session each
+# The functional session extracts the corner's parasitics, and the shift session reads them. A parent reads its
+# blocks through their models of the same mode and corner.
+define corner_views
+$(VIEW_WORK)/$(1)_$(2)_$(3).hash: FORCE $(call view_scripts,$(1)) flow/layout/timing_model.tcl \
+  $(wildcard flow/constraints/$(1)_*.sdc) /opt/signoff/sdc.tcl $(corner_libs_$(3)) \
+  $(if $(filter func,$(2)),$(rc_rules_$(3)),$(VIEW_DIR)/$(1)/$(1)_$(3).spef) \
+  $(if $(filter lualaba_vrs,$(1)),$(VIEW_DIR)/vrs_slice/vrs_slice_$(2)_$(3).lib)
+	$$(call view_stamp,laypnr -version,$(call view_layout,$(1)))
+$(if $(filter func,$(2)),$(VIEW_DIR)/$(1)/$(1)_$(3).spef) $(VIEW_DIR)/$(1)/$(1)_$(2)_$(3).lib &: $(VIEW_WORK)/$(1)_$(2)_$(3).hash
+	$$(call run_view,$(1),timing_model,$(2)_$(3),CORNER=$(3) MODE=$(2) SDC_FILE=flow/constraints/$(1)_$(2).sdc \
+	  $(if $(filter shift,$(2)),SPEF_FILE=$(VIEW_DIR)/$(1)/$(1)_$(3).spef) \
+	  $(if $(filter lualaba_vrs,$(1)),BLOCK_MODEL_DIR=$(VIEW_DIR)/vrs_slice))
+endef
+
+$(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
+$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(call corner_views,$(level),$(mode),$(corner))))))
+
+LAYOUT_VIEWS := $(foreach level,$(VIEW_LEVELS),$(VIEW_DIR)/$(level)/$(level).lef $(VIEW_DIR)/$(level)/$(level)_power.v \
+  $(foreach corner,$(CORNERS),$(VIEW_DIR)/$(level)/$(level)_$(corner).spef \
+    $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(level)/$(level)_$(mode)_$(corner).lib)))
