@@ -31,18 +31,123 @@ signoff: layout layout-views
 	signoff run signoff/lualaba_vrs.toml
 	$(MAKE) checks checks-bad equiv equiv-bad
 
-# Collect the views that chip integration takes: GDS, abstracts, timing models, netlists, parasitics and constraints
-HANDOFF := build/handoff
-handoff: layout layout-views
-	mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	  echo "collecting $$level"; \
-	  cp build/$$level/layout/final.gds $(HANDOFF)/$$level.gds && \
-	  cp build/$$level/layout/$$level.lef build/$$level/layout/$${level}_*.lib $(HANDOFF)/ && \
-	  cp build/$$level/layout/final.v $(HANDOFF)/$$level.v && \
-	  cp build/$$level/layout/final.spef $(HANDOFF)/$$level.spef && \
-	  cp flow/constraints/$${level}_*.sdc $(HANDOFF)/ || exit 1; \
+# Hand-off views of both levels, built into build/handoff once the layouts exist
+# The abstracts, timing models, parasitics and netlists with supplies come from the layout include. The GDS, the
+# netlists and the constraints are copies, made again only when their content differs. Every view must exist and
+# hold data, and the list of views with their sizes and hashes goes into MANIFEST.
+HANDOFF_COPIES := $(foreach level,$(LEVELS),$(VIEW_DIR)/$(level)/$(level).gds $(VIEW_DIR)/$(level)/$(level).v \
+  $(foreach part,common func shift,$(VIEW_DIR)/$(level)/$(level)_$(part).sdc))
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(LAYOUT_VIEWS) $(VIEW_DIR)/lualaba_vrs/gray_bus_report.txt
+
+handoff: $(HANDOFF_VIEWS)
+	@for view in $(sort $(HANDOFF_VIEWS)); do \
+	  [ -s $$view ] || { echo "handoff: FAIL, $$view is missing or empty"; exit 1; }; \
 	done
+	@cd $(VIEW_DIR) && for view in $(sort $(patsubst $(VIEW_DIR)/%,%,$(HANDOFF_VIEWS))); do \
+	  printf '%12d  %s  %s\n' $$(stat -c %s $$view) $$(sha256sum $$view | cut -c1-16) $$view; \
+	done > MANIFEST
+	@cat $(VIEW_DIR)/MANIFEST
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(VIEW_DIR)"
+
+# Copy a file of a routed layout or of the constraints into the hand-off when the two differ
+define copy_view
+	@mkdir -p $(@D)
+	@[ -s $(1) ] || { echo "handoff: $(1) is missing or empty, so $@ cannot be made"; exit 1; }
+	@cmp -s $(1) $@ || { cp $(1) $@ && echo "handoff: copied $(1)"; }
+endef
+$(filter %.gds,$(HANDOFF_COPIES)): $(VIEW_DIR)/%.gds: FORCE
+	$(call copy_view,build/$(notdir $*)/layout/final.gds)
+$(filter %.v,$(HANDOFF_COPIES)): $(VIEW_DIR)/%.v: FORCE
+	$(call copy_view,build/$(notdir $*)/layout/final.v)
+$(filter %.sdc,$(HANDOFF_COPIES)): $(VIEW_DIR)/%.sdc: FORCE
+	$(call copy_view,flow/constraints/$(notdir $*).sdc)
+
+# Gray pointer buses of the routed top at both corners
+# A report that fails is kept in the work folder only, so that the hand-off stays incomplete until it passes.
+GRAY_SCRIPTS := scripts/gray_bus_report.py scripts/gray_bus_timing.tcl scripts/corner_sessions.py \
+  flow/layout/kit.tcl flow/layout/settings_lualaba_vrs.tcl $(wildcard flow/constraints/lualaba_vrs_*.sdc) \
+  /opt/signoff/sdc.tcl rtl/vrs_pkg.sv rtl/vrs_elastic_buffer.sv rtl/lualaba_vrs.sv $(corner_libs_slow) $(corner_libs_fast)
+GRAY_LAYOUT := $(addprefix build/lualaba_vrs/layout/,final.def final.spef) \
+  $(addprefix $(SLICE_LAYOUT)/,vrs_slice.lef vrs_slice_slow.lib vrs_slice_fast.lib)
+$(VIEW_WORK)/gray_bus_report.hash: FORCE $(GRAY_SCRIPTS)
+	$(call view_stamp,openroad -version,$(GRAY_LAYOUT))
+$(VIEW_DIR)/lualaba_vrs/gray_bus_report.txt: $(VIEW_WORK)/gray_bus_report.hash
+	@rm -f $@
+	python3 scripts/gray_bus_report.py --out-dir $(VIEW_WORK)/gray
+	@mkdir -p $(@D) && cp $(VIEW_WORK)/gray/gray_bus_report.txt $@
+
+# Checks of the hand-off views as a user takes them, and each one's failure on a bad input
+.PHONY: handoff-checks handoff-checks-bad check-abstract check-abstract-bad check-models check-models-bad \
+  check-netlists check-netlists-bad
+handoff-checks: check-abstract check-models check-netlists
+handoff-checks-bad: check-abstract-bad check-models-bad check-netlists-bad
+
+# Pins, sides and layers of each abstract against the routed DEF of its level
+check-abstract: $(foreach level,$(LEVELS),$(VIEW_DIR)/$(level)/$(level).lef)
+	@status=0; for level in $(LEVELS); do \
+	  python3 scripts/check_abstract.py --level $$level --lef $(VIEW_DIR)/$$level/$$level.lef \
+	    --def build/$$level/layout/final.def || status=1; \
+	done; exit $$status
+
+# The check must reject a slice abstract with a pin moved to the west edge, a pin on Metal4 and a pin left out
+ABSTRACT_BAD := $(VIEW_WORK)/abstract_bad
+check-abstract-bad: $(VIEW_DIR)/vrs_slice/vrs_slice.lef tests/cases/abstract_bad/make_bad_abstract.py
+	@rm -rf $(ABSTRACT_BAD) && mkdir -p $(ABSTRACT_BAD)
+	@python3 tests/cases/abstract_bad/make_bad_abstract.py $< $(ABSTRACT_BAD)/vrs_slice.lef
+	@if python3 scripts/check_abstract.py --level vrs_slice --lef $(ABSTRACT_BAD)/vrs_slice.lef \
+	  --def build/vrs_slice/layout/final.def > $(ABSTRACT_BAD)/check.log 2>&1; then \
+	  cat $(ABSTRACT_BAD)/check.log; echo "check-abstract-bad: the check passed a bad abstract"; exit 1; \
+	elif grep -q "pin ret_valid is on the west side" $(ABSTRACT_BAD)/check.log && \
+	  grep -q "pin bc_valid is on Metal4" $(ABSTRACT_BAD)/check.log && \
+	  grep -q "pin sts_ready of the DEF is missing" $(ABSTRACT_BAD)/check.log; then \
+	  grep "FAIL\|side\|Metal4\|missing" $(ABSTRACT_BAD)/check.log; \
+	  echo "check-abstract-bad: the check rejected the moved, relayered and missing pins, as it must"; \
+	else \
+	  cat $(ABSTRACT_BAD)/check.log; echo "check-abstract-bad: the check failed, but not on the three faults"; exit 1; \
+	fi
+
+# Clock pins and arcs of every timing model against the constraints of its mode, and its corner's delays
+check-models: $(filter %.lib %.v %.sdc,$(HANDOFF_VIEWS))
+	@status=0; for level in $(LEVELS); do \
+	  python3 scripts/check_models.py --level $$level --views-dir $(VIEW_DIR)/$$level || status=1; \
+	done; exit $$status
+
+# The check must reject slice models whose fast corner holds the slow delays and which lack the arcs of bc_valid
+MODELS_BAD := $(VIEW_WORK)/models_bad
+check-models-bad: $(filter $(VIEW_DIR)/vrs_slice/%,$(filter %.lib %.v %.sdc,$(HANDOFF_VIEWS))) \
+  tests/cases/models_bad/make_bad_models.py
+	@rm -rf $(MODELS_BAD) && mkdir -p $(MODELS_BAD)
+	@python3 tests/cases/models_bad/make_bad_models.py $(VIEW_DIR)/vrs_slice $(MODELS_BAD)
+	@if python3 scripts/check_models.py --level vrs_slice --views-dir $(VIEW_DIR)/vrs_slice --models-dir $(MODELS_BAD) \
+	  --modes func --work-dir $(MODELS_BAD) > $(MODELS_BAD)/check.log 2>&1; then \
+	  cat $(MODELS_BAD)/check.log; echo "check-models-bad: the check passed bad models"; exit 1; \
+	elif grep -q "fast: no setup arc of bc_valid to core_clk" $(MODELS_BAD)/check.log && \
+	  grep -q "fast ns, not falling" $(MODELS_BAD)/check.log; then \
+	  grep -m 2 "bc_valid" $(MODELS_BAD)/check.log; grep -m 1 "not falling" $(MODELS_BAD)/check.log; \
+	  echo "check-models-bad: the check rejected the slow delays in the fast model and the missing arcs, as it must"; \
+	else \
+	  cat $(MODELS_BAD)/check.log; echo "check-models-bad: the check failed, but not on the two faults"; exit 1; \
+	fi
+
+# Every netlist of both levels read back with the constraints of each mode, no endpoint unconstrained
+check-netlists: $(filter %.lib %.v %.sdc,$(HANDOFF_VIEWS))
+	python3 scripts/check_netlists.py --views-dir $(VIEW_DIR)
+
+# The check must reject the top's constraints without the output delays of the voxel stream
+NETLISTS_BAD := $(VIEW_WORK)/netlists_bad
+check-netlists-bad: $(filter %.lib %.v %.sdc,$(HANDOFF_VIEWS)) tests/cases/netlists_bad/make_unconstrained_sdc.py
+	@rm -rf $(NETLISTS_BAD) && mkdir -p $(NETLISTS_BAD)
+	@python3 tests/cases/netlists_bad/make_unconstrained_sdc.py $(VIEW_DIR)/lualaba_vrs $(NETLISTS_BAD)/constraints
+	@if python3 scripts/check_netlists.py --views-dir $(VIEW_DIR) --constraints-dir $(NETLISTS_BAD)/constraints \
+	  --levels lualaba_vrs --modes func --netlists plain --work-dir $(NETLISTS_BAD) > $(NETLISTS_BAD)/check.log 2>&1; then \
+	  cat $(NETLISTS_BAD)/check.log; echo "check-netlists-bad: the check passed unconstrained outputs"; exit 1; \
+	elif grep -q "unconstrained endpoint vox_data\[63\]" $(NETLISTS_BAD)/check.log && \
+	  grep -q "unconstrained endpoint vox_valid" $(NETLISTS_BAD)/check.log; then \
+	  grep -m 3 "unconstrained\|FAIL" $(NETLISTS_BAD)/check.log; \
+	  echo "check-netlists-bad: the check rejected the unconstrained voxel stream, as it must"; \
+	else \
+	  cat $(NETLISTS_BAD)/check.log; echo "check-netlists-bad: the check failed, but not on the voxel stream"; exit 1; \
+	fi
 
 # Continuous integration: every step runs, and the last line counts them
 .PHONY: ci

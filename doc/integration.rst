@@ -2,12 +2,58 @@
 lualaba-vrs integration notes
 =============================
 
-``lualaba_vrs`` is a hard block of about 3.5 mm by 2.4 mm (an estimate until
-the first synthesis) that contains four placements of the hardened slice
-``vrs_slice``. It connects to four lane PHYs on its west edge, to the chip's
-DMA on its east edge, and to the register bus, the stage position and the
-scanner's sweep pulse on its north edge. These notes tell you how to clock,
-reset, test, place and program it.
+``lualaba_vrs`` is a hard block that resamples the pixels of four camera lanes
+into a voxel grid and streams the voxels to the chip's DMA. It contains four
+placements of the hardened slice ``vrs_slice`` and runs from one core clock of
+128 MHz. The routed block that the hand-off views describe measures
+3,568.8 by 2,150.8 um. The lane PHYs connect on its west edge, the DMA on its
+east edge, and the register bus, the stage position and the scanner's sweep
+pulse on its north edge. These notes tell you how to place, clock, reset,
+test and time it, and which view to take for each job.
+
+
+Pins and budgets
+================
+
+Every functional input goes straight into a register of its own clock and
+every functional output comes straight from a register. Budgets count from
+the mean clock arrival at the port registers of a group, and those registers
+sit within 300 ps of that mean. The constraints assume that an
+``sg13g2_buf_4`` drives every input and that every output sees 10 fF, so
+drive the block's inputs with a buffer of that strength or stronger, placed
+close to the pins. Minimum input and output delays are 0 ns.
+
+==================================================  =====  ============  ==================  ===============================
+Pins                                                Side   Layer         Clock               Budget
+==================================================  =====  ============  ==================  ===============================
+``core_clk``                                        west   Metal3        \-                  7.81 ns period, 20 um above the
+                                                                                             southwest corner
+``core_rst_n``, ``rx_rst_n0`` to ``rx_rst_n3``      west   Metal3        asynchronous        3.5 ns to the first
+                                                                                             synchronizer flip-flop
+``rx_clk0`` to ``rx_clk3``                          west   Metal3        \-                  25.0 ns period, 45% high
+``rx_data0`` to ``rx_data3`` (40 bits each)         west   Metal3        ``rx_clkN``         11.0 ns input delay
+``reg_req``, ``reg_write``, ``reg_addr``,           north  Metal2        ``core_clk``        3.9 ns input delay
+``reg_wdata``
+``reg_ack``, ``reg_rdata``                          north  Metal2        ``core_clk``        3.9 ns output delay
+``stage_pos``                                       north  Metal2        ``core_clk``        3.9 ns input delay
+``sweep_pulse``                                     north  Metal2        asynchronous        3.5 ns to the first
+                                                                                             synchronizer flip-flop
+``vox_data``, ``vox_valid``                         east   Metal3        ``core_clk``        3.1 ns output delay
+``vox_ready``                                       east   Metal3        ``core_clk``        3.5 ns input delay
+``scan_clk``, ``test_mode``, ``scan_en``,           south  Metal2        ``scan_clk``        8.0 ns each way in ``shift``
+``scan_in``, ``scan_out``
+==================================================  =====  ============  ==================  ===============================
+
+The positions along each edge come from pin placement, so take them from the
+abstract. The register port, the stage position and the sweep pulse sit on
+the west part of the north edge (170 to 320 um from the northwest corner),
+and the test pins on the west part of the south edge. Place each lane PHY
+close to its pins, because the lane words arrive 11.0 ns into the 25 ns lane
+period and a lane clock tree stays inside its receiver.
+
+The block routes its signals on Metal1 to Metal5 and its power grid on
+TopMetal1 and TopMetal2 over its whole area, so the abstract closes those
+layers. Route nothing of the chip through the block.
 
 
 Clocks
@@ -16,20 +62,28 @@ Clocks
 ==============================  ===========================  ==========  ==============================================
 Clock                           Source                       Period      Notes
 ==============================  ===========================  ==========  ==============================================
-``core_clk``                    Chip clock generator         7.81 ns     Enters at the southwest corner, insertion in
-                                                                         the block under 5.1 ns
+``core_clk``                    Chip clock generator         7.81 ns     Setup uncertainty 0.235 ns, hold 0.05 ns
 ``rx_clk0`` to ``rx_clk3``      Lane PHY of that lane        25.0 ns     45% high time, +/-200 ppm, asynchronous to
                                                                          ``core_clk`` and to each other
-``scan_clk``                    Tester                       40.0 ns     Used in ``shift`` only
+``scan_clk``                    Tester                       40.0 ns     ``shift`` only
 ==============================  ===========================  ==========  ==============================================
 
-The block uses rising edges only. The constraints describe each lane clock
-with its 45% waveform, because the PHYs promise no more. A lane clock may
-stop while its lane is held in reset. ``core_clk`` must run whenever the
+The block uses rising edges only. The constraints still describe each lane
+clock with its 45% waveform, because the PHYs promise no more. A lane clock
+may stop while its lane is held in reset. ``core_clk`` must run whenever the
 block carries data or you access its registers.
 
-Balance ``core_clk`` to the block pin as the chip's other loads need. The
-block's own tree starts at the pin and is balanced inside the block.
+The block's own ``core_clk`` tree starts at the pin. Sign-off holds its
+insertion delay under 5.1 ns, with 0.5 ns of skew inside a slice and 0.8 ns
+across the block. The timing models carry that insertion as their clock tree path, so
+balance the chip's tree to the pin against the model of the corner you time.
+The lane clock trees stay under 2.7 ns with 0.5 ns of skew.
+
+Every crossing between the lane clocks and ``core_clk`` goes through a
+two-flop synchronizer, and the Gray pointers of the elastic buffers are
+held to 3.5 ns from launch to the first synchronizer flip-flop with a
+bit-to-bit spread under 0.8 ns at the slow and fast corners. The Gray bus
+report in the hand-off gives the measured figures.
 
 
 Resets
@@ -38,25 +92,40 @@ Resets
 Each clock domain has its own active-low reset: ``core_rst_n`` for the core
 and the slices, and ``rx_rst_n0`` to ``rx_rst_n3`` for the lanes. Each is
 asserted asynchronously and released inside the block on its own clock, so
-you may drive them from any source. Hold each reset low for at least 100 ns
-with the clocks running. This covers the minimum lengths in the
-specification, Resets, at nominal rates.
+you may drive them from any source and release them in any order.
 
-The resets can be released in any order. If a lane needs ``LANES.INVERT``,
-release ``core_rst_n`` first, write ``LANES`` and then release that lane's
-reset, because the inversion may only change while the lane is in reset.
+==============  ==============================================================
+Reset           Minimum length
+==============  ==============================================================
+``core_rst_n``  8 ``core_clk`` cycles and 2 ``rx_clk`` cycles of every
+                running lane, whichever is longer
+``rx_rst_nN``   4 ``rx_clkN`` cycles, with the clock running or stopped, and
+                5 ``core_clk`` cycles
+==============  ==============================================================
 
-After ``core_rst_n`` is released the slices clear their memories for about
-4 us, and ``STATUS.READY`` stays 0 until they are done. Registers can be
-accessed during that time.
+At nominal rates 100 ns covers both. A normal start is therefore:
 
-A lane reset alone drops the line in progress and marks the lane absent.
-Every line needs all four lanes, so the block carries no lines while any lane
-is held in reset.
+1. Assert all resets, with ``test_mode`` and ``scan_en`` at 0, and run the
+   clocks for at least 100 ns.
+2. Release ``core_rst_n``. The register port takes requests from the fourth
+   rising edge of ``core_clk`` after the release.
+3. If a lane needs ``LANES.INVERT``, write ``LANES`` now, because the
+   inversion may only change while that lane is in reset.
+4. Release ``rx_rst_n0`` to ``rx_rst_n3``.
+5. Wait for ``STATUS.READY``. After the core reset each slice clears its
+   memories for 512 cycles (4.0 us), and ``READY`` rises between the 512th
+   and the 520th rising edge of ``core_clk`` after the release. Pixels are
+   discarded until then.
+
+A lane reset alone drops the line in progress and marks the lane absent
+(``STATUS.LANE_PRESENT``). Every line needs all four lanes, so the block
+carries no lines while any lane is held in reset. A core reset alone clears
+both sides of all four elastic buffers and loses the voxels of the rows in
+flight. The interface document, Ports in reset, gives each port's behaviour.
 
 
-Modes
-=====
+Modes and scan
+==============
 
 ======================  ===============  =============  ==================================================
 Mode                    ``test_mode``    ``scan_en``    Use
@@ -68,114 +137,179 @@ Capture                 1                0              One capture pulse on ``s
 
 With ``test_mode`` = 1 a clock multiplexer at the root of each domain
 selects ``scan_clk``, and each reset synchronizer passes its pin straight
-through, so the tester controls every reset. Clock gates are held open by
-``scan_en``. The multiplexers are plain gates and can glitch when they
-switch, so change ``test_mode`` only while all resets are asserted. To return
-to ``func``, set ``test_mode`` and ``scan_en`` to 0 with the resets asserted,
-then reset the block as above.
-
-Sign-off times two modes, ``func`` and ``shift``. Capture runs the ``func``
-paths at five times the period and is not timed as a mode of its own.
-
-
-Scan chains
-===========
+through, so the tester controls every clock and reset. Clock gates are held
+open by ``scan_en``. Sign-off times ``func`` and ``shift``. Capture runs the
+``func`` paths at five times the core period and is not timed as a mode of
+its own.
 
 The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Each
 chain runs through its segment of the top and then through chain i of each
-slice, in the order ``u_slice0`` to ``u_slice3``. A lockup latch, transparent
-while its clock is low, sits where a chain enters a slice (at the end of the
-top segment and between slices) and wherever a top segment passes from one
-clock tree to another. ``scan_out`` comes from the last flip-flop of
-``u_slice3``'s chain and changes after the rising edge of ``scan_clk``. No
-chain ends on the first stage of a synchronizer.
+slice, in the order ``u_slice0`` to ``u_slice3``. A lockup latch sits where a
+chain enters a slice and wherever a top segment passes from one clock tree
+to another (36 in the block). No chain ends on the first stage of a
+synchronizer.
 
-The chains are balanced within each level, and their lengths are reported by
-scan insertion. The project's scan shift simulation shifts a pattern through
-every chain.
+=====  ======================  ====================  ===========
+Chain  Top segment flip-flops  Slice chain, each     Total
+=====  ======================  ====================  ===========
+0      1,154                   167                   1,822
+1      1,148                   166                   1,812
+2      1,161                   167                   1,829
+3      1,151                   166                   1,815
+4      1,145                   166                   1,809
+5      1,140                   167                   1,808
+6      1,141                   166                   1,805
+7      1,140                   166                   1,804
+=====  ======================  ====================  ===========
 
-
-Hand-off views
-==============
-
-``make handoff`` builds these views for both levels, ``vrs_slice`` and
-``lualaba_vrs``, into ``build/handoff/``:
-
-==========  ==============================================================
-View        Contents
-==========  ==============================================================
-GDS         The layout, with the slice and SRAM layouts merged in
-LEF         The abstract, with pins, obstructions and the power pins
-Liberty     Timing models at the slow (1.08 V, 125 C) and fast
-            (1.32 V, -40 C) corners
-Netlist     The routed netlist with scan inserted, in Verilog
-SPEF        Parasitics at both corners
-SDC         Constraints for ``func`` and for ``shift``
-==========  ==============================================================
-
-The slice views are needed only if you rebuild the top. The top's netlist
-instantiates the slice as a macro. The SDC files name the clocks as the ports
-do, and in the slice's ``shift`` constraints the clock on its ``core_clk``
-port is named ``scan_clk``.
-
-
-Placement and pins
-==================
-
-The outline is fixed at RTL freeze, a landscape rectangle of about 1.5:1.
-Lanes 0 to 3 enter on the west edge from north to south, with ``core_clk``
-and ``core_rst_n`` at its south end. The register port, ``stage_pos`` and
-``sweep_pulse`` are on the north edge above the west band, the voxel stream
-on the east edge, and the test ports on the south edge below the west band.
-The specification, Floorplan, derives the sizes.
-
-Place each lane PHY close to its pins. The lane words have an 11.0 ns input
-delay on their own clock, and a lane clock tree stays inside its receiver.
-Route nothing of the chip through the block. It uses Metal1 to Metal5 for
-signals and TopMetal1 and TopMetal2 for power over its whole area.
+To shift, hold all resets asserted, set ``test_mode`` and then ``scan_en``
+to 1, and apply ``scan_clk``. Drive ``scan_in`` at most 8 ns after each
+rising edge of ``scan_clk`` and sample ``scan_out`` no earlier than 8 ns
+before the next one. A full load takes 1,829 cycles of ``scan_clk``, or
+73.2 us at 25 MHz. For a capture, set ``scan_en`` to 0 and give one pulse
+on ``scan_clk``. The clock multiplexers are plain gates and can glitch when
+they switch, so change ``test_mode`` only while all resets are asserted. To
+return to ``func``, set ``scan_en`` and ``test_mode`` to 0 with the resets
+asserted and then reset the block as above.
 
 
 Power
 =====
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, for the logic
-and the SRAMs alike. Its power pins are the TopMetal2 stripes that run east
-to west across the block and end at the west and east edges. Connect the
-chip's grid to every stripe.
+and the SRAMs alike. Its power pins are TopMetal2 stripes, 4 um wide at a
+40 um pitch, that run east to west across the whole block. Connect the
+chip's grid to every stripe. Inside, the slices have their own TopMetal1
+grid, which the top joins from TopMetal2.
 
-Static IR drop inside the block is limited to 3% of the supply, shared as 1%
-inside each slice and 2% in the top. The drop of the chip's grid up to the
-block's pins is outside that budget.
+Static IR drop is limited to 3% of the supply from the block's pins to any
+cell. The drops of the two levels add, so the limit is divided as 1% inside
+each slice and 2% in the top. The drop of the chip's grid up to the block's
+pins is outside that budget.
 
 
-Programming
-===========
+Performance limits
+==================
 
-The register map and the fields are in the interface document. A typical
-sequence:
+Peak throughput is four pixels in every core cycle, or 512.2 Mpixel/s
+against the 426.7 Mpixel/s of four lanes at full rate. Every grid row
+leaves the block as exactly 512 beats of 64 bits, whatever the split. The
+voxel stream moves at most one beat a core cycle (8.2 Gbit/s), so with
+``vox_ready`` held high a grid row must last at least 512 core cycles, or
+about 1,706 sensor pixels at the full lane rate. Each slice retires a row in 256
+steps, taken in cycles in which its own banks have no update. At a grid
+pitch of two pixels each slice pairs the updates of consecutive bundles, so
+about half of the cycles stay free, and the banks also need about 512 cycles
+a row. At a coarser pitch the banks have more free cycles, and the voxel
+stream alone sets the limit.
 
-1. Hold all resets for 100 ns with the clocks running, then release them.
-2. Wait until ``STATUS.READY`` reads 1 (about 4 us).
-3. If a lane is inverted, write ``LANES`` while that lane is still in reset,
-   then release it.
-4. Write ``LINE_PIXELS``, ``COL_STEP``, ``ROW_ORIGIN``, ``ROW_SCALE``,
-   ``DEPTH_CENTER`` and ``DEPTH_AMP``.
-5. Write ``PHASE_INC`` with 2^32 x sweep frequency / 128.04 MHz, then
-   ``SWEEP`` with the gain and ``TRACK`` = 1. Wait until
-   ``STATUS.SWEEP_LOCKED`` reads 1.
-6. Check that ``STATUS.LANE_PRESENT`` and ``STATUS.LANE_ALIGNED`` read 0xF
-   once the camera sends.
-7. Write ``CTRL`` with ``SPLIT`` and ``ENABLE`` = 1 in one write, and start
-   the camera and the stage.
-8. At the end of a volume, stop the camera and write ``CTRL`` with
-   ``ENABLE`` = 0 and ``FLUSH`` = 1. The rows still in the block are sent.
-   Wait until ``CTRL.FLUSH`` reads 0.
-9. Read the error counters and clear each by writing it.
+=====  ====  ====  ===============================  =========================================
+SPLIT  Nz    Nu    Sensor line at pitch 2 (pixels)  Shortest lossless grid-row period at the
+                                                    full lane rate (lines of that length)
+=====  ====  ====  ===============================  =========================================
+0      4     512   1,024                            1.67
+1      8     256   512                              3.33
+2      16    128   256                              6.66
+3      32    64    128                              13.3
+=====  ====  ====  ===============================  =========================================
 
-The static settings of step 4 and ``SPLIT`` are locked while the block is
-enabled or holds rows, so always flush before you change them. A locked
-write is dropped and sets ``CFG_ERROR``.
+A period near the limit leaves no margin, because the voxel stream and the
+banks run full. The design case is a pitch of two pixels in both directions
+with SPLIT = 0 and lines of 1,024 pixels: a grid row of 2,048 pixels takes
+615 core cycles, the voxel stream runs at 83%, and each slice has about 308
+free cycles for its 256 steps. The block must be lossless there over any
+number of rows. If the DMA holds ``vox_ready`` low, the limit grows by the cycles
+it holds. Beyond the limit the elastic buffers overflow, and the deskew unit
+drops whole lines and counts them in ``DROPPED_LINES``. The specification,
+Lossless grid-row period, derives these figures.
 
-To stay lossless at the full lane rate, a grid row must span at least 5,120
-pixels of the sensor, for example five lines of 1,024 pixels. The
-specification, Lossless grid-row period, gives the derivation.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views of both levels into ``build/handoff/``,
+one folder a level, once the routed layouts exist. It does not build the
+layouts. It makes a view again only when the content of one of its inputs
+has changed, and it fails if any view is missing or empty. The list of
+views with their sizes and hashes is written to ``build/handoff/MANIFEST``.
+
+==========================  ==========================================  ============================  ===========  ============
+View                        File                                        Origin                        vrs_slice    lualaba_vrs
+==========================  ==========================================  ============================  ===========  ============
+Layout                      ``LEVEL.gds``                               GDS merge after the final     24.6 MB      97.4 MB
+                                                                        stage, ``stream_gds.py``
+Abstract                    ``LEVEL.lef``                               ``abstract.tcl`` on the       0.14 MB      0.19 MB
+                                                                        final database
+Netlist                     ``LEVEL.v``                                 Final stage, ``finish.tcl``   4.2 MB       12.9 MB
+Netlist with supplies       ``LEVEL_power.v``                           ``abstract.tcl``              5.7 MB       16.7 MB
+Parasitics, slow            ``LEVEL_slow.spef``                         ``timing_model.tcl``, the     34.1 MB      113.7 MB
+                                                                        kit's maximum RC rules
+Parasitics, typical         ``LEVEL_typ.spef``                          The kit's nominal RC rules    32.8 MB      109.1 MB
+Parasitics, fast            ``LEVEL_fast.spef``                         The kit's minimum RC rules    32.0 MB      106.8 MB
+Timing models               ``LEVEL_MODE_CORNER.lib``, 6 files          ``timing_model.tcl``, one     1.0 MB each  1.25 MB each
+                                                                        session a mode and corner
+Constraints                 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``,    ``flow/constraints``          3 kB         6 kB
+                            ``LEVEL_common.sdc``
+Gray bus report             ``gray_bus_report.txt`` (top only)          ``gray_bus_report.py`` on     \-           1.5 kB
+                                                                        the routed top
+==========================  ==========================================  ============================  ===========  ============
+
+The timing models are written at the slow (1.08 V, 125 C), typical
+(1.2 V, 25 C) and fast (1.32 V, -40 C) corners, each in a session that has
+only its own corner loaded, with the parasitics of that corner. A session
+with several corners loaded gives the fast model the slow clock to output,
+which would hide hold misses in the parent. The models carry no derates, so
+apply your own on-chip variation to their arcs (5% early and late in this
+project). They were written from constraints without driving cells, which
+would otherwise be counted into every arc.
+
+Use the ``func`` models for operation and the ``shift`` models for scan
+shift. In a slice's ``shift`` model the clock pin is still ``core_clk``,
+which carries ``scan_clk`` in that mode. An input that only a maximum delay
+bounds, such as a reset or ``sweep_pulse``, has a setup arc and no hold arc
+in the models.
+
+The SDC files name the clocks as the ports do. The mode files read
+``LEVEL_common.sdc`` from their own folder, and they set the port delays
+from the mean clock arrival at the port registers through ``at_mean_arrival``
+of the sign-off installation. Where that is not installed, define
+``at_mean_arrival`` to return ``-clock`` and the clock's name, which counts
+the budgets from the clock pin instead.
+
+Slice views
+-----------
+
+You need the slice views only if you rebuild or re-time the top. The top's
+netlist instantiates ``vrs_slice`` four times, as ``u_slice0`` to
+``u_slice3``, and ties ``slice_id`` differently in each, so one set of views
+serves all four. The slice abstract closes Metal1 to Metal5 and TopMetal1
+over the whole slice, with its signal pins on Metal3 (217 on the west edge
+and 67 on the east edge) and its supply pins on TopMetal1. Time the top
+with the slice model of the same mode and corner, as the top's own models
+were made. The slice's budgets are in the interface document, Slice ports.
+
+
+Checks of the views
+===================
+
+``make handoff-checks`` takes each view as a user would, and
+``make handoff-checks-bad`` shows that each check fails on a bad input.
+
+===================  ==============================================================  =================================================
+Check                What it holds                                                   Bad input
+===================  ==============================================================  =================================================
+``check-abstract``   Each abstract's size, pin names, directions, layers, sides      A slice abstract with ``ret_valid`` moved to the
+                     and shapes equal the routed DEF of its level                    west edge, ``bc_valid`` on Metal4 and
+                                                                                     ``sts_ready`` left out
+``check-models``     Each model's clock pins are the SDC's clock ports, each         Slice models whose fast file holds the slow
+                     port has exactly the arcs that the timer finds in the           delays, and without the arcs of ``bc_valid``
+                     netlist with that mode's SDC, and every clock to output
+                     falls from slow to typical to fast
+``check-netlists``   Both netlists of each level read back in the timer with the     The top's functional SDC without the output
+                     SDC of each mode, with no unconstrained endpoint                delays of the voxel stream
+===================  ==============================================================  =================================================
+
+The read-back of the top in ``func`` lists 13 endpoints that only a maximum
+delay bounds: the first synchronizer stages behind ``sweep_pulse`` and the
+four lane resets, and the first flip-flop of each scan chain behind
+``scan_in``. These are constrained by ``set_max_delay`` and pass.
