@@ -2,8 +2,9 @@
 lualaba-vrs design review
 =========================
 
-The plan was reviewed twice before design work, by reviewers who had no part
-in it and worked from the requirements and the plan alone. Each row gives the
+The plan was reviewed twice before design work, and its revision after the
+first full pass once more, by reviewers who had no part in it and worked from
+the requirements and the plan alone. Each row gives the
 failing case that was shown, its severity, what changed and what covers it.
 
 
@@ -131,9 +132,13 @@ Second review
        needs 512 cycles of pixels and 256 retire steps, 768 cycles of work.
        The walks fall behind and lines are lost.
      - Medium
-     - Not fixed in this release. The specification lists it as an open
-       limitation with the lossless period of 5,120 pixels.
-     - Bench run ``test=pitch2_beyond``, which shows the loss and its count
+     - Fixed by the revision. Slices 0 and 2 pair the two bundles that touch
+       one column into one update, and each slice takes its retire steps in
+       its own free bank cycles. The shortest lossless period at this pitch
+       and split is about 1,960 pixels.
+     - The sustained workload run at pitch 2 x 2, SPLIT = 0 and 1,024-pixel
+       lines over 24 rows with no stall cycle, and the run at the shortest
+       lossless period
    * - 2
      - A lane reset cleared core-clock pointers asynchronously while the
        deskew logic kept running on them, and the synchronized write
@@ -150,7 +155,81 @@ Second review
        retire walk, but in steady state a new row becomes retirable every
        period, so only one is available.
      - High
-     - One period for each walk. The limit is 1,536 core cycles, or 5,120
-       pixels, and the second period absorbs jitter only.
+     - One period for each walk, and the second period absorbs jitter
+       only. The limit was then 1,536 core cycles, or 5,120 pixels. The
+       revision replaces it with the limits for each pitch and split.
      - Bench run ``test=pitch2_limit``, a period of 5,120 pixels over
        consecutive rows with no stall
+
+
+Review of the revision
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A walk needs 512 beats in 615 cycles, 0.83 beats a cycle. Credits of
+       0.85 T for a round trip of T = 24 give 21 beats. With slices a cycle
+       apart and two credits a step, about 0.80 beats a cycle flow, a row
+       takes 640 cycles, and after about 25 rows the ring deadline holds the
+       input about 25 cycles a row, against the nine that the elastic
+       buffers cover.
+     - High
+     - Credits count whole steps and are sized for the voxel stream's full
+       rate over the round trip, the slice lead D and one cycle of bank
+       wait, 2 x ceil((T + D + 1) / 2) beats. With T = 23 and D = 4 that is
+       28 beats, or 14 steps.
+     - Murphi model ``retire_credit``. The sustained workload run at pitch
+       2 x 2 over at least 24 rows with no stall cycle
+   * - 2
+     - At pitch 2 slice 2 pairs bundles (2m, 2m + 1) and slice 0 pairs
+       (2m + 1, 2m + 2), so every idle cycle splits a pair. If all 102 idle
+       cycles of a row split slice 0's pairs, slice 0 keeps 257 free cycles
+       for its 256 steps.
+     - Medium
+     - A split pair counts as two updates in the derivation of the lossless
+       period. The weight unit holds one group in a slot and delays it by a
+       cycle where needed, so that the idles alternate between the two pair
+       phases. With the two-cycle spacing of steps counted, the period
+       limit at pitch 2 stays below the 2,048 pixels of a row.
+     - The sustained workload run at the lane cadence at pitch 2 x 2, and
+       directed runs with pairs split by an idle cycle and by a line end
+   * - 3
+     - The second bundle of a pair had to cross up to 2.7 mm of strip, be
+       multiplied and be added to ``AD`` within the first bundle's SRAM
+       cycle. That is about 5.4 ns of multiply and two 22-bit adds, more
+       than the merge's 5.5 ns budget leaves room for.
+     - Medium
+     - The second addend is registered at the bank as ``AD2``, like an
+       unpaired addend, and joins the merge through one carry-save row ahead
+       of its adder. The write stays at e5.
+     - Placed and routed slice timing of the merge paths at slow
+   * - 4
+     - At SPLIT = 0, pitch 2 and 1,024-pixel lines, pixel 1023 gives half of
+       its weight to column 512, whose column bits overflow the bank address
+       into column 0.
+     - None
+     - No change. Columns at or above Nu and depths at or above Nz were
+       already ignored, and no bank works for them.
+     - A directed bench test: the last pixel of a full-width line at pitch
+       2, and a depth of Nz - 1 with a nonzero fraction, leave voxel 0 and
+       depth 0 unchanged
+   * - 5
+     - ``reg_rdata`` launched from north-band registers 2.3 mm from the
+       clock pin, on a tree with up to 5.1 ns of insertion, arrives about
+       1.9 ns after a 3.9 ns budget counted from the pin.
+     - Low
+     - No change to the budgets. Port budgets count from the mean clock
+       arrival at the port registers, as in the first review's case 2. The
+       north band's port registers get their own branch and are balanced to
+       within 300 ps of the mean of the other ``core_clk`` port registers.
+     - Sign-off clocks check of the routed top: the north band's port
+       registers within 300 ps of the mean of the ``core_clk`` port
+       registers

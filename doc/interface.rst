@@ -272,8 +272,9 @@ Words discarded outside a line are not counted. ``DROPPED_LINES``,
 ``LATE_LINES``, ``SKIPPED_ROWS`` and ``SATURATIONS`` count the events listed
 in the specification, Errors and counters. ``SATURATIONS`` counts one for
 every slice in which at least one record clamped, so one update bundle can
-add up to four.
-``ROWS_RETIRED`` counts walks whose last step was sent. ``PIXELS_IN`` counts
+add up to four. A pair counts once in its slice, where two unpaired updates
+that both clamp count twice.
+``ROWS_RETIRED`` counts walks in which every slice has taken the last step. ``PIXELS_IN`` counts
 every pixel the weight unit takes, including those of late lines.
 ``STALL_CYCLES`` counts the cycles in which ``STALLED`` is 1.
 
@@ -332,29 +333,51 @@ Port                  Dir  Width      Clock         Budget                      
 
 ====================  ===  =========  ============  ======================================  ==========================================
 
-The bundle has these fields, element p of a packed field in bits p x w + w - 1
-to p x w for an element of w bits:
+The top sends each slice its own copy of the bundle from a register set at
+that slice, so ``bc_pair`` and the step fields can differ between slices.
+Element p of a packed field is in bits p x w + w - 1 to p x w for an element
+of w bits:
 
-====================  =======  ======================================  =====================================
-Field                 Width    ``UPDATE``                              ``RETIRE`` of step (j, m), row k
-====================  =======  ======================================  =====================================
-``bc_valid``          1        1                                       1
-``bc_retire``         1        0                                       1
-``bc_col``            12       Column of the first pixel               4j
-``bc_value``          P x 12   Pixel values                            ignored
-``bc_dcol``           P x 2    Column offsets, 0 to 2                  ignored
-``bc_frac``           P x 8    Column fractions                        ignored
-``bc_bank_en``        4        Bank enables                            Banks 2(k mod 2) and 2(k mod 2) + 1
-``bc_bank_row``       4 x 1    Row bit of each bank                    (k >> 1) mod 2
-``bc_bank_depth``     4 x 4    Depth half of each bank                 m
-``bc_bank_weight``    4 x 17   Weight of each bank, 0 to 65536         ignored
-====================  =======  ======================================  =====================================
+====================  =======  ================================================================
+Field                 Width    Meaning
+====================  =======  ================================================================
+``bc_valid``          1        The bundle carries pixels
+``bc_col``            12       Column of the first pixel
+``bc_value``          P x 12   Pixel values
+``bc_dcol``           P x 2    Column offsets, 0 to 2
+``bc_frac``           P x 8    Column fractions
+``bc_bank_en``        4        Bank enables for the pixels
+``bc_bank_row``       4 x 1    Row bit of each bank
+``bc_bank_depth``     4 x 4    Depth half of each bank
+``bc_bank_weight``    4 x 17   Weight of each bank, 0 to 65536
+``bc_pair``           1        Second bundle of a pair for this slice. Its contribution joins
+                               the previous bundle's update of the same column, and it reads
+                               and writes nothing itself
+``bc_step_valid``     1        The bundle carries a retire step for this slice
+``bc_step_group``     7        Column group j of the step (the slice's column is
+                               4j + ``slice_id``)
+``bc_step_depth``     4        Depth half m (depths 2m and 2m + 1)
+``bc_step_row``       1        Row bit (k >> 1) mod 2 of the retiring row k
+``bc_step_parity``    1        Row parity k mod 2. The step uses banks 2 x parity and
+                               2 x parity + 1
+====================  =======  ================================================================
 
-For P = 4 the bundle is 194 bits. A bundle taken at edge e0 gives its
-``ret_*`` and its ``sts_saturate`` pulse in the cycle that starts at edge
-e0+4, in every slice alike. ``ret_*`` has no ready, and the weight unit's
-credits make sure the normalizer can take every step. A record is 32 bits,
-the weighted sum in [31:10] and the weight sum in [9:0].
+For P = 4 the bundle is 208 bits. The pixel fields and the step fields are
+independent, so one bundle can update some slices and carry steps for
+others. The slice asserts that a bundle never holds both an update read and
+a step for it, that ``bc_pair`` follows an update read of the same column
+and line that was not itself a pair second, and that its steps are at least
+two cycles apart.
+
+A bundle taken at edge e0 gives its ``ret_*`` and its ``sts_saturate`` pulse
+in the cycle that starts at edge e0 + 5. Each slice keeps this latency for
+its own steps. The four slices take a step in different cycles, so their
+``ret_valid`` pulses for one step need not coincide. ``ret_valid`` of one
+slice is never 1 in two consecutive cycles. ``ret_*`` has no ready, and the
+weight unit's credits make sure the normalizer can take every step. A record
+is 32 bits, the weighted sum in [31:10] and the weight sum in [9:0]. A pair
+that clamps gives one ``sts_saturate`` pulse, in the cycle that starts at
+e0 + 5 of its first bundle.
 
 ``sts_ready`` rises when the slice's post-reset clear is done and stays 1
 until the next reset. The top sends no bundle before every slice is ready,
@@ -387,48 +410,123 @@ A reset in the middle of a transfer ends it without completion. A register
 request that was taken but not acknowledged gets no acknowledge, and you
 must present it again after the reset. A beat offered on ``vox_data`` is
 withdrawn, and the voxels of the rows in flight are lost. Lane words in the
-buffers are lost, and a line in progress is dropped.
+buffers are lost, and a line in progress is dropped. A core reset during a
+walk ends it: steps and records in flight are lost, the rows of the ring are
+not emitted, and the ring is empty after the post-reset clear. No pair and no
+walk continues across a reset.
 
 
 Requests that meet
 ==================
 
-==============================================  ================================================================
-Case                                            Outcome
-==============================================  ================================================================
-A register write and a hardware update of the   The write wins and the update is lost, so a clear leaves 0
-same counter at one edge
-A write to ``PHASE`` or ``PHASE_INC`` at the    The written register takes the written value, and the other
-edge of a sweep correction                      register follows the correction
-A read of a register that changes at edge s+2   The read returns the value before the change
-A write to a locked static register             Dropped, ``CFG_ERROR[0]`` set (see Fields)
-1 written to ``FLUSH`` while a flush runs       A second flush follows the first on the empty ring. It sends
-                                                nothing, and ``FLUSH`` reads 0 a few cycles later
-``FLUSH`` = 1 and ``ENABLE`` = 0 in one write   Both take effect. The line in progress completes, then the flush
-                                                walks the ring
-A request while the port is busy                Waits, because you hold it until it is acknowledged
-A read and a write on one SRAM address at one   The merge takes the forwarded result and discards the read data
-edge
-Two updates of one record within the merge      Applied in bundle order. The later one adds to the earlier
-window                                          one's result
-A ``RETIRE`` and an update of one record        In bundle order. A ``RETIRE`` after an update returns the
-                                                updated record and leaves zero. The ring rule keeps updates
-                                                off a row once its walk may start, so the next update of the
-                                                record belongs to row k + 4 and adds to zero
-A step and a pixel group in one cycle           Cannot occur. A step goes only in a cycle without a pixel group
-                                                or at a ring deadline
-A line that starts during a flush               It waits until the flush ends. If the buffers overflow first,
-                                                it is torn and counted in ``DROPPED_LINES``
-``FLUSH`` written shortly after a line's        The order is free within a window. The line goes first if its
-markers pop                                     first pixel group reaches the weight unit's decision stage
-                                                before the flush is pending, which is about 33 edges after its
-                                                last marker. Either way the line stays whole and the two do not
-                                                interleave
-A flush behind a torn line                      The flush starts once the torn line's delivered groups are sent
-A line while ``ENABLE`` = 0 or                  Discarded, not counted
-``READY`` = 0
-A marker in the middle of a line                The line is dropped and counted, and the marker may start the next
-                                                line
-A lane reset during a line                      The line is dropped and counted
-A reset in the middle of a transfer             See Ports in reset
-==============================================  ================================================================
+Register port and counters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A register write and a hardware update of the same counter at one edge
+     - The write wins and the update is lost, so a clear leaves 0. This
+       includes a write to ``ROWS_RETIRED`` at the edge at which a walk ends
+   * - A write to ``PHASE`` or ``PHASE_INC`` at the edge of a sweep correction
+     - The written register takes the written value, and the other register
+       follows the correction
+   * - A read of a register that changes at edge s+2
+     - The read returns the value before the change
+   * - A write to a locked static register
+     - Dropped, ``CFG_ERROR[0]`` set (see Fields). The static fields stay
+       locked while a walk runs, because the ring holds rows
+   * - A write of ``ENABLE`` = 0 while a walk runs
+     - The line in progress completes, and the walk and any retirable rows are
+       walked to the end
+   * - A request while the port is busy
+     - Waits, because you hold it until it is acknowledged
+
+Flush and ring:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - 1 written to ``FLUSH`` while a flush runs
+     - A second flush follows the first on the empty ring. It sends nothing,
+       and ``FLUSH`` reads 0 a few cycles later
+   * - ``FLUSH`` = 1 and ``ENABLE`` = 0 in one write
+     - Both take effect. The line in progress completes, then the flush walks
+       the ring
+   * - ``FLUSH`` written while a walk runs
+     - The walk runs to its end, when every slice has taken its last step. The
+       flush then walks the remaining resident rows, lowest first, after the
+       line in progress. The voxel stream carries the rows in increasing order
+       without a gap or a repeat
+   * - A line that starts during a flush
+     - It waits until every slice has taken the last step of the flush. If the
+       buffers overflow first, it is torn and counted in ``DROPPED_LINES``
+   * - ``FLUSH`` written shortly after a line's markers pop
+     - The order is free within a window. The line goes first if its first
+       pixel group reaches the weight unit's decision stage before the flush
+       is pending, which is about 33 edges after its last marker. Either way
+       the line stays whole and the two do not interleave
+   * - A flush behind a torn line
+     - The flush starts once the torn line's delivered groups are sent
+   * - A line at a ring deadline
+     - It waits, and holds the input, until every slice has taken the last
+       step of the walk that frees its ring slot
+   * - ``vox_ready`` held low at a ring deadline
+     - No beat is dropped or reordered. The walks stop once the step credits
+       are spent, the line at the deadline holds the input, and after about
+       nine cycles the elastic buffers lose words and the line is dropped and
+       counted in ``DROPPED_LINES``. When ``vox_ready`` returns, the walks go
+       on from the step at which they stopped
+   * - A line while ``ENABLE`` = 0 or ``READY`` = 0
+     - Discarded, not counted
+   * - A marker in the middle of a line
+     - The line is dropped and counted, and the marker may start the next line
+   * - A lane reset during a line
+     - The line is dropped and counted
+
+Slice banks and steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A read and a write on one SRAM address at one edge
+     - The merge takes the forwarded result and discards the read data
+   * - Two updates of one record within the merge window
+     - Applied in bundle order. The later one adds to the earlier one's
+       result. A pair counts as one update at the position of its first bundle
+   * - Two bundles in a row on one column of a slice
+     - They pair only within one line and only in consecutive output cycles. A
+       first group of a line, an idle cycle, a held input, a flush or a reset
+       between them, or a first bundle that was itself a pair second, leaves
+       the second to read on its own. The record is the same either way, and
+       only the ``sts_saturate`` count can differ
+   * - A step and an update of one record
+     - In bundle order. A step after an update returns the updated record and
+       leaves zero. The ring rule keeps updates off a row once its walk may
+       start, so the next update of the record belongs to row k + 4 and adds
+       to zero
+   * - A step and pixels in one bundle
+     - Allowed when the bundle makes no update read for that slice (slice
+       untouched or out of range, no bank enabled, or a pair second). An
+       update read and a step for one slice never share a bundle
+   * - A step in the bundle of a pair second
+     - The step reads at its own e2, one cycle after the pair's read, and
+       takes the pair's result by forwarding if the address matches
+   * - Slices at different steps of one walk
+     - Allowed up to D = 4 steps apart. The normalizer aligns the records, so
+       the beats do not depend on the step cycles
+   * - Several slices taking one new step number in one cycle
+     - They take one credit together
+   * - The last step of a walk and the first of the next
+     - The next walk starts only after every slice has taken step 255 of the
+       current one
+
+A reset in the middle of a transfer is covered in Ports in reset.

@@ -24,8 +24,9 @@ to 4 are accepted, and the unpack unit, the weight unit, the slice and the
 bundle widths follow it. Every figure in this document is for P = 4.
 
 The lanes carry 4 x 40 MHz x 32 bits / 12 = 426.7 Mpixel/s. The core takes
-4 x 128.04 MHz = 512.2 Mpixel/s, so at the full lane rate pixels occupy five
-core cycles in six. Retirement runs in the sixth.
+4 x 128.04 MHz = 512.2 Mpixel/s. At the full lane rate pixel groups therefore
+take 426.7 / 512.2 = 5/6 of the core cycles. Retirement runs in the bank
+cycles that the pixel groups leave free in each slice.
 
 
 Units and data flow
@@ -188,53 +189,125 @@ and 16 to W, so a record keeps sums in units of 1/16.
 A slice has no hold output and never stops the broadcast.
 
 
+Pairing
+=======
+
+At pitch 2 a column of slice 0 or slice 2 gets weight from two consecutive
+bundles. Group g starts at column 2g and touches columns 2g, 2g + 1 and
+2g + 2, so slice 2 sees one column in bundles 2m and 2m + 1, and slice 0 in
+bundles 2m + 1 and 2m + 2. Such a slice adds both contributions in one update
+and leaves the second bundle's bank cycle free.
+
+The weight unit decides the pairing at its output registers, for each slice
+on its own, and marks the second bundle with ``bc_pair``. Bundle O(t) leaves
+in cycle t. ``bc_pair`` of slice s is 1 in O(t) when all of these hold:
+
+* O(t) carries pixels and touches slice s in range,
+* O(t - 1) carried pixels of the same line and was an update read for slice
+  s, not itself a pair second,
+* the column of slice s is the same in both.
+
+A pair therefore never spans the first group of a line, an idle output
+cycle, a held input, a flush or a reset. Pairs do not chain. After a pair,
+the next bundle that touches the same column reads again.
+
+An idle cycle splits the pair that it falls into, and the second bundle then
+reads on its own. Because slice 2 pairs on even bundles and slice 0 on odd
+ones, every idle inside a line splits one of them. To keep the splits from all
+falling on one slice, the weight unit holds one group in a slot in front of
+its output registers and balances the idles:
+
+* ps(b) is the slice whose pair an idle right after group b would split. It
+  is the slice of column b.col + b.dcol[P - 1] + 1 when b.frac[P - 1] is not
+  zero and b is not the last group of its line, and none otherwise.
+* When an idle follows group b and the stream is not late, the unit records
+  ``split`` = ps(b).
+* When ``split`` names slice s, and the next group g would follow a group b'
+  whose ps(b') is valid and differs from s, the unit sends an idle instead,
+  puts g into the slot, marks the stream late and records ``split`` = ps(b').
+* While the stream is late the slot goes out and each new group enters it.
+  The first cycle without a new group empties the slot, so that natural idle
+  is absorbed and the stream is no longer late.
+
+The input never stalls for this, and exactly as many idles go out as came
+in. The first step of a walk waits until the slot is empty, so no group of an
+earlier line is still behind the step.
+
+
 Slice pipeline
 ==============
+
+A slice makes an update read in a bundle when ``bc_valid`` is 1, its column
+gets weight, the column is below Nu and ``bc_pair`` is 0. Each bank reads
+only if its ``bc_bank_en`` bit is set. A pair second computes S and W and its
+addends like any update, but reads and writes nothing itself. Its addend
+joins the merge of the first bundle of the pair.
 
 Each bank runs this pipeline. Edge e0 is the edge at which the bundle enters
 the slice's input register.
 
 ===========  ============================================  =======================================
-Cycle        Work                                          Register at its end
+Cycle        Work                                          Registers at its end
 ===========  ============================================  =======================================
-e0 to e1     Column select, bank address, read address to  SRAM samples the read address at
-             port A, S and W for the slice                 e1, registers S and W
-e1 to e2     SRAM access (6.63 ns at slow), while S and W  Read data ``RD`` (flip-flops at the
-             reach the bank and are multiplied by its      SRAM pins) and addend ``AD``
-             weight
-e2 to e3     Merge, which compares the 9-bit address with  Result ``WR``, which drives port B,
-             the three results in flight, takes the        and the bank's retire record
-             youngest match or ``RD``, adds ``AD`` and
-             clamps
-e3 to e4     Write through port B, while the retire        SRAM writes at e4, ``WR`` moves to
-             records move to the east end                  ``WR2`` and then ``WR3``, ``ret_*``
-                                                           are registered at e4
+e0 to e1     Column select, S and W, bank address          S and W in the slice. Request flags,
+                                                           address ``addr1`` and bank weight in
+                                                           the bank
+e1 to e2     S and W multiplied by the bank weight         Addend ``AD`` (18-bit sum, 7-bit
+                                                           weight). Port A samples ``addr1`` at
+                                                           e2
+e2 to e3     SRAM access (6.63 ns at slow)                 ``RD`` at the SRAM pins, with no logic
+                                                           before it. ``AD`` moves to the merge
+                                                           stage, and a pair second's addend, one
+                                                           cycle younger, is now ``AD2``
+e3 to e4     Merge: 9-bit compare with ``WR``, ``WR2``     ``WR``, which drives port B, and the
+             and ``WR3``, youngest match or ``RD``, one    bank's retire record
+             carry-save row (old value + ``AD`` + ``AD2``
+             for a pair), 22-bit and 10-bit add with
+             clamp
+e4 to e5     Write through port B                          SRAM writes at e5. ``WR`` moves to
+                                                           ``WR2`` and then ``WR3``
 ===========  ============================================  =======================================
 
-An update is written at e4, four cycles after it enters and within the five
-that the requirements allow. When update U reads at e1, the updates that
-entered one, two and three cycles before it write at e3, e2 and e1. The SRAM
-has no collision handling, so U's read data is stale for any of those
-addresses, including the one written at the same edge. At U's merge those
-three results sit in ``WR``, ``WR2`` and ``WR3``. The merge window is
-therefore three updates deep, the forward select is 3:1 among them (youngest
-first) with ``RD`` as the default, and the merge closes in one cycle from
-registers. A simulation assertion in the slice checks that whenever a read
-and a write meet on one address at one edge, the merge takes a forwarded
-value. The kit's SRAM model may return the new data at such an edge and would
-then hide a missing forward.
+An update is written at e5, five cycles after it enters, which is the most
+that the requirements allow. Both bundles of a pair are written at the first
+one's e5, within five cycles of either. When update U reads at e2, the
+updates that read one, two and three cycles earlier write at e4, e3 and e2.
+The SRAM has no collision handling, so U's read data is stale for any of
+those addresses, including the one written at the same edge. At U's merge
+those three results sit in ``WR``, ``WR2`` and ``WR3``, and the one in
+``WR3`` was written at U's read edge. The merge window is therefore three
+updates deep, the forward select is 3:1 among them (youngest first) with
+``RD`` as the default, and the merge closes in one cycle from registers.
 
-A ``RETIRE`` bundle runs through the same pipeline. Its two enabled banks
-read the record, take a forwarded value if there is one, write zero and
-present the old record. The slice drives the two records on ``ret_rec0``
-(depth parity 0) and ``ret_rec1`` (depth parity 1) with ``ret_valid`` = 1 in
-the cycle that starts at e4, four cycles after e0, in all four slices alike.
-``sts_saturate`` follows the same timing for the update that clamped.
+Two simulation assertions guard the window. Whenever a read and a write meet
+on one address at one edge, the merge must take a forwarded value, and at
+most one of the three compares may select. The kit's SRAM model may return
+the new data at such an edge and would then hide a missing forward.
 
-A retirement and an update are handled in bundle order like two updates. A
-``RETIRE`` that follows an update of the same record within the window
-returns the updated record. A record written zero by a ``RETIRE`` is the
-starting value of any later update of that address.
+A retire step runs through the same pipeline. The step fields of the bundle
+(``bc_step_valid``, group j, depth half m, row bit and parity) make banks
+2 x parity and 2 x parity + 1 read the address formed like an update address
+with column group j and depth half m. Each bank takes the forwarded value if
+there is one, writes zero at e5 and presents the old record. The slice drives
+``ret_rec0`` (depth 2m, bank 2 x parity) and ``ret_rec1`` (depth 2m + 1, bank
+2 x parity + 1) with ``ret_valid`` = 1 in the cycle that starts at e5. The
+latency is fixed, and each slice keeps its own, because the slices take
+their steps in different cycles. ``sts_saturate`` pulses in the cycle that
+starts at e5 of the update that clamped.
+
+The weight unit guarantees three rules, and the slice checks them with
+simulation assertions:
+
+* a bundle never carries both an update read and a step for one slice,
+* ``bc_pair`` is 1 only when the previous bundle was an update read of the
+  same column and line for this slice, and not itself a pair second,
+* the steps of one slice are at least two cycles apart, because its two
+  records share one divider lane for two cycles.
+
+A step and an update are handled in bundle order like two updates. A step
+that follows an update of the same record within the window returns the
+updated record. A record written zero by a step is the starting value of any
+later update of that address.
 
 
 Memories and bank addressing
@@ -277,6 +350,12 @@ holds about 64 full pixel weights. A voxel collects roughly the column pitch
 times the number of lines that fall on its row and depth, so settings that
 bring this product near 64 saturate records.
 
+A pair leaves the record exactly as two unpaired updates would. Each addend
+is truncated on its own, as for an unpaired update, and because both addends
+are non-negative, one clamp of their sum equals two clamps in sequence. Only
+the count differs: a pair that clamps gives one ``sts_saturate`` pulse, where
+two unpaired updates that both clamp give two.
+
 The normalizer divides each retired record to
 Q = min(floor(16 x S / W), 65535), and Q = 0 when W = 0. Q is an unsigned
 Q12.4 pixel value. The clamp is needed because the truncated addends can make
@@ -296,8 +375,8 @@ the highest r0 of any line since the ring was last empty.
   be in their walk, so no update may reach them.
 * A line with r0 + 1 <= ``base`` + 3 is processed at once.
 * When a line starts, rows ``base`` to r0 - 1 become retirable. Retirable rows
-  are walked one at a time, lowest first, and ``base`` advances by one when a
-  walk ends.
+  are walked one at a time, lowest first, and ``base`` advances by one when
+  every slice has taken the walk's last step.
 * A line with r0 + 1 > ``base`` + 3 waits, and its pixels hold the input
   (a ring deadline), until enough rows are walked. If r0 - ``base`` >= 4, the
   four resident rows are walked and ``base`` becomes r0. The rows between are
@@ -306,35 +385,99 @@ the highest r0 of any line since the ring was last empty.
 Rows can only move forward, so the stage must scan in the direction of
 increasing r.
 
-The walk of row k has Nu / 4 x Nz / 2 steps (j, m), with j outer and m inner.
-Step (j, m) retires, in every slice s, column 4j + s at depths 2m (bank
+The walk of row k has Nu / 4 x Nz / 2 = 256 steps (j, m), with j outer and m
+inner. Step (j, m) retires, in every slice s, column 4j + s at depths 2m (bank
 2(k mod 2)) and 2m + 1 (bank 2(k mod 2) + 1), at row bit (k >> 1) mod 2. One
 step retires two records in each slice, eight in all, which make two beats
-of the voxel stream. ``ROWS_RETIRED`` counts each walk when its last step is sent.
+of the voxel stream.
 
-The weight unit sends a step only in a cycle in which no pixel group is
-waiting to go, or while pixels wait at a ring deadline. A step also needs
-credit for two beats and never follows another step in the next cycle.
+Steps
+-----
 
-Credits count beats in the normalizer's output FIFO. The weight unit starts
-with 8, a step takes 2, and the normalizer returns 1 for every beat that
-leaves the block. If the DMA holds ``vox_ready`` low, the walks stop, and
-after the ring deadline so does the input.
+Each slice takes the steps of a walk in its own free bank cycles. The weight
+unit keeps a step count p[s] for each slice within the current walk (0 to
+256) and derives (j, m) from p[s] and the split. Slice s takes its next step
+in output cycle t when every one of these holds:
 
-A credit comes back about 19 cycles after its step was sent (slice pipeline,
-divider and output FIFO), so eight credits carry four steps in that loop. A
-walk that runs alone, at a ring deadline or in a flush, therefore takes about
-one step every five cycles, or about 1,200 cycles a row. In steady operation
-steps use only the free cycles, about one in six, and the credits do not bind.
-A credit returned in a cycle counts from the next cycle, and pixel groups
-always go before steps.
+* a walk is active and p[s] < 256,
+* O(t) has no update read for s (no pixels, the slice untouched or out of
+  range, no bank enabled, or a pair second),
+* s took no step in cycle t - 1,
+* p[s] - min(p) < D, with the lead bound D = 4 (``STEP_LEAD``),
+* if p[s] = max(p), so that the step number is new, a credit is available,
+  and it is then taken.
+
+Slices that take the same new step number in one cycle take one credit
+between them. A slice that trails takes steps whose credit was already taken.
+The step rides in the bundle of cycle t as the step fields of that slice, so
+a bundle can carry pixels for some slices and steps for others.
+
+A walk ends when every slice has taken step 255, that is when min(p) reaches
+256. ``ROWS_RETIRED`` then counts it, ``base`` advances, and p is cleared for
+the next walk, which starts only after that.
+
+Alignment in the normalizer
+---------------------------
+
+Each slice's two records of a step go through that slice's divider lane in
+two consecutive cycles. The two quotients form one 32-bit entry of that
+slice's alignment FIFO, whose depth equals the credit pool in steps. When all
+four alignment FIFOs hold an entry and the output FIFO has room for two
+beats, the normalizer pops one entry of each and writes two beats: first
+depth 2m, with quotient 0 of slice s in bits 16s + 15 to 16s, then depth
+2m + 1. The output FIFO holds four beats ahead of the output and skid
+registers. The beat order and content of the voxel stream do not depend on
+the cycles in which the slices took their steps. Assertions check that neither an
+alignment FIFO nor the output FIFO overflows.
+
+Credits
+-------
+
+One credit is one step, or two beats. The normalizer pulses
+``credit_return`` once a step when the step's second beat leaves the port.
+The pool is sized for the voxel stream's full rate of one beat a cycle over
+the round trip T, the lead D and one cycle of waiting for a free bank:
+2 x ceil((T + D + 1) / 2) beats. T counts the cycles from the one in which a
+step stands in the weight unit's output register to the one in which a step
+that spends its returned credit stands there:
+
+==========================================================  ======  =====
+Stage                                                       Cycles  Total
+==========================================================  ======  =====
+Output register to the slice input register (e0)            1       1
+Slice, e0 to ``ret_*`` at e5                                5       6
+Normalizer input register                                   1       7
+Divider lane of 8 stages, second record one cycle behind    9       16
+Alignment FIFO write                                        1       17
+Pop into the output FIFO, both beats                        1       18
+Output register, first and second beat                      2       20
+Second beat taken, ``credit_return`` registered             1       21
+Credit count, then the output register of the next step     2       23
+==========================================================  ======  =====
+
+With T = 23 and D = 4 the pool is 2 x ceil(28 / 2) = 28 beats, held as 14
+step credits (``CREDIT_STEPS``). The same 14 is the depth of each alignment
+FIFO. A pool sized only for the walk's average rate falls behind once the
+skew between slices and the two-beat granularity are counted. T must be
+measured in simulation, and ``CREDIT_STEPS`` follows the measured value.
+
+A walk that runs alone, at a ring deadline or in a flush, takes a step in
+each slice every second cycle, so it needs 512 cycles and the credits do not
+bind. If the DMA holds ``vox_ready`` low, the credits run out and the walks
+stop, and after the ring deadline so does the input.
+
+Deadline and flush
+------------------
 
 A row k becomes retirable at the first line with r0 = k + 1 and must be
 walked before the first line with r0 = k + 3 can proceed. The deadline is
-thus two grid-row periods after the walk may begin.
+thus two grid-row periods after the walk may begin. A line that reuses a ring
+slot is released only after every slice has taken the last step of that
+slot's walk, and the deadline counts from that step.
 
 Writing 1 to ``CTRL.FLUSH`` walks every resident row (``base`` to
-``base`` + 3) after the line in progress, then empties the ring. A flush of an
+``base`` + 3) after the line in progress, then empties the ring. The flush
+ends when every slice has taken the last step of the last walk. A flush of an
 empty ring emits nothing and ends at once. A line that starts during a flush
 waits, and its pixels hold the input until the flush ends. A flush of a full
 ring takes at least 2,048 cycles, far longer than the buffers cover, so such
@@ -345,37 +488,75 @@ flush.
 Lossless grid-row period
 ========================
 
-Every grid row needs one walk of Nu x Nz / 8 = 256 steps, for every split,
+Every grid row needs one walk of 256 steps in every slice, for every split,
 since Nu x Nz = 2,048. In steady state one row becomes retirable in each
-grid-row period, so each walk must fit in the free cycles of one period. The
-second period before the deadline only absorbs jitter.
+grid-row period, so each walk must fit in one period. The second period
+before the deadline only absorbs jitter. Two limits apply:
 
-At the full lane rate pixel groups take 426.7 / 512.2 = 5/6 of the core
-cycles, which leaves one cycle in six free. A walk of 256 steps then needs
-256 x 6 = 1,536 core cycles, in which the lanes deliver
-1,536 x 4 x 5/6 = 5,120 pixels. This is the shortest lossless grid-row period
-at the full lane rate. It does not depend on the split, but the number of
-sensor lines it takes does:
+* The voxel stream carries the walk's 512 beats at one beat a cycle, so a
+  period must be at least 512 cycles.
+* Each slice takes its 256 steps in its own free bank cycles, at least two
+  cycles apart. A run of L free cycles between two update reads of a slice
+  carries at most ceil(L / 2) steps.
 
-=====  ====  ===========================  ===================================
-SPLIT  Nu    Line of Nu columns at        Shortest lossless period
-             pitch 2 (pixels)             (sensor lines of that length)
-=====  ====  ===========================  ===================================
-0      512   1,024                        5
-1      256   512                          10
-2      128   256                          20
-3      64    128                          40
-=====  ====  ===========================  ===================================
+The second limit always binds first at the full lane rate, because two-cycle
+spacing alone already needs 512 cycles, and every update read that splits a
+run costs more. How much depends on the pitch:
 
-At lower lane rates there are more free cycles. The limit then approaches
-one step every second cycle, 512 cycles a walk.
+* At pitch 2 every slice has at least one free cycle between two of its
+  update reads. Slices 1 and 3 read in every second bundle, and slices 0 and
+  2 read at the first bundle of each pair, while the second bundle, or the
+  idle that split the pair, is free. A slice can therefore take one step for
+  every two pixel groups, whatever the cadence, and 256 steps need at most
+  512 groups (2,048 pixels). Runs of three or more free cycles, where idles
+  meet, add steps beyond that.
+* Between pitch 2 and pitch 4, a slice's column comes round every 4 x pitch
+  pixels and is often read in only one group. Update reads three cycles
+  apart leave free runs of two cycles, which carry one step. The worst case
+  is pitch 8/3 (``COL_STEP`` = 96), where one slice gets one step in about
+  three cycles.
+* From pitch 4 upwards each column is read in one or two groups, paired, and
+  the free runs get longer. The step rate approaches one every second cycle,
+  and the period approaches the voxel stream's 512 cycles.
 
-The derivation counts every free cycle as usable. Two free cycles in a row
-occur in the lane cadence, and the second cannot carry a step when the first
-did. The bench run at the limit (``test=pitch2_limit``), which holds a period
-of 5,120 pixels over many consecutive rows, is what confirms the figure.
+Steps are also lost where the lead bound D stops a slice that has free
+cycles while another trails, and at the end of each walk, when the next walk
+waits for the slowest slice. The figures below count these.
 
-A shorter period makes the walks fall behind, the ring deadline then holds
+The table gives the shortest lossless grid-row period at the full lane rate,
+where pixel groups take 5/6 of the cycles. The periods were counted cycle by
+cycle over the lane cadence (lines back to back with one marker word each,
+lines of Nu x pitch pixels up to 4,096), for every ``COL_STEP`` in the band,
+with the pairing, idle balance, step and credit rules above, and rounded up
+to ten. Pixels are those that arrive in that many cycles. The split changes
+the figures only a little, because shorter lines add marker gaps, in which
+runs are long.
+
+=================  ==================  ==================  ==================  ==================
+Pitch (pixels)     SPLIT 0             SPLIT 1             SPLIT 2             SPLIT 3
+=================  ==================  ==================  ==================  ==================
+2                  600 cycles,         600 cycles,         610 cycles,         610 cycles,
+                   1,960 pixels        1,940 pixels        1,930 pixels        1,880 pixels
+Above 2 to 3       690 cycles,         680 cycles,         670 cycles,         660 cycles,
+                   2,260 pixels        2,210 pixels        2,150 pixels        2,080 pixels
+Above 3 to 4       640 cycles,         640 cycles,         650 cycles,         640 cycles,
+                   2,120 pixels        2,100 pixels        2,090 pixels        2,020 pixels
+Above 4 to 8       600 cycles,         600 cycles,         600 cycles,         600 cycles,
+                   1,990 pixels        1,980 pixels        1,950 pixels        1,930 pixels
+Above 8            580 cycles,         580 cycles,         570 cycles,         580 cycles,
+                   1,910 pixels        1,900 pixels        1,880 pixels        1,880 pixels
+=================  ==================  ==================  ==================  ==================
+
+Pitch 8/3 with SPLIT = 0 binds, at 2,260 pixels a row. The hardest case of
+the requirements, pitch 2 in both directions with SPLIT = 0 and lines of
+1,024 pixels, has 2,048 pixels (about 621 cycles with the markers) a row,
+against a limit of 1,960 pixels, and is lossless with ``vox_ready`` held
+high over any number of rows. At lower lane rates there are more idle
+cycles and the runs get longer, so the limits in pixels are expected to fall,
+and the limit in cycles approaches the 512 of the voxel stream. Only the full
+lane rate was counted.
+
+A shorter period makes the walks fall behind. The ring deadline then holds
 the input for longer than the elastic buffers cover, words are lost and the
 deskew unit drops whole lines and counts them.
 
@@ -383,23 +564,45 @@ deskew unit drops whole lines and counts them.
 Errors and counters
 ===================
 
-==================================================  =================================  ==================
-Event                                               Effect                             Counted in
-==================================================  =================================  ==================
-Invalid symbol, unexpected K symbol, disparity      Word used with its flags           ``LANE_ERRORS0-3``
-error, in a word of a line                          (invalid and K symbols decode as
-                                                    00)
-Markers not all within the window                   Line dropped                       ``DROPPED_LINES``
-Marker in the middle of a line                      Line aborted                       ``DROPPED_LINES``
-Word lost to a full buffer (flag LOST)              Line aborted                       ``DROPPED_LINES``
-Lane reset during a line                            Line aborted                       ``DROPPED_LINES``
-Line held through a flush until words are lost      Line aborted                       ``DROPPED_LINES``
-Line with r0 < ``top``                              Line dropped                       ``LATE_LINES``
-Ring jump of more than four rows                    Rows between not emitted           ``SKIPPED_ROWS``
-Update that clamps a record                         Record saturates                   ``SATURATIONS``
-Configuration write out of range, or to a static    Write dropped                      ``CFG_ERROR``
-register while it is locked
-==================================================  =================================  ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Event
+     - Effect
+     - Counted in
+   * - Invalid symbol, unexpected K symbol, disparity error, in a word of a
+       line
+     - Word used with its flags (invalid and K symbols decode as 00)
+     - ``LANE_ERRORS0-3``
+   * - Markers not all within the window
+     - Line dropped
+     - ``DROPPED_LINES``
+   * - Marker in the middle of a line
+     - Line aborted
+     - ``DROPPED_LINES``
+   * - Word lost to a full buffer (flag LOST)
+     - Line aborted
+     - ``DROPPED_LINES``
+   * - Lane reset during a line
+     - Line aborted
+     - ``DROPPED_LINES``
+   * - Line held through a flush until words are lost
+     - Line aborted
+     - ``DROPPED_LINES``
+   * - Line with r0 < ``top``
+     - Line dropped
+     - ``LATE_LINES``
+   * - Ring jump of more than four rows
+     - Rows between not emitted
+     - ``SKIPPED_ROWS``
+   * - Update, or pair, that clamps a record
+     - Record saturates
+     - ``SATURATIONS``
+   * - Configuration write out of range, or to a static register while it is
+       locked
+     - Write dropped
+     - ``CFG_ERROR``
 
 A line aborted after some of its sets went out is torn. Its delivered pixels
 stay in the slab, and the next line's first set restarts unpack.
@@ -654,7 +857,12 @@ SRAM read, clock to ``RD``   6.63 x 1.05 + 0.05 wire + 0.30 setup            ``R
                              + 0.235 uncertainty = 7.54 ns of 7.81 ns,       ``A_CLK`` 0.2 to 0.3 ns early from a shared
                              plus 5% on any clock path that ``A_CLK`` and    branch, which brings the margin from 0.27 ns
                              ``RD`` do not share                             to 0.47 to 0.57 ns
-Merge                        5.5 ns of logic, leaving 2.1 ns of 7.58 ns      Compare, select, 22-bit add, one cycle
+Merge                        5.5 ns of logic, leaving 2.1 ns of 7.58 ns      Compare, select, carry-save row, 22-bit add,
+                                                                             one cycle
+Pair addend                  Transfer and weight multiply of the second      ``AD2`` registered at the bank, so the write
+                             bundle in one cycle, as for an unpaired update  stays at e5
+Credit loop                  2 x ceil((T + D + 1) / 2) = 28 beats for        The voxel stream's full rate
+                             T = 23 and D = 4
 West-to-east in a strip      1.5 ns of buffered wire                         Each transfer has its own register stage
 Bundle into a slice          7.81 ns less uncertainty                        One copy a slice, at its west pins
 Crossings                    3.5 ns, bit-to-bit spread 0.8 ns                Requirements, the project's Gray bus report
@@ -667,7 +875,8 @@ Cells                        24,000 a slice, 32,000 in the top               Req
 Elastic buffer               16 = 9 + 1 + 3 + 3 words                        Nine core cycles of hold after a full-skew
                                                                              line start
 Throughput                   4 pixels in every core cycle in which input     The bench prints ``FIGURE mpixel_per_s``
-                             waits
+                             waits, and no loss at pitch 2 x 2, SPLIT = 0,
+                             1,024-pixel lines at the full lane rate
 ===========================  ==============================================  ===============================================
 
 The throughput figure is the number of pixels the weight unit accepts,
@@ -699,15 +908,3 @@ widths, weights and the 512-cycle clear. With an SRAM model that returns new
 data on a same-edge read and write, a missing ``WR3`` compare passes every
 data check, so the slice's collision assertion is required, not optional.
 ``make model`` takes about 40 s.
-
-
-Open limitations
-================
-
-At a grid pitch of two pixels in both directions, with SPLIT = 0 (512
-columns) and the full lane rate, the block is not lossless. A grid row then
-has 2 x 1,024 = 2,048 pixels, which arrive in 614 core cycles, against 512
-cycles of pixel groups and 256 retire steps, 768 cycles of work. The shortest
-lossless period is 5,120 pixels, and the bench's beyond-limit run
-(``test=pitch2_beyond``) shows the loss, which is counted in
-``DROPPED_LINES``. This is not fixed in this release.
