@@ -116,10 +116,7 @@ VIEW_DIR := build/handoff
 VIEW_WORK := build/handoff_work
 VIEW_LEVELS := vrs_slice lualaba_vrs
 VIEW_MODES := func shift
-RC_RULES_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-rc_rules_slow := $(RC_RULES_DIR)/ihp-sg13g2.max.magic.rules
-rc_rules_typ := $(RC_RULES_DIR)/ihp-sg13g2.nom.magic.rules
-rc_rules_fast := $(RC_RULES_DIR)/ihp-sg13g2.min.magic.rules
+RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 corner_libs_slow := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 corner_libs_typ := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -167,7 +164,7 @@ endef
 define corner_views
 $(VIEW_WORK)/$(1)_$(2)_$(3).hash: FORCE $(call view_scripts,$(1)) flow/layout/timing_model.tcl \
   $(wildcard flow/constraints/$(1)_*.sdc) /opt/signoff/sdc.tcl $(corner_libs_$(3)) \
-  $(if $(filter func,$(2)),$(rc_rules_$(3)),$(VIEW_DIR)/$(1)/$(1)_$(3).spef) \
+  $(if $(filter func,$(2)),$(RC_RULES),$(VIEW_DIR)/$(1)/$(1)_$(3).spef) \
   $(if $(filter lualaba_vrs,$(1)),$(VIEW_DIR)/vrs_slice/vrs_slice_$(2)_$(3).lib)
 	$$(call view_stamp,laypnr -version,$(call view_layout,$(1)))
 $(if $(filter func,$(2)),$(VIEW_DIR)/$(1)/$(1)_$(3).spef) $(VIEW_DIR)/$(1)/$(1)_$(2)_$(3).lib &: $(VIEW_WORK)/$(1)_$(2)_$(3).hash
