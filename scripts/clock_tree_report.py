@@ -50,10 +50,10 @@ def main():
             print(f"clock: {level} from stage {stages[level]}", flush=True)
         rows = {}
         for level, layout_dir in layouts.items():
-            spef_file = corner_sessions.parasitics(layout_dir, stages[level])
             jobs = [{"name": f"{level} {corner}", "output": arguments.out_dir / f"{level}_{corner}.csv",
                      "environment": {"DESIGN": level, "CORNER": corner,
-                                     "DEF_FILE": str(layout_dir / f"{stages[level]}.def"), "SPEF_FILE": spef_file,
+                                     "DEF_FILE": str(layout_dir / f"{stages[level]}.def"),
+                                     "SPEF_FILE": corner_sessions.parasitics(layout_dir, stages[level], corner),
                                      "SLICE_LAYOUT_DIR": str(arguments.slice_layout_dir)}}
                     for corner in CORNERS]
             rows.update(corner_sessions.run(root / "scripts/clock_tree_timing.tcl", jobs, arguments.timeout))
@@ -134,9 +134,9 @@ def main():
         "slice's clock pin to its latency in the slice, so the slice's clock input slew is the one of its own run.",
     ]
     for level, layout_dir in layouts.items():
-        spef_file = corner_sessions.parasitics(layout_dir, stages[level])
-        lines.append(f"Parasitics of {level}: " + (f"extracted ({spef_file})." if spef_file
-                                                    else "estimated from the placement."))
+        spef_files = [corner_sessions.parasitics(layout_dir, stages[level], corner) for corner in CORNERS]
+        lines.append(f"Parasitics of {level}: " + (f"extracted for each corner ({', '.join(spef_files)})."
+                                                    if all(spef_files) else "estimated from the placement."))
     lines.append("")
     lines += corner_sessions.table(header, table) + [""]
     for corner in CORNERS:

@@ -21,10 +21,15 @@ def choose_stage(layout_dir, stages=STAGES, stage=None):
     raise SessionError(f"no DEF of {', '.join([stage] if stage else stages)} in {layout_dir}")
 
 
-def parasitics(layout_dir, stage):
-    """The extracted parasitics of a final layout, else none, for an estimate from the placement."""
-    spef = Path(layout_dir) / f"{stage}.spef"
-    return str(spef) if stage == "final" and spef.exists() else ""
+def parasitics(layout_dir, stage, corner):
+    """The parasitics of a final layout extracted for one corner, else none, for an estimate from the placement."""
+    if stage != "final":
+        return ""
+    design = Path(layout_dir).resolve().parent.name
+    spef = Path(layout_dir) / f"{design}_{corner}.spef"
+    if not spef.exists():
+        raise SessionError(f"no {spef}; the layout's timing views extract each corner")
+    return str(spef)
 
 
 def run(script, jobs, timeout):

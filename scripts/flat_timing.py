@@ -15,9 +15,9 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 FIELDS = ("mode", "corner", "setup_slack", "hold_slack", "setup_violations", "hold_violations", "start", "end",
           "unannotated", "unloaded", "drivers")
-PARASITICS_NOTE = ("Each level has one parasitics file, extracted once with the flow platform's single set of "
-                   "extraction rules. The top's file and the slice's file (read once for each of u_slice0 to "
-                   "u_slice3) are used unchanged at both corners, so only the cells and SRAMs change with the corner.")
+PARASITICS_NOTE = ("Each level's parasitics are extracted for each corner with the kit's RC rules, maximum at the slow "
+                   "corner and minimum at the fast one. The slice's file of a corner is read once for each of "
+                   "u_slice0 to u_slice3.")
 
 
 def parse_result(path):

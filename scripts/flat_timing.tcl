@@ -17,8 +17,8 @@ proc stop {message} {
 # Check every input before the long reads
 set slice_netlist [file join $build_dir vrs_slice layout final.v]
 set top_netlist [file join $build_dir lualaba_vrs layout final.v]
-set slice_spef [file join $build_dir vrs_slice layout final.spef]
-set top_spef [file join $build_dir lualaba_vrs layout final.spef]
+set slice_spef [file join $build_dir vrs_slice layout vrs_slice_$corner.spef]
+set top_spef [file join $build_dir lualaba_vrs layout lualaba_vrs_$corner.spef]
 set sdc_file [file join $constraints_dir lualaba_vrs_$mode.sdc]
 foreach file [list $cell_lib($corner) $sram_lib($corner) $slice_netlist $top_netlist $slice_spef $top_spef $sdc_file] {
   if {![file readable $file]} {

@@ -99,10 +99,11 @@ def main():
         def_file = arguments.def_file or arguments.layout_dir / f"{stage}.def"
         if not def_file.exists():
             raise SessionError(f"no {def_file}")
-        spef_file = "" if arguments.def_file else corner_sessions.parasitics(arguments.layout_dir, stage)
+        spef_files = {corner: "" if arguments.def_file else corner_sessions.parasitics(arguments.layout_dir, stage, corner)
+                      for corner in CORNERS}
         clocks = "propagated" if stage in corner_sessions.TREE_STAGES else "ideal"
         jobs = [{"name": corner, "output": arguments.out_dir / f"{corner}.csv",
-                 "environment": {"CORNER": corner, "DEF_FILE": str(def_file), "SPEF_FILE": spef_file,
+                 "environment": {"CORNER": corner, "DEF_FILE": str(def_file), "SPEF_FILE": spef_files[corner],
                                  "CLOCKS": clocks, "SLICE_LAYOUT_DIR": str(arguments.slice_layout_dir)}}
                 for corner in CORNERS]
         rows = corner_sessions.run(root / "scripts/gray_bus_timing.tcl", jobs, arguments.timeout)
@@ -112,7 +113,8 @@ def main():
         return 1
 
     # Tabulate each bus against its limits
-    parasitics = f"extracted ({spef_file})" if spef_file else "estimated from the placement"
+    parasitics = (f"extracted for each corner ({', '.join(spef_files.values())})" if all(spef_files.values())
+                  else "estimated from the placement")
     lines = [
         "Gray pointer buses",
         "",

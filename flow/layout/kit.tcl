@@ -15,6 +15,12 @@ set sram_clock_pins {A_CLK B_CLK}
 set wire_rc_script [file join $platform_dir setRC.tcl]
 set extraction_rules [file join $platform_dir IHP_rcx_patterns.rules]
 
+# Corner spread of the wires, capacitance and resistance over nominal, from the kit's minimum and maximum rule sets
+# (total capacitance of the routed slice 394.5, 443.8 and 494.2 pF; Metal1 sheet resistance 0.537, 0.694 and 0.852)
+set rc_corner_scale(slow) {1.114 1.227}
+set rc_corner_scale(typ) {1.0 1.0}
+set rc_corner_scale(fast) {0.889 0.773}
+
 # Liberty by corner
 set cell_lib(slow) [file join $kit_dir sg13g2_stdcell lib sg13g2_stdcell_slow_1p08V_125C.lib]
 set cell_lib(typ) [file join $kit_dir sg13g2_stdcell lib sg13g2_stdcell_typ_1p20V_25C.lib]

@@ -39,18 +39,26 @@ foreach path [glob [file join [file dirname $::env(SDC_FILE)] *.sdc]] {
 set ::clock_tree_built 1
 open_stage $abstract_source [file join $sdc_dir ${design}_$mode.sdc]
 
-# Extract the wires with the kit's rules of this corner: maximum RC at slow, nominal at typical, minimum at fast.
-# A session of another mode reads the same corner's extraction instead.
+# Extract the wires for this corner
+# The kit's minimum, nominal and maximum rule sets count coupling differently from the calibrated set that the flow
+# uses, and give about 2.6 times its capacitance. Their spread is kept instead: each corner's capacitance and
+# resistance units are scaled by the kit's maximum or minimum over nominal.
 if {[info exists ::env(SPEF_FILE)]} {
   set spef_file [file normalize $::env(SPEF_FILE)]
 } else {
-  set rc_rules [dict create slow max typ nom fast min]
-  set rules_file [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx \
-    ihp-sg13g2.[dict get $rc_rules $corner].magic.rules]
-  extract_parasitics -ext_model_file $rules_file
+  extract_parasitics -ext_model_file $extraction_rules
   set spef_file [file join $view_dir ${design}_$corner.spef]
   write_spef $spef_file
-  puts "parasitics $spef_file"
+  lassign $rc_corner_scale($corner) capacitance_scale resistance_scale
+  set spef [open $spef_file]
+  set text [read $spef]
+  close $spef
+  regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $capacitance_scale PF" text
+  regsub -line {^\*R_UNIT 1 OHM$} $text "*R_UNIT $resistance_scale OHM" text
+  set spef [open $spef_file w]
+  puts -nonewline $spef $text
+  close $spef
+  puts "parasitics $spef_file, capacitance x $capacitance_scale, resistance x $resistance_scale"
 }
 
 # Leave the derates to the parent, which applies its own to the model's arcs
