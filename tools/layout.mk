@@ -85,18 +85,20 @@ layout-check: build/vrs_slice/layout/6_place.odb build/lualaba_vrs/layout/6_plac
 	$(call layout_env,vrs_slice) openroad -no_splash -exit flow/check_floorplan.tcl
 	$(call layout_env,lualaba_vrs) openroad -no_splash -exit flow/check_floorplan.tcl
 
-# The check must reject a slice with a flipped SRAM and a pin on the wrong side
-BAD_CASE := build/vrs_slice/layout/bad_floorplan.def
-layout-check-bad: build/vrs_slice/layout/6_place.odb tests/cases/bad_floorplan/make_bad_floorplan.tcl
-	@$(call layout_env,vrs_slice) BAD_DEF=$(BAD_CASE) openroad -no_splash -exit tests/cases/bad_floorplan/make_bad_floorplan.tcl \
-	  > build/vrs_slice/layout/bad_floorplan.log 2>&1 || { tail -20 build/vrs_slice/layout/bad_floorplan.log; exit 1; }
-	@grep -E "^(flipped|moved)" build/vrs_slice/layout/bad_floorplan.log
-	@if $(call layout_env,vrs_slice) CHECK_DEF=$(BAD_CASE) openroad -no_splash -exit flow/check_floorplan.tcl \
-	  > build/vrs_slice/layout/check_bad.log 2>&1; then \
-	  echo "the check passed a bad floorplan"; exit 1; \
-	else \
-	  grep "^FAIL" build/vrs_slice/layout/check_bad.log; echo "the check rejected the bad floorplan"; \
-	fi
+# The check must reject a slice with a flipped SRAM and a pin on the wrong side, and a top with a wide die, a north
+# pin over the west band and the register port's cells outside the north band
+layout-check-bad: build/vrs_slice/layout/6_place.odb build/lualaba_vrs/layout/6_place.odb tests/cases/bad_floorplan/make_bad_floorplan.tcl
+	@for level in vrs_slice lualaba_vrs; do \
+	  bad=build/$$level/layout/bad_floorplan.def; \
+	  $(call layout_env,$$level) BAD_DEF=$$bad openroad -no_splash -exit tests/cases/bad_floorplan/make_bad_floorplan.tcl \
+	    > build/$$level/layout/bad_floorplan.log 2>&1 || { tail -20 build/$$level/layout/bad_floorplan.log; exit 1; }; \
+	  grep -E "^(flipped|moved|widened)" build/$$level/layout/bad_floorplan.log; \
+	  if $(call layout_env,$$level) CHECK_DEF=$$bad openroad -no_splash -exit flow/check_floorplan.tcl \
+	    > build/$$level/layout/check_bad.log 2>&1; then \
+	    echo "the check passed a bad floorplan of $$level"; exit 1; \
+	  fi; \
+	  grep "^FAIL" build/$$level/layout/check_bad.log; echo "the check rejected the bad floorplan of $$level"; \
+	done
 
 # Abstract and timing models of the top, for the hand-off
 TOP_LAYOUT := build/lualaba_vrs/layout
