@@ -719,96 +719,94 @@ slice's ``shift`` constraints the clock on its ``core_clk`` port is named
 Floorplan
 =========
 
-All areas and die sizes in this section are estimates from kit cell areas
-and the estimated cell counts. They are replaced by the first synthesis
-results, and the outline is fixed from them at RTL freeze.
+The block is a landscape rectangle of 1.5:1, long side east-west. The data
+flows west to east and the floorplan follows it. Four slice strips are
+stacked north to south, ``u_slice0`` in the north, with 40 um channels
+between them. Top logic stands in four bands around the stack:
 
-The block is a landscape rectangle. A west band of top logic holds the lane
-receivers, elastic buffers, deskew, unpack, sweep tracker, weight unit and
-registers. Four slice strips are stacked north to south east of it, from
-``u_slice0`` in the north to ``u_slice3`` in the south, with channels between
-them. An east band holds the normalizer.
+=========  ===========================================  =====================================================
+Band       Place                                        Modules
+=========  ===========================================  =====================================================
+West       Full height, west of the stack               Lane receivers, elastic buffers, deskew, unpack,
+                                                        weight unit, reset synchronizers
+North      Above the stack, from the west band east     ``u_regs`` and ``u_sweep`` (with the ``stage_pos``
+                                                        registers), under their pins
+Northeast  The north band east of its own modules       The normalizer's output stage (FIFO, skid, beat
+                                                        registers), beside the voxel stream pins
+East       East of the stack, up to the north band      The normalizer's divider lanes and the registers that
+                                                        take each slice's retire records
+=========  ===========================================  =====================================================
 
-Under full scan every register is an ``sg13g2_sdfrbpq_1`` of 63.5 um2 and
-gates take 7 to 18 um2. With the clock tree and repair buffers, which add 15
-to 20%, a cell averages about 16 um2. The sizes follow from that:
+Each divider lane stands beside its own slice, so only the quotients, half
+as many wires as the retire records, run up the east band to the output
+stage. The placer gets each band as a fence and takes the fences down after
+timing-driven placement, because repair buffers and the clock tree need rows
+in every band. Normalizer cells that no module pattern names follow most of
+their neighbours.
 
-=====================  ==================================================  =============
-Quantity               Derivation                                          Estimate
-=====================  ==================================================  =============
-SRAMs of a slice       4 x 685.5 um x 219.8 um                             0.603 mm2
-Cells of a slice       24,000 x 16 um2                                     0.384 mm2
-Slice area             (0.384 + 0.603) mm2 at 62% utilization              1.59 mm2
-Strip width            4 x 685.5 um + 3 gaps of 80 um, with edge margins   3.0 mm
-Strip height           1.59 mm2 / 3.0 mm                                   0.53 mm
-Logic band of a slice  0.53 mm - 0.22 mm of SRAM row                       0.31 mm
-Die width              350 um west band + 3.0 mm + 150 um east band        3.5 mm
-Die height             4 x 0.53 mm + 3 channels of 60 um, with margins     2.4 mm
-Die area               3.5 mm x 2.4 mm, aspect 1.46:1                      8.4 mm2
-Top cells              32,000 x 16 um2 in 1.2 mm2 of bands                 43% density
-=====================  ==================================================  =============
+You size the die from the synthesized netlist, by query, each register
+counted at its scan twin's 63.5 um2. Each band needs its cell area x 1.12
+(placement buffers) / 0.62 of rows. The stack fixes the width of the middle
+and the height up to the north band. The west band is as wide as its rows
+need over the full height, and the east band as wide as its rows need up to
+the north band. The die is then the smallest of 1.5:1 whose north band holds
+the north and northeast modules. Here the east band fixes the width, so the
+north band has rows to spare, which are shared between its two parts in
+proportion to their areas. The figures below are from the netlist of the
+last full build, placed in this floorplan (run ``layout-north-band``):
 
-The first synthesis and the first layout replace these estimates (runs
-``synthesis-first``, ``layout-first-slice`` and ``layout-first-top``):
+=========================  ==============================  ==================
+Quantity                   Derivation                      Value
+=========================  ==============================  ==================
+Slice                      SRAM row, 62% utilization       2806.08 x 487.62 um
+Stack                      4 x 487.62 + 3 x 40 um          2070.48 um tall
+West band cells            measured                        0.598 mm2
+North band cells           measured                        0.093 mm2
+Northeast cells            measured                        0.057 mm2
+East band cells            measured                        0.134 mm2
+West band                  1.080 mm2 / 2271.8 um           475.5 um wide
+East band                  0.242 mm2 / 2080.5 um, on the   117.9 um wide
+                           die's row and site grid
+Die width                  bands, stack, halos, margins    3419.04 um
+Die height                 width / 1.5                     2279.34 um
+North band                 height less stack and margins   191.3 um tall
+Die                        3419.04 x 2279.34 um            7.79 mm2, 1.500:1
+=========================  ==============================  ==================
 
-=====================  =======================  ===========================
-Quantity               Estimate                 First layout
-=====================  =======================  ===========================
-Cells of a slice       24,000                   15,110 synthesized, 18,881
-                                                routed
-Slice outline          3.0 mm x 0.53 mm         2.792 mm x 0.491 mm, SRAMs
-                                                abutting, 62.1% utilization
-Top cells              32,000                   43,855 synthesized, 52,830
-                                                routed
-West and east bands    350 um and 150 um        587 um and 169 um
-Channels               at most 60 um            40 um
-Die                    3.5 mm x 2.4 mm,         3.548 mm x 2.166 mm,
-                       8.4 mm2, 1.46:1          7.69 mm2, 1.64:1
-=====================  =======================  ===========================
+About 2,000 more scan registers in the normalizer (0.127 mm2) give a
+3515.52 x 2343.60 um die (8.24 mm2, east band 227 um) if they join the
+divider lanes in the east band, and leave the die as it is if they join the
+output stage, because the north band has the rows to spare.
 
-The slice came out smaller than estimated, so no gap between its SRAMs is
-needed to reach 62%, and the strip is 2.79 mm wide. The top came out larger,
-which widens the west band and pushes the die to 1.64:1. The outline is set
-at RTL freeze, and until then the aspect ratio is an open item.
+Inside a slice the four SRAMs stand in one row along the north edge, 4.8 um
+apart, in orientation R0 with their pins facing south into the logic band.
+The slice's 62% counts its SRAMs, so the logic band holds cells at only 32%
+of its area, and placement at a target density of 0.55 leaves its southeast
+end empty. Each bank's logic sits between the bundle's sums at the west end
+and its own SRAM, up to 560 um west of the macro's middle, because the
+e1 to e2 stage carries the sums across the strip and multiplies them in one
+cycle. Fencing each bank under its own SRAM placed the slice at -0.72 ns
+(sums to bank 3's addend), and an even spread at -0.67 ns, against -0.10 ns
+as it is, so the placement is kept. The read registers stay within 32 um of
+their SRAM pins on average.
 
-Slice utilization counts standard cells and macros over the slice's core.
-With the macros abutting, the strip would be 2.79 mm wide and 0.57 mm tall
-and the die only 1.3:1, so the macros are spaced up to 80 um apart with bank
-logic in the gaps. The die is larger than the requirements' estimate of
-6.5 mm2 because the scan flip-flops are large.
-
-Inside a slice the four SRAMs stand in one row along the north edge, in
-orientation R0 with their pins facing south into the logic band, and each
-bank's logic sits under its macro, bank 0 in the west. The input register,
-column select and pixel sums sit at the west end and the retire collector at
-the east end. Every west-to-east transfer in the strip has its own register
-stage.
-
-The channels between slices are at most 60 um wide. No top-level signal
-crosses a slice, so every wire between the bands runs in a channel. The
-middle channel, between ``u_slice1`` and ``u_slice2``, carries the clock and
-reset branches to the east band, the credit return and the east band's scan
-segments.
+No top-level signal crosses a slice, so every wire between the bands runs
+in a channel, in the north band or in the east band.
 
 =====  ==================================================================
 Side   Pins
 =====  ==================================================================
-West   Lanes 0 to 3 from north to south (``rx_clkN``, ``rx_rst_nN``,
-       ``rx_dataN``), with ``core_clk`` and ``core_rst_n`` at the south
-       end
-North  Register port, ``stage_pos`` and ``sweep_pulse``, above the west
-       band
-East   ``vox_data``, ``vox_valid`` and ``vox_ready``
+West   Lanes 0 to 3 from north to south, ``core_rst_n``, and ``core_clk``
+       20 um from the southwest corner
+North  Register port, ``stage_pos`` and ``sweep_pulse``, over the north
+       band's own modules
+East   ``vox_data``, ``vox_valid`` and ``vox_ready``, beside the north band
 South  ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and
        ``scan_out``, below the west band
 =====  ==================================================================
 
-About 170 pins fit the west edge at 14 um and 108 fit 350 um of the north
-edge at 3.2 um.
-
-A slice takes its clock, reset, bundle, configuration, status outputs and
-scan ports on its west edge, about 210 pins in 0.53 mm, and sends its retire
-outputs out of its east edge.
+A slice takes its clock, reset, bundle, configuration and scan on its west
+edge and sends its retire and status outputs out of its east edge.
 
 
 Power
@@ -830,10 +828,19 @@ Clock tree
 ==========
 
 ``core_clk`` enters at the southwest corner. Its tree runs up the west band
-to the four slice clock pins and the west band's registers, and crosses to
-the east band through the middle channel. The top balances its own sinks
-against the latency in each slice's timing view. Insertion stays under
-5.1 ns, and skew under 0.5 ns within a slice and 0.8 ns across the block.
+to the four slice clock pins and the west band's registers, crosses to the
+east band through the channels, and branches east along the north band from
+the top of the west trunk. The top balances its own sinks against the
+latency in each slice's timing view. Insertion stays under 5.1 ns, and skew
+under 0.5 ns within a slice and 0.8 ns across the block.
+
+The port budgets count from the mean clock arrival at the port registers, so
+every ``core_clk`` port register must sit within 300 ps of that mean,
+including those of the north band, which stand up to 2.3 mm from the clock
+pin. After the clock tree of run ``layout-north-band`` the 238 port
+registers arrive at 2.885 ns on average at slow. The north band's register
+port and ``stage_pos`` registers lie 12 ps below to 4 ps above the mean and
+the voxel stream's 11 ps below to 28 ps above.
 
 Within a slice the tree runs along the strip. Each SRAM's ``A_CLK`` is tapped
 0.2 to 0.3 ns ahead of its ``RD`` flip-flops, from a branch shared with them.
@@ -843,8 +850,7 @@ is negative and enable setup is about 0.45 ns, and it eases their hold.
 ``B_DIN`` hold (1.03 ns at slow) still needs delay on the ``WR`` paths.
 
 Each lane's tree stays inside its receiver, with insertion under 2.7 ns and
-skew under 0.5 ns. Port registers sit within 300 ps of the mean clock arrival
-of their port group, because the port budgets count from that mean.
+skew under 0.5 ns.
 
 
 Budgets

@@ -11,8 +11,9 @@ source [file join $flow_dir settings_$design.tcl]
 set target_utilization 0.62
 set utilization_tolerance 0.03
 set max_channel 60.0
-set min_aspect 1.3
-set max_aspect 1.7
+set min_aspect 1.45
+set max_aspect 1.55
+set band_outside_share 0.01
 set signal_top_layer Metal5
 set supply_top_layer(vrs_slice) TopMetal1
 set supply_top_layer(lualaba_vrs) TopMetal2
@@ -160,7 +161,59 @@ if {$design eq "vrs_slice"} {
       [expr {[$box xMax] + round($slice_halo * 1000)}] [expr {[$box yMax] + round($slice_halo * 1000)}]]
   }
   set aspect [expr {double([$die dx]) / [$die dy]}]
-  result [expr {$aspect >= $min_aspect && $aspect <= $max_aspect}] aspect [format "die %.0f x %.0f um, %.2f:1" [um [$die dx]] [um [$die dy]] $aspect]
+  result [expr {$aspect >= $min_aspect && $aspect <= $max_aspect}] aspect [format "die %.0f x %.0f um, %.3f:1" [um [$die dx]] [um [$die dy]] $aspect]
+
+  # Check that the cells of each band's modules stand in their band around the stack. Cells that the flow adds have
+  # no module and stand where they serve. Repair and legalization move a few cells after the fences come down, so a
+  # small share may stand outside.
+  set stack_left [$die xMax]
+  set stack_right 0
+  set stack_top 0
+  foreach entry $slices {
+    set box [[lindex $entry 2] getBBox]
+    set stack_left [expr {min($stack_left, [$box xMin])}]
+    set stack_right [expr {max($stack_right, [$box xMax])}]
+    set stack_top [expr {max($stack_top, [$box yMax])}]
+  }
+  set band_boxes [list \
+    west [list [$die xMin] [$die yMin] $stack_left [$die yMax]] \
+    north [list $stack_left $stack_top [$die xMax] [$die yMax]] \
+    northeast [list $stack_left $stack_top [$die xMax] [$die yMax]] \
+    east [list $stack_right [$die yMin] [$die xMax] [$die yMax]]]
+  foreach {band box} $band_boxes {
+    set members 0
+    set outside 0
+    foreach inst $cells {
+      set name [$inst getName]
+      set matched ""
+      foreach other $band_order {
+        foreach pattern [set ${other}_band_modules] {
+          if {$matched eq "" && [string match $pattern $name]} {
+            set matched $other
+          }
+        }
+      }
+      if {$matched eq "" && [string first . $name] > 0} {
+        set matched west
+        foreach pattern $split_modules {
+          if {[string match $pattern $name]} {
+            set matched ""
+          }
+        }
+      }
+      if {$matched ne $band} {
+        continue
+      }
+      incr members
+      set cell_box [$inst getBBox]
+      lassign $box x0 y0 x1 y1
+      if {[$cell_box xMin] < $x0 || [$cell_box yMin] < $y0 || [$cell_box xMax] > $x1 || [$cell_box yMax] > $y1} {
+        incr outside
+      }
+    }
+    result [expr {$members > 0 && $outside <= $band_outside_share * $members}] band \
+      "$band band: $outside of $members cells outside it"
+  }
 }
 
 # Check that keep-outs hold no cells
@@ -217,6 +270,16 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {[llength $wrong] == 0}] pin_sides "$counted interface pins, [llength $wrong] misplaced [lrange $wrong 0 4]"
 if {$design eq "lualaba_vrs"} {
+  set west_of_band {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern [dict get $interface_sides(lualaba_vrs) north] {
+      if {[string match $pattern [$bterm getName]] && [[[lindex [$bterm getBPins] 0] getBBox] xMin] < $stack_left} {
+        lappend west_of_band [$bterm getName]
+      }
+    }
+  }
+  result [expr {[llength $west_of_band] == 0}] north_pins \
+    "[llength $west_of_band] north pins west of the north band [lrange $west_of_band 0 4]"
   set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
   set distance [um [expr {max([$box xMin], [$box yMin])}]]
   result [expr {$distance <= $clock_corner_distance}] clock_pin [format "core_clk %.1f um from the southwest corner" $distance]

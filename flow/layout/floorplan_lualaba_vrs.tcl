@@ -1,4 +1,4 @@
-# Top outline and slice stack
+# Top outline, slice stack and bands
 
 # Find the slices, north to south by name
 set slices {}
@@ -8,54 +8,109 @@ foreach inst [$block getInsts] {
   }
 }
 set slices [lsort -dictionary $slices]
-if {[llength $slices] == 0} {
-  error "no instance of $slice_master"
+if {[llength $slices] != $slice_count} {
+  error "[llength $slices] instances of $slice_master, not $slice_count"
 }
 set slice [$db findMaster $slice_master]
 set slice_width [microns [$slice getWidth]]
 set slice_height [microns [$slice getHeight]]
 
 # Split the cell area between the bands by module
-set east_area 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
+proc band_of {name} {
+  foreach band $::band_order {
+    foreach pattern [set ::${band}_band_modules] {
+      if {[string match $pattern $name]} {
+        return $band
+      }
+    }
   }
-  foreach pattern $east_band_modules {
-    if {[string match $pattern [$inst getName]]} {
-      set east_area [expr {$east_area + [scan_area [$inst getMaster]]}]
-      break
+  foreach pattern $::split_modules {
+    if {[string match $pattern $name]} {
+      return ""
+    }
+  }
+  return west
+}
+set bands [concat west $band_order]
+set unassigned {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set band_name([$inst getName]) [band_of [$inst getName]]
+    if {$band_name([$inst getName]) eq ""} {
+      lappend unassigned $inst
     }
   }
 }
-set west_area [expr {$cell_area - $east_area}]
 
-# Size the die: the stack sets the height, the area of each band its width
-set stack_height [expr {[llength $slices] * $slice_height + ([llength $slices] - 1) * $slice_channel}]
-set die_height [expr {$stack_height + 2 * $slice_stack_margin}]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
-set band_height [expr {$die_height - 2 * $core_margin_y}]
-set west_band_width [expr {max($west_band_width, $west_area * $place_growth / $band_utilization / $band_height + $core_margin_x + $slice_halo)}]
-set east_band_width [expr {max($east_band_width, $east_area * $place_growth / $band_utilization / $band_height + $core_margin_x + $slice_halo)}]
-set west_band_width [expr {ceil($west_band_width / $site_width) * $site_width}]
-set die_width [expr {$west_band_width + $slice_width + $east_band_width}]
-set die_width [expr {ceil($die_width / $site_width) * $site_width}]
-puts [format "bands: west %.0f um for %.0f um2, east %.0f um for %.0f um2" $west_band_width $west_area $east_band_width $east_area]
-puts [format "outline: die %.2f x %.2f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+# Give the other cells of a split module the band of most of their neighbours, over a few passes
+for {set pass 0} {$pass < 4 && [llength $unassigned] > 0} {incr pass} {
+  set still {}
+  foreach inst $unassigned {
+    array unset votes
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {[info exists band_name($other_name)] && $band_name($other_name) ne ""} {
+          incr votes($band_name($other_name))
+        }
+      }
+    }
+    set best ""
+    foreach band [array names votes] {
+      if {$best eq "" || $votes($band) > $votes($best)} {
+        set best $band
+      }
+    }
+    if {$best eq ""} {
+      lappend still $inst
+    } else {
+      set band_name([$inst getName]) $best
+    }
+  }
+  set unassigned $still
+}
+foreach inst $unassigned {
+  set band_name([$inst getName]) [lindex $band_order 0]
+}
+foreach band $bands {
+  set band_area($band) 0.0
+}
+foreach name [array names band_name] {
+  set band $band_name($name)
+  set band_area($band) [expr {$band_area($band) + [scan_area [[$block findInst $name] getMaster]]}]
+}
+set area_factor [expr {$place_growth / $band_utilization}]
+foreach band $bands {
+  set band_need($band) [expr {$band_area($band) * $area_factor}]
+  puts [format "bands: %s %.0f um2 of cells, %.0f um2 of rows" $band $band_area($band) $band_need($band)]
+}
+
+# Size the die around the stack
+set outline [size_outline $band_need(west) $band_need(north) $band_need(northeast) $band_need(east)]
+dict with outline {}
+set die_width $width
+set die_height $height
+set core_right [expr {$die_width - $core_margin_x}]
+set core_top [expr {$die_height - $core_margin_y}]
+puts [format "outline: die %.2f x %.2f um, %.3f mm2, aspect %.3f" $die_width $die_height \
+  [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
+puts [format "bands: west %.1f um wide, north %.1f um tall, split at x %.1f um, east %.1f um wide" \
+  [expr {$west_edge - $core_margin_x}] [expr {$core_top - $north_bottom}] $north_split [expr {$core_right - $east_edge}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
-set core [$block getCoreArea]
+  -core_area [list $core_margin_x $core_margin_y $core_right $core_top]
 
 # Stack the slices, the first at the north, each with its pins west and east
-set x [expr {round($west_band_width / $site_width) * $site_width}]
-set y [expr {$die_height - $slice_stack_margin - $slice_height}]
+set y [expr {$stack_bottom + ($slice_count - 1) * ($slice_height + $slice_channel)}]
 foreach name $slices {
-  set y_grid [expr {floor($y / 0.005) * 0.005}]
-  place_macro -macro_name $name -location [list $x $y_grid] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $stack_left $y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
-  puts [format "  %s at %.3f %.3f" $name $x $y_grid]
+  puts [format "  %s at %.3f %.3f" $name $stack_left $y]
   set y [expr {$y - $slice_channel - $slice_height}]
 }
 
@@ -64,29 +119,41 @@ cut_rows -halo_width_x $slice_halo -halo_width_y $slice_halo
 
 # Keep the channels for wires between the bands. The blockages are soft, so repair and the clock tree can still put
 # repeaters there, but the global placer does not fill them with logic.
-set stack_left [expr {$x - $slice_halo}]
-set stack_right [expr {$x + $slice_width + $slice_halo}]
-set edges [list [microns [$core yMax]]]
-foreach name $slices {
-  set box [[$block findInst $name] getBBox]
-  lappend edges [microns [$box yMax]] [microns [$box yMin]]
-}
-lappend edges [microns [$core yMin]]
-# The margins above and below the stack reach the core edge, or their outer rows fill with logic of the bands.
-set core_top [microns [$core yMax]]
-set core_bottom [microns [$core yMin]]
-foreach {top bottom} $edges {
-  set high [expr {$top == $core_top ? $top : $top - $slice_halo}]
-  set low [expr {$bottom == $core_bottom ? $bottom : $bottom + $slice_halo}]
-  if {$high - $low > 0} {
-    create_blockage -soft -region [list $stack_left $low $stack_right $high]
-  }
+set stack_right [expr {$stack_left + $slice_width}]
+foreach upper [lrange $slices 0 end-1] lower [lrange $slices 1 end] {
+  set high [expr {[microns [[[$block findInst $upper] getBBox] yMin]] - $slice_halo}]
+  set low [expr {[microns [[[$block findInst $lower] getBBox] yMax]] + $slice_halo}]
+  create_blockage -soft -region [list [expr {$stack_left - $slice_halo}] $low [expr {$stack_right + $slice_halo}] $high]
 }
 
-# Give each interface its edge, and the clock the southwest corner
+# Fence the bands. Placement takes the fences down once the cells stand in them.
+proc fence_box {region x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+foreach band $bands {
+  set region($band) [odb::dbRegion_create $block ${band}_band]
+  set group($band) [odb::dbGroup_create $region($band) ${band}_band]
+}
+fence_box $region(west) $core_margin_x $core_margin_y $west_edge $core_top
+fence_box $region(north) $west_edge $north_bottom $north_split $core_top
+fence_box $region(northeast) $north_split $north_bottom $core_right $core_top
+fence_box $region(east) $east_edge $core_margin_y $core_right $north_bottom
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    $group($band_name([$inst getName])) addInst $inst
+  }
+}
+foreach band $bands {
+  puts "fence: [llength [$group($band) getInsts]] cells in the $band band"
+}
+
+# Give each interface its edge, the north pins over the north band's own modules, the voxel stream beside the
+# northeast band, and the clock the southwest corner
 set pin_regions [list \
   west "left:[expr {$core_clock_pin_offset + 10}]-$die_height" \
-  north "top:0-$west_band_width" \
-  east "right:0-$die_height" \
-  south "bottom:[expr {$core_clock_pin_offset + 10}]-$west_band_width"]
+  north "top:$stack_left-$north_split" \
+  east "right:$north_bottom-$die_height" \
+  south "bottom:[expr {$core_clock_pin_offset + 10}]-$west_edge"]
 set fixed_pins [list core_clk [list 0 $core_clock_pin_offset]]

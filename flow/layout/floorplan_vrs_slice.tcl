@@ -16,30 +16,15 @@ set sram_width [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
 
 # Size the core: the SRAM row sets the width, the utilization the height
-proc slice_size {gap} {
-  set width [expr {$::sram_count * $::sram_width + ($::sram_count - 1) * $gap + 2 * $::sram_end_margin}]
-  set width [expr {ceil($width / $::site_width) * $::site_width}]
-  set height [expr {($::cell_area * $::place_growth + $::macro_area) / $::utilization / $width}]
-  set height [expr {ceil($height / $::row_height) * $::row_height}]
-  return [list $width $height]
-}
-
-# Widen the gaps between SRAMs only as far as the top's die stays within its aspect ratio
 set sram_count [llength $srams]
-set sram_gap $sram_gap_max
-while {1} {
-  lassign [slice_size $sram_gap] core_width core_height
-  set top_width [expr {$west_band_width + $core_width + 2 * $core_margin_x + $east_band_width}]
-  set top_height [expr {$slice_count * ($core_height + 2 * $core_margin_y) + ($slice_count - 1) * $slice_channel + 2 * $slice_stack_margin}]
-  if {$top_width / $top_height <= $die_aspect || $sram_gap <= $sram_gap_min} {
-    break
-  }
-  set sram_gap [expr {max($sram_gap_min, $sram_gap - $site_width)}]
-}
+set core_width [expr {$sram_count * $sram_width + ($sram_count - 1) * $sram_gap + 2 * $sram_end_margin}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {($cell_area * $place_growth + $macro_area) / $utilization / $core_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "outline: SRAM gap %.2f um, die %.2f x %.2f um, core %.2f x %.2f um, top about %.2f:1" \
-  $sram_gap $die_width $die_height $core_width $core_height [expr {$top_width / $top_height}]]
+puts [format "outline: SRAM gap %.2f um, die %.2f x %.2f um, core %.2f x %.2f um" \
+  $sram_gap $die_width $die_height $core_width $core_height]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -7,6 +7,21 @@ open_stage 5_scan_stitch
 # Place again for timing, from the first places
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# Take the fences down once the cells stand in them. The router keeps every cell outside a fence that does not
+# hold it, even in a fence left empty, so the port buffers, tie cells, repairs and clock trees would find no rows.
+set fences 0
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  incr fences
+}
+puts "place: $fences fences taken down"
+
 # Put a buffer on every port, then repair slew, load and fanout, the scan enable among them
 estimate_parasitics -placement
 buffer_ports

@@ -16,9 +16,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Rebuild each register as its scan twin under the same name
+# Rebuild each register as its scan twin under the same name and in the same fence
 foreach inst $registers {
   set name [$inst getName]
+  set group [$inst getGroup]
   set scan_master [$db findMaster [dict get $scan_flop_map [[$inst getMaster] getName]]]
   set connections {}
   foreach iterm [$inst getITerms] {
@@ -33,6 +34,9 @@ foreach inst $registers {
     [$scan_inst findITerm $pin] connect $net
   }
   [$scan_inst findITerm SCE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
 }
 puts "scan: [llength $registers] registers swapped, enable on [$scan_enable getName]"
 

@@ -9,9 +9,19 @@ foreach corner {slow typ fast} {
 }
 
 # floorplan
-# The bands are widened beyond the outline's widths where their cells need it.
+# Each band is sized for its cells at the slices' utilization, with room for the placement stage's buffers. A cell
+# goes to the first band whose modules match it, and to the west band if none does. The normalizer is split: each
+# divider lane stands beside its slice with the registers that take that slice's records, so only quotients, half
+# as many wires as the records, run up to the output stage in the northeast corner. Its other cells follow most of
+# their neighbours.
 source [file join $flow_dir outline.tcl]
-set east_band_modules {u_normalizer.*}
+set band_order {east north northeast}
+set east_band_modules {u_normalizer.g_lane* u_normalizer.step_valid* u_normalizer.second_valid* u_normalizer.first_record*
+  u_normalizer.second_record*}
+set north_band_modules {u_regs.* u_sweep.*}
+set northeast_band_modules {u_normalizer.fifo_data* u_normalizer.skid_* u_normalizer.vox_* u_normalizer.read_pointer*
+  u_normalizer.write_pointer*}
+set split_modules {u_normalizer.*}
 set band_utilization 0.62
 set place_growth 1.12
 set slice_halo 5.0

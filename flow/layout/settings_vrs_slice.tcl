@@ -8,13 +8,11 @@ foreach corner {slow typ fast} {
 
 # floorplan
 # The placement stage adds about 5% of cell area in buffers and sizing, so the core is sized for it.
-# The SRAM gap is the widest up to sram_gap_max that keeps the top's die within its aspect ratio.
-source [file join $flow_dir outline.tcl]
+# Abutting SRAMs break the kit's NBL.c and NW.b1 spacing at their seams, so they stand 4.8 um apart. A wider gap
+# would only widen the top's channels, because the top reaches its aspect ratio with its north band.
 set utilization 0.62
 set place_growth 1.05
-set sram_gap_max 80.0
-# Abutting SRAMs break the kit's NBL.c and NW.b1 spacing at their seams, so keep them 4.8 um apart at least.
-set sram_gap_min 4.8
+set sram_gap 4.8
 set sram_end_margin 20.0
 set core_margin_x 4.8
 set core_margin_y 3.78
