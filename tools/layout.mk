@@ -10,9 +10,9 @@ SLICE_LAYOUT := build/vrs_slice/layout
 .SECONDARY: $(foreach level,vrs_slice lualaba_vrs,$(foreach stage,$(PLACE_STAGES) $(ROUTE_STAGES),build/$(level)/layout/$(stage).odb))
 
 layout: layout-slice layout-top
-layout-slice: $(SLICE_LAYOUT)/final.gds $(SLICE_LAYOUT)/final.png $(SLICE_LAYOUT)/vrs_slice.lef \
+layout-slice: $(SLICE_LAYOUT)/final.gds $(SLICE_LAYOUT)/place.png $(SLICE_LAYOUT)/final.png $(SLICE_LAYOUT)/vrs_slice.lef \
   $(foreach corner,$(CORNERS),$(SLICE_LAYOUT)/vrs_slice_$(corner).lib)
-layout-top: build/lualaba_vrs/layout/final.gds build/lualaba_vrs/layout/final.png
+layout-top: build/lualaba_vrs/layout/final.gds build/lualaba_vrs/layout/place.png build/lualaba_vrs/layout/final.png
 
 # Environment of every stage of a level
 layout_env = DESIGN=$(1) LAYOUT_DIR=build/$(1)/layout NETLIST=build/$(1)/synth.v \
@@ -69,16 +69,28 @@ $(SLICE_LAYOUT)/vrs_slice_%.lib: $(SLICE_LAYOUT)/final.odb flow/layout/timing_mo
 	@$(call layout_env,vrs_slice) CORNER=$* laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/layout/timing_model.tcl \
 	  > $(SLICE_LAYOUT)/timing_model_$*.log 2>&1 || { tail -20 $(SLICE_LAYOUT)/timing_model_$*.log; exit 1; }
 
-# Pictures of a placed and a routed level, drawn from their DEFs
+# Pictures of a placed and a routed level, drawn from their DEFs with the cells coloured by unit
 define draw_stage
 	@echo "layout $(1): picture of $(2)"
-	@$(call layout_env,$(1)) STAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout/image.tcl \
+	@klayout -zz -r flow/layout/image.py -rd design=$(1) -rd def_file=build/$(1)/layout/$(2).def -rd image_file=$@ \
+	  -rd slice_dir=$(SLICE_LAYOUT) -rd title="$(1) $(3)" \
 	  > build/$(1)/layout/image_$(2).log 2>&1 || { tail -20 build/$(1)/layout/image_$(2).log; exit 1; }
 endef
-build/%/layout/6_place.png: build/%/layout/6_place.odb flow/layout/image.tcl
-	$(call draw_stage,$*,6_place)
-build/%/layout/final.png: build/%/layout/final.odb flow/layout/image.tcl
-	$(call draw_stage,$*,final)
+build/%/layout/place.png: build/%/layout/6_place.odb flow/layout/image.py
+	$(call draw_stage,$*,6_place,placed)
+build/%/layout/final.png: build/%/layout/final.odb flow/layout/image.py
+	$(call draw_stage,$*,final,routed)
+build/lualaba_vrs/layout/place.png build/lualaba_vrs/layout/final.png: $(SLICE_LAYOUT)/vrs_slice.lef
+
+# Copy the pictures of both levels into the documents
+LAYOUT_PICTURES := $(foreach level,vrs_slice lualaba_vrs,$(foreach stage,place final,build/$(level)/layout/$(stage).png))
+.PHONY: layout-pictures
+layout-pictures: $(LAYOUT_PICTURES)
+	@for picture in $(LAYOUT_PICTURES); do \
+	  level=$$(basename $$(dirname $$(dirname $$picture))); \
+	  cp $$picture doc/images/$${level}_$$(basename $$picture); \
+	  echo "layout: copied $$picture to doc/images/$${level}_$$(basename $$picture)"; \
+	done
 
 # Floorplan and scan targets of both placed levels
 layout-check: build/vrs_slice/layout/6_place.odb build/lualaba_vrs/layout/6_place.odb
