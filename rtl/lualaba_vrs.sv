@@ -86,7 +86,12 @@ module lualaba_vrs
 
   // weight unit and bundle
   logic [SLICES-1:0]                             bc_valid;
-  logic [SLICES-1:0]                             bc_retire;
+  logic [SLICES-1:0]                             bc_pair;
+  logic [SLICES-1:0]                             bc_step_valid;
+  logic [SLICES-1:0][STEP_GROUP_BITS-1:0]        bc_step_group;
+  logic [SLICES-1:0][DEPTH_HALF_BITS-1:0]        bc_step_depth;
+  logic [SLICES-1:0]                             bc_step_row;
+  logic [SLICES-1:0]                             bc_step_parity;
   logic [SLICES-1:0][COLUMN_BITS-1:0]            bc_col;
   logic [SLICES-1:0][P*PIXEL_BITS-1:0]           bc_value;
   logic [SLICES-1:0][P*2-1:0]                    bc_dcol;
@@ -326,7 +331,12 @@ module lualaba_vrs
     .slices_ready    (slices_ready),
     .credit_return   (credit_return),
     .bc_valid        (bc_valid),
-    .bc_retire       (bc_retire),
+    .bc_pair         (bc_pair),
+    .bc_step_valid   (bc_step_valid),
+    .bc_step_group   (bc_step_group),
+    .bc_step_depth   (bc_step_depth),
+    .bc_step_row     (bc_step_row),
+    .bc_step_parity  (bc_step_parity),
     .bc_col          (bc_col),
     .bc_value        (bc_value),
     .bc_dcol         (bc_dcol),
@@ -355,7 +365,12 @@ module lualaba_vrs
     .core_rst_n     (slice_rst_n[0]),
     .slice_id       (2'd0),
     .bc_valid       (bc_valid[0]),
-    .bc_retire      (bc_retire[0]),
+    .bc_pair        (bc_pair[0]),
+    .bc_step_valid  (bc_step_valid[0]),
+    .bc_step_group  (bc_step_group[0]),
+    .bc_step_depth  (bc_step_depth[0]),
+    .bc_step_row    (bc_step_row[0]),
+    .bc_step_parity (bc_step_parity[0]),
     .bc_col         (bc_col[0]),
     .bc_value       (bc_value[0]),
     .bc_dcol        (bc_dcol[0]),
@@ -380,7 +395,12 @@ module lualaba_vrs
     .core_rst_n     (slice_rst_n[1]),
     .slice_id       (2'd1),
     .bc_valid       (bc_valid[1]),
-    .bc_retire      (bc_retire[1]),
+    .bc_pair        (bc_pair[1]),
+    .bc_step_valid  (bc_step_valid[1]),
+    .bc_step_group  (bc_step_group[1]),
+    .bc_step_depth  (bc_step_depth[1]),
+    .bc_step_row    (bc_step_row[1]),
+    .bc_step_parity (bc_step_parity[1]),
     .bc_col         (bc_col[1]),
     .bc_value       (bc_value[1]),
     .bc_dcol        (bc_dcol[1]),
@@ -405,7 +425,12 @@ module lualaba_vrs
     .core_rst_n     (slice_rst_n[2]),
     .slice_id       (2'd2),
     .bc_valid       (bc_valid[2]),
-    .bc_retire      (bc_retire[2]),
+    .bc_pair        (bc_pair[2]),
+    .bc_step_valid  (bc_step_valid[2]),
+    .bc_step_group  (bc_step_group[2]),
+    .bc_step_depth  (bc_step_depth[2]),
+    .bc_step_row    (bc_step_row[2]),
+    .bc_step_parity (bc_step_parity[2]),
     .bc_col         (bc_col[2]),
     .bc_value       (bc_value[2]),
     .bc_dcol        (bc_dcol[2]),
@@ -430,7 +455,12 @@ module lualaba_vrs
     .core_rst_n     (slice_rst_n[3]),
     .slice_id       (2'd3),
     .bc_valid       (bc_valid[3]),
-    .bc_retire      (bc_retire[3]),
+    .bc_pair        (bc_pair[3]),
+    .bc_step_valid  (bc_step_valid[3]),
+    .bc_step_group  (bc_step_group[3]),
+    .bc_step_depth  (bc_step_depth[3]),
+    .bc_step_row    (bc_step_row[3]),
+    .bc_step_parity (bc_step_parity[3]),
     .bc_col         (bc_col[3]),
     .bc_value       (bc_value[3]),
     .bc_dcol        (bc_dcol[3]),

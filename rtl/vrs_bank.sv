@@ -8,9 +8,10 @@ module vrs_bank
   input  logic                        scan_en,
   input  logic                        clearing,
   input  logic [BANK_ADDR_BITS-1:0]   clear_addr,
-  input  logic                        read,
-  input  logic                        retire,
-  input  logic [BANK_ADDR_BITS-1:0]   read_addr,
+  input  logic                        update,
+  input  logic                        step,
+  input  logic                        pair,
+  input  logic [BANK_ADDR_BITS-1:0]   addr,
   input  logic [BANK_WEIGHT_BITS-1:0] weight,
   input  logic [SUM_BITS-1:0]         pixel_sum,
   input  logic [WEIGHT_SUM_BITS:0]    weight_sum,
@@ -23,16 +24,24 @@ module vrs_bank
   localparam int WEIGHT_ADDEND_BITS = 7;
   localparam int WEIGHT_SHIFT = 20;
 
-  logic                        valid1;
-  logic                        retire1;
+  logic                        update1;
+  logic                        step1;
+  logic                        pair1;
   logic [BANK_ADDR_BITS-1:0]   addr1;
   logic [BANK_WEIGHT_BITS-1:0] weight1;
 
-  logic                          valid2;
-  logic                          retire2;
+  logic                          update2;
+  logic                          step2;
+  logic                          pair2;
   logic [BANK_ADDR_BITS-1:0]     addr2;
   logic [SUM_ADDEND_BITS-1:0]    sum_addend;
   logic [WEIGHT_ADDEND_BITS-1:0] weight_addend;
+
+  logic                          update3;
+  logic                          step3;
+  logic [BANK_ADDR_BITS-1:0]     addr3;
+  logic [SUM_ADDEND_BITS-1:0]    sum_addend3;
+  logic [WEIGHT_ADDEND_BITS-1:0] weight_addend3;
   logic [RECORD_BITS-1:0]        rd_data;
   logic [RECORD_BITS-1:0]        sram_dout;
 
@@ -47,7 +56,9 @@ module vrs_bank
   logic [RECORD_BITS-1:0]    wr3_data;
 
   logic stage1_clk;
+  logic addend_clk;
   logic stage2_clk;
+  logic stage3_clk;
   logic read_clk;
   logic write_clk;
   logic write2_clk;
@@ -57,8 +68,8 @@ module vrs_bank
   // memory, port A reads and port B writes
   vrs_sram_512x32 u_sram (
     .clk     (clk),
-    .rd_en   (read),
-    .rd_addr (read_addr),
+    .rd_en   (update1 | step1),
+    .rd_addr (addr1),
     .rd_data (sram_dout),
     .wr_en   (wr_valid),
     .wr_addr (wr_addr),
@@ -68,18 +79,20 @@ module vrs_bank
   // e1: request flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid1 <= 1'b0;
-      retire1 <= 1'b0;
+      update1 <= 1'b0;
+      step1 <= 1'b0;
+      pair1 <= 1'b0;
     end else begin
-      valid1 <= read;
-      retire1 <= read & retire;
+      update1 <= update;
+      step1 <= step;
+      pair1 <= pair;
     end
   end
 
   // e1: address and bank weight
   vrs_clock_gate u_stage1_gate (
     .clk     (clk),
-    .enable  (read),
+    .enable  (update | step | pair),
     .scan_en (scan_en),
     .gclk    (stage1_clk)
   );
@@ -89,7 +102,7 @@ module vrs_bank
       addr1 <= '0;
       weight1 <= '0;
     end else begin
-      addr1 <= read_addr;
+      addr1 <= addr;
       weight1 <= weight;
     end
   end
@@ -101,21 +114,41 @@ module vrs_bank
   assign sum_product = pixel_sum * weight1;
   assign weight_product = weight_sum * weight1;
 
-  // e2: flags
+  // e2: flags, SRAM samples addr1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid2 <= 1'b0;
-      retire2 <= 1'b0;
+      update2 <= 1'b0;
+      step2 <= 1'b0;
+      pair2 <= 1'b0;
     end else begin
-      valid2 <= valid1;
-      retire2 <= retire1;
+      update2 <= update1;
+      step2 <= step1;
+      pair2 <= pair1;
     end
   end
 
-  // e2: address and addend
+  // e2: addend AD, which is AD2 for the update ahead when this is a pair second
+  vrs_clock_gate u_addend_gate (
+    .clk     (clk),
+    .enable  (update1 | pair1),
+    .scan_en (scan_en),
+    .gclk    (addend_clk)
+  );
+
+  always_ff @(posedge addend_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_addend <= '0;
+      weight_addend <= '0;
+    end else begin
+      sum_addend <= SUM_ADDEND_BITS'(sum_product >> WEIGHT_SHIFT);
+      weight_addend <= WEIGHT_ADDEND_BITS'(weight_product >> WEIGHT_SHIFT);
+    end
+  end
+
+  // e2: address
   vrs_clock_gate u_stage2_gate (
     .clk     (clk),
-    .enable  (valid1),
+    .enable  (update1 | step1),
     .scan_en (scan_en),
     .gclk    (stage2_clk)
   );
@@ -123,19 +156,46 @@ module vrs_bank
   always_ff @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
       addr2 <= '0;
-      sum_addend <= '0;
-      weight_addend <= '0;
     end else begin
       addr2 <= addr1;
-      sum_addend <= SUM_ADDEND_BITS'(sum_product >> WEIGHT_SHIFT);
-      weight_addend <= WEIGHT_ADDEND_BITS'(weight_product >> WEIGHT_SHIFT);
     end
   end
 
-  // e2: read data, taken at the macro pins with no logic in front
+  // e3: flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update3 <= 1'b0;
+      step3 <= 1'b0;
+    end else begin
+      update3 <= update2;
+      step3 <= step2;
+    end
+  end
+
+  // e3: address and addend of the merge
+  vrs_clock_gate u_stage3_gate (
+    .clk     (clk),
+    .enable  (update2 | step2),
+    .scan_en (scan_en),
+    .gclk    (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr3 <= '0;
+      sum_addend3 <= '0;
+      weight_addend3 <= '0;
+    end else begin
+      addr3 <= addr2;
+      sum_addend3 <= sum_addend;
+      weight_addend3 <= weight_addend;
+    end
+  end
+
+  // e3: read data, taken at the macro pins with no logic in front
   vrs_clock_gate u_read_gate (
     .clk     (clk),
-    .enable  (valid1),
+    .enable  (update2 | step2),
     .scan_en (scan_en),
     .gclk    (read_clk)
   );
@@ -155,9 +215,9 @@ module vrs_bank
   logic [2:0]             forward;
   logic [RECORD_BITS-1:0] old_record;
 
-  assign hit_wr = wr_valid & (wr_addr == addr2);
-  assign hit_wr2 = wr2_valid & (wr2_addr == addr2);
-  assign hit_wr3 = wr3_valid & (wr3_addr == addr2);
+  assign hit_wr = wr_valid & (wr_addr == addr3);
+  assign hit_wr2 = wr2_valid & (wr2_addr == addr3);
+  assign hit_wr3 = wr3_valid & (wr3_addr == addr3);
 
   assign forward[0] = hit_wr;
   assign forward[1] = hit_wr2 & ~hit_wr;
@@ -175,7 +235,46 @@ module vrs_bank
     end
   end
 
-  // saturating merge
+  // add the pair second's addend only when one follows
+  logic [SUM_ADDEND_BITS-1:0]    sum_addend2;
+  logic [WEIGHT_ADDEND_BITS-1:0] weight_addend2;
+
+  assign sum_addend2 = pair2 ? sum_addend : '0;
+  assign weight_addend2 = pair2 ? weight_addend : '0;
+
+  // reduce the three sum operands to two
+  logic [SUM_BITS:0] sum_a;
+  logic [SUM_BITS:0] sum_b;
+  logic [SUM_BITS:0] sum_c;
+  logic [SUM_BITS:0] sum_save;
+  logic [SUM_BITS:0] sum_carry;
+
+  assign sum_a = {1'b0, old_record[RECORD_BITS-1:WEIGHT_SUM_BITS]};
+  assign sum_b = (SUM_BITS + 1)'(sum_addend3);
+  assign sum_c = (SUM_BITS + 1)'(sum_addend2);
+  assign sum_save = sum_a ^ sum_b ^ sum_c;
+  assign sum_carry = {((sum_a[SUM_BITS-1:0] & sum_b[SUM_BITS-1:0])
+                     | (sum_a[SUM_BITS-1:0] & sum_c[SUM_BITS-1:0])
+                     | (sum_b[SUM_BITS-1:0] & sum_c[SUM_BITS-1:0])), 1'b0};
+
+  // reduce the three weight operands to two
+  logic [WEIGHT_SUM_BITS:0] weight_a;
+  logic [WEIGHT_SUM_BITS:0] weight_b;
+  logic [WEIGHT_SUM_BITS:0] weight_c;
+  logic [WEIGHT_SUM_BITS:0] weight_save;
+  logic [WEIGHT_SUM_BITS:0] weight_carry;
+
+  assign weight_a = {1'b0, old_record[WEIGHT_SUM_BITS-1:0]};
+  assign weight_b = (WEIGHT_SUM_BITS + 1)'(weight_addend3);
+  assign weight_c = (WEIGHT_SUM_BITS + 1)'(weight_addend2);
+  assign weight_save = weight_a ^ weight_b ^ weight_c;
+  assign weight_carry = {((weight_a[WEIGHT_SUM_BITS-1:0] & weight_b[WEIGHT_SUM_BITS-1:0])
+                        | (weight_a[WEIGHT_SUM_BITS-1:0] & weight_c[WEIGHT_SUM_BITS-1:0])
+                        | (weight_b[WEIGHT_SUM_BITS-1:0] & weight_c[WEIGHT_SUM_BITS-1:0])), 1'b0};
+
+  // saturating add
+  // The sum of two non-negative addends clamped once equals two clamps in sequence, so a pair
+  // gives the record of two separate updates.
   logic [SUM_BITS:0]        sum_total;
   logic [WEIGHT_SUM_BITS:0] weight_total;
   logic                     sum_clamp;
@@ -183,8 +282,8 @@ module vrs_bank
   logic [RECORD_BITS-1:0]   merged;
   logic                     write_zero;
 
-  assign sum_total = {1'b0, old_record[RECORD_BITS-1:WEIGHT_SUM_BITS]} + (SUM_BITS + 1)'(sum_addend);
-  assign weight_total = {1'b0, old_record[WEIGHT_SUM_BITS-1:0]} + (WEIGHT_SUM_BITS + 1)'(weight_addend);
+  assign sum_total = sum_save + sum_carry;
+  assign weight_total = weight_save + weight_carry;
   assign sum_clamp = sum_total[SUM_BITS];
   assign weight_clamp = weight_total[WEIGHT_SUM_BITS];
 
@@ -194,20 +293,20 @@ module vrs_bank
   end
 
   // Retirement and the post-reset clear both write zero.
-  assign write_zero = retire2 | clearing;
+  assign write_zero = step3 | clearing;
 
-  // e3: write result, drives port B
+  // e4: write result, drives port B
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
     end else begin
-      wr_valid <= valid2 | clearing;
+      wr_valid <= update3 | step3 | clearing;
     end
   end
 
   vrs_clock_gate u_write_gate (
     .clk     (clk),
-    .enable  (valid2 | clearing),
+    .enable  (update3 | step3 | clearing),
     .scan_en (scan_en),
     .gclk    (write_clk)
   );
@@ -217,12 +316,12 @@ module vrs_bank
       wr_addr <= '0;
       wr_data <= '0;
     end else begin
-      wr_addr <= clearing ? clear_addr : addr2;
+      wr_addr <= clearing ? clear_addr : addr3;
       wr_data <= write_zero ? '0 : merged;
     end
   end
 
-  // e4 and e5: older writes kept for forwarding
+  // e5 and e6: older writes kept for forwarding
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr2_valid <= 1'b0;
@@ -267,20 +366,20 @@ module vrs_bank
     end
   end
 
-  // e3: retired record and saturation
+  // e4: retired record and saturation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       retire_valid <= 1'b0;
       saturate <= 1'b0;
     end else begin
-      retire_valid <= valid2 & retire2;
-      saturate <= valid2 & ~retire2 & (sum_clamp | weight_clamp);
+      retire_valid <= step3;
+      saturate <= update3 & (sum_clamp | weight_clamp);
     end
   end
 
   vrs_clock_gate u_retire_gate (
     .clk     (clk),
-    .enable  (valid2 & retire2),
+    .enable  (step3),
     .scan_en (scan_en),
     .gclk    (retire_clk)
   );
@@ -297,7 +396,7 @@ module vrs_bank
   // because the macro may return either the old or the new data.
   property same_edge_forwarded;
     @(posedge clk) disable iff (!rst_n)
-      $past(read && wr_valid && read_addr == wr_addr, 2) |-> forward != 3'b000;
+      $past((update1 || step1) && wr_valid && addr1 == wr_addr, 2) |-> forward != 3'b000;
   endproperty
 
   assert property (same_edge_forwarded);
@@ -308,5 +407,13 @@ module vrs_bank
   endproperty
 
   assert property (forward_one_hot);
+
+  // A pair second's addend is lost unless an update of this bank is in the merge.
+  property pair_joins_update;
+    @(posedge clk) disable iff (!rst_n)
+      pair2 |-> update3;
+  endproperty
+
+  assert property (pair_joins_update);
 
 endmodule

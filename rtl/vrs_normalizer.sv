@@ -14,6 +14,10 @@ module vrs_normalizer
   output logic                                 credit_return
 );
 
+  localparam int ALIGN_ENTRIES = CREDIT_STEPS;
+  localparam int ALIGN_INDEX_BITS = $clog2(ALIGN_ENTRIES);
+  localparam int ALIGN_COUNT_BITS = $clog2(ALIGN_ENTRIES + 1);
+  localparam int ENTRY_BITS = 2 * VOXEL_BITS;
   localparam int FIFO_INDEX_BITS = $clog2(OUTPUT_FIFO_BEATS);
 
   logic [SLICES-1:0]                  step_valid;
@@ -23,19 +27,35 @@ module vrs_normalizer
   logic [SLICES-1:0]                  lane_valid;
   logic [SLICES-1:0][VOXEL_BITS-1:0]  lane_quotient;
 
-  logic [BEAT_BITS-1:0]   fifo_data [OUTPUT_FIFO_BEATS];
+  logic [SLICES-1:0]                  align_push;
+  logic [SLICES-1:0]                  align_ready;
+  logic [SLICES-1:0][ENTRY_BITS-1:0]  align_head;
+  logic                               pair_write;
+
+  logic [BEAT_BITS-1:0]     fifo_data [OUTPUT_FIFO_BEATS];
   logic [FIFO_INDEX_BITS:0] write_pointer;
   logic [FIFO_INDEX_BITS:0] read_pointer;
-  logic                   fifo_empty;
-  logic [BEAT_BITS-1:0]   fifo_head;
-  logic                   fifo_pop;
+  logic [FIFO_INDEX_BITS:0] fifo_count;
+  logic                     fifo_room;
+  logic                     fifo_empty;
+  logic [BEAT_BITS-1:0]     fifo_head;
+  logic                     fifo_pop;
+  logic [BEAT_BITS-1:0]     even_beat;
+  logic [BEAT_BITS-1:0]     odd_beat;
 
   logic                   skid_valid;
   logic [BEAT_BITS-1:0]   skid_data;
   logic                   output_load;
+  logic                   second_beat;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_lane
-    logic [RECORD_BITS-1:0] record;
+    logic [RECORD_BITS-1:0]      record;
+    logic                        second_due;
+    logic [VOXEL_BITS-1:0]       first_quotient;
+    logic [ENTRY_BITS-1:0]       storage [ALIGN_ENTRIES];
+    logic [ALIGN_INDEX_BITS-1:0] write_index;
+    logic [ALIGN_INDEX_BITS-1:0] read_index;
+    logic [ALIGN_COUNT_BITS-1:0] count;
 
     // hold the second record a cycle
     always_ff @(posedge clk or negedge rst_n) begin
@@ -65,18 +85,94 @@ module vrs_normalizer
       .out_valid    (lane_valid[slice]),
       .out_quotient (lane_quotient[slice])
     );
+
+    // join the two quotients of a step
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second_due <= 1'b0;
+        first_quotient <= '0;
+      end else if (lane_valid[slice]) begin
+        second_due <= !second_due;
+        if (!second_due) begin
+          first_quotient <= lane_quotient[slice];
+        end
+      end
+    end
+
+    assign align_push[slice] = lane_valid[slice] && second_due;
+
+    // alignment FIFO, one entry a step
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int entry = 0; entry < ALIGN_ENTRIES; entry++) begin
+          storage[entry] <= '0;
+        end
+      end else if (align_push[slice]) begin
+        storage[write_index] <= {lane_quotient[slice], first_quotient};
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_index <= '0;
+      end else if (align_push[slice]) begin
+        write_index <= (write_index == ALIGN_INDEX_BITS'(ALIGN_ENTRIES - 1)) ? '0 : write_index + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_index <= '0;
+      end else if (pair_write) begin
+        read_index <= (read_index == ALIGN_INDEX_BITS'(ALIGN_ENTRIES - 1)) ? '0 : read_index + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (align_push[slice] && !pair_write) begin
+        count <= count + 1'b1;
+      end else if (pair_write && !align_push[slice]) begin
+        count <= count - 1'b1;
+      end
+    end
+
+    assign align_ready[slice] = count != '0;
+    assign align_head[slice] = storage[read_index];
+
+    // simulation checks
+    // The credits bound the steps in flight, so a push never finds the FIFO full.
+    align_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+      align_push[slice] |-> count < ALIGN_COUNT_BITS'(ALIGN_ENTRIES));
+    steps_apart : assert property (@(posedge clk) disable iff (!rst_n)
+      !(step_valid[slice] && ret_valid[slice]));
+    quotients_together : assert property (@(posedge clk) disable iff (!rst_n)
+      second_due |-> lane_valid[slice]);
+  end
+
+  // form the two beats of a step once every slice has it
+  assign fifo_count = write_pointer - read_pointer;
+  assign fifo_room = fifo_count <= (FIFO_INDEX_BITS + 1)'(OUTPUT_FIFO_BEATS - 2);
+  assign pair_write = (&align_ready) && fifo_room;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      even_beat[VOXEL_BITS*slice +: VOXEL_BITS] = align_head[slice][VOXEL_BITS-1:0];
+      odd_beat[VOXEL_BITS*slice +: VOXEL_BITS] = align_head[slice][ENTRY_BITS-1:VOXEL_BITS];
+    end
   end
 
   // output FIFO
-  // The weight unit's credits keep it from overflowing, so it has no full flag.
+  // Beats are written two at a time, so the write pointer stays even.
   assign fifo_empty = write_pointer == read_pointer;
   assign fifo_head = fifo_data[read_pointer[FIFO_INDEX_BITS-1:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-    end else if (lane_valid[0]) begin
-      write_pointer <= write_pointer + 1'b1;
+    end else if (pair_write) begin
+      write_pointer <= write_pointer + (FIFO_INDEX_BITS + 1)'(2);
     end
   end
 
@@ -85,8 +181,9 @@ module vrs_normalizer
       for (int beat = 0; beat < OUTPUT_FIFO_BEATS; beat++) begin
         fifo_data[beat] <= '0;
       end
-    end else if (lane_valid[0]) begin
-      fifo_data[write_pointer[FIFO_INDEX_BITS-1:0]] <= lane_quotient;
+    end else if (pair_write) begin
+      fifo_data[write_pointer[FIFO_INDEX_BITS-1:0]] <= even_beat;
+      fifo_data[write_pointer[FIFO_INDEX_BITS-1:0] + 1'b1] <= odd_beat;
     end
   end
 
@@ -124,20 +221,25 @@ module vrs_normalizer
     end
   end
 
-  // return one credit for every beat taken at the port
+  // return one credit when the second beat of a step leaves the port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_beat <= 1'b0;
+    end else if (vox_valid && vox_ready) begin
+      second_beat <= !second_beat;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_return <= 1'b0;
     end else begin
-      credit_return <= vox_valid && vox_ready;
+      credit_return <= vox_valid && vox_ready && second_beat;
     end
   end
 
   // simulation checks
-  slices_in_step : assert property (@(posedge clk) disable iff (!rst_n) ret_valid == '0 || ret_valid == '1);
-  lanes_in_step : assert property (@(posedge clk) disable iff (!rst_n) lane_valid == '0 || lane_valid == '1);
-  steps_apart : assert property (@(posedge clk) disable iff (!rst_n) !(step_valid[0] && ret_valid[0]));
-  fifo_room : assert property (@(posedge clk) disable iff (!rst_n)
-    !(lane_valid[0] && (write_pointer - read_pointer) == (FIFO_INDEX_BITS + 1)'(OUTPUT_FIFO_BEATS)));
+  fifo_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    fifo_count <= (FIFO_INDEX_BITS + 1)'(OUTPUT_FIFO_BEATS));
 
 endmodule

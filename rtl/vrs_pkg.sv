@@ -26,6 +26,17 @@ package vrs_pkg;
   localparam int BANK_ADDR_BITS = 9;
   localparam int BANK_WEIGHT_BITS = 17;
 
+  // retire steps
+  localparam int STEP_GROUP_BITS = 7;
+  localparam int STEPS_PER_WALK = 256;
+  localparam int STEP_LEAD = 4;
+
+  // Credits carry the voxel stream at one beat a cycle. The round trip is in
+  // cycles, as measured in simulation, and the pool is
+  // ceil((round trip + STEP_LEAD + 1) / 2) steps.
+  localparam int CREDIT_ROUND_TRIP = 23;
+  localparam int CREDIT_STEPS = (CREDIT_ROUND_TRIP + STEP_LEAD + 2) / 2;
+
   // grid coordinates
   localparam int COLUMN_BITS = 12;
   localparam int DEPTH_HALF_BITS = 4;
@@ -34,6 +45,6 @@ package vrs_pkg;
   // normalizer output
   localparam int VOXEL_BITS = 16;
   localparam int BEAT_BITS = 64;
-  localparam int OUTPUT_FIFO_BEATS = 8;
+  localparam int OUTPUT_FIFO_BEATS = 4;
 
 endpackage

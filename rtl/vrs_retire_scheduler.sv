@@ -3,43 +3,43 @@
 module vrs_retire_scheduler
   import vrs_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic [1:0]                 cfg_split,
-  input  logic                       flush_start,
-  input  logic                       slices_ready,
-  input  logic                       credit_return,
-  input  logic                       group_valid,
-  input  logic                       group_first,
-  input  logic                       group_last,
-  input  logic                       header_valid,
-  input  logic [ROW_BITS-1:0]        header_row,
-  input  logic                       line_torn,
-  input  logic                       groups_upstream,
-  output logic                       group_hold,
-  output logic                       group_send,
-  output logic                       header_pop,
-  output logic                       line_end,
-  output logic                       step_valid,
-  output logic [COLUMN_BITS-1:0]     step_col,
-  output logic [BANKS-1:0]           step_bank_en,
-  output logic                       step_row_bit,
-  output logic [DEPTH_HALF_BITS-1:0] step_depth,
-  output logic                       flush_busy,
-  output logic                       ring_empty,
-  output logic                       ev_late_line,
-  output logic                       ev_row_retired,
-  output logic [ROW_BITS-1:0]        ev_skipped_rows
+  input  logic                                           clk,
+  input  logic                                           rst_n,
+  input  logic [1:0]                                     cfg_split,
+  input  logic                                           flush_start,
+  input  logic                                           slices_ready,
+  input  logic                                           credit_return,
+  input  logic                                           group_valid,
+  input  logic                                           group_first,
+  input  logic                                           group_last,
+  input  logic                                           header_valid,
+  input  logic [ROW_BITS-1:0]                            header_row,
+  input  logic                                           line_torn,
+  input  logic                                           groups_upstream,
+  input  logic                                           slot_empty,
+  input  logic [SLICES-1:0]                              slice_free,
+  output logic                                           group_hold,
+  output logic                                           group_send,
+  output logic                                           header_pop,
+  output logic                                           line_end,
+  output logic [SLICES-1:0]                              step_take,
+  output logic [SLICES-1:0][STEP_GROUP_BITS-1:0]         step_group,
+  output logic [SLICES-1:0][DEPTH_HALF_BITS-1:0]         step_depth,
+  output logic                                           step_row,
+  output logic                                           step_parity,
+  output logic                                           flush_busy,
+  output logic                                           ring_empty,
+  output logic                                           ev_late_line,
+  output logic                                           ev_row_retired,
+  output logic [ROW_BITS-1:0]                            ev_skipped_rows
 );
 
-  localparam int CREDIT_BITS = $clog2(OUTPUT_FIFO_BEATS) + 1;
+  localparam int STEP_BITS = $clog2(STEPS_PER_WALK) + 1;
+  localparam int CREDIT_BITS = $clog2(CREDIT_STEPS + 2);
 
   // Rows carry one extra bit so that base + 4 never wraps.
   logic [ROW_BITS:0]      base;
   logic [ROW_BITS:0]      retire_limit;
-  logic [7:0]             step_count;
-  logic [CREDIT_BITS-1:0] credits;
-  logic                   last_step;
   logic                   flush_request;
   logic                   flushing;
   logic                   jump_pending;
@@ -65,10 +65,17 @@ module vrs_retire_scheduler
   logic                   jump;
   logic                   more_wait;
   logic                   more_send;
-  logic                   walk_needed;
-  logic                   row_done;
-  logic [3:0]             walk_column;
-  logic [6:0]             walk_group;
+
+  // walk state
+  logic [SLICES-1:0][STEP_BITS-1:0] position;
+  logic [SLICES-1:0]                stepped;
+  logic [CREDIT_BITS-1:0]           credits;
+  logic                             walk_needed;
+  logic                             walk_open;
+  logic [SLICES-1:0]                leading;
+  logic [SLICES-1:0]                finished;
+  logic                             credit_take;
+  logic                             walk_done;
 
   assign row = {1'b0, header_row};
 
@@ -105,37 +112,69 @@ module vrs_retire_scheduler
   assign header_pop = line_take;
   assign line_end = line_active && (line_take || flush_go || (more_group && group_last && !more_wait));
 
-  // walk steps take idle bundle slots only
+  // The first step of a walk waits for an empty slot, so that no group of an
+  // earlier line can still follow it to the slices.
   assign walk_needed = !ring_empty && base < retire_limit;
-  assign step_valid = walk_needed && credits >= CREDIT_BITS'(2) && !last_step && slices_ready && !group_send;
-  assign row_done = step_valid && step_count == 8'hFF;
+  assign walk_open = walk_needed && slices_ready && (position != '0 || slot_empty);
 
-  // split the step count into column group j and depth pair m
-  always_comb begin
-    case (cfg_split)
-      2'd0: begin
-        walk_group = step_count[7:1];
-        walk_column = {3'b000, step_count[0]};
-      end
-      2'd1: begin
-        walk_group = {1'b0, step_count[7:2]};
-        walk_column = {2'b00, step_count[1:0]};
-      end
-      2'd2: begin
-        walk_group = {2'b00, step_count[7:3]};
-        walk_column = {1'b0, step_count[2:0]};
-      end
-      default: begin
-        walk_group = {3'b000, step_count[7:4]};
-        walk_column = step_count[3:0];
-      end
-    endcase
+  // choose the slices that step in the next bundle
+  // A slice that takes a new step number spends a credit, and slices that
+  // take the same new number in one bundle share it.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_take
+    logic [SLICES-1:0] not_behind;
+    logic [SLICES-1:0] in_lead;
+    logic              ahead_ok;
+    logic              credit_ok;
+
+    // Compare with every other count, which is shorter than forming the
+    // lowest and highest count first.
+    for (genvar other = 0; other < SLICES; other++) begin : g_other
+      assign not_behind[other] = position[slice] >= position[other];
+      assign in_lead[other] = {1'b0, position[slice]} < {1'b0, position[other]} + (STEP_BITS + 1)'(STEP_LEAD);
+    end
+
+    assign leading[slice] = &not_behind;
+    assign ahead_ok = &in_lead;
+    assign credit_ok = !leading[slice] || credits != '0;
+    assign step_take[slice] = walk_open && !position[slice][STEP_BITS-1] && slice_free[slice] && !stepped[slice]
+                              && ahead_ok && credit_ok;
+    assign finished[slice] = position[slice][STEP_BITS-1]
+                             || (step_take[slice] && position[slice] == STEP_BITS'(STEPS_PER_WALK - 1));
   end
 
-  assign step_col = {3'b000, walk_group, 2'b00};
-  assign step_depth = walk_column;
-  assign step_row_bit = base[1];
-  assign step_bank_en = base[0] ? 4'b1100 : 4'b0011;
+  assign credit_take = |(step_take & leading);
+  assign walk_done = walk_open && &finished;
+
+  // split each slice's count into column group j and depth half m
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_step
+    logic [7:0] count;
+
+    assign count = position[slice][7:0];
+
+    always_comb begin
+      case (cfg_split)
+        2'd0: begin
+          step_group[slice] = count[7:1];
+          step_depth[slice] = {3'b000, count[0]};
+        end
+        2'd1: begin
+          step_group[slice] = {1'b0, count[7:2]};
+          step_depth[slice] = {2'b00, count[1:0]};
+        end
+        2'd2: begin
+          step_group[slice] = {2'b00, count[7:3]};
+          step_depth[slice] = {1'b0, count[2:0]};
+        end
+        default: begin
+          step_group[slice] = {3'b000, count[7:4]};
+          step_depth[slice] = count[3:0];
+        end
+      endcase
+    end
+  end
+
+  assign step_row = base[1];
+  assign step_parity = base[0];
 
   // ring state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -155,7 +194,7 @@ module vrs_retire_scheduler
         base <= row;
       end else if (jump) begin
         base <= row;
-      end else if (row_done) begin
+      end else if (walk_done) begin
         base <= base + 1'b1;
       end
 
@@ -228,18 +267,22 @@ module vrs_retire_scheduler
 
   assign flush_busy = flush_request || flushing;
 
-  // walk position, spacing and credits
+  // step counts, spacing and credits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_count <= 8'h0;
-      last_step <= 1'b0;
-      credits <= CREDIT_BITS'(OUTPUT_FIFO_BEATS);
+      position <= '0;
+      stepped <= '0;
+      credits <= CREDIT_BITS'(CREDIT_STEPS);
     end else begin
-      if (step_valid) begin
-        step_count <= step_count + 8'h1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (walk_done) begin
+          position[slice] <= '0;
+        end else if (step_take[slice]) begin
+          position[slice] <= position[slice] + 1'b1;
+        end
       end
-      last_step <= step_valid;
-      credits <= credits - (step_valid ? CREDIT_BITS'(2) : CREDIT_BITS'(0)) + (credit_return ? CREDIT_BITS'(1) : CREDIT_BITS'(0));
+      stepped <= step_take;
+      credits <= credits - CREDIT_BITS'(credit_take) + CREDIT_BITS'(credit_return);
     end
   end
 
@@ -251,15 +294,31 @@ module vrs_retire_scheduler
       ev_skipped_rows <= '0;
     end else begin
       ev_late_line <= line_late;
-      ev_row_retired <= row_done;
+      ev_row_retired <= walk_done;
       ev_skipped_rows <= jump ? ROW_BITS'(row - base) : '0;
     end
   end
 
   // simulation checks
-  credit_range : assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_BITS'(OUTPUT_FIFO_BEATS));
-  steps_apart : assert property (@(posedge clk) disable iff (!rst_n) !(step_valid && last_step));
-  step_or_group : assert property (@(posedge clk) disable iff (!rst_n) !(step_valid && group_send));
+  // The checks read registers only, directly or through a function, so that
+  // they sample the state of the edge they check. An underflow of the credits
+  // wraps above the pool, so one range check covers both ends.
+  function automatic logic [STEP_BITS-1:0] step_spread(input logic [SLICES-1:0][STEP_BITS-1:0] count);
+    logic [STEP_BITS-1:0] low;
+    logic [STEP_BITS-1:0] high;
+
+    low = count[0];
+    high = count[0];
+    for (int slice = 1; slice < SLICES; slice++) begin
+      low = count[slice] < low ? count[slice] : low;
+      high = count[slice] > high ? count[slice] : high;
+    end
+    return high - low;
+  endfunction
+
+  lead_bound : assert property (@(posedge clk) disable iff (!rst_n) step_spread(position) <= STEP_BITS'(STEP_LEAD));
+  credit_range : assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_BITS'(CREDIT_STEPS));
+  walk_idle : assert property (@(posedge clk) disable iff (!rst_n) (!ring_empty && base < retire_limit) || position == '0);
   limit_above_base : assert property (@(posedge clk) disable iff (!rst_n) ring_empty || retire_limit >= base);
 
 endmodule

@@ -7,7 +7,12 @@ module vrs_slice
   input  logic                                   core_rst_n,
   input  logic [1:0]                             slice_id,
   input  logic                                   bc_valid,
-  input  logic                                   bc_retire,
+  input  logic                                   bc_pair,
+  input  logic                                   bc_step_valid,
+  input  logic [STEP_GROUP_BITS-1:0]             bc_step_group,
+  input  logic [DEPTH_HALF_BITS-1:0]             bc_step_depth,
+  input  logic                                   bc_step_row,
+  input  logic                                   bc_step_parity,
   input  logic [COLUMN_BITS-1:0]                 bc_col,
   input  logic [PIXELS_PER_CYCLE*PIXEL_BITS-1:0] bc_value,
   input  logic [PIXELS_PER_CYCLE*2-1:0]          bc_dcol,
@@ -36,7 +41,12 @@ module vrs_slice
 
   // e0: bundle input register
   logic                                in_valid;
-  logic                                in_retire;
+  logic                                in_pair;
+  logic                                in_step_valid;
+  logic [STEP_GROUP_BITS-1:0]          in_step_group;
+  logic [DEPTH_HALF_BITS-1:0]          in_step_depth;
+  logic                                in_step_row;
+  logic                                in_step_parity;
   logic [COLUMN_BITS-1:0]              in_col;
   logic [P*PIXEL_BITS-1:0]             in_value;
   logic [P*2-1:0]                      in_dcol;
@@ -49,7 +59,12 @@ module vrs_slice
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       in_valid <= 1'b0;
-      in_retire <= 1'b0;
+      in_pair <= 1'b0;
+      in_step_valid <= 1'b0;
+      in_step_group <= '0;
+      in_step_depth <= '0;
+      in_step_row <= 1'b0;
+      in_step_parity <= 1'b0;
       in_col <= '0;
       in_value <= '0;
       in_dcol <= '0;
@@ -60,7 +75,12 @@ module vrs_slice
       in_bank_weight <= '0;
     end else begin
       in_valid <= bc_valid;
-      in_retire <= bc_retire;
+      in_pair <= bc_pair;
+      in_step_valid <= bc_step_valid;
+      in_step_group <= bc_step_group;
+      in_step_depth <= bc_step_depth;
+      in_step_row <= bc_step_row;
+      in_step_parity <= bc_step_parity;
       in_col <= bc_col;
       in_value <= bc_value;
       in_dcol <= bc_dcol;
@@ -99,7 +119,7 @@ module vrs_slice
 
   property no_bundle_in_clear;
     @(posedge core_clk) disable iff (!core_rst_n)
-      in_valid |-> in_ready;
+      (in_valid || in_step_valid) |-> in_ready;
   endproperty
 
   assert property (no_bundle_in_clear);
@@ -135,7 +155,7 @@ module vrs_slice
 
   vrs_clock_gate u_sums_gate (
     .clk     (core_clk),
-    .enable  (in_valid & ~in_retire),
+    .enable  (in_valid),
     .scan_en (scan_en),
     .gclk    (sums_clk)
   );
@@ -151,11 +171,20 @@ module vrs_slice
   end
 
   // decide which banks work
+  // A pair second reads nothing. Its addend joins the merge of the update one bundle ahead.
+  logic             update_read;
+  logic             pair_second;
   logic             step;
-  logic [BANKS-1:0] bank_read;
+  logic [BANKS-1:0] bank_update;
+  logic [BANKS-1:0] bank_pair;
+  logic [BANKS-1:0] bank_step;
 
-  assign step = in_valid & in_ready & in_range & (in_retire | touched);
-  assign bank_read = {BANKS{step}} & in_bank_en;
+  assign update_read = in_valid & in_ready & touched & in_range & ~in_pair;
+  assign pair_second = in_valid & in_ready & in_pair;
+  assign step = in_step_valid & in_ready;
+  assign bank_update = {BANKS{update_read}} & in_bank_en;
+  assign bank_pair = {BANKS{pair_second}} & in_bank_en;
+  assign bank_step = {{2{step & in_step_parity}}, {2{step & ~in_step_parity}}};
 
   // banks
   logic [BANKS-1:0]                  bank_retire_valid;
@@ -163,20 +192,23 @@ module vrs_slice
   logic [BANKS-1:0]                  bank_saturate;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [STEP_GROUP_BITS-1:0] group;
     logic                       row;
     logic [DEPTH_HALF_BITS-1:0] depth;
-    logic [BANK_ADDR_BITS-1:0]  read_addr;
+    logic [BANK_ADDR_BITS-1:0]  addr;
 
-    assign row = in_bank_row[b];
-    assign depth = in_bank_depth[DEPTH_HALF_BITS*b +: DEPTH_HALF_BITS];
+    // take the step's record or the update's
+    assign group = in_step_valid ? in_step_group : column_quarter[STEP_GROUP_BITS-1:0];
+    assign row = in_step_valid ? in_step_row : in_bank_row[b];
+    assign depth = in_step_valid ? in_step_depth : in_bank_depth[DEPTH_HALF_BITS*b +: DEPTH_HALF_BITS];
 
     // form the address {column / 4, row bit, depth / 2} for the split
     always_comb begin
       case (cfg_split)
-        2'd0: read_addr = {column_quarter[6:0], row, depth[0]};
-        2'd1: read_addr = {column_quarter[5:0], row, depth[1:0]};
-        2'd2: read_addr = {column_quarter[4:0], row, depth[2:0]};
-        default: read_addr = {column_quarter[3:0], row, depth[3:0]};
+        2'd0: addr = {group[6:0], row, depth[0]};
+        2'd1: addr = {group[5:0], row, depth[1:0]};
+        2'd2: addr = {group[4:0], row, depth[2:0]};
+        default: addr = {group[3:0], row, depth[3:0]};
       endcase
     end
 
@@ -186,9 +218,10 @@ module vrs_slice
       .scan_en       (scan_en),
       .clearing      (~ready),
       .clear_addr    (clear_addr),
-      .read          (bank_read[b]),
-      .retire        (in_retire),
-      .read_addr     (read_addr),
+      .update        (bank_update[b]),
+      .step          (bank_step[b]),
+      .pair          (bank_pair[b]),
+      .addr          (addr),
       .weight        (in_bank_weight[BANK_WEIGHT_BITS*b +: BANK_WEIGHT_BITS]),
       .pixel_sum     (pixel_sum1),
       .weight_sum    (weight_sum1),
@@ -198,32 +231,17 @@ module vrs_slice
     );
   end
 
-  // e1 to e3: retire step
-  // Track the step outside the banks, so that all four slices raise ret_valid together
-  // even where a bank of this slice does not read.
-  logic step1;
-  logic step2;
-  logic step3;
+  // e5: outputs
+  logic retire_any;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      step1 <= 1'b0;
-      step2 <= 1'b0;
-      step3 <= 1'b0;
-    end else begin
-      step1 <= in_valid & in_retire & in_ready;
-      step2 <= step1;
-      step3 <= step2;
-    end
-  end
+  assign retire_any = |bank_retire_valid;
 
-  // e4: outputs
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ret_valid <= 1'b0;
       sts_saturate <= 1'b0;
     end else begin
-      ret_valid <= step3;
+      ret_valid <= retire_any;
       sts_saturate <= |bank_saturate;
     end
   end
@@ -232,7 +250,7 @@ module vrs_slice
 
   vrs_clock_gate u_output_gate (
     .clk     (core_clk),
-    .enable  (step3),
+    .enable  (retire_any),
     .scan_en (scan_en),
     .gclk    (output_clk)
   );
@@ -254,5 +272,28 @@ module vrs_slice
 
   // Scan chains are stitched after synthesis, so scan_out stays low until then.
   assign scan_out = '0;
+
+  // check what the weight unit guarantees
+  property update_or_step;
+    @(posedge core_clk) disable iff (!core_rst_n)
+      !(update_read && in_bank_en != '0 && step);
+  endproperty
+
+  assert property (update_or_step);
+
+  property pair_after_update;
+    @(posedge core_clk) disable iff (!core_rst_n)
+      pair_second |-> touched && in_range && $past(update_read && in_bank_en != '0)
+                      && $past(column_quarter) == column_quarter;
+  endproperty
+
+  assert property (pair_after_update);
+
+  property steps_apart;
+    @(posedge core_clk) disable iff (!core_rst_n)
+      step |-> !$past(step);
+  endproperty
+
+  assert property (steps_apart);
 
 endmodule

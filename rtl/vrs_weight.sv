@@ -30,7 +30,12 @@ module vrs_weight
   input  logic                                             slices_ready,
   input  logic                                             credit_return,
   output logic [SLICES-1:0]                                bc_valid,
-  output logic [SLICES-1:0]                                bc_retire,
+  output logic [SLICES-1:0]                                bc_pair,
+  output logic [SLICES-1:0]                                bc_step_valid,
+  output logic [SLICES-1:0][STEP_GROUP_BITS-1:0]           bc_step_group,
+  output logic [SLICES-1:0][DEPTH_HALF_BITS-1:0]           bc_step_depth,
+  output logic [SLICES-1:0]                                bc_step_row,
+  output logic [SLICES-1:0]                                bc_step_parity,
   output logic [SLICES-1:0][COLUMN_BITS-1:0]               bc_col,
   output logic [SLICES-1:0][P*PIXEL_BITS-1:0]              bc_value,
   output logic [SLICES-1:0][P*2-1:0]                       bc_dcol,
@@ -54,6 +59,7 @@ module vrs_weight
   localparam int HEADER_DEPTH = 4;
   localparam int TORN_DEPTH = 8;
   localparam int DELAY_STAGES = 2;
+  localparam int COLUMN_GROUPS = 128;
   localparam int FATE_INDEX_BITS = $clog2(FATE_DEPTH);
   localparam int TORN_INDEX_BITS = $clog2(TORN_DEPTH);
   localparam int TAG_INDEX_BITS = $clog2(TAG_DEPTH);
@@ -89,6 +95,13 @@ module vrs_weight
     logic [P*2-1:0]              dcol;
     logic [P*8-1:0]              frac;
   } group_t;
+
+  typedef struct packed {
+    logic [SLICES-1:0]           touch;
+    logic [SLICES-1:0]           adjacent;
+    logic                        split_valid;
+    logic [1:0]                  split_slice;
+  } mark_t;
 
   // line bookkeeping
   logic                        set_held;
@@ -149,7 +162,6 @@ module vrs_weight
   logic                        header_valid;
   logic                        header_pop;
   banks_t                      active;
-  banks_t                      fields;
 
   // pixel path
   logic                        skid_valid;
@@ -172,20 +184,43 @@ module vrs_weight
   group_t                      decide;
   logic [9:0]                  step_times [P];
 
-  // scheduler and bundle
+  // marks for pairing and idle balance
+  logic [COLUMN_BITS-1:0]      previous_col;
+  logic [SLICES-1:0]           mark_touch;
+  logic [SLICES-1:0]           mark_adjacent;
+  mark_t                       mark_new;
+  mark_t                       delay_mark [DELAY_STAGES];
+  mark_t                       decide_mark;
+
+  // scheduler
   logic                        group_hold;
   logic                        group_send;
   logic                        line_end;
-  logic                        step_valid;
-  logic [COLUMN_BITS-1:0]      step_col;
-  logic [BANKS-1:0]            step_bank_en;
-  logic                        step_row_bit;
-  logic [DEPTH_HALF_BITS-1:0]  step_depth;
-  logic                        bundle_valid;
-  logic [COLUMN_BITS-1:0]      bundle_col;
-  logic [BANKS-1:0]            bundle_bank_en;
-  logic [BANKS-1:0]            bundle_bank_row;
-  logic [BANKS*DEPTH_HALF_BITS-1:0] bundle_bank_depth;
+  logic [SLICES-1:0]           step_take;
+  logic [SLICES-1:0][STEP_GROUP_BITS-1:0] step_group;
+  logic [SLICES-1:0][DEPTH_HALF_BITS-1:0] step_depth;
+  logic                        step_row;
+  logic                        step_parity;
+
+  // slot and output stage
+  banks_t                      decide_banks;
+  logic                        slot_valid;
+  group_t                      slot;
+  mark_t                       slot_mark;
+  banks_t                      slot_banks;
+  logic                        split_valid;
+  logic [1:0]                  split_slice;
+  logic                        sent_group;
+  logic                        sent_split_valid;
+  logic [1:0]                  sent_split_slice;
+  logic [SLICES-1:0]           sent_read;
+  logic                        insert;
+  logic                        next_valid;
+  group_t                      next;
+  mark_t                       next_mark;
+  banks_t                      next_banks;
+  logic [SLICES-1:0]           next_pair;
+  logic [SLICES-1:0]           next_read;
 
   // Watch the deskew unit's output register. A line counts as committed
   // when its first set is loaded there, because a loaded set reaches unpack
@@ -500,20 +535,66 @@ module vrs_weight
     end
   end
 
+  // mark each group for pairing and idle balance
+  // The slices' own rule decides whether a group touches a slice in range,
+  // and a group is adjacent for a slice when it follows a group of the same
+  // line on the same column of that slice.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_mark
+    logic [1:0]             offset;
+    logic [1:0]             previous_offset;
+    logic [COLUMN_BITS-2:0] quarter;
+    logic [COLUMN_BITS-2:0] previous_quarter;
+    logic [P-1:0]           reach;
+
+    assign offset = 2'(slice) - stage5.col[1:0];
+    assign previous_offset = 2'(slice) - previous_col[1:0];
+    assign quarter = (COLUMN_BITS - 1)'(({1'b0, stage5.col} + (COLUMN_BITS + 1)'(offset)) >> 2);
+    assign previous_quarter = (COLUMN_BITS - 1)'(({1'b0, previous_col} + (COLUMN_BITS + 1)'(previous_offset)) >> 2);
+
+    for (genvar pixel = 0; pixel < P; pixel++) begin : g_pixel
+      logic [2:0] near;
+
+      assign near = {1'b0, stage5.dcol[2*pixel +: 2]};
+      assign reach[pixel] = (near == {1'b0, offset}) || ((near + 3'd1 == {1'b0, offset}) && stage5.frac[8*pixel +: 8] != 8'h0);
+    end
+
+    assign mark_touch[slice] = |reach && quarter < ((COLUMN_BITS - 1)'(COLUMN_GROUPS) >> cfg_split);
+    assign mark_adjacent[slice] = !stage5.pixels.first && quarter == previous_quarter;
+  end
+
+  // An idle after this group would split the pair of the slice that owns the
+  // column after its last pixel.
+  assign mark_new.touch = mark_touch;
+  assign mark_new.adjacent = mark_adjacent;
+  assign mark_new.split_valid = stage5.frac[8*(P-1) +: 8] != 8'h0 && !stage5.pixels.last;
+  assign mark_new.split_slice = stage5.col[1:0] + stage5.dcol[2*(P-1) +: 2] + 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_col <= '0;
+    end else if (advance && stage5.pixels.valid) begin
+      previous_col <= stage5.col;
+    end
+  end
+
   // Delay the groups so that a line's header is ready when its first group
   // reaches the decision stage.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay <= '{default: '0};
+      delay_mark <= '{default: '0};
     end else if (advance) begin
       delay[0] <= stage5;
+      delay_mark[0] <= mark_new;
       for (int stage = 1; stage < DELAY_STAGES; stage++) begin
         delay[stage] <= delay[stage - 1];
+        delay_mark[stage] <= delay_mark[stage - 1];
       end
     end
   end
 
   assign decide = delay[DELAY_STAGES - 1];
+  assign decide_mark = delay_mark[DELAY_STAGES - 1];
 
   // A torn line may still have groups on the way to the decision stage, and a
   // flush must not start until they are sent.
@@ -539,15 +620,17 @@ module vrs_weight
     .header_row      (header_queue[0].row),
     .line_torn       (line_torn),
     .groups_upstream (groups_upstream),
+    .slot_empty      (!slot_valid),
+    .slice_free      (~next_read),
     .group_hold      (group_hold),
     .group_send      (group_send),
     .header_pop      (header_pop),
     .line_end        (line_end),
-    .step_valid      (step_valid),
-    .step_col        (step_col),
-    .step_bank_en    (step_bank_en),
-    .step_row_bit    (step_row_bit),
+    .step_take       (step_take),
+    .step_group      (step_group),
     .step_depth      (step_depth),
+    .step_row        (step_row),
+    .step_parity     (step_parity),
     .flush_busy      (flush_busy),
     .ring_empty      (ring_empty),
     .ev_late_line    (ev_late_line),
@@ -555,19 +638,90 @@ module vrs_weight
     .ev_skipped_rows (ev_skipped_rows)
   );
 
-  // merge pixel groups and retire steps into one bundle
-  assign fields = decide.pixels.first ? header_queue[0].banks : active;
-  assign bundle_valid = group_send || step_valid;
-  assign bundle_col = step_valid ? step_col : decide.col;
-  assign bundle_bank_en = step_valid ? step_bank_en : fields.en;
-  assign bundle_bank_row = step_valid ? {BANKS{step_row_bit}} : fields.row;
-  assign bundle_bank_depth = step_valid ? {BANKS{step_depth}} : fields.depth;
+  assign decide_banks = decide.pixels.first ? header_queue[0].banks : active;
+
+  // choose the next bundle's group
+  // While the slot holds a group the stream runs a cycle late, and the first
+  // cycle without a new group empties the slot. Otherwise a group waits in
+  // the slot behind an idle where that idle splits another slice's pair than
+  // the last idle did, so that idles alternate between the pair phases.
+  always_comb begin
+    insert = 1'b0;
+    next_valid = 1'b0;
+    next = decide;
+    next_mark = decide_mark;
+    next_banks = decide_banks;
+    if (slot_valid) begin
+      next_valid = 1'b1;
+      next = slot;
+      next_mark = slot_mark;
+      next_banks = slot_banks;
+    end else if (group_send) begin
+      insert = split_valid && sent_group && sent_split_valid && sent_split_slice != split_slice;
+      next_valid = !insert;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+      slot <= '0;
+      slot_mark <= '0;
+      slot_banks <= '0;
+    end else begin
+      if (slot_valid || insert) begin
+        slot_valid <= group_send;
+      end
+      if (group_send && (slot_valid || insert)) begin
+        slot <= decide;
+        slot_mark <= decide_mark;
+        slot_banks <= decide_banks;
+      end
+    end
+  end
+
+  // remember the slice whose pair the last idle split
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      split_valid <= 1'b0;
+      split_slice <= 2'd0;
+    end else if (!next_valid && sent_group) begin
+      split_valid <= sent_split_valid;
+      split_slice <= sent_split_slice;
+    end
+  end
+
+  // pair a slice with the update read one bundle ahead
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_pair
+    assign next_pair[slice] = next_valid && next_mark.touch[slice] && next_mark.adjacent[slice] && sent_read[slice];
+    assign next_read[slice] = next_valid && next_mark.touch[slice] && |next_banks.en && !next_pair[slice];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_group <= 1'b0;
+      sent_split_valid <= 1'b0;
+      sent_split_slice <= 2'd0;
+      sent_read <= '0;
+    end else begin
+      sent_group <= next_valid;
+      sent_split_valid <= next_mark.split_valid;
+      sent_split_slice <= next_mark.split_slice;
+      sent_read <= next_read;
+    end
+  end
 
   // One copy a slice, each placed at its slice. The keep attribute stops
-  // synthesis from merging the four copies, which have the same inputs.
+  // synthesis from merging the pixel fields of the four copies, which have
+  // the same inputs.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_copy
     (* keep = "true" *) logic                               copy_valid;
-    (* keep = "true" *) logic                               copy_retire;
+    (* keep = "true" *) logic                               copy_pair;
+    (* keep = "true" *) logic                               copy_step_valid;
+    (* keep = "true" *) logic [STEP_GROUP_BITS-1:0]         copy_step_group;
+    (* keep = "true" *) logic [DEPTH_HALF_BITS-1:0]         copy_step_depth;
+    (* keep = "true" *) logic                               copy_step_row;
+    (* keep = "true" *) logic                               copy_step_parity;
     (* keep = "true" *) logic [COLUMN_BITS-1:0]             copy_col;
     (* keep = "true" *) logic [P*PIXEL_BITS-1:0]            copy_value;
     (* keep = "true" *) logic [P*2-1:0]                     copy_dcol;
@@ -580,7 +734,12 @@ module vrs_weight
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         copy_valid <= 1'b0;
-        copy_retire <= 1'b0;
+        copy_pair <= 1'b0;
+        copy_step_valid <= 1'b0;
+        copy_step_group <= '0;
+        copy_step_depth <= '0;
+        copy_step_row <= 1'b0;
+        copy_step_parity <= 1'b0;
         copy_col <= '0;
         copy_value <= '0;
         copy_dcol <= '0;
@@ -590,21 +749,31 @@ module vrs_weight
         copy_bank_depth <= '0;
         copy_bank_weight <= '0;
       end else begin
-        copy_valid <= bundle_valid;
-        copy_retire <= step_valid;
-        copy_col <= bundle_col;
-        copy_value <= decide.pixels.value;
-        copy_dcol <= decide.dcol;
-        copy_frac <= decide.frac;
-        copy_bank_en <= bundle_bank_en;
-        copy_bank_row <= bundle_bank_row;
-        copy_bank_depth <= bundle_bank_depth;
-        copy_bank_weight <= fields.weight;
+        copy_valid <= next_valid;
+        copy_pair <= next_pair[slice];
+        copy_step_valid <= step_take[slice];
+        copy_step_group <= step_group[slice];
+        copy_step_depth <= step_depth[slice];
+        copy_step_row <= step_row;
+        copy_step_parity <= step_parity;
+        copy_col <= next.col;
+        copy_value <= next.pixels.value;
+        copy_dcol <= next.dcol;
+        copy_frac <= next.frac;
+        copy_bank_en <= next_banks.en;
+        copy_bank_row <= next_banks.row;
+        copy_bank_depth <= next_banks.depth;
+        copy_bank_weight <= next_banks.weight;
       end
     end
 
     assign bc_valid[slice] = copy_valid;
-    assign bc_retire[slice] = copy_retire;
+    assign bc_pair[slice] = copy_pair;
+    assign bc_step_valid[slice] = copy_step_valid;
+    assign bc_step_group[slice] = copy_step_group;
+    assign bc_step_depth[slice] = copy_step_depth;
+    assign bc_step_row[slice] = copy_step_row;
+    assign bc_step_parity[slice] = copy_step_parity;
     assign bc_col[slice] = copy_col;
     assign bc_value[slice] = copy_value;
     assign bc_dcol[slice] = copy_dcol;
@@ -635,5 +804,45 @@ module vrs_weight
   tag_room : assert property (@(posedge clk) disable iff (!rst_n) !(tag_push && !tag_pop && tag_count == (TAG_INDEX_BITS + 1)'(TAG_DEPTH)));
   header_room : assert property (@(posedge clk) disable iff (!rst_n) !(map3_valid && !header_pop && header_count == (HEADER_INDEX_BITS + 1)'(HEADER_DEPTH)));
   header_in_time : assert property (@(posedge clk) disable iff (!rst_n) !(decide.pixels.valid && decide.pixels.first && !header_valid));
+
+  // Check the slices' bundles against the slices' own rule, worked out again
+  // from the copies rather than from the marks. The rule is written as
+  // functions, not nets, so that the assertions sample it with the registers
+  // it reads.
+  function automatic logic [COLUMN_BITS-2:0] slice_quarter(input logic [1:0] slice, input logic [COLUMN_BITS-1:0] col);
+    logic [1:0] offset;
+
+    offset = slice - col[1:0];
+    return (COLUMN_BITS - 1)'(({1'b0, col} + (COLUMN_BITS + 1)'(offset)) >> 2);
+  endfunction
+
+  function automatic logic slice_touched(input logic [1:0] slice, input logic [COLUMN_BITS-1:0] col,
+                                         input logic [P*2-1:0] dcol, input logic [P*8-1:0] frac, input logic [1:0] split);
+    logic [2:0] offset;
+    logic [2:0] near;
+    logic       touched;
+
+    offset = {1'b0, slice - col[1:0]};
+    touched = 1'b0;
+    for (int pixel = 0; pixel < P; pixel++) begin
+      near = {1'b0, dcol[2*pixel +: 2]};
+      if (near == offset || (near + 3'd1 == offset && frac[8*pixel +: 8] != 8'h0)) begin
+        touched = 1'b1;
+      end
+    end
+    return touched && slice_quarter(slice, col) < ((COLUMN_BITS - 1)'(COLUMN_GROUPS) >> split);
+  endfunction
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_check
+    step_without_update : assert property (@(posedge clk) disable iff (!rst_n)
+      !(bc_step_valid[slice] && bc_valid[slice] && |bc_bank_en[slice] && !bc_pair[slice]
+        && slice_touched(2'(slice), bc_col[slice], bc_dcol[slice], bc_frac[slice], cfg_split)));
+    pair_after_update : assert property (@(posedge clk) disable iff (!rst_n)
+      bc_pair[slice] |-> bc_valid[slice] && slice_touched(2'(slice), bc_col[slice], bc_dcol[slice], bc_frac[slice], cfg_split)
+        && $past(bc_valid[slice] && |bc_bank_en[slice] && !bc_pair[slice]
+                 && slice_touched(2'(slice), bc_col[slice], bc_dcol[slice], bc_frac[slice], cfg_split))
+        && $past(slice_quarter(2'(slice), bc_col[slice])) == slice_quarter(2'(slice), bc_col[slice]));
+    steps_apart : assert property (@(posedge clk) disable iff (!rst_n) bc_step_valid[slice] |-> !$past(bc_step_valid[slice]));
+  end
 
 endmodule
