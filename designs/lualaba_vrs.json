@@ -31,7 +31,7 @@
     {"port": "rx_clk1", "period_ns": 25.0, "target_ns": 25.0},
     {"port": "rx_clk2", "period_ns": 25.0, "target_ns": 25.0},
     {"port": "rx_clk3", "period_ns": 25.0, "target_ns": 25.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -51,10 +51,12 @@
       "+test=reset_lane",
       "+test=pitch2_limit",
       "+test=pitch2_beyond",
+      "+test=pitch2_flat",
       "+test=registers",
       "+test=sweep",
       "+test=flush_ring",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=pairs"
     ]
   },
   "spec": "doc/specification.rst",

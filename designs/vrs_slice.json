@@ -45,10 +45,12 @@
       "+test=reset_lane",
       "+test=pitch2_limit",
       "+test=pitch2_beyond",
+      "+test=pitch2_flat",
       "+test=registers",
       "+test=sweep",
       "+test=flush_ring",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=pairs"
     ]
   },
   "spec": "doc/specification.rst",

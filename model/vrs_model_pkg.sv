@@ -403,9 +403,17 @@ package vrs_model_pkg;
     int           skipped_rows;
     int           rows_walked;
     int           saturations;
+    int           saturations_paired;
     int           full_quotients;
     longint       pixels_in;
     int           walked[$];
+
+    // Fewest sts_saturate pulses of each slice over every way its updates may pair, with the state of the
+    // slice's last update: the best total with and without that update, its clamp and its column.
+    int           fewest_with[SLICE_COUNT];
+    int           fewest_without[SLICE_COUNT];
+    bit           last_clamped[SLICE_COUNT];
+    int           last_column[SLICE_COUNT];
 
     function new();
       grid = reset_config();
@@ -424,8 +432,15 @@ package vrs_model_pkg;
       skipped_rows = 0;
       rows_walked = 0;
       saturations = 0;
+      saturations_paired = 0;
       full_quotients = 0;
       pixels_in = 0;
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        fewest_with[s] = 0;
+        fewest_without[s] = 0;
+        last_clamped[s] = 0;
+        last_column[s] = -1;
+      end
     endfunction
 
     // Copy every record and counter, so that two orders of one event can be followed.
@@ -449,6 +464,11 @@ package vrs_model_pkg;
       other.skipped_rows = skipped_rows;
       other.rows_walked = rows_walked;
       other.saturations = saturations;
+      other.saturations_paired = saturations_paired;
+      other.fewest_with = fewest_with;
+      other.fewest_without = fewest_without;
+      other.last_clamped = last_clamped;
+      other.last_column = last_column;
       other.full_quotients = full_quotients;
       other.pixels_in = pixels_in;
       other.walked = walked;
@@ -512,6 +532,7 @@ package vrs_model_pkg;
       int        bank_depth[4];
       int        bank_weight[4];
       bit        bank_enable[4];
+      bit        any_bank;
       int        columns;
 
       row_fix = row_of_stage(grid, source.stage);
@@ -561,9 +582,12 @@ package vrs_model_pkg;
         bank_weight[bank] = row_weight * depth_weight;
         bank_enable[bank] = depth < depth_count(grid.split) && bank_weight[bank] != 0;
       end
+      any_bank = bank_enable[0] || bank_enable[1] || bank_enable[2] || bank_enable[3];
 
-      // pixel groups
+      // pixel groups, and no pair across the line start
       columns = column_count(grid.split);
+      for (int s = 0; s < SLICE_COUNT; s++)
+        last_column[s] = -1;
       for (int first = 0; first + PIXELS <= source.delivered; first += PIXELS) begin
         int  column[PIXELS];
         int  fraction[PIXELS];
@@ -592,8 +616,10 @@ package vrs_model_pkg;
             sum += longint'(source.pixels[first + p]) * share;
             weight += share;
           end
-          if (c >= columns || weight == 0)
+          if (c >= columns || weight == 0 || !any_bank) begin
+            last_column[s] = -1;
             continue;
+          end
           for (int bank = 0; bank < 4; bank++) begin
             vrs_row records;
             int index;
@@ -624,8 +650,28 @@ package vrs_model_pkg;
           // one count for each slice with a clamped record
           if (clamped)
             saturations++;
+          count_pair(s, c, clamped);
         end
       end
+    endfunction
+
+    // An update may join the slice's previous one as a pair when both touch one column of one line in
+    // consecutive groups. The pair gives one sts_saturate pulse if either clamps, and idle cycles decide which
+    // pairs form, so the count lies between the fewest pulses over every pairing and one a clamping update.
+    function void count_pair(int slice, int column, bit clamped);
+      int alone;
+      int paired;
+      alone = fewest_with[slice] + int'(clamped);
+      if (last_column[slice] == column) begin
+        paired = fewest_without[slice] + int'(clamped || last_clamped[slice]);
+        if (paired < alone)
+          alone = paired;
+      end
+      saturations_paired += alone - fewest_with[slice];
+      fewest_without[slice] = fewest_with[slice];
+      fewest_with[slice] = alone;
+      last_clamped[slice] = clamped;
+      last_column[slice] = column;
     endfunction
 
   endclass

@@ -28,14 +28,18 @@ module lualaba_vrs_tb;
   logic [31:0] reg_rdata;
   logic [31:0] stage_pos = '0;
   logic        sweep_pulse = 1'b0;
-  logic        scan_clk = 1'b0;
+  logic        scan_clk;
+  logic        capture_mode = 1'b0;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
+  // In capture mode the bench's clock drives scan_clk and the core_clk pin stays low.
+  assign scan_clk = capture_mode & core_clk;
+
   lualaba_vrs dut (
-    .core_clk    (core_clk),
+    .core_clk    (core_clk & ~capture_mode),
     .core_rst_n  (core_rst_n),
     .rx_clk0     (rx_clk0),
     .rx_clk1     (rx_clk1),
@@ -67,10 +71,10 @@ module lualaba_vrs_tb;
     .scan_out    (scan_out)
   );
 
-  vrs_lane_phy u_lane0 (.rx_clk(rx_clk0), .rx_data(rx_data0));
-  vrs_lane_phy u_lane1 (.rx_clk(rx_clk1), .rx_data(rx_data1));
-  vrs_lane_phy u_lane2 (.rx_clk(rx_clk2), .rx_data(rx_data2));
-  vrs_lane_phy u_lane3 (.rx_clk(rx_clk3), .rx_data(rx_data3));
+  vrs_lane_phy u_lane0 (.scan_clk(scan_clk), .rx_clk(rx_clk0), .rx_data(rx_data0));
+  vrs_lane_phy u_lane1 (.scan_clk(scan_clk), .rx_clk(rx_clk1), .rx_data(rx_data1));
+  vrs_lane_phy u_lane2 (.scan_clk(scan_clk), .rx_clk(rx_clk2), .rx_data(rx_data2));
+  vrs_lane_phy u_lane3 (.scan_clk(scan_clk), .rx_clk(rx_clk3), .rx_data(rx_data3));
 
   // Line to send
 
@@ -88,6 +92,9 @@ module lualaba_vrs_tb;
     int        lost_marker_lane = -1;
     int        false_marker_lane = -1;
     int        false_marker_word;
+    int        pause_lane = -1;
+    int        pause_word;
+    int        pause_words;
 
     function new(int line_pixels);
       pixels = new[line_pixels];
@@ -108,6 +115,7 @@ module lualaba_vrs_tb;
   string        test_name;
   int           seed;
   real          core_period_ns = 7.81;
+  real          functional_period_ns;
   longint       core_cycles = 0;
   vrs_model     model;
   grid_config_t grid;
@@ -215,6 +223,15 @@ module lualaba_vrs_tb;
       1: return u_lane1.period_ns;
       2: return u_lane2.period_ns;
       default: return u_lane3.period_ns;
+    endcase
+  endfunction
+
+  function automatic void lane_capture(int lane, bit capture);
+    case (lane)
+      0: u_lane0.capture = capture;
+      1: u_lane1.capture = capture;
+      2: u_lane2.capture = capture;
+      default: u_lane3.capture = capture;
     endcase
   endfunction
 
@@ -703,6 +720,14 @@ module lualaba_vrs_tb;
         if (lane == plan.false_marker_lane && s == plan.false_marker_word)
           word.kind = WORD_MARKER;
         words[lane].push_back(word);
+
+        // idle words inside the line, on one lane or on all (pause_lane = LANE_COUNT)
+        if ((lane == plan.pause_lane || plan.pause_lane == LANE_COUNT) && s == plan.pause_word) begin
+          word.kind = WORD_IDLE;
+          word.data = 0;
+          for (int k = 0; k < plan.pause_words; k++)
+            words[lane].push_back(word);
+        end
       end
     end
 
@@ -835,9 +860,18 @@ module lualaba_vrs_tb;
     check_register(ADDR_DROPPED_LINES, dropped, {what, ": DROPPED_LINES"});
     check_register(ADDR_LATE_LINES, late, {what, ": LATE_LINES"});
     check_register(ADDR_SKIPPED_ROWS, skipped, {what, ": SKIPPED_ROWS"});
-    check_register(ADDR_SATURATIONS, model.saturations, {what, ": SATURATIONS"});
+    check_saturations(what);
     check_register(ADDR_ROWS_RETIRED, model.rows_walked, {what, ": ROWS_RETIRED"});
     check_register(ADDR_PIXELS_IN, 32'(model.pixels_in), {what, ": PIXELS_IN"});
+  endtask
+
+  // A pair of updates gives one pulse, so the count lies between the model's two bounds.
+  task automatic check_saturations(string what);
+    bit [31:0] count;
+    reg_read_word(ADDR_SATURATIONS, count);
+    if (count < model.saturations_paired || count > model.saturations)
+      fail($sformatf("%s: SATURATIONS %0d outside %0d to %0d", what, count, model.saturations_paired,
+                     model.saturations));
   endtask
 
   task automatic check_lane_errors(int expected[LANE_COUNT], string what);
@@ -885,16 +919,39 @@ module lualaba_vrs_tb;
     return g;
   endfunction
 
-  // Sustained workload at the lane rate, for the throughput figure and power.
+  // Stage units of one grid row at ROW_SCALE = 2048. A line every 16 units gives two lines a grid row.
+  localparam int ROW_UNITS = 32;
+
+  // Stage position of a line at ROW_SCALE = 2048.
+  function automatic bit [31:0] stage_of_line(int first_row, int line, int step);
+    return grid.row_origin + 32'(first_row * ROW_UNITS + line * step);
+  endfunction
+
+  // Read STATUS and STALL_CYCLES while lines stream, and stop at the first stall.
+  task automatic check_no_stall(string what);
+    bit [31:0] data;
+    reg_read_word(ADDR_STATUS, data);
+    if (data[STATUS_STALLED])
+      fail($sformatf("%s: STATUS.STALLED set", what));
+    reg_read_word(ADDR_STALL_CYCLES, data);
+    if (data != 0)
+      fail($sformatf("%s: STALL_CYCLES %0d", what, data));
+  endtask
+
+  // Sustained workload at the hardest lossless case: pitch 2 in both directions, split 512 x 4, lines of
+  // 1,024 pixels back to back at the full lane rate and the DMA always ready. It gives the throughput figure
+  // and the activity for power.
   task automatic test_workload();
     grid_config_t g;
     bit [31:0]    pixels;
     bit [31:0]    stalls;
     real          figure;
     int           first_row;
-    int           stage_step;
+    int           rows;
 
     g = base_config(1024, 0);
+    g.row_scale = 2048;
+    g.depth_center = 16'(256 * $urandom_range(2) + $urandom_range(1, 255));
     setup_lanes(2, 0, 0, -1);
     start_block(g, 0);
     reg_write_word(ADDR_PHASE_INC, 32'd4396078);
@@ -903,15 +960,18 @@ module lualaba_vrs_tb;
       pulse_train(977);
     join_none
 
-    // lines back to back, about 6.1 lines a grid row
+    // two lines a grid row, the odd ones halfway between two rows
     camera_back_to_back = 1;
     line_gap = 1;
     first_row = 40;
-    stage_step = 42;
-    for (int n = 0; n < 22; n++) begin
-      send_line(random_line(g.line_pixels, stage_at(first_row, 0) + 32'(n * stage_step)));
-      if (n % 5 == 4)
-        note($sformatf("%0d lines sent, %0d beats checked", n + 1, beats_received));
+    rows = 25;
+    for (int n = 0; n < 2 * rows; n++) begin
+      send_line(random_line(g.line_pixels, stage_of_line(first_row, n, ROW_UNITS / 2)));
+      if (n % 8 == 7) begin
+        note($sformatf("row %0d sent, %0d rows walked, %0d beats checked", first_row + n / 2, model.rows_walked,
+                       beats_received));
+        check_no_stall("workload");
+      end
     end
     quiesce();
     pulses_running = 0;
@@ -919,9 +979,12 @@ module lualaba_vrs_tb;
     reg_read_word(ADDR_PIXELS_IN, pixels);
     reg_read_word(ADDR_STALL_CYCLES, stalls);
     figure = real'(pixels) / (real'(pixels) / PIXELS + real'(stalls)) * (1000.0 / core_period_ns);
-    note($sformatf("pixels taken %0d, stall cycles %0d", pixels, stalls));
+    note($sformatf("pixels taken %0d, stall cycles %0d, %0d rows walked", pixels, stalls, model.rows_walked));
     $display("FIGURE mpixel_per_s %.2f", figure);
+    if (model.rows_walked < 24)
+      fail($sformatf("only %0d grid rows walked in the stream", model.rows_walked));
     check_counters(0, 0, 0, "workload");
+    check_register(ADDR_STALL_CYCLES, 0, "workload");
     check_lane_errors('{0, 0, 0, 0}, "workload");
 
     flush_ring();
@@ -1029,6 +1092,41 @@ module lualaba_vrs_tb;
     clear_counter(ADDR_LANE_ERRORS + 4, "LANE_ERRORS1");
     clear_counter(ADDR_LANE_ERRORS + 8, "LANE_ERRORS2");
     clear_counter(ADDR_DROPPED_LINES, "DROPPED_LINES");
+
+    // Capture mode: with test_mode = 1 and scan_en = 0 every domain runs on scan_clk alone. The lane clock pins
+    // and core_clk stay low, so a lane that is not switched to scan_clk never aligns.
+    set_capture(1);
+    g = base_config(32, 1);
+    start_block(g, 4'(1 << inverted));
+    note("lanes aligned on scan_clk");
+    for (int n = 0; n < 4; n++) begin
+      send_line(random_line(g.line_pixels, stage_at(row + 4 + n / 2, 100 * (n % 2))));
+      wait_camera();
+    end
+    flush_ring();
+    check_counters(0, 0, 0, "capture mode");
+    check_lane_errors('{0, 0, 0, 0}, "capture mode");
+    set_capture(0);
+  endtask
+
+  // Switch every clock domain between its own clock and scan_clk, with every reset asserted. The switch
+  // falls on a falling edge of the bench's clock, where both clock pins of the core are low.
+  task automatic set_capture(bit capture);
+    wait_camera();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    rx_rst_n = 4'b0000;
+    model.expected.delete();
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      lane_capture(lane, capture);
+    capture_mode = capture;
+    test_mode = capture;
+    if (capture) begin
+      functional_period_ns = core_period_ns;
+      core_period_ns = 40.0;
+    end else
+      core_period_ns = functional_period_ns;
+    note($sformatf("%s mode", capture ? "capture" : "functional"));
   endtask
 
   // Release the core reset and check the first access and the clear that follow.
@@ -1233,6 +1331,36 @@ module lualaba_vrs_tb;
       send_line(random_line(g.line_pixels, stage_at(40 + n / 2, 30 + 100 * (n % 2))));
     flush_ring();
     check_counters(0, 0, 0, "after an access in the first cycle after the clear");
+
+    // Fill every column and depth of the two resident rows of one row bit at pitch 2, then reset the core in
+    // the walk that the next line starts. After the clear the walks of four rows read every address of every
+    // bank, and each record must start from zero. The two passes take the two row bits, so that every
+    // address bit of the clear is seen at both values.
+    for (int pass = 0; pass < 2; pass++) begin
+      g = base_config(1024, 0);
+      g.depth_center = 384;
+      g.depth_amp = 256;
+      reconfigure(g);
+      row = 40 + 2 * pass;
+      for (int n = 0; n < 4; n++) begin
+        current_phase = n % 2 == 0 ? 32'hC000_0000 : 32'h4000_0000;
+        reg_write_word(ADDR_PHASE, current_phase);
+        send_line(random_line(g.line_pixels, stage_at(row, 128)));
+        wait_camera();
+      end
+      send_line(random_line(g.line_pixels, stage_at(row + 1, 0)));
+      wait_cycle(marker_edge() + $urandom_range(40, 300));
+      #($urandom_range(100, 700) / 100.0);
+      note($sformatf("core reset in the walk of row %0d, %0d beats out", row, beats_received));
+      core_reset_pulse(minimum_ns, 0, pass);
+      current_phase = 0;
+      wait_camera();
+      restart_after_reset(g);
+      send_line(random_line(g.line_pixels, stage_at(row + 8, 0)));
+      flush_ring();
+      note($sformatf("every address of row bit %0d read zero after the clear", pass));
+    end
+    check_counters(0, 0, 0, "after core resets in a walk");
   endtask
 
   // Lane resets in mid-traffic and in the gap before a marker, swept across the clock periods.
@@ -1320,7 +1448,8 @@ module lualaba_vrs_tb;
         expected_sum++;
       end
 
-      // lines that must arrive whole
+      // Lines that must arrive whole. On odd steps the first starts the walk of the row before, and the next
+      // step's reset falls in that walk.
       if (step % 2 == 1)
         row++;
       checked_pixels = 0;
@@ -1352,23 +1481,45 @@ module lualaba_vrs_tb;
       fail($sformatf("STATUS 0x%08h after the lane resets", data));
   endtask
 
-  // Grid-row period of exactly 5,120 pixels at pitch 2 over many rows.
+  // Shortest grid-row period at pitch 2 and split 512 x 4 with neither loss nor input stall, two lines of
+  // 960 pixels a row, as measured on the RTL. At 928 pixels the input stalls for about 13 cycles a row and the
+  // buffers absorb it. The run beyond the limit takes 896 pixels, the longest lines that lose lines.
+  localparam int LIMIT_LINE_PIXELS = 960;
+  localparam int BEYOND_LINE_PIXELS = 896;
+
+  // Lines at the shortest lossless grid-row period, over many rows.
   task automatic test_pitch2_limit();
     grid_config_t g;
+    int           line_pixels;
+    int           step;
+    int           rows;
     int           first_row;
+    bit [31:0]    stalls;
 
-    g = base_config(1024, 0);
+    if (!$value$plusargs("line_pixels=%d", line_pixels))
+      line_pixels = LIMIT_LINE_PIXELS;
+    if (!$value$plusargs("line_step=%d", step))
+      step = ROW_UNITS / 2;
+    if (!$value$plusargs("rows=%d", rows))
+      rows = 30;
+    g = base_config(line_pixels, 0);
+    g.row_scale = 2048;
+    g.depth_center = 16'(256 * $urandom_range(2) + $urandom_range(1, 255));
     setup_lanes(3, 0, 0, -1);
     start_block(g, 0);
     camera_back_to_back = 1;
     line_gap = 1;
     first_row = 60;
-    for (int n = 0; n < 35; n++) begin
-      send_line(random_line(g.line_pixels, stage_at(first_row, 0) + 32'((n * 256) / 5)));
-      if (n % 5 == 4)
-        note($sformatf("row %0d sent, %0d beats checked", first_row + n / 5, beats_received));
+    note($sformatf("lines of %0d pixels, one every %0d of %0d stage units a row", line_pixels, step, ROW_UNITS));
+    for (int n = 0; n < rows * ROW_UNITS / step; n++) begin
+      send_line(random_line(g.line_pixels, stage_of_line(first_row, n, step)));
+      if (n % 10 == 9)
+        note($sformatf("%0d lines sent, %0d rows walked, %0d beats checked", n + 1, model.rows_walked,
+                       beats_received));
     end
     quiesce();
+    reg_read_word(ADDR_STALL_CYCLES, stalls);
+    note($sformatf("%0d rows walked, %0d stall cycles", model.rows_walked, stalls));
     check_counters(0, 0, 0, "pitch 2 at the limit");
     check_register(ADDR_STALL_CYCLES, 0, "pitch 2 at the limit");
     flush_ring();
@@ -1388,7 +1539,7 @@ module lualaba_vrs_tb;
     end
   endtask
 
-  // Grid-row period of 2,048 pixels: lines are lost, whole and counted.
+  // One step beyond the shortest lossless period: lines are lost, whole and counted.
   task automatic test_pitch2_beyond();
     grid_config_t g;
     bit [31:0]    dropped;
@@ -1396,10 +1547,16 @@ module lualaba_vrs_tb;
     bit [31:0]    stalls;
     bit [31:0]    pixels;
     bit [31:0]    late;
+    int           line_pixels;
     int           first_row;
     int           lines;
 
-    g = base_config(1024, 0);
+    if (!$value$plusargs("line_pixels=%d", line_pixels))
+      line_pixels = BEYOND_LINE_PIXELS;
+    if (!$value$plusargs("rows=%d", lines))
+      lines = 36;
+    lines *= 2;
+    g = base_config(line_pixels, 0);
     g.depth_center = 16'(256 * $urandom_range(3));
     setup_lanes(3, 0, 0, -1);
     start_block(g, 0);
@@ -1409,13 +1566,13 @@ module lualaba_vrs_tb;
     class_depth = g.depth_center >> 8;
     camera_back_to_back = 1;
     line_gap = 1;
-    lines = 24;
+    note($sformatf("lines of %0d pixels, two a grid row", line_pixels));
     for (int n = 0; n < lines; n++) begin
       line_plan plan;
       plan = flat_line(g.line_pixels, stage_at(first_row + n / 2, 0), class_value(first_row + n / 2));
       plan.to_model = 0;
       send_line(plan);
-      if (n % 4 == 3)
+      if (n % 8 == 7)
         note($sformatf("%0d lines sent, %0d rows out", n + 1, class_rows_seen));
     end
     wait_camera();
@@ -1454,6 +1611,41 @@ module lualaba_vrs_tb;
     if (late < 1 || late > 2)
       fail($sformatf("LATE_LINES %0d after two closing late lines", late));
     check_lane_errors('{0, 0, 0, 0}, "beyond the limit");
+  endtask
+
+  // Grid rows of 2,048 pixels at pitch 2, two flat lines a row. Under lockstep retirement this period lost
+  // lines, and the run was pitch2_beyond. With pairs and steps in each slice's own free cycles it lies inside
+  // the lossless limit, so the run now checks every voxel and that no line is lost.
+  task automatic test_pitch2_flat();
+    grid_config_t g;
+    int           first_row;
+    int           lines;
+
+    g = base_config(1024, 0);
+    g.depth_center = 16'(256 * $urandom_range(3));
+    setup_lanes(3, 0, 0, -1);
+    start_block(g, 0);
+    first_row = 30;
+    camera_back_to_back = 1;
+    line_gap = 1;
+    lines = 24;
+    for (int n = 0; n < lines; n++) begin
+      send_line(flat_line(g.line_pixels, stage_at(first_row + n / 2, 0), class_value(first_row + n / 2)));
+      if (n % 4 == 3)
+        note($sformatf("%0d lines sent, %0d beats checked", n + 1, beats_received));
+    end
+    quiesce();
+    check_register(ADDR_STALL_CYCLES, 0, "flat lines at pitch 2");
+
+    // Two late lines close the stream, and both are counted.
+    for (int n = 0; n < 2; n++)
+      send_line(flat_line(g.line_pixels, stage_at(first_row, 0), class_value(first_row)));
+    quiesce();
+    if (model.late_lines != 2)
+      fail($sformatf("the model counts %0d late lines, the bench meant 2", model.late_lines));
+    check_counters(0, 2, 0, "flat lines at pitch 2");
+    check_lane_errors('{0, 0, 0, 0}, "flat lines at pitch 2");
+    flush_ring();
   endtask
 
   // Every register: reset value, access, field masks, range checks, locking and the held request.
@@ -1754,6 +1946,88 @@ module lualaba_vrs_tb;
     reg_write_word(ADDR_CTRL, ctrl_value | (1 << CTRL_FLUSH));
   endtask
 
+  // A DMA stall and a flush in the middle of walks at pitch 2, and a line that fits the ring during a flush.
+  task automatic interrupt_walks(int dropped);
+    grid_config_t g;
+    longint       stall_edge;
+    longint       flush_edge;
+    bit [31:0]    stalls;
+    bit [31:0]    data;
+    int           row;
+
+    g = base_config(1024, 0);
+    g.row_scale = 2048;
+    g.depth_center = 16'(256 * $urandom_range(2) + $urandom_range(1, 255));
+    stall_percent = 0;
+    reconfigure(g);
+    reg_read_word(ADDR_STALL_CYCLES, stalls);
+    camera_back_to_back = 1;
+    line_gap = 1;
+    row = 100;
+
+    // The first line of row + 3 starts the walk of row + 2, and the DMA stops 150 edges into it.
+    for (int n = 0; n < 14; n++) begin
+      send_line(random_line(g.line_pixels, stage_of_line(row, n, ROW_UNITS / 2)));
+      if (n == 6) begin
+        stall_edge = marker_edge() + 150;
+        fork
+          begin
+            wait_cycle(stall_edge);
+            stall_percent = 100;
+            repeat (200) @(negedge core_clk);
+            stall_percent = 0;
+            note("vox_ready low for 200 cycles in the walk of a row");
+          end
+        join_none
+      end
+    end
+    quiesce();
+    reg_read_word(ADDR_STALL_CYCLES, data);
+    note($sformatf("%0d stall cycles with the DMA stopped for 200 cycles", data - stalls));
+    check_counters(dropped, model.late_lines, model.skipped_rows, "DMA stall in a walk");
+
+    // The next line starts the walk of row + 6, and a FLUSH pending 60 edges after its markers follows the
+    // line. That walk still runs when the line ends, so the flush walks rows + 6 to + 9.
+    send_line(random_line(g.line_pixels, stage_of_line(row, 14, ROW_UNITS / 2)));
+    flush_edge = marker_edge() + 60;
+    model.flush(1);
+    flush_at(flush_edge);
+    wait_camera();
+    wait_register(ADDR_CTRL, 1 << CTRL_FLUSH, 0, 20000, "flush in a walk");
+    quiesce();
+    camera_back_to_back = 0;
+    check_counters(dropped, model.late_lines, model.skipped_rows, "flush in a walk");
+    note("flush in the middle of a walk done");
+
+    // A short line fits the buffers whole. Sent during a flush at a resident row, it waits for the flush
+    // to end and then starts a new ring.
+    g = base_config(32, 0);
+    g.depth_center = 16'($urandom_range(1, 3 * 256 - 1));
+    reconfigure(g);
+    row = 120;
+    send_line(random_line(g.line_pixels, stage_at(row, 20)));
+    send_line(random_line(g.line_pixels, stage_at(row, 150)));
+    send_line(random_line(g.line_pixels, stage_at(row + 1, 60)));
+    quiesce();
+    model.flush();
+    reg_write_word(ADDR_CTRL, ctrl_value | (1 << CTRL_FLUSH));
+    repeat (300) @(negedge core_clk);
+    check_register(ADDR_STATUS, 32'hFF5, "STATUS before a line during a flush");
+    send_line(random_line(g.line_pixels, stage_at(row + 1, 200)));
+    wait_camera();
+    check_register(ADDR_CTRL, ctrl_value | (1 << CTRL_FLUSH), "CTRL with a line waiting for a flush");
+    // The weight unit's pipeline takes the first groups of the waiting line, but never the whole line.
+    reg_read_word(ADDR_PIXELS_IN, data);
+    if (data < model.pixels_in - g.line_pixels || data >= model.pixels_in)
+      fail($sformatf("PIXELS_IN %0d with a line waiting for a flush, expected %0d to %0d", data,
+                     model.pixels_in - g.line_pixels, model.pixels_in - PIXELS));
+    note($sformatf("%0d pixels of the waiting line taken into the pipeline", data + g.line_pixels - model.pixels_in));
+    wait_register(ADDR_CTRL, 1 << CTRL_FLUSH, 0, 20000, "flush with a line waiting");
+    flush_ring();
+    check_counters(dropped, model.late_lines, model.skipped_rows, "line during a flush");
+    note("line sent during a flush waited for it");
+  endtask
+
   // Ring deadline with a stalled DMA, late lines, skipped rows, and flushes that meet lines.
   task automatic test_flush_ring();
     grid_config_t g;
@@ -2034,11 +2308,115 @@ module lualaba_vrs_tb;
     release_beats();
     quiesce();
     check_counters(dropped, model.late_lines, model.skipped_rows, "flush that waits for a torn line");
+    interrupt_walks(dropped);
     check_lane_errors('{0, 0, 0, 0}, "flushes");
     clear_counter(ADDR_SKIPPED_ROWS, "SKIPPED_ROWS");
     clear_counter(ADDR_LATE_LINES, "LATE_LINES");
     clear_counter(ADDR_STALL_CYCLES, "STALL_CYCLES");
     clear_counter(ADDR_DROPPED_LINES, "DROPPED_LINES");
+  endtask
+
+  // Empty the ring, then take a new configuration.
+  task automatic reconfigure(grid_config_t g);
+    flush_ring();
+    set_enable(0);
+    write_config(g);
+    model.grid = g;
+    set_enable(1);
+  endtask
+
+  // Random pixels, with zero on every pixel that reaches column 0 and full scale on the last group, so that
+  // a contribution past column Nu - 1 that wraps into column 0 shows in its voxels.
+  function automatic line_plan edge_line(grid_config_t g, bit [31:0] stage);
+    line_plan plan;
+    plan = random_line(g.line_pixels, stage);
+    foreach (plan.pixels[x])
+      if (x * g.col_step < 256)
+        plan.pixels[x] = 0;
+    for (int x = g.line_pixels - PIXELS; x < g.line_pixels; x++)
+      plan.pixels[x] = 4095;
+    return plan;
+  endfunction
+
+  // Pairs split by line ends, idle cycles and held input, the grid's last column and depth, every split, and
+  // pitches just above two pixels.
+  task automatic test_pairs();
+    grid_config_t g;
+    line_plan     plan;
+    int           steps[$];
+    int           row;
+
+    g = base_config(1024, 0);
+    setup_lanes(0, 0, 0, -1);
+    start_block(g, 0);
+    line_gap = 2;
+    row = 10;
+
+    // Lines reach column Nu at every split and pitch. Every second configuration puts the depth at Nz - 1
+    // with a fraction, so that half its weight falls on depth Nz, which no bank holds.
+    steps = '{128, 127, 120, 100, 86};
+    for (int split = 0; split < 4; split++)
+      foreach (steps[k]) begin
+        int reach;
+        g.split = split;
+        g.col_step = steps[k];
+        reach = column_count(split) * 256 - 128;
+        g.line_pixels = (reach + 32 * steps[k] - 1) / (32 * steps[k]) * 32;
+        if ((split + k) % 2 == 0)
+          g.depth_center = 16'((depth_count(split) - 1) * 256 + $urandom_range(1, 255));
+        else
+          g.depth_center = 16'($urandom_range((depth_count(split) - 1) * 256 - 1));
+        reconfigure(g);
+        row += 6;
+        send_line(edge_line(g, stage_at(row, $urandom_range(255))));
+        send_line(edge_line(g, stage_at(row + 1, $urandom_range(255))));
+        note($sformatf("split %0d, COL_STEP %0d, lines of %0d pixels, depth %0d/256 sent", split, steps[k],
+                       g.line_pixels, g.depth_center));
+      end
+
+    // Idle words inside lines at pitch 2 hold the input for a few cycles, on all lanes or on one.
+    g = base_config(1024, 0);
+    g.depth_center = 16'(256 + $urandom_range(1, 255));
+    reconfigure(g);
+    camera_back_to_back = 1;
+    line_gap = 1;
+    row += 6;
+    for (int n = 0; n < 8; n++) begin
+      plan = random_line(g.line_pixels, stage_at(row + n / 3, 80 * (n % 3)));
+      plan.pause_lane = n % 2 == 0 ? LANE_COUNT : $urandom_range(LANE_COUNT - 1);
+      plan.pause_word = $urandom_range(4, words_per_line(g.line_pixels) - 4);
+      plan.pause_words = $urandom_range(1, 4);
+      send_line(plan);
+      note($sformatf("line with %0d idle words after word %0d on %s sent", plan.pause_words, plan.pause_word,
+                     plan.pause_lane == LANE_COUNT ? "every lane" : $sformatf("lane %0d", plan.pause_lane)));
+    end
+
+    // Short lines at a pitch of 64 pixels put slices 0 and 1 on columns 0 and 1 in every group of every line.
+    // The line at row + 3 waits for the walk of the first row, and the two behind it wait in the elastic
+    // buffers, so that the three follow each other with no gap. The waiting lines take the stage position
+    // at the end of the wait, so all three are given one.
+    g = base_config(32, 0);
+    g.col_step = 4;
+    g.depth_center = 16'($urandom_range(1, 2 * 256));
+    reconfigure(g);
+    camera_back_to_back = 0;
+    line_gap = 2;
+    for (int round = 0; round < 3; round++) begin
+      int fraction;
+      row += 6;
+      fraction = $urandom_range(255);
+      send_line(random_line(g.line_pixels, stage_at(row, 0)));
+      send_line(random_line(g.line_pixels, stage_at(row + 1, 30)));
+      send_line(random_line(g.line_pixels, stage_at(row + 2, 0)));
+      for (int n = 0; n < 3; n++)
+        send_line(random_line(g.line_pixels, stage_at(row + 3, fraction)));
+      wait_camera();
+      check_register(ADDR_DROPPED_LINES, 0, "lines held behind a walk");
+      flush_ring();
+      note($sformatf("round %0d of lines held behind a walk done", round));
+    end
+    camera_back_to_back = 0;
+    check_counters(0, 0, 0, "pairs");
   endtask
 
   // Records driven into saturation.
@@ -2073,7 +2451,8 @@ module lualaba_vrs_tb;
     reg_write_word(ADDR_CTRL, ctrl_value | (1 << CTRL_FLUSH));
     wait_register(ADDR_CTRL, 1 << CTRL_FLUSH, 0, 20000, "flush");
     quiesce();
-    note($sformatf("%0d saturating bundles, %0d clamped quotients", model.saturations, full_voxels));
+    note($sformatf("%0d saturating updates, at least %0d pulses once paired, %0d clamped quotients",
+                   model.saturations, model.saturations_paired, full_voxels));
     check_counters(0, 0, 0, "saturation");
     clear_counter(ADDR_SATURATIONS, "SATURATIONS");
   endtask
@@ -2118,8 +2497,10 @@ module lualaba_vrs_tb;
     case (test_name)
       "workload": watchdog_us = 400.0;
       "pitch2_limit": watchdog_us = 500.0;
-      "pitch2_beyond": watchdog_us = 400.0;
+      "pitch2_beyond": watchdog_us = 500.0;
+      "pitch2_flat": watchdog_us = 400.0;
       "flush_ring": watchdog_us = 2000.0;
+      "pairs": watchdog_us = 1500.0;
       default: watchdog_us = 600.0;
     endcase
     fork
@@ -2136,10 +2517,12 @@ module lualaba_vrs_tb;
       "reset_lane": test_reset_lane();
       "pitch2_limit": test_pitch2_limit();
       "pitch2_beyond": test_pitch2_beyond();
+      "pitch2_flat": test_pitch2_flat();
       "registers": test_registers();
       "sweep": test_sweep();
       "flush_ring": test_flush_ring();
       "saturate": test_saturate();
+      "pairs": test_pairs();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,6 +1,7 @@
 // Camera lane and PHY
 
 module vrs_lane_phy (
+  input  logic        scan_clk,
   output logic        rx_clk,
   output logic [39:0] rx_data
 );
@@ -26,9 +27,16 @@ module vrs_lane_phy (
   int               idle_run = 0;
   bit [39:0]        previous_code = 0;
   real              last_edge_ns = 0.0;
+  bit               capture = 0;
+  logic             own_clock;
+  logic             word_clock;
+
+  // In capture mode the words follow scan_clk and the clock pin stays low.
+  assign word_clock = capture ? scan_clk : own_clock;
+  assign rx_clk = capture ? 1'b0 : own_clock;
 
   initial begin
-    rx_clk = 1'b0;
+    own_clock = 1'b0;
     rx_data = '0;
   end
 
@@ -73,18 +81,18 @@ module vrs_lane_phy (
     #(first_edge_ns);
     forever begin
       if (!running) begin
-        rx_clk = 1'b0;
+        own_clock = 1'b0;
         wait (running);
       end
-      rx_clk = 1'b1;
+      own_clock = 1'b1;
       #(high_ns);
-      rx_clk = 1'b0;
+      own_clock = 1'b0;
       #(period_ns - high_ns);
     end
   end
 
   // Send one word a cycle, 11.0 ns after the rising edge.
-  always @(posedge rx_clk) begin
+  always @(posedge word_clock) begin
     lane_word_t word;
     bit [39:0]  code;
     bit [79:0]  window;
