@@ -1,7 +1,7 @@
--- Bank pipeline with forwarding
+-- Bank pipeline with pairing and forwarding
 
 const
-  ADDRESSES: 3;
+  ADDRESSES: 2;
   FULL: 3;
 
   -- Port A data for a read that meets a port B write on one address at one
@@ -11,17 +11,19 @@ const
 type
   address_t: 0..ADDRESSES - 1;
   value_t: 0..FULL;
+  addend_t: 1..2;
 
-  Op: enum { NO_OP, UPDATE, RETIRE };
+  -- A pair second reads nothing and adds its addend in the first's merge
+  UpdateKind: enum { NO_UPDATE, READ, PAIR };
 
-  Request: record
-    op: Op;
-    address: address_t;
-  end;
-
-  Read: record
-    op: Op;
-    address: address_t;
+  -- One bundle as this bank sees it, with the read data once it has read
+  Stage: record
+    update: UpdateKind;
+    update_address: address_t;
+    addend: addend_t;
+    step: boolean;
+    step_address: address_t;
+    expect: value_t;
     data: value_t;
     collided: boolean;
   end;
@@ -38,20 +40,36 @@ var
   clear_address: address_t;
   ready: boolean;
 
-  -- e0 input register, e1 SRAM output, e2 RD and AD, e3 to e5 WR, WR2, WR3
-  input: Request;
-  access: Read;
-  rd: Read;
+  -- e0 input register, e1 addr1, e2 read and AD, e3 RD, e4 to e6 WR, WR2, WR3
+  input: Stage;
+  stage1: Stage;
+  stage2: Stage;
+  stage3: Stage;
   wr: Result;
   wr2: Result;
   wr3: Result;
 
-  -- contributions since the last retire or clear
+  -- sum of the addends since the last retire, in bundle order
   reference: array [address_t] of value_t;
 
-function Add(value: value_t): value_t;
+function Clamp(sum: 0..2 * FULL + 4): value_t;
 begin
-  return value = FULL ? FULL : value + 1;
+  return sum > FULL ? FULL : sum;
+end;
+
+function Reads(stage: Stage): boolean;
+begin
+  return stage.update = READ | stage.step;
+end;
+
+function ReadAddress(stage: Stage): address_t;
+begin
+  return stage.step ? stage.step_address : stage.update_address;
+end;
+
+function Idle(stage: Stage): boolean;
+begin
+  return stage.update = NO_UPDATE & !stage.step;
 end;
 
 -- WR2 and WR3 are already in the SRAM, so only WR can hide a record
@@ -63,18 +81,23 @@ begin
   return sram[address];
 end;
 
+procedure Empty(var stage: Stage);
+begin
+  undefine stage;
+  stage.update := NO_UPDATE;
+  stage.step := false;
+end;
+
 procedure Reset();
 begin
   clearing := true;
   clear_address := 0;
   ready := false;
 
-  undefine input;
-  input.op := NO_OP;
-  undefine access;
-  access.op := NO_OP;
-  undefine rd;
-  rd.op := NO_OP;
+  Empty(input);
+  Empty(stage1);
+  Empty(stage2);
+  Empty(stage3);
   undefine wr;
   wr.valid := false;
   undefine wr2;
@@ -103,10 +126,18 @@ begin
   Reset();
 end;
 
--- The weight unit sends bundles only once it sees the slice ready
-ruleset op: Op; address: address_t do
+-- A pair second follows an update read in the previous cycle and takes its
+-- address. A step may share its bundle with a pair second but never with an
+-- update read, and steps are at least two cycles apart. Unused fields are
+-- pinned to their first value.
+ruleset update: UpdateKind; update_address: address_t; addend: addend_t;
+        step: boolean; step_address: address_t do
   rule "core_clk edge"
-    (op = NO_OP & address = 0) | (op != NO_OP & ready)
+    (update = NO_UPDATE -> (update_address = 0 & addend = 1)) &
+    (update = PAIR -> (input.update = READ & update_address = input.update_address)) &
+    (!step -> step_address = 0) &
+    !(update = READ & step) & !(step & input.step) &
+    ((update = NO_UPDATE & !step) | ready)
   ==>
   var
     write: boolean;
@@ -114,11 +145,13 @@ ruleset op: Op; address: address_t do
     write_data: value_t;
     merged: value_t;
     forwarded: boolean;
+    sum: 0..2 * FULL + 4;
     next_wr: Result;
-    next_access: Read;
+    next_stage2: Stage;
+    next_input: Stage;
   begin
-    -- Refuse a bundle during the clear
-    if op != NO_OP & clearing then
+    -- Refuse a bundle during the post-reset clear
+    if !Idle(input) & clearing then
       error "bundle during the post-reset clear";
     end;
 
@@ -133,49 +166,54 @@ ruleset op: Op; address: address_t do
       write_data := wr.data;
     end;
 
-    -- Merge the youngest in-flight result with RD
+    -- Merge the youngest in-flight result or RD, with AD2 for a pair
     undefine next_wr;
     next_wr.valid := false;
-    if rd.op != NO_OP then
+    if stage2.update = PAIR then
+      assert stage3.update = READ "pair second without an update read before it";
+      assert stage2.update_address = stage3.update_address "pair second on another address";
+    end;
+    if Reads(stage3) then
+      assert !(stage3.update = READ & stage3.step) "a step and an update meet in one bank cycle";
       forwarded := true;
-      if wr.valid & wr.address = rd.address then
+      if wr.valid & wr.address = ReadAddress(stage3) then
         merged := wr.data;
-      elsif wr2.valid & wr2.address = rd.address then
+      elsif wr2.valid & wr2.address = ReadAddress(stage3) then
         merged := wr2.data;
-      elsif wr3.valid & wr3.address = rd.address then
+      elsif wr3.valid & wr3.address = ReadAddress(stage3) then
         merged := wr3.data;
       else
-        merged := rd.data;
+        merged := stage3.data;
         forwarded := false;
       end;
-      assert !rd.collided | forwarded "read met a write at one edge and took RD";
+      assert !stage3.collided | forwarded "read met a write at one edge and took RD";
 
       next_wr.valid := true;
-      next_wr.address := rd.address;
-      if rd.op = UPDATE then
-        next_wr.data := Add(merged);
-        reference[rd.address] := Add(reference[rd.address]);
-      else
-        assert merged = reference[rd.address] "retired record differs from the sum of its updates";
+      next_wr.address := ReadAddress(stage3);
+      if stage3.step then
+        assert merged = stage3.expect "retired record differs from the sum of its addends";
         next_wr.data := 0;
-        reference[rd.address] := 0;
+      else
+        sum := merged + stage3.addend;
+        if stage2.update = PAIR then
+          sum := sum + stage2.addend;
+        end;
+        next_wr.data := Clamp(sum);
       end;
     end;
 
-    -- Read port A at e1
-    undefine next_access;
-    next_access.op := NO_OP;
-    if input.op != NO_OP then
-      next_access.op := input.op;
-      next_access.address := input.address;
-      next_access.collided := false;
+    -- Read port A at e2
+    next_stage2 := stage1;
+    if Reads(stage1) then
+      assert !(stage1.update = READ & stage1.step) "a step and an update meet in one bank cycle";
+      next_stage2.collided := false;
       if write then
-        next_access.collided := write_address = input.address;
+        next_stage2.collided := write_address = ReadAddress(stage1);
       end;
-      if next_access.collided & NEW_DATA_ON_COLLISION then
-        next_access.data := write_data;
+      if next_stage2.collided & NEW_DATA_ON_COLLISION then
+        next_stage2.data := write_data;
       else
-        next_access.data := sram[input.address];
+        next_stage2.data := sram[ReadAddress(stage1)];
       end;
     end;
 
@@ -194,21 +232,32 @@ ruleset op: Op; address: address_t do
       end;
     end;
 
+    -- Take the next bundle and keep the reference in bundle order
+    Empty(next_input);
+    next_input.update := update;
+    next_input.step := step;
+    if update != NO_UPDATE then
+      next_input.update_address := update_address;
+      next_input.addend := addend;
+      reference[update_address] := Clamp(reference[update_address] + addend);
+    end;
+    if step then
+      next_input.step_address := step_address;
+      next_input.expect := reference[step_address];
+      reference[step_address] := 0;
+    end;
+
     -- Shift the pipeline
     wr3 := wr2;
     wr2 := wr;
     wr := next_wr;
-    rd := access;
-    access := next_access;
-
-    -- Take the next bundle
-    undefine input;
-    input.op := op;
-    if op != NO_OP then
-      input.address := address;
-    end;
+    stage3 := stage2;
+    stage2 := next_stage2;
+    stage1 := input;
+    input := next_input;
   end;
 end;
 
-invariant "every update is counted once"
-  clearing | forall address: address_t do View(address) = reference[address] end;
+invariant "every addend is counted once"
+  (clearing | !Idle(input) | !Idle(stage1) | !Idle(stage2) | !Idle(stage3))
+  | forall address: address_t do View(address) = reference[address] end;

@@ -4,7 +4,7 @@ MODEL_SOURCE := model/murphi
 MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
-MODEL_CHECKS := retire_credit bank_pipeline bank_pipeline_new_data
+MODEL_CHECKS := retire_credit retire_credit_full_rate bank_pipeline bank_pipeline_new_data
 
 .PHONY: model $(addprefix model-,$(MODEL_CHECKS))
 
@@ -15,6 +15,12 @@ model: $(addprefix model-,$(MODEL_CHECKS))
 $(MODEL_BUILD)/retire_credit.m $(MODEL_BUILD)/bank_pipeline.m: $(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Derive the variant whose DMA is always ready, which runs the rate check
+$(MODEL_BUILD)/retire_credit_full_rate.m: $(MODEL_SOURCE)/retire_credit.m
+	@mkdir -p $(@D)
+	sed 's/ALWAYS_READY: false;/ALWAYS_READY: true;/' $< > $@
+	grep -q 'ALWAYS_READY: true;' $@
 
 # Derive the variant whose SRAM returns new data on a same-edge collision
 $(MODEL_BUILD)/bank_pipeline_new_data.m: $(MODEL_SOURCE)/bank_pipeline.m

@@ -1,29 +1,43 @@
--- Retire scheduling and credit protocol
+-- Retire steps per slice and credit protocol
 
 const
+  SLICES: 2;
   RING_ROWS: 4;
-  STEPS_PER_ROW: 2;
+  STEPS_PER_ROW: 3;
   GROUPS_PER_LINE: 2;
-  FIFO_BEATS: 8;
   CLEAR_CYCLES: 2;
+  OUTPUT_FIFO_BEATS: 4;
 
-  -- Registers between the bundle register and the divider's first beat. A
-  -- step's credit comes back RETIRE_LATENCY + 5 edges after its issue, so
-  -- FIFO_BEATS must be at least that for one step every second cycle.
-  RETIRE_LATENCY: 3;
+  -- Masks of the slices whose bank cycle goes to an update read, 2^SLICES
+  READ_MASKS: 4;
 
-  -- The rate check starts once the DMA has been ready this many cycles in a
-  -- row, which covers the return of the credit of a beat it takes.
-  READY_STREAK: 3;
+  -- Lead bound D. It must stay below STEPS_PER_ROW, or it never binds.
+  STEP_LEAD: 2;
+
+  -- Registers from the bundle register to the cycle with ret_valid
+  RETIRE_LATENCY: 2;
+
+  -- Round trip T from the bundle that carries a step to the first bundle
+  -- that can spend its credit: RETIRE_LATENCY, two divider cycles, the
+  -- alignment pop, two beats at the port, the credit_return register and
+  -- the credit count.
+  ROUND_TRIP: RETIRE_LATENCY + 7;
+  CREDIT_STEPS: (ROUND_TRIP + STEP_LEAD + 2) / 2;
+
+  -- With the DMA always ready the rate check runs, otherwise vox_ready is
+  -- free to drop in any cycle. The model is run both ways.
+  ALWAYS_READY: false;
 
 type
-  credit_t: 0..FIFO_BEATS;
+  slice_t: 0..SLICES - 1;
+  credit_t: 0..CREDIT_STEPS;
   offset_t: 0..RING_ROWS;
 
   -- r0 - base of an arriving line, with -1 for any row below base
   arrival_t: -1..RING_ROWS;
   step_t: 0..STEPS_PER_ROW - 1;
-  walk_t: 0..3;
+  count_t: 0..STEPS_PER_ROW;
+  walk_t: 0..RING_ROWS - 1;
   beat_t: 0..1;
   group_t: 1..GROUPS_PER_LINE;
 
@@ -42,11 +56,9 @@ type
     tag: Tag;
   end;
 
-  BundleKind: enum { NO_BUNDLE, UPDATE, RETIRE };
-
-  Bundle: record
-    kind: BundleKind;
-    tag: Tag;
+  AlignFifo: record
+    count: 0..CREDIT_STEPS;
+    entry: array [0..CREDIT_STEPS - 1] of Tag;
   end;
 
   LineState: enum { NO_LINE, WAITING, ACTIVE, LATE };
@@ -66,50 +78,99 @@ var
   -- weight unit
   ring_empty: boolean;
   retirable: offset_t;
-  walk_step: step_t;
+  position: array [slice_t] of count_t;
+  stepped: array [slice_t] of boolean;
   credit: credit_t;
-  stepped: boolean;
   line: Line;
   flush: FlushState;
   slices_ready: boolean;
+  walk: walk_t;
+  bundle: array [slice_t] of StepSlot;
 
-  -- slices, taken as one
+  -- slices
   clear_left: 0..CLEAR_CYCLES;
-  bundle: Bundle;
-  retire_pipe: array [1..RETIRE_LATENCY] of StepSlot;
+  retire_pipe: array [slice_t] of array [1..RETIRE_LATENCY] of StepSlot;
 
   -- normalizer
-  second: StepSlot;
-  fifo: array [0..FIFO_BEATS - 1] of Beat;
-  fifo_count: 0..FIFO_BEATS;
+  second: array [slice_t] of StepSlot;
+  align: array [slice_t] of AlignFifo;
+  output: array [0..OUTPUT_FIFO_BEATS - 1] of Beat;
+  output_count: 0..OUTPUT_FIFO_BEATS;
   credit_return: boolean;
 
   -- checks
-  walk: walk_t;
-  retired: array [0..RING_ROWS - 1] of array [step_t] of boolean;
+  outstanding: credit_t;
   expect: Beat;
-  ready_cycles: 0..READY_STREAK;
 
-procedure Push(tag: Tag; beat: beat_t);
+function Lowest(): count_t;
+var
+  low: count_t;
 begin
-  if fifo_count = FIFO_BEATS then
-    error "normalizer FIFO overflow";
-  end;
-  fifo[fifo_count].tag := tag;
-  fifo[fifo_count].beat := beat;
-  fifo_count := fifo_count + 1;
-end;
-
-procedure Pop();
-begin
-  for index := 0 to FIFO_BEATS - 1 do
-    if index + 1 < fifo_count then
-      fifo[index] := fifo[index + 1];
-    else
-      undefine fifo[index];
+  low := STEPS_PER_ROW;
+  for slice: slice_t do
+    if position[slice] < low then
+      low := position[slice];
     end;
   end;
-  fifo_count := fifo_count - 1;
+  return low;
+end;
+
+function Highest(): count_t;
+var
+  high: count_t;
+begin
+  high := 0;
+  for slice: slice_t do
+    if position[slice] > high then
+      high := position[slice];
+    end;
+  end;
+  return high;
+end;
+
+function Reads(mask: 0..READ_MASKS - 1; slice: slice_t): boolean;
+var
+  rest: 0..READ_MASKS - 1;
+begin
+  rest := mask;
+  for index := 1 to slice do
+    rest := rest / 2;
+  end;
+  return rest % 2 = 1;
+end;
+
+procedure PushOutput(tag: Tag; beat: beat_t);
+begin
+  if output_count = OUTPUT_FIFO_BEATS then
+    error "output FIFO overflow";
+  end;
+  output[output_count].tag := tag;
+  output[output_count].beat := beat;
+  output_count := output_count + 1;
+end;
+
+procedure PopOutput();
+begin
+  for index := 0 to OUTPUT_FIFO_BEATS - 1 do
+    if index + 1 < output_count then
+      output[index] := output[index + 1];
+    else
+      undefine output[index];
+    end;
+  end;
+  output_count := output_count - 1;
+end;
+
+procedure PopAlign(slice: slice_t);
+begin
+  for index := 0 to CREDIT_STEPS - 1 do
+    if index + 1 < align[slice].count then
+      align[slice].entry[index] := align[slice].entry[index + 1];
+    else
+      undefine align[slice].entry[index];
+    end;
+  end;
+  align[slice].count := align[slice].count - 1;
 end;
 
 procedure NextExpected();
@@ -120,37 +181,32 @@ begin
     expect.beat := 0;
     if expect.tag.step = STEPS_PER_ROW - 1 then
       expect.tag.step := 0;
-      expect.tag.walk := (expect.tag.walk + 1) % 4;
+      expect.tag.walk := (expect.tag.walk + 1) % RING_ROWS;
     else
       expect.tag.step := expect.tag.step + 1;
     end;
   end;
 end;
 
-procedure CheckUpdate(offset: offset_t; column: step_t);
+-- Slices that took a step of the walk keep zero in those records, so an
+-- update to them would be lost.
+procedure CheckUpdate(offset: offset_t; column: step_t; slice: slice_t; walking: boolean);
 begin
   for row := offset to offset + 1 do
     assert row < RING_ROWS "update to row k+4 before the walk of row k ended";
-    assert !retired[row][column] "update to a record after its retire step";
+    if row = 0 & walking then
+      assert column >= position[slice] "update to a record after its retire step";
+    end;
   end;
 end;
 
 procedure AdvanceBase();
 begin
-  for step: step_t do
-    assert retired[0][step] "ring slot handed on before its walk ended";
-  end;
-
-  -- Shift the rows down by one and open row base+4
-  for row := 0 to RING_ROWS - 2 do
-    retired[row] := retired[row + 1];
-  end;
-  for step: step_t do
-    retired[RING_ROWS - 1][step] := false;
-  end;
-
   retirable := retirable - 1;
-  walk := (walk + 1) % 4;
+  walk := (walk + 1) % RING_ROWS;
+  for slice: slice_t do
+    position[slice] := 0;
+  end;
   if line.state = ACTIVE | (line.state = WAITING & !isundefined(line.offset)) then
     line.offset := line.offset - 1;
   end;
@@ -160,98 +216,133 @@ startstate "core reset"
 begin
   ring_empty := true;
   retirable := 0;
-  walk_step := 0;
-  credit := FIFO_BEATS;
-  stepped := false;
+  credit := CREDIT_STEPS;
   undefine line;
   line.state := NO_LINE;
   flush := NO_FLUSH;
   slices_ready := false;
-
+  walk := 0;
   clear_left := CLEAR_CYCLES;
-  undefine bundle;
-  bundle.kind := NO_BUNDLE;
-  undefine retire_pipe;
-  for stage := 1 to RETIRE_LATENCY do
-    retire_pipe[stage].valid := false;
+  for slice: slice_t do
+    position[slice] := 0;
+    stepped[slice] := false;
+    undefine bundle[slice];
+    bundle[slice].valid := false;
+    undefine retire_pipe[slice];
+    for stage := 1 to RETIRE_LATENCY do
+      retire_pipe[slice][stage].valid := false;
+    end;
+    undefine second[slice];
+    second[slice].valid := false;
+    undefine align[slice];
+    align[slice].count := 0;
   end;
 
-  undefine second;
-  second.valid := false;
-  undefine fifo;
-  fifo_count := 0;
+  undefine output;
+  output_count := 0;
   credit_return := false;
 
-  walk := 0;
-  for row := 0 to RING_ROWS - 1 do
-    for step: step_t do
-      retired[row][step] := false;
-    end;
-  end;
+  outstanding := 0;
   expect.tag.walk := 0;
   expect.tag.step := 0;
   expect.beat := 0;
-  ready_cycles := 0;
 end;
 
 -- The arrival only matters for the first group of a line that meets a
--- resident ring, and the column only for an offered group, so other
--- combinations are pruned.
+-- resident ring, the update reads only for a group that goes out, the
+-- column only for an update read and a flush write only when it is taken,
+-- so other combinations are pruned.
 ruleset offered: boolean; column: step_t; arrival: arrival_t;
+        reads: 0..READ_MASKS - 1;
         dma_ready: boolean; flush_write: boolean do
   rule "core_clk edge"
-    (offered | column = 0) &
     (arrival = 0 |
-     (offered & line.state = NO_LINE & slices_ready & !ring_empty & flush = NO_FLUSH))
+     (offered & line.state = NO_LINE & slices_ready & !ring_empty & flush = NO_FLUSH)) &
+    (reads = 0 |
+     (offered & (line.state = ACTIVE |
+                 (line.state = NO_LINE & slices_ready & flush = NO_FLUSH &
+                  (ring_empty | (arrival >= retirable & arrival + 1 < RING_ROWS)))))) &
+    (column = 0 | reads != 0) &
+    (!flush_write | (flush = NO_FLUSH & !ring_empty)) &
+    (dma_ready | !ALWAYS_READY)
   ==>
   var
+    walking: boolean;
     walk_held: boolean;
-    stepped_before: boolean;
+    low: count_t;
+    high: count_t;
     beat_sent: boolean;
+    pack: boolean;
+    packed: Tag;
     group_sent: boolean;
-    step_issued: boolean;
-    next_bundle: Bundle;
+    take: array [slice_t] of boolean;
+    new_step: boolean;
   begin
-    walk_held := (line.state = WAITING | (flush != NO_FLUSH & line.state != ACTIVE))
-                 & !ring_empty & retirable > 0;
-    stepped_before := stepped;
+    walking := !ring_empty & retirable > 0;
+    walk_held := (line.state = WAITING | (flush != NO_FLUSH & line.state != ACTIVE)) & walking;
+    low := Lowest();
+    high := Highest();
 
     -- Check the beat that the DMA takes
-    beat_sent := dma_ready & fifo_count > 0;
+    beat_sent := dma_ready & output_count > 0;
     if beat_sent then
-      assert fifo[0].tag = expect.tag & fifo[0].beat = expect.beat
+      assert output[0].tag = expect.tag & output[0].beat = expect.beat
         "retired beat out of order, lost or repeated";
       NextExpected();
     end;
 
-    -- Divide the two records of a step on consecutive cycles
-    if retire_pipe[RETIRE_LATENCY].valid & second.valid then
-      error "retire output while the divider still holds the last step";
+    -- Pack one entry of every alignment FIFO into two beats
+    pack := output_count + 2 <= OUTPUT_FIFO_BEATS;
+    for slice: slice_t do
+      if align[slice].count = 0 then
+        pack := false;
+      end;
     end;
-    if second.valid then
-      Push(second.tag, 1);
-      undefine second;
-      second.valid := false;
-    end;
-    if retire_pipe[RETIRE_LATENCY].valid then
-      Push(retire_pipe[RETIRE_LATENCY].tag, 0);
-      second := retire_pipe[RETIRE_LATENCY];
-    end;
-    if beat_sent then
-      Pop();
+    if pack then
+      packed := align[0].entry[0];
+      for slice: slice_t do
+        assert align[slice].entry[0] = packed "alignment FIFOs out of step";
+      end;
     end;
 
-    -- Pass the bundle through the slice and the divider
-    if bundle.kind != NO_BUNDLE & clear_left > 0 then
-      error "bundle while the slab is being cleared";
+    -- Divide the two records of a step in two cycles, in each slice's lane
+    for slice: slice_t do
+      if align[slice].count = CREDIT_STEPS & second[slice].valid then
+        error "alignment FIFO overflow";
+      end;
+      if retire_pipe[slice][RETIRE_LATENCY].valid & second[slice].valid then
+        error "retire records while the divider lane holds the last step";
+      end;
+      if pack then
+        PopAlign(slice);
+      end;
+      if second[slice].valid then
+        align[slice].entry[align[slice].count] := second[slice].tag;
+        align[slice].count := align[slice].count + 1;
+      end;
+      second[slice] := retire_pipe[slice][RETIRE_LATENCY];
     end;
-    for index := 1 to RETIRE_LATENCY - 1 do
-      retire_pipe[RETIRE_LATENCY + 1 - index] := retire_pipe[RETIRE_LATENCY - index];
+
+    -- Move beats through the output FIFO
+    if beat_sent then
+      PopOutput();
     end;
-    undefine retire_pipe[1];
-    retire_pipe[1].valid := bundle.kind = RETIRE;
-    if bundle.kind = RETIRE then
-      retire_pipe[1].tag := bundle.tag;
+    if pack then
+      PushOutput(packed, 0);
+      PushOutput(packed, 1);
+    end;
+
+    -- Pass each slice's step through its bank pipeline
+    if !slices_ready then
+      for slice: slice_t do
+        assert !bundle[slice].valid "step while the slab is being cleared";
+      end;
+    end;
+    for slice: slice_t do
+      for index := 1 to RETIRE_LATENCY - 1 do
+        retire_pipe[slice][RETIRE_LATENCY + 1 - index] := retire_pipe[slice][RETIRE_LATENCY - index];
+      end;
+      retire_pipe[slice][1] := bundle[slice];
     end;
 
     -- Start a line
@@ -264,9 +355,6 @@ ruleset offered: boolean; column: step_t; arrival: arrival_t;
         line.offset := 0;
         line.state := ACTIVE;
       elsif arrival < retirable then
-        -- A line whose r0 is already retirable is late, not only one below
-        -- base, because a stage that steps back would otherwise update a
-        -- record that its walk has already passed.
         line.state := LATE;
       else
         retirable := arrival;
@@ -277,12 +365,13 @@ ruleset offered: boolean; column: step_t; arrival: arrival_t;
 
     -- Send or drop a pixel group
     group_sent := false;
-    undefine next_bundle;
-    next_bundle.kind := NO_BUNDLE;
     if slices_ready & offered & (line.state = ACTIVE | line.state = LATE) then
       if line.state = ACTIVE then
-        CheckUpdate(line.offset, column);
-        next_bundle.kind := UPDATE;
+        for slice: slice_t do
+          if Reads(reads, slice) then
+            CheckUpdate(line.offset, column, slice, walking);
+          end;
+        end;
         group_sent := true;
       end;
       if line.groups = 1 then
@@ -293,35 +382,62 @@ ruleset offered: boolean; column: step_t; arrival: arrival_t;
       end;
     end;
 
-    -- Issue a retire step
-    step_issued := !group_sent & !ring_empty & retirable > 0 & credit >= 2 & !stepped;
-    if step_issued then
-      next_bundle.kind := RETIRE;
-      next_bundle.tag.walk := walk;
-      next_bundle.tag.step := walk_step;
-      credit := credit - 2;
-      assert !retired[0][walk_step] "record retired twice";
-      retired[0][walk_step] := true;
-      if walk_step = STEPS_PER_ROW - 1 then
-        walk_step := 0;
-        AdvanceBase();
-        if flush = FLUSH_WALK & retirable = 0 then
-          ring_empty := true;
-          flush := NO_FLUSH;
-        end;
-      else
-        walk_step := walk_step + 1;
+    -- Let each slice with a free bank cycle take its next step
+    new_step := false;
+    for slice: slice_t do
+      take[slice] := walking & position[slice] < STEPS_PER_ROW
+                     & !(group_sent & Reads(reads, slice)) & !stepped[slice]
+                     & position[slice] - low < STEP_LEAD
+                     & (position[slice] < high | credit > 0);
+      if take[slice] & position[slice] = high then
+        new_step := true;
       end;
     end;
-    stepped := step_issued;
-    bundle := next_bundle;
 
-    -- Take back the credit of the beat sent in the last cycle
+    -- Hold the full rate at a deadline or flush
+    if walk_held & ALWAYS_READY then
+      for slice: slice_t do
+        if position[slice] = low & position[slice] < STEPS_PER_ROW
+           & !stepped[slice] & !take[slice] then
+          error "slowest slice waits for a credit at a deadline or flush";
+        end;
+      end;
+    end;
+
+    -- Issue the steps and take one credit for a new step number
+    if new_step then
+      credit := credit - 1;
+      outstanding := outstanding + 1;
+    end;
+    for slice: slice_t do
+      undefine bundle[slice];
+      bundle[slice].valid := take[slice];
+      if take[slice] then
+        bundle[slice].tag.walk := walk;
+        bundle[slice].tag.step := position[slice];
+        position[slice] := position[slice] + 1;
+      end;
+      stepped[slice] := take[slice];
+    end;
+
+    -- End the walk once every slice has taken its last step
+    if walking & Lowest() = STEPS_PER_ROW then
+      AdvanceBase();
+      if flush = FLUSH_WALK & retirable = 0 then
+        ring_empty := true;
+        flush := NO_FLUSH;
+      end;
+    end;
+
+    -- Take back the credit of the step whose second beat left
     if credit_return then
-      assert credit < FIFO_BEATS "credit returned with every credit at home";
+      assert credit < CREDIT_STEPS "credit returned with every credit at home";
       credit := credit + 1;
     end;
-    credit_return := beat_sent;
+    credit_return := beat_sent & expect.beat = 0;
+    if credit_return then
+      outstanding := outstanding - 1;
+    end;
 
     -- Accept a flush request
     -- A write during a flush is ignored, and with an empty ring there is
@@ -356,44 +472,32 @@ ruleset offered: boolean; column: step_t; arrival: arrival_t;
       clear_left := clear_left - 1;
       slices_ready := clear_left = 0;
     end;
-
-    -- Hold the retire rate once the DMA has been ready for a while
-    if dma_ready then
-      if walk_held & ready_cycles = READY_STREAK & !stepped_before & !step_issued then
-        error "held line or flush gets less than one step every second cycle";
-      end;
-      if ready_cycles < READY_STREAK then
-        ready_cycles := ready_cycles + 1;
-      end;
-    else
-      ready_cycles := 0;
-    end;
   end;
 end;
 
-function StepsInFlight(): 0..RETIRE_LATENCY + 1;
-var
-  count: 0..RETIRE_LATENCY + 1;
+function StepsBehind(): 0..RING_ROWS * STEPS_PER_ROW;
 begin
-  count := bundle.kind = RETIRE ? 1 : 0;
-  for stage := 1 to RETIRE_LATENCY do
-    if retire_pipe[stage].valid then
-      count := count + 1;
-    end;
-  end;
-  return count;
+  return ((walk + RING_ROWS - expect.tag.walk) % RING_ROWS) * STEPS_PER_ROW
+         + Highest() - expect.tag.step;
 end;
 
 invariant "credit is conserved"
-  credit + 2 * StepsInFlight() + (second.valid ? 1 : 0) + fifo_count
-    + (credit_return ? 1 : 0) = FIFO_BEATS;
+  credit + outstanding + (credit_return ? 1 : 0) = CREDIT_STEPS;
 
-invariant "every step issued reaches the DMA"
-  (StepsInFlight() = 0 & !second.valid & fifo_count = 0)
-    -> (expect.tag.walk = walk & expect.tag.step = walk_step & expect.beat = 0);
+invariant "every step started reaches the DMA once"
+  outstanding = StepsBehind();
+
+invariant "slices stay within the lead bound"
+  Highest() - Lowest() <= STEP_LEAD;
+
+liveness "a walk can end"
+  ring_empty | retirable = 0;
 
 liveness "a flush can end"
   flush = NO_FLUSH;
 
 liveness "a held line can go on"
   line.state != WAITING;
+
+liveness "every credit can come home"
+  credit = CREDIT_STEPS;
