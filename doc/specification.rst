@@ -901,16 +901,33 @@ collision, retirement, the post-reset clear and input stalls. Both check
 ownership, data, order and deadlock at the smallest size at which requests
 collide. Each counterexample becomes a bench test.
 
-``retire_credit`` takes the four slices and divider lanes as one, because
-they take every step together and answer after one fixed latency. It uses
-walks of two steps, lines of two groups, an 8-beat FIFO with a shortened
-credit loop and a two-cycle clear, and it leaves out pixel values, depth
-pairs and a core reset in mid-traffic. It showed that a line is late when its
-row is below the highest row accepted since the ring was last empty, not only
-below ``base``, because otherwise a stage that steps back can update a record
-whose retire step has already been sent. ``bank_pipeline`` uses three
-addresses with a saturating count of contributions, and leaves out the real
-widths, weights and the 512-cycle clear. With an SRAM model that returns new
-data on a same-edge read and write, a missing ``WR3`` compare passes every
-data check, so the slice's collision assertion is required, not optional.
-``make model`` takes about 40 s.
+``retire_credit`` lets each slice take its steps in free cycles chosen
+freely in every cycle, which covers every pattern of pairs and idle cycles,
+and lets the DMA raise and drop ``vox_ready`` at will. It runs two slices,
+walks of three steps, a lead bound of two steps, lines of two groups, a
+four-row ring, a two-cycle clear and a retire latency of two cycles, so that
+T is 9 cycles and the pool is 6 steps. Each slice has its own divider lane
+and an alignment FIFO as deep as the pool, and the output FIFO holds four
+beats. It leaves out pixel values, depth pairs, the idle-balance slot and the
+wait of a walk's first step for it, a core reset in mid-traffic, the skid
+register and the real latencies. A second run holds ``vox_ready`` high and
+checks that the slowest slice never waits for a credit at a ring deadline or
+in a flush. A write into a full alignment FIFO counts as an overflow even
+when an entry leaves in the same cycle, a pack sees the output FIFO's count
+from before that cycle's pop, and a returned credit is spent from the next
+cycle. Three and four slices were checked only for the full-rate run, outside
+``make model``, because four slices with a free ``vox_ready`` did not finish
+in ten minutes. In this model a pool of ceil(T / 2) steps already keeps the
+full rate, so the D + 1 term of the pool is margin.
+
+``bank_pipeline`` follows one bank with two addresses, records of 0 to 3
+with clamp and addends of 1 or 2. A pair second takes the previous bundle's
+address, a step stands alone or beside a pair second, steps are at least two
+cycles apart, and a core reset in mid-traffic keeps the SRAM contents. It runs
+once with an SRAM that returns the old data at a same-edge read and write, and
+once with one that returns the new data. It leaves out the real widths,
+weights and bank enables, the second bank of a step, the count of
+``sts_saturate`` pulses and the 512-cycle clear. With an SRAM model that
+returns new data on a same-edge read and write, a missing ``WR3`` compare
+passes every data check, so the slice's collision assertion is required, not
+optional. ``make model`` takes about four minutes on four threads.
