@@ -4,8 +4,44 @@ source [file join [file dirname [info script]] setup.tcl]
 read_libraries slow
 open_stage 5_scan_stitch
 
+# Stand each SRAM's read registers under its data pins. The read path is 7.54 ns of 7.81 with no logic and no
+# wire to speak of before RD, and the placer alone drew one bank's registers so far east that repair buffered the
+# pins. Done before the timing-driven placement, so that the bank's logic follows them, and again after it.
+proc place_read_registers {} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_bottom [[$block getCoreArea] yMin]
+  set moved 0
+  foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne $::sram_master} {
+      continue
+    }
+    set below [expr {[[$sram getBBox] yMin] - round($::sram_halo_south * [$block getDbUnitsPerMicron])}]
+    foreach iterm [$sram getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+      foreach load [[$iterm getNet] getITerms] {
+        set register [$load getInst]
+        if {![$load isInputSignal] || [$register findITerm CLK] eq "NULL"} {
+          continue
+        }
+        set height [[$register getMaster] getHeight]
+        set y [expr {$core_bottom + (($below - $height - $core_bottom) / $row_height) * $row_height}]
+        $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+        $register setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+puts "place: [place_read_registers] read registers under their SRAM pins"
+
 # Place again for timing, from the first places
 global_placement -timing_driven -skip_initial_place -density $place_density
+puts "place: [place_read_registers] read registers back under their SRAM pins"
 
 # Take the fences down once the cells stand in them. The router keeps every cell outside a fence that does not
 # hold it, even in a fence left empty, so the port buffers, tie cells, repairs and clock trees would find no rows.
