@@ -744,6 +744,14 @@ timing-driven placement, because repair buffers and the clock tree need rows
 in every band. Normalizer cells that no module pattern names follow most of
 their neighbours.
 
+Each slice's copy of the bundle has a fence of its own in the west band,
+beside the span of that slice's west pins, so that the copy's wires to the
+pins stay short. A channel free of cells runs between the west band and the
+stack. It carries what runs north and south beside the slices' west pins:
+the configuration that every slice takes, the scan links from slice to
+slice with their lockup latches, and the slices' clock. Without the channel
+and the copy fences, global routing overflowed along the stack's west edge.
+
 You size the die from the synthesized netlist, by query, each register
 counted at its scan twin's 63.5 um2. Each band needs its cell area x 1.12
 (placement buffers) / 0.62 of rows. The stack fixes the width of the middle
@@ -753,7 +761,7 @@ the north band. The die is then the smallest of 1.5:1 whose north band holds
 the north and northeast modules. Here the east band fixes the width, so the
 north band has rows to spare, which are shared between its two parts in
 proportion to their areas. The figures below are from the netlist of the
-last full build, placed in this floorplan (run ``layout-north-band``):
+last full build, placed in this floorplan:
 
 =========================  ==============================  ==================
 Quantity                   Derivation                      Value
@@ -764,19 +772,23 @@ West band cells            measured                        0.598 mm2
 North band cells           measured                        0.093 mm2
 Northeast cells            measured                        0.057 mm2
 East band cells            measured                        0.134 mm2
-West band                  1.080 mm2 / 2271.8 um           475.5 um wide
-East band                  0.242 mm2 / 2080.5 um, on the   117.9 um wide
+West band                  1.080 mm2 / 2283.1 um           473.1 um wide
+Bundle copy strips         0.012 mm2 x 1.81 / 248 um of    89.8 um wide
+                           west pins, in the west band
+Channel west of the stack  set at global route             20 um
+East band                  0.242 mm2 / 2080.5 um, on the   116.9 um wide
                            die's row and site grid
-Die width                  bands, stack, halos, margins    3419.04 um
-Die height                 width / 1.5                     2279.34 um
-North band                 height less stack and margins   191.3 um tall
-Die                        3419.04 x 2279.34 um            7.79 mm2, 1.500:1
+Die width                  bands, channel, stack, halos,   3435.84 um
+                           margins
+Die height                 width / 1.5                     2290.68 um
+North band                 height less stack and margins   202.6 um tall
+Die                        3435.84 x 2290.68 um            7.87 mm2, 1.500:1
 =========================  ==============================  ==================
 
 About 2,000 more scan registers in the normalizer (0.127 mm2) give a
-3515.52 x 2343.60 um die (8.24 mm2, east band 227 um) if they join the
-divider lanes in the east band, and leave the die as it is if they join the
-output stage, because the north band has the rows to spare.
+3538.08 x 2358.72 um die (8.35 mm2) if they join the divider lanes in the
+east band, and leave the die as it is if they join the output stage,
+because the north band has the rows to spare.
 
 Inside a slice the four SRAMs stand in one row along the north edge, 4.8 um
 apart, in orientation R0 with their pins facing south into the logic band.

@@ -117,14 +117,15 @@ foreach name $slices {
 # Keep cells a little clear of the slices
 cut_rows -halo_width_x $slice_halo -halo_width_y $slice_halo
 
-# Keep the channels for wires between the bands. The blockages are soft, so repair and the clock tree can still put
-# repeaters there, but the global placer does not fill them with logic.
+# Keep the channels between the slices and the one west of the stack for wires. The blockages are soft, so repair and
+# the clock tree can still put repeaters there, but the global placer does not fill them with logic.
 set stack_right [expr {$stack_left + $slice_width}]
 foreach upper [lrange $slices 0 end-1] lower [lrange $slices 1 end] {
   set high [expr {[microns [[[$block findInst $upper] getBBox] yMin]] - $slice_halo}]
   set low [expr {[microns [[[$block findInst $lower] getBBox] yMax]] + $slice_halo}]
   create_blockage -soft -region [list [expr {$stack_left - $slice_halo}] $low [expr {$stack_right + $slice_halo}] $high]
 }
+create_blockage -soft -region [list $west_edge $stack_bottom [expr {$stack_left - $slice_halo}] $north_bottom]
 
 # Fence the bands. Placement takes the fences down once the cells stand in them.
 proc fence_box {region x0 y0 x1 y1} {
@@ -136,10 +137,56 @@ foreach band $bands {
   set region($band) [odb::dbRegion_create $block ${band}_band]
   set group($band) [odb::dbGroup_create $region($band) ${band}_band]
 }
-fence_box $region(west) $core_margin_x $core_margin_y $west_edge $core_top
-fence_box $region(north) $west_edge $north_bottom $north_split $core_top
+fence_box $region(north) $stack_left $north_bottom $north_split $core_top
 fence_box $region(northeast) $north_split $north_bottom $core_right $core_top
 fence_box $region(east) $east_edge $core_margin_y $core_right $north_bottom
+
+# Fence each slice's copy of the bundle in a strip of the west band beside that slice's west pins. Placed by timing
+# alone, the copies stood up to a slice away from their pins, and their wires ran along the band's edge, where the
+# slices' pins already take most of the tracks.
+set copy_width 0.0
+foreach name $slices {
+  set index [lsearch $slices $name]
+  set slice_box [[$block findInst $name] getBBox]
+  set pin_low 1e9
+  set pin_high 0.0
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box xMin] == [$slice_box xMin]} {
+      set pin_low [expr {min($pin_low, [microns [$box yMin]])}]
+      set pin_high [expr {max($pin_high, [microns [$box yMax]])}]
+    }
+  }
+  set copy_low($name) [expr {max($pin_low, [microns [$slice_box yMin]])}]
+  set copy_high($name) [expr {min($pin_high, [microns [$slice_box yMax]])}]
+  set copy_cells($name) {}
+  set copy_area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match [format $bundle_copy_pattern $index] [$inst getName]]} {
+      lappend copy_cells($name) $inst
+      set copy_area [expr {$copy_area + [scan_area [$inst getMaster]]}]
+    }
+  }
+  if {[llength $copy_cells($name)] == 0 || $copy_high($name) <= $copy_low($name)} {
+    error "no bundle copy or no west pins for $name"
+  }
+  set copy_width [expr {max($copy_width, $copy_area * $area_factor / ($copy_high($name) - $copy_low($name)))}]
+}
+set copy_left [expr {$west_edge - ceil($copy_width / $site_width) * $site_width}]
+puts [format "fence: bundle copies in strips %.1f um wide beside the slices' west pins" [expr {$west_edge - $copy_left}]]
+
+# Give the west band the rest of its area, with the gaps between the strips
+fence_box $region(west) $core_margin_x $core_margin_y $copy_left $core_top
+set gap_bottom $core_margin_y
+foreach name [lreverse $slices] {
+  fence_box $region(west) $copy_left $gap_bottom $west_edge $copy_low($name)
+  set gap_bottom $copy_high($name)
+}
+fence_box $region(west) $copy_left $gap_bottom $west_edge $core_top
+
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     $group($band_name([$inst getName])) addInst $inst
@@ -147,6 +194,16 @@ foreach inst [$block getInsts] {
 }
 foreach band $bands {
   puts "fence: [llength [$group($band) getInsts]] cells in the $band band"
+}
+foreach name $slices {
+  set copy_region [odb::dbRegion_create $block ${name}_copy]
+  fence_box $copy_region $copy_left $copy_low($name) $west_edge $copy_high($name)
+  set copy_group [odb::dbGroup_create $copy_region ${name}_copy]
+  foreach inst $copy_cells($name) {
+    $group(west) removeInst $inst
+    $copy_group addInst $inst
+  }
+  puts "fence: [llength $copy_cells($name)] cells of the bundle copy beside $name"
 }
 
 # Give each interface its edge, the north pins over the north band's own modules, the voxel stream beside the

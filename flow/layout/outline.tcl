@@ -4,6 +4,10 @@ set slice_count 4
 set die_aspect 1.5
 set slice_channel 40.0
 set east_band_min_width 40.0
+# Keep a channel free of cells between the west band and the stack. The bundle copies, the configuration that every
+# slice takes, the scan links from slice to slice and the slices' clock run north and south beside the slices' west
+# pins, and the halo alone left them too few tracks there.
+set stack_west_channel 20.0
 
 # Find the smallest die of the given aspect that holds each band's placement area around the slice stack. The west
 # band runs the full height and the east band up to the north band, which lies above the stack from the west band
@@ -19,7 +23,7 @@ proc size_outline {west_need north_need northeast_need east_need} {
     set width [expr {round($::die_aspect * $height / $::site_width) * $::site_width}]
     set band_height [expr {$height - 2 * $::core_margin_y}]
     set west_edge [expr {$::core_margin_x + $west_need / $band_height}]
-    set stack_left [expr {ceil(($west_edge + $::slice_halo) / $::site_width) * $::site_width}]
+    set stack_left [expr {ceil(($west_edge + $::stack_west_channel + $::slice_halo) / $::site_width) * $::site_width}]
     set east_edge [expr {$stack_left + $::slice_width + $::slice_halo}]
     set core_right [expr {$width - $::core_margin_x}]
     set north_height [expr {$height - $::core_margin_y - $north_bottom}]

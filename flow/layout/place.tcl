@@ -38,10 +38,227 @@ proc place_read_registers {} {
   return $moved
 }
 puts "place: [place_read_registers] read registers under their SRAM pins"
+set block [ord::get_db_block]
+set scan_masters [dict values $scan_flop_map]
+
+# Find the one scan input that a net drives
+proc scan_load {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match "$::scan_out_port\\\[*" [$bterm getName]]} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] getName] in $::scan_masters && $pin eq "SCD"} {
+      return [list register $inst]
+    }
+    if {[[$inst getMaster] getName] eq $::lockup_cell && $pin eq "D"} {
+      return [list lockup $inst]
+    }
+    if {[[$inst getMaster] isBlock] && [string match "$::scan_in_port\\\[*" $pin]} {
+      return [list block $inst]
+    }
+  }
+  return {}
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc scan_length {run} {
+  set length 0.0
+  foreach from [lrange $run 0 end-1] to [lrange $run 1 end] {
+    lassign [center $from] x0 y0
+    lassign [center $to] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+# Order the registers of each chain again by band and place, between the elements that stitching fixed. Stitching
+# sorts a clock domain's registers by height alone, so where the west band and the north band share rows the chains
+# swing between them at nearly every register, and those wires filled the tracks at the bands' corner. A run of
+# registers on one clock tree keeps its first and last register, so the lockup latches and the slices stay in place,
+# and each synchronizer's first stage keeps its second stage behind it.
+proc order_scan_chains {label} {
+  set block [ord::get_db_block]
+  set stack_left 1e9
+  set stack_right 0
+  set stack_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set stack_left [expr {min($stack_left, [microns [$box xMin]])}]
+      set stack_right [expr {max($stack_right, [microns [$box xMax]])}]
+      set stack_top [expr {max($stack_top, [microns [$box yMax]])}]
+    }
+  }
+  set before 0.0
+  set after 0.0
+  for {set k 0} {$k < $::scan_chain_count} {incr k} {
+
+    # Walk the chain from its input port, cutting it into runs of registers
+    set net [[$block findBTerm "$::scan_in_port\[$k\]"] getNet]
+    set runs {}
+    set run {}
+    while {1} {
+      set load [scan_load $net]
+      if {[llength $load] == 0} {
+        error "scan chain $k breaks at net [$net getName]"
+      }
+      lassign $load kind object
+      if {$kind ne "register"} {
+        if {[llength $run] > 0} {
+          lappend runs $run
+        }
+        set run {}
+      }
+      if {$kind eq "port"} {
+        break
+      } elseif {$kind eq "block"} {
+        set net [[$object findITerm "$::scan_out_port\[$k\]"] getNet]
+      } else {
+        if {$kind eq "register"} {
+          lappend run $object
+        }
+        set net [[$object findITerm Q] getNet]
+      }
+    }
+
+    foreach run $runs {
+      set before [expr {$before + [scan_length $run]}]
+      if {[llength $run] < 4} {
+        set after [expr {$after + [scan_length $run]}]
+        continue
+      }
+
+      # Group each synchronizer's first stage with the register behind it
+      set units {}
+      for {set index 0} {$index < [llength $run]} {incr index} {
+        set unit [list [lindex $run $index]]
+        if {[string match $::sync_first_stage_pattern [[lindex $run $index] getName]] && $index < [llength $run] - 1} {
+          incr index
+          lappend unit [lindex $run $index]
+        }
+        lappend units $unit
+      }
+      set first [lindex $units 0]
+      set last [lindex $units end]
+      set units [lrange $units 1 end-1]
+
+      # Sort by band, then snake along the band in strips
+      set keyed {}
+      set from_west 0
+      foreach unit $units {
+        lassign [center [lindex $unit 0]] x y
+        if {$x < $stack_left} {
+          set band 0
+          set from_west 1
+        } elseif {$y > $stack_top} {
+          set band 3
+        } elseif {$x > $stack_right} {
+          set band 2
+        } else {
+          set band 1
+        }
+        lappend keyed [list $unit $band $x $y]
+      }
+      set sorted {}
+      foreach band {0 1 2 3} {
+        set members {}
+        foreach entry $keyed {
+          if {[lindex $entry 1] != $band} {
+            continue
+          }
+          lassign $entry unit band x y
+          if {$band == 3} {
+            set along [expr {$from_west ? $x : -$x}]
+            set across $y
+          } else {
+            set along $y
+            set across $x
+          }
+          set strip [expr {int(floor($along / $::scan_strip))}]
+          lappend members [list $unit $strip [expr {$strip % 2 ? -$across : $across}]]
+        }
+        foreach entry [lsort -integer -index 1 [lsort -real -index 2 $members]] {
+          lappend sorted [lindex $entry 0]
+        }
+      }
+      set order [concat $first {*}$sorted]
+      lappend order {*}$last
+      if {[llength $order] != [llength $run]} {
+        error "scan chain $k: reordered run of [llength $order] registers, not [llength $run]"
+      }
+
+      # Connect each scan input to the output of the register before it
+      foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+        set scan_in [$inst findITerm SCD]
+        set old [$scan_in getNet]
+        set net [[$previous findITerm Q] getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "scan_order_[incr ::scan_order_nets]"]
+          [$previous findITerm Q] connect $net
+        }
+        $scan_in disconnect
+        $scan_in connect $net
+        if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+          [lindex [$old getITerms] 0] disconnect
+          odb::dbNet_destroy $old
+        }
+      }
+      set after [expr {$after + [scan_length $order]}]
+    }
+  }
+  puts [format "place: scan chains ordered %s, %.0f um of scan links before, %.0f um after" $label $before $after]
+}
 
 # Place again for timing, from the first places
+set scan_strip 20.0
+set scan_order_nets 0
+if {$scan_block_master ne ""} {
+  order_scan_chains "by band"
+}
 global_placement -timing_driven -skip_initial_place -density $place_density
 puts "place: [place_read_registers] read registers back under their SRAM pins"
+
+# Move each lockup latch behind a block's scan output, and its tie, from the block's edge into the band west of it.
+# Legalized from the pin, they stood in the mouths of the channels, and their long wires to the next block then ran
+# in the few tracks between the band and the stack.
+set moved 0
+foreach latch [$block getInsts] {
+  if {$scan_block_master eq "" || [[$latch getMaster] getName] ne $lockup_cell} {
+    continue
+  }
+  set pin ""
+  foreach iterm [[[$latch findITerm D] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $scan_block_master && [$iterm isOutputSignal]} {
+      set pin $iterm
+    }
+  }
+  if {$pin eq ""} {
+    continue
+  }
+  set x [expr {[[[$pin getInst] getBBox] xMin] - round(($slice_halo + $stack_west_channel + 20.0) * [$block getDbUnitsPerMicron])}]
+  set y [[$pin getBBox] yMin]
+  set cells {}
+  foreach iterm [[[$latch findITerm RESET_B] getNet] getITerms] {
+    lappend cells [$iterm getInst]
+  }
+  foreach cell $cells {
+    $cell setPlacementStatus PLACED
+    $cell setLocation [expr {$x - [[$cell getMaster] getWidth]}] $y
+  }
+  incr moved
+}
+puts "place: $moved lockup latches moved beside the blocks' scan outputs"
 
 # Take the fences down once the cells stand in them. The router keeps every cell outside a fence that does not
 # hold it, even in a fence left empty, so the port buffers, tie cells, repairs and clock trees would find no rows.

@@ -22,6 +22,8 @@ set north_band_modules {u_regs.* u_sweep.*}
 set northeast_band_modules {u_normalizer.fifo_data* u_normalizer.skid_* u_normalizer.vox_* u_normalizer.read_pointer*
   u_normalizer.write_pointer*}
 set split_modules {u_normalizer.*}
+# Cell names keep the netlist's escaped brackets, so the pattern matches a backslash ahead of each bracket.
+set bundle_copy_pattern {u_weight.g_copy\\\[%d\\\].*}
 set band_utilization 0.62
 set place_growth 1.12
 set slice_halo 5.0
