@@ -12,15 +12,17 @@ foreach corner {slow typ fast} {
 # Each band is sized for its cells at the slices' utilization, with room for the placement stage's buffers. A cell
 # goes to the first band whose modules match it, and to the west band if none does. The normalizer is split: each
 # divider lane stands beside its slice with the registers that take that slice's records, so only quotients, half
-# as many wires as the records, run up to the output stage in the northeast corner. Its other cells follow most of
-# their neighbours.
+# as many wires as the records, run up to the output stage in the northeast corner. The alignment FIFOs stand with
+# the output stage, where the north band has rows to spare, because beside the lanes they would widen the east band
+# and the die. Its other cells follow most of their neighbours.
 source [file join $flow_dir outline.tcl]
 set band_order {east north northeast}
-set east_band_modules {u_normalizer.g_lane* u_normalizer.step_valid* u_normalizer.second_valid* u_normalizer.first_record*
-  u_normalizer.second_record*}
+set east_band_modules {u_normalizer.g_lane*.u_divider* u_normalizer.g_lane*.first_quotient* u_normalizer.g_lane*.second_due*
+  u_normalizer.step_valid* u_normalizer.second_valid* u_normalizer.first_record* u_normalizer.second_record*}
 set north_band_modules {u_regs.* u_sweep.*}
 set northeast_band_modules {u_normalizer.fifo_data* u_normalizer.skid_* u_normalizer.vox_* u_normalizer.read_pointer*
-  u_normalizer.write_pointer*}
+  u_normalizer.write_pointer* u_normalizer.second_beat* u_normalizer.g_lane*.storage* u_normalizer.g_lane*.write_index*
+  u_normalizer.g_lane*.read_index* u_normalizer.g_lane*.count*}
 set split_modules {u_normalizer.*}
 # Cell names keep the netlist's escaped brackets, so the pattern matches a backslash ahead of each bracket.
 set bundle_copy_pattern {u_weight.g_copy\\\[%d\\\].*}
