@@ -33,6 +33,7 @@ module vrs_normalizer
   logic                               pair_write;
 
   logic [BEAT_BITS-1:0]     fifo_data [OUTPUT_FIFO_BEATS];
+  logic [FIFO_INDEX_BITS-1:0] pair_pointer;
   logic [FIFO_INDEX_BITS:0] write_pointer;
   logic [FIFO_INDEX_BITS:0] read_pointer;
   logic [FIFO_INDEX_BITS:0] fifo_count;
@@ -164,15 +165,16 @@ module vrs_normalizer
   end
 
   // output FIFO
-  // Beats are written two at a time, so the write pointer stays even.
+  // Beats are written two at a time, so the write side counts pairs and its pointer's low bit is always 0.
+  assign write_pointer = {pair_pointer, 1'b0};
   assign fifo_empty = write_pointer == read_pointer;
   assign fifo_head = fifo_data[read_pointer[FIFO_INDEX_BITS-1:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
+      pair_pointer <= '0;
     end else if (pair_write) begin
-      write_pointer <= write_pointer + (FIFO_INDEX_BITS + 1)'(2);
+      pair_pointer <= pair_pointer + 1'b1;
     end
   end
 
@@ -182,8 +184,8 @@ module vrs_normalizer
         fifo_data[beat] <= '0;
       end
     end else if (pair_write) begin
-      fifo_data[write_pointer[FIFO_INDEX_BITS-1:0]] <= even_beat;
-      fifo_data[write_pointer[FIFO_INDEX_BITS-1:0] + 1'b1] <= odd_beat;
+      fifo_data[{pair_pointer[FIFO_INDEX_BITS-2:0], 1'b0}] <= even_beat;
+      fifo_data[{pair_pointer[FIFO_INDEX_BITS-2:0], 1'b1}] <= odd_beat;
     end
   end
 
