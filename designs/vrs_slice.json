@@ -14,47 +14,29 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "bench": {
-    "top": "lualaba_vrs_tb",
+    "top": "vrs_slice_tb",
     "files": [
-      "rtl/vrs_sync.sv",
-      "rtl/vrs_reset_sync.sv",
-      "rtl/vrs_clock_mux.sv",
-      "rtl/vrs_8b10b_decoder.sv",
-      "rtl/vrs_lane_rx.sv",
-      "rtl/vrs_elastic_buffer.sv",
-      "rtl/vrs_deskew.sv",
-      "rtl/vrs_unpack.sv",
-      "rtl/vrs_sine_table.sv",
-      "rtl/vrs_sweep.sv",
-      "rtl/vrs_retire_scheduler.sv",
-      "rtl/vrs_weight.sv",
-      "rtl/vrs_divider.sv",
-      "rtl/vrs_normalizer.sv",
-      "rtl/vrs_regs.sv",
-      "rtl/lualaba_vrs.sv",
-      "model/vrs_model_pkg.sv",
-      "tb/vrs_lane_phy.sv",
-      "tb/lualaba_vrs_tb.sv"
+      "model/vrs_slice_model_pkg.sv",
+      "tb/vrs_slice_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=lanes",
+      "+test=clear",
       "+test=reset_core",
-      "+test=reset_lane",
-      "+test=pitch2_limit",
-      "+test=pitch2_beyond",
-      "+test=pitch2_flat",
-      "+test=registers",
-      "+test=sweep",
-      "+test=flush_ring",
+      "+test=forward",
+      "+test=pairs",
       "+test=saturate",
-      "+test=pairs"
+      "+test=columns",
+      "+test=random +split=0 +slice=1",
+      "+test=random +split=1 +slice=2",
+      "+test=random +split=2 +slice=3",
+      "+test=random +split=3 +slice=0"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/vrs_model_pkg.sv",
+  "model": "model/vrs_slice_model_pkg.sv",
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {
