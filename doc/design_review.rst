@@ -136,9 +136,10 @@ Second review
        one column into one update, and each slice takes its retire steps in
        its own free bank cycles. The shortest lossless period at this pitch
        and split is about 1,960 pixels.
-     - The sustained workload run at pitch 2 x 2, SPLIT = 0 and 1,024-pixel
-       lines over 24 rows with no stall cycle, and the run at the shortest
-       lossless period
+     - Bench run ``test=workload`` (pitch 2 x 2, SPLIT = 0, 1,024-pixel
+       lines, 25 rows, no stall cycle) and ``test=pitch2_limit`` (1,920-pixel
+       rows, 30 rows, no stall); ``test=pitch2_flat`` runs the case of the
+       failing run
    * - 2
      - A lane reset cleared core-clock pointers asynchronously while the
        deskew logic kept running on them, and the synchronized write
@@ -158,8 +159,8 @@ Second review
      - One period for each walk, and the second period absorbs jitter
        only. The limit was then 1,536 core cycles, or 5,120 pixels. The
        revision replaces it with the limits for each pitch and split.
-     - Bench run ``test=pitch2_limit``, a period of 5,120 pixels over
-       consecutive rows with no stall
+     - Bench runs ``test=pitch2_limit`` and ``test=pitch2_beyond`` at the
+       revised limit
 
 
 Review of the revision
@@ -186,8 +187,8 @@ Review of the revision
        rate over the round trip, the slice lead D and one cycle of bank
        wait, 2 x ceil((T + D + 1) / 2) beats. With T = 23 and D = 4 that is
        28 beats, or 14 steps.
-     - Murphi model ``retire_credit``. The sustained workload run at pitch
-       2 x 2 over at least 24 rows with no stall cycle
+     - Murphi model ``retire_credit`` and its full-rate run; bench run
+       ``test=workload`` (25 rows, no stall cycle)
    * - 2
      - At pitch 2 slice 2 pairs bundles (2m, 2m + 1) and slice 0 pairs
        (2m + 1, 2m + 2), so every idle cycle splits a pair. If all 102 idle
@@ -199,8 +200,9 @@ Review of the revision
        cycle where needed, so that the idles alternate between the two pair
        phases. With the two-cycle spacing of steps counted, the period
        limit at pitch 2 stays below the 2,048 pixels of a row.
-     - The sustained workload run at the lane cadence at pitch 2 x 2, and
-       directed runs with pairs split by an idle cycle and by a line end
+     - Bench run ``test=workload`` at the lane cadence, and ``test=pairs``
+       (pairs split by idle words inside lines, by line ends and by held
+       input, at every split and at ``COL_STEP`` 127, 120, 100 and 86)
    * - 3
      - The second bundle of a pair had to cross up to 2.7 mm of strip, be
        multiplied and be added to ``AD`` within the first bundle's SRAM
@@ -210,7 +212,9 @@ Review of the revision
      - The second addend is registered at the bank as ``AD2``, like an
        unpaired addend, and joins the merge through one carry-save row ahead
        of its adder. The write stays at e5.
-     - Placed and routed slice timing of the merge paths at slow
+     - Sign-off slack of the routed slice at slow (run
+       ``signoff-revision-slice``); slice bench runs ``test=pairs`` and
+       ``test=forward``
    * - 4
      - At SPLIT = 0, pitch 2 and 1,024-pixel lines, pixel 1023 gives half of
        its weight to column 512, whose column bits overflow the bank address
@@ -218,9 +222,9 @@ Review of the revision
      - None
      - No change. Columns at or above Nu and depths at or above Nz were
        already ignored, and no bank works for them.
-     - A directed bench test: the last pixel of a full-width line at pitch
-       2, and a depth of Nz - 1 with a nonzero fraction, leave voxel 0 and
-       depth 0 unchanged
+     - Bench run ``test=pairs``: lines reach column Nu at every split, half
+       of the set-ups put the depth at Nz - 1 with a fraction, and voxel 0
+       and depth 0 must stay unchanged
    * - 5
      - ``reg_rdata`` launched from north-band registers 2.3 mm from the
        clock pin, on a tree with up to 5.1 ns of insertion, arrives about
@@ -230,6 +234,6 @@ Review of the revision
        arrival at the port registers, as in the first review's case 2. The
        north band's port registers get their own branch and are balanced to
        within 300 ps of the mean of the other ``core_clk`` port registers.
-     - Sign-off clocks check of the routed top: the north band's port
-       registers within 300 ps of the mean of the ``core_clk`` port
-       registers
+     - Sign-off clocks check of the routed top (run
+       ``signoff-revision-top``): the north band's port registers within
+       300 ps of the mean of the ``core_clk`` port registers

@@ -556,6 +556,15 @@ cycles and the runs get longer, so the limits in pixels are expected to fall,
 and the limit in cycles approaches the 512 of the voxel stream. Only the full
 lane rate was counted.
 
+The bench measures the pitch-2 row of the table at SPLIT = 0 with two lines
+a grid row. Run ``pitch2_limit`` holds rows of two 960-pixel lines (1,920
+pixels) for 30 rows with no stall cycle and no lost line. Rows of 1,856
+pixels lose no line but stall the input about 13 cycles a row, and rows of
+1,792 pixels (run ``pitch2_beyond``) lose lines, which the deskew unit drops
+and counts. The counted limit of 1,960 pixels is therefore about 2% above the
+measured one. The sustained run ``workload`` holds the required case,
+2,048-pixel rows, for 25 rows with no stall.
+
 A shorter period makes the walks fall behind. The ring deadline then holds
 the input for longer than the elastic buffers cover, words are lost and the
 deskew unit drops whole lines and counts them.
