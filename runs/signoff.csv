@@ -14,17 +14,16 @@ lualaba_vrs,setup_slack_ns,0.956479
 lualaba_vrs,synth_cells,43962
 lualaba_vrs,timed_endpoints,52445
 lualaba_vrs,wire_length_um,3.02556e+06
-vrs_slice,bench_cycles,13688
-vrs_slice,bench_mpixel_per_s,512.16
-vrs_slice,cell_area_um2,252100
-vrs_slice,core_area_um2,1.34248e+06
-vrs_slice,die_area_um2,1.3683e+06
+vrs_slice,bench_cycles,37691
+vrs_slice,cell_area_um2,273470
+vrs_slice,core_area_um2,1.36362e+06
+vrs_slice,die_area_um2,1.38951e+06
 vrs_slice,excepted_endpoints,0
 vrs_slice,exceptions,2
-vrs_slice,hold_slack_ns,0.057395
+vrs_slice,hold_slack_ns,0.097137
 vrs_slice,period_ns,7.81
-vrs_slice,power_mw,19.72
-vrs_slice,setup_slack_ns,0.278787
-vrs_slice,synth_cells,15106
-vrs_slice,timed_endpoints,8628
-vrs_slice,wire_length_um,1.07427e+06
+vrs_slice,power_mw,27.7411
+vrs_slice,setup_slack_ns,0.372323
+vrs_slice,synth_cells,15882
+vrs_slice,timed_endpoints,9622
+vrs_slice,wire_length_um,1.08641e+06

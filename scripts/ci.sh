@@ -50,6 +50,7 @@ done
 # Flow at full size, then the floorplan check and its bad case
 step synthesis make synth
 step layout make layout
+step views make layout-views
 step floorplan-check make layout-check
 step floorplan-check-bad make layout-check-bad
 
@@ -107,6 +108,11 @@ step equivalence-bad make equiv-bad
 # Own checks: reset in four states, scan shift, Gray buses, clock trees, and their bad cases
 step checks make checks
 step checks-bad make checks-bad
+
+# Hand-off views, their checks as a user takes them, and the checks' bad cases
+step handoff make handoff
+step handoff-checks make handoff-checks
+step handoff-checks-bad make handoff-checks-bad
 
 echo
 for name in "${failures[@]}"; do
