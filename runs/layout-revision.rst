@@ -80,11 +80,11 @@ and flat shift hold at fast is +0.026 ns.
 ================ ========== ========= ========= ========= ===== ======== ========
 Stage            WNS (ns)   TNS (ns)  Hold (ns) Overflow  DRC   Cells    Area um2
 ================ ========== ========= ========= ========= ===== ======== ========
-Placement        -0.507     -0.748                              59,634   1,135,871
-Clock tree       0.526      0.000     0.051                     61,094   1,172,176
+Placement        -0.507     -0.748                              59,634   1,135,812
+Clock tree       0.526      0.000     0.051                     61,094   1,172,117
 Shift mode                            0.150
-Global route     0.507      0.000     0.112     1               66,298   1,212,357
-Routed, final    0.548      0.000     0.102               0     66,298   1,212,357
+Global route     0.507      0.000     0.112     1               66,298   1,212,298
+Routed, final    0.548      0.000     0.102               0     66,298   1,212,298
 ================ ========== ========= ========= ========= ===== ======== ========
 
 Area and cells count the top's own cells, without the four slices. The

@@ -28,10 +28,10 @@ layout-revision,2026-12-23,a7c0f0a,vrs_slice,8_route,0.092,0.000,0.037,1,0,87607
 layout-revision,2026-12-23,a7c0f0a,vrs_slice,final,0.082,0.000,0.096,,0,876071,20170
 layout-revision (north band before scan reorder),2026-12-23,5e1a861,lualaba_vrs,8_route,0.593,0.000,0.075,250,0,,
 layout-revision (alignment FIFOs in the east band),2026-12-23,c069462,lualaba_vrs,final,0.149,0.000,0.101,,0,,
-layout-revision,2026-12-23,900cccb,lualaba_vrs,6_place,-0.507,-0.748,,,,1135871,59634
-layout-revision,2026-12-23,900cccb,lualaba_vrs,7_cts,0.526,0.000,0.051,,,1172176,61094
-layout-revision,2026-12-23,900cccb,lualaba_vrs,8_route,0.507,0.000,0.112,1,0,1212357,66298
-layout-revision,2026-12-23,900cccb,lualaba_vrs,final,0.548,0.000,0.102,,0,1212357,66298
+layout-revision,2026-12-23,900cccb,lualaba_vrs,6_place,-0.507,-0.748,,,,1135812,59634
+layout-revision,2026-12-23,900cccb,lualaba_vrs,7_cts,0.526,0.000,0.051,,,1172117,61094
+layout-revision,2026-12-23,900cccb,lualaba_vrs,8_route,0.507,0.000,0.112,1,0,1212298,66298
+layout-revision,2026-12-23,900cccb,lualaba_vrs,final,0.548,0.000,0.102,,0,1212298,66298
 flat-timing-revision,2026-12-23,900cccb,both,flat timing,0.258,0.000,0.026,,,,
 signoff-revision-slice (run 1; failed mutants record),2026-12-23,ac9b7d1,vrs_slice,signoff,0.372,0.000,0.097,0,0,1389515,20166
 signoff-revision-slice (run 2),2026-12-23,c1401b0,vrs_slice,signoff,0.372,0.000,0.097,0,0,1389515,20166
