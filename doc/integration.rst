@@ -6,7 +6,7 @@ lualaba-vrs integration notes
 into a voxel grid and streams the voxels to the chip's DMA. It contains four
 placements of the hardened slice ``vrs_slice`` and runs from one core clock of
 128 MHz. The routed block that the hand-off views describe measures
-3,568.8 by 2,150.8 um. The lane PHYs connect on its west edge, the DMA on its
+3,464.2 by 2,309.6 um. The lane PHYs connect on its west edge, the DMA on its
 east edge, and the register bus, the stage position and the scanner's sweep
 pulse on its north edge. These notes tell you how to place, clock, reset,
 test and time it, and which view to take for each job.
@@ -46,8 +46,10 @@ Pins                                                Side   Layer         Clock  
 
 The positions along each edge come from pin placement, so take them from the
 abstract. The register port, the stage position and the sweep pulse sit on
-the west part of the north edge (170 to 320 um from the northwest corner),
-and the test pins on the west part of the south edge. Place each lane PHY
+the north edge over the north band, about 530 to 1,130 um from the
+northwest corner. The voxel stream sits at the north end of the east edge,
+beside the normalizer's output stage, and the test pins on the west part of
+the south edge. Place each lane PHY
 close to its pins, because the lane words arrive 11.0 ns into the 25 ns lane
 period and a lane clock tree stays inside its receiver.
 
@@ -193,35 +195,24 @@ Performance limits
 
 Peak throughput is four pixels in every core cycle, or 512.2 Mpixel/s
 against the 426.7 Mpixel/s of four lanes at full rate. Every grid row
-leaves the block as exactly 512 beats of 64 bits, whatever the split. The
-voxel stream moves at most one beat a core cycle (8.2 Gbit/s), so with
-``vox_ready`` held high a grid row must last at least 512 core cycles, or
-about 1,706 sensor pixels at the full lane rate. Each slice retires a row in 256
-steps, taken in cycles in which its own banks have no update. At a grid
-pitch of two pixels each slice pairs the updates of consecutive bundles, so
-about half of the cycles stay free, and the banks also need about 512 cycles
-a row. At a coarser pitch the banks have more free cycles, and the voxel
-stream alone sets the limit.
+leaves the block as exactly 512 beats of 64 bits, whatever the split, and
+the voxel stream moves at most one beat a core cycle (8.2 Gbit/s). Each
+slice retires a row in 256 steps, taken in cycles in which its own banks have
+no update, at least two cycles apart. A grid row must therefore last at least
+512 core cycles, and in practice a little longer, because update reads break
+up the free cycles.
 
-=====  ====  ====  ===============================  =========================================
-SPLIT  Nz    Nu    Sensor line at pitch 2 (pixels)  Shortest lossless grid-row period at the
-                                                    full lane rate (lines of that length)
-=====  ====  ====  ===============================  =========================================
-0      4     512   1,024                            1.67
-1      8     256   512                              3.33
-2      16    128   256                              6.66
-3      32    64    128                              13.3
-=====  ====  ====  ===============================  =========================================
-
-A period near the limit leaves no margin, because the voxel stream and the
-banks run full. The design case is a pitch of two pixels in both directions
-with SPLIT = 0 and lines of 1,024 pixels: a grid row of 2,048 pixels takes
-615 core cycles, the voxel stream runs at 83%, and each slice has about 308
-free cycles for its 256 steps. The block must be lossless there over any
-number of rows. If the DMA holds ``vox_ready`` low, the limit grows by the cycles
-it holds. Beyond the limit the elastic buffers overflow, and the deskew unit
-drops whole lines and counts them in ``DROPPED_LINES``. The specification,
-Lossless grid-row period, derives these figures.
+The specification (Lossless grid-row period) gives the shortest lossless
+grid-row period for every split and pitch at the full lane rate. At a pitch
+of two pixels in both directions with SPLIT = 0 the bench holds rows of
+1,920 pixels without a stall cycle and loses lines at 1,792. The worst pitch
+is 8/3 (``COL_STEP`` = 96), where a row needs about 2,260 pixels. The design
+case, pitch 2 with SPLIT = 0 and lines of 1,024 pixels, has 2,048 pixels a
+row and is lossless over any number of rows with ``vox_ready`` held high.
+If the DMA holds ``vox_ready`` low, the walks stop for as long, and after
+the ring deadline so does the input. Beyond the limit the elastic buffers
+overflow, and the deskew unit drops whole lines and counts them in
+``DROPPED_LINES``.
 
 
 Hand-off views
@@ -242,10 +233,10 @@ Abstract                    ``LEVEL.lef``                               ``abstra
                                                                         final database
 Netlist                     ``LEVEL.v``                                 Final stage, ``finish.tcl``   4.2 MB       12.9 MB
 Netlist with supplies       ``LEVEL_power.v``                           ``abstract.tcl``              5.7 MB       16.7 MB
-Parasitics, slow            ``LEVEL_slow.spef``                         ``timing_model.tcl``, the     34.1 MB      113.7 MB
-                                                                        kit's maximum RC rules
-Parasitics, typical         ``LEVEL_typ.spef``                          The kit's nominal RC rules    32.8 MB      109.1 MB
-Parasitics, fast            ``LEVEL_fast.spef``                         The kit's minimum RC rules    32.0 MB      106.8 MB
+Parasitics, slow            ``LEVEL_slow.spef``                         ``timing_model.tcl``, scaled  34.1 MB      113.7 MB
+                                                                        to the kit's maximum RC
+Parasitics, typical         ``LEVEL_typ.spef``                          Nominal RC                    32.8 MB      109.1 MB
+Parasitics, fast            ``LEVEL_fast.spef``                         Scaled to the minimum RC      32.0 MB      106.8 MB
 Timing models               ``LEVEL_MODE_CORNER.lib``, 6 files          ``timing_model.tcl``, one     1.0 MB each  1.25 MB each
                                                                         session a mode and corner
 Constraints                 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``,    ``flow/constraints``          3 kB         6 kB
