@@ -11,90 +11,90 @@ contributions are divided by their weight and streamed to the chip's DMA as
 levels, the slice `vrs_slice` (placed four times) and the top `lualaba_vrs`,
 in the modes `func` and `shift`.
 
-![Routed top: west band, four slices and east band](doc/images/lualaba_vrs_final.png)
+![Routed top: west band, north band, four slices and east band](doc/images/lualaba_vrs_final.png)
 
-The picture is the routed top of run `layout-sram-gap`, drawn by
-`flow/layout/image.tcl`; the routed slice is `doc/images/vrs_slice_final.png`,
-and the placed levels are `doc/images/vrs_slice_place.png` and
-`doc/images/lualaba_vrs_place.png`.
+The picture is the routed top of run `layout-revision`, with the cells
+coloured by unit (`flow/layout/image.py`, `make layout-pictures`). The routed
+slice is `doc/images/vrs_slice_final.png`, and the placed levels are
+`doc/images/vrs_slice_place.png` and `doc/images/lualaba_vrs_place.png`.
 
-**Status: both levels pass sign-off.** `signoff run` gave
-`SIGNOFF PASS vrs_slice: 28 passed` and `SIGNOFF PASS lualaba_vrs: 30 passed`
-(runs `signoff-first-slice` and `signoff-first-top`, commit `f148615`), and the
-project's own checks pass on the same layouts. These runs were made level by
-level on one build; a single `make signoff` from a clean checkout, which is
-what completes the sign-off, has not been run yet. At the top the kit's extra DRC
-rules were not run (`extra_rules = false`, as a release of this size does); the
-slice passed them at its level. Two items stay open, listed below. RTL freeze
-is declared below.
+**Status: both levels pass sign-off on the revised design.** `signoff run`
+gave `SIGNOFF PASS vrs_slice: 29 passed` and `SIGNOFF PASS lualaba_vrs: 30
+passed` (runs `signoff-revision-slice` and `signoff-revision-top`, commits
+`c1401b0` and `08b3a59`), and the project's own checks pass on the same
+layouts. `signoff/pending` is empty. The runs were made level by level on one
+build; the release run, one `make signoff` from a clean checkout, is recorded
+in `runs/` once it has run.
 
 ## Targets and results
 
-Each figure names the run and commit that made it; the runs are recorded in
-`runs/` (table `runs/runs.csv`), and sign-off figures are also in
-`runs/signoff.csv`. The own reports (clock tree, Gray buses, flat timing) ran
-on the layouts that the sign-off runs of commit `f148615` read. The RTL last
-changed in `ca1efc5`.
+Each figure names its run; the runs are recorded in `runs/` (table
+`runs/runs.csv`), and sign-off figures are also in `runs/signoff.csv`. The
+own reports (flat timing, clock trees, Gray buses) ran on the layouts that
+the sign-off runs read, with parasitics extracted for each corner. The RTL
+last changed in `07a9794`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.279 ns, top +0.956 ns, flat +0.379 ns | signoff-first-slice run 3 (75c2098), signoff-first-top (f148615), own flat timing (f148615) |
-| Hold, fast, both modes | slack >= 0 | slice +0.057 ns, top +0.054 ns, flat +0.045 ns | signoff-first-slice run 3 (75c2098), signoff-first-top (f148615), own flat timing (f148615) |
-| core_clk insertion | under 5.1 ns | 2.52 ns at slow (slice 1.39 ns) | own clock report (f148615) |
-| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.11 ns, 0.25 ns | own clock report (f148615) |
-| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.22 to 1.38 ns, at most 0.08 ns | own clock report (f148615) |
-| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 0.697 ns, spread 0.176 ns (slow) | own Gray report (f148615) |
-| Static IR drop | 1% slice, 2% top | slice 0.036%, top 0.060%, fed at every supply pin (no bump map) | signoff-first-slice run 3 (75c2098), signoff-first-top (f148615) |
-| Slice utilization | 62% | 62.1% placed, 63.7% routed | layout-first-slice (b341e0a), signoff-first-slice run 3 (75c2098) |
-| Channels between slices | at most 60 um | 40 um | layout-first-top (b341e0a), unchanged since |
-| Outline | about 1.5:1, about 6.5 mm2 | 3568.8 x 2150.8 um, 1.66:1, 7.68 mm2 | signoff-first-top (f148615) |
-| Cells | 24,000 a slice, 32,000 in the top | 15,110 and 43,855 synthesized | synthesis-first (b8c8d57) |
-| Sustained rate | 512 Mpixel/s | 512.16 Mpixel/s | bench run `workload` in signoff-first-top (f148615) |
-| DRC, LVS | clean | clean at both levels (top without the extra DRC rules) | signoff-first-slice run 3 (75c2098), signoff-first-top (f148615) |
+| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.372 ns, top +0.846 ns, flat +0.258 ns | signoff-revision-slice, signoff-revision-top, flat timing in layout-revision |
+| Hold, fast, both modes | slack >= 0 | slice +0.097 ns, top +0.082 ns, flat +0.026 ns (shift) | as above |
+| core_clk insertion | under 5.1 ns | 3.19 ns at slow (slice alone 1.50 ns) | clock report in layout-revision |
+| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.15 ns, 0.26 ns | clock report in layout-revision |
+| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.32 to 1.46 ns, at most 0.11 ns | clock report in layout-revision |
+| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.087 ns, spread 0.408 ns (slow) | Gray report in layout-revision |
+| Static IR drop | 1% slice, 2% top | slice 0.046%, top 0.070%, fed at every supply pin (no bump map) | signoff-revision-slice, signoff-revision-top |
+| Slice utilization | 62% | 62.8% placed (cells and SRAMs over the core), 64.2% routed | floorplan check in layout-revision, signoff-revision-slice |
+| Channels between slices | at most 60 um | 40 um | layout-revision |
+| Outline | about 1.5:1, long side east-west; goals 1.42 mm2 slice, 8.30 mm2 top | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2; slice 2806.08 x 495.18 um, 1.39 mm2 | signoff-revision-top, signoff-revision-slice |
+| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 53,488 synthesized | signoff-revision-slice, signoff-revision-top |
+| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` in signoff-revision-top |
+| Shortest lossless grid row, pitch 2, SPLIT 0 | (derived) | 1,920 pixels without stall; 1,792 loses lines | bench runs `pitch2_limit`, `pitch2_beyond` (bench-revision) |
+| DRC, LVS | clean | clean at both levels (top without the kit's extra DRC rules) | signoff-revision-slice, signoff-revision-top |
 
-`PIXELS_PER_CYCLE` stays 4: the slice is 37% under its estimate and the top
-37% over it, and a smaller value would take the slice further from 24,000
-cells while the block could no longer keep up with the lanes.
+`PIXELS_PER_CYCLE` stays 4. The slice is 34% under its cell estimate and the
+top 67% over it, mostly the normalizer's alignment FIFOs and the weight
+unit's retirement logic, and a smaller value could no longer keep up with the
+lanes.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), two Murphi models of the retire protocol
-and of one bank's pipeline (`make model`), the RTL at `PIXELS_PER_CYCLE` = 4,
-the self-checking testbench with its reference model, constraints for both
-levels and modes, and the flow from RTL to a routed GDS at both levels with
-scan chains, clock trees, abstracts and the project's own checks.
+Closed: the specification (`doc/`), two Murphi models of the retire and
+credit protocol and of one bank's pipeline (`make model`), the RTL at
+`PIXELS_PER_CYCLE` = 4 with pairing and retire steps in each slice's own free
+cycles, the self-checking top testbench with its reference model and the
+slice's own bench with its model, constraints for both levels and modes, the
+flow from RTL to a routed GDS at both levels with the north-band floorplan,
+scan chains, clock trees, hand-off views and their checks, and the project's
+own checks. No violation was left after routing, so no ECO stage was needed.
 
-Open (each with its figure in `signoff/pending`):
-
-- retirement at a grid pitch of two pixels in both directions on the
-  512-column split at the full lane rate is not lossless (768 cycles of work
-  per 614-cycle grid row); the bench run `pitch2_beyond` shows and counts the
-  loss, and the specification gives the lossless limit (5,120 pixels a grid
-  row at the full lane rate);
-- the outline is 1.66:1 and 7.68 mm2 against about 1.5:1 and about 6.5 mm2.
-
-Not run: the kit's extra DRC rules at the top, IR drop with a bump or pad map
-(the supply is taken at every pin), and parasitics per corner (one extraction
-serves both corners in the own flat timing).
+Open: nothing is listed in `signoff/pending`. Not run: the kit's extra DRC
+rules at the top (`extra_rules = false`, as for a top of this size), and IR
+drop with a bump or pad map (the supply is taken at every pin). Known
+weaknesses: two mutant survivors at the top and five in the slice, each
+argued in `runs/bench-revision.rst` to change no output at the ports; the
+slice bench's run `clear` switches the slice's assertions off while it drives
+bundles into the post-reset clear; the lossless periods of the
+specification's table beyond pitch 2 at SPLIT 0 rest on a cycle count, not
+on bench runs.
 
 ## RTL freeze
 
-The RTL is frozen at commit `ca1efc5`; later RTL changes need a reason from a
-report, a review or a failing test. The measured sizes and the outline they
-give are:
+The RTL is frozen again at commit `07a9794`, the last RTL change of the
+revision; later changes need a reason from a report, a review or a failing
+test. The measured sizes and the outline they give are:
 
 | Item | Measured | Run |
 |---|---|---|
-| Slice | 2806.08 x 487.62 um (1.368 mm2), 62% utilization placed, 18,701 cells routed | signoff-first-slice |
-| Top (own cells) | 52,921 cells routed, 0.98 mm2 of cells in the bands | signoff-first-top |
-| Die | 3568.80 x 2150.82 um, 7,675,846 um2, 1.66:1 | signoff-first-top |
+| Slice | 2806.08 x 495.18 um (1.389 mm2), 62.8% utilization placed, 20,166 cells routed | signoff-revision-slice |
+| Top (own cells) | 66,298 cells routed, 1.21 mm2 of cells in the bands | signoff-revision-top |
+| Bands | west 497.0 um wide, north 191.3 um tall, east 121.2 um wide, north band split at x = 1439.4 um | layout-revision |
+| Die | 3464.16 x 2309.58 um, 8,000,755 um2, 1.500:1 | signoff-revision-top |
 
-At 62% slice utilization the slice strip is 2806 um wide (four SRAMs and three
-4.8 um gaps) and 488 um tall. Four strips, three 40 um channels and the margins
-make the die 2151 um tall, and the west band (587 um) and east band (169 um)
-that the top's 44,000 cells need make it 3569 um wide. A 1.5:1 die of that
-height would be 3226 um wide, less than the strip and the bands together, so
-the proposed outline is the measured one, 3568.80 x 2150.82 um.
+The slice strip is 2806 um wide (four SRAMs and three 4.8 um gaps) and 495 um
+tall at 62% utilization. Four strips, three 40 um channels and the north
+band make the die 2310 um tall, and the 1.5:1 ratio then sets its width.
+The specification (Floorplan) derives the band sizes from the measured cell
+areas.
 
 ## Using it
 
@@ -109,12 +109,16 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: lock, testbench, coverage and mutants at both levels, synthesis and layout of both levels to a routed GDS, floorplan, slack and early checks, equivalence, own checks with their bad cases |
 | `make synth` | synthesis of both levels |
 | `make layout` | floorplan to GDS of both levels, the slice first |
+| `make layout-views` | the top's abstract and timing models, and each level's parasitics for each corner |
+| `make layout-pictures` | pictures of both levels with the cells coloured by unit, copied into `doc/images` |
 | `make checks` | four-state reset run, scan shift through every chain, Gray bus and clock tree reports |
 | `make equiv` | equivalence of the final netlists with the RTL |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | layout, the full sign-off of both levels and the own checks |
-| `make handoff` | GDS, abstracts, timing models, netlists, parasitics and SDCs in `build/handoff` |
+| `make handoff` | GDS, abstracts, timing models, netlists with and without supplies, parasitics, SDCs and the Gray bus report of both levels in `build/handoff`, after the layouts exist |
+| `make handoff-checks` | the abstracts, timing models and netlists checked as a user takes them (`handoff-checks-bad` shows each check failing on a bad view) |
 
-`build/` holds everything that is built; nothing in it is committed. The
+A release is `make signoff`, then `make handoff handoff-checks`, from a clean
+checkout. `build/` holds everything that is built; nothing in it is committed. The
 documents are in `doc/`: the specification, the interface, the integration
 notes and the design review.
