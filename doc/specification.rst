@@ -769,47 +769,49 @@ need over the full height, and the east band as wide as its rows need up to
 the north band. The die is then the smallest of 1.5:1 whose north band holds
 the north and northeast modules. Here the east band fixes the width, so the
 north band has rows to spare, which are shared between its two parts in
-proportion to their areas. The figures below are from the netlist of the
-last full build, placed in this floorplan:
+proportion to their areas. The normalizer's alignment FIFOs stand with its
+output stage in the northeast, where those rows are, because beside the
+divider lanes they widened the east band and gave a die of 3572 x 2381 um
+(8.51 mm2), over the goal of 8.30 mm2. The figures below are from the revised
+netlist placed in this floorplan (run ``layout-revision``):
 
 =========================  ==============================  ==================
 Quantity                   Derivation                      Value
 =========================  ==============================  ==================
-Slice                      SRAM row, 62% utilization       2806.08 x 487.62 um
-Stack                      4 x 487.62 + 3 x 40 um          2070.48 um tall
-West band cells            measured                        0.598 mm2
+Slice                      SRAM row, 62% utilization       2806.08 x 495.18 um
+Stack                      4 x 495.18 + 3 x 40 um          2100.72 um tall
+West band cells            measured                        0.633 mm2
 North band cells           measured                        0.093 mm2
-Northeast cells            measured                        0.057 mm2
-East band cells            measured                        0.134 mm2
-West band                  1.080 mm2 / 2283.1 um           473.1 um wide
-Bundle copy strips         0.012 mm2 x 1.81 / 248 um of    89.8 um wide
-                           west pins, in the west band
+Northeast cells            measured                        0.198 mm2
+East band cells            measured                        0.142 mm2
+West band                  1.143 mm2 of rows over the      496.7 um wide
+                           full height
+Bundle copy strips         beside each slice's west pins,  93.6 um wide
+                           in the west band
 Channel west of the stack  set at global route             20 um
-East band                  0.242 mm2 / 2080.5 um, on the   116.9 um wide
-                           die's row and site grid
-Die width                  bands, channel, stack, halos,   3435.84 um
+East band                  0.256 mm2 of rows up to the     121.7 um wide
+                           north band
+Die width                  bands, channel, stack, halos,   3464.16 um
                            margins
-Die height                 width / 1.5                     2290.68 um
-North band                 height less stack and margins   202.6 um tall
-Die                        3435.84 x 2290.68 um            7.87 mm2, 1.500:1
+Die height                 width / 1.5                     2309.58 um
+North band                 height less stack and margins   191.3 um tall,
+                                                           split at x 1445.6 um
+Die                        3464.16 x 2309.58 um            8.00 mm2, 1.500:1
 =========================  ==============================  ==================
-
-About 2,000 more scan registers in the normalizer (0.127 mm2) give a
-3538.08 x 2358.72 um die (8.35 mm2) if they join the divider lanes in the
-east band, and leave the die as it is if they join the output stage,
-because the north band has the rows to spare.
 
 Inside a slice the four SRAMs stand in one row along the north edge, 4.8 um
 apart, in orientation R0 with their pins facing south into the logic band.
 The slice's 62% counts its SRAMs, so the logic band holds cells at only 32%
 of its area, and placement at a target density of 0.55 leaves its southeast
-end empty. Each bank's logic sits between the bundle's sums at the west end
-and its own SRAM, up to 560 um west of the macro's middle, because the
-e1 to e2 stage carries the sums across the strip and multiplies them in one
-cycle. Fencing each bank under its own SRAM placed the slice at -0.72 ns
+end empty. Each bank's logic sits between the bundle's sums at the west end and its own
+SRAM, partly west of the macro, because the e1 to e2 stage carries the sums
+across the strip and multiplies them in one cycle. On the first revised
+netlist, fencing each bank under its own SRAM placed the slice at -0.72 ns
 (sums to bank 3's addend), and an even spread at -0.67 ns, against -0.10 ns
-as it is, so the placement is kept. The read registers stay within 32 um of
-their SRAM pins on average.
+as it is, so the placement is kept. The read registers are the exception:
+the placement stage stands each of them under its SRAM data pin, before and
+after timing-driven placement, because the read path leaves no room for a
+wire or a buffer before ``RD``.
 
 No top-level signal crosses a slice, so every wire between the bands runs
 in a channel, in the north band or in the east band.

@@ -87,7 +87,7 @@ test. The measured sizes and the outline they give are:
 |---|---|---|
 | Slice | 2806.08 x 495.18 um (1.389 mm2), 62.8% utilization placed, 20,166 cells routed | signoff-revision-slice |
 | Top (own cells) | 66,298 cells routed, 1.21 mm2 of cells in the bands | signoff-revision-top |
-| Bands | west 497.0 um wide, north 191.3 um tall, east 121.2 um wide, north band split at x = 1439.4 um | layout-revision |
+| Bands | west 496.7 um wide, north 191.3 um tall, east 121.7 um wide, north band split at x = 1445.6 um | layout-revision |
 | Die | 3464.16 x 2309.58 um, 8,000,755 um2, 1.500:1 | signoff-revision-top |
 
 The slice strip is 2806 um wide (four SRAMs and three 4.8 um gaps) and 495 um
