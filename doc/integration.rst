@@ -223,21 +223,22 @@ one folder a level, once the routed layouts exist. It does not build the
 layouts. It makes a view again only when the content of one of its inputs
 has changed, and it fails if any view is missing or empty. The list of
 views with their sizes and hashes is written to ``build/handoff/MANIFEST``.
+The sizes below are those of the release run (``runs/release-1.0.rst``).
 
 ==========================  ==========================================  ============================  ===========  ============
 View                        File                                        Origin                        vrs_slice    lualaba_vrs
 ==========================  ==========================================  ============================  ===========  ============
-Layout                      ``LEVEL.gds``                               GDS merge after the final     24.6 MB      97.4 MB
+Layout                      ``LEVEL.gds``                               GDS merge after the final     25.6 MB      109.7 MB
                                                                         stage, ``stream_gds.py``
-Abstract                    ``LEVEL.lef``                               ``abstract.tcl`` on the       0.14 MB      0.19 MB
+Abstract                    ``LEVEL.lef``                               ``abstract.tcl`` on the       0.15 MB      0.18 MB
                                                                         final database
-Netlist                     ``LEVEL.v``                                 Final stage, ``finish.tcl``   4.2 MB       12.9 MB
-Netlist with supplies       ``LEVEL_power.v``                           ``abstract.tcl``              5.7 MB       16.7 MB
-Parasitics, slow            ``LEVEL_slow.spef``                         ``timing_model.tcl``, scaled  34.1 MB      113.7 MB
+Netlist                     ``LEVEL.v``                                 Final stage, ``finish.tcl``   4.5 MB       15.3 MB
+Netlist with supplies       ``LEVEL_power.v``                           ``abstract.tcl``              6.0 MB       19.7 MB
+Parasitics, slow            ``LEVEL_slow.spef``                         ``timing_model.tcl``, scaled  26.0 MB      95.6 MB
                                                                         to the kit's maximum RC
-Parasitics, typical         ``LEVEL_typ.spef``                          Nominal RC                    32.8 MB      109.1 MB
-Parasitics, fast            ``LEVEL_fast.spef``                         Scaled to the minimum RC      32.0 MB      106.8 MB
-Timing models               ``LEVEL_MODE_CORNER.lib``, 6 files          ``timing_model.tcl``, one     1.0 MB each  1.25 MB each
+Parasitics, typical         ``LEVEL_typ.spef``                          Nominal RC                    26.0 MB      95.6 MB
+Parasitics, fast            ``LEVEL_fast.spef``                         Scaled to the minimum RC      26.0 MB      95.6 MB
+Timing models               ``LEVEL_MODE_CORNER.lib``, 6 files          ``timing_model.tcl``, one     1.0 MB each  1.24 MB each
                                                                         session a mode and corner
 Constraints                 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``,    ``flow/constraints``          3 kB         6 kB
                             ``LEVEL_common.sdc``
