@@ -51,8 +51,8 @@ First review
        to 0.3 ns ahead of its ``RD`` flip-flops from a shared branch, as a
        rule. ``B_DIN`` hold was added to the macro facts.
      - Routed slice timing of the ``RD`` paths at slow, 0.38 ns to spare
-       (run ``layout-first-slice``); flat timing across the levels is
-       planned
+       (run ``layout-first-slice``); the project's flat timing across the
+       levels (runs ``flat-timing-final`` and ``flat-timing-revision``)
    * - 4
      - A 16-cycle core reset while lane 0 streams restarts the read side at
        0 while the write side reaches 28. The buffer counts 28 words in 16
@@ -135,7 +135,8 @@ Second review
      - Fixed by the revision. Slices 0 and 2 pair the two bundles that touch
        one column into one update, and each slice takes its retire steps in
        its own free bank cycles. The shortest lossless period at this pitch
-       and split is about 1,960 pixels.
+       and split is 1,960 pixels by the specification's count and 1,920 pixels
+       measured by the bench.
      - Bench run ``test=workload`` (pitch 2 x 2, SPLIT = 0, 1,024-pixel
        lines, 25 rows, no stall cycle) and ``test=pitch2_limit`` (1,920-pixel
        rows, 30 rows, no stall); ``test=pitch2_flat`` runs the case of the
@@ -157,8 +158,8 @@ Second review
        period, so only one is available.
      - High
      - One period for each walk, and the second period absorbs jitter
-       only. The limit was then 1,536 core cycles, or 5,120 pixels. The
-       revision replaces it with the limits for each pitch and split.
+       only. The specification derives the limit for each pitch and split
+       on that basis.
      - Bench runs ``test=pitch2_limit`` and ``test=pitch2_beyond`` at the
        revised limit
 

@@ -148,27 +148,27 @@ The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Each
 chain runs through its segment of the top and then through chain i of each
 slice, in the order ``u_slice0`` to ``u_slice3``. A lockup latch sits where a
 chain enters a slice and wherever a top segment passes from one clock tree
-to another (36 in the block). No chain ends on the first stage of a
-synchronizer.
+to another (36 in the block, from the release run's netlist). No chain
+ends on the first stage of a synchronizer.
 
 =====  ======================  ====================  ===========
 Chain  Top segment flip-flops  Slice chain, each     Total
 =====  ======================  ====================  ===========
-0      1,154                   167                   1,822
-1      1,148                   166                   1,812
-2      1,161                   167                   1,829
-3      1,151                   166                   1,815
-4      1,145                   166                   1,809
-5      1,140                   167                   1,808
-6      1,141                   166                   1,805
-7      1,140                   166                   1,804
+0      1,400                   187                   2,148
+1      1,413                   187                   2,161
+2      1,407                   187                   2,155
+3      1,406                   186                   2,150
+4      1,391                   187                   2,139
+5      1,393                   187                   2,141
+6      1,391                   187                   2,139
+7      1,392                   186                   2,136
 =====  ======================  ====================  ===========
 
 To shift, hold all resets asserted, set ``test_mode`` and then ``scan_en``
 to 1, and apply ``scan_clk``. Drive ``scan_in`` at most 8 ns after each
 rising edge of ``scan_clk`` and sample ``scan_out`` no earlier than 8 ns
-before the next one. A full load takes 1,829 cycles of ``scan_clk``, or
-73.2 us at 25 MHz. For a capture, set ``scan_en`` to 0 and give one pulse
+before the next one. A full load takes 2,161 cycles of ``scan_clk``, or
+86.4 us at 25 MHz. For a capture, set ``scan_en`` to 0 and give one pulse
 on ``scan_clk``. The clock multiplexers are plain gates and can glitch when
 they switch, so change ``test_mode`` only while all resets are asserted. To
 return to ``func``, set ``scan_en`` and ``test_mode`` to 0 with the resets
@@ -246,6 +246,11 @@ Gray bus report             ``gray_bus_report.txt`` (top only)          ``gray_b
                                                                         the routed top
 ==========================  ==========================================  ============================  ===========  ============
 
+The three parasitics files of a level hold the same extraction with the
+calibrated RC rules, and differ in their ``*C_UNIT`` and ``*R_UNIT`` header
+lines, which scale capacitance and resistance to the corner (1.114 and 1.227
+at slow, 0.889 and 0.773 at fast). Make sure your reader honours those units.
+
 The timing models are written at the slow (1.08 V, 125 C), typical
 (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, each in a session that has
 only its own corner loaded, with the parasitics of that corner. A session
@@ -275,7 +280,7 @@ You need the slice views only if you rebuild or re-time the top. The top's
 netlist instantiates ``vrs_slice`` four times, as ``u_slice0`` to
 ``u_slice3``, and ties ``slice_id`` differently in each, so one set of views
 serves all four. The slice abstract closes Metal1 to Metal5 and TopMetal1
-over the whole slice, with its signal pins on Metal3 (217 on the west edge
+over the whole slice, with its signal pins on Metal3 (231 on the west edge
 and 67 on the east edge) and its supply pins on TopMetal1. Time the top
 with the slice model of the same mode and corner, as the top's own models
 were made. The slice's budgets are in the interface document, Slice ports.

@@ -805,10 +805,10 @@ The slice's 62% counts its SRAMs, so the logic band holds cells at only 32%
 of its area, and placement at a target density of 0.55 leaves its southeast
 end empty. Each bank's logic sits between the bundle's sums at the west end and its own
 SRAM, partly west of the macro, because the e1 to e2 stage carries the sums
-across the strip and multiplies them in one cycle. On the first revised
-netlist, fencing each bank under its own SRAM placed the slice at -0.72 ns
-(sums to bank 3's addend), and an even spread at -0.67 ns, against -0.10 ns
-as it is, so the placement is kept. The read registers are the exception:
+across the strip and multiplies them in one cycle. On the netlist before the revision, trial placements that fenced
+each bank under its own SRAM reached -0.72 ns (sums to bank 3's addend), and
+an even spread -0.67 ns, against -0.10 ns as it is (run ``layout-sram-gap``),
+so the placement is kept. The trials have no run record. The read registers are the exception:
 the placement stage stands each of them under its SRAM data pin, before and
 after timing-driven placement, because the read path leaves no room for a
 wire or a buffer before ``RD``.
@@ -860,10 +860,9 @@ under 0.5 ns within a slice and 0.8 ns across the block.
 The port budgets count from the mean clock arrival at the port registers, so
 every ``core_clk`` port register must sit within 300 ps of that mean,
 including those of the north band, which stand up to 2.3 mm from the clock
-pin. After the clock tree of run ``layout-north-band`` the 238 port
-registers arrive at 2.885 ns on average at slow. The north band's register
-port and ``stage_pos`` registers lie 12 ps below to 4 ps above the mean and
-the voxel stream's 11 ps below to 28 ps above.
+pin. In the routed top of run ``signoff-revision-top`` the sign-off clocks
+check found the ``core_clk`` port registers, the north band's among them,
+within 0.129 ns of their mean.
 
 Within a slice the tree runs along the strip. Each SRAM's ``A_CLK`` is tapped
 0.2 to 0.3 ns ahead of its ``RD`` flip-flops, from a branch shared with them.

@@ -33,8 +33,8 @@ Line (pixels)   Row (pixels)      Stall cycles Lost lines
 896             1,792             705          7
 =============== ================= ============ ============
 
-The 960-pixel case held for 80 rows at three seeds and is run
-``pitch2_limit``; the 896-pixel case is run ``pitch2_beyond``. The
+The 960-pixel case held for 80 rows at three seeds in a longer trial
+(``+rows=80``), and runs as ``pitch2_limit`` over 30 rows; the 896-pixel case is run ``pitch2_beyond``. The
 specification's cycle count gives 1,960 pixels at this pitch and split.
 
 The mutant check of the top passed its bars. Two survivors remain:

@@ -11,7 +11,7 @@ RTL last changed in ``07a9794``. You repeat them with::
    make layout layout-views LAYOUT_THREADS=8
    make layout-check checks equiv
 
-Each level takes about two minutes from floorplan to GDS on 8 threads.
+Both levels take about 100 s from floorplan to GDS on 4 threads.
 
 Slice
 -----
@@ -41,7 +41,7 @@ Global route     0.092      0.000     0.037     1               20,170   876,071
 Routed, final    0.082      0.000     0.096               0     20,170   876,071
 ================ ========== ========= ========= ========= ===== ======== ========
 
-Area counts the SRAMs (548,000 um2 for four). The die is 2806.08 x 495.18 um
+Area counts the SRAMs (602,600 um2 for four). The die is 2806.08 x 495.18 um
 (1.39 mm2), 8 um taller than before for the revision's logic. Overflow is the
 gcell edges over the router's adjusted capacity after repair, with free
 tracks on each.

@@ -42,7 +42,8 @@ Static IR drop                 0.070% (limit 2%), fed at every supply pin
 Power, workload run            186.7 mW (slices 111.0 mW)
 Die                            3464.16 x 2309.58 um, 8.00 mm2, 1.500:1
                                (goal 8.30 mm2)
-Cells, synthesized and placed  53,488 and 66,298 (112,162 over all levels)
+Cells, synthesized and placed  53,488 and 66,298; 112,162 logic cells over
+                               all levels, as sign-off counts them
 Router violations, DRC         0, 0 (main rules; extra rules not run)
 Lines, branches                99.8%, 99.8%
 Mutants, all and control       96.7%, 95.0%
