@@ -23,7 +23,15 @@ each check's failure on its bad input. ``make handoff`` and the view checks
 then took 2 minutes 19 seconds and rebuilt no layout. ``signoff/pending`` was
 empty, so both levels were also run with the release bars:
 
-RELEASE_BARS
+::
+
+   SIGNOFF PASS vrs_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lualaba_vrs: 31 passed; not applicable: frozen, rebuilt, faults
+
+With the release bars sign-off leaves out the kit's extra DRC rules at both
+levels ("a release of over 10,000 cells"); the slice passed them in the
+``make signoff`` run before. The two release runs took about 31 minutes
+together on 12 cores.
 
 Every figure equals the one of the level-by-level runs
 ``signoff-revision-slice`` and ``signoff-revision-top``, so the layout flow

@@ -37,3 +37,7 @@ signoff-revision-slice (run 1; failed mutants record),2026-12-23,ac9b7d1,vrs_sli
 signoff-revision-slice (run 2),2026-12-23,c1401b0,vrs_slice,signoff,0.372,0.000,0.097,0,0,1389515,20166
 signoff-revision-top (run 1; failed levels record),2026-12-23,8248335,lualaba_vrs,signoff,0.918,0.000,0.108,0,0,1211300,
 signoff-revision-top (run 2),2026-12-23,08b3a59,lualaba_vrs,signoff,0.846,0.000,0.082,0,0,1212299,66298
+release-1.0 (make signoff),2026-12-23,9e5af12,vrs_slice,signoff,0.372,0.000,0.097,0,0,1389515,20166
+release-1.0 (make signoff),2026-12-23,9e5af12,lualaba_vrs,signoff,0.846,0.000,0.082,0,0,1212299,66298
+release-1.0 (--release),2026-12-23,9e5af12,vrs_slice,signoff,0.372,0.000,0.097,0,0,1389515,20166
+release-1.0 (--release),2026-12-23,9e5af12,lualaba_vrs,signoff,0.846,0.000,0.082,0,0,1212299,66298

@@ -18,43 +18,43 @@ coloured by unit (`flow/layout/image.py`, `make layout-pictures`). The routed
 slice is `doc/images/vrs_slice_final.png`, and the placed levels are
 `doc/images/vrs_slice_place.png` and `doc/images/lualaba_vrs_place.png`.
 
-**Status: both levels pass sign-off on the revised design.** `signoff run`
-gave `SIGNOFF PASS vrs_slice: 29 passed` and `SIGNOFF PASS lualaba_vrs: 30
-passed` (runs `signoff-revision-slice` and `signoff-revision-top`, commits
-`c1401b0` and `08b3a59`), and the project's own checks pass on the same
-layouts. `signoff/pending` is empty. The runs were made level by level on one
-build; the release run, one `make signoff` from a clean checkout, is recorded
-in `runs/` once it has run.
+**Status: signed off at both levels, release 1.0.** One `make signoff` from
+a clean checkout of commit `9e5af12` gave `SIGNOFF PASS vrs_slice: 30
+passed` and `SIGNOFF PASS lualaba_vrs: 31 passed`, and the project's own
+checks passed on the same layouts. With `signoff/pending` empty, both levels
+also passed `signoff run --release` (run `release-1.0`). The figures below
+come from that run, which repeated the level-by-level runs
+`signoff-revision-slice` and `signoff-revision-top` figure for figure.
 
 ## Targets and results
 
-Each figure names its run; the runs are recorded in `runs/` (table
-`runs/runs.csv`), and sign-off figures are also in `runs/signoff.csv`. The
-own reports (flat timing, clock trees, Gray buses) ran on the layouts that
-the sign-off runs read, with parasitics extracted for each corner. The RTL
-last changed in `07a9794`.
+The runs are recorded in `runs/` (table `runs/runs.csv`), and sign-off
+figures are also in `runs/signoff.csv`. The project's own reports (flat
+timing, clock trees, Gray buses) read the same layouts, with parasitics
+extracted for each corner. The RTL last changed in `07a9794`.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Measured | Source |
 |---|---|---|---|
-| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.372 ns, top +0.846 ns, flat +0.258 ns | signoff-revision-slice, signoff-revision-top, flat timing in layout-revision |
-| Hold, fast, both modes | slack >= 0 | slice +0.097 ns, top +0.082 ns, flat +0.026 ns (shift) | as above |
-| core_clk insertion | under 5.1 ns | 3.19 ns at slow (slice alone 1.50 ns) | clock report in layout-revision |
-| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.15 ns, 0.26 ns | clock report in layout-revision |
-| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.32 to 1.46 ns, at most 0.11 ns | clock report in layout-revision |
-| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.087 ns, spread 0.408 ns (slow) | Gray report in layout-revision |
-| Static IR drop | 1% slice, 2% top | slice 0.046%, top 0.070%, fed at every supply pin (no bump map) | signoff-revision-slice, signoff-revision-top |
-| Slice utilization | 62% | 62.8% placed (cells and SRAMs over the core), 64.2% routed | floorplan check in layout-revision, signoff-revision-slice |
-| Channels between slices | at most 60 um | 40 um | layout-revision |
-| Outline | about 1.5:1, long side east-west; goals 1.42 mm2 slice, 8.30 mm2 top | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2; slice 2806.08 x 495.18 um, 1.39 mm2 | signoff-revision-top, signoff-revision-slice |
-| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 53,488 synthesized | signoff-revision-slice, signoff-revision-top |
-| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` in signoff-revision-top |
-| Shortest lossless grid row, pitch 2, SPLIT 0 | (derived) | 1,920 pixels without stall; 1,792 loses lines | bench runs `pitch2_limit`, `pitch2_beyond` (bench-revision) |
-| DRC, LVS | clean | clean at both levels (top without the kit's extra DRC rules) | signoff-revision-slice, signoff-revision-top |
+| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.372 ns, top +0.846 ns, flat +0.258 ns | sign-off of each level; the project's flat timing |
+| Hold, fast, func | slack >= 0 | slice +0.097 ns, top +0.082 ns, flat +0.086 ns | as above |
+| Hold, fast, shift | slack >= 0 | slice +0.097 ns, top +0.082 ns, flat +0.026 ns | as above |
+| core_clk insertion | under 5.1 ns | 3.19 ns at slow over the block, 1.50 ns in a slice | the project's clock report (sign-off's own latency figure: 3.11 ns and 1.36 ns) |
+| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.15 ns, 0.26 ns | the project's clock report |
+| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.32 to 1.46 ns, at most 0.11 ns | the project's clock report |
+| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.087 ns, spread 0.408 ns (slow) | the project's Gray bus report |
+| Static IR drop | 1% slice, 2% top | slice 0.046%, top 0.070%, fed at every supply pin (no bump map) | sign-off of each level |
+| Slice utilization | 62% | 62.8% placed (cells and SRAMs over the core), 64.2% routed | floorplan check, slice sign-off |
+| Channels between slices | at most 60 um | 40 um | floorplan |
+| Outline | about 1.5:1, long side east-west; goals 1.42 mm2 slice, 8.30 mm2 top | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2; slice 2806.08 x 495.18 um, 1.39 mm2 | sign-off of each level (goals check) |
+| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 53,488 synthesized | sign-off of each level |
+| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` |
+| Shortest lossless grid row, pitch 2, SPLIT 0 | derived in the specification | 1,920 pixels without stall; 1,792 loses lines | bench runs `pitch2_limit`, `pitch2_beyond` (run `bench-revision`) |
+| DRC, LVS | clean | clean at both levels (top without the kit's extra DRC rules) | sign-off of each level |
 
 `PIXELS_PER_CYCLE` stays 4. The slice is 34% under its cell estimate and the
-top 67% over it, mostly the normalizer's alignment FIFOs and the weight
-unit's retirement logic, and a smaller value could no longer keep up with the
-lanes.
+top 67% over it. The top was already 37% over before the revision, and the
+revision's retirement logic and alignment FIFOs added about 9,600 cells. A
+smaller value could no longer keep up with the lanes.
 
 ## What is closed and what is open
 
@@ -62,39 +62,46 @@ Closed: the specification (`doc/`), two Murphi models of the retire and
 credit protocol and of one bank's pipeline (`make model`), the RTL at
 `PIXELS_PER_CYCLE` = 4 with pairing and retire steps in each slice's own free
 cycles, the self-checking top testbench with its reference model and the
-slice's own bench with its model, constraints for both levels and modes, the
+slice's bench with its own model, constraints for both levels and modes, the
 flow from RTL to a routed GDS at both levels with the north-band floorplan,
-scan chains, clock trees, hand-off views and their checks, and the project's
-own checks. No violation was left after routing, so no ECO stage was needed.
+scan chains and clock trees, the hand-off views and their checks, and the
+project's own checks. No violation was left after routing, so no ECO stage
+was needed.
 
 Open: nothing is listed in `signoff/pending`. Not run: the kit's extra DRC
 rules at the top (`extra_rules = false`, as for a top of this size), and IR
 drop with a bump or pad map (the supply is taken at every pin). Known
-weaknesses: two mutant survivors at the top and five in the slice, each
-argued in `runs/bench-revision.rst` to change no output at the ports; the
-slice bench's run `clear` switches the slice's assertions off while it drives
-bundles into the post-reset clear; the lossless periods of the
-specification's table beyond pitch 2 at SPLIT 0 rest on a cycle count, not
-on bench runs.
+weaknesses:
+
+- mutant survivors, one of each draw at the top and three of each in the
+  slice, each argued in `runs/bench-revision.rst` to change no output at the
+  ports (the scheduler's `flushing` term in `more_wait` is such a redundant
+  term, kept since the RTL is frozen);
+- the slice bench's run `clear` switches the slice's assertions off while it
+  drives bundles into the post-reset clear;
+- the lossless periods of the specification's table beyond pitch 2 at
+  SPLIT 0 rest on a cycle count, not on bench runs;
+- the floorplan check holds the north band and the northeast part of it to
+  one box, so the split between them is not checked.
 
 ## RTL freeze
 
 The RTL is frozen again at commit `07a9794`, the last RTL change of the
-revision; later changes need a reason from a report, a review or a failing
+revision. Later changes need a reason from a report, a review or a failing
 test. The measured sizes and the outline they give are:
 
 | Item | Measured | Run |
 |---|---|---|
-| Slice | 2806.08 x 495.18 um (1.389 mm2), 62.8% utilization placed, 20,166 cells routed | signoff-revision-slice |
-| Top (own cells) | 66,298 cells routed, 1.21 mm2 of cells in the bands | signoff-revision-top |
+| Slice | 2806.08 x 495.18 um (1.389 mm2), 62.8% utilization placed, 20,166 cells routed | release-1.0 |
+| Top (own cells) | 66,298 cells routed, 1.21 mm2 of cells in the bands | release-1.0 |
 | Bands | west 496.7 um wide, north 191.3 um tall, east 121.7 um wide, north band split at x = 1445.6 um | layout-revision |
-| Die | 3464.16 x 2309.58 um, 8,000,755 um2, 1.500:1 | signoff-revision-top |
+| Die | 3464.16 x 2309.58 um, 8,000,755 um2, 1.500:1 | release-1.0 |
 
 The slice strip is 2806 um wide (four SRAMs and three 4.8 um gaps) and 495 um
-tall at 62% utilization. Four strips, three 40 um channels and the north
-band make the die 2310 um tall, and the 1.5:1 ratio then sets its width.
-The specification (Floorplan) derives the band sizes from the measured cell
-areas.
+tall at 62% utilization. The west band, the channel, the stack and the east
+band fix the die's width, the height is the width over 1.5, and the north
+band takes the height that the stack leaves. The specification (Floorplan)
+derives the band sizes from the measured cell areas.
 
 ## Using it
 
@@ -106,15 +113,15 @@ sign-off: only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, testbench, coverage and mutants at both levels, synthesis and layout of both levels to a routed GDS, floorplan, slack and early checks, equivalence, own checks with their bad cases |
+| `make ci` | the test command: lock, testbench, coverage and mutants at both levels, synthesis and layout of both levels to a routed GDS, the layout views, floorplan, slack and early checks, equivalence, the project's own checks with their bad cases, and the hand-off views with their checks |
 | `make synth` | synthesis of both levels |
 | `make layout` | floorplan to GDS of both levels, the slice first |
-| `make layout-views` | the top's abstract and timing models, and each level's parasitics for each corner |
+| `make layout-views` | the top's abstract, and its timing models and parasitics for each corner in its layout folder |
 | `make layout-pictures` | pictures of both levels with the cells coloured by unit, copied into `doc/images` |
 | `make checks` | four-state reset run, scan shift through every chain, Gray bus and clock tree reports |
 | `make equiv` | equivalence of the final netlists with the RTL |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | layout, the full sign-off of both levels and the own checks |
+| `make signoff` | layout, the full sign-off of both levels and the project's own checks |
 | `make handoff` | GDS, abstracts, timing models, netlists with and without supplies, parasitics, SDCs and the Gray bus report of both levels in `build/handoff`, after the layouts exist |
 | `make handoff-checks` | the abstracts, timing models and netlists checked as a user takes them (`handoff-checks-bad` shows each check failing on a bad view) |
 
