@@ -24,7 +24,9 @@ passed` and `SIGNOFF PASS lualaba_vrs: 31 passed`, and the project's own
 checks passed on the same layouts. With `signoff/pending` empty, both levels
 also passed `signoff run --release` (run `release-1.0`). The figures below
 come from that run, which repeated the level-by-level runs
-`signoff-revision-slice` and `signoff-revision-top` figure for figure.
+`signoff-revision-slice` and `signoff-revision-top` figure for figure. CI
+(`.ci/run`, which calls `make ci`) passed on a clean clone of `4111dac` with
+an empty HOME in 27 minutes.
 
 ## Targets and results
 
