@@ -273,9 +273,12 @@ Words discarded outside a line are not counted. ``DROPPED_LINES``,
 in the specification, Errors and counters. ``SATURATIONS`` counts one for
 every slice in which at least one record clamped, so one update bundle can
 add up to four. A pair counts once in its slice, where two unpaired updates
-that both clamp count twice.
-``ROWS_RETIRED`` counts walks in which every slice has taken the last step. ``PIXELS_IN`` counts
-every pixel the weight unit takes, including those of late lines.
+that both clamp count twice. ``ROWS_RETIRED`` counts walks in which every
+slice has taken the last step. ``PIXELS_IN`` counts every pixel the weight
+unit takes, including those of late lines. A line that waits at a ring
+deadline or for a flush has its first groups taken into the weight unit's
+pipeline and counted at once (up to seven groups, 28 pixels), and the rest as they are
+taken.
 ``STALL_CYCLES`` counts the cycles in which ``STALLED`` is 1.
 
 

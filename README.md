@@ -13,7 +13,8 @@ in the modes `func` and `shift`.
 
 ![Routed top: west band, north band, four slices and east band](doc/images/lualaba_vrs_final.png)
 
-The picture is the routed top of run `layout-revision`, with the cells
+The picture is the routed top of run `layout-revision` (commit `900cccb`,
+the same layout as the release run's), with the cells
 coloured by unit (`flow/layout/image.py`, `make layout-pictures`). The routed
 slice is `doc/images/vrs_slice_final.png`, and the placed levels are
 `doc/images/vrs_slice_place.png` and `doc/images/lualaba_vrs_place.png`.
@@ -35,23 +36,23 @@ figures are also in `runs/signoff.csv`. The project's own reports (flat
 timing, clock trees, Gray buses) read the same layouts, with parasitics
 extracted for each corner. The RTL last changed in `07a9794`.
 
-| Target | Requirement | Measured | Source |
+| Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.372 ns, top +0.846 ns, flat +0.258 ns | sign-off of each level; the project's flat timing |
-| Hold, fast, func | slack >= 0 | slice +0.097 ns, top +0.082 ns, flat +0.086 ns | as above |
-| Hold, fast, shift | slack >= 0 | slice +0.097 ns, top +0.082 ns, flat +0.026 ns | as above |
-| core_clk insertion | under 5.1 ns | 3.19 ns at slow over the block, 1.50 ns in a slice | the project's clock report (sign-off's own latency figure: 3.11 ns and 1.36 ns) |
-| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.15 ns, 0.26 ns | the project's clock report |
-| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.32 to 1.46 ns, at most 0.11 ns | the project's clock report |
-| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.087 ns, spread 0.408 ns (slow) | the project's Gray bus report |
-| Static IR drop | 1% slice, 2% top | slice 0.046%, top 0.070%, fed at every supply pin (no bump map) | sign-off of each level |
-| Slice utilization | 62% | 62.8% placed (cells and SRAMs over the core), 64.2% routed | floorplan check, slice sign-off |
-| Channels between slices | at most 60 um | 40 um | floorplan |
-| Outline | about 1.5:1, long side east-west; goals 1.42 mm2 slice, 8.30 mm2 top | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2; slice 2806.08 x 495.18 um, 1.39 mm2 | sign-off of each level (goals check) |
-| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 53,488 synthesized | sign-off of each level |
-| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` |
-| Shortest lossless grid row, pitch 2, SPLIT 0 | derived in the specification | 1,920 pixels without stall; 1,792 loses lines | bench runs `pitch2_limit`, `pitch2_beyond` (run `bench-revision`) |
-| DRC, LVS | clean | clean at both levels (top without the kit's extra DRC rules) | sign-off of each level |
+| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.372 ns, top +0.846 ns, flat +0.258 ns | sign-off and flat timing in release-1.0 (9e5af12) |
+| Hold, fast, func | slack >= 0 | slice +0.097 ns, top +0.121 ns, flat +0.086 ns | sign-off and flat timing in release-1.0 (9e5af12) |
+| Hold, fast, shift | slack >= 0 | slice +0.097 ns, top +0.082 ns, flat +0.026 ns | sign-off and flat timing in release-1.0 (9e5af12) |
+| core_clk insertion | under 5.1 ns | 3.19 ns at slow over the block, 1.50 ns in a slice | the project's clock report in release-1.0 (9e5af12) (sign-off's own latency figure: 3.11 ns and 1.36 ns) |
+| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.15 ns, 0.26 ns | the project's clock report in release-1.0 (9e5af12) |
+| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.32 to 1.46 ns, at most 0.11 ns | the project's clock report in release-1.0 (9e5af12) |
+| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.087 ns, spread 0.408 ns (slow) | the project's Gray bus report in release-1.0 (9e5af12) |
+| Static IR drop | 1% slice, 2% top | slice 0.046%, top 0.070%, fed at every supply pin (no bump map) | sign-off in release-1.0 (9e5af12) |
+| Slice utilization | 62% | 62.8% placed (cells and SRAMs over the core), 64.2% routed | floorplan check in layout-revision (900cccb); sign-off in release-1.0 (9e5af12) |
+| Channels between slices | at most 60 um | 40 um | floorplan in release-1.0 (9e5af12) |
+| Outline | about 1.5:1, long side east-west; goals 1.42 mm2 slice, 8.30 mm2 top | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2; slice 2806.08 x 495.18 um, 1.39 mm2 | sign-off goals check in release-1.0 (9e5af12) |
+| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 53,488 synthesized | sign-off in release-1.0 (9e5af12) |
+| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` in release-1.0 (9e5af12) |
+| Shortest lossless grid row, pitch 2, SPLIT 0 | derived in the specification | 1,920 pixels without stall; 1,856 stalls; 1,792 loses lines | bench runs `pitch2_limit` and `pitch2_beyond` in release-1.0 (9e5af12); the 1,856 case a trial with 928-pixel lines, recorded in bench-revision |
+| DRC, LVS | clean | clean at both levels (top without the kit's extra DRC rules) | sign-off in release-1.0 (9e5af12) |
 
 `PIXELS_PER_CYCLE` stays 4. The slice is 34% under its cell estimate and the
 top 67% over it. The top was already 37% over before the revision, and the
@@ -71,7 +72,9 @@ project's own checks. No violation was left after routing, so no ECO stage
 was needed.
 
 Open: nothing is listed in `signoff/pending`. Not run: the kit's extra DRC
-rules at the top (`extra_rules = false`, as for a top of this size), and IR
+rules at the top (`extra_rules = false`, as for a top of this size; the
+release bars leave them out at both levels, and the slice passed them in the
+release run's `make signoff`), and IR
 drop with a bump or pad map (the supply is taken at every pin). Known
 weaknesses:
 
@@ -94,10 +97,10 @@ test. The measured sizes and the outline they give are:
 
 | Item | Measured | Run |
 |---|---|---|
-| Slice | 2806.08 x 495.18 um (1.389 mm2), 62.8% utilization placed, 20,166 cells routed | release-1.0 |
-| Top (own cells) | 66,298 cells routed, 1.21 mm2 of cells in the bands | release-1.0 |
-| Bands | west 496.7 um wide, north 191.3 um tall, east 121.7 um wide, north band split at x = 1445.6 um | layout-revision |
-| Die | 3464.16 x 2309.58 um, 8,000,755 um2, 1.500:1 | release-1.0 |
+| Slice | 2806.08 x 495.18 um (1.389 mm2), 62.8% utilization placed, 20,166 cells routed | release-1.0 (9e5af12) |
+| Top (own cells) | 66,298 cells routed, 1.21 mm2 of cells in the bands | release-1.0 (9e5af12) |
+| Bands | west 496.7 um wide, north 191.3 um tall, east 121.7 um wide, north band split at x = 1445.6 um | layout-revision (900cccb) |
+| Die | 3464.16 x 2309.58 um, 8,000,755 um2, 1.500:1 | release-1.0 (9e5af12) |
 
 The slice strip is 2806 um wide (four SRAMs and three 4.8 um gaps) and 495 um
 tall at 62% utilization. The west band, the channel, the stack and the east
