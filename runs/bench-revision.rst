@@ -80,3 +80,13 @@ turned into an update that adds zero.
 To drive bundles during the post-reset clear, the run ``clear`` switches the
 slice's assertions off for that window, since the RTL asserts that no bundle
 arrives then. This is a weakness of the run.
+
+Protocol models
+---------------
+
+``make model`` at commit ``e215206`` passed all four checks in 3 minutes 45
+seconds (``retire_credit`` 109,150 states, its full-rate run 23,614,
+``bank_pipeline`` with old and new same-edge data 12.3 and 8.0 million). No
+counterexample against the revised rules was found. Each check was seen to
+fail on a fault planted for the purpose (for example a walk that ends at the
+leading slice, or no lead bound), and these faulty copies are not kept.

@@ -27,7 +27,11 @@ SRAM, after the bank's multiplier, and repair had put a buffer on every
 ``RD``, so those buffers are wrong even where the tree script would have
 found the registers. The placement stage now stands each SRAM's read
 registers under its data pins before and after the timing-driven placement.
-The bank's multiply and merge logic still sits partly west of its macro,
+Two trial placements on the netlist before the revision, made while the
+floorplan was reworked and kept in no database, placed the slice at -0.72 ns
+with each bank's logic fenced under its own SRAM (sums to bank 3's addend)
+and at -0.67 ns with a uniform density, against -0.10 ns without either, so
+neither was taken. The bank's multiply and merge logic still sits partly west of its macro,
 because the column sums come from the west end in the same cycle. The
 specification's floorplan section gives the reason.
 
@@ -111,6 +115,8 @@ The equivalence of the top first stayed undecided. The RTL reads its
 14-entry alignment FIFOs through a 4-bit index, and a read of entries 14 and
 15, which the index never reaches, is X. With an X of the RTL taken as a
 free input the relation between the registers could not be found; with X as
-don't care the top is proved equal. An earlier change that removed the
+don't care the top is proved equal. A trial that wrote each output FIFO
+entry through its own comparison, left uncommitted, stayed undecided too. An
+earlier change that removed the
 output FIFO's always-zero pointer bit did not help, but it is kept, since
 that register served nothing.

@@ -70,5 +70,90 @@ SDC common, func, shift        1,448, 663,   425, 4,554,
 Gray bus report                \-            1,531
 ============================== ============= ==============
 
+Report excerpts
+---------------
+
+The check lines of the two ``make signoff`` runs, with the notes on what a
+check left out::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 0 s
+   PASS  size         2 of 2 items passed, 2 s
+   PASS  structure    6 of 6 items passed, 12 s
+   PASS  placement    3 of 3 items passed, 12 s
+   PASS  antenna      1 of 1 items passed, 15 s
+   PASS  grid         7 of 7 items passed, 16 s
+   PASS  crossings    2 of 2 items passed, 30 s
+   PASS  parasitics   3 of 3 items passed, 33 s
+   PASS  corners      12 of 12 items passed, 35 s
+   PASS  electrical   19 of 19 items passed, 35 s
+   PASS  slack        42 of 42 items passed, 35 s
+   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  macros       7 of 7 items passed, 102 s
+   PASS  coverage     3 of 3 items passed, 131 s
+   PASS  bench        14 of 14 items passed, 134 s
+   PASS  routing      6 of 6 items passed, 140 s
+   PASS  exceptions   3 of 3 items passed, 179 s
+   PASS  constrained  19 of 19 items passed, 179 s
+   PASS  clocks       10 of 10 items passed, 179 s
+   PASS  sdc          22 of 22 items passed, 179 s
+   PASS  lvs          10 of 10 items passed, 204 s
+   PASS  gatesim      22 of 22 items passed, 219 s
+   PASS  power        3 of 3 items passed, 243 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  rtl          7 of 7 items passed, 254 s
+           note: not a full proof: 125 of 5797 compare points rest on 20000 random cycles (g_bank[0].u_bank.sum_a
+   PASS  ir           2 of 2 items passed, 262 s
+           note: static, with ideal supplies: VDD over its 71 pin shapes on TopMetal1; VSS over its 71 pin shapes
+   PASS  mutants      2 of 2 items passed, 276 s
+   PASS  drc          3 of 3 items passed, 692 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS vrs_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  placement    3 of 3 items passed, 22 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  antenna      1 of 1 items passed, 66 s
+   PASS  crossings    11 of 11 items passed, 97 s
+   PASS  equiv        6 of 6 items passed, 106 s
+   PASS  bench        20 of 20 items passed, 112 s
+   PASS  parasitics   3 of 3 items passed, 120 s
+   PASS  electrical   19 of 19 items passed, 123 s
+   PASS  grid         7 of 7 items passed, 130 s
+   PASS  corners      12 of 12 items passed, 135 s
+   PASS  slack        48 of 48 items passed, 139 s
+   PASS  macros       7 of 7 items passed, 150 s
+   PASS  exceptions   3 of 3 items passed, 302 s
+   PASS  clocks       22 of 22 items passed, 303 s
+   PASS  constrained  19 of 19 items passed, 303 s
+   PASS  sdc          27 of 27 items passed, 307 s
+   PASS  coverage     3 of 3 items passed, 335 s
+   PASS  gatesim      24 of 24 items passed, 367 s
+   PASS  power        7 of 7 items passed, 392 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  ir           2 of 2 items passed, 481 s
+           note: static, with ideal supplies: VDD over its 57 pin shapes on TopMetal2; VSS over its 59 pin shapes
+   PASS  routing      6 of 6 items passed, 507 s
+   PASS  rtl          7 of 7 items passed, 614 s
+           note: not a full proof: 178 of 34700 compare points rest on 20000 random cycles (u_sweep.product_high[
+   PASS  mutants      2 of 2 items passed, 619 s
+   PASS  lvs          10 of 10 items passed, 630 s
+   PASS  drc          3 of 3 items passed, 647 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lualaba_vrs: 31 passed; not applicable: frozen, rebuilt, faults
+
 Not run: the kit's extra DRC rules at the top, and IR drop with a bump or
 pad map.

@@ -27,7 +27,7 @@ layout-revision,2026-12-23,a7c0f0a,vrs_slice,7_cts,0.088,0.000,0.100,,,869056,19
 layout-revision,2026-12-23,a7c0f0a,vrs_slice,8_route,0.092,0.000,0.037,1,0,876071,20170
 layout-revision,2026-12-23,a7c0f0a,vrs_slice,final,0.082,0.000,0.096,,0,876071,20170
 layout-revision (north band before scan reorder),2026-12-23,5e1a861,lualaba_vrs,8_route,0.593,0.000,0.075,250,0,,
-layout-revision (alignment FIFOs in the east band),2026-12-23,c069462,lualaba_vrs,final,0.149,0.000,0.101,,0,,
+layout-revision (alignment FIFOs in the east band; die 8.51 mm2),2026-12-23,cd153a7,lualaba_vrs,final,0.149,0.000,0.101,,0,,
 layout-revision,2026-12-23,900cccb,lualaba_vrs,6_place,-0.507,-0.748,,,,1135812,59634
 layout-revision,2026-12-23,900cccb,lualaba_vrs,7_cts,0.526,0.000,0.051,,,1172117,61094
 layout-revision,2026-12-23,900cccb,lualaba_vrs,8_route,0.507,0.000,0.112,1,0,1212298,66298
@@ -41,3 +41,22 @@ release-1.0 (make signoff),2026-12-23,9e5af12,vrs_slice,signoff,0.372,0.000,0.09
 release-1.0 (make signoff),2026-12-23,9e5af12,lualaba_vrs,signoff,0.846,0.000,0.082,0,0,1212299,66298
 release-1.0 (--release),2026-12-23,9e5af12,vrs_slice,signoff,0.372,0.000,0.097,0,0,1389515,20166
 release-1.0 (--release),2026-12-23,9e5af12,lualaba_vrs,signoff,0.846,0.000,0.082,0,0,1212299,66298
+layout-revision (run 1; stopped in cts: no read register behind bank 1),2026-12-23,a7c0f0a,vrs_slice,6_place,,,,,,,
+layout-revision (north band and scan reorder on the old netlist),2026-12-23,c069462,lualaba_vrs,final,0.981,0.000,0.098,0,0,,
+layout-revision (floorplan trial: banks fenced under their SRAMs; no record),2026-12-23,5e1a861,vrs_slice,6_place,-0.72,,,,,,
+layout-revision (floorplan trial: uniform density; no record),2026-12-23,5e1a861,vrs_slice,6_place,-0.67,,,,,,
+parasitics-corners (kit's min/nom/max rules; top failed global route),2026-12-23,bbc743d,lualaba_vrs,8_route,-5.970,-46.645,0.074,,,,
+layout-revision (alignment FIFOs in the northeast),2026-12-23,ac9b7d1,lualaba_vrs,final,0.643,0.000,0.096,11,0,,
+flat-timing-revision (run 1; failed shift hold at fast),2026-12-23,ac9b7d1,both,flat timing,0.258,0.000,-0.017,,,,
+layout-revision (shift hold margin 0.15 ns),2026-12-23,8248335,lualaba_vrs,final,0.602,0.000,0.123,,0,,
+equivalence-revision (run 1; top undecided with X free),2026-12-23,8248335,lualaba_vrs,equivalence,,,,,,,
+equivalence-revision (run 2; top undecided after the pointer change),2026-12-23,07a9794,lualaba_vrs,equivalence,,,,,,,
+equivalence-revision (run 3; both levels proved with X as don't care),2026-12-23,900cccb,both,equivalence,,,,,,,
+bench-revision (top bench on the revised RTL; 8 of 10 runs passed),2026-12-23,a7c0f0a,lualaba_vrs,bench,,,,,,,
+bench-revision (top function checks; passed),2026-12-23,fb313f0,lualaba_vrs,bench mutants,,,,,,,
+bench-revision (slice through the top bench; failed mutants 24 of 30),2026-12-23,fb313f0,vrs_slice,bench mutants,,,,,,,
+bench-revision (slice's own bench; passed, mutants 27 of 30),2026-12-23,c1401b0,vrs_slice,bench mutants,,,,,,,
+model-revision (make model; 4 checks passed),2026-12-23,e215206,both,model,,,,,,,
+ci (passed, 19 steps, 24.5 min),2026-12-23,7a4cfb1,both,ci,,,,,,,
+release-1.0 (make handoff and view checks; passed),2026-12-23,9e5af12,both,handoff,,,,,,,
+ci (passed, 19 steps, 27 min),2026-12-23,4111dac,both,ci,,,,,,,
