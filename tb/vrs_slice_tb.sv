@@ -751,6 +751,21 @@ module vrs_slice_tb;
   endtask
 
   // Pitch-2 traffic as slice 0 sees it: every bundle an update read or a pair second, steps in free cycles.
+  // next step of the workload's walk, row by row
+  function automatic step_target_t next_walk_step(inout int step_count, inout int row_walked, inout int walks);
+    step_target_t target;
+    target.group = 7'(step_count / 2);
+    target.depth = 4'(step_count % 2);
+    target.row = 1'((row_walked >> 1) & 1);
+    target.parity = 1'(row_walked & 1);
+    if (++step_count == STEPS_PER_WALK) begin
+      step_count = 0;
+      row_walked++;
+      walks++;
+    end
+    return target;
+  endfunction
+
   task automatic test_workload(int lines);
     int row_walked = 0;
     int step_count = 0;
@@ -796,19 +811,8 @@ module vrs_slice_tb;
         // an idle in about one cycle of six
         while ($urandom_range(5, 0) == 0) begin
           b = '0;
-          if (can_step() && $urandom_range(1, 0) == 0) begin
-            step_target_t target;
-            target.group = 7'(step_count / 2);
-            target.depth = 4'(step_count % 2);
-            target.row = 1'((row_walked >> 1) & 1);
-            target.parity = 1'(row_walked & 1);
-            b = with_step(b, target);
-            if (++step_count == STEPS_PER_WALK) begin
-              step_count = 0;
-              row_walked++;
-              walks++;
-            end
-          end
+          if (can_step() && $urandom_range(1, 0) == 0)
+            b = with_step(b, next_walk_step(step_count, row_walked, walks));
           send(b);
           line_update = 0;
         end
@@ -825,19 +829,8 @@ module vrs_slice_tb;
           update = 0;
         end
         free = !update;
-        if (free && can_step() && $urandom_range(1, 0) == 0) begin
-          step_target_t target;
-          target.group = 7'(step_count / 2);
-          target.depth = 4'(step_count % 2);
-          target.row = 1'((row_walked >> 1) & 1);
-          target.parity = 1'(row_walked & 1);
-          b = with_step(b, target);
-          if (++step_count == STEPS_PER_WALK) begin
-            step_count = 0;
-            row_walked++;
-            walks++;
-          end
-        end
+        if (free && can_step() && $urandom_range(1, 0) == 0)
+          b = with_step(b, next_walk_step(step_count, row_walked, walks));
         send(b);
         line_update = update;
         line_quarter = column_of(b, 0) >> 2;
