@@ -61,15 +61,15 @@ during it, every forwarding sequence at gaps 0 to 4, pairs over every
 carry-save bit, and every column case per split and slice ID.
 
 =================== ================= =================
-Check               Top's bench       Own bench
+Check               Top's bench       Slice bench
 =================== ================= =================
 Lines, branches     tested above      221 of 221, 72 of 72
 Mutants, all        24 of 30 (fail)   27 of 30
 Mutants, control    passed            17 of 20
 =================== ================= =================
 
-The survivors of the own bench change no output at the slice's ports as far
-as the bench's author could show: an address bit of bank 3 inverted for
+The survivors of the slice bench change no output at the slice's ports, by
+the arguments below, which were worked through by hand and are not proofs: an address bit of bank 3 inverted for
 updates, steps and forwarding alike (the memory is only relabelled), bits 3
 and 4 of the clear counter inverted (the sequence still visits all 512
 addresses), ``update1`` without reset (a stale request meets the clear's
