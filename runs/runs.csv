@@ -60,3 +60,4 @@ model-revision (make model; 4 checks passed),2026-12-23,e215206,both,model,,,,,,
 ci (passed, 19 steps, 24.5 min),2026-12-23,7a4cfb1,both,ci,,,,,,,
 release-1.0 (make handoff and view checks; passed),2026-12-23,9e5af12,both,handoff,,,,,,,
 ci (passed, 19 steps, 27 min),2026-12-23,4111dac,both,ci,,,,,,,
+ci (passed, 19 steps, 38 min),2026-12-23,04c6f0b,both,ci,,,,,,,

@@ -26,8 +26,8 @@ checks passed on the same layouts. With `signoff/pending` empty, both levels
 also passed `signoff run --release` (run `release-1.0`). The figures below
 come from that run, which repeated the level-by-level runs
 `signoff-revision-slice` and `signoff-revision-top` figure for figure. CI
-(`.ci/run`, which calls `make ci`) passed on a clean clone of `4111dac` with
-an empty HOME in 27 minutes.
+(`.ci/run`, which calls `make ci`) passed on clean clones with an empty
+HOME, of `4111dac` in 27 minutes and of `04c6f0b` in 38 minutes.
 
 ## Targets and results
 
