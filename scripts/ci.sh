@@ -70,8 +70,8 @@ routed_level() {
   echo "${level}: routed setup WNS ${setup} ns, hold WNS ${hold} ns"
   local status=0
   if awk -v setup="${setup}" -v hold="${hold}" 'BEGIN { exit !(setup < 0 || hold < 0) }'; then
-    if grep -q "^${level}:slack" signoff/pending 2>/dev/null; then
-      echo "negative slack listed in signoff/pending"
+    if grep -q "^${level}:slack" tb/pending 2>/dev/null; then
+      echo "negative slack listed in tb/pending"
     else
       status=1
     fi
@@ -84,8 +84,8 @@ routed_level() {
   markers=$(grep -c "violation type" "${reports}/route_drc.rpt")
   echo "${level}: ${markers} router violations"
   if [ "${markers}" -gt 0 ] || [ -s "${reports}/route_drc.rpt" ]; then
-    if grep -q "^${level}:routing" signoff/pending 2>/dev/null; then
-      echo "router violations listed in signoff/pending"
+    if grep -q "^${level}:routing" tb/pending 2>/dev/null; then
+      echo "router violations listed in tb/pending"
     else
       status=1
     fi

@@ -79,10 +79,25 @@ output_ns = [0.0, 3.9]
 figure = "bench_mpixel_per_s"
 min = 512
 
-# outline at RTL freeze: 1.5:1, four slices at 62% utilization, channels of at most 60 um, bands for the top's logic
+# outline of release 1.0, which chip integration holds: 3464.16 x 2309.58 um, 1.5:1, fixed at RTL freeze
 [[goal]]
 figure = "die_area_um2"
-max = 8300000
+min = 8000000
+max = 8001500
+
+# release 1.1, clock gating throughout: 186.7 mW at release 1.0, 75.8 mW of it in the top's own cells
+[[goal]]
+figure = "power_mw"
+max = 170
+
+# release 1.1: the gated groups' enable multiplexers go; 1.212 mm2 of the top's own cells at release 1.0
+[[goal]]
+figure = "cell_area_um2"
+max = 1170000
+
+# power comes from the sustained workload run at pitch 2 x 2
+[power]
+workload = "test=workload"
 
 # the slices' memories
 [[macro]]

@@ -32,10 +32,24 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# outline at RTL freeze: four SRAMs in a row, 62% utilization
+# outline of release 1.0 (2806.08 x 495.18 um): four SRAMs in a row, 62% utilization; a later release makes it no larger
 [[goal]]
 figure = "die_area_um2"
-max = 1420000
+max = 1389600
+
+# release 1.1, clock gating throughout: the slice's power on the workload run stays at release 1.0's 27.7 mW
+[[goal]]
+figure = "power_mw"
+max = 27.8
+
+# release 1.1: cell area no larger than release 1.0's 0.2735 mm2
+[[goal]]
+figure = "cell_area_um2"
+max = 275000
+
+# power comes from the sustained workload run
+[power]
+workload = "test=workload"
 
 # four banks, one two-port macro each
 [[macro]]

@@ -22,7 +22,7 @@ slice is `doc/images/vrs_slice_final.png`, and the placed levels are
 **Status: signed off at both levels, release 1.0.** One `make signoff` from
 a clean checkout of commit `9e5af12` gave `SIGNOFF PASS vrs_slice: 30
 passed` and `SIGNOFF PASS lualaba_vrs: 31 passed`, and the project's own
-checks passed on the same layouts. With `signoff/pending` empty, both levels
+checks passed on the same layouts. With `tb/pending` empty, both levels
 also passed `signoff run --release` (run `release-1.0`). The figures below
 come from that run, which repeated the level-by-level runs
 `signoff-revision-slice` and `signoff-revision-top` figure for figure. CI
@@ -71,7 +71,7 @@ scan chains and clock trees, the hand-off views and their checks, and the
 project's own checks. No violation was left after routing, so no ECO stage
 was needed.
 
-Open: nothing is listed in `signoff/pending`. Not run: the kit's extra DRC
+Open: nothing is listed in `tb/pending`. Not run: the kit's extra DRC
 rules at the top (`extra_rules = false`, as for a top of this size; the
 release bars leave them out at both levels, and the slice passed them in the
 release run's `make signoff`), and IR
