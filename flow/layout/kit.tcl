@@ -47,6 +47,8 @@ set scan_flop_map {
 set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 set tie_high_pin L_HI
+set tie_low_cell sg13g2_tielo
+set tie_low_pin L_LO
 
 # Antenna diode and fillers
 # Decap cells are left out of the fill, because they break rule M1.b of the kit's DRC deck.

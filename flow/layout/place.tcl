@@ -279,6 +279,27 @@ puts "place: $fences fences taken down"
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Drop tie cells that repair left without a load
+# Repair moves the loads of a tie onto a neighbour that can serve them, and it can leave the emptied tie behind with
+# its output open. Such a cell serves nothing, and its pin would stand in the timing as a driver without parasitics.
+set idle_ties 0
+set tie_pins [dict create $tie_high_cell $tie_high_pin $tie_low_cell $tie_low_pin]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $tie_pins $master]} {
+    continue
+  }
+  set net [[$inst findITerm [dict get $tie_pins $master]] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+    incr idle_ties
+  }
+}
+puts "place: $idle_ties tie cells without a load removed"
 detailed_placement
 improve_placement
 connect_supplies
