@@ -286,6 +286,7 @@ module lualaba_vrs
   vrs_sweep u_sweep (
     .clk              (core_clock),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .sweep_pulse      (sweep_pulse),
     .stage_pos        (stage_pos),
     .line_start       (line_start),
@@ -483,6 +484,7 @@ module lualaba_vrs
   vrs_normalizer u_normalizer (
     .clk           (core_clock),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .ret_valid     (ret_valid),
     .ret_rec0      (ret_rec0),
     .ret_rec1      (ret_rec1),

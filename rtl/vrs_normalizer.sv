@@ -5,6 +5,7 @@ module vrs_normalizer
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  logic [SLICES-1:0]                    ret_valid,
   input  logic [SLICES-1:0][RECORD_BITS-1:0]   ret_rec0,
   input  logic [SLICES-1:0][RECORD_BITS-1:0]   ret_rec1,
@@ -33,6 +34,7 @@ module vrs_normalizer
   logic                               pair_write;
 
   logic [BEAT_BITS-1:0]     fifo_data [OUTPUT_FIFO_BEATS];
+  logic [OUTPUT_FIFO_BEATS/2-1:0] pair_load;
   logic [FIFO_INDEX_BITS-1:0] pair_pointer;
   logic [FIFO_INDEX_BITS:0] write_pointer;
   logic [FIFO_INDEX_BITS:0] read_pointer;
@@ -47,13 +49,21 @@ module vrs_normalizer
   logic                   skid_valid;
   logic [BEAT_BITS-1:0]   skid_data;
   logic                   output_load;
+  logic                   vox_load;
+  logic                   skid_load;
+  logic                   vox_clk;
+  logic                   skid_clk;
   logic                   second_beat;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_lane
     logic [RECORD_BITS-1:0]      record;
+    logic                        record_clk;
     logic                        second_due;
+    logic                        quotient_load;
+    logic                        quotient_clk;
     logic [VOXEL_BITS-1:0]       first_quotient;
     logic [ENTRY_BITS-1:0]       storage [ALIGN_ENTRIES];
+    logic [ALIGN_ENTRIES-1:0]    entry_write;
     logic [ALIGN_INDEX_BITS-1:0] write_index;
     logic [ALIGN_INDEX_BITS-1:0] read_index;
     logic [ALIGN_COUNT_BITS-1:0] count;
@@ -63,15 +73,28 @@ module vrs_normalizer
       if (!rst_n) begin
         step_valid[slice] <= 1'b0;
         second_valid[slice] <= 1'b0;
-        first_record[slice] <= '0;
-        second_record[slice] <= '0;
       end else begin
         step_valid[slice] <= ret_valid[slice];
         second_valid[slice] <= step_valid[slice];
-        if (ret_valid[slice]) begin
-          first_record[slice] <= ret_rec0[slice];
-          second_record[slice] <= ret_rec1[slice];
-        end
+      end
+    end
+
+    // gate the records on the retire valid
+    // The enable comes straight from the slice's output register. No earlier form of it exists outside the slice.
+    vrs_clock_gate u_record_gate (
+      .clk     (clk),
+      .enable  (ret_valid[slice]),
+      .scan_en (scan_en),
+      .gclk    (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_record[slice] <= '0;
+        second_record[slice] <= '0;
+      end else begin
+        first_record[slice] <= ret_rec0[slice];
+        second_record[slice] <= ret_rec1[slice];
       end
     end
 
@@ -91,25 +114,49 @@ module vrs_normalizer
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         second_due <= 1'b0;
-        first_quotient <= '0;
       end else if (lane_valid[slice]) begin
         second_due <= !second_due;
-        if (!second_due) begin
-          first_quotient <= lane_quotient[slice];
-        end
+      end
+    end
+
+    assign quotient_load = lane_valid[slice] && !second_due;
+
+    vrs_clock_gate u_quotient_gate (
+      .clk     (clk),
+      .enable  (quotient_load),
+      .scan_en (scan_en),
+      .gclk    (quotient_clk)
+    );
+
+    always_ff @(posedge quotient_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_quotient <= '0;
+      end else begin
+        first_quotient <= lane_quotient[slice];
       end
     end
 
     assign align_push[slice] = lane_valid[slice] && second_due;
 
-    // alignment FIFO, one entry a step
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int entry = 0; entry < ALIGN_ENTRIES; entry++) begin
+    // alignment FIFO, one entry a step, each entry on its own gate
+    for (genvar entry = 0; entry < ALIGN_ENTRIES; entry++) begin : g_entry
+      logic entry_clk;
+
+      assign entry_write[entry] = align_push[slice] && (write_index == ALIGN_INDEX_BITS'(entry));
+
+      vrs_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (entry_write[entry]),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
           storage[entry] <= '0;
+        end else begin
+          storage[entry] <= {lane_quotient[slice], first_quotient};
         end
-      end else if (align_push[slice]) begin
-        storage[write_index] <= {lane_quotient[slice], first_quotient};
       end
     end
 
@@ -178,22 +225,38 @@ module vrs_normalizer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int beat = 0; beat < OUTPUT_FIFO_BEATS; beat++) begin
-        fifo_data[beat] <= '0;
+  // gate each pair of entries written together
+  for (genvar pair = 0; pair < OUTPUT_FIFO_BEATS / 2; pair++) begin : g_pair
+    logic pair_clk;
+
+    assign pair_load[pair] = pair_write && (pair_pointer[FIFO_INDEX_BITS-2:0] == (FIFO_INDEX_BITS-1)'(pair));
+
+    vrs_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (pair_load[pair]),
+      .scan_en (scan_en),
+      .gclk    (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fifo_data[2*pair] <= '0;
+        fifo_data[2*pair+1] <= '0;
+      end else begin
+        fifo_data[2*pair] <= even_beat;
+        fifo_data[2*pair+1] <= odd_beat;
       end
-    end else if (pair_write) begin
-      fifo_data[{pair_pointer[FIFO_INDEX_BITS-2:0], 1'b0}] <= even_beat;
-      fifo_data[{pair_pointer[FIFO_INDEX_BITS-2:0], 1'b1}] <= odd_beat;
     end
   end
 
-  // The FIFO pops on the skid register's state alone. Only the load enables
-  // of the output and skid registers see vox_ready, so no path runs from the
-  // port into the FIFO.
+  // The FIFO pops on the skid register's state alone. Only the output and skid
+  // gates see vox_ready, so no path runs from the port into the FIFO. Their
+  // enables take vox_ready straight from the pin, since no earlier form of the
+  // answer exists.
   assign fifo_pop = !fifo_empty && !skid_valid;
   assign output_load = !vox_valid || vox_ready;
+  assign vox_load = output_load && (skid_valid || fifo_pop);
+  assign skid_load = !output_load && fifo_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,19 +269,42 @@ module vrs_normalizer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vox_valid <= 1'b0;
-      vox_data <= '0;
       skid_valid <= 1'b0;
-      skid_data <= '0;
     end else if (output_load) begin
       vox_valid <= skid_valid || fifo_pop;
-      if (skid_valid) begin
-        vox_data <= skid_data;
-      end else if (fifo_pop) begin
-        vox_data <= fifo_head;
-      end
       skid_valid <= 1'b0;
     end else if (fifo_pop) begin
       skid_valid <= 1'b1;
+    end
+  end
+
+  // load the output and skid data on their own gates
+  vrs_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (vox_load),
+    .scan_en (scan_en),
+    .gclk    (vox_clk)
+  );
+
+  always_ff @(posedge vox_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vox_data <= '0;
+    end else begin
+      vox_data <= skid_valid ? skid_data : fifo_head;
+    end
+  end
+
+  vrs_clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+    end else begin
       skid_data <= fifo_head;
     end
   end

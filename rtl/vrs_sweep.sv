@@ -3,6 +3,7 @@
 module vrs_sweep (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        sweep_pulse,
   input  logic [31:0] stage_pos,
   input  logic        line_start,
@@ -27,6 +28,8 @@ module vrs_sweep (
   logic        pulse;
   logic        track_pulse;
   logic [31:0] correction;
+  logic        increment_load;
+  logic        increment_clk;
   logic        error_small;
   logic [31:0] stage_reg;
 
@@ -43,6 +46,8 @@ module vrs_sweep (
   logic [12:0] depth_clamped;
 
   logic [3:1]  start_delay;
+  logic [3:0]  stage_load;
+  logic [3:0]  stage_clk;
   logic [31:0] stage_delay [1:3];
 
   // synchronize the pulse and find its rising edge
@@ -81,12 +86,24 @@ module vrs_sweep (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gate the increment on a write or a tracked pulse
+  // The write strobe is decoded from the register unit's registers, not this
+  // unit's, and has no earlier form without new registers.
+  assign increment_load = phase_inc_write || track_pulse;
+
+  vrs_clock_gate u_increment_gate (
+    .clk     (clk),
+    .enable  (increment_load),
+    .scan_en (scan_en),
+    .gclk    (increment_clk)
+  );
+
+  always_ff @(posedge increment_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_inc <= 32'h0;
     end else if (phase_inc_write) begin
       phase_inc <= write_data;
-    end else if (track_pulse) begin
+    end else begin
       phase_inc <= phase_inc - correction;
     end
   end
@@ -189,25 +206,49 @@ module vrs_sweep (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gate each stage-position register on the strobe that loads it
+  // The first gate takes the line marker strobe as the deskew unit decides it
+  // in that cycle, because no earlier form exists outside that unit.
+  assign stage_load = {start_delay, line_start};
+
+  for (genvar n = 0; n < 4; n++) begin : g_stage_gate
+    vrs_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (stage_load[n]),
+      .scan_en (scan_en),
+      .gclk    (stage_clk[n])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       stage_delay[1] <= 32'h0;
+    end else begin
+      stage_delay[1] <= stage_reg;
+    end
+  end
+
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
       stage_delay[2] <= 32'h0;
+    end else begin
+      stage_delay[2] <= stage_delay[1];
+    end
+  end
+
+  always_ff @(posedge stage_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
       stage_delay[3] <= 32'h0;
+    end else begin
+      stage_delay[3] <= stage_delay[2];
+    end
+  end
+
+  always_ff @(posedge stage_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
       tag_stage <= 32'h0;
     end else begin
-      if (line_start) begin
-        stage_delay[1] <= stage_reg;
-      end
-      if (start_delay[1]) begin
-        stage_delay[2] <= stage_delay[1];
-      end
-      if (start_delay[2]) begin
-        stage_delay[3] <= stage_delay[2];
-      end
-      if (start_delay[3]) begin
-        tag_stage <= stage_delay[3];
-      end
+      tag_stage <= stage_delay[3];
     end
   end
 
