@@ -30,3 +30,42 @@ equiv-bad: equiv-slice tests/cases/equiv_bad/make_bad_netlist.py
 	else \
 	  echo "the check gave exit $$status on the changed netlist, where 1 was expected"; exit 1; \
 	fi
+
+# Current RTL against release 1.0
+# eqcheck takes RTL only as the reference and needs a netlist on the other side, so the synthesized netlist of the
+# current RTL stands in for that RTL. It is proved against the current RTL and against the release RTL, at the
+# level's ports with free registers and scan_en at 0. Every power-up of it then acts as one of each RTL, and each
+# RTL has one behaviour at its ports after a reset, so the two RTLs agree there cycle for cycle. The routed netlist
+# would serve too, but the synthesized one exists as soon as the RTL changes.
+.PHONY: equiv-release equiv-release-slice equiv-release-top equiv-release-bad
+
+equiv-release:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k equiv-release-slice equiv-release-top
+
+equiv-release-slice: build/vrs_slice/synth.v release-rtl
+	@$(EQUIV_ENV) bash tools/equiv.sh vrs_slice release_vrs_slice_current $<
+	@$(EQUIV_ENV) bash tools/equiv.sh vrs_slice release_vrs_slice_$(RELEASE_REF) $< $(RELEASE_DIR)
+
+equiv-release-top: build/lualaba_vrs/synth.v release-rtl
+	@$(EQUIV_ENV) bash tools/equiv.sh lualaba_vrs release_lualaba_vrs_current $<
+	@$(EQUIV_ENV) bash tools/equiv.sh lualaba_vrs release_lualaba_vrs_$(RELEASE_REF) $< $(RELEASE_DIR)
+
+# The comparison must reject a slice whose addend gates ignore the second bundle of a pair.
+# The patched copy is synthesized and must still pass against its own RTL, so that the rejection comes from the
+# patch and not from synthesis.
+equiv-release-bad: equiv-release-slice release-bad-rtl
+	@echo "synthesizing the patched vrs_slice"
+	@mkdir -p $(RELEASE_BAD)/vrs_slice
+	@SYNTH_THREADS=$(EQUIV_THREADS) gatesyn tools/synth.tcl vrs_slice $(RELEASE_BAD)/vrs_slice flow/constraints/vrs_slice_func.sdc \
+	  $(addprefix $(RELEASE_BAD)/,$(shell jq -r '.files[]' designs/vrs_slice.json)) \
+	  > $(RELEASE_BAD)/vrs_slice/synth.log 2>&1 || { tail -20 $(RELEASE_BAD)/vrs_slice/synth.log; exit 1; }
+	@$(EQUIV_ENV) bash tools/equiv.sh vrs_slice release_bad_own $(RELEASE_BAD)/vrs_slice/synth.v $(RELEASE_BAD)
+	@status=0; $(EQUIV_ENV) bash tools/equiv.sh vrs_slice release_bad $(RELEASE_BAD)/vrs_slice/synth.v $(RELEASE_DIR) \
+	  || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "Found difference" build/equiv/release_bad/run.log && \
+	  grep -q "u_addend_gate" build/equiv/release_bad/run.log; then \
+	  echo "equiv-release-bad: the check rejected the patched slice at its addend gates, as it must"; \
+	else \
+	  echo "equiv-release-bad: FAIL, exit $$status on the patched slice, where 1 with a difference at u_addend_gate was expected"; \
+	  exit 1; \
+	fi

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 level="$1"
 name="$2"
 netlist="$3"
+rtl_root="${4:-.}"
 threads="${EQUIV_THREADS:-4}"
 wall_s="${EQUIV_WALL_S:-900}"
 start=$SECONDS
@@ -39,10 +40,10 @@ esac
 mkdir -p "build/equiv/${name}/in"
 work="$(realpath "build/equiv/${name}")"
 rm -f "${work}"/in/* "${work}"/*.log "${work}"/*.json
-echo "equivalence ${name}: ${netlist} against the RTL of ${level}, in ${work}"
+echo "equivalence ${name}: ${netlist} against the RTL of ${level} in ${rtl_root}, in ${work}"
 
 # Write the reference from the RTL, without the scan outputs
-mapfile -t sources < <(jq -r '.files[]' "designs/${level}.json")
+mapfile -t sources < <(jq -r --arg root "${rtl_root}" '.files[] | $root + "/" + .' "${rtl_root}/designs/${level}.json")
 library_options=()
 for library in "${libraries[@]}"; do
   library_options+=(--lib "${library}")
@@ -82,5 +83,8 @@ status=0
 (cd "${work}" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
 grep -E "Found difference for|diagnosis: (points|suspect)" "${work}/run.log" | head -8 | cut -c 1-240 || true
 grep -h "Verdict:" "${work}/run.log" | tail -1 | sed 's/^.*\[eqcheck\] //' | cut -c 1-400
+jq -r --arg name "${name}" \
+  '"equivalence \($name): proof \(.resources.wall_s | floor) s, peak memory \(.resources.peak_rss_mb) MB"' \
+  "${work}/report.json" 2> /dev/null || echo "equivalence ${name}: no report.json, so no resource figures"
 echo "equivalence ${name}: exit ${status} after $((SECONDS - start)) s"
 exit "${status}"
