@@ -4,6 +4,7 @@ include tools/tools.mk
 -include tools/layout.mk
 -include model/murphi/model.mk
 -include tools/equiv.mk
+-include tools/trace.mk
 -include tools/checks.mk
 
 LEVELS := vrs_slice lualaba_vrs
@@ -24,6 +25,30 @@ place: layout
 
 bench:
 	signoff run signoff/lualaba_vrs.toml --only design,bench
+
+# RTL of release 1.0, and a copy of the current RTL with the patches of tests/cases/release_bad
+# The comparisons with the release take these as their inputs. Give RELEASE_REF to compare with another commit.
+RELEASE_REF ?= v1.0
+RELEASE_DIR = build/release/$(RELEASE_REF)
+RELEASE_BAD = build/release/bad
+.PHONY: release-rtl release-bad-rtl
+
+release-rtl:
+	@git rev-parse -q --verify "$(RELEASE_REF)^{commit}" > /dev/null || \
+	  { echo "release-rtl: FAIL, no tag or commit $(RELEASE_REF) in this repository to take the release RTL from"; exit 1; }
+	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	@git archive "$(RELEASE_REF)" rtl designs | tar -x -C $(RELEASE_DIR)
+	@echo "release-rtl: RTL of $(RELEASE_REF) ($$(git rev-parse --short "$(RELEASE_REF)^{commit}")) in $(RELEASE_DIR)"
+
+release-bad-rtl:
+	@rm -rf $(RELEASE_BAD)/rtl $(RELEASE_BAD)/designs && mkdir -p $(RELEASE_BAD)
+	@cp -r rtl designs $(RELEASE_BAD)/
+	@for patch in tests/cases/release_bad/*.sed; do \
+	  name=$$(basename $$patch .sed); \
+	  sed -f $$patch rtl/$$name.sv > $(RELEASE_BAD)/rtl/$$name.sv; \
+	  if cmp -s rtl/$$name.sv $(RELEASE_BAD)/rtl/$$name.sv; then echo "release-bad-rtl: $$patch changed nothing"; exit 1; fi; \
+	  echo "release-bad-rtl: patched $$name.sv"; diff rtl/$$name.sv $(RELEASE_BAD)/rtl/$$name.sv || true; \
+	done
 
 # Sign off each level from its own layout, the slice first, then the project's own checks
 signoff: layout layout-views

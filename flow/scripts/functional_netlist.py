@@ -47,9 +47,9 @@ def remove_output(text, port):
     # Take the port out of the header and keep its net as a wire, so that assigns and pins on it still read
     header_end = text.index(");")
     header = text[:header_end]
-    header, count = re.subn(r"\n\s*" + re.escape(port) + r",", "", header)
+    header, count = re.subn(r"(?<=[(,\s])" + re.escape(port) + r"\s*,\s*", "", header)
     if count == 0:
-        header, count = re.subn(r",\s*\n\s*" + re.escape(port) + r"\s*$", "", header)
+        header, count = re.subn(r",\s*" + re.escape(port) + r"\s*$", "", header)
     if count != 1:
         raise ValueError(f"no port {port} in the module header")
     text = header + text[header_end:]

@@ -125,6 +125,8 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make layout-pictures` | pictures of both levels with the cells coloured by unit, copied into `doc/images` |
 | `make checks` | four-state reset run, scan shift through every chain, Gray bus and clock tree reports |
 | `make equiv` | equivalence of the final netlists with the RTL |
+| `make equiv-release` | the current RTL proved equal to release 1.0's at the ports of both levels (`equiv-release-bad` shows the proof failing on a patched slice) |
+| `make trace-release` | the top's ports in every bench run compared cycle by cycle with release 1.0's (`trace-release-bad` shows the comparison failing on a patched slice) |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | layout, the full sign-off of both levels and the project's own checks |
 | `make handoff` | GDS, abstracts, timing models, netlists with and without supplies, parasitics, SDCs and the Gray bus report of both levels in `build/handoff`, after the layouts exist |
