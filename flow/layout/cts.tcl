@@ -20,8 +20,87 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAMs taken off the clock"
 
+# Split a list of {pin x y} into compact clusters of at most size pins, by halving along the longer side
+proc sink_clusters {sinks size} {
+  set count [llength $sinks]
+  if {$count <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set clusters [expr {($count + $size - 1) / $size}]
+  set first [expr {int(round(double($count) * ($clusters / 2) / $clusters))}]
+  return [concat [sink_clusters [lrange $sorted 0 [expr {$first - 1}]] $size] [sink_clusters [lrange $sorted $first end] $size]]
+}
+
+# Give each clock gate one level of leaf buffers of its own, and stand the gate amid its registers
+# Left to the tree builder, a branch behind a gate came out three or four buffers deep, 0.6 to 0.9 ns at the slow
+# corner, and that much less time for the gate's enable. The trees are then built on the clock roots alone, which
+# keeps these branches as they are, and the builder balances them by their own delay.
+set clock_roots {}
+if {$gate_leaf_buffer ne ""} {
+  set leaf_buffers 0
+  set gates 0
+  foreach gate [$block getInsts] {
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin [get_pins -of_objects [get_nets [[$output getNet] getName]] -filter "direction == input"] {
+      set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+      lappend sinks [list $pin [lindex $location 0] [lindex $location 1]]
+      set sum_x [expr {$sum_x + [lindex $location 0]}]
+      set sum_y [expr {$sum_y + [lindex $location 1]}]
+    }
+    $gate setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    incr gates
+    if {[llength $sinks] <= $cts_cluster_size} {
+      continue
+    }
+    foreach cluster [sink_clusters $sinks $cts_cluster_size] {
+      set name [string map {/ _ . _ [ _ ] _ \\ {}} [$gate getName]]_leaf
+      insert_buffer -buffer_cell $gate_leaf_buffer -load_pins [lmap sink $cluster {lindex $sink 0}] \
+        -buffer_name $name -net_name $name
+      incr leaf_buffers
+    }
+  }
+  detailed_placement
+  puts "cts: $gates clock gates stood amid their registers, $leaf_buffers leaf buffers behind them"
+
+  # Find each clock's root, the net behind its clock mux where there is one
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set net [[$block findBTerm [get_full_name $source]] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] == 1} {
+        set first [[lindex $loads 0] getInst]
+        if {[string match $clock_mux_cell [[$first getMaster] getName]]} {
+          set net [[$first findITerm $clock_mux_output] getNet]
+        }
+      }
+      lappend clock_roots [$net getName]
+    }
+  }
+  puts "cts: trees built on [llength $clock_roots] clock roots: $clock_roots"
+}
+
 # Build the trees. Copies of a clock mux would each load the clock port, past the fanout limit of 8.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones
+if {[llength $clock_roots] > 0} {
+  clock_tree_synthesis -clk_nets $clock_roots -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+    -no_gate_clones
+} else {
+  clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones
+}
 
 # Put a buffer behind each clock port that drives a gate directly, as every switching port needs one
 foreach clock [all_clocks] {

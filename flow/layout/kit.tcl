@@ -56,8 +56,10 @@ set antenna_cell sg13g2_antennanp
 set antenna_pin A
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Buffer behind a clock port
+# Buffer behind a clock port, and the clock mux that a clock passes first
 set clock_port_buffer sg13g2_buf_8
+set clock_mux_cell sg13g2_mux2_*
+set clock_mux_output X
 
 # Cells that a clock passes on its way from the root to a register
 set clock_path_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*}

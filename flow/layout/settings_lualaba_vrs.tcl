@@ -72,6 +72,8 @@ set signal_layer_max Metal5
 
 # clock tree
 set cts_cluster_size 8
+# Each clock gate drives its registers through at most one level of these buffers, eight registers each.
+set gate_leaf_buffer sg13g2_buf_4
 set cts_max_skew 0.5
 set hold_margin 0.05
 # The scan clock enters apart from the core clock and reaches every domain through its clock mux.

@@ -58,6 +58,8 @@ set signal_layer_max Metal5
 # The SRAM clocks lead their read registers by 0.2 to 0.3 ns, tapped from the registers' own branch. The tap aims
 # at 0.2 to 0.25 ns, because the routed wires add up to 0.05 ns to the lead.
 set cts_cluster_size 8
+# The slice keeps the tree of release 1.0, built by the tree builder behind its gates too.
+set gate_leaf_buffer ""
 set cts_max_skew 0.3
 set sram_clock_lead {0.2 0.25}
 set sram_clock_delay_cell sg13g2_buf_1
