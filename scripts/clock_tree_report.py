@@ -2,6 +2,7 @@
 """Clock insertion delay and skew of core_clk and the lane clocks, within each slice and across the block."""
 
 import argparse
+import csv
 import math
 import sys
 from pathlib import Path
@@ -31,6 +32,8 @@ def main():
     parser.add_argument("--block-skew", type=float, default=0.8)
     parser.add_argument("--lane-insertion", type=float, default=2.7)
     parser.add_argument("--lane-skew", type=float, default=0.5)
+    parser.add_argument("--gate-buffer-levels", type=int, default=1)
+    parser.add_argument("--gate-levels-held", nargs="+", default=["lualaba_vrs"])
     parser.add_argument("--out-dir", type=Path, default=Path("build/checks/clock"))
     parser.add_argument("--timeout", type=int, default=1200)
     arguments = parser.parse_args()
@@ -59,6 +62,17 @@ def main():
             rows.update(corner_sessions.run(root / "scripts/clock_tree_timing.tcl", jobs, arguments.timeout))
     except (SessionError, OSError, ValueError, KeyError) as error:
         print(f"clock: FAIL, {error}")
+        return 1
+
+    # Read each level's clock gates, with the arrivals at the registers behind them
+    gate_rows = {}
+    try:
+        for level in layouts:
+            for corner in CORNERS:
+                with open(arguments.out_dir / f"{level}_{corner}_gates.csv") as file:
+                    gate_rows[(level, corner)] = list(csv.DictReader(file))
+    except (OSError, KeyError) as error:
+        print(f"clock: FAIL, the clock gate table cannot be read: {error}")
         return 1
 
     # Gather the figures of each scope at each corner
@@ -145,6 +159,40 @@ def main():
         if srams and registers:
             lines.append(f"SRAM clock pins at {corner}: {min(srams):.3f} to {max(srams):.3f} ns, "
                          f"slice registers {min(registers):.3f} to {max(registers):.3f} ns.")
+
+    # Count the gated sinks and each gate's lead over its registers
+    gate_header = ("Level", "Corner", "Gates", "Gated sinks", "Ungated sinks", "Buffer levels", "Lead min", "Lead max",
+                   "Verdict")
+    gate_table = []
+    for level in layouts:
+        for corner in CORNERS:
+            gates = gate_rows[(level, corner)]
+            registers = latencies(rows[f"{level} {corner}"], "core_clk", "register")
+            for lane in range(LANES):
+                registers.update(latencies(rows[f"{level} {corner}"], f"rx_clk{lane}", "register"))
+            empty = [gate["gate"] for gate in gates if int(gate["sinks"]) == 0]
+            if empty:
+                problems.append(f"{len(empty)} clock gates of {level} clock no register at {corner}, "
+                                f"for example {empty[0]}")
+            clocked = [gate for gate in gates if int(gate["sinks"]) > 0]
+            gated = sum(int(gate["sinks"]) for gate in clocked)
+            levels = max((int(gate["levels"]) for gate in clocked), default=0)
+            leads = [float(gate["earliest_sink"]) - float(gate["gate_arrival"]) for gate in clocked]
+            leads += [float(gate["latest_sink"]) - float(gate["gate_arrival"]) for gate in clocked]
+            held = level in arguments.gate_levels_held
+            deep = [gate["gate"] for gate in clocked if held and int(gate["levels"]) > arguments.gate_buffer_levels]
+            failures += bool(deep)
+            if deep:
+                problems.append(f"{len(deep)} clock gates of {level} have more than {arguments.gate_buffer_levels} "
+                                f"buffer level behind them at {corner}, for example {deep[0]}")
+            gate_table.append((level, corner, str(len(gates)), str(gated), str(len(registers) - gated), str(levels),
+                               f"{min(leads):.3f}" if leads else "-", f"{max(leads):.3f}" if leads else "-",
+                               "FAIL" if deep or empty else "pass" if held else "not held"))
+    lines += ["Clock gates: lead is a register's arrival minus its gate's clock arrival, over every register that",
+              "the gate clocks. Gated sinks are the register clock pins behind a gate. Levels held to at most",
+              f"{arguments.gate_buffer_levels} buffer level behind a gate: {', '.join(arguments.gate_levels_held)}. "
+              "A level marked 'not held' keeps the tree builder's own branches behind its gates.", ""]
+    lines += corner_sessions.table(gate_header, gate_table) + [""]
     lines += [f"Problem: {problem}" for problem in problems]
     for level in layouts:
         note = corner_sessions.unmatched_parasitics(arguments.out_dir / f"{level}_slow.log")
@@ -156,7 +204,7 @@ def main():
     print("\n".join(lines))
     print(f"clock: report in {report}")
     if failures or problems:
-        print(f"clock: FAIL, {failures} of {len(scopes)} scopes over a limit or missing, {len(problems)} problems")
+        print(f"clock: FAIL, {failures} scopes or gate groups over a limit or missing, {len(problems)} problems")
         return 1
     print(f"clock: PASS, all {len(scopes)} scopes within their limits")
     return 0

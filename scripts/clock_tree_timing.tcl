@@ -70,3 +70,46 @@ dict for {name pin} $pins {
 }
 close $file
 puts "clock: [dict size $pins] clock pins at the $corner corner written to $output"
+
+# Follow each clock gate's output through its buffers to the registers that it clocks
+set gate_output [file rootname $output]_gates.csv
+set file [open $gate_output w]
+puts $file "gate,gate_arrival,buffers,levels,sinks,earliest_sink,latest_sink"
+set gates 0
+foreach gate [get_cells -hierarchical -quiet * -filter "ref_name =~ sg13g2_*lgcp*"] {
+  set gate_name [get_full_name $gate]
+  set gate_arrival [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+  set buffers 0
+  set levels 0
+  set sinks {}
+  set frontier [list [list [get_pins $gate_name/GCLK] 0]]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier item]
+    lassign $item driver depth
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set load_name [get_full_name $load]
+      if {[dict exists $pins $load_name]} {
+        lappend sinks [dict get $arrivals $load_name]
+        continue
+      }
+      set instance [get_cells -of_objects $load]
+      set cell [get_property $instance ref_name]
+      if {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]} {
+        incr buffers
+        set levels [expr {max($levels, $depth + 1)}]
+        foreach output_pin [get_pins -of_objects $instance -filter "direction == output"] {
+          lappend frontier [list $output_pin [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  if {[llength $sinks] == 0} {
+    puts $file [format "%s,%.4f,%d,%d,0,nan,nan" $gate_name $gate_arrival $buffers $levels]
+  } else {
+    puts $file [format "%s,%.4f,%d,%d,%d,%.4f,%.4f" $gate_name $gate_arrival $buffers $levels [llength $sinks] \
+      [tcl::mathfunc::min {*}$sinks] [tcl::mathfunc::max {*}$sinks]]
+  }
+  incr gates
+}
+close $file
+puts "clock: $gates clock gates at the $corner corner written to $gate_output"

@@ -14,7 +14,7 @@ import corner_sessions
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 FIELDS = ("mode", "corner", "setup_slack", "hold_slack", "setup_violations", "hold_violations", "start", "end",
-          "unannotated", "unloaded", "drivers")
+          "unannotated", "unloaded", "drivers", "gates", "gating_setup_slack", "gating_hold_slack", "gating_setup_end")
 PARASITICS_NOTE = ("Each level's parasitics are extracted for each corner with the kit's RC rules, maximum at the slow "
                    "corner and minimum at the fast one. The slice's file of a corner is read once for each of "
                    "u_slice0 to u_slice3.")
@@ -29,13 +29,13 @@ def parse_result(path):
     missing = [field for field in FIELDS if field not in values]
     if missing:
         raise ValueError(f"{path} lacks {', '.join(missing)}")
-    for field in ("setup_slack", "hold_slack"):
+    for field in ("setup_slack", "hold_slack", "gating_setup_slack", "gating_hold_slack"):
         number = float(values[field])
         # A slack of about 1e30 means that no path was timed at all.
         if not math.isfinite(number) or abs(number) > 1e6:
             raise ValueError(f"{field} of {values[field]} in {path}: no path was timed")
         values[field] = number
-    for field in ("setup_violations", "hold_violations", "unannotated", "unloaded", "drivers"):
+    for field in ("setup_violations", "hold_violations", "unannotated", "unloaded", "drivers", "gates"):
         values[field] = int(values[field])
     return values
 
@@ -109,7 +109,7 @@ def main():
 
     # Judge each mode and corner
     header = ("Mode", "Corner", "Setup WNS (ns)", "Hold WNS (ns)", "Violating endpoints (setup/hold)",
-              "Worst setup path", "Verdict")
+              "Gating setup/hold (ns)", "Worst setup path", "Verdict")
     rows = []
     notes = []
     failures = 0
@@ -117,19 +117,22 @@ def main():
         for corner in arguments.corners:
             values, reason = outcomes[(mode, corner)]
             if values is None:
-                rows.append((mode, corner, "-", "-", "-", "-", "CANNOT RUN"))
+                rows.append((mode, corner, "-", "-", "-", "-", "-", "CANNOT RUN"))
                 notes.append(f"{mode} at {corner} could not run: {reason}")
                 failures += 1
                 continue
-            negative = values["setup_slack"] < 0 or values["hold_slack"] < 0
+            negative = min(values["setup_slack"], values["hold_slack"], values["gating_setup_slack"],
+                           values["gating_hold_slack"]) < 0
             counted = values["setup_violations"] + values["hold_violations"] > 0
             verdict = "FAIL" if negative or counted else "PASS"
             failures += verdict != "PASS"
             rows.append((mode, corner, f"{values['setup_slack']:.3f}", f"{values['hold_slack']:.3f}",
                          f"{values['setup_violations']}/{values['hold_violations']}",
+                         f"{values['gating_setup_slack']:.3f}/{values['gating_hold_slack']:.3f}",
                          f"{values['start']} to {values['end']}", verdict))
             notes.append(f"{mode} at {corner}: {values['drivers']} driver pins, {values['unannotated']} with loads "
-                         f"but without parasitics, {values['unloaded']} without loads.")
+                         f"but without parasitics, {values['unloaded']} without loads; {values['gates']} clock "
+                         f"gates, worst gating setup at {values['gating_setup_end']}.")
 
     # Write the table and the notes on parasitics
     lines = ["Flat timing of lualaba_vrs", ""]

@@ -130,6 +130,25 @@ if {$path ne ""} {
 report_checks -path_delay max -format full_clock_expanded -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3
 
+# Worst gating checks, at the enable pin of every clock gate in the top and in the slices
+puts "flat: gating checks"
+set gate_pins [get_pins -hierarchical -quiet */GATE -filter "direction == input"]
+if {[llength $gate_pins] == 0} {
+  stop "no clock gate enables found"
+}
+set gating_setup_slack 1e30
+set gating_hold_slack 1e30
+set gating_setup_end "-"
+foreach pin $gate_pins {
+  set slack [get_property $pin slack_max]
+  if {$slack < $gating_setup_slack} {
+    set gating_setup_slack $slack
+    set gating_setup_end [get_full_name $pin]
+  }
+  set gating_hold_slack [expr {min($gating_hold_slack, [get_property $pin slack_min])}]
+}
+report_checks -path_delay max -to $gating_setup_end -format full_clock_expanded -digits 3
+
 # Hand the figures to the driver
 set file [open $result_file w]
 puts $file "mode $mode"
@@ -143,6 +162,10 @@ puts $file "end $end"
 puts $file "unannotated $unannotated"
 puts $file "unloaded $unloaded"
 puts $file "drivers $drivers"
+puts $file "gates [llength $gate_pins]"
+puts $file "gating_setup_slack $gating_setup_slack"
+puts $file "gating_hold_slack $gating_hold_slack"
+puts $file "gating_setup_end $gating_setup_end"
 close $file
 puts "flat: setup $setup_slack ns ($setup_violations endpoints), hold $hold_slack ns ($hold_violations endpoints)"
 puts "flat: worst setup path from $start to $end"
