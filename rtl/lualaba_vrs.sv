@@ -309,6 +309,7 @@ module lualaba_vrs
   vrs_weight u_weight (
     .clk             (core_clock),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .cfg_split       (cfg_split),
     .cfg_col_step    (cfg_col_step),
     .cfg_row_origin  (cfg_row_origin),
@@ -497,6 +498,7 @@ module lualaba_vrs
   vrs_regs u_regs (
     .clk              (core_clock),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),

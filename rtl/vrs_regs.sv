@@ -3,6 +3,7 @@
 module vrs_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -99,7 +100,10 @@ module vrs_regs (
   logic        cfg_error;
   logic        cfg_error_set;
 
+  // Each lane's counter is written on its own gated clock.
+  // verilator lint_off MULTIDRIVEN
   logic [15:0] lane_errors [4];
+  // verilator lint_on MULTIDRIVEN
   logic [15:0] dropped_lines;
   logic [15:0] late_lines;
   logic [15:0] skipped_rows;
@@ -109,6 +113,44 @@ module vrs_regs (
   logic [31:0] stall_cycles;
   logic [2:0]  saturation_count;
   logic [24:0] skipped_sum;
+
+  // register enables and gated clocks
+  logic        in_reset;
+  logic        write_row_origin;
+  logic        write_row_scale;
+  logic        write_depth_center;
+  logic        write_depth_amp;
+  logic        clear_dropped_lines;
+  logic        clear_late_lines;
+  logic        clear_skipped_rows;
+  logic        clear_saturations;
+  logic        clear_rows_retired;
+  logic        clear_pixels_in;
+  logic        clear_stall_cycles;
+  logic        count_dropped_lines;
+  logic        count_late_lines;
+  logic        read_load;
+  logic        answer_load;
+  logic        read_data_clk;
+  logic        rdata_clk;
+  logic        line_pixels_clk;
+  logic        col_step_clk;
+  logic        row_origin_clk;
+  logic        row_scale_clk;
+  logic        depth_center_clk;
+  logic        depth_amp_clk;
+  logic        dropped_lines_clk;
+  logic        late_lines_clk;
+  logic        skipped_rows_clk;
+  logic        saturations_clk;
+  logic        rows_retired_clk;
+  logic        pixels_in_clk;
+  logic        stall_cycles_clk;
+
+  // Open every gate while the reset is asserted. A reset that is low from
+  // the start of a simulation has no falling edge, so the flip-flops behind
+  // a closed gate would keep their start values.
+  assign in_reset = !rst_n;
 
   // sample the request pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -151,14 +193,45 @@ module vrs_regs (
   // answer two cycles after taking the request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data <= 32'h0;
       reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= port_state == PORT_ANSWER;
+    end
+  end
+
+  // take the read value
+  assign read_load = port_state == PORT_ACCESS;
+
+  vrs_clock_gate u_read_data_gate (
+    .clk     (clk),
+    .enable  (read_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= 32'h0;
+    end else begin
+      read_data <= write_reg ? 32'h0 : read_value;
+    end
+  end
+
+  // Clock the read data output only in the answer and ack states. It is zero
+  // in every other state, so the cycles it skips would have loaded zero again.
+  assign answer_load = port_state == PORT_ANSWER || port_state == PORT_ACK;
+
+  vrs_clock_gate u_rdata_gate (
+    .clk     (clk),
+    .enable  (answer_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
       reg_rdata <= 32'h0;
     end else begin
-      if (port_state == PORT_ACCESS) begin
-        read_data <= write_reg ? 32'h0 : read_value;
-      end
-      reg_ack <= port_state == PORT_ANSWER;
       reg_rdata <= (port_state == PORT_ANSWER) ? read_data : 32'h0;
     end
   end
@@ -172,6 +245,10 @@ module vrs_regs (
   assign write_static = access_write && (addr_reg == ADDR_LINE_PIXELS || addr_reg == ADDR_COL_STEP || addr_reg == ADDR_ROW_ORIGIN || addr_reg == ADDR_ROW_SCALE || addr_reg == ADDR_DEPTH_CENTER || addr_reg == ADDR_DEPTH_AMP);
   assign write_line_pixels = access_write && (addr_reg == ADDR_LINE_PIXELS) && static_open && line_pixels_legal;
   assign write_col_step = access_write && (addr_reg == ADDR_COL_STEP) && static_open && col_step_legal;
+  assign write_row_origin = access_write && (addr_reg == ADDR_ROW_ORIGIN) && static_open;
+  assign write_row_scale = access_write && (addr_reg == ADDR_ROW_SCALE) && static_open;
+  assign write_depth_center = access_write && (addr_reg == ADDR_DEPTH_CENTER) && static_open;
+  assign write_depth_amp = access_write && (addr_reg == ADDR_DEPTH_AMP) && static_open;
 
   // A change of SPLIT is refused while the slab may hold data, but the rest
   // of CTRL is still written because ENABLE and FLUSH work at any time.
@@ -180,17 +257,11 @@ module vrs_regs (
 
   assign cfg_error_set = split_blocked || static_blocked || (access_write && static_open && ((addr_reg == ADDR_LINE_PIXELS && !line_pixels_legal) || (addr_reg == ADDR_COL_STEP && !col_step_legal)));
 
-  // configuration registers
+  // write control and narrow fields
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= 1'b0;
       cfg_split <= 2'd0;
-      cfg_line_pixels <= 13'd1024;
-      cfg_col_step <= 8'd128;
-      cfg_row_origin <= 32'h0;
-      cfg_row_scale <= 16'd256;
-      cfg_depth_center <= 16'h0;
-      cfg_depth_amp <= 16'h0;
       cfg_sweep_gain <= 5'h0;
       cfg_sweep_track <= 1'b0;
       cfg_lane_invert <= 4'h0;
@@ -201,24 +272,6 @@ module vrs_regs (
       if (write_ctrl && !split_blocked) begin
         cfg_split <= wdata_reg[5:4];
       end
-      if (write_line_pixels) begin
-        cfg_line_pixels <= wdata_reg[12:0];
-      end
-      if (write_col_step) begin
-        cfg_col_step <= wdata_reg[7:0];
-      end
-      if (access_write && static_open && addr_reg == ADDR_ROW_ORIGIN) begin
-        cfg_row_origin <= wdata_reg;
-      end
-      if (access_write && static_open && addr_reg == ADDR_ROW_SCALE) begin
-        cfg_row_scale <= wdata_reg[15:0];
-      end
-      if (access_write && static_open && addr_reg == ADDR_DEPTH_CENTER) begin
-        cfg_depth_center <= wdata_reg[15:0];
-      end
-      if (access_write && static_open && addr_reg == ADDR_DEPTH_AMP) begin
-        cfg_depth_amp <= wdata_reg[15:0];
-      end
       if (access_write && addr_reg == ADDR_SWEEP) begin
         cfg_sweep_gain <= wdata_reg[4:0];
         cfg_sweep_track <= wdata_reg[8];
@@ -226,6 +279,102 @@ module vrs_regs (
       if (access_write && addr_reg == ADDR_LANES) begin
         cfg_lane_invert <= wdata_reg[3:0];
       end
+    end
+  end
+
+  // write the line length
+  vrs_clock_gate u_line_pixels_gate (
+    .clk     (clk),
+    .enable  (write_line_pixels || in_reset),
+    .scan_en (scan_en),
+    .gclk    (line_pixels_clk)
+  );
+
+  always_ff @(posedge line_pixels_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_line_pixels <= 13'd1024;
+    end else begin
+      cfg_line_pixels <= wdata_reg[12:0];
+    end
+  end
+
+  // write the column step
+  vrs_clock_gate u_col_step_gate (
+    .clk     (clk),
+    .enable  (write_col_step || in_reset),
+    .scan_en (scan_en),
+    .gclk    (col_step_clk)
+  );
+
+  always_ff @(posedge col_step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_col_step <= 8'd128;
+    end else begin
+      cfg_col_step <= wdata_reg[7:0];
+    end
+  end
+
+  // write the row origin
+  vrs_clock_gate u_row_origin_gate (
+    .clk     (clk),
+    .enable  (write_row_origin || in_reset),
+    .scan_en (scan_en),
+    .gclk    (row_origin_clk)
+  );
+
+  always_ff @(posedge row_origin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_row_origin <= 32'h0;
+    end else begin
+      cfg_row_origin <= wdata_reg;
+    end
+  end
+
+  // write the row scale
+  vrs_clock_gate u_row_scale_gate (
+    .clk     (clk),
+    .enable  (write_row_scale || in_reset),
+    .scan_en (scan_en),
+    .gclk    (row_scale_clk)
+  );
+
+  always_ff @(posedge row_scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_row_scale <= 16'd256;
+    end else begin
+      cfg_row_scale <= wdata_reg[15:0];
+    end
+  end
+
+  // write the depth center
+  vrs_clock_gate u_depth_center_gate (
+    .clk     (clk),
+    .enable  (write_depth_center || in_reset),
+    .scan_en (scan_en),
+    .gclk    (depth_center_clk)
+  );
+
+  always_ff @(posedge depth_center_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_depth_center <= 16'h0;
+    end else begin
+      cfg_depth_center <= wdata_reg[15:0];
+    end
+  end
+
+  // write the depth amplitude
+  vrs_clock_gate u_depth_amp_gate (
+    .clk     (clk),
+    .enable  (write_depth_amp || in_reset),
+    .scan_en (scan_en),
+    .gclk    (depth_amp_clk)
+  );
+
+  always_ff @(posedge depth_amp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_depth_amp <= 16'h0;
+    end else begin
+      cfg_depth_amp <= wdata_reg[15:0];
     end
   end
 
@@ -243,46 +392,93 @@ module vrs_regs (
     end
   end
 
-  // event counters
+  // count lane errors
   // A write clears a counter and wins over a count in the same cycle.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_errors
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clear;
+    logic count;
+    logic lane_errors_clk;
+
+    assign clear = access_write && addr_reg == ADDR_LANE_ERRORS0 + 8'(4 * lane);
+    assign count = ev_lane_error[lane] && lane_errors[lane] != 16'hFFFF;
+
+    vrs_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (clear || count || in_reset),
+      .scan_en (scan_en),
+      .gclk    (lane_errors_clk)
+    );
+
+    always_ff @(posedge lane_errors_clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_errors[lane] <= 16'h0;
-      end else if (access_write && addr_reg == ADDR_LANE_ERRORS0 + 8'(4 * lane)) begin
+      end else if (clear) begin
         lane_errors[lane] <= 16'h0;
-      end else if (ev_lane_error[lane] && lane_errors[lane] != 16'hFFFF) begin
+      end else begin
         lane_errors[lane] <= lane_errors[lane] + 16'd1;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // count dropped lines
+  assign clear_dropped_lines = access_write && addr_reg == ADDR_DROPPED_LINES;
+  assign count_dropped_lines = ev_dropped_line && dropped_lines != 16'hFFFF;
+
+  vrs_clock_gate u_dropped_lines_gate (
+    .clk     (clk),
+    .enable  (clear_dropped_lines || count_dropped_lines || in_reset),
+    .scan_en (scan_en),
+    .gclk    (dropped_lines_clk)
+  );
+
+  always_ff @(posedge dropped_lines_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_lines <= 16'h0;
-    end else if (access_write && addr_reg == ADDR_DROPPED_LINES) begin
+    end else if (clear_dropped_lines) begin
       dropped_lines <= 16'h0;
-    end else if (ev_dropped_line && dropped_lines != 16'hFFFF) begin
+    end else begin
       dropped_lines <= dropped_lines + 16'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // count late lines
+  assign clear_late_lines = access_write && addr_reg == ADDR_LATE_LINES;
+  assign count_late_lines = ev_late_line && late_lines != 16'hFFFF;
+
+  vrs_clock_gate u_late_lines_gate (
+    .clk     (clk),
+    .enable  (clear_late_lines || count_late_lines || in_reset),
+    .scan_en (scan_en),
+    .gclk    (late_lines_clk)
+  );
+
+  always_ff @(posedge late_lines_clk or negedge rst_n) begin
     if (!rst_n) begin
       late_lines <= 16'h0;
-    end else if (access_write && addr_reg == ADDR_LATE_LINES) begin
+    end else if (clear_late_lines) begin
       late_lines <= 16'h0;
-    end else if (ev_late_line && late_lines != 16'hFFFF) begin
+    end else begin
       late_lines <= late_lines + 16'd1;
     end
   end
 
+  // count skipped rows
+  // With no rows skipped the saturating sum equals the count, so the count
+  // is clocked only on a clear or a skip.
   assign skipped_sum = {9'h0, skipped_rows} + {1'b0, ev_skipped_rows};
+  assign clear_skipped_rows = access_write && addr_reg == ADDR_SKIPPED_ROWS;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  vrs_clock_gate u_skipped_rows_gate (
+    .clk     (clk),
+    .enable  (clear_skipped_rows || ev_skipped_rows != 24'h0 || in_reset),
+    .scan_en (scan_en),
+    .gclk    (skipped_rows_clk)
+  );
+
+  always_ff @(posedge skipped_rows_clk or negedge rst_n) begin
     if (!rst_n) begin
       skipped_rows <= 16'h0;
-    end else if (access_write && addr_reg == ADDR_SKIPPED_ROWS) begin
+    end else if (clear_skipped_rows) begin
       skipped_rows <= 16'h0;
     end else if (skipped_sum[24:16] != 9'h0) begin
       skipped_rows <= 16'hFFFF;
@@ -291,13 +487,23 @@ module vrs_regs (
     end
   end
 
-  // several slices can saturate in one cycle
+  // count saturations
+  // Several slices can saturate in one cycle. With none the sum equals the
+  // count, so the count is clocked only on a clear or a saturation.
   assign saturation_count = 3'(ev_saturation[0]) + 3'(ev_saturation[1]) + 3'(ev_saturation[2]) + 3'(ev_saturation[3]);
+  assign clear_saturations = access_write && addr_reg == ADDR_SATURATIONS;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  vrs_clock_gate u_saturations_gate (
+    .clk     (clk),
+    .enable  (clear_saturations || ev_saturation != 4'h0 || in_reset),
+    .scan_en (scan_en),
+    .gclk    (saturations_clk)
+  );
+
+  always_ff @(posedge saturations_clk or negedge rst_n) begin
     if (!rst_n) begin
       saturations <= 16'h0;
-    end else if (access_write && addr_reg == ADDR_SATURATIONS) begin
+    end else if (clear_saturations) begin
       saturations <= 16'h0;
     end else if (saturations > 16'hFFFF - 16'(saturation_count)) begin
       saturations <= 16'hFFFF;
@@ -306,27 +512,63 @@ module vrs_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // count retired rows
+  assign clear_rows_retired = access_write && addr_reg == ADDR_ROWS_RETIRED;
+
+  vrs_clock_gate u_rows_retired_gate (
+    .clk     (clk),
+    .enable  (clear_rows_retired || ev_row_retired || in_reset),
+    .scan_en (scan_en),
+    .gclk    (rows_retired_clk)
+  );
+
+  always_ff @(posedge rows_retired_clk or negedge rst_n) begin
     if (!rst_n) begin
       rows_retired <= 32'h0;
+    end else if (clear_rows_retired) begin
+      rows_retired <= 32'h0;
+    end else begin
+      rows_retired <= rows_retired + 32'd1;
+    end
+  end
+
+  // count pixels taken
+  assign clear_pixels_in = access_write && addr_reg == ADDR_PIXELS_IN;
+
+  vrs_clock_gate u_pixels_in_gate (
+    .clk     (clk),
+    .enable  (clear_pixels_in || ev_pixels_in || in_reset),
+    .scan_en (scan_en),
+    .gclk    (pixels_in_clk)
+  );
+
+  always_ff @(posedge pixels_in_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pixels_in <= 32'h0;
+    end else if (clear_pixels_in) begin
+      pixels_in <= 32'h0;
+    end else begin
+      pixels_in <= pixels_in + 32'(PIXELS_PER_CYCLE);
+    end
+  end
+
+  // count stall cycles
+  assign clear_stall_cycles = access_write && addr_reg == ADDR_STALL_CYCLES;
+
+  vrs_clock_gate u_stall_cycles_gate (
+    .clk     (clk),
+    .enable  (clear_stall_cycles || ev_stall_cycle || in_reset),
+    .scan_en (scan_en),
+    .gclk    (stall_cycles_clk)
+  );
+
+  always_ff @(posedge stall_cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall_cycles <= 32'h0;
+    end else if (clear_stall_cycles) begin
       stall_cycles <= 32'h0;
     end else begin
-      if (access_write && addr_reg == ADDR_ROWS_RETIRED) begin
-        rows_retired <= 32'h0;
-      end else if (ev_row_retired) begin
-        rows_retired <= rows_retired + 32'd1;
-      end
-      if (access_write && addr_reg == ADDR_PIXELS_IN) begin
-        pixels_in <= 32'h0;
-      end else if (ev_pixels_in) begin
-        pixels_in <= pixels_in + 32'(PIXELS_PER_CYCLE);
-      end
-      if (access_write && addr_reg == ADDR_STALL_CYCLES) begin
-        stall_cycles <= 32'h0;
-      end else if (ev_stall_cycle) begin
-        stall_cycles <= stall_cycles + 32'd1;
-      end
+      stall_cycles <= stall_cycles + 32'd1;
     end
   end
 

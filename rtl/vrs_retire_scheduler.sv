@@ -5,6 +5,7 @@ module vrs_retire_scheduler
 (
   input  logic                                           clk,
   input  logic                                           rst_n,
+  input  logic                                           scan_en,
   input  logic [1:0]                                     cfg_split,
   input  logic                                           flush_start,
   input  logic                                           slices_ready,
@@ -67,7 +68,10 @@ module vrs_retire_scheduler
   logic                   more_send;
 
   // walk state
+  // Each slice's count is written on its own gated clock.
+  // verilator lint_off MULTIDRIVEN
   logic [SLICES-1:0][STEP_BITS-1:0] position;
+  // verilator lint_on MULTIDRIVEN
   logic [SLICES-1:0]                stepped;
   logic [CREDIT_BITS-1:0]           credits;
   logic                             walk_needed;
@@ -76,6 +80,20 @@ module vrs_retire_scheduler
   logic [SLICES-1:0]                finished;
   logic                             credit_take;
   logic                             walk_done;
+
+  // gate enables and clocks
+  logic                             in_reset;
+  logic                             base_load;
+  logic                             limit_load;
+  logic                             skipped_load;
+  logic                             base_clk;
+  logic                             limit_clk;
+  logic                             skipped_clk;
+
+  // Open every gate while the reset is asserted. A reset that is low from
+  // the start of a simulation has no falling edge, so the flip-flops behind
+  // a closed gate would keep their start values.
+  assign in_reset = !rst_n;
 
   assign row = {1'b0, header_row};
 
@@ -180,8 +198,6 @@ module vrs_retire_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_empty <= 1'b1;
-      base <= '0;
-      retire_limit <= '0;
       jump_pending <= 1'b0;
     end else begin
       if (flush_done) begin
@@ -190,31 +206,55 @@ module vrs_retire_scheduler
         ring_empty <= 1'b0;
       end
 
-      if (line_take && ring_empty) begin
-        base <= row;
-      end else if (jump) begin
-        base <= row;
-      end else if (walk_done) begin
-        base <= base + 1'b1;
-      end
-
-      if (flush_go) begin
-        retire_limit <= base + (ROW_BITS + 1)'(4);
-      end else if (line_take && !line_late) begin
-        retire_limit <= row;
-      end else if (jump) begin
-        retire_limit <= row;
-      end else if (deadline && !jump_pending && skip_needed) begin
-        retire_limit <= base + (ROW_BITS + 1)'(4);
-      end else if (deadline && !jump_pending) begin
-        retire_limit <= row;
-      end
-
       if (flush_go || jump || line_take) begin
         jump_pending <= 1'b0;
       end else if (deadline && skip_needed) begin
         jump_pending <= 1'b1;
       end
+    end
+  end
+
+  // move the ring base
+  assign base_load = (line_take && ring_empty) || jump || walk_done;
+
+  vrs_clock_gate u_base_gate (
+    .clk     (clk),
+    .enable  (base_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= '0;
+    end else if ((line_take && ring_empty) || jump) begin
+      base <= row;
+    end else begin
+      base <= base + 1'b1;
+    end
+  end
+
+  // move the retire limit
+  assign limit_load = flush_go || (line_take && !line_late) || jump || (deadline && !jump_pending);
+
+  vrs_clock_gate u_limit_gate (
+    .clk     (clk),
+    .enable  (limit_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_limit <= '0;
+    end else if (flush_go) begin
+      retire_limit <= base + (ROW_BITS + 1)'(4);
+    end else if ((line_take && !line_late) || jump) begin
+      retire_limit <= row;
+    end else if (skip_needed) begin
+      retire_limit <= base + (ROW_BITS + 1)'(4);
+    end else begin
+      retire_limit <= row;
     end
   end
 
@@ -267,20 +307,34 @@ module vrs_retire_scheduler
 
   assign flush_busy = flush_request || flushing;
 
-  // step counts, spacing and credits
+  // count each slice's steps
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_position
+    logic position_clk;
+
+    vrs_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (walk_done || step_take[slice] || in_reset),
+      .scan_en (scan_en),
+      .gclk    (position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        position[slice] <= '0;
+      end else if (walk_done) begin
+        position[slice] <= '0;
+      end else begin
+        position[slice] <= position[slice] + 1'b1;
+      end
+    end
+  end
+
+  // space the steps and count credits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      position <= '0;
       stepped <= '0;
       credits <= CREDIT_BITS'(CREDIT_STEPS);
     end else begin
-      for (int slice = 0; slice < SLICES; slice++) begin
-        if (walk_done) begin
-          position[slice] <= '0;
-        end else if (step_take[slice]) begin
-          position[slice] <= position[slice] + 1'b1;
-        end
-      end
       stepped <= step_take;
       credits <= credits - CREDIT_BITS'(credit_take) + CREDIT_BITS'(credit_return);
     end
@@ -291,10 +345,27 @@ module vrs_retire_scheduler
     if (!rst_n) begin
       ev_late_line <= 1'b0;
       ev_row_retired <= 1'b0;
-      ev_skipped_rows <= '0;
     end else begin
       ev_late_line <= line_late;
       ev_row_retired <= walk_done;
+    end
+  end
+
+  // Clock the skipped-row count only on a jump and on the cycle after, which
+  // clears it. Between jumps it stays zero.
+  assign skipped_load = jump || ev_skipped_rows != '0;
+
+  vrs_clock_gate u_skipped_gate (
+    .clk     (clk),
+    .enable  (skipped_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (skipped_clk)
+  );
+
+  always_ff @(posedge skipped_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_skipped_rows <= '0;
+    end else begin
       ev_skipped_rows <= jump ? ROW_BITS'(row - base) : '0;
     end
   end

@@ -7,6 +7,7 @@ module vrs_weight
 ) (
   input  logic                                             clk,
   input  logic                                             rst_n,
+  input  logic                                             scan_en,
   input  logic [1:0]                                       cfg_split,
   input  logic [7:0]                                       cfg_col_step,
   input  logic [31:0]                                      cfg_row_origin,
@@ -124,7 +125,10 @@ module vrs_weight
 
   // tags and row mapping
   tag_t                        tag_in;
+  // Each entry is written on its own gated clock.
+  // verilator lint_off MULTIDRIVEN
   tag_t                        tag_queue [TAG_DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic [TAG_INDEX_BITS:0]     tag_count;
   logic                        tag_queued;
   logic                        pair;
@@ -157,7 +161,9 @@ module vrs_weight
   logic [8:0]                  row_weight [2];
   header_t                     header_new;
 
+  // verilator lint_off MULTIDRIVEN
   header_t                     header_queue [HEADER_DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic [HEADER_INDEX_BITS:0]  header_count;
   logic                        header_valid;
   logic                        header_pop;
@@ -221,6 +227,20 @@ module vrs_weight
   banks_t                      next_banks;
   logic [SLICES-1:0]           next_pair;
   logic [SLICES-1:0]           next_read;
+
+  // gate enables and clocks
+  logic                        in_reset;
+  logic                        skid_load;
+  logic                        slot_load;
+  logic                        active_clk;
+  logic                        skid_clk;
+  logic                        previous_clk;
+  logic                        slot_clk;
+
+  // Open every gate while the reset is asserted. A reset that is low from
+  // the start of a simulation has no falling edge, so the flip-flops behind
+  // a closed gate would keep their start values.
+  assign in_reset = !rst_n;
 
   // Watch the deskew unit's output register. A line counts as committed
   // when its first set is loaded there, because a loaded set reaches unpack
@@ -311,21 +331,41 @@ module vrs_weight
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int entry = 0; entry < TAG_DEPTH; entry++) begin
-        tag_queue[entry] <= '0;
-      end
       tag_count <= '0;
     end else begin
-      if (tag_pop) begin
-        for (int entry = 0; entry < TAG_DEPTH - 1; entry++) begin
-          tag_queue[entry] <= tag_queue[entry + 1];
-        end
-        tag_queue[TAG_DEPTH - 1] <= '0;
-      end
-      if (tag_push) begin
-        tag_queue[TAG_INDEX_BITS'(tag_count - tag_pop)] <= tag_in;
-      end
       tag_count <= tag_count + tag_push - tag_pop;
+    end
+  end
+
+  // shift or load each tag entry
+  // A pop moves every entry up by one, and a push loads the entry that
+  // becomes the tail, so each entry has its own gate.
+  for (genvar entry = 0; entry < TAG_DEPTH; entry++) begin : g_tag
+    logic push_here;
+    tag_t shifted;
+    logic tag_clk;
+
+    assign push_here = tag_push && TAG_INDEX_BITS'(tag_count - tag_pop) == TAG_INDEX_BITS'(entry);
+
+    if (entry < TAG_DEPTH - 1) begin : g_shift
+      assign shifted = tag_queue[entry + 1];
+    end else begin : g_tail
+      assign shifted = '0;
+    end
+
+    vrs_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (tag_pop || push_here || in_reset),
+      .scan_en (scan_en),
+      .gclk    (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_queue[entry] <= '0;
+      end else begin
+        tag_queue[entry] <= push_here ? tag_in : shifted;
+      end
     end
   end
 
@@ -432,28 +472,54 @@ module vrs_weight
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int entry = 0; entry < HEADER_DEPTH; entry++) begin
-        header_queue[entry] <= '0;
-      end
       header_count <= '0;
     end else begin
-      if (header_pop) begin
-        for (int entry = 0; entry < HEADER_DEPTH - 1; entry++) begin
-          header_queue[entry] <= header_queue[entry + 1];
-        end
-        header_queue[HEADER_DEPTH - 1] <= '0;
-      end
-      if (map3_valid) begin
-        header_queue[HEADER_INDEX_BITS'(header_count - header_pop)] <= header_new;
-      end
       header_count <= header_count + map3_valid - header_pop;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // shift or load each header entry
+  for (genvar entry = 0; entry < HEADER_DEPTH; entry++) begin : g_header
+    logic    push_here;
+    header_t shifted;
+    logic    header_clk;
+
+    assign push_here = map3_valid && HEADER_INDEX_BITS'(header_count - header_pop) == HEADER_INDEX_BITS'(entry);
+
+    if (entry < HEADER_DEPTH - 1) begin : g_shift
+      assign shifted = header_queue[entry + 1];
+    end else begin : g_tail
+      assign shifted = '0;
+    end
+
+    vrs_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (header_pop || push_here || in_reset),
+      .scan_en (scan_en),
+      .gclk    (header_clk)
+    );
+
+    always_ff @(posedge header_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        header_queue[entry] <= '0;
+      end else begin
+        header_queue[entry] <= push_here ? header_new : shifted;
+      end
+    end
+  end
+
+  // keep the banks of the line being sent
+  vrs_clock_gate u_active_gate (
+    .clk     (clk),
+    .enable  (header_pop || in_reset),
+    .scan_en (scan_en),
+    .gclk    (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= '0;
-    end else if (header_pop) begin
+    end else begin
       active <= header_queue[0].banks;
     end
   end
@@ -467,8 +533,6 @@ module vrs_weight
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
-      skid <= '0;
-      skid_x <= '0;
       stage1 <= '0;
       stage1_x <= '0;
     end else if (advance) begin
@@ -482,6 +546,24 @@ module vrs_weight
       end
     end else if (px_take) begin
       skid_valid <= 1'b1;
+    end
+  end
+
+  // park the pixels taken while the pipeline holds
+  assign skid_load = px_take && !advance;
+
+  vrs_clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (skid_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid <= '0;
+      skid_x <= '0;
+    end else begin
       skid <= '{valid: 1'b1, first: px_first, last: px_last, value: px_value};
       skid_x <= px_x;
     end
@@ -569,10 +651,18 @@ module vrs_weight
   assign mark_new.split_valid = stage5.frac[8*(P-1) +: 8] != 8'h0 && !stage5.pixels.last;
   assign mark_new.split_slice = stage5.col[1:0] + stage5.dcol[2*(P-1) +: 2] + 2'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // remember the column of the last group
+  vrs_clock_gate u_previous_gate (
+    .clk     (clk),
+    .enable  ((advance && stage5.pixels.valid) || in_reset),
+    .scan_en (scan_en),
+    .gclk    (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_col <= '0;
-    end else if (advance && stage5.pixels.valid) begin
+    end else begin
       previous_col <= stage5.col;
     end
   end
@@ -609,6 +699,7 @@ module vrs_weight
   vrs_retire_scheduler u_scheduler (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .cfg_split       (cfg_split),
     .flush_start     (flush_start),
     .slices_ready    (slices_ready),
@@ -665,18 +756,30 @@ module vrs_weight
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
+    end else if (slot_valid || insert) begin
+      slot_valid <= group_send;
+    end
+  end
+
+  // load the slot
+  assign slot_load = group_send && (slot_valid || insert);
+
+  vrs_clock_gate u_slot_gate (
+    .clk     (clk),
+    .enable  (slot_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       slot <= '0;
       slot_mark <= '0;
       slot_banks <= '0;
     end else begin
-      if (slot_valid || insert) begin
-        slot_valid <= group_send;
-      end
-      if (group_send && (slot_valid || insert)) begin
-        slot <= decide;
-        slot_mark <= decide_mark;
-        slot_banks <= decide_banks;
-      end
+      slot <= decide;
+      slot_mark <= decide_mark;
+      slot_banks <= decide_banks;
     end
   end
 
