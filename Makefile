@@ -57,12 +57,13 @@ signoff: layout layout-views
 	$(MAKE) checks checks-bad equiv equiv-bad
 
 # Hand-off views of both levels, built into build/handoff once the layouts exist
-# The abstracts, timing models, parasitics and netlists with supplies come from the layout include. The GDS, the
-# netlists and the constraints are copies, made again only when their content differs. Every view must exist and
-# hold data, and the list of views with their sizes and hashes goes into MANIFEST.
-HANDOFF_COPIES := $(foreach level,$(LEVELS),$(VIEW_DIR)/$(level)/$(level).gds $(VIEW_DIR)/$(level)/$(level).v \
-  $(foreach part,common func shift,$(VIEW_DIR)/$(level)/$(level)_$(part).sdc))
-HANDOFF_VIEWS := $(HANDOFF_COPIES) $(LAYOUT_VIEWS) $(VIEW_DIR)/lualaba_vrs/gray_bus_report.txt
+# The abstracts, timing models, parasitics and netlists with supplies come from the layout include. The GDS and the
+# netlists are copies, made again only when their content differs, and the constraints are written from the flow's
+# with the clock arrivals of the routed netlists. Every view must exist and hold data, and the list of views with
+# their sizes and hashes goes into MANIFEST.
+HANDOFF_COPIES := $(foreach level,$(LEVELS),$(VIEW_DIR)/$(level)/$(level).gds $(VIEW_DIR)/$(level)/$(level).v)
+HANDOFF_SDC := $(foreach level,$(LEVELS),$(foreach part,common func shift,$(VIEW_DIR)/$(level)/$(level)_$(part).sdc))
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_SDC) $(LAYOUT_VIEWS) $(VIEW_DIR)/lualaba_vrs/gray_bus_report.txt
 
 handoff: $(HANDOFF_VIEWS)
 	@for view in $(sort $(HANDOFF_VIEWS)); do \
@@ -74,7 +75,7 @@ handoff: $(HANDOFF_VIEWS)
 	@cat $(VIEW_DIR)/MANIFEST
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(VIEW_DIR)"
 
-# Copy a file of a routed layout or of the constraints into the hand-off when the two differ
+# Copy a file of a routed layout into the hand-off when the two differ
 define copy_view
 	@mkdir -p $(@D)
 	@[ -s $(1) ] || { echo "handoff: $(1) is missing or empty, so $@ cannot be made"; exit 1; }
@@ -84,8 +85,20 @@ $(filter %.gds,$(HANDOFF_COPIES)): $(VIEW_DIR)/%.gds: FORCE
 	$(call copy_view,build/$(notdir $*)/layout/final.gds)
 $(filter %.v,$(HANDOFF_COPIES)): $(VIEW_DIR)/%.v: FORCE
 	$(call copy_view,build/$(notdir $*)/layout/final.v)
-$(filter %.sdc,$(HANDOFF_COPIES)): $(VIEW_DIR)/%.sdc: FORCE
-	$(call copy_view,flow/constraints/$(notdir $*).sdc)
+
+# Stand-alone constraints of a level, measured on its netlist and parasitics at every corner
+# The top is measured through the slice models of the same mode and corner.
+define handoff_sdc
+$(VIEW_WORK)/$(1)_sdc.hash: FORCE scripts/handoff_sdc.py scripts/clock_arrival.tcl scripts/timer_sessions.py \
+  $(wildcard flow/constraints/$(1)_*.sdc) /opt/signoff/sdc.tcl $(VIEW_DIR)/$(1)/$(1).v \
+  $(foreach corner,$(CORNERS),$(VIEW_DIR)/$(1)/$(1)_$(corner).spef $(corner_libs_$(corner))) \
+  $(if $(filter lualaba_vrs,$(1)),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),\
+    $(VIEW_DIR)/vrs_slice/vrs_slice_$(mode)_$(corner).lib)))
+	$$(call view_stamp,sta -version)
+$(filter $(VIEW_DIR)/$(1)/%,$(HANDOFF_SDC)) &: $(VIEW_WORK)/$(1)_sdc.hash
+	python3 scripts/handoff_sdc.py --levels $(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc,$(level))))
 
 # Gray pointer buses of the routed top at both corners
 # A report that fails is kept in the work folder only, so that the hand-off stays incomplete until it passes.
@@ -103,9 +116,9 @@ $(VIEW_DIR)/lualaba_vrs/gray_bus_report.txt: $(VIEW_WORK)/gray_bus_report.hash
 
 # Checks of the hand-off views as a user takes them, and each one's failure on a bad input
 .PHONY: handoff-checks handoff-checks-bad check-abstract check-abstract-bad check-models check-models-bad \
-  check-netlists check-netlists-bad
-handoff-checks: check-abstract check-models check-netlists
-handoff-checks-bad: check-abstract-bad check-models-bad check-netlists-bad
+  check-netlists check-netlists-bad check-release-pins check-release-pins-bad release-pins-summary
+handoff-checks: check-abstract check-release-pins check-models check-netlists
+handoff-checks-bad: check-abstract-bad check-release-pins-bad check-models-bad check-netlists-bad
 
 # Pins, sides and layers of each abstract against the routed DEF of its level
 check-abstract: $(foreach level,$(LEVELS),$(VIEW_DIR)/$(level)/$(level).lef)
@@ -131,6 +144,33 @@ check-abstract-bad: $(VIEW_DIR)/vrs_slice/vrs_slice.lef tests/cases/abstract_bad
 	  cat $(ABSTRACT_BAD)/check.log; echo "check-abstract-bad: the check failed, but not on the three faults"; exit 1; \
 	fi
 
+# Outline, pin names, directions, layers and sides of the top's abstract against the released ones
+RELEASE_PINS := tests/cases/release_pins/lualaba_vrs_1.0.txt
+check-release-pins: $(VIEW_DIR)/lualaba_vrs/lualaba_vrs.lef $(RELEASE_PINS)
+	python3 scripts/release_pins.py check --lef $< --release $(RELEASE_PINS)
+
+# The check must reject a top abstract with vox_valid moved to the west edge and stage_pos[0] renamed
+RELEASE_PINS_BAD := $(VIEW_WORK)/release_pins_bad
+check-release-pins-bad: $(VIEW_DIR)/lualaba_vrs/lualaba_vrs.lef tests/cases/release_pins/make_bad_pins.py $(RELEASE_PINS)
+	@rm -rf $(RELEASE_PINS_BAD) && mkdir -p $(RELEASE_PINS_BAD)
+	@python3 tests/cases/release_pins/make_bad_pins.py $< $(RELEASE_PINS_BAD)/lualaba_vrs.lef
+	@if python3 scripts/release_pins.py check --lef $(RELEASE_PINS_BAD)/lualaba_vrs.lef --release $(RELEASE_PINS) \
+	  > $(RELEASE_PINS_BAD)/check.log 2>&1; then \
+	  cat $(RELEASE_PINS_BAD)/check.log; echo "check-release-pins-bad: the check passed a bad abstract"; exit 1; \
+	elif grep -q "pin vox_valid has sides west, released east" $(RELEASE_PINS_BAD)/check.log && \
+	  grep -q "released pin stage_pos\[0\] is missing" $(RELEASE_PINS_BAD)/check.log && \
+	  grep -q "pin stage_position\[0\] was not released" $(RELEASE_PINS_BAD)/check.log; then \
+	  grep "vox_valid\|stage_pos\|FAIL" $(RELEASE_PINS_BAD)/check.log; \
+	  echo "check-release-pins-bad: the check rejected the moved and the renamed pin, as it must"; \
+	else \
+	  cat $(RELEASE_PINS_BAD)/check.log; echo "check-release-pins-bad: the check failed, but not on the two pins"; exit 1; \
+	fi
+
+# Summary of a released top abstract, written again only from the abstract of that release
+release-pins-summary:
+	@[ -n "$(RELEASE_LEF)" ] || { echo "release-pins-summary: give RELEASE_LEF, the released lualaba_vrs.lef"; exit 1; }
+	python3 scripts/release_pins.py summary --lef $(RELEASE_LEF) --release $(RELEASE_PINS)
+
 # Clock pins and arcs of every timing model against the constraints of its mode, and its corner's delays
 check-models: $(filter %.lib %.v %.sdc,$(HANDOFF_VIEWS))
 	@status=0; for level in $(LEVELS); do \
@@ -154,24 +194,43 @@ check-models-bad: $(filter $(VIEW_DIR)/vrs_slice/%,$(filter %.lib %.v %.sdc,$(HA
 	  cat $(MODELS_BAD)/check.log; echo "check-models-bad: the check failed, but not on the two faults"; exit 1; \
 	fi
 
-# Every netlist of both levels read back with the constraints of each mode, no endpoint unconstrained
-check-netlists: $(filter %.lib %.v %.sdc,$(HANDOFF_VIEWS))
+# Every netlist of both levels read back with the constraints of each mode, no endpoint unconstrained, and the port
+# slacks of the routed netlists at every corner as with the flow's constraints
+check-netlists: $(filter %.lib %.v %.sdc %.spef,$(HANDOFF_VIEWS))
 	python3 scripts/check_netlists.py --views-dir $(VIEW_DIR)
 
-# The check must reject the top's constraints without the output delays of the voxel stream
+# The check must reject the top's constraints without the output delays of the voxel stream, and the top's
+# constraints whose virtual clocks have lost their latency
 NETLISTS_BAD := $(VIEW_WORK)/netlists_bad
-check-netlists-bad: $(filter %.lib %.v %.sdc,$(HANDOFF_VIEWS)) tests/cases/netlists_bad/make_unconstrained_sdc.py
-	@rm -rf $(NETLISTS_BAD) && mkdir -p $(NETLISTS_BAD)
-	@python3 tests/cases/netlists_bad/make_unconstrained_sdc.py $(VIEW_DIR)/lualaba_vrs $(NETLISTS_BAD)/constraints
-	@if python3 scripts/check_netlists.py --views-dir $(VIEW_DIR) --constraints-dir $(NETLISTS_BAD)/constraints \
-	  --levels lualaba_vrs --modes func --netlists plain --work-dir $(NETLISTS_BAD) > $(NETLISTS_BAD)/check.log 2>&1; then \
-	  cat $(NETLISTS_BAD)/check.log; echo "check-netlists-bad: the check passed unconstrained outputs"; exit 1; \
-	elif grep -q "unconstrained endpoint vox_data\[63\]" $(NETLISTS_BAD)/check.log && \
-	  grep -q "unconstrained endpoint vox_valid" $(NETLISTS_BAD)/check.log; then \
-	  grep -m 3 "unconstrained\|FAIL" $(NETLISTS_BAD)/check.log; \
+check-netlists-bad: $(filter %.lib %.v %.sdc %.spef,$(HANDOFF_VIEWS)) tests/cases/netlists_bad/make_unconstrained_sdc.py \
+  tests/cases/netlists_bad/drop_clock_latency.py
+	@rm -rf $(NETLISTS_BAD) && mkdir -p $(NETLISTS_BAD)/unconstrained $(NETLISTS_BAD)/latency
+	@python3 tests/cases/netlists_bad/make_unconstrained_sdc.py $(VIEW_DIR)/lualaba_vrs $(NETLISTS_BAD)/unconstrained/constraints
+	@if python3 scripts/check_netlists.py --views-dir $(VIEW_DIR) --constraints-dir $(NETLISTS_BAD)/unconstrained/constraints \
+	  --levels lualaba_vrs --modes func --netlists plain --corners slow --work-dir $(NETLISTS_BAD)/unconstrained \
+	  > $(NETLISTS_BAD)/unconstrained/check.log 2>&1; then \
+	  cat $(NETLISTS_BAD)/unconstrained/check.log; echo "check-netlists-bad: the check passed unconstrained outputs"; exit 1; \
+	elif grep -q "unconstrained endpoint vox_data\[63\]" $(NETLISTS_BAD)/unconstrained/check.log && \
+	  grep -q "unconstrained endpoint vox_valid" $(NETLISTS_BAD)/unconstrained/check.log; then \
+	  grep -m 3 "unconstrained\|FAIL" $(NETLISTS_BAD)/unconstrained/check.log; \
 	  echo "check-netlists-bad: the check rejected the unconstrained voxel stream, as it must"; \
 	else \
-	  cat $(NETLISTS_BAD)/check.log; echo "check-netlists-bad: the check failed, but not on the voxel stream"; exit 1; \
+	  cat $(NETLISTS_BAD)/unconstrained/check.log; echo "check-netlists-bad: the check failed, but not on the voxel stream"; exit 1; \
+	fi
+	@python3 tests/cases/netlists_bad/drop_clock_latency.py $(VIEW_DIR)/lualaba_vrs $(NETLISTS_BAD)/latency/constraints
+	@if python3 scripts/check_netlists.py --views-dir $(VIEW_DIR) --constraints-dir $(NETLISTS_BAD)/latency/constraints \
+	  --levels lualaba_vrs --modes func --netlists plain --corners slow --work-dir $(NETLISTS_BAD)/latency \
+	  > $(NETLISTS_BAD)/latency/check.log 2>&1; then \
+	  cat $(NETLISTS_BAD)/latency/check.log; echo "check-netlists-bad: the check passed virtual clocks without latency"; exit 1; \
+	elif grep -q "netlists lualaba_vrs func plain: pass" $(NETLISTS_BAD)/latency/check.log && \
+	  grep -q "setup slack of .* with the hand-off SDC" $(NETLISTS_BAD)/latency/check.log && \
+	  grep -q "hold slack of .* with the hand-off SDC" $(NETLISTS_BAD)/latency/check.log && \
+	  grep -q "port slacks: FAIL" $(NETLISTS_BAD)/latency/check.log; then \
+	  grep -m 2 "slack of .* with the hand-off SDC" $(NETLISTS_BAD)/latency/check.log; \
+	  grep "largest\|port slacks: FAIL" $(NETLISTS_BAD)/latency/check.log; \
+	  echo "check-netlists-bad: the check rejected the virtual clocks without latency, as it must"; \
+	else \
+	  cat $(NETLISTS_BAD)/latency/check.log; echo "check-netlists-bad: the check failed, but not on the port slacks"; exit 1; \
 	fi
 
 # Continuous integration: every step runs, and the last line counts them

@@ -17,8 +17,8 @@ Pins and budgets
 
 Every functional input goes straight into a register of its own clock and
 every functional output comes straight from a register. Budgets count from
-the mean clock arrival at the port registers of a group, and those registers
-sit within 300 ps of that mean. The constraints assume that an
+the mean arrival of each clock at the registers that it clocks, and the port
+registers sit within 300 ps of that mean. The constraints assume that an
 ``sg13g2_buf_4`` drives every input and that every output sees 10 fF, so
 drive the block's inputs with a buffer of that strength or stronger, placed
 close to the pins. Minimum input and output delays are 0 ns.
@@ -223,7 +223,9 @@ one folder a level, once the routed layouts exist. It does not build the
 layouts. It makes a view again only when the content of one of its inputs
 has changed, and it fails if any view is missing or empty. The list of
 views with their sizes and hashes is written to ``build/handoff/MANIFEST``.
-The sizes below are those of the release run (``runs/release-1.0.rst``).
+The sizes below are those of the release run (``runs/release-1.0.rst``),
+except for the constraints, which are now generated and were measured on the
+same layouts.
 
 ==========================  ==========================================  ============================  ===========  ============
 View                        File                                        Origin                        vrs_slice    lualaba_vrs
@@ -240,8 +242,9 @@ Parasitics, typical         ``LEVEL_typ.spef``                          Nominal 
 Parasitics, fast            ``LEVEL_fast.spef``                         Scaled to the minimum RC      26.0 MB      95.6 MB
 Timing models               ``LEVEL_MODE_CORNER.lib``, 6 files          ``timing_model.tcl``, one     1.0 MB each  1.24 MB each
                                                                         session a mode and corner
-Constraints                 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``,    ``flow/constraints``          3 kB         6 kB
-                            ``LEVEL_common.sdc``
+Constraints                 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``,    ``handoff_sdc.py`` on         5.5 kB       10 kB
+                            ``LEVEL_common.sdc``                        the routed netlist, from
+                                                                        ``flow/constraints``
 Gray bus report             ``gray_bus_report.txt`` (top only)          ``gray_bus_report.py`` on     \-           1.5 kB
                                                                         the routed top
 ==========================  ==========================================  ============================  ===========  ============
@@ -266,12 +269,60 @@ which carries ``scan_clk`` in that mode. An input that only a maximum delay
 bounds, such as a reset or ``sweep_pulse``, has a setup arc and no hold arc
 in the models.
 
-The SDC files name the clocks as the ports do. The mode files read
-``LEVEL_common.sdc`` from their own folder, and they set the port delays
-from the mean clock arrival at the port registers through ``at_mean_arrival``
-of the sign-off installation. Where that is not installed, define
-``at_mean_arrival`` to return ``-clock`` and the clock's name, which counts
-the budgets from the clock pin instead.
+Constraints
+-----------
+
+The SDC files stand alone. Each mode file reads ``LEVEL_common.sdc`` from
+its own folder and nothing outside the hand-off. ``make handoff`` writes them
+from the flow's constraints and measures the clock arrivals on the routed
+netlist with the parasitics of each corner. The first line of a mode file
+names its generator and the hash of the netlist that was measured, and the
+second line names the parasitics.
+
+The clocks keep the names of the flow's constraints, and the file
+propagates them through the block's trees. Each clock that has port budgets gets two virtual copies,
+whose source latency is the mean arrival of the clock at the registers that
+it clocks. The mode file holds that mean for every corner, early and late
+under the 5% derates of the common file.
+
+==================  ======================================  ==================================
+Clock               Latency                                 Reference of
+==================  ======================================  ==================================
+``NAME``            propagated through the block's tree     the block's own registers
+``NAME_late``       late mean arrival, as source latency    every ``-max`` input and output
+                                                            delay
+``NAME_early``      early mean arrival, as source latency   every ``-min`` input and output
+                                                            delay
+==================  ======================================  ==================================
+
+A setup check counts the budget from the late arrival and a hold check from
+the early one, at inputs and outputs alike, as sign-off does. A single
+virtual clock would count an output's setup budget from its early latency,
+because its edge captures there, so each side has a copy with one latency.
+The latency is source latency because some timers drop the network latency
+of a virtual clock once the clocks are propagated.
+
+Set ``lualaba_vrs_corner`` to ``slow``, ``typ`` or ``fast`` before you read
+a mode file, since the latencies differ by corner. The file stops with an
+error if the variable is missing. Time one corner a session, with the
+netlist, parasitics and models of that corner read first, for example in
+OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty sg13g2_stdcell_fast_1p32V_m40C.lib
+   read_liberty vrs_slice_func_fast.lib
+   read_verilog lualaba_vrs.v
+   link_design lualaba_vrs
+   read_spef lualaba_vrs_fast.spef
+   set lualaba_vrs_corner fast
+   read_sdc lualaba_vrs_func.sdc
+
+Sign-off reads the flow's own constraints, which reach the mean through a
+helper of the sign-off installation that counts each budget from the one
+register nearest the mean. With the routed netlists of release 1.0 the port
+slacks of the two differ by at most 6.2 ps, which ``check-netlists`` checks
+at every corner.
 
 Slice views
 -----------
@@ -292,19 +343,31 @@ Checks of the views
 ``make handoff-checks`` takes each view as a user would, and
 ``make handoff-checks-bad`` shows that each check fails on a bad input.
 
-===================  ==============================================================  =================================================
-Check                What it holds                                                   Bad input
-===================  ==============================================================  =================================================
-``check-abstract``   Each abstract's size, pin names, directions, layers, sides      A slice abstract with ``ret_valid`` moved to the
-                     and shapes equal the routed DEF of its level                    west edge, ``bc_valid`` on Metal4 and
-                                                                                     ``sts_ready`` left out
-``check-models``     Each model's clock pins are the SDC's clock ports, each         Slice models whose fast file holds the slow
-                     port has exactly the arcs that the timer finds in the           delays, and without the arcs of ``bc_valid``
-                     netlist with that mode's SDC, and every clock to output
-                     falls from slow to typical to fast
-``check-netlists``   Both netlists of each level read back in the timer with the     The top's functional SDC without the output
-                     SDC of each mode, with no unconstrained endpoint                delays of the voxel stream
-===================  ==============================================================  =================================================
+========================  ==============================================================  =================================================
+Check                     What it holds                                                   Bad input
+========================  ==============================================================  =================================================
+``check-abstract``        Each abstract's size, pin names, directions, layers, sides      A slice abstract with ``ret_valid`` moved to the
+                          and shapes equal the routed DEF of its level                    west edge, ``bc_valid`` on Metal4 and
+                                                                                          ``sts_ready`` left out
+``check-release-pins``    The top abstract's size, pin names, directions, layers and      A top abstract with ``vox_valid`` moved to the
+                          sides equal those of release 1.0. Pins that moved along their   west edge and ``stage_pos[0]`` renamed
+                          edge are counted, not failed
+``check-models``          Each model's clock pins are the SDC's clock ports, each         Slice models whose fast file holds the slow
+                          port has exactly the arcs that the timer finds in the           delays, and without the arcs of ``bc_valid``
+                          netlist with that mode's SDC, and every clock to output
+                          falls from slow to typical to fast
+``check-netlists``        Both netlists of each level read back in the timer with the     The top's functional SDC without the output
+                          SDC of each mode, with no unconstrained endpoint. The setup     delays of the voxel stream, and the top's
+                          and hold slack at every port of the routed netlist, with the    functional SDC with the latencies of its
+                          parasitics of each corner, are within 10 ps of those of the     virtual clocks left out
+                          flow's own SDC
+========================  ==============================================================  =================================================
+
+The abstract of release 1.0 is not kept in the repository. Its summary,
+``tests/cases/release_pins/lualaba_vrs_1.0.txt``, was written by
+``scripts/release_pins.py`` from the released ``lualaba_vrs.lef``, and its
+first line gives the size and hash of that file. To write it again, give the
+released abstract to ``make release-pins-summary RELEASE_LEF=FILE``.
 
 The read-back of the top in ``func`` lists 13 endpoints that only a maximum
 delay bounds: the first synchronizer stages behind ``sweep_pulse`` and the

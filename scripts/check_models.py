@@ -83,7 +83,7 @@ def read_constraints(level, mode, views_dir, work_dir, timeout):
     output.unlink(missing_ok=True)
     environment = dict(os.environ, LIBERTY_FILES=" ".join(libraries), NETLIST=str(views_dir / f"{level}.v"),
                        DESIGN=level, SDC_FILE=str(views_dir / f"{level}_{mode}.sdc"), OUTPUT=str(output),
-                       PORT_PATHS="1", ENDPOINTS="0")
+                       PORT_PATHS="1", ENDPOINTS="0", CORNER="slow")
     for path in libraries + [environment["NETLIST"], environment["SDC_FILE"]]:
         if not Path(path).is_file():
             raise CheckError(f"missing {path}")
@@ -170,7 +170,8 @@ def main():
             print(f"models {level} {mode}: reading the netlist with {level}_{mode}.sdc", flush=True)
             clocks, ports = read_constraints(level, mode, arguments.views_dir, arguments.work_dir, arguments.timeout)
             clock_ports, expected = expected_arcs(clocks, ports)
-            listed = ", ".join(f"{name} on {' '.join(sources)}" for name, sources in sorted(clocks.items()))
+            listed = ", ".join(f"{name} on {' '.join(sources)}" if sources else f"{name} virtual"
+                               for name, sources in sorted(clocks.items()))
             print(f"models {level} {mode}: clocks {listed}, {len(expected)} arcs asked for", flush=True)
 
             # Compare each corner's model

@@ -6,6 +6,9 @@ foreach lib $::env(LIBERTY_FILES) {
 }
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
+if {[info exists ::env(CORNER)]} {
+  set ::lualaba_vrs_corner $::env(CORNER)
+}
 read_sdc $::env(SDC_FILE)
 set output [open $::env(OUTPUT) w]
 

@@ -1,0 +1,58 @@
+# Clock arrival at the registers of a routed level
+
+# Read the views of one corner
+foreach lib $::env(LIBERTY_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+read_spef $::env(SPEF_FILE)
+read_sdc $::env(SDC_FILE)
+
+# Propagate the clocks that have a source
+set real_clocks {}
+foreach clock [all_clocks] {
+  if {[llength [$clock sources]] > 0} {
+    lappend real_clocks $clock
+  }
+}
+if {[llength $real_clocks] == 0} {
+  puts "arrival: cannot run, [file tail $::env(SDC_FILE)] defines no clock on a port"
+  exit 2
+}
+set_propagated_clock $real_clocks
+
+# Average the early and late arrival of each clock's rising edge over the flip-flops that it clocks
+# Clock gates, lockup latches and macros are left out, as sign-off leaves them out of its mean.
+set output [open $::env(OUTPUT) w]
+puts $output "clock,registers,early,late"
+foreach clock $real_clocks {
+  set name [get_name $clock]
+  set count 0
+  set early_sum 0.0
+  set late_sum 0.0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[llength [get_property $pin clocks]] != 1} {
+      puts "arrival: cannot run, [get_full_name $pin] sees more than one clock"
+      exit 2
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+      puts "arrival: cannot run, [get_full_name $pin] has no arrival of $name"
+      exit 2
+    }
+    set early_sum [expr {$early_sum + $early}]
+    set late_sum [expr {$late_sum + $late}]
+    incr count
+  }
+  if {$count == 0} {
+    puts "arrival: cannot run, $name clocks no register"
+    exit 2
+  }
+  set early_mean [expr {$early_sum / $count}]
+  set late_mean [expr {$late_sum / $count}]
+  puts $output [format "%s,%d,%.6f,%.6f" $name $count $early_mean $late_mean]
+  puts [format "arrival: %s at %d registers, early %.3f ns, late %.3f ns" $name $count $early_mean $late_mean]
+}
+close $output

@@ -130,7 +130,7 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | layout, the full sign-off of both levels and the project's own checks |
 | `make handoff` | GDS, abstracts, timing models, netlists with and without supplies, parasitics, SDCs and the Gray bus report of both levels in `build/handoff`, after the layouts exist |
-| `make handoff-checks` | the abstracts, timing models and netlists checked as a user takes them (`handoff-checks-bad` shows each check failing on a bad view) |
+| `make handoff-checks` | the abstracts, the top's pins against release 1.0, timing models, netlists and the port slacks of the stand-alone SDCs checked as a user takes them (`handoff-checks-bad` shows each check failing on a bad view) |
 
 A release is `make signoff`, then `make handoff handoff-checks`, from a clean
 checkout. `build/` holds everything that is built; nothing in it is committed. The
