@@ -54,6 +54,12 @@ module vrs_normalizer
   logic                   vox_clk;
   logic                   skid_clk;
   logic                   second_beat;
+  logic                   in_reset;
+
+  // Open every gate while the reset is asserted. A reset that is low from
+  // the start of a simulation has no falling edge, so the flip-flops behind
+  // a closed gate would keep their start values.
+  assign in_reset = !rst_n;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_lane
     logic [RECORD_BITS-1:0]      record;
@@ -83,7 +89,7 @@ module vrs_normalizer
     // The enable comes straight from the slice's output register. No earlier form of it exists outside the slice.
     vrs_clock_gate u_record_gate (
       .clk     (clk),
-      .enable  (ret_valid[slice]),
+      .enable  (ret_valid[slice] || in_reset),
       .scan_en (scan_en),
       .gclk    (record_clk)
     );
@@ -123,7 +129,7 @@ module vrs_normalizer
 
     vrs_clock_gate u_quotient_gate (
       .clk     (clk),
-      .enable  (quotient_load),
+      .enable  (quotient_load || in_reset),
       .scan_en (scan_en),
       .gclk    (quotient_clk)
     );
@@ -146,7 +152,7 @@ module vrs_normalizer
 
       vrs_clock_gate u_gate (
         .clk     (clk),
-        .enable  (entry_write[entry]),
+        .enable  (entry_write[entry] || in_reset),
         .scan_en (scan_en),
         .gclk    (entry_clk)
       );
@@ -233,7 +239,7 @@ module vrs_normalizer
 
     vrs_clock_gate u_gate (
       .clk     (clk),
-      .enable  (pair_load[pair]),
+      .enable  (pair_load[pair] || in_reset),
       .scan_en (scan_en),
       .gclk    (pair_clk)
     );
@@ -281,7 +287,7 @@ module vrs_normalizer
   // load the output and skid data on their own gates
   vrs_clock_gate u_output_gate (
     .clk     (clk),
-    .enable  (vox_load),
+    .enable  (vox_load || in_reset),
     .scan_en (scan_en),
     .gclk    (vox_clk)
   );
@@ -296,7 +302,7 @@ module vrs_normalizer
 
   vrs_clock_gate u_skid_gate (
     .clk     (clk),
-    .enable  (skid_load),
+    .enable  (skid_load || in_reset),
     .scan_en (scan_en),
     .gclk    (skid_clk)
   );

@@ -49,6 +49,12 @@ module vrs_sweep (
   logic [3:0]  stage_load;
   logic [3:0]  stage_clk;
   logic [31:0] stage_delay [1:3];
+  logic        in_reset;
+
+  // Open every gate while the reset is asserted. A reset that is low from
+  // the start of a simulation has no falling edge, so the flip-flops behind
+  // a closed gate would keep their start values.
+  assign in_reset = !rst_n;
 
   // synchronize the pulse and find its rising edge
   vrs_sync u_pulse_sync (
@@ -93,7 +99,7 @@ module vrs_sweep (
 
   vrs_clock_gate u_increment_gate (
     .clk     (clk),
-    .enable  (increment_load),
+    .enable  (increment_load || in_reset),
     .scan_en (scan_en),
     .gclk    (increment_clk)
   );
@@ -214,7 +220,7 @@ module vrs_sweep (
   for (genvar n = 0; n < 4; n++) begin : g_stage_gate
     vrs_clock_gate u_gate (
       .clk     (clk),
-      .enable  (stage_load[n]),
+      .enable  (stage_load[n] || in_reset),
       .scan_en (scan_en),
       .gclk    (stage_clk[n])
     );
