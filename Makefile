@@ -6,6 +6,7 @@ include tools/tools.mk
 -include tools/equiv.mk
 -include tools/trace.mk
 -include tools/checks.mk
+-include tools/power.mk
 
 LEVELS := vrs_slice lualaba_vrs
 
@@ -317,4 +318,90 @@ flat-timing-bad: tests/cases/flat_timing_bad/make_fast_clock_sdc.py
 	  echo "flat-timing-bad: the check rejected the 5 ns core clock on setup, as it must"; \
 	else \
 	  echo "flat-timing-bad: the check failed, but not on setup"; exit 1; \
+	fi
+
+# Power of the top by unit and kind, and the trial power of a netlist before placement
+
+.PHONY: power-breakdown power-breakdown-bad power-trial power-calibration clock-gates clock-gates-bad
+
+POWER_DIR ?= build/power
+POWER_NETLIST ?= build/lualaba_vrs/synth.v
+SIGNOFF_TOP := build/signoff/lualaba_vrs
+POWER_SLICE_VIEW := build/vrs_slice/layout/vrs_slice_typ.lib
+POWER_CALIBRATION := flow/power/calibration.json
+POWER_STA = LEVEL=lualaba_vrs MACRO_LIBS=$(POWER_SLICE_VIEW) sta -no_init -threads 4 -exit
+
+# Break the top's sign-off power report down, and hold its totals to the report's own figures
+power-breakdown:
+	python3 scripts/power_breakdown.py --instances $(SIGNOFF_TOP)/power/instances.tsv --report $(SIGNOFF_TOP)/report.json \
+	  --netlist build/lualaba_vrs/layout/final.v --out-dir $(POWER_DIR)/breakdown
+
+# The check must reject a power report whose normalizer cells lost their power
+POWER_BAD := $(POWER_DIR)/breakdown_bad
+power-breakdown-bad: tests/cases/power_breakdown_bad/zero_unit.py
+	@mkdir -p $(POWER_BAD)
+	@python3 $< $(SIGNOFF_TOP)/power/instances.tsv u_normalizer $(POWER_BAD)/instances.tsv
+	@if python3 scripts/power_breakdown.py --instances $(POWER_BAD)/instances.tsv --report $(SIGNOFF_TOP)/report.json \
+	  --netlist build/lualaba_vrs/layout/final.v --out-dir $(POWER_BAD) > $(POWER_BAD)/check.log 2>&1; then \
+	  cat $(POWER_BAD)/check.log; echo "power-breakdown-bad: the check passed a report without the normalizer"; exit 1; \
+	elif grep -q "sequential_power_mw .*FAIL$$" $(POWER_BAD)/check.log && grep -q "^power breakdown: FAIL" $(POWER_BAD)/check.log; then \
+	  grep "FAIL" $(POWER_BAD)/check.log; \
+	  echo "power-breakdown-bad: the check rejected the report without the normalizer, as it must"; \
+	else \
+	  cat $(POWER_BAD)/check.log; echo "power-breakdown-bad: the check failed, but not on the sequential power"; exit 1; \
+	fi
+
+# Power of a netlist at the typical corner with ideal clocks, its flip-flops swapped for their scan twins as the
+# layout will swap them, and the activity of its own simulation
+# $(1) work folder, $(2) netlist, $(3) clock slew, $(4) slew of the widest data nets
+define trial_sta
+	@mkdir -p $(1)
+	python3 scripts/scan_twins.py $(2) $(1)/scan_twins.v --macro-liberty $(POWER_SLICE_VIEW)
+	python3 scripts/saif_activity.py --saif $(POWER_DIR)/netlist/workload.saif --netlist $(1)/scan_twins.v \
+	  --macro-liberty $(POWER_SLICE_VIEW) --output $(1)/activity.tsv
+	@echo "trial power: power of $(2)"
+	@CLOCK_SLEW=$(3) WIDE_SLEW=$(4) OUT_DIR=$(1) NETLIST=$(1)/scan_twins.v ACTIVITY=$(1)/activity.tsv \
+	  $(POWER_STA) flow/scripts/trial_power.tcl > $(1)/sta.log 2>&1 || { tail -20 $(1)/sta.log; exit 1; }
+	@grep "^trial power:" $(1)/sta.log
+endef
+
+# Trial power of a netlist before placement, from its own simulation in the workload run
+power-trial: $(POWER_DIR)/netlist/workload.saif
+	$(call trial_sta,$(POWER_DIR)/trial,$(POWER_NETLIST),$$(jq .clock_slew_ns $(POWER_CALIBRATION)),$$(jq .wide_slew_ns $(POWER_CALIBRATION)))
+	python3 scripts/trial_power.py --instances $(POWER_DIR)/trial/instances.tsv --netlist $(POWER_DIR)/trial/scan_twins.v \
+	  --saif $< --calibration $(POWER_CALIBRATION) --label $(POWER_NETLIST) --out-dir $(POWER_DIR)/trial
+
+# Calibrate the trial on a signed-off design: its routed slews, its tree per clock sink and its totals
+# Run it on release 1.0, with that release's synthesized and routed netlists and sign-off reports in build/.
+POWER_CAL_DIR := $(POWER_DIR)/calibration
+power-calibration: $(POWER_DIR)/netlist/workload.saif
+	@mkdir -p $(POWER_CAL_DIR)
+	@echo "trial power: slews of the routed top"
+	@NETLIST=build/lualaba_vrs/layout/final.v SPEF=build/lualaba_vrs/layout/lualaba_vrs_typ.spef \
+	  $(POWER_STA) flow/scripts/routed_slews.tcl > $(POWER_CAL_DIR)/slews.log 2>&1 || { tail -20 $(POWER_CAL_DIR)/slews.log; exit 1; }
+	@grep "^slews:" $(POWER_CAL_DIR)/slews.log
+	$(call trial_sta,$(POWER_CAL_DIR),$(POWER_NETLIST),$$(sed -n 's/^slews: clock \([0-9.]*\) .*/\1/p' $(POWER_CAL_DIR)/slews.log),$$(sed -n 's/^slews: .* data \([0-9.]*\) .*/\1/p' $(POWER_CAL_DIR)/slews.log))
+	python3 scripts/trial_power.py --calibrate --instances $(POWER_CAL_DIR)/instances.tsv \
+	  --netlist $(POWER_CAL_DIR)/scan_twins.v --saif $< --compare $(SIGNOFF_TOP)/report.json \
+	  --signoff-instances $(SIGNOFF_TOP)/power/instances.tsv --routed-netlist build/lualaba_vrs/layout/final.v \
+	  --slews $(POWER_CAL_DIR)/slews.log --calibration $(POWER_CALIBRATION) --label $(POWER_NETLIST) \
+	  --out-dir $(POWER_CAL_DIR)
+
+# Enable duty and flip-flops of every clock gate, from the RTL run and the synthesized netlist
+clock-gates: $(POWER_DIR)/rtl/workload.saif
+	python3 scripts/clock_gate_duty.py --saif $< --netlist $(POWER_NETLIST) --output $(POWER_DIR)/clock_gates.tsv
+
+# The report must reject a netlist that lost one clock gate of the run
+CLOCK_GATES_BAD := $(POWER_DIR)/clock_gates_bad
+clock-gates-bad: $(POWER_DIR)/rtl/workload.saif tests/cases/clock_gates_bad/rename_gate.py
+	@mkdir -p $(CLOCK_GATES_BAD)
+	@python3 tests/cases/clock_gates_bad/rename_gate.py $(POWER_NETLIST) $(CLOCK_GATES_BAD)/netlist.v
+	@if python3 scripts/clock_gate_duty.py --saif $< --netlist $(CLOCK_GATES_BAD)/netlist.v \
+	  --output $(CLOCK_GATES_BAD)/clock_gates.tsv > $(CLOCK_GATES_BAD)/check.log 2>&1; then \
+	  cat $(CLOCK_GATES_BAD)/check.log; echo "clock-gates-bad: the report passed a netlist without a gate of the run"; exit 1; \
+	elif grep -q "^clock gates: FAIL, 1 gates of the run are not in the netlist" $(CLOCK_GATES_BAD)/check.log; then \
+	  grep "FAIL" $(CLOCK_GATES_BAD)/check.log; \
+	  echo "clock-gates-bad: the report rejected the netlist without the gate, as it must"; \
+	else \
+	  cat $(CLOCK_GATES_BAD)/check.log; echo "clock-gates-bad: the report failed, but not on the lost gate"; exit 1; \
 	fi

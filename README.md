@@ -127,6 +127,9 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make equiv` | equivalence of the final netlists with the RTL |
 | `make equiv-release` | the current RTL proved equal to release 1.0's at the ports of both levels (`equiv-release-bad` shows the proof failing on a patched slice) |
 | `make trace-release` | the top's ports in every bench run compared cycle by cycle with release 1.0's (`trace-release-bad` shows the comparison failing on a patched slice) |
+| `make power-breakdown` | the top's sign-off power by unit, kind and register group, held to the report's own totals (`power-breakdown-bad` shows it failing) |
+| `make power-trial` | trial power of a netlist before placement (`POWER_NETLIST`, the synthesized top by default), described in *Power estimates* |
+| `make clock-gates` | enable duty and flip-flops of every clock gate in the workload run (`clock-gates-bad` shows it failing) |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | layout, the full sign-off of both levels and the project's own checks |
 | `make handoff` | GDS, abstracts, timing models, netlists with and without supplies, parasitics, SDCs and the Gray bus report of both levels in `build/handoff`, after the layouts exist |
