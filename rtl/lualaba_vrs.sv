@@ -249,6 +249,7 @@ module lualaba_vrs
   vrs_deskew u_deskew (
     .clk              (core_clock),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .lines_enable     (cfg_enable && slices_ready),
     .line_words       (line_words),
     .lane_valid       (lane_valid),
@@ -269,6 +270,7 @@ module lualaba_vrs
   vrs_unpack u_unpack (
     .clk         (core_clock),
     .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
     .line_pixels (cfg_line_pixels),
     .set_valid   (set_valid),
     .set_data    (set_data),

@@ -5,6 +5,7 @@ module vrs_deskew
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         lines_enable,
   input  logic [8:0]   line_words,
   input  logic [3:0]   lane_valid,
@@ -49,6 +50,10 @@ module vrs_deskew
   logic         take_set;
   logic         drop;
   logic [8:0]   sets_left;
+  logic         count_load;
+  logic         count_clk;
+  logic         set_clk;
+  logic         in_reset;
   logic         last_set;
   logic         first_set;
 
@@ -71,6 +76,11 @@ module vrs_deskew
 
   // check the next set
   assign set_complete = (head_valid == 4'b1111);
+  // Open every gate while the reset is asserted. A reset that is low from
+  // the start of a simulation has no falling edge, so the flip-flops behind
+  // a closed gate would keep their start values.
+  assign in_reset = !rst_n;
+
   assign output_free = !set_valid || set_ready;
   assign any_reset = |lane_reset;
   assign any_marker = |head_marker;
@@ -121,17 +131,14 @@ module vrs_deskew
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= HUNT;
-      sets_left <= '0;
       first_set <= 1'b0;
       waited <= '0;
       count_high <= '0;
     end else begin
       state <= state_next;
       if (line_start) begin
-        sets_left <= line_words;
         first_set <= 1'b1;
       end else if (take_set) begin
-        sets_left <= sets_left - 9'd1;
         first_set <= 1'b0;
       end
       waited <= waiting & ~lane_pop;
@@ -156,10 +163,38 @@ module vrs_deskew
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // count the sets left on a gate of their own
+  assign count_load = line_start || take_set;
+
+  vrs_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (count_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sets_left <= '0;
+    end else if (line_start) begin
+      sets_left <= line_words;
+    end else begin
+      sets_left <= sets_left - 9'd1;
+    end
+  end
+
+  // load the set data on a gate of its own
+  vrs_clock_gate u_set_gate (
+    .clk     (clk),
+    .enable  (take_set || in_reset),
+    .scan_en (scan_en),
+    .gclk    (set_clk)
+  );
+
+  always_ff @(posedge set_clk or negedge rst_n) begin
     if (!rst_n) begin
       set_data <= '0;
-    end else if (take_set) begin
+    end else begin
       set_data <= head_data;
     end
   end

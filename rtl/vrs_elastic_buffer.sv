@@ -56,6 +56,7 @@ module vrs_elastic_buffer
   logic                         load_head;
   logic                         head_valid;
   logic [35:0]                  head_word;
+  logic                         head_clk;
   logic                         core_checks_off;
   logic                         rx_checks_off;
 
@@ -182,10 +183,18 @@ module vrs_elastic_buffer
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+  // gate the head word on its load, and open the gate in reset
+  vrs_clock_gate u_head_gate (
+    .clk     (core_clk),
+    .enable  (load_head || !core_rst_sync_n),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       head_word <= '0;
-    end else if (load_head) begin
+    end else begin
       head_word <= storage[read_pointer[3:0]];
     end
   end

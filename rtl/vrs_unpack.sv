@@ -5,6 +5,7 @@ module vrs_unpack
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
   input  logic [12:0]                            line_pixels,
   input  logic                                   set_valid,
   input  logic [127:0]                           set_data,
@@ -68,6 +69,10 @@ module vrs_unpack
   logic                   line_open;
   logic                   enough;
   logic                   consume;
+  logic                   position_load;
+  logic                   position_clk;
+  logic                   group_clk;
+  logic                   in_reset;
   logic                   accept;
   logic                   restart;
   logic [12:0]            x;
@@ -107,6 +112,11 @@ module vrs_unpack
   // take sets and give groups
   assign enough = (fill >= FILL_BITS'(GROUP_UNITS));
   assign consume = enough && (!px_valid || px_ready);
+
+  // Open every gate while the reset is asserted. A reset that is low from
+  // the start of a simulation has no falling edge, so the flip-flops behind
+  // a closed gate would keep their start values.
+  assign in_reset = !rst_n;
   assign accept = set_valid && set_ready;
 
   // Drop the bits of a torn line when a first set arrives while its line is still open.
@@ -156,12 +166,21 @@ module vrs_unpack
   assign x_advanced = x + 13'(PIXELS);
   assign group_last = (x_advanced >= line_pixels);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign position_load = restart || consume;
+
+  vrs_clock_gate u_position_gate (
+    .clk     (clk),
+    .enable  (position_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       x <= '0;
     end else if (restart) begin
       x <= '0;
-    end else if (consume) begin
+    end else begin
       x <= group_last ? 13'd0 : x_advanced;
     end
   end
@@ -170,18 +189,31 @@ module vrs_unpack
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       px_valid <= 1'b0;
-      px_value <= '0;
       px_first <= 1'b0;
       px_last <= 1'b0;
-      px_x <= '0;
     end else if (consume) begin
       px_valid <= 1'b1;
-      px_value <= buffer[GROUP_BITS-1:0];
       px_first <= (x == 13'd0);
       px_last <= group_last;
-      px_x <= x[11:0];
     end else if (px_ready) begin
       px_valid <= 1'b0;
+    end
+  end
+
+  vrs_clock_gate u_group_gate (
+    .clk     (clk),
+    .enable  (consume || in_reset),
+    .scan_en (scan_en),
+    .gclk    (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      px_value <= '0;
+      px_x <= '0;
+    end else begin
+      px_value <= buffer[GROUP_BITS-1:0];
+      px_x <= x[11:0];
     end
   end
 
