@@ -41,6 +41,52 @@ proc sink_clusters {sinks size} {
 # keeps these branches as they are, and the builder balances them by their own delay.
 set clock_roots {}
 if {$gate_leaf_buffer ne ""} {
+
+  # Copy a gate that clocks more registers than one level of buffers can reach within the fanout limit. The gate
+  # cell comes in one size only, which drives eight loads.
+  set copies 0
+  set gate_reach [expr {$cts_cluster_size * $cts_cluster_size}]
+  foreach gate [$block getInsts] {
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set location [[$iterm getInst] getLocation]
+        lappend sinks [list $iterm [lindex $location 0] [lindex $location 1]]
+      }
+    }
+    if {[llength $sinks] <= $gate_reach} {
+      continue
+    }
+    set clusters [sink_clusters $sinks $gate_reach]
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+      incr index
+      set name [$gate getName]_copy$index
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach iterm [$gate getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ne "GCLK" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          [$copy findITerm $pin] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block $name]
+      [$copy findITerm GCLK] connect $net
+      foreach sink $cluster {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      $copy setLocation {*}[$gate getLocation]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  connect_supplies
+  puts "cts: $copies copies of clock gates that clocked more than $gate_reach registers"
+
   set leaf_buffers 0
   set gates 0
   foreach gate [$block getInsts] {

@@ -165,9 +165,21 @@ foreach name $slices {
   set copy_cells($name) {}
   set copy_area 0.0
   foreach inst [$block getInsts] {
-    if {[string match [format $bundle_copy_pattern $index] [$inst getName]]} {
+    if {[string match [format $bundle_copy_pattern $index] [$inst getName]] ||
+        [string match [format $slice_reset_pattern $index] [$inst getName]]} {
       lappend copy_cells($name) $inst
       set copy_area [expr {$copy_area + [scan_area [$inst getMaster]]}]
+    }
+  }
+
+  # Stand the slice's reset register and the test-mode select behind it beside the slice's pins too
+  # The reset release crosses the whole strip inside the slice in one cycle, so the top spends no more of it. Placed
+  # freely, slice 0's register stood 270 um south of its slice.
+  set reset_net [[[$block findInst $name] findITerm $slice_reset_pin] getNet]
+  foreach iterm [$reset_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend copy_cells($name) [$iterm getInst]
+      set copy_area [expr {$copy_area + [scan_area [[$iterm getInst] getMaster]]}]
     }
   }
   if {[llength $copy_cells($name)] == 0 || $copy_high($name) <= $copy_low($name)} {

@@ -82,6 +82,20 @@ proc scan_length {run} {
   return $length
 }
 
+# Find the clock gate that drives a register's clock pin, or nothing for a register on a free branch
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 # Order the registers of each chain again by band and place, between the elements that stitching fixed. Stitching
 # sorts a clock domain's registers by height alone, so where the west band and the north band share rows the chains
 # swing between them at nearly every register, and those wires filled the tracks at the bands' corner. A run of
@@ -153,11 +167,37 @@ proc order_scan_chains {label} {
       set last [lindex $units end]
       set units [lrange $units 1 end-1]
 
+      # Keep the registers of one clock gate together, each at the centre of its group
+      # Between registers of different gates the clock arrivals differ by up to a few tenths of a nanosecond, and
+      # every scan link across them needed hold buffers.
+      array unset group_x
+      array unset group_y
+      array unset group_count
+      foreach unit $units {
+        set gate [clock_gate_of [lindex $unit 0]]
+        lassign [center [lindex $unit 0]] x y
+        if {![info exists group_count($gate)]} {
+          set group_count($gate) 0
+          set group_x($gate) 0.0
+          set group_y($gate) 0.0
+        }
+        incr group_count($gate)
+        set group_x($gate) [expr {$group_x($gate) + $x}]
+        set group_y($gate) [expr {$group_y($gate) + $y}]
+      }
+
       # Sort by band, then snake along the band in strips
       set keyed {}
       set from_west 0
       foreach unit $units {
-        lassign [center [lindex $unit 0]] x y
+        set gate [clock_gate_of [lindex $unit 0]]
+        lassign [center [lindex $unit 0]] own_x own_y
+        set x $own_x
+        set y $own_y
+        if {$gate ne ""} {
+          set x [expr {$group_x($gate) / $group_count($gate)}]
+          set y [expr {$group_y($gate) / $group_count($gate)}]
+        }
         if {$x < $stack_left} {
           set band 0
           set from_west 1
@@ -168,7 +208,7 @@ proc order_scan_chains {label} {
         } else {
           set band 1
         }
-        lappend keyed [list $unit $band $x $y]
+        lappend keyed [list $unit $band $x $y [expr {$own_x + $own_y}]]
       }
       set sorted {}
       foreach band {0 1 2 3} {
@@ -177,7 +217,7 @@ proc order_scan_chains {label} {
           if {[lindex $entry 1] != $band} {
             continue
           }
-          lassign $entry unit band x y
+          lassign $entry unit band x y own
           if {$band == 3} {
             set along [expr {$from_west ? $x : -$x}]
             set across $y
@@ -186,9 +226,9 @@ proc order_scan_chains {label} {
             set across $x
           }
           set strip [expr {int(floor($along / $::scan_strip))}]
-          lappend members [list $unit $strip [expr {$strip % 2 ? -$across : $across}]]
+          lappend members [list $unit $strip [expr {$strip % 2 ? -$across : $across}] $own]
         }
-        foreach entry [lsort -integer -index 1 [lsort -real -index 2 $members]] {
+        foreach entry [lsort -integer -index 1 [lsort -real -index 2 [lsort -real -index 3 $members]]] {
           lappend sorted [lindex $entry 0]
         }
       }

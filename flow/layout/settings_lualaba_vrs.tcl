@@ -26,6 +26,8 @@ set northeast_band_modules {u_normalizer.fifo_data* u_normalizer.skid_* u_normal
 set split_modules {u_normalizer.*}
 # Cell names keep the netlist's escaped brackets, so the pattern matches a backslash ahead of each bracket.
 set bundle_copy_pattern {u_weight.g_copy\\\[%d\\\].*}
+set slice_reset_pattern {g_slice_reset\\\[%d\\\].*}
+set slice_reset_pin core_rst_n
 set band_utilization 0.62
 set place_growth 1.12
 set slice_halo 5.0
