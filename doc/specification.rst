@@ -648,6 +648,16 @@ edges strictly needed, which are one ``core_clk`` edge for the slices'
 registered copy and two for the synchronizer that carries a lane reset to the
 core side. The resets can be released in any order.
 
+The release of a slice's reset is timed as a recovery check at the slice's
+bank registers. It leaves the top's registered copy beside the slice's west
+pins and crosses the whole 2.8 mm strip inside the slice in one cycle. In the
+flat timing of the routed block it is the worst functional setup path, with
+0.258 ns of margin at the slow corner, and every other corner has more. The
+slice therefore keeps its single reset input, and no reset stage is added
+inside it while the slice stays unchanged. The top stands each slice's reset
+register and its test-mode select inside that slice's bundle-copy fence, so
+that the top's share of the cycle stays short.
+
 A core reset alone returns every core register and both sides of all four
 elastic buffers to their reset values. Words held in the buffers and beats in
 the normalizer are lost, and the lane receivers keep their alignment. After
@@ -802,16 +812,22 @@ Die                        3464.16 x 2309.58 um            8.00 mm2, 1.500:1
 Inside a slice the four SRAMs stand in one row along the north edge, 4.8 um
 apart, in orientation R0 with their pins facing south into the logic band.
 The slice's 62% counts its SRAMs, so the logic band holds cells at only 32%
-of its area, and placement at a target density of 0.55 leaves its southeast
-end empty. Each bank's logic sits between the bundle's sums at the west end and its own
-SRAM, partly west of the macro, because the e1 to e2 stage carries the sums
-across the strip and multiplies them in one cycle. On the netlist before the revision, trial placements that fenced
-each bank under its own SRAM reached -0.72 ns (sums to bank 3's addend), and
-an even spread -0.67 ns, against -0.10 ns as it is (run ``layout-sram-gap``),
-so the placement is kept. The trials have no run record. The read registers are the exception:
-the placement stage stands each of them under its SRAM data pin, before and
-after timing-driven placement, because the read path leaves no room for a
-wire or a buffer before ``RD``.
+of its area. Each bank's logic has two fixed ends: its SRAM's pins, with the
+address and control pins in the middle of the macro and the 64 data pins
+spread over its whole width, and the column sums, weights and addresses that
+the slice's input stage at the west end sends to all four banks. The e1 to e2
+stage carries the sums across the strip and multiplies them in one cycle, so
+the placer draws each bank's logic west of its SRAM's middle, about half a
+macro, between the two ends. The read registers are the exception: the
+placement stage stands each of them under its SRAM data pin, before and after
+timing-driven placement, because the read path leaves no room for a wire or a
+buffer before ``RD``. Only the retire outputs have a reason to stand east of
+bank 3, beside the east pins, so the east eighth of the band stays empty. This
+is what the data flow asks for. On the netlist before the revision, trial
+placements that fenced each bank under its own SRAM reached -0.72 ns (sums to
+bank 3's addend), and an even spread -0.67 ns, against -0.10 ns as it is (run
+``layout-sram-gap``). The trials have no run record, and the slice was not
+changed for release 1.1.
 
 No top-level signal crosses a slice, so every wire between the bands runs
 in a channel, in the north band or in the east band.
@@ -873,6 +889,106 @@ is negative and enable setup is about 0.45 ns, and it eases their hold.
 
 Each lane's tree stays inside its receiver, with insertion under 2.7 ns and
 skew under 0.5 ns.
+
+
+Repair cells
+------------
+
+Repair cells of the routed top fall into these classes. A fanout tree on
+``scan_en`` (about 2,000 buffers), because every scan flip-flop loads it and
+the kit's Liberty limits a driver to eight loads. Fanout trees on other wide
+nets, which clock gating shortened, because the enable multiplexers of the
+gated groups are gone. Antenna diodes beside every slice input and every gate
+that a slice drives (the bundle broadcast and the retire records to the east
+band, about 1,260), because the slice's abstract carries no antenna areas.
+Hold buffers on scan links and on paths between the core and lane trees in
+shift mode, whose repair runs on placement estimates with a margin of
+0.15 ns; a margin of 0.05 ns left those paths up to 0.112 ns short once the
+fast corner was extracted. Hold buffers on functional paths between the
+branches of different clock gates. The scan chains keep each gate's
+registers together to keep scan links off those branch boundaries.
+
+
+Clock gating
+============
+
+Every register group of the top that holds its value under one enable, is 8
+bits wide or more and saves power net of its gate is clocked through
+``vrs_clock_gate`` (the kit's ``sg13g2_slgcp_1``). The gate's test enable is
+``scan_en``, so every flip-flop shifts in shift mode, and the flip-flops keep
+their asynchronous resets. Every gate is also open while its domain's reset
+is asserted, because a reset held low from the start of a simulation has no
+falling edge and a flip-flop behind a closed gate would keep its start value
+there. The RTL has 181 gates, 64 of them the elastic-buffer entries of
+release 1.0, and 6,737 of the top's 11,193 flip-flops stand behind them.
+
+The net saving of a group is its flip-flops' power (about 5.7 uW each on
+``core_clk`` at the typical corner, 1.5 uW on a lane clock) times the share of
+cycles in which the gate is closed, less 2.8 uW for the gate and about 2 uW
+for each leaf buffer of eight flip-flops. The open shares below are measured
+in the testbench run ``workload`` (``make clock-gates``):
+
+==========================================  =====  =============  ===================================  ========  ========
+Group                                       Gates  Flip-flops     Enable                               Open      Net (mW)
+==========================================  =====  =============  ===================================  ========  ========
+Alignment FIFO entries (normalizer)         56     56 x 32        push into that entry                 2.8%      9.32
+Elastic buffer entries (lane clocks)        64     64 x 36        write into that entry                5.1%      2.46
+Header queue entries (weight unit)          4      4 x 116        pop, or push into that entry         0.4-0.7%  2.50
+Output FIFO entry pairs                     2      2 x 128        pair write into that pair            19.1%     1.11
+Retire records                              4      4 x 64         slice's ``ret_valid``                38.1%     0.83
+Sweep stage-position registers              4      4 x 32         line-marker strobe and its delays    0.4%      0.68
+Elastic buffer head words (core side)       4      4 x 36         head load                            25.8%     0.56
+Deskew set data                             1      128            set taken                            25.6%     0.51
+Active header, tag queue entries            3      92, 2 x 45     pop, or push into that entry         0.4-0.7%  0.98
+Slot (weight unit)                          1      203            slot sent or filled                  59.3%     0.42
+Skid registers (weight unit, normalizer)    2      63, 64         skid load                            0.1%      0.69
+Register port: configuration                6      8 to 32        write of that register               0.1%      0.52
+Register port: counters and read data       11     16 to 32       clear or count, read, answer         0.1-68%   1.14
+Phase increment, walk base, retire limit    3      32, 25, 25     write or tracked pulse, walk events  0.2-0.4%  0.43
+First quotients, walk positions             8      4 x 16, 4 x 9  first quotient, step of that slice   38.1%     0.30
+Unpack group and position, deskew count     3      60, 13, 9      group consumed, set taken            26-68%    0.14
+Output data, previous column, skipped rows  3      64, 12, 24     output load, column, jump            0.1-76%   0.22
+==========================================  =====  =============  ===================================  ========  ========
+
+These groups stay on their enable multiplexers or have none:
+
+- the phase accumulator and the period counter of the sweep tracker, and the
+  sine, product and depth registers behind them, which load in every cycle;
+- the divider stages, which load in every cycle in the RTL (gating them on
+  the previous stage's valid would save about 1 mW but change their values
+  in idle cycles);
+- the weight unit's pipeline stages and delay registers, whose enable
+  (``advance``) is high in every cycle of the workload, and its map and
+  bundle-copy registers, which load in every cycle;
+- the slices' input registers (the slice is not changed in this release,
+  and its bank groups are gated already);
+- the register port's request registers, which sample the pins in every
+  cycle, and every group under 8 bits.
+
+Most enables are a small decode of registers of the gate's own unit. Three
+come straight from another block, because no earlier form exists without new
+registers: the retire records' ``ret_valid`` (the slice's output register),
+the output and skid data's ``vox_ready`` (the port), and the first
+stage-position gate's line-marker strobe (the deskew unit's decision of that
+cycle). Their gating checks are timed like the others.
+
+A gate's enable must settle before the gate's own clock edge, which comes
+the gate's lead ahead of its flip-flops' edge. Its required time after the
+launching edge is therefore the period, less the lead, the setup
+uncertainty, the gate's enable setup at the actual slew and 5% of the clock
+path that the gate and the enable's source do not share. At the slow corner
+that is 7.81 - 0.48 - 0.235 - 0.25 - 0.05 = 6.8 ns, with the lead of the
+routed top (0.38 to 0.48 ns) and about 1 ns of unshared clock path. Sign-off
+times the gating checks at every corner, and the project's flat timing
+report gives the worst gating setup and hold of each mode and corner.
+
+The layout stands each gate amid its registers and gives it one level of
+leaf buffers of its own, eight registers a buffer, and the clock trees are
+then built on the clock roots, so that the tree builder balances each gated
+branch by its own delay. The gate cell comes in one size, which drives eight
+loads, so a gate that clocks more than 64 registers is copied in layout, a
+copy for each further 64. The scan chains keep each gate's registers
+together, which puts most scan links on one clock branch.
 
 
 Budgets

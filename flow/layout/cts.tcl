@@ -73,7 +73,7 @@ if {$gate_leaf_buffer ne ""} {
           [$copy findITerm $pin] connect [$iterm getNet]
         }
       }
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_clock]
       [$copy findITerm GCLK] connect $net
       foreach sink $cluster {
         [lindex $sink 0] disconnect

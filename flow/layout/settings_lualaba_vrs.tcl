@@ -80,9 +80,9 @@ set cts_max_skew 0.5
 set hold_margin 0.05
 # The scan clock enters apart from the core clock and reaches every domain through its clock mux.
 set scan_clock_port scan_clk
-# Shift hold is repaired on placement estimates only. A margin of 0.15 ns put a hold buffer on 2,046 scan links;
-# 0.05 ns, as in the slice, leaves about 140 buffers and the extracted shift hold at fast positive.
-set shift_hold_margin 0.05
+# Shift hold is repaired on placement estimates only. The fast corner's extraction takes up to 0.12 ns more than
+# the estimate on the paths between the core and lane trees, which a margin of 0.05 ns left 0.112 ns short.
+set shift_hold_margin 0.15
 
 # routing
 # The slices' west pins stand end to end, with a diode beside each, so the band's edge needs more Metal2 and Metal3
