@@ -88,5 +88,37 @@ lane's reset in mid-traffic, flushes and ``vox_ready`` held low for up to
 
    port traces: PASS, 12 runs with the same ports in every cycle
 
+Sign-off of the gated top
+=========================
+
+The slice's layout is release 1.0's, and sign-off passed it twice, the
+second time on the GDS that the last layout run wrote again, in a folder of
+its own::
+
+   SIGNOFF PASS vrs_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: power_mw=27.741 cell_area_um2=2.7347e+05 die_area_um2=1.3895e+06
+
+The top, on the layout of ``eb2ca59``::
+
+   FAIL  slack   removal/shift/slow: -0.12398 ns, rx_rst_n2 to g_lane[2].u_rx_reset_sync.stage2/RESET_B
+                 hold/func/fast: -0.014385 ns, u_unpack.px_x[1]/Q to u_weight.delay[1][100]/SCD
+   FAIL  clocks  slew/func/typ: 637.92 ps (at most 150), scan_lockup_7_32/GATE_N; 22 of 11229 pins over
+   FAIL  levels  vrs_slice: no run of its own has judged this GDS
+   FAIL  goals   die_area_um2/min: 7.9492e+06 (at least 8e+06)
+   SIGNOFF FAIL lualaba_vrs (not signed off): 25 passed; failed: lvs, slack, clocks, levels, goals, record
+
+The power check passed with ``power_mw=52.334`` for the top's own cells, the
+slices not counted because no run of the slice had judged its GDS in the
+top's view; with release 1.0's 27.74 mW a slice the block is about
+163.3 mW. The cell area is 1,135,600 um2. The die miss comes from the
+floorplan, which still sizes the bands from the synthesized area; gating
+shrank it, and the outline must be held at release 1.0's instead. The flat
+timing of the same layout::
+
+   func   slow    0.249   0.210  0/0  gating 0.249/0.778
+   shift  fast   17.373  -0.156  0/4  gating 27.846/0.264
+
+No ECO stage was written, and the layout was not run again.
+
 Not run in this work: a clean ``make signoff``, ``make handoff
 handoff-checks`` on the gated layouts, ``signoff run --release``, CI.

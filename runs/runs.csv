@@ -61,3 +61,13 @@ ci (passed, 19 steps, 24.5 min),2026-12-23,7a4cfb1,both,ci,,,,,,,
 release-1.0 (make handoff and view checks; passed),2026-12-23,9e5af12,both,handoff,,,,,,,
 ci (passed, 19 steps, 27 min),2026-12-23,4111dac,both,ci,,,,,,,
 ci (passed, 19 steps, 38 min),2026-12-23,04c6f0b,both,ci,,,,,,,
+release-1.1-work (normalizer and sweep gated),2026-12-23,c0a58ca,lualaba_vrs,synthesis,,,,,,885238,47324
+release-1.1-work (all units gated; one leaf level behind each gate),2026-12-23,fbb8aa3,lualaba_vrs,final,0.533,0.000,0.050,,,1146673,
+release-1.1-work (scan chains kept by gate),2026-12-23,09c0dbb,lualaba_vrs,final,0.281,0.000,-0.006,,,1138096,
+release-1.1-work (trial power before placement: 162.9 mW),2026-12-23,09c0dbb,lualaba_vrs,synthesis,,,,,,,
+release-1.1-work (gate copies; shift hold margin 0.05 ns; flat shift hold at fast -0.112 ns),2026-12-23,3ea4747,lualaba_vrs,final,0.588,0.000,0.042,,,1133446,44965
+release-1.1-work (shift hold margin 0.15 ns again),2026-12-23,eb2ca59,lualaba_vrs,final,0.446,0.000,0.053,,,1135614,44965
+release-1.1-work (slice sign-off; layout as release 1.0),2026-12-23,3ea4747,vrs_slice,signoff,0.372,0.000,0.097,0,0,273470,15882
+release-1.1-work (top sign-off; failed: lvs slack clocks levels goals record),2026-12-23,eb2ca59,lualaba_vrs,signoff,0.391,0.000,-0.124,0,,1135614,44961
+release-1.1-work (slice sign-off on the GDS written again; own folder),2026-12-23,eb2ca59,vrs_slice,signoff,0.372,0.000,0.097,0,0,273470,15882
+release-1.1-work (flat timing; shift hold at fast -0.156 ns),2026-12-23,eb2ca59,lualaba_vrs,flat,0.249,0.000,-0.156,,,,

@@ -19,15 +19,42 @@ coloured by unit (`flow/layout/image.py`, `make layout-pictures`). The routed
 slice is `doc/images/vrs_slice_final.png`, and the placed levels are
 `doc/images/vrs_slice_place.png` and `doc/images/lualaba_vrs_place.png`.
 
-**Status: signed off at both levels, release 1.0.** One `make signoff` from
-a clean checkout of commit `9e5af12` gave `SIGNOFF PASS vrs_slice: 30
-passed` and `SIGNOFF PASS lualaba_vrs: 31 passed`, and the project's own
-checks passed on the same layouts. With `tb/pending` empty, both levels
-also passed `signoff run --release` (run `release-1.0`). The figures below
-come from that run, which repeated the level-by-level runs
-`signoff-revision-slice` and `signoff-revision-top` figure for figure. CI
-(`.ci/run`, which calls `make ci`) passed on clean clones with an empty
-HOME, of `4111dac` in 27 minutes and of `04c6f0b` in 38 minutes.
+**Status: release 1.0 is signed off (tag `v1.0`); release 1.1, clock gating
+throughout, is in progress and not signed off.** For release 1.0, one `make
+signoff` from a clean checkout of commit `9e5af12` gave `SIGNOFF PASS
+vrs_slice: 30 passed` and `SIGNOFF PASS lualaba_vrs: 31 passed`, and both
+levels passed `signoff run --release` (run `release-1.0`). The tables below
+give release 1.0's figures from that run.
+
+Release 1.1 gates the top's register groups (181 gates in the RTL, 6,737 of
+the top's 11,193 flip-flops behind them; see *Clock gating* in the
+specification). Its first sign-off (run `release-1.1-work`, layout of commit
+`eb2ca59`) gave `SIGNOFF PASS vrs_slice: 30 passed` for the slice, whose
+layout did not change, and left the top open: `SIGNOFF FAIL lualaba_vrs: 25 passed; failed: lvs, slack,
+clocks, levels, goals, record`. The misses are a removal and a hold path
+(`slack`), the clock slew at 22 scan lockup latches (`clocks`), a die of
+7.95 mm2 where the goal pins release 1.0's 8.00 mm2 outline (`goals`), and the
+slice's GDS written again after the slice's run (`levels`, `lvs`). Each is
+listed in `tb/pending` with its figure. The locked testbench passes on the gated RTL with the same
+cycle counts, and its ports match release 1.0's in every cycle of all 12
+runs (`make trace-release`); the formal proof against release 1.0 at the top
+ends in a difference at the clock gates (see the run record).
+
+| Figure (typical corner, `workload` run) | Release 1.0 | Release 1.1 work | Goal |
+|---|---|---|---|
+| Power of the block | 186.7 mW | about 163.3 mW (top 52.3 mW and four slices at 27.74 mW; sign-off counted the top alone) | at most 170 mW |
+| Top's own cells | 75.8 mW | 52.3 mW | |
+| Clock tree | 16.5 mW | about 12.1 mW (cells on clock nets, own count) | |
+| Sequential | 51.4 mW | about 33.4 mW (own count) | |
+| Slice | 27.7 mW | 27.7 mW | at most 27.8 mW |
+| Top cell area | 1,212,299 um2 | 1,135,614 um2 | at most 1,170,000 um2 |
+| Top cells placed / synthesized | 66,298 / 53,488 | 44,961 synthesized | |
+| Top setup, slow / hold, fast (sign-off) | +0.846 / +0.082 ns | +0.391 / -0.124 ns (removal, shift, slow) | slack >= 0 |
+| Flat setup, slow / hold, fast | +0.258 / +0.026 ns | +0.249 / -0.156 ns | slack >= 0 |
+
+Release 1.1 figures come from sign-off run `release-1.1-work` on the working
+layout of commit `eb2ca59` and from the project's flat timing of the same
+layout.
 
 ## Targets and results
 
@@ -71,7 +98,7 @@ scan chains and clock trees, the hand-off views and their checks, and the
 project's own checks. No violation was left after routing, so no ECO stage
 was needed.
 
-Open: nothing is listed in `tb/pending`. Not run: the kit's extra DRC
+Open for release 1.0: nothing. Open for release 1.1: the items of `tb/pending` above, a clean `make signoff`, the hand-off run, the release runs and the tag. Not run: the kit's extra DRC
 rules at the top (`extra_rules = false`, as for a top of this size; the
 release bars leave them out at both levels, and the slice passed them in the
 release run's `make signoff`), and IR
