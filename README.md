@@ -13,11 +13,12 @@ in the modes `func` and `shift`.
 
 ![Routed top: west band, north band, four slices and east band](doc/images/lualaba_vrs_final.png)
 
-The picture is the routed top of run `layout-revision` (commit `900cccb`,
-the same layout as the release run's), with the cells
-coloured by unit (`flow/layout/image.py`, `make layout-pictures`). The routed
-slice is `doc/images/vrs_slice_final.png`, and the placed levels are
-`doc/images/vrs_slice_place.png` and `doc/images/lualaba_vrs_place.png`.
+The picture is the routed top of run `release-1.1-work` (commit `eb2ca59`,
+the gated top, not signed off; its die came out 3453 x 2302 um, under the
+released outline), with the cells coloured by unit (`flow/layout/image.py`,
+`make layout-pictures`). The routed slice is `doc/images/vrs_slice_final.png`,
+and the placed levels are `doc/images/vrs_slice_place.png` and
+`doc/images/lualaba_vrs_place.png`. Release 1.0's pictures are in its tag.
 
 **Status: release 1.0 is signed off (tag `v1.0`); release 1.1, clock gating
 throughout, is in progress and not signed off.** For release 1.0, one `make
