@@ -71,3 +71,4 @@ release-1.1-work (slice sign-off; layout as release 1.0),2026-12-23,3ea4747,vrs_
 release-1.1-work (top sign-off; failed: lvs slack clocks levels goals record),2026-12-23,eb2ca59,lualaba_vrs,signoff,0.391,0.000,-0.124,0,,1135614,44961
 release-1.1-work (slice sign-off on the GDS written again; own folder),2026-12-23,eb2ca59,vrs_slice,signoff,0.372,0.000,0.097,0,0,273470,15882
 release-1.1-work (flat timing; shift hold at fast -0.156 ns),2026-12-23,eb2ca59,lualaba_vrs,flat,0.249,0.000,-0.156,,,,
+release-1.1-work (outline held at 3464.16 x 2309.58 um; not signed off),2026-12-23,eb2ca59+outline,lualaba_vrs,final,0.381,0.000,0.052,,,1143541,

@@ -19,6 +19,9 @@ proc size_outline {west_need north_need northeast_need east_need} {
   set north_bottom [expr {$stack_bottom + $stack_height + $::slice_halo}]
   set east_width [expr {max($::east_band_min_width, $east_need / ($north_bottom - $::core_margin_y))}]
   set height [expr {ceil(($north_bottom + $::core_margin_y) / $::row_height) * $::row_height}]
+  if {[info exists ::die_height_min]} {
+    set height [expr {max($height, $::die_height_min)}]
+  }
   while {1} {
     set width [expr {round($::die_aspect * $height / $::site_width) * $::site_width}]
     set band_height [expr {$height - 2 * $::core_margin_y}]

@@ -16,6 +16,9 @@ foreach corner {slow typ fast} {
 # the output stage, where the north band has rows to spare, because beside the lanes they would widen the east band
 # and the die. Its other cells follow most of their neighbours.
 source [file join $flow_dir outline.tcl]
+# Chip integration holds release 1.0's outline, 3464.16 x 2309.58 um. Gating shrank the bands' cell area, and the
+# die would otherwise shrink with it.
+set die_height_min 2309.58
 set band_order {east north northeast}
 set east_band_modules {u_normalizer.g_lane*.u_divider* u_normalizer.g_lane*.first_quotient* u_normalizer.g_lane*.second_due*
   u_normalizer.step_valid* u_normalizer.second_valid* u_normalizer.first_record* u_normalizer.second_record*}
