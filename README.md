@@ -36,7 +36,7 @@ clocks, levels, goals, record`. The misses are a removal and a hold path
 (`slack`), the clock slew at 22 scan lockup latches (`clocks`), a die of
 7.95 mm2 where the goal pins release 1.0's 8.00 mm2 outline (`goals`), and the
 slice's GDS written again after the slice's run (`levels`, `lvs`). Each is
-listed in `tb/pending` with its figure. The locked testbench passes on the gated RTL with the same
+listed in `tb/pending` with its figure. Commit `520f804` holds the released outline in the floorplan; one layout run gave 3464.16 x 2309.58 um, not yet signed off. The locked testbench passes on the gated RTL with the same
 cycle counts, and its ports match release 1.0's in every cycle of all 12
 runs (`make trace-release`); the formal proof against release 1.0 at the top
 ends in a difference at the clock gates (see the run record).
