@@ -72,3 +72,11 @@ release-1.1-work (top sign-off; failed: lvs slack clocks levels goals record),20
 release-1.1-work (slice sign-off on the GDS written again; own folder),2026-12-23,eb2ca59,vrs_slice,signoff,0.372,0.000,0.097,0,0,273470,15882
 release-1.1-work (flat timing; shift hold at fast -0.156 ns),2026-12-23,eb2ca59,lualaba_vrs,flat,0.249,0.000,-0.156,,,,
 release-1.1-work (outline held at 3464.16 x 2309.58 um; not signed off),2026-12-23,eb2ca59+outline,lualaba_vrs,final,0.381,0.000,0.052,,,1143541,
+release-1.1-work (locked bench on the gated RTL; 20 of 20 passed; 18877 cycles),2026-12-23,4d23806,lualaba_vrs,bench,,,,,,,
+release-1.1-work (proof against release 1.0; slice equivalent; top NOT-EQUIVALENT at the clock gates),2026-12-23,4d23806,both,equivalence,,,,,,,
+release-1.1-work (proof against release 1.0 on the earlier RTL; top NOT-EQUIVALENT at the clock gates),2026-12-23,09c0dbb,lualaba_vrs,equivalence,,,,,,,
+release-1.1-work (port traces against release 1.0; 12 runs the same in every cycle),2026-12-23,4d23806,lualaba_vrs,trace,,,,,,,
+release-1.1-work (power breakdown of release 1.0's report; totals within 0.00%),2026-12-23,9e5af12,lualaba_vrs,power,,,,,,,
+release-1.1-work (clock-gate duty: 181 gates and 6737 flip-flops),2026-12-23,4d23806,lualaba_vrs,clock-gates,,,,,,,
+release-1.1-work (shift hold margin 0.05 ns trial on the release 1.0 netlist; 136 shift hold buffers; flat shift hold at fast +0.058 ns),2026-12-23,8ecf418,lualaba_vrs,final,,,0.058,,,,
+release-1.1-work (one leaf level behind each gate; trial on the release 1.0 netlist; lead 0.43 to 0.48 ns at slow),2026-12-23,8ecf418,lualaba_vrs,cts,0.492,0.000,0.050,,,,

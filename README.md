@@ -25,7 +25,7 @@ throughout, is in progress and not signed off.** For release 1.0, one `make
 signoff` from a clean checkout of commit `9e5af12` gave `SIGNOFF PASS
 vrs_slice: 30 passed` and `SIGNOFF PASS lualaba_vrs: 31 passed`, and both
 levels passed `signoff run --release` (run `release-1.0`). The tables below
-give release 1.0's figures from that run.
+give release 1.0's figures from that run. CI was not run on the release 1.1 work; it last passed on `04c6f0b`.
 
 Release 1.1 gates the top's register groups (181 gates in the RTL, 6,737 of
 the top's 11,193 flip-flops behind them; see *Clock gating* in the
@@ -50,7 +50,7 @@ ends in a difference at the clock gates (see the run record).
 | Slice | 27.7 mW | 27.7 mW | at most 27.8 mW |
 | Top cell area | 1,212,299 um2 | 1,135,614 um2 | at most 1,170,000 um2 |
 | Top cells placed / synthesized | 66,298 / 53,488 | 44,961 synthesized | |
-| Top setup, slow / hold, fast (sign-off) | +0.846 / +0.082 ns | +0.391 / -0.124 ns (removal, shift, slow) | slack >= 0 |
+| Top worst setup / worst hold or removal (sign-off) | +0.846 / +0.082 ns | +0.391 / -0.124 ns (the latter a removal check in shift mode at slow) | slack >= 0 |
 | Flat setup, slow / hold, fast | +0.258 / +0.026 ns | +0.249 / -0.156 ns | slack >= 0 |
 
 Release 1.1 figures come from sign-off run `release-1.1-work` on the working
@@ -62,7 +62,7 @@ layout.
 The runs are recorded in `runs/` (table `runs/runs.csv`), and sign-off
 figures are also in `runs/signoff.csv`. The project's own reports (flat
 timing, clock trees, Gray buses) read the same layouts, with parasitics
-extracted for each corner. The RTL last changed in `07a9794`.
+extracted for each corner. Release 1.0's RTL last changed in `07a9794`. Release 1.1's RTL last changed in `4d23806`, and RTL freeze is not declared again yet.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
