@@ -24,11 +24,16 @@ case "${level}" in
     boxes=()
     constants="scan_en: 0"
     chain=()
+    reset=""
     ;;
   lualaba_vrs)
     boxes=(--blackbox vrs_slice)
     constants="scan_en: 0, test_mode: 0"
     chain=(--chain u_slice0 u_slice1 u_slice2 u_slice3)
+    # The routed top, with its copied clock gates and repair cells, gave no relation between the registers from any
+    # power-up (exit 2, no answer after 532 s), and the checker asked for the reset. With the ports' resets named
+    # the claim holds from a reset of every domain.
+    reset="reset: {core_rst_n: 0, rx_rst_n0: 0, rx_rst_n1: 0, rx_rst_n2: 0, rx_rst_n3: 0}\nreset_cycles: 3"
     ;;
   *)
     echo "no equivalence settings for ${level}"
@@ -73,6 +78,7 @@ sed -e "s|@TOP@|${level}|g" \
     -e "s|@CLOCKS@|${clock_list%, }|" \
     -e "s|@CONTROL_RULE@|${control_rule}|" \
     -e "s|@CONSTANTS@|${constants}|" \
+    -e "s|@RESET@|${reset}|" \
     -e "s|@THREADS@|${threads}|" \
     -e "s|@WALL_S@|${wall_s}|" \
     tools/equiv_job.yaml.in > "${work}/job.yaml"

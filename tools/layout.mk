@@ -2,7 +2,7 @@
 
 LAYOUT_THREADS := 4
 PLACE_STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_place
-ROUTE_STAGES := 7_cts 7_scan_clock 8_route final
+ROUTE_STAGES := 7_cts 7_scan_clock 8_route 9_eco_shift 9_eco final
 CORNERS := slow typ fast
 SLICE_LAYOUT := build/vrs_slice/layout
 
@@ -24,6 +24,13 @@ define run_stage
 	@echo "layout $(1): $(2)"
 	@$(call layout_env,$(1)) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/layout/$(2).tcl \
 	  > build/$(1)/layout/$(2).log 2>&1 || { tail -20 build/$(1)/layout/$(2).log; exit 1; }
+endef
+
+# Run one routed timing ECO of a level; $(2) mode, $(3) stage it starts from, $(4) stage it writes
+define run_eco
+	@echo "layout $(1): eco $(2)"
+	@$(call layout_env,$(1)) ECO_MODE=$(2) ECO_FROM=$(3) ECO_TO=$(4) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit \
+	  flow/layout/eco.tcl > build/$(1)/layout/eco_$(2).log 2>&1 || { tail -20 build/$(1)/layout/eco_$(2).log; exit 1; }
 endef
 
 LAYOUT_COMMON := flow/layout/setup.tcl flow/layout/kit.tcl flow/layout/outline.tcl tools/layout.mk tools/layout_hook.tcl
@@ -48,7 +55,11 @@ build/%/layout/7_scan_clock.odb: build/%/layout/7_cts.odb flow/layout/scan_clock
 	$(call run_stage,$*,scan_clock)
 build/%/layout/8_route.odb: build/%/layout/7_scan_clock.odb flow/layout/route.tcl
 	$(call run_stage,$*,route)
-build/%/layout/final.odb: build/%/layout/8_route.odb flow/layout/finish.tcl
+build/%/layout/9_eco_shift.odb: build/%/layout/8_route.odb flow/layout/eco.tcl flow/constraints/%_shift.sdc
+	$(call run_eco,$*,shift,8_route,9_eco_shift)
+build/%/layout/9_eco.odb: build/%/layout/9_eco_shift.odb flow/layout/eco.tcl
+	$(call run_eco,$*,func,9_eco_shift,9_eco)
+build/%/layout/final.odb: build/%/layout/9_eco.odb flow/layout/finish.tcl
 	$(call run_stage,$*,finish)
 
 # Merge the routed level with the layouts of its cells, SRAMs and slices
