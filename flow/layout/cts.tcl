@@ -20,22 +20,28 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAMs taken off the clock"
 
-# Split a list of {pin x y} into compact clusters of at most size pins, by halving along the longer side
-proc sink_clusters {sinks size} {
+# Split a list of {pin x y} into compact clusters of at most size pins, and of at most span database units from
+# edge to edge where a span is given, by halving along the longer side
+proc sink_clusters {sinks size {span 0}} {
   set count [llength $sinks]
-  if {$count <= $size} {
-    return [list $sinks]
-  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $size && ($span == 0 || $count == 1 || $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $sinks]
-  set clusters [expr {($count + $size - 1) / $size}]
+  set clusters [expr {max(2, ($count + $size - 1) / $size)}]
   set first [expr {int(round(double($count) * ($clusters / 2) / $clusters))}]
-  return [concat [sink_clusters [lrange $sorted 0 [expr {$first - 1}]] $size] [sink_clusters [lrange $sorted $first end] $size]]
+  return [concat [sink_clusters [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
+    [sink_clusters [lrange $sorted $first end] $size $span]]
 }
 
-# Give each clock gate one level of leaf buffers of its own, and stand the gate amid its registers
+# Give each clock gate one level of leaf buffers of its own, and stand the gate amid its registers. A gate drives a
+# few registers itself: the gate cell comes in one size only, and eight spread registers on it reached 186 ps of
+# slew at the typical corner against the limit of 150.
 # Left to the tree builder, a branch behind a gate came out three or four buffers deep, 0.6 to 0.9 ns at the slow
 # corner, and that much less time for the gate's enable. The trees are then built on the clock roots alone, which
 # keeps these branches as they are, and the builder balances them by their own delay.
@@ -105,10 +111,11 @@ if {$gate_leaf_buffer ne ""} {
     }
     $gate setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
     incr gates
-    if {[llength $sinks] <= $cts_cluster_size} {
+    if {[llength $sinks] <= $gate_direct_sinks} {
       continue
     }
-    foreach cluster [sink_clusters $sinks $cts_cluster_size] {
+    set span [expr {round($gate_leaf_span * [$block getDbUnitsPerMicron])}]
+    foreach cluster [sink_clusters $sinks $cts_cluster_size $span] {
       set name [string map {/ _ . _ [ _ ] _ \\ {}} [$gate getName]]_leaf
       insert_buffer -buffer_cell $gate_leaf_buffer -load_pins [lmap sink $cluster {lindex $sink 0}] \
         -buffer_name $name -net_name $name

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 read_corner_libraries
-open_stage 8_route
+open_stage 9_eco
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

@@ -300,6 +300,34 @@ foreach latch [$block getInsts] {
 }
 puts "place: $moved lockup latches moved beside the blocks' scan outputs"
 
+# Stand every other lockup latch, and its tie, beside the register that launches into it. Stitching fixed them where
+# that register stood after the first placement, and this placement moved the registers on. The latch takes its
+# launch register's clock, so one left behind hung up to a millimetre of wire on that register's clock leaf, and
+# the leaf's slew went past the limit.
+set beside 0
+foreach latch [$block getInsts] {
+  if {[[$latch getMaster] getName] ne $lockup_cell} {
+    continue
+  }
+  set launch ""
+  foreach iterm [[[$latch findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set launch [$iterm getInst]
+    }
+  }
+  if {$launch eq "" || [[$launch getMaster] isBlock]} {
+    continue
+  }
+  lassign [$launch getLocation] x y
+  foreach iterm [[[$latch findITerm RESET_B] getNet] getITerms] {
+    set cell [$iterm getInst]
+    $cell setPlacementStatus PLACED
+    $cell setLocation $x $y
+  }
+  incr beside
+}
+puts "place: $beside lockup latches moved beside their launch registers"
+
 # Take the fences down once the cells stand in them. The router keeps every cell outside a fence that does not
 # hold it, even in a fence left empty, so the port buffers, tie cells, repairs and clock trees would find no rows.
 set fences 0

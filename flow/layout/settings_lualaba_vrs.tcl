@@ -79,6 +79,11 @@ set signal_layer_max Metal5
 set cts_cluster_size 8
 # Each clock gate drives its registers through at most one level of these buffers, eight registers each.
 set gate_leaf_buffer sg13g2_buf_4
+# A gate with more registers than this drives them through leaf buffers.
+set gate_direct_sinks 4
+# A leaf whose registers spread further than this, in um of half perimeter, is split. Seven registers of one
+# elastic buffer entry stood 800 um apart on one leaf, with 150.2 ps of slew at the typical corner.
+set gate_leaf_span 300.0
 set cts_max_skew 0.5
 set hold_margin 0.05
 # The scan clock enters apart from the core clock and reaches every domain through its clock mux.
@@ -94,4 +99,13 @@ set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set route_slack_limit 0.15
 set antenna_ratio_margin 30
 set antenna_blocks [list $slice_master]
+
+# routed timing ECO
+# Hold on the routed layout is repaired to these margins over the flow's extraction, which sign-off's per-corner
+# extraction reads differently by a few tens of ps. Shift paths have not been repaired since placement, and their
+# port paths into the lane trees missed by up to 0.062 ns on the routed layout; a margin of 0.15 ns there took
+# 2,694 buffers, most on scan links that toggle in functional mode too.
+set eco_hold_margin 0.05
+set eco_shift_hold_margin 0.1
+set eco_rounds 3
 set abstract_source final

@@ -76,5 +76,11 @@ set route_slack_limit 0.15
 set antenna_ratio_margin 30
 set antenna_blocks {}
 
+# routed timing ECO
+# The slice met sign-off's hold with the routed margins of release 1.0, so the ECO only acts on a miss.
+set eco_hold_margin 0.03
+set eco_shift_hold_margin 0.03
+set eco_rounds 3
+
 # abstract
 set abstract_source final
