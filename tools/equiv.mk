@@ -34,9 +34,11 @@ equiv-bad: equiv-slice tests/cases/equiv_bad/make_bad_netlist.py
 # Current RTL against release 1.0
 # eqcheck takes RTL only as the reference and needs a netlist on the other side, so the synthesized netlist of the
 # current RTL stands in for that RTL. It is proved against the current RTL and against the release RTL, at the
-# level's ports with free registers and scan_en at 0. Every power-up of it then acts as one of each RTL, and each
-# RTL has one behaviour at its ports after a reset, so the two RTLs agree there cycle for cycle. The routed netlist
-# would serve too, but the synthesized one exists as soon as the RTL changes.
+# level's ports with free registers and scan_en at 0, at the top from the ports' resets. Every power-up (at the top,
+# every reset) of it then acts as one of each RTL, and each RTL has one behaviour at its ports after a reset, so the
+# two RTLs agree there cycle for cycle. The routed netlist would serve too, but the synthesized one exists as soon as
+# the RTL changes. At the top the proof against the release RTL can end without an answer (exit 2); make
+# trace-release then compares the ports in every run of the locked bench.
 .PHONY: equiv-release equiv-release-slice equiv-release-top equiv-release-bad
 
 equiv-release:
@@ -44,11 +46,11 @@ equiv-release:
 
 equiv-release-slice: build/vrs_slice/synth.v release-rtl
 	@$(EQUIV_ENV) bash tools/equiv.sh vrs_slice release_vrs_slice_current $<
-	@$(EQUIV_ENV) bash tools/equiv.sh vrs_slice release_vrs_slice_$(RELEASE_REF) $< $(RELEASE_DIR)
+	@$(EQUIV_ENV) EQUIV_RACE=hold bash tools/equiv.sh vrs_slice release_vrs_slice_$(RELEASE_REF) $< $(RELEASE_DIR)
 
 equiv-release-top: build/lualaba_vrs/synth.v release-rtl
 	@$(EQUIV_ENV) bash tools/equiv.sh lualaba_vrs release_lualaba_vrs_current $<
-	@$(EQUIV_ENV) bash tools/equiv.sh lualaba_vrs release_lualaba_vrs_$(RELEASE_REF) $< $(RELEASE_DIR)
+	@$(EQUIV_ENV) EQUIV_RACE=hold bash tools/equiv.sh lualaba_vrs release_lualaba_vrs_$(RELEASE_REF) $< $(RELEASE_DIR)
 
 # The comparison must reject a slice whose addend gates ignore the second bundle of a pair.
 # The patched copy is synthesized and must still pass against its own RTL, so that the rejection comes from the
@@ -60,7 +62,7 @@ equiv-release-bad: equiv-release-slice release-bad-rtl
 	  $(addprefix $(RELEASE_BAD)/,$(shell jq -r '.files[]' designs/vrs_slice.json)) \
 	  > $(RELEASE_BAD)/vrs_slice/synth.log 2>&1 || { tail -20 $(RELEASE_BAD)/vrs_slice/synth.log; exit 1; }
 	@$(EQUIV_ENV) bash tools/equiv.sh vrs_slice release_bad_own $(RELEASE_BAD)/vrs_slice/synth.v $(RELEASE_BAD)
-	@status=0; $(EQUIV_ENV) bash tools/equiv.sh vrs_slice release_bad $(RELEASE_BAD)/vrs_slice/synth.v $(RELEASE_DIR) \
+	@status=0; $(EQUIV_ENV) EQUIV_RACE=hold bash tools/equiv.sh vrs_slice release_bad $(RELEASE_BAD)/vrs_slice/synth.v $(RELEASE_DIR) \
 	  || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "Found difference" build/equiv/release_bad/run.log && \
 	  grep -q "u_addend_gate" build/equiv/release_bad/run.log; then \

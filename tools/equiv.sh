@@ -65,6 +65,15 @@ python3 flow/scripts/functional_netlist.py "${netlist}" "${work}/in/net.v" --rem
   > "${work}/netlist.log" 2>&1 || { cat "${work}/netlist.log"; exit 4; }
 echo "equivalence ${name}: candidate copied"
 
+# A comparison with another release holds that a clock edge does not count where a clear ends on it. Every clear
+# of these designs ends on a clock edge, from a reset synchronizer, and the flip-flops' removal checks keep the
+# clear over that edge. A gate that the reset holds open passes that edge, where the other release's enable holds the
+# flip-flop, and without the setting the proof stopped there (u_deskew.u_set_gate, three ticks after the reset).
+race=""
+if [ "${EQUIV_RACE:-}" = hold ]; then
+  race="race: hold"
+fi
+
 # Fill in the job, with every clock of the design description
 mapfile -t clocks < <(jq -r '.clocks[].port' "designs/${level}.json")
 control_rule=on
@@ -79,6 +88,7 @@ sed -e "s|@TOP@|${level}|g" \
     -e "s|@CONTROL_RULE@|${control_rule}|" \
     -e "s|@CONSTANTS@|${constants}|" \
     -e "s|@RESET@|${reset}|" \
+    -e "s|@RACE@|${race}|" \
     -e "s|@THREADS@|${threads}|" \
     -e "s|@WALL_S@|${wall_s}|" \
     tools/equiv_job.yaml.in > "${work}/job.yaml"
