@@ -29,7 +29,8 @@ bench:
 
 # RTL of release 1.0, and a copy of the current RTL with the patches of tests/cases/release_bad
 # The comparisons with the release take these as their inputs. Give RELEASE_REF to compare with another commit.
-RELEASE_REF ?= v1.0
+# Release 1.0 is named by its commit (tag v1.0), since a checkout made anew may come without its tags.
+RELEASE_REF ?= 4111dacab7d85e1d19a79ca60a21a05a28b64a4c
 RELEASE_DIR = build/release/$(RELEASE_REF)
 RELEASE_BAD = build/release/bad
 .PHONY: release-rtl release-bad-rtl

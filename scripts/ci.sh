@@ -105,6 +105,13 @@ step early-lualaba_vrs verdict build/ci/early_lualaba_vrs.log \
 step equivalence make equiv
 step equivalence-bad make equiv-bad
 
+# The RTL against release 1.0: the slice by proof, the top's ports cycle by cycle in every run of the locked bench
+# (the top's proof against release 1.0 gives no answer within its budget), and each one's bad case
+step equivalence-release-slice make equiv-release-slice
+step equivalence-release-bad make equiv-release-bad
+step trace-release make trace-release
+step trace-release-bad make trace-release-bad
+
 # Own checks: reset in four states, scan shift, Gray buses, clock trees, and their bad cases
 step checks make checks
 step checks-bad make checks-bad
