@@ -48,10 +48,10 @@ proc sink_clusters {sinks size {span 0}} {
 set clock_roots {}
 if {$gate_leaf_buffer ne ""} {
 
-  # Copy a gate that clocks more registers than one level of buffers can reach within the fanout limit. The gate
-  # cell comes in one size only, which drives eight loads.
+  # Copy a gate whose registers need more leaves than the fanout limit lets one gate drive. The gate cell comes in
+  # one size only, which drives eight loads. A copy takes neighbouring leaves, eight at most.
   set copies 0
-  set gate_reach [expr {$cts_cluster_size * $cts_cluster_size}]
+  set span [expr {round($gate_leaf_span * [$block getDbUnitsPerMicron])}]
   foreach gate [$block getInsts] {
     set output [$gate findITerm GCLK]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
@@ -64,10 +64,14 @@ if {$gate_leaf_buffer ne ""} {
         lappend sinks [list $iterm [lindex $location 0] [lindex $location 1]]
       }
     }
-    if {[llength $sinks] <= $gate_reach} {
+    set leaves [sink_clusters $sinks $cts_cluster_size $span]
+    if {[llength $leaves] <= $cts_cluster_size} {
       continue
     }
-    set clusters [sink_clusters $sinks $gate_reach]
+    set clusters {}
+    for {set first 0} {$first < [llength $leaves]} {incr first $cts_cluster_size} {
+      lappend clusters [concat {*}[lrange $leaves $first [expr {$first + $cts_cluster_size - 1}]]]
+    }
     set index 0
     foreach cluster [lrange $clusters 1 end] {
       incr index
@@ -91,10 +95,11 @@ if {$gate_leaf_buffer ne ""} {
     }
   }
   connect_supplies
-  puts "cts: $copies copies of clock gates that clocked more than $gate_reach registers"
+  puts "cts: $copies copies of clock gates that needed more than $cts_cluster_size leaves"
 
   set leaf_buffers 0
   set gates 0
+  set unspanned 0
   foreach gate [$block getInsts] {
     set output [$gate findITerm GCLK]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
@@ -114,8 +119,14 @@ if {$gate_leaf_buffer ne ""} {
     if {[llength $sinks] <= $gate_direct_sinks} {
       continue
     }
-    set span [expr {round($gate_leaf_span * [$block getDbUnitsPerMicron])}]
-    foreach cluster [sink_clusters $sinks $cts_cluster_size $span] {
+    # The copies took at most eight leaves each, and the same split of their registers gives those leaves again in
+    # nearly every case. Where it gives more, the split without the span keeps the gate within its fanout.
+    set clusters [sink_clusters $sinks $cts_cluster_size $span]
+    if {[llength $clusters] > $cts_cluster_size} {
+      set clusters [sink_clusters $sinks $cts_cluster_size]
+      incr unspanned
+    }
+    foreach cluster $clusters {
       set name [string map {/ _ . _ [ _ ] _ \\ {}} [$gate getName]]_leaf
       insert_buffer -buffer_cell $gate_leaf_buffer -load_pins [lmap sink $cluster {lindex $sink 0}] \
         -buffer_name $name -net_name $name
@@ -123,7 +134,8 @@ if {$gate_leaf_buffer ne ""} {
     }
   }
   detailed_placement
-  puts "cts: $gates clock gates stood amid their registers, $leaf_buffers leaf buffers behind them"
+  puts "cts: $gates clock gates stood amid their registers, $leaf_buffers leaf buffers behind them, $unspanned split\
+    without the span"
 
   # Find each clock's root, the net behind its clock mux where there is one
   foreach clock [all_clocks] {
