@@ -985,10 +985,26 @@ report gives the worst gating setup and hold of each mode and corner.
 The layout stands each gate amid its registers and gives it one level of
 leaf buffers of its own, eight registers a buffer, and the clock trees are
 then built on the clock roots, so that the tree builder balances each gated
-branch by its own delay. The gate cell comes in one size, which drives eight
-loads, so a gate that clocks more than 64 registers is copied in layout, a
-copy for each further 64. The scan chains keep each gate's registers
-together, which puts most scan links on one clock branch.
+branch by its own delay. A gate drives up to four registers itself: the gate
+cell comes in one size, and eight spread registers on it reached 186 ps of
+clock slew at the typical corner, against the limit of 150 ps. A leaf whose
+registers spread over more than 300 um (half perimeter) is split, because
+seven registers of one elastic buffer entry 800 um apart gave 150.2 ps. The
+gate cell drives eight loads, so a gate that needs more than eight leaves is
+copied in layout, each copy taking eight neighbouring leaves. A scan lockup
+latch takes the clock of the register that launches into it, so the layout
+stands it beside that register once placement has moved the registers. The
+scan chains keep each gate's registers together, which puts most scan links
+on one clock branch.
+
+Hold in shift mode is repaired at the scan clock stage on placement
+estimates, and the routed layout then gets a timing ECO stage for each mode
+(``flow/layout/eco.tcl``): it repairs every hold check below its margin on
+the extracted wires (0.1 ns in shift mode, 0.05 ns in functional mode at the
+top, 0.03 ns in the slice), routes the touched nets again around the routed
+ones and keeps a round only where it gains. At the top it adds buffers on the
+shift-mode paths from the ports into the lane trees, which arrive up to
+0.3 ns after the scan clock's mean arrival that the tester's budgets follow.
 
 
 Budgets
