@@ -59,6 +59,32 @@ if {$scan_clock_port ne ""} {
   unset_dont_touch $functional_tree
 }
 
+# Put one delay cell of the same kind ahead of every bit of the Gray buses that a lane tree captures. In shift mode
+# the scan clock reaches the lane trees up to 0.3 ns after the core's registers, and those bits had 0.014 to 0.08 ns
+# of hold on the routed layout (-0.04 ns at slow in lane 3). Repaired bit by bit, four bits of one bus took 0.8 ns
+# more than the fifth, and the bus's spread (0.932 ns at slow) broke its 0.8 ns limit. With a smaller cell, repair
+# resized the cells of 15 bits and left 5, and one bus's spread came to 0.784 ns. The cells and the wires from them
+# to the synchronizers are held, so that no later repair treats one bit apart from the others.
+if {[info exists gray_hold_pattern] && $gray_hold_pattern ne ""} {
+  set gray_cells 0
+  foreach inst [$block getInsts] {
+    if {[string match $gray_hold_pattern [$inst getName]]} {
+      insert_buffer -buffer_cell $gray_hold_cell -load_pins [get_pins "[$inst getName]/D"] \
+        -buffer_name gray_hold -net_name gray_hold
+      set net [[$inst findITerm D] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set_dont_touch [get_cells [[$iterm getInst] getName]]
+        }
+      }
+      set_dont_touch [get_nets [$net getName]]
+      incr gray_cells
+    }
+  }
+  detailed_placement
+  puts "scan clock: $gray_cells Gray bus bits behind a $gray_hold_cell each"
+}
+
 # Repair hold in shift mode, where every domain runs on the scan clock
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $shift_hold_margin

@@ -91,6 +91,9 @@ set scan_clock_port scan_clk
 # Shift hold is repaired on placement estimates only. The fast corner's extraction takes up to 0.12 ns more than
 # the estimate on the paths between the core and lane trees, which a margin of 0.05 ns left 0.112 ns short.
 set shift_hold_margin 0.15
+# The first synchronizer stages of the Gray buses from the core into the lanes, which get one delay cell a bit
+set gray_hold_pattern {g_lane*.u_buffer.u_read_sync.stage1*}
+set gray_hold_cell sg13g2_dlygate4sd3_1
 
 # routing
 # The slices' west pins stand end to end, with a diode beside each, so the band's edge needs more Metal2 and Metal3
