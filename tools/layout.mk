@@ -70,7 +70,8 @@ build/%/layout/final.gds: build/%/layout/final.odb flow/layout/stream_gds.py
 build/lualaba_vrs/layout/final.gds: $(SLICE_LAYOUT)/final.gds
 
 # The top reads the slice's abstract and its slow timing model
-build/lualaba_vrs/layout/1_floorplan.odb: $(SLICE_LAYOUT)/vrs_slice.lef $(SLICE_LAYOUT)/vrs_slice_slow.lib
+build/lualaba_vrs/layout/1_floorplan.odb: $(SLICE_LAYOUT)/vrs_slice.lef $(SLICE_LAYOUT)/vrs_slice_slow.lib \
+  tests/cases/release_pins/lualaba_vrs_1.0.txt
 
 # Slice abstract, and a timing model for each corner in a session of its own, from the routed slice
 $(SLICE_LAYOUT)/vrs_slice.lef: $(SLICE_LAYOUT)/final.odb flow/layout/abstract.tcl
