@@ -51,6 +51,7 @@ foreach bterm [$block getBTerms] {
   lappend port_names [$bterm getName]
 }
 set placed_ports [dict keys $fixed_pins]
+set free_ports 0
 foreach {side patterns} $pin_sides {
   set names {}
   foreach pattern $patterns {
@@ -62,18 +63,29 @@ foreach {side patterns} $pin_sides {
     }
   }
   puts "pins: [llength $names] on the $side side"
-  set_io_pin_constraint -pin_names $names -region [dict get $pin_regions $side]
+  if {[llength $names] > 0} {
+    set_io_pin_constraint -pin_names $names -region [dict get $pin_regions $side]
+    incr free_ports [llength $names]
+  }
 }
 foreach name $port_names {
   if {$name ni $placed_ports} {
     error "port $name has no side in pin_sides"
   }
 }
+# A fixed pin is {x y} on the horizontal pin layer, or {x y layer}
 foreach {name location} $fixed_pins {
-  place_pin -pin_name $name -layer $pin_layer_horizontal -location $location -force_to_die_boundary
+  set layer $pin_layer_horizontal
+  if {[llength $location] > 2} {
+    set layer [lindex $location 2]
+  }
+  place_pin -pin_name $name -layer $layer -location [lrange $location 0 1] -force_to_die_boundary
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks
+puts "pins: [dict size $fixed_pins] fixed, $free_ports placed by the pin placer"
+if {$free_ports > 0} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks
+}
 
 report_design_area
 save_stage 1_floorplan

@@ -226,3 +226,32 @@ set pin_regions [list \
   east "right:$north_bottom-$die_height" \
   south "bottom:[expr {$core_clock_pin_offset + 10}]-$west_edge"]
 set fixed_pins [list core_clk [list 0 $core_clock_pin_offset]]
+
+# Hold every signal pin where release 1.0's abstract has it, so that chip integration can take this release in place
+# of that one. The summary of that abstract gives each pin's layer, side and centre along its edge.
+if {[info exists released_pins_file] && $released_pins_file ne ""} {
+  set summary [open $released_pins_file]
+  set held 0
+  foreach line [split [read $summary] \n] {
+    if {[lindex $line 0] eq "size"} {
+      if {abs([lindex $line 1] - $die_width) > 0.001 || abs([lindex $line 2] - $die_height) > 0.001} {
+        error "release 1.0's outline is [lrange $line 1 2] um, this die $die_width x $die_height um"
+      }
+    }
+    if {[lindex $line 0] ne "pin" || [lindex $line 6] eq "-"} {
+      continue
+    }
+    lassign $line - name - - layer side position
+    switch -- $side {
+      west {set location [list 0 $position]}
+      east {set location [list $die_width $position]}
+      north {set location [list $position $die_height]}
+      south {set location [list $position 0]}
+      default {error "released pin $name has no single side: $side"}
+    }
+    dict set fixed_pins $name [concat $location $layer]
+    incr held
+  }
+  close $summary
+  puts "pins: $held held where release 1.0 has them"
+}
