@@ -146,12 +146,13 @@ check-abstract-bad: $(VIEW_DIR)/vrs_slice/vrs_slice.lef tests/cases/abstract_bad
 	  cat $(ABSTRACT_BAD)/check.log; echo "check-abstract-bad: the check failed, but not on the three faults"; exit 1; \
 	fi
 
-# Outline, pin names, directions, layers and sides of the top's abstract against the released ones
+# Outline, pin names, directions, layers, sides and places of the top's abstract against the released ones
 RELEASE_PINS := tests/cases/release_pins/lualaba_vrs_1.0.txt
 check-release-pins: $(VIEW_DIR)/lualaba_vrs/lualaba_vrs.lef $(RELEASE_PINS)
 	python3 scripts/release_pins.py check --lef $< --release $(RELEASE_PINS)
 
-# The check must reject a top abstract with vox_valid moved to the west edge and stage_pos[0] renamed
+# The check must reject a top abstract with vox_valid moved to the west edge, stage_pos[0] renamed and stage_pos[1]
+# moved 10 um along its edge
 RELEASE_PINS_BAD := $(VIEW_WORK)/release_pins_bad
 check-release-pins-bad: $(VIEW_DIR)/lualaba_vrs/lualaba_vrs.lef tests/cases/release_pins/make_bad_pins.py $(RELEASE_PINS)
 	@rm -rf $(RELEASE_PINS_BAD) && mkdir -p $(RELEASE_PINS_BAD)
@@ -161,11 +162,12 @@ check-release-pins-bad: $(VIEW_DIR)/lualaba_vrs/lualaba_vrs.lef tests/cases/rele
 	  cat $(RELEASE_PINS_BAD)/check.log; echo "check-release-pins-bad: the check passed a bad abstract"; exit 1; \
 	elif grep -q "pin vox_valid has sides west, released east" $(RELEASE_PINS_BAD)/check.log && \
 	  grep -q "released pin stage_pos\[0\] is missing" $(RELEASE_PINS_BAD)/check.log && \
-	  grep -q "pin stage_position\[0\] was not released" $(RELEASE_PINS_BAD)/check.log; then \
+	  grep -q "pin stage_position\[0\] was not released" $(RELEASE_PINS_BAD)/check.log && \
+	  grep -q "pin stage_pos\[1\] moved 10.000 um along its edge" $(RELEASE_PINS_BAD)/check.log; then \
 	  grep "vox_valid\|stage_pos\|FAIL" $(RELEASE_PINS_BAD)/check.log; \
-	  echo "check-release-pins-bad: the check rejected the moved and the renamed pin, as it must"; \
+	  echo "check-release-pins-bad: the check rejected the moved, the renamed and the shifted pin, as it must"; \
 	else \
-	  cat $(RELEASE_PINS_BAD)/check.log; echo "check-release-pins-bad: the check failed, but not on the two pins"; exit 1; \
+	  cat $(RELEASE_PINS_BAD)/check.log; echo "check-release-pins-bad: the check failed, but not on the three pins"; exit 1; \
 	fi
 
 # Summary of a released top abstract, written again only from the abstract of that release

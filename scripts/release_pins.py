@@ -60,7 +60,7 @@ def read_summary(path):
 
 
 def compare(size, summary, released_size, released):
-    """Differences that fail, and notes on pins that moved along their edge."""
+    """Differences that fail, a pin moved along its edge among them, and notes."""
     problems = []
     notes = []
     if any(abs(ours - theirs) > TOLERANCE for ours, theirs in zip(size, released_size)):
@@ -80,9 +80,8 @@ def compare(size, summary, released_size, released):
             shift = abs(float(ours[4]) - float(theirs[4]))
             if shift > TOLERANCE:
                 moved.append((shift, name))
-    if moved:
-        largest = max(moved)
-        notes.append(f"{len(moved)} pins moved along their edge, {largest[1]} the most, by {largest[0]:.3f} um")
+    for shift, name in sorted(moved, reverse=True):
+        problems.append(f"pin {name} moved {shift:.3f} um along its edge")
     return problems, notes
 
 
@@ -117,7 +116,7 @@ def main():
     if problems:
         print(f"{where}: FAIL, {len(problems)} differences from the released abstract")
         return 1
-    print(f"{where}: PASS, outline, pin names, directions, layers and sides as released")
+    print(f"{where}: PASS, outline, pin names, directions, layers, sides and places as released")
     return 0
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad top abstract: a pin moved to the other side and a pin renamed."""
+"""Bad top abstract: a pin moved to the other side, a pin renamed and a pin moved along its edge."""
 
 import re
 import sys
@@ -33,6 +33,14 @@ def main():
     block = pin_block(text, "stage_pos[0]")
     text = text.replace(block, block.replace("stage_pos[0]", "stage_position[0]"))
     print("renamed stage_pos[0] to stage_position[0]")
+
+    # Move stage_pos[1] 10 um east along the north edge
+    block = pin_block(text, "stage_pos[1]")
+    shifted = re.sub(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)",
+                     lambda m: f"RECT  {float(m.group(1)) + 10:.3f} {m.group(2)} {float(m.group(3)) + 10:.3f} {m.group(4)}",
+                     block)
+    text = text.replace(block, shifted)
+    print("moved stage_pos[1] 10 um along the north edge")
 
     target.parent.mkdir(parents=True, exist_ok=True)
     target.write_text(text)
