@@ -349,9 +349,9 @@ Check                     What it holds                                         
 ``check-abstract``        Each abstract's size, pin names, directions, layers, sides      A slice abstract with ``ret_valid`` moved to the
                           and shapes equal the routed DEF of its level                    west edge, ``bc_valid`` on Metal4 and
                                                                                           ``sts_ready`` left out
-``check-release-pins``    The top abstract's size, pin names, directions, layers and      A top abstract with ``vox_valid`` moved to the
-                          sides equal those of release 1.0. Pins that moved along their   west edge and ``stage_pos[0]`` renamed
-                          edge are counted, not failed
+``check-release-pins``    The top abstract's size, pin names, directions, layers, sides   A top abstract with ``vox_valid`` moved to the
+                          and places along the edge equal those of release 1.0 (the       west edge, ``stage_pos[0]`` renamed and
+                          floorplan places every signal pin from release 1.0's summary)   ``stage_pos[1]`` moved 10 um along its edge
 ``check-models``          Each model's clock pins are the SDC's clock ports, each         Slice models whose fast file holds the slow
                           port has exactly the arcs that the timer finds in the           delays, and without the arcs of ``bc_valid``
                           netlist with that mode's SDC, and every clock to output
