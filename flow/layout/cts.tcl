@@ -50,6 +50,43 @@ if {$gate_leaf_buffer ne ""} {
 
   # Copy a gate whose registers need more leaves than the fanout limit lets one gate drive. The gate cell comes in
   # one size only, which drives eight loads. A copy takes neighbouring leaves, eight at most.
+  # Bring back a register that placement left far from the other registers of its gate. One elastic buffer register
+  # of lane 3 stood 1,400 um from its gate, pulled by its scan neighbours; its leaf ran that far, and the tree builder
+  # delayed the rest of lane 3's tree to balance it (insertion 2.78 ns at slow against 2.7).
+  set strays 0
+  set stray_limit [expr {round(2 * $gate_leaf_span * [$block getDbUnitsPerMicron])}]
+  foreach gate [$block getInsts] {
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set registers {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend registers [$iterm getInst]
+      }
+    }
+    if {[llength $registers] < 3} {
+      continue
+    }
+    set xs [lsort -integer [lmap inst $registers {lindex [$inst getLocation] 0}]]
+    set ys [lsort -integer [lmap inst $registers {lindex [$inst getLocation] 1}]]
+    set middle [expr {[llength $registers] / 2}]
+    set median_x [lindex $xs $middle]
+    set median_y [lindex $ys $middle]
+    foreach inst $registers {
+      lassign [$inst getLocation] x y
+      if {abs($x - $median_x) + abs($y - $median_y) > $stray_limit && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setLocation $median_x $median_y
+        incr strays
+      }
+    }
+  }
+  if {$strays > 0} {
+    detailed_placement
+  }
+  puts "cts: $strays registers brought back beside their gates' other registers"
+
   set copies 0
   set span [expr {round($gate_leaf_span * [$block getDbUnitsPerMicron])}]
   foreach gate [$block getInsts] {
@@ -151,11 +188,42 @@ if {$gate_leaf_buffer ne ""} {
         set first [[lindex $loads 0] getInst]
         if {[string match $clock_mux_cell [[$first getMaster] getName]]} {
           set net [[$first findITerm $clock_mux_output] getNet]
+          if {[info exists clock_mux_move_pattern] && [string match $clock_mux_move_pattern [$first getName]]} {
+            lappend moved_muxes [list $first $net]
+          }
         }
       }
       lappend clock_roots [$net getName]
     }
   }
+
+  # Stand a lane's clock mux amid the lane's clock sinks, so that the tree starts there and the port's buffer drives
+  # the wire from the pin. Left beside its pin, lane 3's mux stood 550 um from its registers, the tree builder ran a
+  # trunk of nine single buffers up to them, and the lane's insertion came to 2.89 ns at slow against 2.7.
+  set muxes_moved 0
+  if {[info exists moved_muxes]} {
+    foreach entry $moved_muxes {
+      lassign $entry mux net
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set location [[$iterm getInst] getLocation]
+          set sum_x [expr {$sum_x + [lindex $location 0]}]
+          set sum_y [expr {$sum_y + [lindex $location 1]}]
+          incr count
+        }
+      }
+      if {$count > 0} {
+        $mux setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+        $mux setPlacementStatus PLACED
+        incr muxes_moved
+      }
+    }
+    detailed_placement
+  }
+  puts "cts: $muxes_moved clock muxes stood amid their sinks"
   puts "cts: trees built on [llength $clock_roots] clock roots: $clock_roots"
 }
 

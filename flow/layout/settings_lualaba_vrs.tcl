@@ -87,6 +87,8 @@ set gate_direct_sinks 4
 # A leaf whose registers spread further than this, in um of half perimeter, is split. Seven registers of one
 # elastic buffer entry stood 800 um apart on one leaf, with 150.2 ps of slew at the typical corner.
 set gate_leaf_span 300.0
+# The lanes' clock muxes stand amid their lanes' clock sinks when the trees are built.
+set clock_mux_move_pattern {g_lane*u_rx_clock_mux*}
 set cts_max_skew 0.5
 set hold_margin 0.05
 # The scan clock enters apart from the core clock and reaches every domain through its clock mux.
