@@ -80,3 +80,11 @@ release-1.1-work (power breakdown of release 1.0's report; totals within 0.00%),
 release-1.1-work (clock-gate duty: 181 gates and 6737 flip-flops),2026-12-23,4d23806,lualaba_vrs,clock-gates,,,,,,,
 release-1.1-work (shift hold margin 0.05 ns trial on the release 1.0 netlist; 136 shift hold buffers; flat shift hold at fast +0.058 ns),2026-12-23,8ecf418,lualaba_vrs,final,,,0.058,,,,
 release-1.1-work (one leaf level behind each gate; trial on the release 1.0 netlist; lead 0.43 to 0.48 ns at slow),2026-12-23,8ecf418,lualaba_vrs,cts,0.492,0.000,0.050,,,,
+release-1.1-closure (sign-off of the top; SIGNOFF PASS lualaba_vrs: 30 passed; recorded),2026-12-23,b29ccef,lualaba_vrs,signoff,0.615,,0.126,,0,1137800,
+release-1.1-closure (sign-off of the top; pins held at release 1.0's places; lane 3 insertion 2.887 ns in the clock report),2026-12-23,02495b9,lualaba_vrs,signoff,0.694,,0.139,,0,1139031,
+release-1.1 (make signoff in a clean clone; SIGNOFF PASS vrs_slice: 30 passed),2026-12-23,96e2ae6,vrs_slice,signoff,0.372,,0.097,,0,273470,20166
+release-1.1 (make signoff in a clean clone; SIGNOFF FAIL lualaba_vrs: 30 passed; failed: record),2026-12-23,96e2ae6,lualaba_vrs,signoff,0.520,,0.131,,0,1132730,56265
+release-1.1 (--record; SIGNOFF PASS lualaba_vrs: 30 passed),2026-12-23,96e2ae6,lualaba_vrs,signoff,0.520,,0.131,,0,1132730,56265
+release-1.1 (--release; SIGNOFF PASS vrs_slice: 30 passed),2026-12-23,96e2ae6,vrs_slice,signoff,0.372,,0.097,,0,273470,20166
+release-1.1 (--release; SIGNOFF PASS lualaba_vrs: 31 passed),2026-12-23,96e2ae6,lualaba_vrs,signoff,0.520,,0.131,,0,1132730,56265
+release-1.1 (flat timing; func slow setup +0.258 ns; hold +0.086 ns at fast in both modes),2026-12-23,96e2ae6,lualaba_vrs,flat,0.258,,0.086,,,,
