@@ -85,43 +85,38 @@ Equivalence with release 1.0
 ============================
 
 The proof of the current RTL (through its synthesized netlist) against
-release 1.0 at the top had ended NOT-EQUIVALENT. Its counterexample, asked
-for with ``trace_vcd``, holds all resets for three ticks of every clock and
+release 1.0 at the top had ended in a difference. Its counterexample, asked
+for as a waveform, holds all resets for three ticks of every clock and
 differs three ticks after them at ``u_slice0.bc_step_depth[0]``:
 ``u_deskew.u_set_gate``, open while the reset is asserted, passes the clock
-edge on which the synchronized reset ends, and the checker let
+edge on which the synchronized reset ends, and the proof let
 ``u_deskew.set_data`` load on that edge, where release 1.0's enable holds
 it. In the layout the clear ends a clock-to-output delay after that edge, and
-sign-off's removal checks keep it over the edge. The comparison now holds
-that an edge does not count where a clear ends on it (``race: hold``). With
-that setting and the resets named:
+sign-off's removal checks keep it over the edge. The comparisons with
+another release now hold that an edge does not count where a clear ends on
+it (see ``tools/equiv.sh``). The jobs that were tried at the top:
 
-==========================================  =======================================================
-Job (top, release 1.0 against 1.1)          Verdict
-==========================================  =======================================================
-reset, resets named, 900 s                  NOT-EQUIVALENT at ``u_deskew.u_set_gate`` (the edge above)
-reset, ``clock_gates: as_enables``          NOT-EQUIVALENT, same point
-reset, ``unset_registers: chosen_after_reset``  NOT-EQUIVALENT, same point
-replace, ``race: hold``, no reset           INCONCLUSIVE (exit 2) after 722 s
-reset, ``race: hold``, 900 s                INCONCLUSIVE (exit 2) after 785 s
-reset, ``race: hold``, 2,400 s              INCONCLUSIVE (exit 2) after 1,830 s
-==========================================  =======================================================
+===================================================  ==========================================
+Job (top, release 1.0 against 1.1)                   Result
+===================================================  ==========================================
+both from the resets, 900 s                          difference at ``u_deskew.u_set_gate``
+the same, library gates read as enables              difference, same point
+the same, unreset registers chosen after the reset   difference, same point
+any power-up, edges at a clear's end not counted     no answer (exit 2) after 722 s
+from the resets, edges not counted, 900 s            no answer (exit 2) after 785 s
+from the resets, edges not counted, 2,400 s          no answer (exit 2) after 1,830 s
+``make equiv-release-top`` as committed, 900 s       no answer (exit 2) after 719 s
+===================================================  ==========================================
 
 The proof at the top stays undecided, so ``make trace-release`` (the ports
 of both RTLs compared cycle by cycle in all 12 runs of the locked bench)
 stands in for it, as before. The slice's comparison with release 1.0 is
-EQUIVALENT with the same setting.
+equal with the same setting.
 
 The routed top against its own RTL gave no answer from any power-up (exit 2
-after 532 s; the checker asked for the reset). With the ports' resets named
-it is EQUIVALENT (187 s on the layout of ``b29ccef``); the slice's proof
-needs no reset.
-
-The top's own netlist proof in ``make equiv`` now names the ports' resets,
-and the comparisons with release 1.0 set ``race: hold``. The make target
-``equiv-release-top`` (mode ``replace``, resets named, ``race: hold``, 900 s)
-ended INCONCLUSIVE (exit 2) after 719 s on the synthesized netlist of
-``4d23806``.
+after 532 s; the proof asked for the reset). With the ports' resets named it
+is equal (187 s on the layout of ``b29ccef``, 279 s in run
+``release-1.1``); the slice's proof needs no reset.
 
 Pins at release 1.0's places
 ============================
@@ -140,8 +135,9 @@ With the held pins the project's clock report failed lane 3: insertion
 sinks left 2.773 ns. The cause was one register, lane 3's
 ``g_entry[8].entry[34]``, 1,400 um from its gate's other registers,
 pulled by its scan neighbours; the tree builder had delayed the rest of the
-tree by a chain of single buffers to balance its leaf (``CTS-0927``: the
-tree reaches a clock gate 1,953 ps before its last register). The tree stage
+tree by a chain of single buffers to balance its leaf (the tree builder
+warned that the tree reached a clock gate 1,953 ps before its last
+register). The tree stage
 now brings back every register that lies more than 600 um from the median of
 its gate's registers (178 registers); lane 3's insertion fell to 1.870 ns.
 

@@ -41,8 +41,8 @@ them; see *Clock gating* in the specification). The slice is unchanged. The
 top keeps release 1.0's outline and every pin at release 1.0's place, and
 its ports behave as release 1.0's cycle for cycle in all 12 runs of the
 locked bench (`make trace-release`); the formal proof against release 1.0 at
-the top gives no answer within its budget (exit 2), the slice's is
-EQUIVALENT.
+the top gives no answer within its budget (exit 2), the slice's shows the
+two equal.
 
 | Figure (typical corner, `workload` run) | Release 1.0 | Release 1.1 | Goal |
 |---|---|---|---|
