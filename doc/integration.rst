@@ -281,17 +281,19 @@ second line names the parasitics.
 
 The clocks keep the names of the flow's constraints, and the file
 propagates them through the block's trees. Each clock that has port budgets gets two virtual copies,
-whose source latency is the mean arrival of the clock at the registers that
-it clocks. The mode file holds that mean for every corner, early and late
-under the 5% derates of the common file.
+whose source latency is the arrival of the clock at the register whose
+latency (midway between early and late) lies nearest the mean over the
+registers that it clocks, as the flow's constraints count. The mode file
+holds that arrival for every corner, early and late under the 5% derates of
+the common file.
 
 ==================  ======================================  ==================================
 Clock               Latency                                 Reference of
 ==================  ======================================  ==================================
 ``NAME``            propagated through the block's tree     the block's own registers
-``NAME_late``       late mean arrival, as source latency    every ``-max`` input and output
+``NAME_late``       late arrival, as source latency         every ``-max`` input and output
                                                             delay
-``NAME_early``      early mean arrival, as source latency   every ``-min`` input and output
+``NAME_early``      early arrival, as source latency        every ``-min`` input and output
                                                             delay
 ==================  ======================================  ==================================
 

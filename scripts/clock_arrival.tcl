@@ -22,12 +22,16 @@ if {[llength $real_clocks] == 0} {
 }
 set_propagated_clock $real_clocks
 
-# Average the early and late arrival of each clock's rising edge over the flip-flops that it clocks
-# Clock gates, lockup latches and macros are left out, as sign-off leaves them out of its mean.
+# Average each flip-flop's latency, midway between the early and late arrival of the clock's rising edge, over the
+# flip-flops that the clock reaches, and give the early and late arrival of the flip-flop nearest that mean, from
+# which the flow's constraints count their budgets. Clock gates, lockup latches and macros are left out, as
+# sign-off leaves them out of its mean. In shift mode the lane trees take the scan clock about 0.3 ns after the
+# core, the mean falls between the two, and the mean itself stood 10 to 11 ps from that flip-flop.
 set output [open $::env(OUTPUT) w]
 puts $output "clock,registers,early,late"
 foreach clock $real_clocks {
   set name [get_name $clock]
+  set arrivals {}
   set count 0
   set early_sum 0.0
   set late_sum 0.0
@@ -44,15 +48,25 @@ foreach clock $real_clocks {
     }
     set early_sum [expr {$early_sum + $early}]
     set late_sum [expr {$late_sum + $late}]
+    lappend arrivals [list [get_full_name $pin] $early $late]
     incr count
   }
   if {$count == 0} {
     puts "arrival: cannot run, $name clocks no register"
     exit 2
   }
-  set early_mean [expr {$early_sum / $count}]
-  set late_mean [expr {$late_sum / $count}]
-  puts $output [format "%s,%d,%.6f,%.6f" $name $count $early_mean $late_mean]
-  puts [format "arrival: %s at %d registers, early %.3f ns, late %.3f ns" $name $count $early_mean $late_mean]
+  set mean [expr {($early_sum + $late_sum) / 2.0 / $count}]
+  set nearest ""
+  foreach entry [lsort -index 0 $arrivals] {
+    set off [expr {abs(([lindex $entry 1] + [lindex $entry 2]) / 2.0 - $mean)}]
+    if {$nearest eq "" || $off < $nearest_off} {
+      set nearest $entry
+      set nearest_off $off
+    }
+  }
+  lassign $nearest reference early late
+  puts $output [format "%s,%d,%.6f,%.6f" $name $count $early $late]
+  puts [format "arrival: %s at %d registers, mean latency %.3f ns; nearest %s, early %.3f ns, late %.3f ns" \
+    $name $count $mean $reference $early $late]
 }
 close $output

@@ -165,9 +165,10 @@ def rewrite_delays(lines, lookups):
 def arrival_table(level, mode, arrivals, used, corners):
     """The Tcl block with the measured arrivals and the corner selection."""
     lines = ["# Clock arrival",
-             "# Port budgets count from the mean arrival of each clock at its registers in the routed block, late for",
-             "# the maximum delays and early for the minimum ones. The table holds those means in ns at each corner,",
-             "# under the derates of the common file. Two virtual copies of the clock carry them as source latency.",
+             "# Port budgets count from the arrival of each clock at the register nearest its mean latency in the",
+             "# routed block, late for the maximum delays and early for the minimum ones. The table holds those arrivals",
+             "# in ns at each corner, under the derates of the common file. Two virtual copies of the clock carry them",
+             "# as source latency.",
              "set clock_arrival {"]
     for corner in corners:
         measured = arrivals[(level, mode, corner)]
