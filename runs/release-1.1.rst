@@ -48,15 +48,20 @@ on its bad input passed.
 ``make handoff handoff-checks`` built the 33 views and passed the abstract
 checks, the top's pins against release 1.0 (every pin at its released
 place) and the timing models, but ``check-netlists`` failed two of its 20
-read-backs::
+read-backs: in shift mode the hand-off SDC, counting from each clock's mean
+arrival, gave port slacks 10.2 to 11 ps from the flow's at typ and fast
+(tolerance 10 ps), because the mean falls between the core's and the lanes'
+trees and the flow's constraints count from the register nearest it. A first
+change, counting from the register nearest the late mean (``b03f025``), gave
+up to 18 ps at slow and typ and was taken back (``3206463``). Counting from
+the register whose latency, midway between early and late, lies nearest the
+mean (``209504b``), the hand-off was built again in the same clean clone with that
+script, and every check passed::
 
-   netlists lualaba_vrs shift typ port slacks: 714 slacks compared, largest difference +0.0110 ns (setup at ...), tolerance 0.01 ns
-   netlists: FAIL, 2 of 20 read-backs with problems
+   netlists: PASS, 20 read-backs with every endpoint constrained and the port slacks of the flow
 
-The first try, at ``96e2ae6``, failed in shift mode at typ and fast by 10.2
-to 11 ps. A second try, which counted the hand-off budgets from the register
-nearest the mean (``b03f025``), failed at slow and typ by up to 18 ps and was
-taken back (``3206463``). The miss stays listed in the README.
+with the largest difference at 1.6 ps. ``make handoff-checks-bad`` then
+showed each check failing on its bad input.
 
 =============================  ===================  ====================
 Figure                         vrs_slice            lualaba_vrs

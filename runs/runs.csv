@@ -88,3 +88,4 @@ release-1.1 (--record; SIGNOFF PASS lualaba_vrs: 30 passed),2026-12-23,96e2ae6,l
 release-1.1 (--release; SIGNOFF PASS vrs_slice: 30 passed),2026-12-23,96e2ae6,vrs_slice,signoff,0.372,,0.097,,0,273470,20166
 release-1.1 (--release; SIGNOFF PASS lualaba_vrs: 31 passed),2026-12-23,96e2ae6,lualaba_vrs,signoff,0.520,,0.131,,0,1132730,56265
 release-1.1 (flat timing; func slow setup +0.258 ns; hold +0.086 ns at fast in both modes),2026-12-23,96e2ae6,lualaba_vrs,flat,0.258,,0.086,,,,
+release-1.1 (hand-off checks in the clean clone with 209504b's arrival script; 20 read-backs within 1.6 ps; every bad case rejected),2026-12-23,209504b,lualaba_vrs,handoff,,,,,,,
