@@ -24,7 +24,9 @@ the last flow change (``96e2ae6``, registers brought back beside their gates)
 moved the wire length by 6%. ``make signoff`` stops there, so its own checks
 were run on their own. A ``--release --record`` run is refused ("CI and
 releases compare figures with the record; write it in a run of your own"),
-so the record was written in a run of its own, and the release runs followed:
+so the record was written in a run of its own, and the release runs followed
+(the ``--release`` run of the top started while the ``--record`` run was
+ending, and read the record that it wrote):
 
    SIGNOFF PASS lualaba_vrs: 30 passed; not applicable: frozen, rebuilt, faults, record   (the --record run)
    SIGNOFF PASS vrs_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults       (--release)
@@ -55,8 +57,9 @@ trees and the flow's constraints count from the register nearest it. A first
 change, counting from the register nearest the late mean (``b03f025``), gave
 up to 18 ps at slow and typ and was taken back (``3206463``). Counting from
 the register whose latency, midway between early and late, lies nearest the
-mean (``209504b``), the hand-off was built again in the same clean clone with that
-script, and every check passed::
+mean (``209504b``), the hand-off was built again in the same clean clone with
+that commit's ``scripts/clock_arrival.tcl`` copied in (the rest of the clone
+unchanged), and every check passed::
 
    netlists: PASS, 20 read-backs with every endpoint constrained and the port slacks of the flow
 
@@ -79,3 +82,21 @@ Mutants, all and control       90%, 85%             90%, 85%
 The top's power by kind (``make power-breakdown`` on the sign-off report,
 totals within 0.00%): sequential 34.06 mW, clock tree 12.33 mW,
 combinational 6.91 mW, the four slices 110.96 mW.
+
+Check lines of the top's release run::
+
+   PASS  lock         3 of 3      PASS  slack        48 of 48    PASS  gatesim      24 of 24
+   PASS  design       14 of 14    PASS  corners      12 of 12    PASS  power        7 of 7
+   PASS  size         2 of 2      PASS  bench        20 of 20    PASS  routing      6 of 6
+   PASS  structure    7 of 7      PASS  coverage     3 of 3      PASS  ir           2 of 2
+   PASS  placement    3 of 3      PASS  clocks       22 of 22    PASS  rtl          7 of 7
+   PASS  antenna      1 of 1      PASS  constrained  19 of 19    PASS  mutants      2 of 2
+   PASS  grid         7 of 7      PASS  exceptions   3 of 3      PASS  lvs          10 of 10
+   PASS  crossings    11 of 11    PASS  sdc          27 of 27    PASS  drc          3 of 3
+   PASS  equiv        6 of 6      PASS  macros       7 of 7      PASS  levels       1 of 1
+   PASS  parasitics   3 of 3      PASS  electrical   19 of 19    PASS  goals        5 of 5
+   PASS  record       17 of 17    N/A   rebuilt, frozen, faults
+
+Not run in this record: CI on the release commit (``.ci/run`` passed all 23
+steps by hand on ``924af43``, an earlier commit of this work), and a second
+clean ``make signoff`` after the record was written.

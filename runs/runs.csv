@@ -89,3 +89,16 @@ release-1.1 (--release; SIGNOFF PASS vrs_slice: 30 passed),2026-12-23,96e2ae6,vr
 release-1.1 (--release; SIGNOFF PASS lualaba_vrs: 31 passed),2026-12-23,96e2ae6,lualaba_vrs,signoff,0.520,,0.131,,0,1132730,56265
 release-1.1 (flat timing; func slow setup +0.258 ns; hold +0.086 ns at fast in both modes),2026-12-23,96e2ae6,lualaba_vrs,flat,0.258,,0.086,,,,
 release-1.1 (hand-off checks in the clean clone with 209504b's arrival script; 20 read-backs within 1.6 ps; every bad case rejected),2026-12-23,209504b,lualaba_vrs,handoff,,,,,,,
+release-1.1-closure (sign-off --only clocks on the layout of 520f804; slew 357.44 ps at scan_lockup_6_28/GATE_N; 24 pins over),2026-12-23,8fb8fc0,lualaba_vrs,clocks,,,,,,,
+release-1.1-closure (layout with the ECO stage; shift ECO 1290 cells at margin 0.1 after a 2694-cell trial at 0.15),2026-12-23,84595b7,lualaba_vrs,final,0.537,0.000,0.144,,0,,
+release-1.1-closure (sign-off --only clocks and slack; slack passed; one clock pin at 150.23 ps),2026-12-23,84595b7,lualaba_vrs,clocks,0.528,,0.133,,,,
+release-1.1-closure (sign-off of the top; FAIL electrical: u_unpack.u_group_gate GCLK fanout 11),2026-12-23,84595b7,lualaba_vrs,signoff,0.475,,0.133,,0,1154500,
+release-1.1-closure (project checks on the layout of b29ccef; Gray bus lane 2 spread 0.932 ns FAIL),2026-12-23,b29ccef,lualaba_vrs,gray,,,,,,,
+release-1.1-closure (sign-off of the layout with 20 small Gray delay cells; stopped by hand when the cells were changed),2026-12-23,07b4341,lualaba_vrs,signoff,,,,,,,
+release-1.1-closure (sign-off with held Gray cells; SIGNOFF PASS lualaba_vrs: 31 passed),2026-12-23,07b4341,lualaba_vrs,signoff,0.612,,0.132,,0,1138200,
+release-1.1-closure (pins held; clock report lane 3 insertion 2.887 ns FAIL; lane mux move 2.773 ns; stray-register fix 1.870 ns),2026-12-23,02495b9,lualaba_vrs,clocks,,,,,,,
+release-1.1-closure (equivalence trials of the top against release 1.0; differences without the clear-edge setting; no answer with it after 722 to 1830 s),2026-12-23,4d23806,lualaba_vrs,equiv,,,,,,,
+release-1.1-closure (clean make signoff of 07b4341 and of 02495b9; both stopped by hand before the top's sign-off when a check failed in the working checkout),2026-12-23,02495b9,lualaba_vrs,signoff,,,,,,,
+release-1.1 (.ci/run by hand in a clean clone with an empty HOME; 23 passed 0 failed; 41 minutes),2026-12-23,924af43,lualaba_vrs,ci,,,,,,,
+release-1.1 (hand-off checks in the clean clone; check-netlists FAIL in shift at typ and fast by 10.2 to 11 ps),2026-12-23,96e2ae6,lualaba_vrs,handoff,,,,,,,
+release-1.1 (hand-off checks with the nearest-late-arrival script; check-netlists FAIL up to 18 ps at slow and typ),2026-12-23,b03f025,lualaba_vrs,handoff,,,,,,,

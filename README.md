@@ -133,12 +133,15 @@ every pin). Known weaknesses:
   the bench does not read back; and the scheduler's redundant `flushing` term
   of release 1.0. A bench for the next release should read back and clear
   each lane's error counter;
-- the top's repair cells: 7,543 `rebuffer` cells against 4,711 in release
-  1.0, their classes by net not sorted out in full (most drive the lanes',
-  the weight unit's and the normalizer's logic); hold cells 2,109 against
-  2,752;
-- sign-off and the flow's extraction differ by up to 0.07 ns on hold, so the
-  ECO keeps margins of 0.1 ns (shift) and 0.05 ns (functional);
+- the top's repair cells: 7,711 `rebuffer` cells against 4,711 in release
+  1.0, their classes by net not sorted out (counted by name in the routed
+  DEF of run `release-1.1`); hold cells 1,836 against 2,752;
+- the ECO repairs hold to margins of 0.1 ns (shift) and 0.05 ns (functional)
+  over the flow's own extraction; how far that extraction and sign-off's
+  differ on hold was not measured on one layout, so the margins are not
+  derived;
+- `flow/layout/cts.tcl` walks each clock gate's loads in three loops of the
+  same shape, left as they are in the released flow;
 - the routed top in its own netlist proof is checked from a reset of every
   domain, not from any power-up;
 - a gate's lead over its registers reaches 1.455 ns at slow (0.363 ns at
