@@ -98,7 +98,7 @@ release-1.1-closure (sign-off of the layout with 20 small Gray delay cells; stop
 release-1.1-closure (sign-off with held Gray cells; SIGNOFF PASS lualaba_vrs: 31 passed),2026-12-23,07b4341,lualaba_vrs,signoff,0.612,,0.132,,0,1138200,
 release-1.1-closure (pins held; clock report lane 3 insertion 2.887 ns FAIL; lane mux move 2.773 ns; stray-register fix 1.870 ns),2026-12-23,02495b9,lualaba_vrs,clocks,,,,,,,
 release-1.1-closure (equivalence trials of the top against release 1.0; differences without the clear-edge setting; no answer with it after 722 to 1830 s),2026-12-23,4d23806,lualaba_vrs,equiv,,,,,,,
-release-1.1-closure (clean make signoff of 07b4341 and of 02495b9; both stopped by hand before the top's sign-off when a check failed in the working checkout),2026-12-23,02495b9,lualaba_vrs,signoff,,,,,,,
+release-1.1-closure (clean make signoff of 924af43, 07b4341 and 02495b9; each stopped by hand when a check failed in the working checkout (Gray spread, pin places, lane 3 insertion)),2026-12-23,02495b9,lualaba_vrs,signoff,,,,,,,
 release-1.1 (.ci/run by hand in a clean clone with an empty HOME; 23 passed 0 failed; 41 minutes),2026-12-23,924af43,lualaba_vrs,ci,,,,,,,
 release-1.1 (hand-off checks in the clean clone; check-netlists FAIL in shift at typ and fast by 10.2 to 11 ps),2026-12-23,96e2ae6,lualaba_vrs,handoff,,,,,,,
 release-1.1 (hand-off checks with the nearest-late-arrival script; check-netlists FAIL up to 18 ps at slow and typ),2026-12-23,b03f025,lualaba_vrs,handoff,,,,,,,
