@@ -109,8 +109,8 @@ set antenna_ratio_margin 30
 set antenna_blocks [list $slice_master]
 
 # routed timing ECO
-# Hold on the routed layout is repaired to these margins over the flow's extraction, which sign-off's per-corner
-# extraction reads differently by a few tens of ps. Shift paths have not been repaired since placement, and their
+# Hold on the routed layout is repaired to these margins over the flow's extraction, which is not sign-off's; how far
+# the two differ on hold was not measured on one layout. Shift paths have not been repaired since placement, and their
 # port paths into the lane trees missed by up to 0.062 ns on the routed layout; a margin of 0.15 ns there took
 # 2,694 buffers, most on scan links that toggle in functional mode too.
 set eco_hold_margin 0.05
