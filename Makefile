@@ -325,6 +325,29 @@ flat-timing-bad: tests/cases/flat_timing_bad/make_fast_clock_sdc.py
 
 # Power of the top by unit and kind, and the trial power of a netlist before placement
 
+# Repair cells of the routed top (rebuffer, hold, antenna) by the class of the net each serves, and the trees
+# with the most of them. The band widths are those of the floorplan (README, RTL freeze).
+.PHONY: repair-cells repair-cells-bad
+REPAIR_DIR := build/checks/repair_cells
+REPAIR_ARGS := --lef build/vrs_slice/layout/vrs_slice.lef --west 496.7 --north 191.3 --east 121.7
+
+repair-cells:
+	@mkdir -p $(REPAIR_DIR)
+	python3 scripts/repair_cells.py build/lualaba_vrs/layout/final.def $(REPAIR_ARGS) | tee $(REPAIR_DIR)/repair_cells.txt
+
+# The report must fail on a DEF in which a rebuffer cell's input is on no net
+repair-cells-bad: tests/cases/repair_cells_bad/drop_input.py
+	@mkdir -p $(REPAIR_DIR)
+	@python3 $< build/lualaba_vrs/layout/final.def $(REPAIR_DIR)/bad.def
+	@if python3 scripts/repair_cells.py $(REPAIR_DIR)/bad.def $(REPAIR_ARGS) > $(REPAIR_DIR)/bad.log 2>&1; then \
+	  cat $(REPAIR_DIR)/bad.log; echo "repair-cells-bad: the report passed a rebuffer cell without an input"; exit 1; \
+	elif grep -q "^repair cells: FAIL, repair cell rebuffer[0-9]* has no net on its input A" $(REPAIR_DIR)/bad.log; then \
+	  grep "FAIL" $(REPAIR_DIR)/bad.log; \
+	  echo "repair-cells-bad: the report rejected the rebuffer cell without an input, as it must"; \
+	else \
+	  cat $(REPAIR_DIR)/bad.log; echo "repair-cells-bad: the report failed, but not on the lost input"; exit 1; \
+	fi
+
 .PHONY: power-breakdown power-breakdown-bad power-trial power-calibration clock-gates clock-gates-bad
 
 POWER_DIR ?= build/power

@@ -116,6 +116,10 @@ step trace-release-bad make trace-release-bad
 step checks make checks
 step checks-bad make checks-bad
 
+# Repair cells of the routed top by net class, and the report failing on a cell without an input
+step repair-cells make repair-cells
+step repair-cells-bad make repair-cells-bad
+
 # Hand-off views, their checks as a user takes them, and the checks' bad cases
 step handoff make handoff
 step handoff-checks make handoff-checks

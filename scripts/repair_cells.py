@@ -1,0 +1,318 @@
+#!/usr/bin/env python3
+"""Repair cells of a routed layout, by the class of the net that each one serves.
+
+Reads one DEF (cells, places, connections) and the LEF of each hardened block placed in it, for the
+direction of the block's pins. A repair cell is one that the layout tools added by name: rebuffer*
+(timing and electrical repair), fanout* (fanout repair), hold* (hold repair) and antenna_diode* (antenna
+repair). For each
+rebuffer, fanout or hold cell the net it serves is followed back through other repair cells to its first
+driver, and forward to its last sinks. The classes, the first that fits:
+
+  wide net       more than --wide last sinks (resets, scan enable, selects: fanout trees)
+  scan link      every last sink is a scan data pin (SCD)
+  scan enable    every last sink is a scan enable pin (SCE)
+  bundle         the sinks reach two or more hardened blocks (the slices)
+  block edge     the driver or a sink is a pin of one hardened block
+  port           the driver or a sink is a port of the level
+  band crossing  the driver and a sink lie in different bands of the floorplan (west, north, east)
+  between units  the driver's unit differs from a sink's
+  in one unit    driver and sinks in one unit
+
+An antenna diode is classed by the net that it sits on, with the same rules from that net.
+The figures are counts and the span, the driver to its farthest last sink, in um. The trees with the
+most repair cells are listed by their first net.
+It fails where a section is missing, where a repair cell has no net on a pin, or where a net has no driver.
+"""
+
+import argparse
+import collections
+import re
+import sys
+
+# Output pins of the kit's cells that the tools insert or that drive nets
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "Z", "ZN", "SO", "L_HI", "L_LO"}
+BUFFER_PREFIXES = ("rebuffer", "fanout", "hold")
+
+
+def fail(text):
+    print(f"repair cells: FAIL, {text}")
+    sys.exit(1)
+
+
+def read_lef_directions(paths):
+    """Pin directions of each macro in the given LEF files."""
+    directions = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    directions.setdefault(macro, {})
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1].rstrip(";")
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return directions
+
+
+def read_def(path):
+    """Cells with master and place, and each net's connections, from one DEF."""
+    cells = {}
+    nets = {}
+    die = None
+    section = None
+    pending = ""
+    with open(path) as def_file:
+        for line in def_file:
+            stripped = line.strip()
+            if stripped.startswith("DIEAREA"):
+                numbers = [int(n) for n in re.findall(r"-?\d+", stripped)]
+                die = numbers
+            elif stripped.startswith("COMPONENTS "):
+                section = "components"
+            elif stripped.startswith("END COMPONENTS"):
+                section = None
+            elif stripped.startswith("NETS "):
+                section = "nets"
+            elif stripped.startswith("END NETS"):
+                section = None
+                pending = ""
+            elif section == "components" and stripped.startswith("- "):
+                words = stripped.split()
+                place = re.search(r"\b(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", stripped)
+                cells[words[1]] = (words[2], (int(place.group(1)), int(place.group(2))) if place else None)
+            elif section == "nets":
+                # Connections run from '- name' up to the first '+' or ';'
+                if stripped.startswith("- "):
+                    pending = stripped
+                elif pending:
+                    pending += " " + stripped
+                if pending and ("+" in pending or pending.endswith(";")):
+                    head = re.split(r"\s\+\s|\s\+$|;", pending, maxsplit=1)[0]
+                    name = head.split()[1]
+                    nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                    pending = ""
+    if die is None or not cells or not nets:
+        fail(f"{path} has no DIEAREA, COMPONENTS or NETS section")
+    return die, cells, nets
+
+
+def unit_of(name):
+    """The unit of a cell: the first level of its name, with a generate scope kept whole."""
+    if name.startswith("g_lane"):
+        return ".".join(name.split(".")[:2])
+    return name.split(".")[0] if "." in name else "top"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block placed in the DEF")
+    parser.add_argument("--west", type=float, required=True, help="west band width, um")
+    parser.add_argument("--north", type=float, required=True, help="north band height, um")
+    parser.add_argument("--east", type=float, required=True, help="east band width, um")
+    parser.add_argument("--wide", type=int, default=64, help="last sinks above which a net is a wide net")
+    parser.add_argument("--list", type=int, default=12, help="trees to list, with the most repair cells")
+    args = parser.parse_args()
+
+    block_pins = read_lef_directions(args.lef)
+    die, cells, nets = read_def(args.def_file)
+    dbu = 1000.0
+    die_x, die_y = die[2] / dbu, die[3] / dbu
+
+    def band(place):
+        x, y = place[0] / dbu, place[1] / dbu
+        if x < args.west:
+            return "west"
+        if x > die_x - args.east:
+            return "east"
+        if y > die_y - args.north:
+            return "north"
+        return "middle"
+
+    # Driver and sinks of each net; pins of cells on nets
+    driver = {}
+    sinks = collections.defaultdict(list)
+    pin_net = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                # A port drives the net when it is an input, and is a sink otherwise; the name tells nothing, so
+                # a net with no other driver takes the port as its driver
+                sinks[net].append(("PIN", pin))
+                continue
+            pin_net[(inst, pin)] = net
+            master = cells.get(inst, ("?", None))[0]
+            if master in block_pins:
+                is_output = block_pins[master].get(pin) == "OUTPUT"
+            else:
+                is_output = pin in OUTPUT_PINS
+            if is_output:
+                driver[net] = (inst, pin)
+            else:
+                sinks[net].append((inst, pin))
+        if net not in driver:
+            ports = [s for s in sinks[net] if s[0] == "PIN"]
+            if ports:
+                driver[net] = ports[0]
+                sinks[net].remove(ports[0])
+
+    def is_repair(inst):
+        return inst.startswith(BUFFER_PREFIXES)
+
+    def input_net(inst):
+        net = pin_net.get((inst, "A"))
+        if net is None:
+            fail(f"repair cell {inst} has no net on its input A")
+        return net
+
+    def output_net(inst):
+        for pin in ("X", "Y"):
+            if (inst, pin) in pin_net:
+                return pin_net[(inst, pin)]
+        fail(f"repair cell {inst} has no net on its output")
+
+    def first_driver(net):
+        seen = set()
+        while True:
+            if net not in driver:
+                fail(f"net {net} has no driver")
+            inst, pin = driver[net]
+            if inst == "PIN" or not is_repair(inst) or net in seen:
+                return inst, pin
+            seen.add(net)
+            net = input_net(inst)
+
+    def last_sinks(net):
+        result = []
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in sinks[current]:
+                if inst != "PIN" and is_repair(inst):
+                    stack.append(output_net(inst))
+                elif inst != "PIN" and inst.startswith("antenna_diode"):
+                    continue
+                else:
+                    result.append((inst, pin))
+        return result
+
+    def place_of(inst):
+        if inst == "PIN":
+            return None
+        return cells[inst][1]
+
+    def root_of(net):
+        # The driver's net, so that every cell of one tree gets the same class
+        seen = set()
+        while driver[net][0] != "PIN" and is_repair(driver[net][0]) and net not in seen:
+            seen.add(net)
+            net = input_net(driver[net][0])
+        return net
+
+    tree_class = {}
+
+    def classify(net):
+        root = root_of(net)
+        if root not in tree_class:
+            tree_class[root] = classify_tree(root)
+        return root, tree_class[root]
+
+    def classify_tree(root):
+        source = first_driver(root)
+        ends = last_sinks(root)
+        if not ends:
+            return "no sink", 0.0, 0
+        source_place = place_of(source[0])
+        span = 0.0
+        if source_place:
+            for inst, _ in ends:
+                place = place_of(inst)
+                if place:
+                    span = max(span, (abs(place[0] - source_place[0]) + abs(place[1] - source_place[1])) / dbu)
+        sink_pins = {pin for _, pin in ends}
+        if len(ends) > args.wide:
+            return "wide net", span, len(ends)
+        blocks = {inst for inst, _ in ends + [source] if inst != "PIN" and cells[inst][0] in block_pins}
+        sink_blocks = {inst for inst, _ in ends if inst != "PIN" and cells[inst][0] in block_pins}
+        if sink_pins == {"SCD"}:
+            return "scan link", span, len(ends)
+        if sink_pins == {"SCE"}:
+            return "scan enable", span, len(ends)
+        if len(sink_blocks) >= 2:
+            return "bundle", span, len(ends)
+        if blocks:
+            return "block edge", span, len(ends)
+        if source[0] == "PIN" or any(inst == "PIN" for inst, _ in ends):
+            return "port", span, len(ends)
+        source_band = band(source_place)
+        if any(place_of(inst) and band(place_of(inst)) != source_band for inst, _ in ends):
+            return "band crossing", span, len(ends)
+        if any(unit_of(inst) != unit_of(source[0]) for inst, _ in ends):
+            return "between units", span, len(ends)
+        return "in one unit", span, len(ends)
+
+    counts = collections.defaultdict(lambda: collections.Counter())
+    spans = collections.defaultdict(list)
+    kinds = ("rebuffer", "fanout", "hold", "antenna_diode")
+    total = collections.Counter()
+    trees = collections.defaultdict(collections.Counter)
+    for inst, (master, _) in cells.items():
+        kind = next((k for k in kinds if inst.startswith(k)), None)
+        if kind is None:
+            continue
+        total[kind] += 1
+        if kind == "antenna_diode":
+            net = pin_net.get((inst, "A"))
+            if net is None:
+                fail(f"antenna diode {inst} sits on no net")
+        else:
+            net = input_net(inst)
+        root, (cls, span, fanout) = classify(net)
+        trees[root][kind] += 1
+        counts[kind][cls] += 1
+        spans[(kind, cls)].append(span)
+    if not total:
+        fail(f"{args.def_file} holds no repair cell")
+
+    classes = ["wide net", "scan link", "scan enable", "bundle", "block edge", "port", "band crossing", "between units",
+               "in one unit", "no sink"]
+    print(f"Repair cells of {args.def_file}, by the class of the net that each serves")
+    print()
+    header = f"{'Class':14} " + " ".join(f"{k:>14}" for k in kinds) + "   span median / max (um), buffers"
+    print(header)
+    print("-" * len(header))
+    for cls in classes:
+        row = [counts[k][cls] for k in kinds]
+        if not any(row):
+            continue
+        both = sorted(spans[("rebuffer", cls)] + spans[("fanout", cls)] + spans[("hold", cls)])
+        span_text = f"{both[len(both) // 2]:.0f} / {both[-1]:.0f}" if both else "-"
+        print(f"{cls:14} " + " ".join(f"{n:>14}" for n in row) + f"   {span_text}")
+    print(f"{'total':14} " + " ".join(f"{total[k]:>14}" for k in kinds))
+    for kind in kinds:
+        if sum(counts[kind].values()) != total[kind]:
+            fail(f"{kind}: {sum(counts[kind].values())} classed of {total[kind]}")
+    print()
+    print(f"Trees with the most repair cells: first net, its driver, class, last sinks, span (um), cells by kind")
+    for root, kinds_of in sorted(trees.items(), key=lambda item: -sum(item[1].values()))[:args.list]:
+        cls, span, fanout = tree_class[root]
+        source = first_driver(root)
+        cells_text = ", ".join(f"{kinds_of[k]} {k}" for k in kinds if kinds_of[k])
+        print(f"  {root} from {source[0]}/{source[1]}: {cls}, {fanout} sinks, {span:.0f} um; {cells_text}")
+    print()
+    print("repair cells: every repair cell classed")
+
+
+if __name__ == "__main__":
+    main()
