@@ -100,3 +100,76 @@ Check lines of the top's release run::
 Not run in this record: CI on the release commit (``.ci/run`` passed all 23
 steps by hand on ``924af43``, an earlier commit of this work), and a second
 clean ``make signoff`` after the record was written.
+
+Clean run of the release commit (run ``release-1.1-final``)
+------------------------------------------------------------
+
+On 2026-12-23 the release was run again from a clean clone of commit
+``580f4a1``, the commit after the record above, on a machine whose cache
+folder was empty, with ``build/`` linked to an empty folder and
+``tb/pending`` empty::
+
+   make signoff                                                                    (34 minutes)
+   signoff run signoff/vrs_slice.toml --release --out build/signoff_release/vrs_slice
+   signoff run signoff/lualaba_vrs.toml --release --out build/signoff_release/lualaba_vrs
+   make handoff handoff-checks handoff-checks-bad                                  (beside the release runs, 11 minutes)
+
+``make signoff`` built synthesis, both layouts to GDS and their views, signed
+off each level against the record of ``runs/signoff.csv`` and ran the own
+checks, equivalence and their bad cases; it ended without an error::
+
+   SIGNOFF PASS vrs_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lualaba_vrs: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's ``record`` check passed 17 of 17 items, so the figures of the
+record run repeat from a clean clone. The release runs::
+
+   SIGNOFF PASS vrs_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults       (--release)
+   SIGNOFF PASS lualaba_vrs: 31 passed; not applicable: frozen, rebuilt, faults             (--release)
+
+Every sign-off figure equals the table above (top: power 164.26 mW, cell
+area 1.1327e6 um2, wire length 3.44e6 um, setup +0.52041 ns, hold
++0.13088 ns, 478 excepted endpoints; slice: 27.741 mW, setup +0.37232 ns,
+hold +0.097137 ns). The own checks gave the same tables as before: flat
+timing func slow setup +0.258 ns, hold +0.086 ns at fast in both modes,
+gating +0.419 / +0.311 ns, 0 driver pins with loads but without parasitics;
+clock trees 3.330 ns insertion and 0.457 ns skew over the block, lanes 1.611
+to 1.870 ns, gate leads 0.363 to 1.455 ns at slow; Gray buses worst 1.880 ns,
+spread 0.198 ns; both final netlists equal to their RTL (slice 4 s, top 75
+s). The hand-off checks passed (``netlists: PASS, 20 read-backs``, largest
+difference 1.6 ps) and each bad case failed as it must. The routed top holds
+7,711 ``rebuffer``, 1,836 ``hold`` and 1,192 antenna diode cells, as before.
+
+The slice's timing views were read for the trap of several corners loaded in
+one session: each view is written in a session of its own, and the largest
+clock-to-output of the fast view is 2.735 ns against 6.906 ns in the slow one
+(0.363 against 0.916 ns for the smallest); ``check-models`` requires every
+clock-to-output to fall from the slow view to the fast one.
+
+Repair cells by the net they serve (``make repair-cells`` on this run's
+routed top, ``scripts/repair_cells.py``; a tree of repair buffers counts as
+one net, from its first driver to its last sinks)::
+
+   Class            rebuffer  fanout   hold  antenna diode
+   wide net             4834     287      0      4     (more than 64 last sinks)
+   scan link              16       0      7      0
+   bundle                 18       4      0      7     (sinks in two or more slices)
+   block edge             72       0    315   1173     (a slice pin is the driver or a sink)
+   port                    0       0     83      0
+   band crossing         562     181     21      0
+   between units         460     133    593      0
+   in one unit          1749     402    817      0
+   no sink                 0       0      0      8
+   total                7711    1007   1836   1192
+
+The wide nets are fanout trees: ``scan_en`` (11,390 sinks; 2,201 rebuffer
+and 32 fanout cells), the core reset after its test-mode bypass mux (8,216
+sinks over 4.6 mm; 1,424 and 163), one tie-high net (2,318 sinks; 394
+rebuffers: a constant buffered as a tree) and enables and valid bits of the
+weight unit, the unpacker and the normalizer. The eight antenna diodes with
+no sink sit on eight tie cells named after the slices that drive nothing
+else. Neither finding was changed in this release; both are listed in the
+README.
+
+Not run in this record: ``.ci/run`` by hand on ``580f4a1``; the CI run made
+when that commit landed passed in 1,529 s.

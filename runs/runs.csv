@@ -102,3 +102,9 @@ release-1.1-closure (clean make signoff of 924af43, 07b4341 and 02495b9; each st
 release-1.1 (.ci/run by hand in a clean clone with an empty HOME; 23 passed 0 failed; 41 minutes),2026-12-23,924af43,lualaba_vrs,ci,,,,,,,
 release-1.1 (hand-off checks in the clean clone; check-netlists FAIL in shift at typ and fast by 10.2 to 11 ps),2026-12-23,96e2ae6,lualaba_vrs,handoff,,,,,,,
 release-1.1 (hand-off checks with the nearest-late-arrival script; check-netlists FAIL up to 18 ps at slow and typ),2026-12-23,b03f025,lualaba_vrs,handoff,,,,,,,
+release-1.1-final (make signoff in a clean clone; SIGNOFF PASS vrs_slice: 30 passed),2026-12-23,580f4a1,vrs_slice,signoff,0.372,,0.097,,0,273470,20166
+release-1.1-final (make signoff in a clean clone; SIGNOFF PASS lualaba_vrs: 31 passed),2026-12-23,580f4a1,lualaba_vrs,signoff,0.520,,0.131,,0,1132730,56265
+release-1.1-final (--release; SIGNOFF PASS vrs_slice: 30 passed),2026-12-23,580f4a1,vrs_slice,signoff,0.372,,0.097,,0,273470,20166
+release-1.1-final (--release; SIGNOFF PASS lualaba_vrs: 31 passed),2026-12-23,580f4a1,lualaba_vrs,signoff,0.520,,0.131,,0,1132730,56265
+release-1.1-final (flat timing; func slow setup +0.258 ns; hold +0.086 ns at fast in both modes),2026-12-23,580f4a1,lualaba_vrs,flat,0.258,,0.086,,,,
+release-1.1-final (hand-off checks; 20 read-backs within 1.6 ps; every bad case rejected),2026-12-23,580f4a1,lualaba_vrs,handoff,,,,,,,

@@ -21,19 +21,18 @@ and the placed levels are `doc/images/vrs_slice_place.png` and
 
 **Status: release 1.1, clock gating throughout the top, is signed off at
 both levels (tag `v1.1`); release 1.0 stays tagged `v1.0`.** One `make
-signoff` from a clean clone of commit `96e2ae6` (run `release-1.1`) gave
-`SIGNOFF PASS vrs_slice: 30 passed` and, for the top, `SIGNOFF FAIL
-lualaba_vrs: 30 passed; failed: record`: every check passed but the
-comparison with the recorded figures, because the last flow change moved the
-top's wire length by 6% (3.44 against 3.24 m) and its excepted endpoints
-from 482 to 478. The record was then written in a run of its own (`SIGNOFF
-PASS lualaba_vrs: 30 passed`, record not applicable), and both levels passed
-the release bars: `SIGNOFF PASS vrs_slice: 30 passed` and `SIGNOFF PASS
-lualaba_vrs: 31 passed` (`runs/release-1.1.rst`). The figures below come
-from those runs. The hand-off checks passed after a change to how the hand-off SDCs count
-their budgets (commit `209504b`, see *What is closed and what is open*).
-`.ci/run`, run by hand in a clean clone of `924af43` with an empty
-HOME, passed all 23 steps; it was not run on the release commit.
+signoff` from a clean clone of commit `580f4a1`, with `build/` empty (run
+`release-1.1-final`, 34 minutes), gave `SIGNOFF PASS vrs_slice: 30 passed`
+and `SIGNOFF PASS lualaba_vrs: 31 passed`, the top's comparison with the
+recorded figures included, and every own check passed. Both levels then
+passed the release bars (`signoff run --release`: `SIGNOFF PASS vrs_slice:
+30 passed`, `SIGNOFF PASS lualaba_vrs: 31 passed`), and `make handoff
+handoff-checks handoff-checks-bad` passed (`runs/release-1.1.rst`). Every
+figure of that run equals those of run `release-1.1` (commit `96e2ae6`), the
+first clean run of this release, whose `make signoff` failed the top on the
+record alone (the last flow change had moved the wire length by 6%) and
+whose record was then written in a run of its own. The CI run made when
+`580f4a1` landed passed.
 
 Release 1.1 gates the top's register groups (181 gates in the RTL, 193 in
 the layout with the copies; 6,737 of the top's 11,193 flip-flops behind
@@ -60,14 +59,15 @@ two equal.
 
 Release 1.1 figures come from run `release-1.1` (commit `96e2ae6`):
 sign-off, `make power-breakdown` on its report, and the project's flat
-timing and clock report of the same layouts.
+timing and clock report of the same layouts. Run `release-1.1-final`
+(commit `580f4a1`) gave the same figures.
 
 ## Targets and results
 
 The runs are recorded in `runs/` (table `runs/runs.csv`), and sign-off
 figures are also in `runs/signoff.csv`. The project's own reports (flat
 timing, clock trees, Gray buses) read the same layouts, with parasitics
-extracted for each corner. Release 1.0's RTL last changed in `07a9794`, release 1.1's in `4d23806`. The figures are release 1.1's, from run `release-1.1` (commit `96e2ae6`); release 1.0's are in its tag and in `runs/release-1.0.rst`.
+extracted for each corner. Release 1.0's RTL last changed in `07a9794`, release 1.1's in `4d23806`. The figures are release 1.1's, from run `release-1.1` (commit `96e2ae6`), and run `release-1.1-final` (commit `580f4a1`) repeated each of them; release 1.0's are in its tag and in `runs/release-1.0.rst`.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
@@ -134,8 +134,20 @@ every pin). Known weaknesses:
   of release 1.0. A bench for the next release should read back and clear
   each lane's error counter;
 - the top's repair cells: 7,711 `rebuffer` cells against 4,711 in release
-  1.0, their classes by net not sorted out (counted by name in the routed
-  DEF of run `release-1.1`); hold cells 1,836 against 2,752;
+  1.0, and hold cells 1,836 against 2,752 (routed DEF of runs `release-1.1`
+  and `release-1.1-final`), with 1,007 `fanout` cells. By the net each
+  serves (`make repair-cells`, run `release-1.1-final`), 4,834 rebuffers are
+  in fanout trees of wide nets: `scan_en` (2,201), the core reset after its
+  test-mode bypass (1,424), one tie-high net of 2,318 sinks (394, a constant
+  buffered as a tree, which tie cells beside their loads would remove) and
+  enables and valid bits (815); 562 cross bands, 460 run between units,
+  1,749 inside one, 72 touch a slice pin, 18 feed two or more slices and 16
+  serve scan links. Of the hold cells, 315 are on nets at a slice's pins,
+  593 between units, 817 inside one, 83 at ports, 21 across bands and 7 on
+  scan links. None of these classes was changed in this release, and release
+  1.0's cells were not classed the same way;
+- eight tie cells named after the slices drive only an antenna diode each
+  (run `release-1.1-final`), left in the released layout;
 - the ECO repairs hold to margins of 0.1 ns (shift) and 0.05 ns (functional)
   over the flow's own extraction; how far that extraction and sign-off's
   differ on hold was not measured on one layout, so the margins are not
@@ -145,9 +157,16 @@ every pin). Known weaknesses:
 - the routed top in its own netlist proof is checked from a reset of every
   domain, not from any power-up;
 - a gate's lead over its registers reaches 1.455 ns at slow (0.363 ns at
-  least), where the plan asks about 0.3 ns; the gating checks pass with
-  +0.419 ns at slow, and the gates behind the largest leads were not sorted
-  out;
+  least; 0.150 to 0.525 ns at fast), where the plan asks about 0.3 ns; the
+  gating checks pass with +0.419 ns at slow. The lead follows the number of
+  leaf buffers that a gate drives, since the kit's clock gates come in one
+  drive strength (`sg13g2_slgcp_1`): median 0.42 ns at slow with two
+  buffers (23 gates), 0.70 ns with four (69), 0.81 ns with five (59) and
+  0.88 ns with eight (22); the worst, 1.455 ns, is the normalizer's skid
+  gate with eight buffers and 64 registers (the project's clock report's gate
+  table, run `release-1.1-final`). Judged by the gates that drive two
+  buffers now, a copy of each gate for every two leaf buffers should give
+  about 0.4 ns at slow; it was not tried;
 - the slice bench's run `clear` switches the slice's assertions off while it
   drives bundles into the post-reset clear;
 - the lossless periods of the specification's table beyond pitch 2 at
@@ -187,7 +206,7 @@ sign-off: only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, testbench, coverage and mutants at both levels, synthesis and layout of both levels to a routed GDS, the layout views, floorplan, slack and early checks, equivalence, the slice's proof and the top's port traces against release 1.0, the project's own checks with their bad cases, and the hand-off views with their checks |
+| `make ci` | the test command: lock, testbench, coverage and mutants at both levels, synthesis and layout of both levels to a routed GDS, the layout views, floorplan, slack and early checks, equivalence, the slice's proof and the top's port traces against release 1.0, the project's own checks with their bad cases, the repair-cell report, and the hand-off views with their checks |
 | `make synth` | synthesis of both levels |
 | `make layout` | floorplan to GDS of both levels, the slice first |
 | `make layout-views` | the top's abstract, and its timing models and parasitics for each corner in its layout folder |
@@ -196,6 +215,7 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make equiv` | equivalence of the final netlists with the RTL |
 | `make equiv-release` | the current RTL proved equal to release 1.0's at the ports of both levels; the slice's proof passes, the top's gives no answer within its budget (exit 2) (`equiv-release-bad` shows the proof failing on a patched slice) |
 | `make trace-release` | the top's ports in every bench run compared cycle by cycle with release 1.0's (`trace-release-bad` shows the comparison failing on a patched slice) |
+| `make repair-cells` | the routed top's rebuffer, hold and antenna cells by the class of the net each serves, and the trees with the most of them (`repair-cells-bad` shows it failing) |
 | `make power-breakdown` | the top's sign-off power by unit, kind and register group, held to the report's own totals (`power-breakdown-bad` shows it failing) |
 | `make power-trial` | trial power of a netlist before placement (`POWER_NETLIST`, the synthesized top by default), described in *Power estimates* |
 | `make clock-gates` | enable duty and flip-flops of every clock gate in the workload run (`clock-gates-bad` shows it failing) |
