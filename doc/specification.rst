@@ -977,8 +977,9 @@ the gate's lead ahead of its flip-flops' edge. Its required time after the
 launching edge is therefore the period, less the lead, the setup
 uncertainty, the gate's enable setup at the actual slew and 5% of the clock
 path that the gate and the enable's source do not share. At the slow corner
-that is 7.81 - 0.48 - 0.235 - 0.25 - 0.05 = 6.8 ns, with the lead of the
-routed top (0.38 to 0.48 ns) and about 1 ns of unshared clock path. Sign-off
+that is 7.81 - 0.65 - 0.235 - 0.25 - 0.05 = 6.6 ns, with the largest lead
+of the routed top (0.328 to 0.646 ns at slow) and about 1 ns of unshared
+clock path. Sign-off
 times the gating checks at every corner, and the project's flat timing
 report gives the worst gating setup and hold of each mode and corner.
 
@@ -990,8 +991,14 @@ cell comes in one size, and eight spread registers on it reached 186 ps of
 clock slew at the typical corner, against the limit of 150 ps. A leaf whose
 registers spread over more than 300 um (half perimeter) is split, because
 seven registers of one elastic buffer entry 800 um apart gave 150.2 ps. The
-gate cell drives eight loads, so a gate that needs more than eight leaves is
-copied in layout, each copy taking eight neighbouring leaves. A scan lockup
+gate's lead over its registers grows with the leaves it drives, since the
+gate cell comes in one drive strength: with up to eight leaves a gate, the
+first routed top of this release had leads of 0.42 ns (median, slow corner)
+with two leaves, 0.70 ns with four and 0.88 ns with eight, and 1.455 ns at
+worst. A gate that needs more than two leaves is therefore copied in layout,
+each copy taking two neighbouring leaves; the routed top then has 486 gates
+and copies and leads of 0.328 to 0.646 ns at slow (median 0.45 ns) and
+0.138 to 0.245 ns at fast. A scan lockup
 latch takes the clock of the register that launches into it, so the layout
 stands it beside that register once placement has moved the registers. The
 scan chains keep each gate's registers together, which puts most scan links

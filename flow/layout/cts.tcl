@@ -40,7 +40,7 @@ proc sink_clusters {sinks size {span 0}} {
 }
 
 # Give each clock gate one level of leaf buffers of its own, and stand the gate amid its registers. A gate drives a
-# few registers itself: the gate cell comes in one size only, and eight spread registers on it reached 186 ps of
+# few close registers itself: the gate cell comes in one size only, and eight spread registers on it reached 186 ps of
 # slew at the typical corner against the limit of 150.
 # Left to the tree builder, a branch behind a gate came out three or four buffers deep, 0.6 to 0.9 ns at the slow
 # corner, and that much less time for the gate's enable. The trees are then built on the clock roots alone, which
@@ -48,8 +48,8 @@ proc sink_clusters {sinks size {span 0}} {
 set clock_roots {}
 if {$gate_leaf_buffer ne ""} {
 
-  # Copy a gate whose registers need more leaves than the fanout limit lets one gate drive. The gate cell comes in
-  # one size only, which drives eight loads. A copy takes neighbouring leaves, eight at most.
+  # Copy a gate whose registers need more leaves than one gate should drive: the gate cell comes in one size only,
+  # and its lead over its registers grows with its load. A copy takes neighbouring leaves, gate_leaves at most.
   # Bring back a register that placement left far from the other registers of its gate. One elastic buffer register
   # of lane 3 stood 1,400 um from its gate, pulled by its scan neighbours; its leaf ran that far, and the tree builder
   # delayed the rest of lane 3's tree to balance it (insertion 2.78 ns at slow against 2.7).
@@ -102,12 +102,12 @@ if {$gate_leaf_buffer ne ""} {
       }
     }
     set leaves [sink_clusters $sinks $cts_cluster_size $span]
-    if {[llength $leaves] <= $cts_cluster_size} {
+    if {[llength $leaves] <= $gate_leaves} {
       continue
     }
     set clusters {}
-    for {set first 0} {$first < [llength $leaves]} {incr first $cts_cluster_size} {
-      lappend clusters [concat {*}[lrange $leaves $first [expr {$first + $cts_cluster_size - 1}]]]
+    for {set first 0} {$first < [llength $leaves]} {incr first $gate_leaves} {
+      lappend clusters [concat {*}[lrange $leaves $first [expr {$first + $gate_leaves - 1}]]]
     }
     set index 0
     foreach cluster [lrange $clusters 1 end] {
@@ -132,7 +132,7 @@ if {$gate_leaf_buffer ne ""} {
     }
   }
   connect_supplies
-  puts "cts: $copies copies of clock gates that needed more than $cts_cluster_size leaves"
+  puts "cts: $copies copies of clock gates that needed more than $gate_leaves leaves"
 
   set leaf_buffers 0
   set gates 0
@@ -153,11 +153,17 @@ if {$gate_leaf_buffer ne ""} {
     }
     $gate setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
     incr gates
-    if {[llength $sinks] <= $gate_direct_sinks} {
+    # A gate drives a few close registers itself
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set sink_span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+      - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    if {[llength $sinks] <= $gate_direct_sinks && $sink_span <= $gate_direct_span} {
       continue
     }
-    # The copies took at most eight leaves each, and the same split of their registers gives those leaves again in
-    # nearly every case. Where it gives more, the split without the span keeps the gate within its fanout.
+    # The copies took at most gate_leaves leaves each, and the same split of their registers gives those leaves again
+    # in nearly every case. Where it gives more than the fanout limit, the split without the span keeps the gate
+    # within it.
     set clusters [sink_clusters $sinks $cts_cluster_size $span]
     if {[llength $clusters] > $cts_cluster_size} {
       set clusters [sink_clusters $sinks $cts_cluster_size]

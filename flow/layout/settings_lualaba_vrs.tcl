@@ -82,8 +82,15 @@ set signal_layer_max Metal5
 set cts_cluster_size 8
 # Each clock gate drives its registers through at most one level of these buffers, eight registers each.
 set gate_leaf_buffer sg13g2_buf_4
-# A gate with more registers than this drives them through leaf buffers.
+# A gate with more registers than this, or with registers spread further than gate_direct_span (um, half
+# perimeter), drives them through leaf buffers. Four registers 295 um apart on one gate copy reached 256.75 ps of
+# clock slew at the typical corner, against the limit of 150.
 set gate_direct_sinks 4
+set gate_direct_span 100.0
+# A gate drives at most this many leaf buffers; a gate with more leaves is copied. The gate cell comes in one
+# drive strength, and in release 1.1's first layout its lead over its registers at the slow corner grew with its
+# leaves: 0.42 ns (median) with two, 0.70 ns with four, 0.88 ns with eight, where the plan asks about 0.3 ns.
+set gate_leaves 2
 # A leaf whose registers spread further than this, in um of half perimeter, is split. Seven registers of one
 # elastic buffer entry stood 800 um apart on one leaf, with 150.2 ps of slew at the typical corner.
 set gate_leaf_span 300.0
