@@ -5,11 +5,11 @@ EQUIV_THREADS := 4
 EQUIV_WALL_S := 900
 EQUIV_ENV := EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S)
 
-.PHONY: equiv equiv-slice equiv-top equiv-bad
+.PHONY: equiv equiv-slice equiv-top equiv-bad equiv-copies-bad
 
 # Run every check even when one fails
 equiv:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k equiv-slice equiv-top equiv-bad
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k equiv-slice equiv-top equiv-bad equiv-copies-bad
 
 # The last layout stage writes each level's netlist beside its database
 equiv-slice: build/vrs_slice/layout/$(EQUIV_STAGE).odb
@@ -29,6 +29,25 @@ equiv-bad: equiv-slice tests/cases/equiv_bad/make_bad_netlist.py
 	  echo "the check rejected the changed netlist"; \
 	else \
 	  echo "the check gave exit $$status on the changed netlist, where 1 was expected"; exit 1; \
+	fi
+
+# The top's check must reject its routed netlist with one clock gate copy on another gate's enable, in the proof
+# against the gates merged, and name that copy. The checker ends that proof with exit 2 (a register without a
+# partner: the changed copy is no clone of its gate) and names the copy as the suspect; a pass or an exit without
+# that name fails this case. It runs after the top's check, for the same reason.
+BAD_COPY_NETLIST := build/equiv/lualaba_vrs_copy_bad.v
+equiv-copies-bad: equiv-top tests/cases/equiv_bad/make_bad_copy.py
+	@mkdir -p build/equiv
+	@python3 tests/cases/equiv_bad/make_bad_copy.py build/lualaba_vrs/layout/$(EQUIV_STAGE).v $(BAD_COPY_NETLIST) \
+	  build/equiv/lualaba_vrs_copy_bad.name
+	@status=0; $(EQUIV_ENV) bash tools/equiv.sh lualaba_vrs lualaba_vrs_copy_bad $(BAD_COPY_NETLIST) > build/equiv/lualaba_vrs_copy_bad.log 2>&1 \
+	  || status=$$?; cat build/equiv/lualaba_vrs_copy_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "differs from its gates merged" build/equiv/lualaba_vrs_copy_bad.log && \
+	  grep -qF "suspect: $$(head -1 build/equiv/lualaba_vrs_copy_bad.name) " build/equiv/lualaba_vrs_copy_bad.log; then \
+	  echo "equiv-copies-bad: the check rejected the gate copy on another enable (exit $$status), naming it, as it must"; \
+	else \
+	  echo "equiv-copies-bad: FAIL, exit $$status on the changed copy, where a failure of the proof against the gates merged naming the copy was expected"; \
+	  exit 1; \
 	fi
 
 # Current RTL against release 1.0

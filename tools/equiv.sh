@@ -65,6 +65,44 @@ python3 flow/scripts/functional_netlist.py "${netlist}" "${work}/in/net.v" --rem
   > "${work}/netlist.log" 2>&1 || { cat "${work}/netlist.log"; exit 4; }
 echo "equivalence ${name}: candidate copied"
 
+# The layout copies clock gates, as NAME_copyK beside the gate NAME. A first proof compares the netlist, register by
+# register and from the first cycle, with its copy whose gate copies are merged back into their gates, taking each
+# copy as its gate's clone (cloned_gates: allow); the merged copy is then the candidate of the proof against the
+# RTL. Together they prove the netlist equal to the RTL. Proved against the RTL directly, the routed top with 305
+# copies gave no answer within 743 s (exit 2), where each proof of the two took under two minutes.
+python3 flow/scripts/merge_gate_copies.py "${work}/in/net.v" "${work}/in/merged.v" > "${work}/merge.log" 2>&1 \
+  || { cat "${work}/merge.log"; exit 4; }
+candidate="in/net.v"
+if grep -q "^merge gate copies: 0 copies" "${work}/merge.log"; then
+  rm -f "${work}/in/merged.v"
+else
+  cat "${work}/merge.log"
+  copies="${work}/copies"
+  rm -rf "${copies}" && mkdir -p "${copies}/in"
+  cp "${work}/in/merged.v" "${work}/in/net.v" "${work}/in/ref.v.boxes" "${copies}/in/"
+  mapfile -t copy_clocks < <(jq -r '.clocks[].port' "designs/${level}.json")
+  copy_clock_list="$(printf '%s, ' "${copy_clocks[@]}")"
+  copy_liberty_list="$(printf "'%s', " "${libraries[@]}")"
+  sed -e "s|@TOP@|${level}|g" \
+      -e "s|@LIBERTY@|${copy_liberty_list%, }|" \
+      -e "s|@CLOCKS@|${copy_clock_list%, }|" \
+      -e "s|@CONSTANTS@|${constants}|" \
+      -e "s|@THREADS@|${threads}|" \
+      -e "s|@WALL_S@|${wall_s}|" \
+      tools/equiv_copies_job.yaml.in > "${copies}/job.yaml"
+  echo "equivalence ${name}: the netlist against its gates merged, register by register, on ${threads} threads"
+  copies_status=0
+  (cd "${copies}" && eqcheck --config job.yaml > run.log 2>&1) || copies_status=$?
+  grep -E "Found difference for|diagnosis: (points|suspect)" "${copies}/run.log" | head -8 | cut -c 1-240 || true
+  grep -h "Verdict:" "${copies}/run.log" | tail -1 | sed 's/^.*\[eqcheck\] //' | cut -c 1-400
+  if [ "${copies_status}" -ne 0 ]; then
+    echo "equivalence ${name}: the netlist differs from its gates merged, or that proof gave no answer"
+    echo "equivalence ${name}: exit ${copies_status} after $((SECONDS - start)) s"
+    exit "${copies_status}"
+  fi
+  candidate="in/merged.v"
+fi
+
 # A comparison with another release holds that a clock edge does not count where a clear ends on it. Every clear
 # of these designs ends on a clock edge, from a reset synchronizer, and the flip-flops' removal checks keep the
 # clear over that edge. A gate that the reset holds open passes that edge, where the other release's enable holds the
@@ -83,6 +121,7 @@ fi
 clock_list="$(printf '%s, ' "${clocks[@]}")"
 liberty_list="$(printf "'%s', " "${libraries[@]}")"
 sed -e "s|@TOP@|${level}|g" \
+    -e "s|@CANDIDATE@|${candidate}|" \
     -e "s|@LIBERTY@|${liberty_list%, }|" \
     -e "s|@CLOCKS@|${clock_list%, }|" \
     -e "s|@CONTROL_RULE@|${control_rule}|" \
