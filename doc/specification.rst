@@ -977,8 +977,8 @@ the gate's lead ahead of its flip-flops' edge. Its required time after the
 launching edge is therefore the period, less the lead, the setup
 uncertainty, the gate's enable setup at the actual slew and 5% of the clock
 path that the gate and the enable's source do not share. At the slow corner
-that is 7.81 - 0.65 - 0.235 - 0.25 - 0.05 = 6.6 ns, with the largest lead
-of the routed top (0.328 to 0.646 ns at slow) and about 1 ns of unshared
+that is 7.81 - 0.66 - 0.235 - 0.25 - 0.05 = 6.6 ns, with the largest lead
+of the routed top (0.316 to 0.656 ns at slow) and about 1 ns of unshared
 clock path. Sign-off
 times the gating checks at every corner, and the project's flat timing
 report gives the worst gating setup and hold of each mode and corner.
@@ -996,9 +996,11 @@ gate cell comes in one drive strength: with up to eight leaves a gate, the
 first routed top of this release had leads of 0.42 ns (median, slow corner)
 with two leaves, 0.70 ns with four and 0.88 ns with eight, and 1.455 ns at
 worst. A gate that needs more than two leaves is therefore copied in layout,
-each copy taking two neighbouring leaves; the routed top then has 486 gates
-and copies and leads of 0.328 to 0.646 ns at slow (median 0.45 ns) and
-0.138 to 0.245 ns at fast. A scan lockup
+each copy taking two neighbouring leaves, and a gate drives registers itself
+only where they stand within 100 um (half perimeter), since four registers
+295 um apart on one copy gave 256.75 ps of clock slew at the typical corner.
+The routed top then has 486 gates and copies, and leads of 0.316 to
+0.656 ns at slow and 0.135 to 0.247 ns at fast. A scan lockup
 latch takes the clock of the register that launches into it, so the layout
 stands it beside that register once placement has moved the registers. The
 scan chains keep each gate's registers together, which puts most scan links

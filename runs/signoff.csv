@@ -1,19 +1,19 @@
 name,figure,value
 lualaba_vrs,bench_cycles,18877
 lualaba_vrs,bench_mpixel_per_s,512.16
-lualaba_vrs,cell_area_um2,1.13273e+06
+lualaba_vrs,cell_area_um2,1.14499e+06
 lualaba_vrs,core_area_um2,7.95247e+06
 lualaba_vrs,die_area_um2,8.00075e+06
-lualaba_vrs,excepted_endpoints,478
+lualaba_vrs,excepted_endpoints,482
 lualaba_vrs,exceptions,14
-lualaba_vrs,hold_slack_ns,0.130883
+lualaba_vrs,hold_slack_ns,0.143109
 lualaba_vrs,max_delays_ns,3.5
 lualaba_vrs,period_ns,7.81
-lualaba_vrs,power_mw,164.264
-lualaba_vrs,setup_slack_ns,0.520405
+lualaba_vrs,power_mw,165.852
+lualaba_vrs,setup_slack_ns,0.581048
 lualaba_vrs,synth_cells,44961
-lualaba_vrs,timed_endpoints,64889
-lualaba_vrs,wire_length_um,3.44004e+06
+lualaba_vrs,timed_endpoints,65477
+lualaba_vrs,wire_length_um,3.4882e+06
 vrs_slice,bench_cycles,37691
 vrs_slice,cell_area_um2,273470
 vrs_slice,core_area_um2,1.36362e+06
