@@ -173,3 +173,89 @@ README.
 
 Not run in this record: ``.ci/run`` by hand on ``580f4a1``; the CI run made
 when that commit landed passed in 1,529 s.
+
+Gate copies of two leaves, and the release run of that layout (run ``release-1.1-r2``)
+------------------------------------------------------------------------------------
+
+The gate lead of the layout above, up to 1.455 ns at slow where the plan asks
+about 0.3 ns, follows the leaf buffers that a gate drives (the clock report's
+gate table of run ``release-1.1-final``: medians 0.42, 0.70 and 0.88 ns with
+two, four and eight leaves). Commit ``8d6271e`` copies a gate beyond two
+leaves. Runs in the working checkout, on the slice of run
+``release-1.1-final``:
+
+- top layout with two leaves a gate (305 copies, 486 gates): leads 0.328 to
+  0.646 ns at slow; full sign-off ``SIGNOFF FAIL lualaba_vrs: 29 passed;
+  failed: clocks, record``, the clocks check on 8 clock pins at 256.75 ps of
+  slew at typ (at most 150) behind one copy that drove four registers 295 um
+  apart itself;
+- with a gate driving registers itself only within 100 um (``8d6271e``):
+  ``--only clocks,slack,electrical,power`` passed 4 of 4 (165.85 mW), then
+  ``--record`` in a run of its own, ``SIGNOFF PASS lualaba_vrs: 30 passed``
+  (record not applicable); ``runs/signoff.csv`` is the file it wrote;
+- the top's own netlist proof against the RTL gave no answer (exit 2 after
+  747 s; 846 registers without a partner, most of them gate copies). The
+  check now proves the netlist equal to its copies-merged form register by
+  register, with copies taken as clones of their gates, and that form
+  against the RTL (``73001ba``): both exit 0, 15 s together.
+
+A clean clone of ``b56a0cb`` with ``build/`` empty then ran::
+
+   make signoff                                                                    (34 minutes)
+   signoff run signoff/vrs_slice.toml --release --out build/signoff_release/vrs_slice
+   signoff run signoff/lualaba_vrs.toml --release --out build/signoff_release/lualaba_vrs
+   make handoff handoff-checks handoff-checks-bad
+   make repair-cells power-breakdown
+
+and gave::
+
+   SIGNOFF PASS vrs_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults       (make signoff)
+   SIGNOFF PASS lualaba_vrs: 31 passed; not applicable: frozen, rebuilt, faults             (make signoff)
+   SIGNOFF PASS vrs_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults       (--release)
+   SIGNOFF PASS lualaba_vrs: 31 passed; not applicable: frozen, rebuilt, faults             (--release)
+
+``make signoff`` ended with exit 0, its own checks and bad cases passing
+(the top's two-step proof and ``equiv-copies-bad`` among them), and the
+hand-off checks passed (20 read-backs, largest difference 3.2 ps) with each
+bad case rejected. ``.ci/run`` on ``b56a0cb``, in another clean clone with
+an empty HOME and beside this run, passed 25 of 25 steps.
+
+=====================================  ===================  ====================
+Figure                                 vrs_slice            lualaba_vrs
+=====================================  ===================  ====================
+Setup slack, func, slow                +0.372 ns            +0.581 ns
+Hold slack, fast                       +0.097 ns            +0.143 ns
+Static IR drop                         0.046%               0.071%
+Power                                  27.74 mW             165.85 mW
+Cell area                              273,470 um2          1,144,992 um2
+Cells, synthesized, placed             15,882, 20,166       44,961, 56,682
+Mutants, all and control               90%, 85%             90%, 85%
+=====================================  ===================  ====================
+
+The top's own power (``make power-breakdown``, totals within 0.00%):
+sequential 34.07 mW, clock tree 13.93 mW (12.33 mW in the first layout),
+combinational 6.90 mW, the four slices 110.96 mW. Own checks: flat timing
+func slow setup +0.258 ns (the reset recovery path into ``u_slice0``), hold
++0.086 ns at fast in both modes, gating +0.441 / +0.311 ns, 0 driver pins
+without parasitics; clock trees core_clk 2.974 ns insertion and 0.262 ns
+skew over the block, slice 0.152 ns, lanes 1.434 to 1.572 ns with skew at
+most 0.140 ns, 486 gates with one buffer level, leads 0.316 to 0.656 ns at
+slow and 0.135 to 0.247 ns at fast; Gray buses worst 1.458 ns, spread
+0.132 ns at slow.
+
+Repair cells (``make repair-cells``)::
+
+   Class            rebuffer  fanout   hold  antenna diode
+   wide net             4841     362      0      4
+   scan link              13       0      5      0
+   bundle                 17       5      0      7
+   block edge             72       0    349   1173
+   port                    1       0     89      0
+   band crossing         555     180     29      0
+   between units         458     138    608      0
+   in one unit          1680     406    773      0
+   no sink                 0       0      0      8
+   total                7637    1091   1853   1192
+
+The wide-net trees: ``scan_en`` 2,214 rebuffers, the core reset 1,405, the
+tie-high net on the reset pins of 2,308 flip-flops without a reset 394.

@@ -55,12 +55,12 @@ equivalence-revision (run 3; both levels proved with X as don't care),2026-12-23
 bench-revision (top bench on the revised RTL; 8 of 10 runs passed),2026-12-23,a7c0f0a,lualaba_vrs,bench,,,,,,,
 bench-revision (top function checks; passed),2026-12-23,fb313f0,lualaba_vrs,bench mutants,,,,,,,
 bench-revision (slice through the top bench; failed mutants 24 of 30),2026-12-23,fb313f0,vrs_slice,bench mutants,,,,,,,
-bench-revision (slice's own bench; passed, mutants 27 of 30),2026-12-23,c1401b0,vrs_slice,bench mutants,,,,,,,
+"bench-revision (slice's own bench; passed, mutants 27 of 30)",2026-12-23,c1401b0,vrs_slice,bench mutants,,,,,,,
 model-revision (make model; 4 checks passed),2026-12-23,e215206,both,model,,,,,,,
-ci (passed, 19 steps, 24.5 min),2026-12-23,7a4cfb1,both,ci,,,,,,,
+"ci (passed, 19 steps, 24.5 min)",2026-12-23,7a4cfb1,both,ci,,,,,,,
 release-1.0 (make handoff and view checks; passed),2026-12-23,9e5af12,both,handoff,,,,,,,
-ci (passed, 19 steps, 27 min),2026-12-23,4111dac,both,ci,,,,,,,
-ci (passed, 19 steps, 38 min),2026-12-23,04c6f0b,both,ci,,,,,,,
+"ci (passed, 19 steps, 27 min)",2026-12-23,4111dac,both,ci,,,,,,,
+"ci (passed, 19 steps, 38 min)",2026-12-23,04c6f0b,both,ci,,,,,,,
 release-1.1-work (normalizer and sweep gated),2026-12-23,c0a58ca,lualaba_vrs,synthesis,,,,,,885238,47324
 release-1.1-work (all units gated; one leaf level behind each gate),2026-12-23,fbb8aa3,lualaba_vrs,final,0.533,0.000,0.050,,,1146673,
 release-1.1-work (scan chains kept by gate),2026-12-23,09c0dbb,lualaba_vrs,final,0.281,0.000,-0.006,,,1138096,
@@ -98,7 +98,7 @@ release-1.1-closure (sign-off of the layout with 20 small Gray delay cells; stop
 release-1.1-closure (sign-off with held Gray cells; SIGNOFF PASS lualaba_vrs: 31 passed),2026-12-23,07b4341,lualaba_vrs,signoff,0.612,,0.132,,0,1138200,
 release-1.1-closure (pins held; clock report lane 3 insertion 2.887 ns FAIL; lane mux move 2.773 ns; stray-register fix 1.870 ns),2026-12-23,02495b9,lualaba_vrs,clocks,,,,,,,
 release-1.1-closure (equivalence trials of the top against release 1.0; differences without the clear-edge setting; no answer with it after 722 to 1830 s),2026-12-23,4d23806,lualaba_vrs,equiv,,,,,,,
-release-1.1-closure (clean make signoff of 924af43, 07b4341 and 02495b9; each stopped by hand when a check failed in the working checkout (Gray spread, pin places, lane 3 insertion)),2026-12-23,02495b9,lualaba_vrs,signoff,,,,,,,
+"release-1.1-closure (clean make signoff of 924af43, 07b4341 and 02495b9; each stopped by hand when a check failed in the working checkout (Gray spread, pin places, lane 3 insertion))",2026-12-23,02495b9,lualaba_vrs,signoff,,,,,,,
 release-1.1 (.ci/run by hand in a clean clone with an empty HOME; 23 passed 0 failed; 41 minutes),2026-12-23,924af43,lualaba_vrs,ci,,,,,,,
 release-1.1 (hand-off checks in the clean clone; check-netlists FAIL in shift at typ and fast by 10.2 to 11 ps),2026-12-23,96e2ae6,lualaba_vrs,handoff,,,,,,,
 release-1.1 (hand-off checks with the nearest-late-arrival script; check-netlists FAIL up to 18 ps at slow and typ),2026-12-23,b03f025,lualaba_vrs,handoff,,,,,,,
@@ -108,3 +108,15 @@ release-1.1-final (--release; SIGNOFF PASS vrs_slice: 30 passed),2026-12-23,580f
 release-1.1-final (--release; SIGNOFF PASS lualaba_vrs: 31 passed),2026-12-23,580f4a1,lualaba_vrs,signoff,0.520,,0.131,,0,1132730,56265
 release-1.1-final (flat timing; func slow setup +0.258 ns; hold +0.086 ns at fast in both modes),2026-12-23,580f4a1,lualaba_vrs,flat,0.258,,0.086,,,,
 release-1.1-final (hand-off checks; 20 read-backs within 1.6 ps; every bad case rejected),2026-12-23,580f4a1,lualaba_vrs,handoff,,,,,,,
+"release-1.1-r2 (top layout with two leaves a gate, uncommitted on 9f6fbfd; sign-off FAIL on clocks (slew 256.75 ps behind one copy) and record)",2026-12-24,9f6fbfd,lualaba_vrs,signoff,0.775,,0.138,,,1144200,
+release-1.1-r2 (direct drive within 100 um; --only clocks slack electrical power PASS 165.85 mW),2026-12-24,8d6271e,lualaba_vrs,signoff,0.581,,0.143,,,,
+release-1.1-r2 (--record; SIGNOFF PASS lualaba_vrs: 30 passed),2026-12-24,8d6271e,lualaba_vrs,signoff,0.581,,0.143,,0,1144992,56682
+release-1.1-r2 (top own netlist proof against the RTL directly; exit 2 after 747 s),2026-12-24,8d6271e,lualaba_vrs,equiv,,,,,,,
+release-1.1-r2 (make signoff in a clean clone; SIGNOFF PASS vrs_slice: 30 passed),2026-12-24,b56a0cb,vrs_slice,signoff,0.372,,0.097,,0,273470,20166
+release-1.1-r2 (make signoff in a clean clone; SIGNOFF PASS lualaba_vrs: 31 passed),2026-12-24,b56a0cb,lualaba_vrs,signoff,0.581,,0.143,,0,1144992,56682
+release-1.1-r2 (--release; SIGNOFF PASS vrs_slice: 30 passed),2026-12-24,b56a0cb,vrs_slice,signoff,0.372,,0.097,,0,273470,20166
+release-1.1-r2 (--release; SIGNOFF PASS lualaba_vrs: 31 passed),2026-12-24,b56a0cb,lualaba_vrs,signoff,0.581,,0.143,,0,1144992,56682
+release-1.1-r2 (flat timing; func slow setup +0.258 ns; hold +0.086 ns at fast in both modes),2026-12-24,b56a0cb,lualaba_vrs,flat,0.258,,0.086,,,,
+release-1.1-r2 (hand-off checks; 20 read-backs within 3.2 ps; every bad case rejected),2026-12-24,b56a0cb,lualaba_vrs,handoff,,,,,,,
+release-1.1-r2 (.ci/run by hand in a clean clone with an empty HOME; 25 passed 0 failed),2026-12-24,b56a0cb,lualaba_vrs,ci,,,,,,,
+release-1.1-final (.ci/run by hand in a clean clone with an empty HOME; 25 passed 0 failed),2026-12-23,9f6fbfd,lualaba_vrs,ci,,,,,,,

@@ -13,28 +13,33 @@ in the modes `func` and `shift`.
 
 ![Routed top: west band, north band, four slices and east band](doc/images/lualaba_vrs_final.png)
 
-The picture is the routed top of release 1.1 (commit `96e2ae6`, run
-`release-1.1`), with the cells coloured by unit (`flow/layout/image.py`,
+The picture is the routed top of release 1.1 (commit `b56a0cb`, run
+`release-1.1-r2`), with the cells coloured by unit (`flow/layout/image.py`,
 `make layout-pictures`). The routed slice is `doc/images/vrs_slice_final.png`,
 and the placed levels are `doc/images/vrs_slice_place.png` and
 `doc/images/lualaba_vrs_place.png`. Release 1.0's pictures are in its tag.
 
 **Status: release 1.1, clock gating throughout the top, is signed off at
-both levels (tag `v1.1`); release 1.0 stays tagged `v1.0`.** One `make
-signoff` from a clean clone of commit `580f4a1`, with `build/` empty (run
-`release-1.1-final`, 34 minutes), gave `SIGNOFF PASS vrs_slice: 30 passed`
-and `SIGNOFF PASS lualaba_vrs: 31 passed`, the top's comparison with the
-recorded figures included, and every own check passed. Both levels then
-passed the release bars (`signoff run --release`: `SIGNOFF PASS vrs_slice:
-30 passed`, `SIGNOFF PASS lualaba_vrs: 31 passed`), and `make handoff
-handoff-checks handoff-checks-bad` passed (`runs/release-1.1.rst`). Every
-figure of that run equals those of run `release-1.1` (commit `96e2ae6`), the
-first clean run of this release, whose `make signoff` failed the top on the
-record alone (the last flow change had moved the wire length by 6%) and
-whose record was then written in a run of its own. The CI run made when
-`580f4a1` landed passed.
+both levels (tag `v1.1`, commit `b56a0cb`); release 1.0 stays tagged
+`v1.0`.** One `make signoff` from a clean clone of commit `b56a0cb`, with
+`build/` empty (run `release-1.1-r2`, 34 minutes), gave `SIGNOFF PASS
+vrs_slice: 30 passed` and `SIGNOFF PASS lualaba_vrs: 31 passed`, the top's
+comparison with the recorded figures included, and every own check passed.
+Both levels then passed the release bars (`signoff run --release`:
+`SIGNOFF PASS vrs_slice: 30 passed`, `SIGNOFF PASS lualaba_vrs: 31
+passed`), `make handoff handoff-checks handoff-checks-bad` passed, and
+`.ci/run`, run by hand on `b56a0cb` in a clean clone with an empty HOME,
+passed all 25 steps (`runs/release-1.1.rst`). The figures below come from
+run `release-1.1-r2`.
 
-Release 1.1 gates the top's register groups (181 gates in the RTL, 193 in
+That layout copies each clock gate so that a gate drives at most two leaf
+buffers. The first layout of this release, with up to eight leaves a gate,
+was signed off too (runs `release-1.1` of `96e2ae6` and `release-1.1-final`
+of `580f4a1`, both levels PASS, 164.26 mW), but left leads of up to
+1.455 ns between a gate and its registers, where the plan asks about 0.3 ns;
+the copies bring the worst lead to 0.656 ns for 1.6 mW more clock power.
+
+Release 1.1 gates the top's register groups (181 gates in the RTL, 486 in
 the layout with the copies; 6,737 of the top's 11,193 flip-flops behind
 them; see *Clock gating* in the specification). The slice is unchanged. The
 top keeps release 1.0's outline and every pin at release 1.0's place, and
@@ -45,50 +50,50 @@ two equal.
 
 | Figure (typical corner, `workload` run) | Release 1.0 | Release 1.1 | Goal |
 |---|---|---|---|
-| Power of the block | 186.7 mW | 164.3 mW | at most 170 mW |
-| Top's own cells | 75.8 mW | 53.3 mW | |
-| Clock tree (top) | 16.5 mW | 12.3 mW | |
+| Power of the block | 186.7 mW | 165.9 mW | at most 170 mW |
+| Top's own cells | 75.8 mW | 54.9 mW | |
+| Clock tree (top) | 16.5 mW | 13.9 mW | |
 | Sequential (top) | 51.4 mW | 34.1 mW | |
 | Combinational (top) | 7.9 mW | 6.9 mW | |
 | Slice | 27.7 mW | 27.7 mW | at most 27.8 mW |
-| Top cell area | 1,212,299 um2 | 1,132,730 um2 | at most 1,170,000 um2 |
-| Top cells placed / synthesized | 66,298 / 53,488 | 56,265 / 44,961 | |
-| Top setup, slow / hold, fast (sign-off) | +0.846 / +0.082 ns | +0.520 / +0.131 ns | slack >= 0 |
+| Top cell area | 1,212,299 um2 | 1,144,992 um2 | at most 1,170,000 um2 |
+| Top cells placed / synthesized | 66,298 / 53,488 | 56,682 / 44,961 | |
+| Top setup, slow / hold, fast (sign-off) | +0.846 / +0.082 ns | +0.581 / +0.143 ns | slack >= 0 |
 | Flat setup, slow / hold, fast | +0.258 / +0.026 ns | +0.258 / +0.086 ns | slack >= 0 |
-| core_clk insertion / skew over the block (slow) | 3.19 / 0.26 ns | 3.330 / 0.457 ns | 5.1 / 0.8 ns |
+| core_clk insertion / skew over the block (slow) | 3.19 / 0.26 ns | 2.974 / 0.262 ns | 5.1 / 0.8 ns |
+| Clock gates in layout / lead over their registers (slow) | 64 / - | 486 / 0.316 to 0.656 ns | about 0.3 ns |
 
-Release 1.1 figures come from run `release-1.1` (commit `96e2ae6`):
+Release 1.1 figures come from run `release-1.1-r2` (commit `b56a0cb`):
 sign-off, `make power-breakdown` on its report, and the project's flat
-timing and clock report of the same layouts. Run `release-1.1-final`
-(commit `580f4a1`) gave the same figures.
+timing and clock report of the same layouts.
 
 ## Targets and results
 
 The runs are recorded in `runs/` (table `runs/runs.csv`), and sign-off
 figures are also in `runs/signoff.csv`. The project's own reports (flat
 timing, clock trees, Gray buses) read the same layouts, with parasitics
-extracted for each corner. Release 1.0's RTL last changed in `07a9794`, release 1.1's in `4d23806`. The figures are release 1.1's, from run `release-1.1` (commit `96e2ae6`), and run `release-1.1-final` (commit `580f4a1`) repeated each of them; release 1.0's are in its tag and in `runs/release-1.0.rst`.
+extracted for each corner. Release 1.0's RTL last changed in `07a9794`, release 1.1's in `4d23806`. The figures are release 1.1's, from run `release-1.1-r2` (commit `b56a0cb`); release 1.0's are in its tag and in `runs/release-1.0.rst`.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.372 ns, top +0.520 ns, flat +0.258 ns | sign-off and flat timing in release-1.1 (96e2ae6) |
-| Hold, fast, func | slack >= 0 | slice +0.097 ns, top +0.131 ns, flat +0.086 ns | sign-off and flat timing in release-1.1 (96e2ae6) |
-| Hold, fast, shift | slack >= 0 | slice +0.097 ns, top +0.131 ns, flat +0.086 ns | sign-off and flat timing in release-1.1 (96e2ae6) |
-| Clock gating checks | slack >= 0 at both corners | worst gating setup +0.419 ns (slow), hold +0.311 ns (fast) | flat timing in release-1.1 (96e2ae6) |
-| core_clk insertion | under 5.1 ns | 3.330 ns at slow over the block, 1.50 ns in a slice | the project's clock report in release-1.1 (96e2ae6) |
-| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.15 ns, 0.457 ns | the project's clock report in release-1.1 (96e2ae6) |
-| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.61 to 1.87 ns, at most 0.20 ns | the project's clock report in release-1.1 (96e2ae6) |
-| Clock gates | lead about 0.3 ns, at most one buffer after a gate | one leaf level; lead 0.363 to 1.455 ns at slow (see the weaknesses) | the project's clock report in release-1.1 (96e2ae6) |
-| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.880 ns, spread 0.198 ns (slow) | the project's Gray bus report in release-1.1 (96e2ae6) |
-| Static IR drop | 1% slice, 2% top | slice 0.046%, top 0.072%, fed at every supply pin (no bump map) | sign-off in release-1.1 (96e2ae6) |
-| Slice utilization | 62% | 62.8% placed (cells and SRAMs over the core), 64.2% routed | floorplan check in layout-revision (900cccb); sign-off in release-1.1 (96e2ae6) |
-| Channels between slices | at most 60 um | 40 um | floorplan in release-1.1 (96e2ae6) |
-| Outline and pins | about 1.5:1, long side east-west; release 1.0's outline and pins | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2, every pin at release 1.0's place; slice 2806.08 x 495.18 um, 1.39 mm2 | sign-off goals check and `check-release-pins` in release-1.1 (96e2ae6) |
-| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 44,961 synthesized | sign-off in release-1.1 (96e2ae6) |
-| Power, area | top at most 170 mW and 1,170,000 um2; slice 27.8 mW and 275,000 um2 | 164.3 mW and 1,132,730 um2; 27.7 mW and 273,470 um2 | sign-off in release-1.1 (96e2ae6) |
-| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` in release-1.1 (96e2ae6) |
-| Shortest lossless grid row, pitch 2, SPLIT 0 | derived in the specification | 1,920 pixels without stall; 1,856 stalls; 1,792 loses lines | bench runs `pitch2_limit` and `pitch2_beyond` in release-1.0 (9e5af12), the locked bench passing unchanged in release-1.1 (96e2ae6); the 1,856 case a trial with 928-pixel lines, recorded in bench-revision |
-| DRC, LVS | clean | clean at both levels (top without the kit's extra DRC rules) | sign-off in release-1.1 (96e2ae6) |
+| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.372 ns, top +0.581 ns, flat +0.258 ns | sign-off and flat timing in release-1.1-r2 (b56a0cb) |
+| Hold, fast, func | slack >= 0 | slice +0.097 ns, top +0.143 ns, flat +0.086 ns | sign-off and flat timing in release-1.1-r2 (b56a0cb) |
+| Hold, fast, shift | slack >= 0 | slice +0.097 ns, top +0.143 ns, flat +0.086 ns | sign-off and flat timing in release-1.1-r2 (b56a0cb) |
+| Clock gating checks | slack >= 0 at both corners | worst gating setup +0.441 ns (slow), hold +0.311 ns (fast) | flat timing in release-1.1-r2 (b56a0cb) |
+| core_clk insertion | under 5.1 ns | 2.974 ns at slow over the block, 1.50 ns in a slice | the project's clock report in release-1.1-r2 (b56a0cb) |
+| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.15 ns, 0.262 ns | the project's clock report in release-1.1-r2 (b56a0cb) |
+| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.43 to 1.57 ns, at most 0.14 ns | the project's clock report in release-1.1-r2 (b56a0cb) |
+| Clock gates | lead about 0.3 ns, at most one buffer after a gate | one leaf level, at most two leaf buffers a gate; lead 0.316 to 0.656 ns at slow, 0.135 to 0.247 ns at fast (see the weaknesses) | the project's clock report in release-1.1-r2 (b56a0cb) |
+| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.458 ns, spread 0.132 ns (slow) | the project's Gray bus report in release-1.1-r2 (b56a0cb) |
+| Static IR drop | 1% slice, 2% top | slice 0.046%, top 0.071%, fed at every supply pin (no bump map) | sign-off in release-1.1-r2 (b56a0cb) |
+| Slice utilization | 62% | 62.8% placed (cells and SRAMs over the core), 64.2% routed | floorplan check in layout-revision (900cccb); sign-off in release-1.1-r2 (b56a0cb) |
+| Channels between slices | at most 60 um | 40 um | floorplan in release-1.1-r2 (b56a0cb) |
+| Outline and pins | about 1.5:1, long side east-west; release 1.0's outline and pins | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2, every pin at release 1.0's place; slice 2806.08 x 495.18 um, 1.39 mm2 | sign-off goals check and `check-release-pins` in release-1.1-r2 (b56a0cb) |
+| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 44,961 synthesized | sign-off in release-1.1-r2 (b56a0cb) |
+| Power, area | top at most 170 mW and 1,170,000 um2; slice 27.8 mW and 275,000 um2 | 165.9 mW and 1,144,992 um2; 27.7 mW and 273,470 um2 | sign-off in release-1.1-r2 (b56a0cb) |
+| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` in release-1.1-r2 (b56a0cb) |
+| Shortest lossless grid row, pitch 2, SPLIT 0 | derived in the specification | 1,920 pixels without stall; 1,856 stalls; 1,792 loses lines | bench runs `pitch2_limit` and `pitch2_beyond` in release-1.0 (9e5af12), the locked bench passing unchanged in release-1.1-r2 (b56a0cb); the 1,856 case a trial with 928-pixel lines, recorded in bench-revision |
+| DRC, LVS | clean | clean at both levels (top without the kit's extra DRC rules) | sign-off in release-1.1-r2 (b56a0cb) |
 
 `PIXELS_PER_CYCLE` stays 4. The slice is 34% under its cell estimate and the
 top 67% over it. The top was already 37% over before the revision, and the
@@ -106,14 +111,17 @@ flow from RTL to a routed GDS at both levels with the north-band floorplan,
 scan chains and clock trees, the hand-off views and their checks, and the
 project's own checks, and for release 1.1 the clock gates, the routed timing
 ECO stage (`flow/layout/eco.tcl`, shift then functional hold on the
-extracted layout), the stand-alone hand-off SDCs and the checks of the top's
-abstract against release 1.0.
+extracted layout), the stand-alone hand-off SDCs, the checks of the top's
+abstract against release 1.0, clock gate copies of at most two leaves each
+with their two-step equivalence proof, and the report of repair cells by
+net class.
 
 Open: nothing in `tb/pending`. The hand-off SDCs count their budgets from
 the register nearest each clock's mean latency, as the flow's constraints do;
 counting from the mean itself left the shift-mode port slacks 10.2 to 11 ps
 apart from the flow's in the release run's first hand-off check (tolerance
-10 ps), and after the change the 20 read-backs agree within 1.6 ps. Not proved: the top's RTL against release
+10 ps), and after the change the 20 read-backs agree within 3.2 ps (run
+`release-1.1-r2`). Not proved: the top's RTL against release
 1.0 (the proof gives no answer within 900 s, and 1,830 s in a longer trial;
 the port traces of every bench run stand in for it, see
 `runs/release-1.1-closure.rst`). Not run: the kit's extra DRC rules at the
@@ -133,21 +141,21 @@ every pin). Known weaknesses:
   the bench does not read back; and the scheduler's redundant `flushing` term
   of release 1.0. A bench for the next release should read back and clear
   each lane's error counter;
-- the top's repair cells: 7,711 `rebuffer` cells against 4,711 in release
-  1.0, and hold cells 1,836 against 2,752 (routed DEF of runs `release-1.1`
-  and `release-1.1-final`), with 1,007 `fanout` cells. By the net each
-  serves (`make repair-cells`, run `release-1.1-final`), 4,834 rebuffers are
-  in fanout trees of wide nets: `scan_en` (2,201), the core reset after its
-  test-mode bypass (1,424), one tie-high net of 2,318 sinks (394, a constant
-  buffered as a tree, which tie cells beside their loads would remove) and
-  enables and valid bits (815); 562 cross bands, 460 run between units,
-  1,749 inside one, 72 touch a slice pin, 18 feed two or more slices and 16
-  serve scan links. Of the hold cells, 315 are on nets at a slice's pins,
-  593 between units, 817 inside one, 83 at ports, 21 across bands and 7 on
-  scan links. None of these classes was changed in this release, and release
-  1.0's cells were not classed the same way;
+- the top's repair cells: 7,637 `rebuffer` cells against 4,711 in release
+  1.0, hold cells 1,853 against 2,752, and 1,091 `fanout` cells (routed DEF
+  of run `release-1.1-r2`). By the net each serves (`make repair-cells`,
+  same run), 4,841 rebuffers are in fanout trees of wide nets: `scan_en`
+  (2,214), the core reset after its test-mode bypass (1,405), one tie-high
+  net of 2,318 sinks, the reset pins of flip-flops without a reset (394, a
+  constant buffered as a tree, which tie cells beside their loads would
+  remove) and enables and valid bits (828); 555 cross bands, 458 run between
+  units, 1,680 inside one, 72 touch a slice pin, 17 feed two or more slices,
+  13 serve scan links and 1 a port. Of the hold cells, 349 are on nets at a
+  slice's pins, 608 between units, 773 inside one, 89 at ports, 29 across
+  bands and 5 on scan links. None of these classes was changed in this
+  release, and release 1.0's cells were not classed the same way;
 - eight tie cells named after the slices drive only an antenna diode each
-  (run `release-1.1-final`), left in the released layout;
+  (run `release-1.1-r2`), left in the released layout;
 - the ECO repairs hold to margins of 0.1 ns (shift) and 0.05 ns (functional)
   over the flow's own extraction; how far that extraction and sign-off's
   differ on hold was not measured on one layout, so the margins are not
@@ -155,18 +163,19 @@ every pin). Known weaknesses:
 - `flow/layout/cts.tcl` walks each clock gate's loads in three loops of the
   same shape, left as they are in the released flow;
 - the routed top in its own netlist proof is checked from a reset of every
-  domain, not from any power-up;
-- a gate's lead over its registers reaches 1.455 ns at slow (0.363 ns at
-  least; 0.150 to 0.525 ns at fast), where the plan asks about 0.3 ns; the
-  gating checks pass with +0.419 ns at slow. The lead follows the number of
-  leaf buffers that a gate drives, since the kit's clock gates come in one
-  drive strength (`sg13g2_slgcp_1`): median 0.42 ns at slow with two
-  buffers (23 gates), 0.70 ns with four (69), 0.81 ns with five (59) and
-  0.88 ns with eight (22); the worst, 1.455 ns, is the normalizer's skid
-  gate with eight buffers and 64 registers (the project's clock report's gate
-  table, run `release-1.1-final`). Judged by the gates that drive two
-  buffers now, a copy of each gate for every two leaf buffers should give
-  about 0.4 ns at slow; it was not tried;
+  domain, not from any power-up, and its clock gate copies are taken as
+  clones of their gates (`cloned_gates: allow`) in the first of its two
+  proofs;
+- a gate's lead over its registers is 0.316 to 0.656 ns at slow and 0.135
+  to 0.247 ns at fast (run `release-1.1-r2`), where the plan asks about
+  0.3 ns; the gating checks pass with +0.441 ns at slow. The kit's clock
+  gate comes in one drive strength (`sg13g2_slgcp_1`), and the lead follows
+  the leaf buffers that a gate drives: with up to eight a gate, the first
+  layout of this release (run `release-1.1-final`) had 0.42 ns (median,
+  slow) with two, 0.70 ns with four, 0.88 ns with eight and 1.455 ns at
+  worst. The layout now copies a gate beyond two leaves (486 gates and
+  copies, 1.6 mW more clock power); a gate with one leaf and no copies would
+  be needed to come nearer 0.3 ns at slow, which was not tried;
 - the slice bench's run `clear` switches the slice's assertions off while it
   drives bundles into the post-reset clear;
 - the lossless periods of the specification's table beyond pitch 2 at
@@ -185,10 +194,10 @@ outline they give are:
 
 | Item | Measured | Run |
 |---|---|---|
-| Slice | 2806.08 x 495.18 um (1.389 mm2), 62.8% utilization placed, 20,166 cells routed | release-1.0 (9e5af12), unchanged in release-1.1 (96e2ae6) |
-| Top (own cells) | 56,265 cells routed, 1.13 mm2 of cells in the bands (release 1.0: 66,298 and 1.21 mm2) | release-1.1 (96e2ae6) |
+| Slice | 2806.08 x 495.18 um (1.389 mm2), 62.8% utilization placed, 20,166 cells routed | release-1.0 (9e5af12), unchanged in release-1.1-r2 (b56a0cb) |
+| Top (own cells) | 56,682 cells routed, 1.14 mm2 of cells in the bands (release 1.0: 66,298 and 1.21 mm2) | release-1.1-r2 (b56a0cb) |
 | Bands | west 496.7 um wide, north 191.3 um tall, east 121.7 um wide, north band split at x = 1445.6 um | layout-revision (900cccb) |
-| Die | 3464.16 x 2309.58 um, 8,000,755 um2, 1.500:1, held from release 1.0 | release-1.0 (9e5af12) and release-1.1 (96e2ae6) |
+| Die | 3464.16 x 2309.58 um, 8,000,755 um2, 1.500:1, held from release 1.0 | release-1.0 (9e5af12) and release-1.1-r2 (b56a0cb) |
 
 The slice strip is 2806 um wide (four SRAMs and three 4.8 um gaps) and 495 um
 tall at 62% utilization. The west band, the channel, the stack and the east
