@@ -323,9 +323,7 @@ flat-timing-bad: tests/cases/flat_timing_bad/make_fast_clock_sdc.py
 	  echo "flat-timing-bad: the check failed, but not on setup"; exit 1; \
 	fi
 
-# Power of the top by unit and kind, and the trial power of a netlist before placement
-
-# Repair cells of the routed top (rebuffer, hold, antenna) by the class of the net each serves, and the trees
+# Repair cells of the routed top (rebuffer, fanout, hold, antenna) by the class of the net each serves, and the trees
 # with the most of them. The band widths are those of the floorplan (README, RTL freeze).
 .PHONY: repair-cells repair-cells-bad
 REPAIR_DIR := build/checks/repair_cells
@@ -347,6 +345,8 @@ repair-cells-bad: tests/cases/repair_cells_bad/drop_input.py
 	else \
 	  cat $(REPAIR_DIR)/bad.log; echo "repair-cells-bad: the report failed, but not on the lost input"; exit 1; \
 	fi
+
+# Power of the top by unit and kind, and the trial power of a netlist before placement
 
 .PHONY: power-breakdown power-breakdown-bad power-trial power-calibration clock-gates clock-gates-bad
 

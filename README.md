@@ -224,7 +224,7 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make equiv` | equivalence of the final netlists with the RTL |
 | `make equiv-release` | the current RTL proved equal to release 1.0's at the ports of both levels; the slice's proof passes, the top's gives no answer within its budget (exit 2) (`equiv-release-bad` shows the proof failing on a patched slice) |
 | `make trace-release` | the top's ports in every bench run compared cycle by cycle with release 1.0's (`trace-release-bad` shows the comparison failing on a patched slice) |
-| `make repair-cells` | the routed top's rebuffer, hold and antenna cells by the class of the net each serves, and the trees with the most of them (`repair-cells-bad` shows it failing) |
+| `make repair-cells` | the routed top's rebuffer, fanout, hold and antenna cells by the class of the net each serves, and the trees with the most of them (`repair-cells-bad` shows it failing) |
 | `make power-breakdown` | the top's sign-off power by unit, kind and register group, held to the report's own totals (`power-breakdown-bad` shows it failing) |
 | `make power-trial` | trial power of a netlist before placement (`POWER_NETLIST`, the synthesized top by default), described in *Power estimates* |
 | `make clock-gates` | enable duty and flip-flops of every clock gate in the workload run (`clock-gates-bad` shows it failing) |
