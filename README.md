@@ -160,6 +160,10 @@ every pin). Known weaknesses:
   over the flow's own extraction; how far that extraction and sign-off's
   differ on hold was not measured on one layout, so the margins are not
   derived;
+- a clock gate drives up to four registers itself only where they stand
+  within 100 um (half perimeter); the value was set below the 295 um that
+  broke the clock slew limit (256.75 ps at typ), not derived from a slew
+  measurement;
 - `flow/layout/cts.tcl` walks each clock gate's loads in three loops of the
   same shape, left as they are in the released flow;
 - the routed top in its own netlist proof is checked from a reset of every
