@@ -19,7 +19,9 @@ driver, and forward to its last sinks. The classes, the first that fits:
   in one unit    driver and sinks in one unit
 
 An antenna diode is classed by the net that it sits on, with the same rules from that net.
-The figures are counts and the span, the driver to its farthest last sink, in um. The trees with the
+The figures are counts and the span, the driver to its farthest last sink, in um (Manhattan distance between the
+cells' placement origins, a hardened block's pins at the block's origin). A tree that a port drives, or that
+drives only ports, has no span. The trees with the
 most repair cells are listed by their first net.
 It fails where a section is missing, where a repair cell has no net on a pin, or where a net has no driver.
 """
@@ -66,12 +68,15 @@ def read_def(path):
     cells = {}
     nets = {}
     die = None
+    units = None
     section = None
     pending = ""
     with open(path) as def_file:
         for line in def_file:
             stripped = line.strip()
-            if stripped.startswith("DIEAREA"):
+            if stripped.startswith("UNITS DISTANCE MICRONS"):
+                units = float(stripped.split()[3])
+            elif stripped.startswith("DIEAREA"):
                 numbers = [int(n) for n in re.findall(r"-?\d+", stripped)]
                 die = numbers
             elif stripped.startswith("COMPONENTS "):
@@ -98,9 +103,9 @@ def read_def(path):
                     name = head.split()[1]
                     nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
                     pending = ""
-    if die is None or not cells or not nets:
-        fail(f"{path} has no DIEAREA, COMPONENTS or NETS section")
-    return die, cells, nets
+    if units is None or die is None or not cells or not nets:
+        fail(f"{path} has no UNITS, DIEAREA, COMPONENTS or NETS section")
+    return units, die, cells, nets
 
 
 def unit_of(name):
@@ -122,8 +127,7 @@ def main():
     args = parser.parse_args()
 
     block_pins = read_lef_directions(args.lef)
-    die, cells, nets = read_def(args.def_file)
-    dbu = 1000.0
+    dbu, die, cells, nets = read_def(args.def_file)
     die_x, die_y = die[2] / dbu, die[3] / dbu
 
     def band(place):
@@ -232,14 +236,16 @@ def main():
         source = first_driver(root)
         ends = last_sinks(root)
         if not ends:
-            return "no sink", 0.0, 0
+            return "no sink", None, 0
         source_place = place_of(source[0])
-        span = 0.0
+        # A port has no place here, so a tree that a port drives, or that drives only ports, has no span
+        span = None
         if source_place:
             for inst, _ in ends:
                 place = place_of(inst)
                 if place:
-                    span = max(span, (abs(place[0] - source_place[0]) + abs(place[1] - source_place[1])) / dbu)
+                    distance = (abs(place[0] - source_place[0]) + abs(place[1] - source_place[1])) / dbu
+                    span = distance if span is None else max(span, distance)
         sink_pins = {pin for _, pin in ends}
         if len(ends) > args.wide:
             return "wide net", span, len(ends)
@@ -281,7 +287,8 @@ def main():
         root, (cls, span, fanout) = classify(net)
         trees[root][kind] += 1
         counts[kind][cls] += 1
-        spans[(kind, cls)].append(span)
+        if span is not None:
+            spans[(kind, cls)].append(span)
     if not total:
         fail(f"{args.def_file} holds no repair cell")
 
@@ -309,7 +316,8 @@ def main():
         cls, span, fanout = tree_class[root]
         source = first_driver(root)
         cells_text = ", ".join(f"{kinds_of[k]} {k}" for k in kinds if kinds_of[k])
-        print(f"  {root} from {source[0]}/{source[1]}: {cls}, {fanout} sinks, {span:.0f} um; {cells_text}")
+        span_text = "no span (driven by a port, or driving only ports)" if span is None else f"{span:.0f} um"
+        print(f"  {root} from {source[0]}/{source[1]}: {cls}, {fanout} sinks, {span_text}; {cells_text}")
     print()
     print("repair cells: every repair cell classed")
 
