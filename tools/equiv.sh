@@ -65,6 +65,52 @@ python3 flow/scripts/functional_netlist.py "${netlist}" "${work}/in/net.v" --rem
   > "${work}/netlist.log" 2>&1 || { cat "${work}/netlist.log"; exit 4; }
 echo "equivalence ${name}: candidate copied"
 
+# A comparison with another release holds that a clock edge does not count where a clear ends on it. Every clear
+# of these designs ends on a clock edge, from a reset synchronizer, and the flip-flops' removal checks keep the
+# clear over that edge. A gate that the reset holds open passes that edge, where the other release's enable holds the
+# flip-flop, and without the setting the proof stopped there (u_deskew.u_set_gate, three ticks after the reset).
+race=""
+if [ "${EQUIV_RACE:-}" = hold ]; then
+  race="race: hold"
+fi
+
+# Fill in a job from its template, with every clock of the design description
+mapfile -t clocks < <(jq -r '.clocks[].port' "designs/${level}.json")
+control_rule=on
+if [ "${#clocks[@]}" -gt 1 ]; then
+  control_rule=off
+fi
+clock_list="$(printf '%s, ' "${clocks[@]}")"
+liberty_list="$(printf "'%s', " "${libraries[@]}")"
+fill_job() {
+  sed -e "s|@TOP@|${level}|g" \
+      -e "s|@CANDIDATE@|${candidate}|" \
+      -e "s|@LIBERTY@|${liberty_list%, }|" \
+      -e "s|@CLOCKS@|${clock_list%, }|" \
+      -e "s|@CONTROL_RULE@|${control_rule}|" \
+      -e "s|@CONSTANTS@|${constants}|" \
+      -e "s|@RESET@|${reset}|" \
+      -e "s|@RACE@|${race}|" \
+      -e "s|@THREADS@|${threads}|" \
+      -e "s|@WALL_S@|${wall_s}|" \
+      "$1" > "$2"
+}
+
+# Run the job of a folder, show its findings and verdict, and set proof_status to the checker's exit
+prove() {
+  proof_status=0
+  (cd "$1" && eqcheck --config job.yaml > run.log 2>&1) || proof_status=$?
+  grep -E "Found difference for|diagnosis: (points|suspect)" "$1/run.log" | head -8 | cut -c 1-240 || true
+  # A run without a verdict (a crash, a refused job) fails with 4, so that no bad case takes it for a rejection
+  if ! grep -q "Verdict:" "$1/run.log"; then
+    tail -5 "$1/run.log"
+    echo "equivalence ${name}: no verdict in $1/run.log (exit ${proof_status}), taken as exit 4"
+    proof_status=4
+    return
+  fi
+  grep -h "Verdict:" "$1/run.log" | tail -1 | sed 's/^.*\[eqcheck\] //' | cut -c 1-400
+}
+
 # The layout copies clock gates, as NAME_copyK beside the gate NAME. A first proof compares the netlist, register by
 # register and from the first cycle, with its copy whose gate copies are merged back into their gates, taking each
 # copy as its gate's clone (cloned_gates: allow); the merged copy is then the candidate of the proof against the
@@ -80,64 +126,22 @@ else
   copies="${work}/copies"
   rm -rf "${copies}" && mkdir -p "${copies}/in"
   cp "${work}/in/merged.v" "${work}/in/net.v" "${work}/in/ref.v.boxes" "${copies}/in/"
-  mapfile -t copy_clocks < <(jq -r '.clocks[].port' "designs/${level}.json")
-  copy_clock_list="$(printf '%s, ' "${copy_clocks[@]}")"
-  copy_liberty_list="$(printf "'%s', " "${libraries[@]}")"
-  sed -e "s|@TOP@|${level}|g" \
-      -e "s|@LIBERTY@|${copy_liberty_list%, }|" \
-      -e "s|@CLOCKS@|${copy_clock_list%, }|" \
-      -e "s|@CONSTANTS@|${constants}|" \
-      -e "s|@THREADS@|${threads}|" \
-      -e "s|@WALL_S@|${wall_s}|" \
-      tools/equiv_copies_job.yaml.in > "${copies}/job.yaml"
+  fill_job tools/equiv_copies_job.yaml.in "${copies}/job.yaml"
   echo "equivalence ${name}: the netlist against its gates merged, register by register, on ${threads} threads"
-  copies_status=0
-  (cd "${copies}" && eqcheck --config job.yaml > run.log 2>&1) || copies_status=$?
-  grep -E "Found difference for|diagnosis: (points|suspect)" "${copies}/run.log" | head -8 | cut -c 1-240 || true
-  grep -h "Verdict:" "${copies}/run.log" | tail -1 | sed 's/^.*\[eqcheck\] //' | cut -c 1-400
-  if [ "${copies_status}" -ne 0 ]; then
+  prove "${copies}"
+  if [ "${proof_status}" -ne 0 ]; then
     echo "equivalence ${name}: the netlist differs from its gates merged, or that proof gave no answer"
-    echo "equivalence ${name}: exit ${copies_status} after $((SECONDS - start)) s"
-    exit "${copies_status}"
+    echo "equivalence ${name}: exit ${proof_status} after $((SECONDS - start)) s"
+    exit "${proof_status}"
   fi
   candidate="in/merged.v"
 fi
-
-# A comparison with another release holds that a clock edge does not count where a clear ends on it. Every clear
-# of these designs ends on a clock edge, from a reset synchronizer, and the flip-flops' removal checks keep the
-# clear over that edge. A gate that the reset holds open passes that edge, where the other release's enable holds the
-# flip-flop, and without the setting the proof stopped there (u_deskew.u_set_gate, three ticks after the reset).
-race=""
-if [ "${EQUIV_RACE:-}" = hold ]; then
-  race="race: hold"
-fi
-
-# Fill in the job, with every clock of the design description
-mapfile -t clocks < <(jq -r '.clocks[].port' "designs/${level}.json")
-control_rule=on
-if [ "${#clocks[@]}" -gt 1 ]; then
-  control_rule=off
-fi
-clock_list="$(printf '%s, ' "${clocks[@]}")"
-liberty_list="$(printf "'%s', " "${libraries[@]}")"
-sed -e "s|@TOP@|${level}|g" \
-    -e "s|@CANDIDATE@|${candidate}|" \
-    -e "s|@LIBERTY@|${liberty_list%, }|" \
-    -e "s|@CLOCKS@|${clock_list%, }|" \
-    -e "s|@CONTROL_RULE@|${control_rule}|" \
-    -e "s|@CONSTANTS@|${constants}|" \
-    -e "s|@RESET@|${reset}|" \
-    -e "s|@RACE@|${race}|" \
-    -e "s|@THREADS@|${threads}|" \
-    -e "s|@WALL_S@|${wall_s}|" \
-    tools/equiv_job.yaml.in > "${work}/job.yaml"
+fill_job tools/equiv_job.yaml.in "${work}/job.yaml"
 
 # Prove, and pass only on exit 0
 echo "equivalence ${name}: checking on ${threads} threads, at most ${wall_s} s"
-status=0
-(cd "${work}" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
-grep -E "Found difference for|diagnosis: (points|suspect)" "${work}/run.log" | head -8 | cut -c 1-240 || true
-grep -h "Verdict:" "${work}/run.log" | tail -1 | sed 's/^.*\[eqcheck\] //' | cut -c 1-400
+prove "${work}"
+status="${proof_status}"
 jq -r --arg name "${name}" \
   '"equivalence \($name): proof \(.resources.wall_s | floor) s, peak memory \(.resources.peak_rss_mb) MB"' \
   "${work}/report.json" 2> /dev/null || echo "equivalence ${name}: no report.json, so no resource figures"
