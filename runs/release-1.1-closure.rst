@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Release 1.1 closure: routed ECO, clock leaves, Gray
-==================================================
+===================================================
 
 This record follows ``release-1.1-work``. It covers the runs that took the
 gated top from its first sign-off (``SIGNOFF FAIL lualaba_vrs: 25 passed``)

@@ -175,7 +175,7 @@ Not run in this record: ``.ci/run`` by hand on ``580f4a1``; the CI run made
 when that commit landed passed in 1,529 s.
 
 Gate copies of two leaves, and the release run of that layout (run ``release-1.1-r2``)
-------------------------------------------------------------------------------------
+--------------------------------------------------------------------------------------
 
 The gate lead of the layout above, up to 1.455 ns at slow where the plan asks
 about 0.3 ns, follows the leaf buffers that a gate drives (the clock report's
@@ -259,3 +259,31 @@ Repair cells (``make repair-cells``)::
 
 The wide-net trees: ``scan_en`` 2,214 rebuffers, the core reset 1,405, the
 tie-high net on the reset pins of 2,308 flip-flops without a reset 394.
+
+Check lines of the top's ``--release`` run of ``b56a0cb``::
+
+   PASS  lock         3 of 3      PASS  design       14 of 14    PASS  size         2 of 2
+   PASS  placement    3 of 3      PASS  structure    7 of 7      PASS  antenna      1 of 1
+   PASS  grid         7 of 7      PASS  crossings    11 of 11    PASS  equiv        6 of 6
+   PASS  macros       7 of 7      PASS  bench        20 of 20    PASS  parasitics   3 of 3
+   PASS  electrical   19 of 19    PASS  corners      12 of 12    PASS  slack        48 of 48
+   PASS  coverage     3 of 3      PASS  exceptions   3 of 3      PASS  constrained  19 of 19
+   PASS  clocks       22 of 22    PASS  sdc          27 of 27    PASS  routing      6 of 6
+   PASS  gatesim      24 of 24    PASS  power        7 of 7      PASS  ir           2 of 2
+   PASS  mutants      2 of 2      PASS  rtl          7 of 7      PASS  lvs          10 of 10
+   PASS  drc          3 of 3      PASS  levels       1 of 1      PASS  goals        5 of 5
+   PASS  record       17 of 17    N/A   rebuilt, frozen, faults
+   figures: power_mw=165.85 cell_area_um2=1.145e+06 wire_length_um=3.4882e+06 setup_slack_ns=0.58105
+            hold_slack_ns=0.14311 timed_endpoints=65477 excepted_endpoints=482
+
+Sign-off's DRC notes at both levels say that density was not checked, and at
+the top that the kit's extra rules were not run (``decks.extra_rules`` is
+false above 10,000 cells); the slice ran 862 rules, the top 590.
+
+After the release commit, two scripts changed without a new layout:
+``scripts/repair_cells.py`` (``e6106e8``: units read from the DEF, no span
+printed as 0 at a port; the counts above unchanged on the same DEF) and
+``tools/equiv.sh`` (``1587ca8``: one job filler and proof runner, and a run
+without a verdict failing with exit 4). ``make equiv-slice equiv-top
+equiv-bad equiv-copies-bad`` passed on the layouts of ``b56a0cb`` in the
+working checkout after the second change.

@@ -116,7 +116,10 @@ abstract against release 1.0, clock gate copies of at most two leaves each
 with their two-step equivalence proof, and the report of repair cells by
 net class.
 
-Open: nothing in `tb/pending`. The hand-off SDCs count their budgets from
+Open: nothing in `tb/pending`, since no sign-off item fails. Open against
+the plan, with no sign-off check behind it: a clock gate's lead over its
+registers, 0.316 to 0.656 ns at slow where the plan asks about 0.3 ns (see
+the weaknesses). The hand-off SDCs count their budgets from
 the register nearest each clock's mean latency, as the flow's constraints do;
 counting from the mean itself left the shift-mode port slacks 10.2 to 11 ps
 apart from the flow's in the release run's first hand-off check (tolerance
@@ -127,7 +130,8 @@ the port traces of every bench run stand in for it, see
 `runs/release-1.1-closure.rst`). Not run: the kit's extra DRC rules at the
 top (`extra_rules = false`, as for a top of this size; the release bars
 leave them out at both levels, and the slice passed them in the clean
-`make signoff`), and IR drop with a bump or pad map (the supply is taken at
+`make signoff`), metal density (sign-off's DRC notes at both levels that it
+was not checked), and IR drop with a bump or pad map (the supply is taken at
 every pin). Known weaknesses:
 
 - mutant survivors of release 1.1's top draw (90% of all, 85% of control,
@@ -225,7 +229,7 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make layout-views` | the top's abstract, and its timing models and parasitics for each corner in its layout folder |
 | `make layout-pictures` | pictures of both levels with the cells coloured by unit, copied into `doc/images` |
 | `make checks` | four-state reset run, scan shift through every chain, Gray bus and clock tree reports |
-| `make equiv` | equivalence of the final netlists with the RTL |
+| `make equiv` | equivalence of the final netlists with the RTL (the top's in two proofs, through its copy with the clock gate copies merged), and its bad cases (`equiv-bad`, `equiv-copies-bad`) |
 | `make equiv-release` | the current RTL proved equal to release 1.0's at the ports of both levels; the slice's proof passes, the top's gives no answer within its budget (exit 2) (`equiv-release-bad` shows the proof failing on a patched slice) |
 | `make trace-release` | the top's ports in every bench run compared cycle by cycle with release 1.0's (`trace-release-bad` shows the comparison failing on a patched slice) |
 | `make repair-cells` | the routed top's rebuffer, fanout, hold and antenna cells by the class of the net each serves, and the trees with the most of them (`repair-cells-bad` shows it failing) |
