@@ -172,7 +172,7 @@ every pin). Known weaknesses:
   same shape, left as they are in the released flow;
 - the routed top in its own netlist proof is checked from a reset of every
   domain, not from any power-up, and its clock gate copies are taken as
-  clones of their gates (`cloned_gates: allow`) in the first of its two
+  clones of their gates in the first of its two
   proofs;
 - a gate's lead over its registers is 0.316 to 0.656 ns at slow and 0.135
   to 0.247 ns at fast (run `release-1.1-r2`), where the plan asks about
