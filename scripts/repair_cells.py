@@ -4,9 +4,8 @@
 Reads one DEF (cells, places, connections) and the LEF of each hardened block placed in it, for the
 direction of the block's pins. A repair cell is one that the layout tools added by name: rebuffer*
 (timing and electrical repair), fanout* (fanout repair), hold* (hold repair) and antenna_diode* (antenna
-repair). For each
-rebuffer, fanout or hold cell the net it serves is followed back through other repair cells to its first
-driver, and forward to its last sinks. The classes, the first that fits:
+repair). For each rebuffer, fanout or hold cell the net it serves is followed back through other repair cells
+to its first driver, and forward to its last sinks. The classes, the first that fits:
 
   wide net       more than --wide last sinks (resets, scan enable, selects: fanout trees)
   scan link      every last sink is a scan data pin (SCD)
@@ -21,8 +20,7 @@ driver, and forward to its last sinks. The classes, the first that fits:
 An antenna diode is classed by the net that it sits on, with the same rules from that net.
 The figures are counts and the span, the driver to its farthest last sink, in um (Manhattan distance between the
 cells' placement origins, a hardened block's pins at the block's origin). A tree that a port drives, or that
-drives only ports, has no span. The trees with the
-most repair cells are listed by their first net.
+drives only ports, has no span. The trees with the most repair cells are listed by their first net.
 It fails where a section is missing, where a repair cell has no net on a pin, or where a net has no driver.
 """
 
