@@ -123,3 +123,4 @@ release-1.1-final (.ci/run by hand in a clean clone with an empty HOME; 25 passe
 "release-1.1-r2 (top own-netlist proof trials by hand: a register-by-register proof against the RTL refused by the checker (exit 4), since the RTL's unknown FIFO reads need free registers; a 2,700 s budget stopped by hand after about 7 minutes, once the two-step proof had passed; netlist against its copies-merged form and that form against the RTL, exit 0 each)",2026-12-24,8d6271e,lualaba_vrs,equiv,,,,,,,
 "release-1.1-r2 (equiv-slice, equiv-top, equiv-bad, equiv-copies-bad after the equivalence script's refactor; all as expected)",2026-12-24,1587ca8,both,equiv,,,,,,,
 "release-1.1-r2 (repair-cell report after its units fix, on the DEF of b56a0cb's layout; counts unchanged)",2026-12-24,e6106e8,lualaba_vrs,report,,,,,,,
+"release-1.1-r2 (.ci/run by hand in a clean clone with an empty HOME; 25 passed 0 failed; 1,640 s)",2026-12-24,1e270d3,lualaba_vrs,ci,,,,,,,
