@@ -7,6 +7,7 @@ include tools/tools.mk
 -include tools/trace.mk
 -include tools/checks.mk
 -include tools/power.mk
+-include tools/eco.mk
 
 LEVELS := vrs_slice lualaba_vrs
 
@@ -51,6 +52,25 @@ release-bad-rtl:
 	  if cmp -s rtl/$$name.sv $(RELEASE_BAD)/rtl/$$name.sv; then echo "release-bad-rtl: $$patch changed nothing"; exit 1; fi; \
 	  echo "release-bad-rtl: patched $$name.sv"; diff rtl/$$name.sv $(RELEASE_BAD)/rtl/$$name.sv || true; \
 	done
+
+# Release 1.2: the patches of eco/ applied to a copy of the RTL, the model and the testbench
+# Each patch must apply exactly, with no fuzz and no offset it cannot place, or the copy is not made.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/patches.hash
+$(ECO_SRC)/patches.hash: FORCE
+	@mkdir -p $(@D)
+	@hash=$$(cat $(ECO_PATCHES) $$(find rtl model tb -type f | sort) | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ] || [ ! -d $(ECO_SRC)/rtl ]; then \
+	  rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/patched && cp -r rtl model tb $(ECO_SRC)/; \
+	  for patch in $(ECO_PATCHES); do \
+	    patch -p1 -d $(ECO_SRC) --fuzz=0 --batch --forward --no-backup-if-mismatch < $$patch > $(ECO_SRC)/patch.log 2>&1 || \
+	      { cat $(ECO_SRC)/patch.log; echo "eco-sources: FAIL, $$patch does not apply"; rm -f $@; exit 1; }; \
+	    echo "eco-sources: applied $$patch"; \
+	  done; \
+	  echo "$$hash" > $@; \
+	else echo "eco-sources: patched copy in $(ECO_SRC) is up to date"; fi
 
 # Sign off each level from its own layout, the slice first, then the project's own checks
 signoff: layout layout-views
