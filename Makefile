@@ -8,6 +8,8 @@ include tools/tools.mk
 -include tools/checks.mk
 -include tools/power.mk
 -include tools/eco.mk
+-include tools/eco_bench.mk
+-include tools/eco_checks.mk
 
 LEVELS := vrs_slice lualaba_vrs
 
