@@ -1,0 +1,118 @@
+Hold correlation of the routed top
+==================================
+
+The routed timing ECO stage repairs hold to a margin over the flow's own
+extraction, which is not sign-off's. Release 1.1 set that margin to 0.05 ns in
+functional mode and 0.1 ns in shift mode without measuring how far the two
+extractions differ. This run measures it on release 1.1's routed top, the
+layout of the clean run of commit ``b56a0cb`` that sign-off timed, and derives
+the margins for the ECO of release 1.2.
+
+Method
+------
+
+``make hold-correlation`` times every hold, removal and output hold endpoint
+of the top at the slow and fast corners in both modes, in router sessions set
+up as the timing ECO stage sets them up (the same libraries, slice views,
+constraints and router settings). Each mode is timed three times: on
+``9_eco.odb`` with the flow's extraction, which is what the stage sees, on
+``final.odb`` with the same extraction, and on ``final.odb`` with sign-off's
+SPEF files. ``scripts/hold_correlation.py`` then subtracts sign-off's own slack
+of each endpoint, from its timing facts, and takes the margin of each mode as
+the largest difference where the flow reads hold better, over both corners,
+rounded up to 10 ps.
+
+The comparison holds only on the layout that sign-off timed, so the target
+first requires the layout's final DEF to equal sign-off's exported DEF byte
+for byte. Give the layout folder of the signed-off run as ``HOLD_LAYOUT``.
+Each session stops where a driver lacks parasitics, and the comparison stops
+where an endpoint is on one side only or a file cannot be read.
+
+Results
+-------
+
+Differences are the flow's slack minus sign-off's, in ns, over 32,356
+endpoints in functional mode and 32,438 in shift mode.
+
+====== ====== ====== ======== ====== ====== ====== ======= ========= =========
+Mode   Corner Flow   Sign-off Median 99%    99.9%  Largest Over 0.05 Over 0.10
+              worst  worst
+====== ====== ====== ======== ====== ====== ====== ======= ========= =========
+func   fast   0.131  0.131    -0.004 0.045  0.072  0.109   216       2
+func   slow   0.391  0.423    -0.053 -0.004 0.015  0.068   4         0
+shift  fast   0.131  0.131    -0.006 0.043  0.072  0.109   206       2
+shift  slow   0.375  0.424    -0.054 -0.004 0.018  0.068   4         0
+====== ====== ====== ======== ====== ====== ====== ======= ========= =========
+
+The largest difference is at the same endpoint in both modes::
+
+   func fast: 0.109 at u_weight.g_copy[1].copy_value[34]$_DFF_PP0_/D (hold), flow 0.527, sign-off 0.419
+   func slow: 0.068 at u_weight.g_copy[0].copy_frac[29]$_DFF_PP0_/D (hold), flow 1.009, sign-off 0.941
+
+Fill changes no slack (``9_eco.odb`` and ``final.odb`` agree to the
+picosecond). With sign-off's SPEF in the flow's session, the parasitics alone
+account for up to 0.158 ns (functional) and 0.180 ns (shift) of the flow's
+advantage at the fast corner. The rest of the session, the libraries and the
+corners timed together, moves the other way, by a median of 0.020 ns.
+
+Cause
+-----
+
+The flow extracts one set of nominal wires and times both corners on it.
+Sign-off scales its capacitance to 0.88 at the fast corner and 1.12 at slow.
+At the fast corner the flow therefore sees long data wires slower than
+sign-off does, and reads their hold as better. On the worst endpoint the net
+after ``rebuffer4592`` carries 0.315 pF in the flow and 0.272 pF in sign-off,
+and its data arrives 0.038 ns later in the flow. The endpoints that differ by
+more than 0.05 ns are those at the end of long wires: 139 of the 216 sit in
+the weight unit's bundle copies and 63 in the normalizer. At the slow corner
+the same scaling works the other way, and the flow is pessimistic for nearly
+every endpoint.
+
+Margins
+-------
+
+============================ =========== ===========
+Margin of the timing ECO     Functional  Shift
+============================ =========== ===========
+Release 1.1 setting          0.05 ns     0.10 ns
+Measured largest difference  0.109 ns    0.109 ns
+Release 1.2 ECO              0.11 ns     0.11 ns
+============================ =========== ===========
+
+The fast corner binds in both modes. An endpoint that the stage repairs ends
+at the margin, and sign-off then reads the margin less that endpoint's
+difference. The ECO's new paths and the repair buffers on them can land in any
+part of the distribution, since the largest differences come from long
+wires and not from any one kind of path. The margin must therefore cover the
+largest difference measured, 0.109 ns, which rounds up to 0.11 ns in both
+modes. On release 1.1's layout this costs nothing in functional mode, where
+the flow's worst hold is 0.131 ns at the fast corner.
+
+For a guarantee, release 1.1's own layout would have needed the same 0.11 ns.
+Its 0.05 ns left 216 functional endpoints whose difference is larger, and its
+0.1 ns left two in shift mode. Sign-off still passed with 0.131 ns because
+none of those endpoints was near the margin: the lowest flow slack among them
+is 0.251 ns. Among the 9,666 endpoints with less than 0.2 ns of flow slack at
+the fast corner, the largest difference is 0.035 ns.
+
+Checks and what stays open
+--------------------------
+
+The target was seen to fail on each kind of bad input:
+
+- On the layout in ``build/lualaba_vrs/layout``, which ``make`` rebuilt from
+  the same netlist and scripts after the clean run, the DEF check stopped it.
+  That layout is another result of the router: 56,043 nets against the
+  signed-off layout's 55,628, and 398 cells from its shift ECO against 493.
+  Read against sign-off's SPEF anyway, the session stopped with
+  ``12018 drivers ... have no parasitics or only some``.
+- With a fast SPEF missing, the session stopped with
+  ``hold correlation: no parasitics ...``.
+- ``make hold-correlation-bad`` cuts sign-off's functional fast facts in the
+  middle of a slack line, and the comparison stops with ``cannot read``.
+
+The margins rest on one layout. The ECO starts from the rebuilt layout, which
+was never signed off, so its differences are not measured here. Run the target
+again on the ECO's layout once sign-off has timed it. The number of cells that
+a margin of 0.11 ns adds in shift mode was not measured.
