@@ -10,6 +10,7 @@ include tools/tools.mk
 -include tools/eco.mk
 -include tools/eco_bench.mk
 -include tools/eco_checks.mk
+-include tools/hold.mk
 
 LEVELS := vrs_slice lualaba_vrs
 
