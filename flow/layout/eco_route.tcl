@@ -1,0 +1,49 @@
+# Detailed routing of the patch
+
+source [file join [file dirname [info script]] setup.tcl]
+read_corner_libraries
+set ::clock_tree_built 1
+open_stage eco_patch
+
+set block [ord::get_db_block]
+set route_args [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1]
+
+# Route the nets that the patch left without wires, around the routed ones
+detailed_route -output_drc [file join $report_dir eco_route_drc.rpt] {*}$route_args
+set violations [check_antennas -report_file [file join $report_dir eco_antenna.rpt]]
+puts "eco route: $violations antenna violations after the first detailed route"
+
+# Repair antennas on the rerouted nets and route the repairs, with the release's cells held in place
+set rounds 0
+while {$violations > 0 && $rounds < $eco_antenna_rounds} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_antenna* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  connect_supplies
+  detailed_route -output_drc [file join $report_dir eco_route_drc.rpt] {*}$route_args
+  set violations [check_antennas -report_file [file join $report_dir eco_antenna.rpt]]
+  incr rounds
+  puts "eco route: $violations antenna violations after antenna round $rounds"
+}
+
+# Time the routed patch on extracted wires
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set summary [format "eco route: setup WNS %.3f ns at slow, hold WNS %.3f ns at slow, %.3f ns at fast, %d antenna violations" \
+  [worst_slack -max] [worst_slack -min -corner slow] [worst_slack -min -corner fast] $violations]
+puts $summary
+set file [open [file join $report_dir eco_route_summary.rpt] w]
+puts $file $summary
+close $file
+report_checks -path_delay max -corner slow -to [get_pins {u_sweep.sine_reg*/D}] -group_path_count 3 -digits 3 \
+  > [file join $report_dir eco_route_sine.rpt]
+
+save_stage eco_route
