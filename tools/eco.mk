@@ -29,7 +29,7 @@ RELEASE_LAYOUT := build/lualaba_vrs/layout
 CELL_LEF := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 ECO_STAGES := eco_patch eco_route 9_eco_shift 9_eco final
 
-.PHONY: eco-cones eco-layout eco-views
+.PHONY: eco-cones eco-layout eco-layout-views
 .PRECIOUS: $(ECO_TOP)/%.hash $(ECO_LAYOUT)/%.hash $(foreach stage,start $(ECO_STAGES),$(ECO_LAYOUT)/$(stage).odb)
 
 eco-layout: $(foreach type,odb def v spef gds png,$(ECO_LAYOUT)/final.$(type))
@@ -146,7 +146,7 @@ $(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.png.hash
 	  > $(ECO_LAYOUT)/image_final.log 2>&1 || { tail -20 $(ECO_LAYOUT)/image_final.log; exit 1; }
 
 # Abstract and timing models of the routed ECO, as release 1.1's layout-views writes them for its top
-eco-views: $(ECO_LAYOUT)/lualaba_vrs.lef $(foreach corner,$(CORNERS),$(ECO_LAYOUT)/lualaba_vrs_$(corner).lib)
+eco-layout-views: $(ECO_LAYOUT)/lualaba_vrs.lef $(foreach corner,$(CORNERS),$(ECO_LAYOUT)/lualaba_vrs_$(corner).lib)
 $(ECO_LAYOUT)/lualaba_vrs.lef: $(ECO_LAYOUT)/final.odb flow/layout/abstract.tcl
 	$(call eco_stage,abstract,abstract,DESIGN=lualaba_vrs)
 $(ECO_LAYOUT)/lualaba_vrs_%.lib: $(ECO_LAYOUT)/final.odb flow/layout/timing_model.tcl
