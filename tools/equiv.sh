@@ -9,6 +9,8 @@ netlist="$3"
 rtl_root="${4:-.}"
 threads="${EQUIV_THREADS:-4}"
 wall_s="${EQUIV_WALL_S:-900}"
+design="${EQUIV_DESIGN:-designs/${level}.json}"
+work_root="${EQUIV_DIR:-build/equiv}"
 start=$SECONDS
 
 kit="${PDK_ROOT}/ihp-sg13g2/libs.ref"
@@ -42,13 +44,17 @@ case "${level}" in
 esac
 
 # Work in the real folder with the inputs one below, since the checker refuses a linked path and inputs beside it
-mkdir -p "build/equiv/${name}/in"
-work="$(realpath "build/equiv/${name}")"
+mkdir -p "${work_root}/${name}/in"
+work="$(realpath "${work_root}/${name}")"
 rm -f "${work}"/in/* "${work}"/*.log "${work}"/*.json
 echo "equivalence ${name}: ${netlist} against the RTL of ${level} in ${rtl_root}, in ${work}"
 
 # Write the reference from the RTL, without the scan outputs
-mapfile -t sources < <(jq -r --arg root "${rtl_root}" '.files[] | $root + "/" + .' "${rtl_root}/designs/${level}.json")
+mapfile -t sources < <(jq -r --arg root "${rtl_root}" '.files[] | $root + "/" + .' "${rtl_root}/${design}")
+if [ "${#sources[@]}" -eq 0 ]; then
+  echo "equivalence ${name}: no sources in ${rtl_root}/${design}"
+  exit 4
+fi
 library_options=()
 for library in "${libraries[@]}"; do
   library_options+=(--lib "${library}")
@@ -75,7 +81,7 @@ if [ "${EQUIV_RACE:-}" = hold ]; then
 fi
 
 # Fill in a job from its template, with every clock of the design description
-mapfile -t clocks < <(jq -r '.clocks[].port' "designs/${level}.json")
+mapfile -t clocks < <(jq -r '.clocks[].port' "${EQUIV_DESIGN:-designs/${level}.json}")
 control_rule=on
 if [ "${#clocks[@]}" -gt 1 ]; then
   control_rule=off
