@@ -220,6 +220,8 @@ Address       Name                       Access     Reset        Fields
 0x60          ``ROWS_RETIRED``           RO, W clr  0            [31:0] wrapping
 0x64          ``PIXELS_IN``              RO, W clr  0            [31:0] wrapping
 0x68          ``STALL_CYCLES``           RO, W clr  0            [31:0] wrapping
+0x74          ``PHASE_OFFSET``           RW         0            [9:0] offset of the sine lookup, in
+                                                                 1/1024 of a sweep period (release 1.2)
 ============  =========================  =========  ===========  ==========================================
 
 Bits outside the listed fields read 0 and ignore writes. ``LANE_ERRORSN``
@@ -280,6 +282,19 @@ deadline or for a flush has its first groups taken into the weight unit's
 pipeline and counted at once (up to seven groups, 28 pixels), and the rest as they are
 taken.
 ``STALL_CYCLES`` counts the cycles in which ``STALLED`` is 1.
+
+``PHASE_OFFSET`` came in release 1.2. The sine lookup adds it to the phase, so
+the lookup position is (phase[31:22] + ``PHASE_OFFSET``) mod 1024 (see
+the specification, Phase offset). It may be written at any time, and it is
+never locked. A write loads the register at edge s+2 of its access, the edge
+before the one that raises ``reg_ack``, and the lookup of the cycle after
+edge s+2 is the first to add the new value. A line is tagged with the depth of
+the cycle in which its markers are popped, so a line popped in the cycle
+before the acknowledge cycle or later takes the new offset, and a line popped
+earlier keeps the old one to its end, even when the write falls in the middle
+of that line. A write to ``PHASE`` has the same timing. A core reset clears
+the register, and with ``PHASE_OFFSET`` = 0 every port behaves as in release
+1.1.
 
 
 Voxel stream

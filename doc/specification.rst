@@ -139,6 +139,50 @@ are popped, with the depth of that cycle and the ``stage_pos`` value
 registered for that cycle, and keeps the tag to its end.
 
 
+Phase offset (release 1.2)
+==========================
+
+Release 1.2 adds ``PHASE_OFFSET``, a 10-bit shift of the sine lookup in 1/1024
+of a sweep period. The remote-focus actuator lags its drive and each row is
+read out some time after its exposure, so the phase at a marker pop is late
+against the focus that the row saw. The lag is a fixed fraction of the period
+for a given sweep rate and exposure, and only the instrument knows it.
+
+The lookup position is p = (phase[31:22] + ``PHASE_OFFSET``) mod 1024, and
+q = p[9:8] and i = p[7:0] select the table entry as above. The phase
+accumulator, the ``PHASE`` and ``PHASE_INC`` read-back, the tracking error,
+``SWEEP_LOCKED`` and the stage position path are unchanged. With the offset at
+0, its reset value, every port behaves as in release 1.1, cycle for cycle.
+
+The register (``u_sweep.phase_offset``) sits in the sweep tracker behind its
+own clock gate (``u_sweep.u_offset_gate``), which opens on the write strobe
+that the register unit decodes like that of ``PHASE_INC``. The register unit's
+read multiplexer returns it. The 10-bit add sits in the cycle from the phase
+register to ``sine_reg``, ahead of the quadrant select and the table, so the
+depth of a cycle is still the depth of that cycle's phase, with as many
+register stages from the phase to the tag as in release 1.1. A write loads the
+register at edge s+2 of its access, and ``sine_reg`` takes the new offset at
+edge s+3, the edge that raises ``reg_ack``. A line popped in the cycle before
+the acknowledge cycle or later therefore takes the new offset, and an earlier
+line keeps the old one.
+
+The add was placed by its timing at the slow corner:
+
+==============================================================  =============
+Path to ``u_sweep.sine_reg``                                    Figure
+==============================================================  =============
+Release 1.1, synthesis, ideal clocks, no wires                  4.377 ns
+Release 1.2 with the add, likewise                              4.863 ns
+Setup slack on release 1.1's routed top, propagated clocks      +1.095 ns
+Expected setup slack with the add                               about +0.4 ns
+==============================================================  =============
+
+The add costs 0.49 ns, which leaves about +0.4 ns once the longer path's wires
+and derate are counted, so it stays in the cycle. Forming the index a cycle
+early from the next phase and the next offset, and registering it, was the
+other form. It is not needed. The routed ECO's timing gives the final slack.
+
+
 Grid mapping
 ============
 
