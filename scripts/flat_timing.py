@@ -46,7 +46,8 @@ def start(script, mode, corner, arguments):
     result = arguments.out_dir / f"{name}.txt"
     result.unlink(missing_ok=True)
     log_path = arguments.out_dir / f"{name}.log"
-    environment = dict(os.environ, MODE=mode, CORNER=corner, BUILD_DIR=str(arguments.build_dir.resolve()),
+    environment = dict(os.environ, MODE=mode, CORNER=corner, TOP_LAYOUT_DIR=str(arguments.top_layout_dir.resolve()),
+                       SLICE_LAYOUT_DIR=str(arguments.slice_layout_dir.resolve()),
                        CONSTRAINTS_DIR=str(arguments.constraints_dir.resolve()), RESULT=str(result.resolve()))
     log = open(log_path, "w")
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)]
@@ -85,6 +86,8 @@ def finish(session, timeout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build-dir", type=Path, default=Path("build"))
+    parser.add_argument("--top-layout-dir", type=Path, help="routed top, by default BUILD_DIR/lualaba_vrs/layout")
+    parser.add_argument("--slice-layout-dir", type=Path, help="routed slice, by default BUILD_DIR/vrs_slice/layout")
     parser.add_argument("--constraints-dir", type=Path, default=Path("flow/constraints"))
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
@@ -92,6 +95,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
+    arguments.top_layout_dir = arguments.top_layout_dir or arguments.build_dir / "lualaba_vrs/layout"
+    arguments.slice_layout_dir = arguments.slice_layout_dir or arguments.build_dir / "vrs_slice/layout"
     script = Path(__file__).resolve().parent / "flat_timing.tcl"
     arguments.out_dir.mkdir(parents=True, exist_ok=True)
     report_path = arguments.out_dir / "flat_timing_report.txt"
@@ -135,7 +140,8 @@ def main():
                          f"gates, worst gating setup at {values['gating_setup_end']}.")
 
     # Write the table and the notes on parasitics
-    lines = ["Flat timing of lualaba_vrs", ""]
+    lines = ["Flat timing of lualaba_vrs", "",
+             f"Layouts: top {arguments.top_layout_dir}, slice {arguments.slice_layout_dir}.", ""]
     lines += corner_sessions.table(header, rows)
     lines += ["", PARASITICS_NOTE, ""] + notes
     report_path.write_text("\n".join(lines) + "\n")

@@ -4,7 +4,8 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root flow layout kit.tcl]
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set build_dir $::env(BUILD_DIR)
+set top_layout_dir $::env(TOP_LAYOUT_DIR)
+set slice_layout_dir $::env(SLICE_LAYOUT_DIR)
 set constraints_dir $::env(CONSTRAINTS_DIR)
 set result_file $::env(RESULT)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
@@ -15,10 +16,10 @@ proc stop {message} {
 }
 
 # Check every input before the long reads
-set slice_netlist [file join $build_dir vrs_slice layout final.v]
-set top_netlist [file join $build_dir lualaba_vrs layout final.v]
-set slice_spef [file join $build_dir vrs_slice layout vrs_slice_$corner.spef]
-set top_spef [file join $build_dir lualaba_vrs layout lualaba_vrs_$corner.spef]
+set slice_netlist [file join $slice_layout_dir final.v]
+set top_netlist [file join $top_layout_dir final.v]
+set slice_spef [file join $slice_layout_dir vrs_slice_$corner.spef]
+set top_spef [file join $top_layout_dir lualaba_vrs_$corner.spef]
 set sdc_file [file join $constraints_dir lualaba_vrs_$mode.sdc]
 foreach file [list $cell_lib($corner) $sram_lib($corner) $slice_netlist $top_netlist $slice_spef $top_spef $sdc_file] {
   if {![file readable $file]} {
@@ -122,7 +123,7 @@ set setup_violations [sta::endpoint_violation_count max]
 set hold_violations [sta::endpoint_violation_count min]
 set start "-"
 set end "-"
-set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
 if {$path ne ""} {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
