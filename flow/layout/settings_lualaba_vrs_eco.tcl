@@ -21,10 +21,10 @@ set eco_route_slack_limit 0.0
 set eco_antenna_rounds 3
 
 # routed timing ECO
-# Hold is repaired to 0.11 ns over the flow's extraction in both modes, the largest difference between the flow's and
+# Hold is repaired to 0.12 ns over the flow's extraction in both modes, the largest difference between the flow's and
 # sign-off's hold slack measured on release 1.1's signed-off top (run record "Hold correlation of the routed top").
-set eco_hold_margin 0.11
-set eco_shift_hold_margin 0.11
+set eco_hold_margin 0.12
+set eco_shift_hold_margin 0.12
 
 # reports
 set eco_gate_name u_sweep.u_offset_gate.u_cell
