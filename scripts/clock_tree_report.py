@@ -34,6 +34,10 @@ def main():
     parser.add_argument("--lane-skew", type=float, default=0.5)
     parser.add_argument("--gate-buffer-levels", type=int, default=1)
     parser.add_argument("--gate-levels-held", nargs="+", default=["lualaba_vrs"])
+    parser.add_argument("--gate", nargs="+", default=[], help="clock gates of the top to report one by one")
+    parser.add_argument("--gate-lead-limit", type=float, help="latest lead of a named gate at any corner, in ns")
+    parser.add_argument("--gate-slew-limit", type=float, default=0.150)
+    parser.add_argument("--slew-corner", default="typ", help="corner at which a named gate's slew is held")
     parser.add_argument("--out-dir", type=Path, default=Path("build/checks/clock"))
     parser.add_argument("--timeout", type=int, default=1200)
     arguments = parser.parse_args()
@@ -59,6 +63,12 @@ def main():
                                      "SPEF_FILE": corner_sessions.parasitics(layout_dir, stages[level], corner),
                                      "SLICE_LAYOUT_DIR": str(arguments.slice_layout_dir)}}
                     for corner in CORNERS]
+            if level == "lualaba_vrs" and arguments.gate and arguments.slew_corner not in CORNERS:
+                jobs.append({"name": f"{level} {arguments.slew_corner}",
+                             "output": arguments.out_dir / f"{level}_{arguments.slew_corner}.csv",
+                             "environment": dict(jobs[0]["environment"], CORNER=arguments.slew_corner,
+                                                 SPEF_FILE=corner_sessions.parasitics(
+                                                     layout_dir, stages[level], arguments.slew_corner))})
             rows.update(corner_sessions.run(root / "scripts/clock_tree_timing.tcl", jobs, arguments.timeout))
     except (SessionError, OSError, ValueError, KeyError) as error:
         print(f"clock: FAIL, {error}")
@@ -66,9 +76,11 @@ def main():
 
     # Read each level's clock gates, with the arrivals at the registers behind them
     gate_rows = {}
+    gate_corners = list(CORNERS) + ([arguments.slew_corner] if arguments.gate and arguments.slew_corner not in CORNERS
+                                    else [])
     try:
         for level in layouts:
-            for corner in CORNERS:
+            for corner in CORNERS if level == "vrs_slice" else gate_corners:
                 with open(arguments.out_dir / f"{level}_{corner}_gates.csv") as file:
                     gate_rows[(level, corner)] = list(csv.DictReader(file))
     except (OSError, KeyError) as error:
@@ -193,6 +205,46 @@ def main():
               f"{arguments.gate_buffer_levels} buffer level behind a gate: {', '.join(arguments.gate_levels_held)}. "
               "A level marked 'not held' keeps the tree builder's own branches behind its gates.", ""]
     lines += corner_sessions.table(gate_header, gate_table) + [""]
+
+    # Report each named gate of the top with its leaves, lead and slowest clock slew
+    if arguments.gate:
+        named_header = ("Gate", "Corner", "Leaf buffers", "Levels", "Registers", "Lead min", "Lead max", "Slew max",
+                        "Verdict")
+        named_table = []
+        for pattern in arguments.gate:
+            for corner in gate_corners:
+                matched = [gate for gate in gate_rows[("lualaba_vrs", corner)]
+                           if gate["gate"] == pattern or gate["gate"].startswith(pattern + ".")]
+                if not matched:
+                    problems.append(f"no clock gate {pattern} in lualaba_vrs at {corner}")
+                    named_table.append((pattern, corner, "-", "-", "-", "-", "-", "-", "MISSING"))
+                    continue
+                for gate in matched:
+                    sinks = int(gate["sinks"])
+                    leads = [float(gate[key]) - float(gate["gate_arrival"]) for key in ("earliest_sink", "latest_sink")]
+                    slew = float(gate["slowest_slew"])
+                    faults = []
+                    if sinks == 0:
+                        faults.append("clocks no register")
+                    if int(gate["levels"]) > arguments.gate_buffer_levels:
+                        faults.append(f"{gate['levels']} buffer levels")
+                    if sinks and arguments.gate_lead_limit is not None and max(leads) > arguments.gate_lead_limit:
+                        faults.append(f"lead {max(leads):.3f} ns over {arguments.gate_lead_limit:.3f} ns")
+                    if int(gate["unannotated"]):
+                        faults.append(f"{gate['unannotated']} nets of its tree without parasitics")
+                    if corner == arguments.slew_corner and not slew <= arguments.gate_slew_limit:
+                        faults.append(f"slew {slew * 1000:.0f} ps over {arguments.gate_slew_limit * 1000:.0f} ps")
+                    for fault in faults:
+                        problems.append(f"clock gate {gate['gate']} at {corner}: {fault}")
+                    named_table.append((gate["gate"], corner, gate["buffers"], gate["levels"], gate["sinks"],
+                                        *(f"{lead:.3f}" if sinks else "-" for lead in leads), f"{slew:.3f}",
+                                        "FAIL" if faults else "pass"))
+        lead_rule = ("no lead limit" if arguments.gate_lead_limit is None
+                     else f"lead at most {arguments.gate_lead_limit:.3f} ns at every corner")
+        lines += [f"Named clock gates: {lead_rule}, slew at the gate's output, leaf buffers and registers at most "
+                  f"{arguments.gate_slew_limit * 1000:.0f} ps at the {arguments.slew_corner} corner, at most "
+                  f"{arguments.gate_buffer_levels} buffer level.", ""]
+        lines += corner_sessions.table(named_header, named_table) + [""]
     lines += [f"Problem: {problem}" for problem in problems]
     for level in layouts:
         note = corner_sessions.unmatched_parasitics(arguments.out_dir / f"{level}_slow.log")

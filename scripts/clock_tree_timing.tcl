@@ -71,10 +71,22 @@ dict for {name pin} $pins {
 close $file
 puts "clock: [dict size $pins] clock pins at the $corner corner written to $output"
 
+# Note the drivers that the extraction left without parasitics
+set unannotated {}
+if {$::env(SPEF_FILE) ne ""} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  foreach line [split $annotation "\n"] {
+    set pin [get_pins -quiet [string trim $line]]
+    if {[llength $pin] == 1} {
+      dict set unannotated [get_full_name $pin] 1
+    }
+  }
+}
+
 # Follow each clock gate's output through its buffers to the registers that it clocks
 set gate_output [file rootname $output]_gates.csv
 set file [open $gate_output w]
-puts $file "gate,gate_arrival,buffers,levels,sinks,earliest_sink,latest_sink"
+puts $file "gate,gate_arrival,buffers,levels,sinks,earliest_sink,latest_sink,slowest_slew,unannotated"
 set gates 0
 foreach gate [get_cells -hierarchical -quiet * -filter "ref_name =~ sg13g2_*lgcp*"] {
   set gate_name [get_full_name $gate]
@@ -82,12 +94,15 @@ foreach gate [get_cells -hierarchical -quiet * -filter "ref_name =~ sg13g2_*lgcp
   set buffers 0
   set levels 0
   set sinks {}
+  set slews [list [get_property [get_pins $gate_name/GCLK] slew_max]]
+  set bare [dict exists $unannotated $gate_name/GCLK]
   set frontier [list [list [get_pins $gate_name/GCLK] 0]]
   while {[llength $frontier] > 0} {
     set frontier [lassign $frontier item]
     lassign $item driver depth
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
       set load_name [get_full_name $load]
+      lappend slews [get_property $load slew_max]
       if {[dict exists $pins $load_name]} {
         lappend sinks [dict get $arrivals $load_name]
         continue
@@ -99,15 +114,17 @@ foreach gate [get_cells -hierarchical -quiet * -filter "ref_name =~ sg13g2_*lgcp
         set levels [expr {max($levels, $depth + 1)}]
         foreach output_pin [get_pins -of_objects $instance -filter "direction == output"] {
           lappend frontier [list $output_pin [expr {$depth + 1}]]
+          incr bare [dict exists $unannotated [get_full_name $output_pin]]
         }
       }
     }
   }
+  set slowest [tcl::mathfunc::max {*}$slews]
   if {[llength $sinks] == 0} {
-    puts $file [format "%s,%.4f,%d,%d,0,nan,nan" $gate_name $gate_arrival $buffers $levels]
+    puts $file [format "%s,%.4f,%d,%d,0,nan,nan,%.4f,%d" $gate_name $gate_arrival $buffers $levels $slowest $bare]
   } else {
-    puts $file [format "%s,%.4f,%d,%d,%d,%.4f,%.4f" $gate_name $gate_arrival $buffers $levels [llength $sinks] \
-      [tcl::mathfunc::min {*}$sinks] [tcl::mathfunc::max {*}$sinks]]
+    puts $file [format "%s,%.4f,%d,%d,%d,%.4f,%.4f,%.4f,%d" $gate_name $gate_arrival $buffers $levels [llength $sinks] \
+      [tcl::mathfunc::min {*}$sinks] [tcl::mathfunc::max {*}$sinks] $slowest $bare]
   }
   incr gates
 }
