@@ -289,6 +289,7 @@ if {$design eq "lualaba_vrs"} {
 result [expr {$signal_layer_max eq $signal_top_layer}] signal_layers "settings route signals up to $signal_layer_max"
 set high_signal 0
 set high_supply 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] {
@@ -305,8 +306,10 @@ foreach net [$block getNets] {
   } else {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [odb::getWireShapes $wire] {
-        if {[[$shape getTechLayer] getRoutingLevel] > [level $signal_top_layer]} {
+      $decoder begin $wire
+      while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > [level $signal_top_layer]} {
           incr high_signal
         }
       }
@@ -350,7 +353,7 @@ proc clock_root {iterm} {
   return none
 }
 
-# Find the scan inputs that a net reaches through buffers
+# Find the scan inputs that a net reaches through buffers, and through the hold delay cells of a routed layout
 proc scan_loads {net} {
   set found {}
   set queue [list $net]
@@ -375,7 +378,8 @@ proc scan_loads {net} {
         lappend found [list lockup $inst]
       } elseif {[[$inst getMaster] isBlock] && [string match "$::scan_in_port\\\[*" $pin]} {
         lappend found [list block $inst $pin]
-      } elseif {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]} {
+      } elseif {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name] ||
+                [string match sg13g2_dlygate* $master_name]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
