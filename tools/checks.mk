@@ -15,17 +15,18 @@ FOURSTATE_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral
 FOURSTATE_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # Write a file list from the design description, run it, and keep the log
-# $(1) run folder, $(2) RTL folder that replaces rtl/ for the files found there
+# $(1) run folder, $(2) RTL folder that replaces rtl/ for the files found there, $(3) design description in place of
+# the top's, $(4) netlists in place of the design's files, $(5) cell models in place of the kit's
 define run_fourstate
 	@command -v poppy > /dev/null || { echo "fourstate: FAIL, the simulator is not installed"; exit 1; }
-	@for model in $(FOURSTATE_MODELS) $(FOURSTATE_CELLS); do \
+	@for model in $(FOURSTATE_MODELS) $(or $(5),$(FOURSTATE_CELLS)) $(4); do \
 	  test -f $$model || { echo "fourstate: FAIL, missing $$model"; exit 1; }; \
 	done
 	@mkdir -p $(1)
-	@jq -r '.files[]' designs/lualaba_vrs.json | while read -r file; do \
+	@$(if $(4),printf '%s\n' $(4),jq -r '.files[]' $(or $(3),designs/lualaba_vrs.json)) | while read -r file; do \
 	  if [ -n "$(2)" ] && [ -f "$(2)/$$(basename $$file)" ]; then echo "$(2)/$$(basename $$file)"; else echo "$$file"; fi; \
 	done > $(1)/files.f
-	@printf '%s\n' $(FOURSTATE_MODELS) "-v $(FOURSTATE_CELLS)" tests/fourstate/fourstate_tb.sv >> $(1)/files.f
+	@printf '%s\n' $(FOURSTATE_MODELS) "-v $(or $(5),$(FOURSTATE_CELLS))" tests/fourstate/fourstate_tb.sv >> $(1)/files.f
 	@echo "fourstate: simulating $$(wc -l < $(1)/files.f) files, seed $(FOURSTATE_SEED)"
 	@{ timeout 900 poppy sim -DFUNCTIONAL -f $(1)/files.f --top fourstate_tb --seed $(FOURSTATE_SEED) \
 	    --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(1)/cache; echo $$? > $(1)/exit_code; } 2>&1 \
