@@ -350,7 +350,7 @@ for {set first 0} {$first < [llength $ordered]} {incr first $eco_gate_leaf_regis
   set group [lrange $ordered $first [expr {$first + $eco_gate_leaf_registers - 1}]]
   set leaf_name [string map {. _ \\ {} [ _ ] _} $gate_name]_leaf[llength $leaves]
   set leaf [odb::dbInst_create $block [$db findMaster $gate_leaf_buffer] $leaf_name]
-  set leaf_net [odb::dbNet_create $block $leaf_name]
+  set leaf_net [odb::dbNet_create $block ${leaf_name}_clock]
   [$leaf findITerm A] connect $gated_net
   [$leaf findITerm X] connect $leaf_net
   foreach name $group {
