@@ -140,6 +140,9 @@ $(TOP_LAYOUT)/lualaba_vrs_%.lib: $(TOP_LAYOUT)/final.odb flow/layout/timing_mode
 # A view is redone only when the content of one of its inputs changes, so its stamp holds their hash, not a date.
 VIEW_DIR := build/handoff
 VIEW_WORK := build/handoff_work
+# The top's views come from release 1.2's ECO database; give build/lualaba_vrs/layout for release 1.1's.
+HANDOFF_TOP_LAYOUT ?= build/eco/lualaba_vrs/layout
+view_layout_dir = $(if $(filter lualaba_vrs,$(1)),$(HANDOFF_TOP_LAYOUT),build/$(1)/layout)
 VIEW_LEVELS := vrs_slice lualaba_vrs
 VIEW_MODES := func shift
 RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
@@ -163,7 +166,7 @@ define view_stamp
 endef
 
 # Layout files and scripts that every view session of a level reads
-view_layout = build/$(1)/layout/final.odb $(if $(filter lualaba_vrs,$(1)),$(SLICE_LAYOUT)/vrs_slice.lef)
+view_layout = $(call view_layout_dir,$(1))/final.odb $(if $(filter lualaba_vrs,$(1)),$(SLICE_LAYOUT)/vrs_slice.lef)
 view_scripts = flow/layout/setup.tcl flow/layout/kit.tcl flow/layout/outline.tcl flow/layout/settings_$(1).tcl \
   tools/layout_hook.tcl tools/layout.mk
 
@@ -171,7 +174,7 @@ view_scripts = flow/layout/setup.tcl flow/layout/kit.tcl flow/layout/outline.tcl
 define run_view
 	@mkdir -p $(VIEW_DIR)/$(1) $(VIEW_WORK)
 	@echo "handoff $(1): $(3)"
-	@$(call layout_env,$(1)) VIEW_DIR=$(VIEW_DIR)/$(1) $(4) \
+	@$(call layout_env,$(1)) LAYOUT_DIR=$(call view_layout_dir,$(1)) VIEW_DIR=$(VIEW_DIR)/$(1) $(4) \
 	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/layout/$(2).tcl \
 	  > $(VIEW_WORK)/$(1)_$(3).log 2>&1 || { tail -20 $(VIEW_WORK)/$(1)_$(3).log; exit 1; }
 endef
