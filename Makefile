@@ -76,12 +76,17 @@ $(ECO_SRC)/patches.hash: FORCE
 	else echo "eco-sources: patched copy in $(ECO_SRC) is up to date"; fi
 
 # Sign off each level from its own layout, the slice first, then the project's own checks
+# Release 1.2's ECO is then made on release 1.1's routed top and signed off, with the project's checks on its database.
 signoff: layout layout-views
 	signoff run signoff/vrs_slice.toml
 	signoff run signoff/lualaba_vrs.toml
 	$(MAKE) checks checks-bad equiv equiv-bad
+	$(MAKE) eco-layout eco-layout-views
+	signoff run signoff/lualaba_vrs_eco.toml
+	$(MAKE) eco-cones eco-cones-bad checks-eco checks-eco-bad equiv-eco equiv-eco-bad trace-eco trace-eco-bad
 
 # Hand-off views of both levels, built into build/handoff once the layouts exist
+# The top's come from the layout folder HANDOFF_TOP_LAYOUT, release 1.2's ECO unless another is given.
 # The abstracts, timing models, parasitics and netlists with supplies come from the layout include. The GDS and the
 # netlists are copies, made again only when their content differs, and the constraints are written from the flow's
 # with the clock arrivals of the routed netlists. Every view must exist and hold data, and the list of views with
@@ -107,9 +112,9 @@ define copy_view
 	@cmp -s $(1) $@ || { cp $(1) $@ && echo "handoff: copied $(1)"; }
 endef
 $(filter %.gds,$(HANDOFF_COPIES)): $(VIEW_DIR)/%.gds: FORCE
-	$(call copy_view,build/$(notdir $*)/layout/final.gds)
+	$(call copy_view,$(call view_layout_dir,$(notdir $*))/final.gds)
 $(filter %.v,$(HANDOFF_COPIES)): $(VIEW_DIR)/%.v: FORCE
-	$(call copy_view,build/$(notdir $*)/layout/final.v)
+	$(call copy_view,$(call view_layout_dir,$(notdir $*))/final.v)
 
 # Stand-alone constraints of a level, measured on its netlist and parasitics at every corner
 # The top is measured through the slice models of the same mode and corner.
@@ -130,13 +135,13 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_sdc,$(level))))
 GRAY_SCRIPTS := scripts/gray_bus_report.py scripts/gray_bus_timing.tcl scripts/corner_sessions.py \
   flow/layout/kit.tcl flow/layout/settings_lualaba_vrs.tcl $(wildcard flow/constraints/lualaba_vrs_*.sdc) \
   /opt/signoff/sdc.tcl rtl/vrs_pkg.sv rtl/vrs_elastic_buffer.sv rtl/lualaba_vrs.sv $(corner_libs_slow) $(corner_libs_fast)
-GRAY_LAYOUT := $(addprefix build/lualaba_vrs/layout/,final.def final.spef) \
+GRAY_LAYOUT := $(addprefix $(HANDOFF_TOP_LAYOUT)/,final.def final.spef) \
   $(addprefix $(SLICE_LAYOUT)/,vrs_slice.lef vrs_slice_slow.lib vrs_slice_fast.lib)
 $(VIEW_WORK)/gray_bus_report.hash: FORCE $(GRAY_SCRIPTS)
 	$(call view_stamp,openroad -version,$(GRAY_LAYOUT))
 $(VIEW_DIR)/lualaba_vrs/gray_bus_report.txt: $(VIEW_WORK)/gray_bus_report.hash
 	@rm -f $@
-	python3 scripts/gray_bus_report.py --out-dir $(VIEW_WORK)/gray
+	python3 scripts/gray_bus_report.py --layout-dir $(HANDOFF_TOP_LAYOUT) --out-dir $(VIEW_WORK)/gray
 	@mkdir -p $(@D) && cp $(VIEW_WORK)/gray/gray_bus_report.txt $@
 
 # Checks of the hand-off views as a user takes them, and each one's failure on a bad input
@@ -149,7 +154,7 @@ handoff-checks-bad: check-abstract-bad check-release-pins-bad check-models-bad c
 check-abstract: $(foreach level,$(LEVELS),$(VIEW_DIR)/$(level)/$(level).lef)
 	@status=0; for level in $(LEVELS); do \
 	  python3 scripts/check_abstract.py --level $$level --lef $(VIEW_DIR)/$$level/$$level.lef \
-	    --def build/$$level/layout/final.def || status=1; \
+	    --def $$([ $$level = lualaba_vrs ] && echo $(HANDOFF_TOP_LAYOUT) || echo build/$$level/layout)/final.def || status=1; \
 	done; exit $$status
 
 # The check must reject a slice abstract with a pin moved to the west edge, a pin on Metal4 and a pin left out

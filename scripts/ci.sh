@@ -55,9 +55,11 @@ step floorplan-check make layout-check
 step floorplan-check-bad make layout-check-bad
 
 # Routed slack and router violations of each level, unless the pending list names the miss
+# $1 name in tb/pending, $2 layout folder, $3 router violation report
 routed_level() {
   local level="$1"
-  local reports="build/${level}/layout/reports"
+  local reports="${2:-build/${level}/layout}/reports"
+  local drc_report="${reports}/${3:-route_drc.rpt}"
   local line
   line=$(grep "^final: setup WNS" "${reports}/final_summary.rpt" 2>/dev/null)
   local setup hold
@@ -76,14 +78,14 @@ routed_level() {
       status=1
     fi
   fi
-  if [ ! -f "${reports}/route_drc.rpt" ]; then
-    echo "no router violation report"
+  if [ ! -f "${drc_report}" ]; then
+    echo "no router violation report ${drc_report}"
     return 1
   fi
   local markers
-  markers=$(grep -c "violation type" "${reports}/route_drc.rpt")
+  markers=$(grep -c "violation type" "${drc_report}")
   echo "${level}: ${markers} router violations"
-  if [ "${markers}" -gt 0 ] || [ -s "${reports}/route_drc.rpt" ]; then
+  if [ "${markers}" -gt 0 ] || [ -s "${drc_report}" ]; then
     if grep -q "^${level}:routing" tb/pending 2>/dev/null; then
       echo "router violations listed in tb/pending"
     else
@@ -94,6 +96,32 @@ routed_level() {
 }
 step routed-vrs_slice routed_level vrs_slice
 step routed-lualaba_vrs routed_level lualaba_vrs
+
+# Release 1.2 ECO, beside the own checks, which do not depend on it
+# The job counts its steps in a file of its own, which is added to the totals once it ends.
+eco_job() {
+  passed=0
+  failed=0
+  failures=()
+  step eco-sources make eco-sources
+  step function-eco verdict build/ci/function_eco.log \
+    signoff run signoff/lualaba_vrs_eco.toml --only "${CI_ECO_FUNCTION_CHECKS:-lock,design,bench,mutants}" \
+    --out build/signoff/lualaba_vrs_eco.function
+  step eco-cones make eco-cones
+  step eco-cones-bad make eco-cones-bad
+  step eco-layout make eco-layout
+  step routed-lualaba_vrs_eco routed_level lualaba_vrs_eco build/eco/lualaba_vrs/layout eco_route_drc.rpt
+  step equivalence-eco make equiv-eco
+  step equivalence-eco-bad make equiv-eco-bad
+  step trace-eco make trace-eco
+  step trace-eco-bad make trace-eco-bad
+  printf '%s\n' "${passed}" "${failed}" "${failures[@]}" > build/ci/eco_job.counts
+}
+rm -f build/ci/eco_job.counts
+eco_start=$SECONDS
+eco_job > build/ci/eco_job.log 2>&1 &
+eco_pid=$!
+echo "=== eco job: started beside the own checks, log in build/ci/eco_job.log"
 
 # Constraints of each level on its placed layout
 step early-vrs_slice verdict build/ci/early_vrs_slice.log \
@@ -124,6 +152,21 @@ step repair-cells-bad make repair-cells-bad
 step handoff make handoff
 step handoff-checks make handoff-checks
 step handoff-checks-bad make handoff-checks-bad
+
+# Wait for the ECO job and add its steps
+echo "=== eco job: waiting"
+wait "${eco_pid}"
+cat build/ci/eco_job.log
+if [ -s build/ci/eco_job.counts ]; then
+  mapfile -t eco_counts < build/ci/eco_job.counts
+  passed=$((passed + eco_counts[0]))
+  failed=$((failed + eco_counts[1]))
+  failures+=("${eco_counts[@]:2}")
+else
+  failed=$((failed + 1))
+  failures+=("eco-job")
+fi
+echo "=== eco job: ended $((SECONDS - eco_start)) s after its start, at ${SECONDS} s of CI"
 
 echo
 for name in "${failures[@]}"; do
