@@ -238,3 +238,80 @@ Review of the revision
      - Sign-off clocks check of the routed top (run
        ``signoff-revision-top``): the north band's port registers within
        300 ps of the mean of the ``core_clk`` port registers
+
+
+Review of the release 1.2 plan
+==============================
+
+The plan for release 1.2, the sweep phase offset made as a functional ECO on
+release 1.1's routed top, was reviewed against the requirements and release
+1.1's RTL, bench and flow scripts. The rows keep the numbers of the plan's
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 20
+     - The locked bench's register run writes random data to 0x38, 0x3C,
+       0x6C, 0x70, 0x80 and 0xFC and expects 0 back. A register at 0x38
+       would return the written bits, fail that bench and stay set for the
+       rest of the run, so no port trace would equal release 1.1's.
+     - High
+     - ``PHASE_OFFSET`` is at 0x74, which the locked bench never accesses.
+       The holes stay unmapped.
+     - ``make trace-eco``: the 12 runs of the locked bench give release
+       1.1's port traces on the patched RTL in every cycle; bench run
+       ``registers,register_map`` reads back every word address, the holes
+       reading 0 and leaving the offset alone
+   * - 21
+     - With fill placed before the timing ECO, hold buffers for the new
+       flip-flops find no free rows, and the ECO's database skips the
+       finishing stage, so sign-off gets no final views.
+     - High
+     - The ECO keeps release 1.1's order: the patch with its placement,
+       incremental routing with antenna repair, the timing ECO stage in
+       shift and then functional mode, and the finishing stage that fills
+       and writes the final database, DEF, netlist and SPEF.
+     - Stages of ``make eco-layout``; the ECO's sign-off in both modes at
+       both corners, with its ``frozen`` figures (run ``release-1.2``)
+   * - 22
+     - The one-size gate drives at most four registers within 100 um (eight
+       spread registers gave 186 ps of clock slew against 150 ps). Ten
+       flip-flops on one gate where the locked rows have room would break
+       the slew limit, and a gate tapped from a leaf net would add its lead
+       to theirs.
+     - High
+     - The gate is tapped one level above the leaves, as release 1.1's
+       gates are, and drives two leaf buffers of five flip-flops each. The
+       gate, its leaves and the new flip-flops are listed in ``[frozen]``.
+     - Sign-off's clocks check of the ECO; the gate's row in the clock
+       report of ``make checks-eco`` (lead, slew, one buffer level) and the
+       block's skew
+   * - 23
+     - Synthesis writes plain flip-flops, and release 1.1 swaps and stitches
+       scan by an index over every register. Stitching again would move
+       every cut point and rewire thousands of scan nets, against the
+       ``[frozen]`` placement and clock tree.
+     - High
+     - The ECO swaps the ten flip-flops in place to scan flip-flops on
+       ``scan_en`` and splices them into chain 4 between
+       ``u_regs.pixels_in[5]`` and ``u_regs.pixels_in[0]``: one link cut,
+       eleven made, 1,392 registers on the chain before and 1,402 after.
+     - Scan shift through every chain of the ECO's database and the
+       floorplan and scan check's chain counts, both in
+       ``make checks-eco``
+   * - 24
+     - Release 1.1's CI took 25.5 minutes. A top synthesis, one incremental
+       routing pass and a proof add 10 to 17 minutes if they run after the
+       rest.
+     - Medium
+     - The ECO job runs beside the project's own checks, which do not
+       depend on it, and CI prints its time.
+     - ``.ci/run``, with the time of the ECO job, in the record of run
+       ``release-1.2``
