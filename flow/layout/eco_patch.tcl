@@ -568,7 +568,7 @@ foreach net [$block getNets] {
   }
 }
 lock_release
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 unlock_release
 foreach inst $held_cells {
   $inst setDoNotTouch 0
@@ -604,6 +604,15 @@ if {[worst_slack -max] < -$slack_limit} {
 
 set file [open [file join $report_dir eco_touched_nets.txt] w]
 puts $file [join [lsort [dict keys $touched_nets]] \n]
+close $file
+
+# List the patch's cells for the routed repair
+set file [open [file join $report_dir eco_new_cells.txt] w]
+foreach inst [$block getInsts] {
+  if {![dict exists $release_status [$inst getName]]} {
+    puts $file [$inst getName]
+  }
+}
 close $file
 close $report
 save_stage eco_patch

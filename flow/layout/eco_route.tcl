@@ -35,6 +35,50 @@ while {$violations > 0 && $rounds < $eco_antenna_rounds} {
   puts "eco route: $violations antenna violations after antenna round $rounds"
 }
 
+# Repair setup of the new paths on the extracted wires, with the release's cells and untouched nets held
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+puts [format "eco route: setup WNS %.3f ns at slow before the routed repair" [worst_slack -max]]
+if {[worst_slack -max] < $eco_routed_setup_margin} {
+  set new_cells [split [string trim [read [open [file join $report_dir eco_new_cells.txt]]]] \n]
+  set touched_nets [split [string trim [read [open [file join $report_dir eco_touched_nets.txt]]]] \n]
+  foreach name $new_cells {
+    dict set patch_cells $name 1
+  }
+  foreach name $touched_nets {
+    dict set patch_nets $name 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $patch_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![dict exists $patch_nets [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  repair_routed_timing -rounds 3 -setup_margin $eco_routed_setup_margin -skip_hold \
+    -extract_args [list -ext_model_file $extraction_rules] -route_args $route_args
+  foreach inst $held {
+    $inst setDoNotTouch 0
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  connect_supplies
+  set violations [check_antennas -report_file [file join $report_dir eco_antenna.rpt]]
+}
+
 # Time the routed patch on extracted wires
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 set summary [format "eco route: setup WNS %.3f ns at slow, hold WNS %.3f ns at slow, %.3f ns at fast, %d antenna violations" \

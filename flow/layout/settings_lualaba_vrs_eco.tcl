@@ -14,6 +14,13 @@ set eco_max_displacement {300 100}
 set eco_chain_band_modules {u_regs.* u_sweep.*}
 
 # timing of the patch
+# The new paths are repaired at placement to this setup margin over the flow's estimate, and again once routed to the
+# second margin over the flow's extraction. With neither, the sine path read +0.318 ns after repair, +0.094 ns routed
+# and -0.233 ns in the flat timing check, whose slow corner scales the wires as sign-off does: 0.33 ns lie between
+# the flow's extraction and that check. With 0.65 ns at placement alone it read +0.711 ns at global route and
+# +0.099 ns routed.
+set eco_setup_margin 0.65
+set eco_routed_setup_margin 0.4
 # Routing stops after global route where a new path misses setup at slow by more than this.
 set eco_route_slack_limit 0.0
 
