@@ -1060,6 +1060,79 @@ shift-mode paths from the ports into the lane trees, which arrive up to
 0.3 ns after the scan clock's mean arrival that the tester's budgets follow.
 
 
+Release 1.2 ECO
+===============
+
+Release 1.2 adds ``PHASE_OFFSET`` after release 1.1 was handed off, so it is
+made as a functional ECO on release 1.1's routed top, not by a new layout.
+Release 1.1's RTL, testbench, models and flow scripts stay as they are, and
+``make`` still rebuilds release 1.1's databases from them. The change is held
+as patches in ``eco/`` (RTL, reference model, top testbench), which
+``make eco-sources`` applies to a copy in ``build/eco/src``. A patch that
+does not apply exactly stops the build.
+
+The ECO is built in these steps, each from the database of the one before:
+
+===========================  ==================================================================
+Step (make target)           Work
+===========================  ==================================================================
+``eco-synth``                Synthesis of the patched top with release 1.1's script and settings
+``eco-cones``                Count of the changed registers and their fan-in cones, confirmed
+                             by equivalence with release 1.1's netlist
+``eco_patch``                Cones copied into a copy of release 1.1's ``9_eco`` database,
+                             dead gates swept, new flip-flops swapped to scan and spliced, the
+                             new clock gate and its leaves, placement with every release cell
+                             locked, setup repair of the new paths, incremental global route
+``eco_route``                Detailed route of the touched nets, antenna check, setup repair
+                             of the new paths on the extracted wires
+``9_eco_shift``, ``9_eco``   Release 1.1's routed timing ECO stage, shift then functional mode
+``final``                    Release 1.1's finishing stage (fill, final database, DEF, netlist,
+                             SPEF), then the GDS and the picture
+===========================  ==================================================================
+
+The count compares the patched netlist with release 1.1's register by
+register. With the new registers tied low (an offset of 0) the two are equal,
+and tied high exactly the 26 changed registers differ: ``u_sweep.sine_reg``
+(16 bits) and ``u_regs.read_data[9:0]``. Their cones hold 1,401 cells
+(12,131 um2), and the patch adds ten flip-flops and a clock gate. The copy
+leaves 1,265 cells of the routed release without loads (11,008 um2), which
+are removed.
+
+The ten new flip-flops are swapped in place to scan flip-flops on
+``scan_en`` and spliced into chain 4 between ``u_regs.pixels_in[5]`` and
+``u_regs.pixels_in[0]``. One link is cut and eleven are made, and the chain
+grows from 1,392 to 1,402 registers. Stitching the chains again would move
+every cut point. The new gate ``u_sweep.u_offset_gate`` takes its clock from
+a leaf net of the ``core_clk`` tree, one level above the leaves as release
+1.1's gates do, and drives two leaf buffers of five flip-flops each, so that
+its clock slew stays within the limit. The gate's scan enable and the new
+flip-flops' reset come from the nearest existing branches of their trees.
+
+Release 1.1's cells are locked while the new cells are placed, and held
+(placement locked, cells and untouched nets marked do-not-touch) while the new
+paths are repaired. Left free, the repair resized 1,963 cells of the release
+and took out 1,424 of its buffers. The new paths are repaired to 0.65 ns of
+setup slack at placement and to 0.4 ns on the routed, extracted wires. The
+flow extracts nominal wires at every corner, and the flat timing check scales
+them as sign-off does, which put the sine path 0.33 ns apart in the two
+(+0.094 ns against -0.233 ns) before the routed repair. The timing ECO stage
+repairs hold to 0.12 ns over the flow's extraction in both modes, the largest
+difference between the flow's and sign-off's hold slack measured on release
+1.1's signed-off top (run record *Hold correlation of the routed top*).
+
+The ECO's sign-off configuration ``signoff/lualaba_vrs_eco.toml`` includes
+the top's limits unchanged and reads release 1.1's slice views. Its
+``[frozen]`` table starts from release 1.1's ``9_eco`` database, which
+``make`` rebuilds byte for byte, and keeps the ports, pins, pin order,
+outline, placement and clock tree. The gate, its two leaves and the ten
+flip-flops are listed as clock tree changes, and the 1,265 removed cells as
+placement changes, each group with its reason. Fill counts as neither added
+nor removed. The tapped clock net and the spliced scan nets are nets, which
+no kept item compares, so they stand in a comment. The goals were set from
+the cone count before the first ECO run: no start cell moved, at most 1,800
+cells added and 1,400 removed, and at most 3,600 nets rerouted.
+
+
 Budgets
 =======
 
