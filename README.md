@@ -237,11 +237,25 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make power-trial` | trial power of a netlist before placement (`POWER_NETLIST`, the synthesized top by default), described in *Power estimates* |
 | `make clock-gates` | enable duty and flip-flops of every clock gate in the workload run (`clock-gates-bad` shows it failing) |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | layout, the full sign-off of both levels and the project's own checks |
-| `make handoff` | GDS, abstracts, timing models, netlists with and without supplies, parasitics, SDCs and the Gray bus report of both levels in `build/handoff`, after the layouts exist |
+| `make signoff` | layout, the full sign-off of both levels and the project's own checks, then release 1.2's ECO, its sign-off and the project's checks on it |
+| `make eco-sources` | the patches of `eco/` applied to a copy of the RTL, model and testbench in `build/eco/src` (fails where a patch does not apply) |
+| `make eco-synth`, `make eco-cones` | synthesis of the patched top with release 1.1's script, and the count of its changed cones, confirmed against release 1.1's netlist (`eco-cones-bad` shows the confirmation failing) |
+| `make eco-layout` | release 1.2's ECO on a copy of release 1.1's routed top, to its final database, DEF, netlist, SPEF, GDS and picture in `build/eco/lualaba_vrs/layout` (`eco-layout-views` adds its abstract and timing models) |
+| `make checks-eco` | the project's checks on the ECO: flat timing, clock trees with the new gate, Gray buses, floorplan and scan check, the abstract against release 1.1's, scan shift through every chain and the four-state runs (`checks-eco-bad` shows them failing) |
+| `make equiv-eco` | the ECO's final netlist proved equal to the patched RTL (`equiv-eco-bad` shows the proof failing) |
+| `make trace-eco` | the top's ports in every run of the locked bench compared cycle by cycle between release 1.1's RTL and the patched RTL (`trace-eco-bad` shows the comparison failing) |
+| `make equiv-eco-release` | the patched RTL against release 1.1's with writes to 0x74 taken as reads; gives no answer within its budget (exit 2), so `trace-eco` stands in (`equiv-eco-release-bad` shows it failing) |
+| `make hold-correlation` | hold slack of the flow's extraction against sign-off's on a signed-off top, with the margins it gives (`hold-correlation-bad` shows it failing) |
+| `make handoff` | GDS, abstracts, timing models, netlists with and without supplies, parasitics, SDCs and the Gray bus report of both levels in `build/handoff`, after the layouts exist; the top's come from release 1.2's ECO (`HANDOFF_TOP_LAYOUT=build/lualaba_vrs/layout` gives release 1.1's) |
 | `make handoff-checks` | the abstracts, the top's pins against release 1.0, timing models, netlists and the port slacks of the stand-alone SDCs checked as a user takes them (`handoff-checks-bad` shows each check failing on a bad view) |
 
 A release is `make signoff`, then `make handoff handoff-checks` and
-`signoff run --release` at both levels, from a clean checkout. `build/` holds everything that is built; nothing in it is committed. The
+`signoff run --release` for each configuration, from a clean checkout.
+Release 1.1 is built by the same checkout: `make layout layout-views`,
+`signoff run signoff/lualaba_vrs.toml` and `make handoff
+HANDOFF_TOP_LAYOUT=build/lualaba_vrs/layout` give its top as tagged in
+`v1.1`, byte for byte in the DEF. Release 1.2 is built on it by
+`make eco-layout eco-layout-views` and signed off by
+`signoff run signoff/lualaba_vrs_eco.toml`. `build/` holds everything that is built; nothing in it is committed. The
 documents are in `doc/`: the specification, the interface, the integration
 notes and the design review.
