@@ -180,7 +180,10 @@ Expected setup slack with the add                               about +0.4 ns
 The add costs 0.49 ns, which leaves about +0.4 ns once the longer path's wires
 and derate are counted, so it stays in the cycle. Forming the index a cycle
 early from the next phase and the next offset, and registering it, was the
-other form. It is not needed. The routed ECO's timing gives the final slack.
+other form. It is not needed. On the routed ECO, after the repair that the
+section *Release 1.2 ECO* describes, the path to ``sine_reg`` is the block's
+worst at slow: +0.476 ns in sign-off and +0.107 ns in the project's flat
+timing check, which extracts its own parasitics for each corner.
 
 
 Grid mapping
