@@ -124,3 +124,13 @@ release-1.1-final (.ci/run by hand in a clean clone with an empty HOME; 25 passe
 "release-1.1-r2 (equiv-slice, equiv-top, equiv-bad, equiv-copies-bad after the equivalence script's refactor; all as expected)",2026-12-24,1587ca8,both,equiv,,,,,,,
 "release-1.1-r2 (repair-cell report after its units fix, on the DEF of b56a0cb's layout; counts unchanged)",2026-12-24,e6106e8,lualaba_vrs,report,,,,,,,
 "release-1.1-r2 (.ci/run by hand in a clean clone with an empty HOME; 25 passed 0 failed; 1,640 s)",2026-12-24,1e270d3,lualaba_vrs,ci,,,,,,,
+hold-correlation (released layout of b56a0cb; flow over sign-off hold by at most 0.116 ns at fast; ECO margins 0.12 ns),2026-12-24,82d2825,lualaba_vrs,hold,,,0.133,,,,
+hold-correlation (earlier layout of 580f4a1; flow over sign-off hold by at most 0.109 ns at fast),2026-12-24,f461296,lualaba_vrs,hold,,,0.131,,,,
+release-1.2-work (first ECO; flow setup on the sine path +0.094 ns; leaf nets named as their buffers),2026-12-24,36d8409,lualaba_vrs_eco,eco,0.094,0.000,0.133,,0,,
+release-1.2-work (first ECO with leaf nets renamed; sign-off slack PASS +0.084 ns on the sine path; flat timing func slow -0.233 ns),2026-12-24,514b830,lualaba_vrs_eco,flat,-0.233,,0.086,,,,
+"release-1.2-work (trial ECO with setup repair to 0.65 ns at placement only, working tree on 514b830; sine path +0.099 ns routed)",2026-12-24,514b830,lualaba_vrs_eco,eco,0.099,0.000,0.133,,0,,
+release-1.2-work (ECO with the routed repair to 0.4 ns; flow setup +0.259 ns; flat timing func slow +0.107 ns),2026-12-24,d25a0b1,lualaba_vrs_eco,flat,0.107,,0.086,,,,
+release-1.2-work (--record; lvs and levels failed since the slice's own run was in progress; 29 passed),2026-12-24,26c5ce7,lualaba_vrs_eco,signoff,0.476,,0.143,,0,1148611,
+release-1.2-work (--only levels power --record; 166.15 mW with the slices),2026-12-24,26c5ce7,lualaba_vrs_eco,signoff,,,,,,,
+release-1.2-work (--only lvs levels after the slice's own run; PASS),2026-12-24,26c5ce7,lualaba_vrs_eco,signoff,,,,,,,
+"release-1.2 (.ci/run by hand in a clean clone with an empty HOME; 34 passed, 1 failed: the hand-off ran before the ECO's views; 2,281 s)",2026-12-24,26c5ce7,lualaba_vrs_eco,ci,,,,,,,
