@@ -57,7 +57,7 @@ release-bad-rtl:
 	done
 
 # Release 1.2: the patches of eco/ applied to a copy of the RTL, the model and the testbench
-# Each patch must apply exactly, with no fuzz and no offset it cannot place, or the copy is not made.
+# Each patch must apply exactly, with no fuzz, or the copy is removed.
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 .PHONY: eco-sources
@@ -69,11 +69,28 @@ $(ECO_SRC)/patches.hash: FORCE
 	  rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/patched && cp -r rtl model tb $(ECO_SRC)/; \
 	  for patch in $(ECO_PATCHES); do \
 	    patch -p1 -d $(ECO_SRC) --fuzz=0 --batch --forward --no-backup-if-mismatch < $$patch > $(ECO_SRC)/patch.log 2>&1 || \
-	      { cat $(ECO_SRC)/patch.log; echo "eco-sources: FAIL, $$patch does not apply"; rm -f $@; exit 1; }; \
+	      { cat $(ECO_SRC)/patch.log; echo "eco-sources: FAIL, $$patch does not apply"; \
+	        rm -rf $@ $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb; exit 1; }; \
 	    echo "eco-sources: applied $$patch"; \
 	  done; \
 	  echo "$$hash" > $@; \
 	else echo "eco-sources: patched copy in $(ECO_SRC) is up to date"; fi
+
+# The patched copy must not be made where a patch does not apply: the patches of eco/ and then one whose context
+# matches no line of the sweep tracker, into a folder of their own
+ECO_SOURCES_BAD := build/eco/sources_bad
+.PHONY: eco-sources-bad
+eco-sources-bad:
+	@rm -rf $(ECO_SOURCES_BAD)
+	@if $(MAKE) --no-print-directory eco-sources ECO_SRC=$(ECO_SOURCES_BAD) \
+	  ECO_PATCHES="$(ECO_PATCHES) tests/cases/eco_sources_bad/stale_context.patch" > $(ECO_SOURCES_BAD).log 2>&1; then \
+	  cat $(ECO_SOURCES_BAD).log; echo "eco-sources-bad: FAIL, a patch that does not apply was taken"; exit 1; \
+	elif grep -q "eco-sources: FAIL, tests/cases/eco_sources_bad/stale_context.patch does not apply" $(ECO_SOURCES_BAD).log && \
+	  [ ! -e $(ECO_SOURCES_BAD)/patches.hash ] && [ ! -e $(ECO_SOURCES_BAD)/rtl ]; then \
+	  grep "FAIL" $(ECO_SOURCES_BAD).log; echo "eco-sources-bad: the patch that does not apply was refused, as it must"; \
+	else \
+	  cat $(ECO_SOURCES_BAD).log; echo "eco-sources-bad: FAIL, the copy failed, but not on the stale patch"; exit 1; \
+	fi
 
 # Sign off each level from its own layout, the slice first, then the project's own checks
 # Release 1.2's ECO is then made on release 1.1's routed top and signed off, with the project's checks on its database.
@@ -83,7 +100,7 @@ signoff: layout layout-views
 	$(MAKE) checks checks-bad equiv equiv-bad
 	$(MAKE) eco-layout eco-layout-views
 	signoff run signoff/lualaba_vrs_eco.toml
-	$(MAKE) eco-cones eco-cones-bad checks-eco checks-eco-bad equiv-eco equiv-eco-bad trace-eco trace-eco-bad
+	$(MAKE) eco-sources-bad eco-cones eco-cones-bad checks-eco checks-eco-bad equiv-eco equiv-eco-bad trace-eco trace-eco-bad
 
 # Hand-off views of both levels, built into build/handoff once the layouts exist
 # The top's come from the layout folder HANDOFF_TOP_LAYOUT, release 1.2's ECO unless another is given.

@@ -78,6 +78,7 @@ declare -A job_pids job_starts
 # Release 1.2's testbench and mutants, beside release 1.1's function runs
 eco_function() {
   step eco-sources make eco-sources
+  step eco-sources-bad make eco-sources-bad
   step function-eco verdict build/ci/function_eco.log \
     signoff run signoff/lualaba_vrs_eco.toml --only "${CI_ECO_FUNCTION_CHECKS:-lock,design,bench,mutants}" \
     --out build/signoff/lualaba_vrs_eco.function
