@@ -11,89 +11,95 @@ contributions are divided by their weight and streamed to the chip's DMA as
 levels, the slice `vrs_slice` (placed four times) and the top `lualaba_vrs`,
 in the modes `func` and `shift`.
 
-![Routed top: west band, north band, four slices and east band](doc/images/lualaba_vrs_final.png)
+![Routed top of release 1.2: west band, north band, four slices and east band](doc/images/lualaba_vrs_eco_final.png)
 
-The picture is the routed top of release 1.1 (commit `b56a0cb`, run
-`release-1.1-r2`), with the cells coloured by unit (`flow/layout/image.py`,
-`make layout-pictures`). The routed slice is `doc/images/vrs_slice_final.png`,
-and the placed levels are `doc/images/vrs_slice_place.png` and
-`doc/images/lualaba_vrs_place.png`. Release 1.0's pictures are in its tag.
+The picture is the routed top of release 1.2 (run `release-1.2`, commit
+`208e0ea`), with the cells coloured by unit (`flow/layout/image.py`); the
+ECO's copied cones are drawn as other logic in the north band. Release 1.1's
+routed top is `doc/images/lualaba_vrs_final.png`, the routed slice
+`doc/images/vrs_slice_final.png`, and the placed levels
+`doc/images/vrs_slice_place.png` and `doc/images/lualaba_vrs_place.png`.
 
-**Status: release 1.1, clock gating throughout the top, is signed off at
-both levels (tag `v1.1`, commit `b56a0cb`); release 1.0 stays tagged
-`v1.0`.** One `make signoff` from a clean clone of commit `b56a0cb`, with
-`build/` empty (run `release-1.1-r2`, 34 minutes), gave `SIGNOFF PASS
-vrs_slice: 30 passed` and `SIGNOFF PASS lualaba_vrs: 31 passed`, the top's
-comparison with the recorded figures included, and every own check passed.
-Both levels then passed the release bars (`signoff run --release`:
-`SIGNOFF PASS vrs_slice: 30 passed`, `SIGNOFF PASS lualaba_vrs: 31
-passed`), `make handoff handoff-checks handoff-checks-bad` passed, and
-`.ci/run`, run by hand on `b56a0cb` in a clean clone with an empty HOME,
-passed all 25 steps (`runs/release-1.1.rst`). The figures below come from
-run `release-1.1-r2`.
+**Status: release 1.2, the sweep phase offset as a functional ECO on
+release 1.1's routed top, is signed off (tag `v1.2`; release run of commit
+`208e0ea`).
+Release 1.1 stays tagged `v1.1` (commit `b56a0cb`) and release 1.0 `v1.0`.**
+Release 1.2 adds the register `PHASE_OFFSET` (0x74, field [9:0], in 1/1024 of
+a sweep period), which shifts the depth lookup against the phase (see
+*Phase offset (release 1.2)* in the specification and the register map in
+the interface). The change came after release 1.1 was handed off, so release
+1.1's RTL, testbench, models and flow scripts are unchanged and still build
+release 1.1's databases; the change is a set of patches in `eco/` and an ECO
+script that works on a copy of release 1.1's routed top (see *Release 1.2
+ECO* in the specification). One `make signoff` from a clean clone of commit
+`208e0ea`, with `build/` empty (run `release-1.2`), rebuilt release 1.1 and
+the ECO and gave `SIGNOFF PASS vrs_slice: 30 passed`, `SIGNOFF PASS
+lualaba_vrs: 31 passed` and `SIGNOFF PASS lualaba_vrs_eco: 32 passed`, each
+top's comparison with the recorded figures included, and every own check on
+both tops passed. The three configurations then passed the release bars
+(`signoff run --release`: `SIGNOFF PASS vrs_slice: 30 passed`, `SIGNOFF
+PASS lualaba_vrs: 31 passed`, `SIGNOFF PASS lualaba_vrs_eco: 32 passed`),
+`make handoff handoff-checks handoff-checks-bad` passed with the top's views
+made from the ECO's database (its abstract equal to release 1.1's in outline
+and every pin), and `.ci/run`, run by hand in a clean clone of `0afbf77`
+with an empty HOME, passed all 36 steps in 1,839 s (`runs/release-1.2.rst`).
+The commits after `208e0ea` change the CI script, make `eco-sources` remove
+its copy where a patch fails, add the bad case `eco-sources-bad`, and add
+records and documents; none changes what `make signoff` builds.
 
-That layout copies each clock gate so that a gate drives at most two leaf
-buffers. The first layout of this release, with up to eight leaves a gate,
-was signed off too (runs `release-1.1` of `96e2ae6` and `release-1.1-final`
-of `580f4a1`, both levels PASS, 164.26 mW), but left leads of up to
-1.455 ns between a gate and its registers, where the plan asks about 0.3 ns;
-the copies bring the worst lead to 0.656 ns for 1.6 mW more clock power.
-
-Release 1.1 gates the top's register groups (181 gates in the RTL, 486 in
-the layout with the copies; 6,737 of the top's 11,193 flip-flops behind
-them; see *Clock gating* in the specification). The slice is unchanged. The
-top keeps release 1.0's outline and every pin at release 1.0's place, and
-its ports behave as release 1.0's cycle for cycle in all 12 runs of the
-locked bench (`make trace-release`); the formal proof against release 1.0 at
-the top gives no answer within its budget (exit 2), the slice's shows the
-two equal.
-
-| Figure (typical corner, `workload` run) | Release 1.0 | Release 1.1 | Goal |
+| Figure (`workload` run, typical corner for power) | Release 1.1 | Release 1.2 | Goal |
 |---|---|---|---|
-| Power of the block | 186.7 mW | 165.9 mW | at most 170 mW |
-| Top's own cells | 75.8 mW | 54.9 mW | |
-| Clock tree (top) | 16.5 mW | 13.9 mW | |
-| Sequential (top) | 51.4 mW | 34.1 mW | |
-| Combinational (top) | 7.9 mW | 6.9 mW | |
-| Slice | 27.7 mW | 27.7 mW | at most 27.8 mW |
-| Top cell area | 1,212,299 um2 | 1,144,992 um2 | at most 1,170,000 um2 |
-| Top cells placed / synthesized | 66,298 / 53,488 | 56,682 / 44,961 | |
-| Top setup, slow / hold, fast (sign-off) | +0.846 / +0.082 ns | +0.581 / +0.143 ns | slack >= 0 |
-| Flat setup, slow / hold, fast | +0.258 / +0.026 ns | +0.258 / +0.086 ns | slack >= 0 |
-| core_clk insertion / skew over the block (slow) | 3.19 / 0.26 ns | 2.974 / 0.262 ns | 5.1 / 0.8 ns |
-| Clock gates in layout / lead over their registers (slow) | 64 / - | 486 / 0.316 to 0.656 ns | about 0.3 ns |
+| Power of the block | 165.85 mW | 166.15 mW | at most 170 mW |
+| Top's own cells, of which clock tree / sequential / combinational | 54.9 mW; 13.93 / 34.07 / 6.90 | 55.18 mW; 13.94 / 34.07 / 7.17 | |
+| Top cell area | 1,144,992 um2 | 1,148,611 um2 | at most 1,170,000 um2 |
+| Top setup, slow / hold, fast (sign-off) | +0.581 / +0.143 ns | +0.476 / +0.143 ns | slack >= 0 |
+| Flat setup, slow / hold, fast (func) | +0.258 / +0.086 ns | +0.107 / +0.086 ns | slack >= 0 |
+| Gating setup, slow / hold, fast (flat) | +0.441 / +0.311 ns | +0.441 / +0.311 ns | slack >= 0 |
+| core_clk insertion / skew over the block (slow) | 2.974 / 0.262 ns | 3.028 / 0.310 ns | 5.1 / 0.8 ns |
+| Clock gates / lead over their registers (slow) | 486 / 0.316 to 0.656 ns | 487 / 0.316 to 0.656 ns, new gate 0.528 to 0.537 ns | about 0.3 ns |
+| Gray buses, worst delay / spread (slow) | 1.458 / 0.132 ns | 1.458 / 0.132 ns | 3.5 / 0.8 ns |
+| Static IR drop of the top | 0.071% | 0.071% | 2% |
+| Cells added / removed / resized / moved against release 1.1's routed top | | 1,564 / 1,265 / 0 / 0 | goals 1,800 / 1,400 / - / 0 |
+| Nets rerouted | | 3,498 | goal 3,600 |
+| Outline and pins | release 1.0's | release 1.1's abstract, unchanged | unchanged |
 
-Release 1.1 figures come from run `release-1.1-r2` (commit `b56a0cb`):
-sign-off, `make power-breakdown` on its report, and the project's flat
-timing and clock report of the same layouts.
+Release 1.1's figures are those of its run `release-1.1-r2` (commit
+`b56a0cb`, `runs/release-1.1.rst`); release 1.2's come from run
+`release-1.2` (commit `208e0ea`, `runs/release-1.2.rst`): sign-off of the
+three configurations, `make checks-eco` (flat timing, clock and Gray bus
+reports of the ECO's top) and the ECO's stage reports.
 
 ## Targets and results
 
 The runs are recorded in `runs/` (table `runs/runs.csv`), and sign-off
 figures are also in `runs/signoff.csv`. The project's own reports (flat
 timing, clock trees, Gray buses) read the same layouts, with parasitics
-extracted for each corner. Release 1.0's RTL last changed in `07a9794`, release 1.1's in `4d23806`. The figures are release 1.1's, from run `release-1.1-r2` (commit `b56a0cb`); release 1.0's are in its tag and in `runs/release-1.0.rst`.
+extracted for each corner. Release 1.0's RTL last changed in `07a9794`,
+release 1.1's in `4d23806`; release 1.2's change is `eco/rtl.patch`. The
+figures are release 1.2's, from run `release-1.2` (commit `208e0ea`), with the
+top being the ECO's; release 1.1's are in the table above, in its tag and in
+`runs/release-1.1.rst`.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.372 ns, top +0.581 ns, flat +0.258 ns | sign-off and flat timing in release-1.1-r2 (b56a0cb) |
-| Hold, fast, func | slack >= 0 | slice +0.097 ns, top +0.143 ns, flat +0.086 ns | sign-off and flat timing in release-1.1-r2 (b56a0cb) |
-| Hold, fast, shift | slack >= 0 | slice +0.097 ns, top +0.143 ns, flat +0.086 ns | sign-off and flat timing in release-1.1-r2 (b56a0cb) |
-| Clock gating checks | slack >= 0 at both corners | worst gating setup +0.441 ns (slow), hold +0.311 ns (fast) | flat timing in release-1.1-r2 (b56a0cb) |
-| core_clk insertion | under 5.1 ns | 2.974 ns at slow over the block, 1.50 ns in a slice | the project's clock report in release-1.1-r2 (b56a0cb) |
-| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.15 ns, 0.262 ns | the project's clock report in release-1.1-r2 (b56a0cb) |
-| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.43 to 1.57 ns, at most 0.14 ns | the project's clock report in release-1.1-r2 (b56a0cb) |
-| Clock gates | lead about 0.3 ns, at most one buffer after a gate | one leaf level, at most two leaf buffers a gate; lead 0.316 to 0.656 ns at slow, 0.135 to 0.247 ns at fast (see the weaknesses) | the project's clock report in release-1.1-r2 (b56a0cb) |
-| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.458 ns, spread 0.132 ns (slow) | the project's Gray bus report in release-1.1-r2 (b56a0cb) |
-| Static IR drop | 1% slice, 2% top | slice 0.046%, top 0.071%, fed at every supply pin (no bump map) | sign-off in release-1.1-r2 (b56a0cb) |
-| Slice utilization | 62% | 62.8% placed (cells and SRAMs over the core), 64.2% routed | floorplan check in layout-revision (900cccb); sign-off in release-1.1-r2 (b56a0cb) |
-| Channels between slices | at most 60 um | 40 um | floorplan in release-1.1-r2 (b56a0cb) |
-| Outline and pins | about 1.5:1, long side east-west; release 1.0's outline and pins | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2, every pin at release 1.0's place; slice 2806.08 x 495.18 um, 1.39 mm2 | sign-off goals check and `check-release-pins` in release-1.1-r2 (b56a0cb) |
-| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 44,961 synthesized | sign-off in release-1.1-r2 (b56a0cb) |
-| Power, area | top at most 170 mW and 1,170,000 um2; slice 27.8 mW and 275,000 um2 | 165.9 mW and 1,144,992 um2; 27.7 mW and 273,470 um2 | sign-off in release-1.1-r2 (b56a0cb) |
-| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` in release-1.1-r2 (b56a0cb) |
-| Shortest lossless grid row, pitch 2, SPLIT 0 | derived in the specification | 1,920 pixels without stall; 1,856 stalls; 1,792 loses lines | bench runs `pitch2_limit` and `pitch2_beyond` in release-1.0 (9e5af12), the locked bench passing unchanged in release-1.1-r2 (b56a0cb); the 1,856 case a trial with 928-pixel lines, recorded in bench-revision |
-| DRC, LVS | clean | clean at both levels (top without the kit's extra DRC rules) | sign-off in release-1.1-r2 (b56a0cb) |
+| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.372 ns, top +0.476 ns, flat +0.107 ns | sign-off and flat timing in release-1.2 (208e0ea) |
+| Hold, fast, func | slack >= 0 | slice +0.097 ns, top +0.143 ns, flat +0.086 ns | sign-off and flat timing in release-1.2 (208e0ea) |
+| Hold, fast, shift | slack >= 0 | slice +0.097 ns, top +0.143 ns, flat +0.086 ns | sign-off and flat timing in release-1.2 (208e0ea) |
+| Clock gating checks | slack >= 0 at both corners | worst gating setup +0.441 ns (slow), hold +0.311 ns (fast) | flat timing in release-1.2 (208e0ea) |
+| core_clk insertion | under 5.1 ns | 3.028 ns at slow over the block, 1.50 ns in a slice | the project's clock report in release-1.2 (208e0ea) |
+| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.152 ns, 0.310 ns | the project's clock report in release-1.2 (208e0ea) |
+| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.43 to 1.57 ns, at most 0.14 ns | the project's clock report in release-1.2 (208e0ea) |
+| Clock gates | lead about 0.3 ns, at most one buffer after a gate | one leaf level, at most two leaf buffers a gate; lead 0.316 to 0.656 ns at slow, 0.135 to 0.247 ns at fast; the new gate 0.528 to 0.537 ns at slow with 164 ps of slew, 102 ps at typ (see the weaknesses) | the project's clock report in release-1.2 (208e0ea) |
+| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.458 ns, spread 0.132 ns (slow) | the project's Gray bus report in release-1.2 (208e0ea) |
+| Static IR drop | 1% slice, 2% top | slice 0.046%, top 0.071%, fed at every supply pin (no bump map) | sign-off in release-1.2 (208e0ea) |
+| Slice utilization | 62% | 62.8% placed (cells and SRAMs over the core), 64.2% routed | floorplan check in layout-revision (900cccb); sign-off in release-1.2 (208e0ea) |
+| Channels between slices | at most 60 um | 40 um | floorplan, unchanged since release-1.1-r2 (b56a0cb) |
+| Outline and pins | about 1.5:1, long side east-west; release 1.0's outline and pins | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2, every pin at release 1.0's place, abstract equal to release 1.1's in outline and pins; slice 2806.08 x 495.18 um, 1.39 mm2 | sign-off goals check, `check-release-pins` and `eco-abstract` in release-1.2 (208e0ea) |
+| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 44,800 synthesized | sign-off in release-1.2 (208e0ea) |
+| Power, area | top at most 170 mW and 1,170,000 um2; slice 27.8 mW and 275,000 um2 | 166.15 mW and 1,148,611 um2; 27.7 mW and 273,470 um2 | sign-off in release-1.2 (208e0ea) |
+| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` in release-1.2 (208e0ea) |
+| Shortest lossless grid row, pitch 2, SPLIT 0 | derived in the specification | 1,920 pixels without stall; 1,856 stalls; 1,792 loses lines | bench runs `pitch2_limit` and `pitch2_beyond` in release-1.0 (9e5af12), the locked bench passing unchanged since; the 1,856 case a trial with 928-pixel lines, recorded in bench-revision |
+| DRC, LVS | clean | clean at both levels and on the ECO's top (tops without the kit's extra DRC rules) | sign-off in release-1.2 (208e0ea) |
 
 `PIXELS_PER_CYCLE` stays 4. The slice is 34% under its cell estimate and the
 top 67% over it. The top was already 37% over before the revision, and the
@@ -109,42 +115,58 @@ cycles, the self-checking top testbench with its reference model and the
 slice's bench with its own model, constraints for both levels and modes, the
 flow from RTL to a routed GDS at both levels with the north-band floorplan,
 scan chains and clock trees, the hand-off views and their checks, and the
-project's own checks, and for release 1.1 the clock gates, the routed timing
+project's own checks; for release 1.1 the clock gates, the routed timing
 ECO stage (`flow/layout/eco.tcl`, shift then functional hold on the
 extracted layout), the stand-alone hand-off SDCs, the checks of the top's
 abstract against release 1.0, clock gate copies of at most two leaves each
 with their two-step equivalence proof, and the report of repair cells by
-net class.
+net class; and for release 1.2 the phase offset: its patches (RTL, model,
+testbench), the patched testbench's offset runs and its tests for release
+1.1's mutant survivors, the cone count confirmed against release 1.1, the
+ECO on release 1.1's routed top with its scan splice, clock gate and leaves,
+the ECO's sign-off configuration with its `[frozen]` table and goals, the
+hold margins of the timing ECO derived from a measurement
+(`runs/hold-correlation.rst`), the ECO's netlist proved equal to the patched
+RTL, the port traces of every locked bench run equal to release 1.1's, the
+project's checks on the ECO's database, and the hand-off views from it.
 
 Open: nothing in `tb/pending`, since no sign-off item fails. Open against
 the plan, with no sign-off check behind it: a clock gate's lead over its
-registers, 0.316 to 0.656 ns at slow where the plan asks about 0.3 ns (see
-the weaknesses). The hand-off SDCs count their budgets from
-the register nearest each clock's mean latency, as the flow's constraints do;
-counting from the mean itself left the shift-mode port slacks 10.2 to 11 ps
-apart from the flow's in the release run's first hand-off check (tolerance
-10 ps), and after the change the 20 read-backs agree within 3.2 ps (run
-`release-1.1-r2`). Not proved: the top's RTL against release
-1.0 (the proof gives no answer within 900 s, and 1,830 s in a longer trial;
-the port traces of every bench run stand in for it, see
-`runs/release-1.1-closure.rst`). Not run: the kit's extra DRC rules at the
-top (`extra_rules = false`, as for a top of this size; the release bars
-leave them out at both levels, and the slice passed them in the clean
-`make signoff`), metal density (sign-off's DRC notes at both levels that it
-was not checked), and IR drop with a bump or pad map (the supply is taken at
-every pin). Known weaknesses:
+registers, 0.316 to 0.656 ns at slow where the plan asks about 0.3 ns, and
+0.528 to 0.537 ns for release 1.2's new gate (see the weaknesses). Not
+proved: the patched RTL against release 1.1 (`make equiv-eco-release`, writes
+to 0x74 taken as reads, gives no answer: exit 2 after 782 s with 1,776 points
+undecided; the port traces of every locked bench run, equal to release 1.1's
+in every cycle, stand in for it), and release 1.1's top RTL against release
+1.0 (no answer within 900 s; port traces stand in, see
+`runs/release-1.1-closure.rst`). The hand-off SDCs count their budgets from
+the register nearest each clock's mean latency, as the flow's constraints
+do. Not run: the kit's extra DRC rules at the tops (`extra_rules = false`,
+as for a top of this size; the release bars leave them out at every level,
+and the slice passed them in the clean `make signoff`), metal density
+(sign-off's DRC notes that it was not checked), and IR drop with a bump or
+pad map (the supply is taken at every pin). Known weaknesses:
 
-- mutant survivors of release 1.1's top draw (90% of all, 85% of control,
-  against 96.7% and 95.0% in release 1.0), which the locked bench cannot be
-  changed to catch in this release: three removed resets
+- mutant survivors: release 1.1's top draw on its locked bench keeps six
+  (90% of all, 85% of control). On release 1.2's patched bench the same draw
+  keeps five (27 of 30 and 18 of 20): the lane 1 error counter's inverted
+  clear is now caught by the run that counts errors on each lane and clears
+  them one at a time. The five are three removed resets
   (`u_normalizer.g_lane[1].first_quotient`, `u_slice1.ret_valid` seen from
-  the top, `u_weight.g_header[2].shifted`), whose registers are loaded before
-  they are read; the enable of `u_regs.u_saturations_gate` stuck at 1, which
-  only clocks the group in more cycles, a change no functional bench can see;
-  the lane 1 error counter's clear decode inverted (`vrs_regs.sv:402`), which
-  the bench does not read back; and the scheduler's redundant `flushing` term
-  of release 1.0. A bench for the next release should read back and clear
-  each lane's error counter;
+  the top, `u_weight.g_header[2].shifted`), whose registers are loaded
+  before they are read; the enable of `u_regs.u_saturations_gate` stuck at
+  1, which only clocks the group in more cycles; and the scheduler's
+  redundant `flushing` term. The patched bench gives for each the reason no
+  port can see it; no mutant of the draw fell in the new offset logic, and
+  no other draw was run;
+- release 1.2's ECO reroutes 3,498 nets against a goal of 3,600 set before
+  the run; the goal was derived from release 1.1's own timing ECO (about two
+  nets for each added cell) and is 97% used;
+- the new gate's lead limit in the clock report (0.656 ns) is release 1.1's
+  worst gate lead, not a figure of the specification;
+- the routed repair of the ECO's new paths aims 0.4 ns of setup over the
+  flow's extraction, from one path's difference between the flow and the
+  flat timing check (0.33 ns), not from a measurement over many paths;
 - the top's repair cells: 7,637 `rebuffer` cells against 4,711 in release
   1.0, hold cells 1,853 against 2,752, and 1,091 `fanout` cells (routed DEF
   of run `release-1.1-r2`). By the net each serves (`make repair-cells`,
@@ -160,10 +182,13 @@ every pin). Known weaknesses:
   release, and release 1.0's cells were not classed the same way;
 - eight tie cells named after the slices drive only an antenna diode each
   (run `release-1.1-r2`), left in the released layout;
-- the ECO repairs hold to margins of 0.1 ns (shift) and 0.05 ns (functional)
-  over the flow's own extraction; how far that extraction and sign-off's
-  differ on hold was not measured on one layout, so the margins are not
-  derived;
+- release 1.1's timing ECO repaired hold to margins of 0.1 ns (shift) and
+  0.05 ns (functional) over the flow's own extraction. Measured on its
+  released layout, the flow reads hold up to 0.116 ns better than sign-off
+  (`runs/hold-correlation.rst`), so those margins were short by 0.07 and
+  0.02 ns; sign-off passed because no endpoint with that difference was near
+  the margin. Release 1.2's ECO uses 0.12 ns in both modes. Release 1.1's
+  settings are left as released;
 - a clock gate drives up to four registers itself only where they stand
   within 100 um (half perimeter); the value was set below the 295 um that
   broke the clock slew limit (256.75 ps at typ), not derived from a slew
@@ -223,7 +248,7 @@ sign-off: only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, testbench, coverage and mutants at both levels, synthesis and layout of both levels to a routed GDS, the layout views, floorplan, slack and early checks, equivalence, the slice's proof and the top's port traces against release 1.0, the project's own checks with their bad cases, the repair-cell report, and the hand-off views with their checks |
+| `make ci` | the test command: lock, testbench, coverage and mutants at both levels, synthesis and layout of both levels to a routed GDS, the layout views, floorplan, slack and early checks, equivalence, the slice's proof and the top's port traces against release 1.0, the project's own checks with their bad cases, the repair-cell report; beside these, release 1.2's patched sources, bench and mutants, cone count, ECO layout with its routed slack and router violations, the hand-off views from it with their checks, the ECO's proof and the port traces against release 1.1 |
 | `make synth` | synthesis of both levels |
 | `make layout` | floorplan to GDS of both levels, the slice first |
 | `make layout-views` | the top's abstract, and its timing models and parasitics for each corner in its layout folder |
@@ -238,7 +263,7 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make clock-gates` | enable duty and flip-flops of every clock gate in the workload run (`clock-gates-bad` shows it failing) |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | layout, the full sign-off of both levels and the project's own checks, then release 1.2's ECO, its sign-off and the project's checks on it |
-| `make eco-sources` | the patches of `eco/` applied to a copy of the RTL, model and testbench in `build/eco/src` (fails where a patch does not apply) |
+| `make eco-sources` | the patches of `eco/` applied to a copy of the RTL, model and testbench in `build/eco/src` (fails where a patch does not apply, as `eco-sources-bad` shows) |
 | `make eco-synth`, `make eco-cones` | synthesis of the patched top with release 1.1's script, and the count of its changed cones, confirmed against release 1.1's netlist (`eco-cones-bad` shows the confirmation failing) |
 | `make eco-layout` | release 1.2's ECO on a copy of release 1.1's routed top, to its final database, DEF, netlist, SPEF, GDS and picture in `build/eco/lualaba_vrs/layout` (`eco-layout-views` adds its abstract and timing models) |
 | `make checks-eco` | the project's checks on the ECO: flat timing, clock trees with the new gate, Gray buses, floorplan and scan check, the abstract against release 1.1's, scan shift through every chain and the four-state runs (`checks-eco-bad` shows them failing) |
