@@ -134,3 +134,13 @@ release-1.2-work (--record; lvs and levels failed since the slice's own run was 
 release-1.2-work (--only levels power --record; 166.15 mW with the slices),2026-12-24,26c5ce7,lualaba_vrs_eco,signoff,,,,,,,
 release-1.2-work (--only lvs levels after the slice's own run; PASS),2026-12-24,26c5ce7,lualaba_vrs_eco,signoff,,,,,,,
 "release-1.2 (.ci/run by hand in a clean clone with an empty HOME; 34 passed, 1 failed: the hand-off ran before the ECO's views; 2,281 s)",2026-12-24,26c5ce7,lualaba_vrs_eco,ci,,,,,,,
+release-1.2 (make signoff in a clean clone; SIGNOFF PASS vrs_slice: 30 passed),2026-12-24,208e0ea,vrs_slice,signoff,0.372,,0.097,,0,273470,20166
+release-1.2 (make signoff in a clean clone; SIGNOFF PASS lualaba_vrs: 31 passed),2026-12-24,208e0ea,lualaba_vrs,signoff,0.581,,0.143,,0,1144992,56682
+"release-1.2 (make signoff in a clean clone; SIGNOFF PASS lualaba_vrs_eco: 32 passed; frozen: 1,564 added, 1,265 removed, 0 moved, 3,498 nets rerouted)",2026-12-24,208e0ea,lualaba_vrs_eco,signoff,0.476,,0.143,,0,1148611,
+release-1.2 (--release; SIGNOFF PASS vrs_slice: 30 passed),2026-12-24,208e0ea,vrs_slice,signoff,0.372,,0.097,,0,273470,20166
+release-1.2 (--release; SIGNOFF PASS lualaba_vrs: 31 passed),2026-12-24,208e0ea,lualaba_vrs,signoff,0.581,,0.143,,0,1144992,56682
+release-1.2 (--release; SIGNOFF PASS lualaba_vrs_eco: 32 passed),2026-12-24,208e0ea,lualaba_vrs_eco,signoff,0.476,,0.143,,0,1148611,
+release-1.2 (ECO flat timing; func slow setup +0.107 ns; hold +0.086 ns at fast in both modes),2026-12-24,208e0ea,lualaba_vrs_eco,flat,0.107,,0.086,,,,
+release-1.2 (hand-off from the ECO; 33 views; read-backs within 3.3 ps; every bad case rejected),2026-12-24,208e0ea,lualaba_vrs_eco,handoff,,,,,,,
+release-1.2 (.ci/run by hand in a clean clone with an empty HOME; 35 passed 0 failed; 1932 s),2026-12-24,59b0939,lualaba_vrs_eco,ci,,,,,,,
+release-1.2 (.ci/run by hand in a clean clone with an empty HOME; 36 passed 0 failed; 1839 s),2026-12-24,0afbf77,lualaba_vrs_eco,ci,,,,,,,
