@@ -17,7 +17,7 @@ class InputError(Exception):
 
 
 def read_measured(path):
-    """Slacks of one laypnr session: corner, role, slack, endpoint, startpoint."""
+    """Slacks of one router session: corner, role, slack, endpoint, startpoint."""
     if not path.is_file() or path.stat().st_size == 0:
         raise InputError(f"{path} is missing or empty")
     lines = path.read_text().splitlines()
