@@ -178,8 +178,9 @@ pad map (the supply is taken at every pin). Known weaknesses:
   units, 1,680 inside one, 72 touch a slice pin, 17 feed two or more slices,
   13 serve scan links and 1 a port. Of the hold cells, 349 are on nets at a
   slice's pins, 608 between units, 773 inside one, 89 at ports, 29 across
-  bands and 5 on scan links. None of these classes was changed in this
-  release, and release 1.0's cells were not classed the same way;
+  bands and 5 on scan links. None of these classes was changed in release
+  1.1 or by release 1.2's ECO, whose routed top was not classed, and release
+  1.0's cells were not classed the same way;
 - eight tie cells named after the slices drive only an antenna diode each
   (run `release-1.1-r2`), left in the released layout;
 - release 1.1's timing ECO repaired hold to margins of 0.1 ns (shift) and
@@ -204,11 +205,12 @@ pad map (the supply is taken at every pin). Known weaknesses:
   0.3 ns; the gating checks pass with +0.441 ns at slow. The kit's clock
   gate comes in one drive strength (`sg13g2_slgcp_1`), and the lead follows
   the leaf buffers that a gate drives: with up to eight a gate, the first
-  layout of this release (run `release-1.1-final`) had 0.42 ns (median,
+  layout of release 1.1 (run `release-1.1-final`) had 0.42 ns (median,
   slow) with two, 0.70 ns with four, 0.88 ns with eight and 1.455 ns at
   worst. The layout now copies a gate beyond two leaves (486 gates and
   copies, 1.6 mW more clock power); a gate with one leaf and no copies would
-  be needed to come nearer 0.3 ns at slow, which was not tried;
+  be needed to come nearer 0.3 ns at slow, which was not tried. Release
+  1.2's new gate, with its two leaves, has 0.528 to 0.537 ns at slow;
 - the slice bench's run `clear` switches the slice's assertions off while it
   drives bundles into the post-reset clear;
 - the lossless periods of the specification's table beyond pitch 2 at
@@ -222,8 +224,9 @@ The RTL was frozen at commit `07a9794` for release 1.0. It was opened for
 release 1.1's clock gates alone, on the release 1.0 power report and the
 requirement of clock gating throughout, and is frozen again at commit
 `4d23806`, the last RTL change of release 1.1. Later changes need a reason
-from a report, a review or a failing test. The measured sizes and the
-outline they give are:
+from a report, a review or a failing test. Release 1.2 leaves `rtl/` as
+release 1.1 froze it: its change is `eco/rtl.patch`, applied to a copy. The
+measured sizes and the outline they give are:
 
 | Item | Measured | Run |
 |---|---|---|
