@@ -164,6 +164,11 @@ Chain  Top segment flip-flops  Slice chain, each     Total
 7      1,392                   186                   2,136
 =====  ======================  ====================  ===========
 
+The table gives release 1.0's netlist. In release 1.2 the top segments hold
+1,400, 1,413, 1,414, 1,398, 1,402, 1,393, 1,391 and 1,392 flip-flops on chains
+0 to 7, with the ten ``PHASE_OFFSET`` flip-flops on chain 4, and a full load
+takes 2,162 cycles of ``scan_clk`` (chain 2).
+
 To shift, hold all resets asserted, set ``test_mode`` and then ``scan_en``
 to 1, and apply ``scan_clk``. Drive ``scan_in`` at most 8 ns after each
 rising edge of ``scan_clk`` and sample ``scan_out`` no earlier than 8 ns
@@ -219,7 +224,10 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views of both levels into ``build/handoff/``,
-one folder a level, once the routed layouts exist. It does not build the
+one folder a level, once the routed layouts exist. From release 1.2 the top's
+views come from the ECO's database (``build/eco/lualaba_vrs/layout``), whose
+abstract equals release 1.1's in outline and every pin; give
+``HANDOFF_TOP_LAYOUT=build/lualaba_vrs/layout`` for release 1.1's. It does not build the
 layouts. It makes a view again only when the content of one of its inputs
 has changed, and it fails if any view is missing or empty. The list of
 views with their sizes and hashes is written to ``build/handoff/MANIFEST``.
