@@ -138,5 +138,12 @@ The target was seen to fail on each kind of bad input:
 - ``make hold-correlation-bad`` cuts sign-off's functional fast facts in the
   middle of a slack line, and the comparison stops with ``cannot read``.
 
-The margins rest on two layouts of the same netlist. The ECO's own layout is
-not measured here: run the target again on it once sign-off has timed it.
+The margins rest on two layouts of the same netlist, and were checked on the
+ECO's layout once sign-off had timed it (run ``release-1.2``, ``make
+hold-correlation HOLD_LAYOUT=<clean build>/eco/lualaba_vrs/layout
+HOLD_SIGNOFF=<clean build>/signoff/lualaba_vrs_eco``, 36 s): over 32,680
+functional and 32,762 shift endpoints, the flow reads hold at most 0.116 ns
+better than sign-off at fast (0.098 ns at slow), at the same endpoint as on
+the released layout, so the ECO's 0.12 ns covers it. That run's lines on the
+"measured layout's margin" compare with release 1.1's settings, which the
+target reads, not with the ECO's.

@@ -182,5 +182,7 @@ Not run or not checked
 ----------------------
 
 The kit's extra DRC rules and metal density at the tops, as for release 1.1.
-The hold correlation was not run on the ECO's own layout. No mutant of the
-draw fell in the new offset logic, and no other draw was run.
+No mutant of the draw fell in the new offset logic, and no other draw was
+run. After the release run, the hold correlation on the ECO's own layout gave
+the same largest difference as on release 1.1's, 0.116 ns at fast
+(``runs/hold-correlation.rst``).

@@ -144,3 +144,4 @@ release-1.2 (ECO flat timing; func slow setup +0.107 ns; hold +0.086 ns at fast 
 release-1.2 (hand-off from the ECO; 33 views; read-backs within 3.3 ps; every bad case rejected),2026-12-24,208e0ea,lualaba_vrs_eco,handoff,,,,,,,
 release-1.2 (.ci/run by hand in a clean clone with an empty HOME; 35 passed 0 failed; 1932 s),2026-12-24,59b0939,lualaba_vrs_eco,ci,,,,,,,
 release-1.2 (.ci/run by hand in a clean clone with an empty HOME; 36 passed 0 failed; 1839 s),2026-12-24,0afbf77,lualaba_vrs_eco,ci,,,,,,,
+release-1.2 (hold correlation on the ECO's layout of the release run; largest 0.116 ns at fast; margins 0.12 ns confirmed),2026-12-24,90db60a,lualaba_vrs_eco,hold,,,0.133,,,,
