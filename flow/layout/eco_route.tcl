@@ -64,8 +64,10 @@ if {[worst_slack -max] < $eco_routed_setup_margin} {
       lappend held_nets $net
     }
   }
+  # Each round's routing writes the violation report again, so the report holds the last route's markers
   repair_routed_timing -rounds 3 -setup_margin $eco_routed_setup_margin -skip_hold \
-    -extract_args [list -ext_model_file $extraction_rules] -route_args $route_args
+    -extract_args [list -ext_model_file $extraction_rules] \
+    -route_args [list -output_drc [file join $report_dir eco_route_drc.rpt] {*}$route_args]
   foreach inst $held {
     $inst setDoNotTouch 0
     if {[$inst getPlacementStatus] eq "LOCKED"} {
