@@ -81,7 +81,7 @@ if [ "${EQUIV_RACE:-}" = hold ]; then
 fi
 
 # Fill in a job from its template, with every clock of the design description
-mapfile -t clocks < <(jq -r '.clocks[].port' "${EQUIV_DESIGN:-designs/${level}.json}")
+mapfile -t clocks < <(jq -r '.clocks[].port' "${design}")
 control_rule=on
 if [ "${#clocks[@]}" -gt 1 ]; then
   control_rule=off
