@@ -66,7 +66,7 @@ $(ECO_SRC)/patches.hash: FORCE
 	@mkdir -p $(@D)
 	@hash=$$(cat $(ECO_PATCHES) $$(find rtl model tb -type f | sort) | sha256sum | cut -d' ' -f1); \
 	if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ] || [ ! -d $(ECO_SRC)/rtl ]; then \
-	  rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/patched && cp -r rtl model tb $(ECO_SRC)/; \
+	  rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb && cp -r rtl model tb $(ECO_SRC)/; \
 	  for patch in $(ECO_PATCHES); do \
 	    patch -p1 -d $(ECO_SRC) --fuzz=0 --batch --forward --no-backup-if-mismatch < $$patch > $(ECO_SRC)/patch.log 2>&1 || \
 	      { cat $(ECO_SRC)/patch.log; echo "eco-sources: FAIL, $$patch does not apply"; \
