@@ -83,6 +83,27 @@ the ECO's proof and the port traces in a second job after release 1.1's
 layout. The main line's own checks end at about 1,700 s, and the ECO job
 sets the end. CI took 25.5 minutes for release 1.1 and 30.7 minutes now.
 
+Form of the lookup
+------------------
+
+The timing chose the form before the specification and the model were
+patched. The patched top was synthesized with the add in the phase-to-
+``sine_reg`` cycle and timed at slow with ideal clocks and no wires, beside
+release 1.1's netlist, and release 1.1's routed path was timed with
+propagated clocks:
+
+==============================================================  ==========
+Path to ``u_sweep.sine_reg``                                     Figure
+==============================================================  ==========
+Release 1.1, synthesis                                          4.377 ns
+With the add, synthesis (slack +2.469 ns)                       4.863 ns
+Release 1.1's routed top, setup slack at slow                   +1.095 ns
+==============================================================  ==========
+
+The add costs 0.49 ns, and about +0.4 ns was left for the routed path, so
+the add stayed in the cycle and the index was not registered a cycle early.
+The release run's figures on that path are below.
+
 The ECO
 -------
 
@@ -131,6 +152,60 @@ margin, read +0.094 ns on the sine path in the flow and +0.084 ns in sign-off,
 but -0.233 ns in the project's flat timing check. Its leaf nets also carried
 the names of their leaf buffers, which sign-off's netlist reader refused.
 Both were mended before the release run.
+
+Runs in the working checkout
+----------------------------
+
+- The first ECO (``9b9f10f``, hold margins 0.11 ns, then 0.12 ns at
+  ``36d8409``) read +0.094 ns of setup on the sine path in the flow. Its
+  leaf nets carried the names of their leaf buffers, and sign-off's
+  ``frozen`` check could not read the netlist until they were renamed
+  (``514b830``). On the renamed build, sign-off's slack passed with +0.084 ns
+  on that path, but the project's flat timing check failed with
+  -0.233 ns (func, slow). That whole sign-off run also stopped ``lvs`` with an
+  error: the slice's GDS had been streamed again after release 1.1's layout
+  was rebuilt by date (below), with a new time stamp in its header, so no
+  run of the slice's own had judged that file. The run was stopped by hand in
+  DRC, the slice was signed off again on its new GDS (``SIGNOFF PASS
+  vrs_slice: 30 passed``), and the ECO was mended first.
+- A trial with the placement repair at 0.65 ns alone read +0.711 ns at
+  global route and +0.099 ns routed. The routed repair to 0.4 ns
+  (``d25a0b1``) brought the flow to +0.423 ns on the path and flat timing to
+  +0.107 ns.
+- The ``frozen`` trials started from release 1.1's pre-fill DEF and from its
+  final DEF alike: sign-off counts fill as neither added nor removed. A name
+  under ``except`` that matches no change fails the check's ``listed`` item,
+  so the tapped clock net and the spliced scan nets, which no kept item
+  compares, stand in a comment.
+- During the work one check target still named release 1.1's abstract as a
+  prerequisite, and make rebuilt release 1.1's slice and top from the
+  floorplan by date, since the checkout is newer than the kept build. The
+  target was stopped, ``make layout layout-views`` finished the layout, and
+  every DEF was byte for byte that of the signed-off build of ``b56a0cb``.
+  The prerequisite was removed.
+- The ECO's record was written by a ``--record`` run of its own. Because the
+  slice's run was not finished when that run began, its ``lvs`` and
+  ``levels`` failed and its power counted the slices as 0 mW (55.18 mW).
+  ``--only lvs,levels`` then passed, and ``--only levels,power --record``
+  wrote 166.15 mW.
+
+Sign-off excerpts
+-----------------
+
+From the ECO's report of the release run::
+
+   slack    PASS  setup/func/slow_1p08V_125C: 0.47645 ns (at least 0), u_sweep.phase_offset[3]$_DFF_PP0_/Q to u_sweep.sine_reg[5]$_DFF_PP0_/D
+   slack    PASS  hold/func/fast_1p32V_m40C: 0.14311 ns (at least 0), g_lane[1].u_buffer.g_entry[6].entry[32]$_DFF_P_/Q to ...
+   frozen   PASS  placement: 0 changes          (note: placement: frozen.except allows 1265 changes)
+   frozen   PASS  clock_tree: 0 changes         (note: clock_tree: frozen.except allows 13 changes)
+   frozen   PASS  listed: 0 frozen.except names that match no change
+   goals    PASS  cells_added: 1564 (at most 1800)
+   goals    PASS  cells_removed: 1265 (at most 1400)
+   goals    PASS  nets_rerouted: 3498 (at most 3600)
+   goals    PASS  power_mw: 166.15 (at most 170)
+   goals    PASS  cell_area_um2: 1.1486e+06 (at most 1.17e+06)
+   equiv    PASS  registers: 11203 of 11203 registers' next states proved equal to the synthesised netlist
+   ir       PASS  drop/VDD: 0.070833 % (at most 2), 0.85 mV at clkbuf_12_3__f__2001_ (3335.76, 2034.15)
 
 Before and after
 ----------------

@@ -145,3 +145,14 @@ release-1.2 (hand-off from the ECO; 33 views; read-backs within 3.3 ps; every ba
 release-1.2 (.ci/run by hand in a clean clone with an empty HOME; 35 passed 0 failed; 1932 s),2026-12-24,59b0939,lualaba_vrs_eco,ci,,,,,,,
 release-1.2 (.ci/run by hand in a clean clone with an empty HOME; 36 passed 0 failed; 1839 s),2026-12-24,0afbf77,lualaba_vrs_eco,ci,,,,,,,
 release-1.2 (hold correlation on the ECO's layout of the release run; largest 0.116 ns at fast; margins 0.12 ns confirmed),2026-12-24,90db60a,lualaba_vrs_eco,hold,,,0.133,,,,
+"release-1.2-work (form of the lookup: synthesis at slow with ideal clocks, path to sine_reg 4.863 ns with the add against 4.377 ns in release 1.1, whose routed path has +1.095 ns; the add kept in the cycle)",2026-12-24,87122af,lualaba_vrs_eco,synthesis,2.469,,,,,,44804
+"release-1.2-work (release 1.1's layout rebuilt by date by a check target's prerequisite, then finished with make layout layout-views; every DEF byte for byte as the signed-off build of b56a0cb)",2026-12-24,1403534,lualaba_vrs,layout,,,,,,,
+"release-1.2-work (cone count confirmed: offset tied low equal to release 1.1, tied high exactly the 26 changed registers differ; eco-cones-bad rejected)",2026-12-24,9b9f10f,lualaba_vrs_eco,cones,,,,,,,1401
+"release-1.2-work (first make eco-layout with hold margins 0.11 ns; flow setup +0.094 ns; 1,542 added, 1,265 removed, 0 moved)",2026-12-24,9b9f10f,lualaba_vrs_eco,eco,0.094,0.000,0.133,,0,,
+"release-1.2-work (patched bench: lock,design,bench PASS, 12 runs, 512.16 Mpixel/s; mutants 27 of 30 and 18 of 20; coverage 99.76%)",2026-12-24,3d4076b,lualaba_vrs_eco,bench,,,,,,,
+"release-1.2-work (trace-eco: 12 runs of the locked bench equal to release 1.1 in every cycle; trace-eco-bad rejected)",2026-12-24,6c2c90d,lualaba_vrs_eco,trace,,,,,,,
+"release-1.2-work (proof of the patched RTL against release 1.1 with writes to 0x74 as reads: exit 2 after 782 s, 1,776 points undecided; bad copy rejected, exit 1)",2026-12-24,0f2503d,lualaba_vrs_eco,equiv,,,,,,,
+"release-1.2-work (equiv-eco on the routed ECO: exit 0 in 15 s; equiv-eco-bad exit 1 naming u_sweep.phase_offset)",2026-12-24,c9ad758,lualaba_vrs_eco,equiv,,,,,,,
+"release-1.2-work (frozen trials: start at release 1.1's pre-fill and final DEF alike, fill counted neither added nor removed; on a copy of the first ECO with its leaf nets renamed PASS, 1,542 added, 1,265 removed, 3,452 nets rerouted)",2026-12-24,9126a44,lualaba_vrs_eco,signoff,,,,,,,
+"release-1.2-work (first whole sign-off of the ECO: slack, frozen, equiv, bench, gatesim, power PASS, sine path +0.084 ns; lvs ERROR, the slice's GDS had been streamed again since its own run; stopped by hand in DRC once flat timing had failed)",2026-12-24,514b830,lualaba_vrs_eco,signoff,0.084,,0.143,,,,
+"release-1.2-work (the slice's own sign-off again on its streamed-again GDS; SIGNOFF PASS vrs_slice: 30 passed)",2026-12-24,d25a0b1,vrs_slice,signoff,0.372,,0.097,,0,273470,20166
