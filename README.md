@@ -196,6 +196,15 @@ pad map (the supply is taken at every pin). Known weaknesses:
   measurement;
 - `flow/layout/cts.tcl` walks each clock gate's loads in three loops of the
   same shape, left as they are in the released flow;
+- release 1.2's scripts repeat some of release 1.1's instead of sharing
+  them: the proof against release 1.1 synthesizes with its own copy of the
+  synthesis script's cell and register settings (`tools/eco_equiv_synth.tcl`)
+  and runs its proofs in a function of the same shape as the equivalence
+  script's, its wrapper (`tools/eco_equiv_top.sv`) lists the top's ports
+  again, the trace comparison's bad case has the shape of release 1.0's, and
+  the ECO script's chain walk and the cone reader follow loops of the scan
+  stitch and the repair-cell report. They were left apart so that release
+  1.1's scripts, whose content stamps start its stages, stay unchanged;
 - the routed top in its own netlist proof is checked from a reset of every
   domain, not from any power-up, and its clock gate copies are taken as
   clones of their gates in the first of its two
