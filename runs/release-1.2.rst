@@ -72,6 +72,7 @@ Commit     Result                                  Time      ECO layout job
 26c5ce7    34 passed, 1 failed (hand-off)          2,281 s   1,501 s
 59b0939    35 passed                               1,932 s   1,014 s
 0afbf77    36 passed                               1,839 s   1,139 s
+3e900b3    36 passed                               1,705 s   992 s
 =========  ======================================  ========  ===============
 
 In the first run the ECO job ran after release 1.1's layout beside the own
@@ -81,7 +82,7 @@ parasitics. CI now runs release 1.2's bench and mutants in the background
 from the start, and the ECO's layout and views, the hand-off and its checks,
 the ECO's proof and the port traces in a second job after release 1.1's
 layout. The main line's own checks end at about 1,700 s, and the ECO job
-sets the end. CI took 25.5 minutes for release 1.1 and 30.7 minutes now.
+sets the end. CI took 25.5 minutes for release 1.1, and 30.7 and 28.4 minutes in the last two runs.
 
 Form of the lookup
 ------------------

@@ -41,8 +41,9 @@ both tops passed. The three configurations then passed the release bars
 PASS lualaba_vrs: 31 passed`, `SIGNOFF PASS lualaba_vrs_eco: 32 passed`),
 `make handoff handoff-checks handoff-checks-bad` passed with the top's views
 made from the ECO's database (its abstract equal to release 1.1's in outline
-and every pin), and `.ci/run`, run by hand in a clean clone of `0afbf77`
-with an empty HOME, passed all 36 steps in 1,839 s (`runs/release-1.2.rst`).
+and every pin), and `.ci/run`, run by hand in a clean clone with an empty HOME,
+passed all 36 steps on `0afbf77` in 1,839 s and again on `3e900b3`, after
+the review's mends, in 1,705 s (`runs/release-1.2.rst`).
 The commits after `208e0ea` change the CI script, make `eco-sources` remove
 its copy where a patch fails, add the bad case `eco-sources-bad`, and add
 records and documents; none changes what `make signoff` builds.
