@@ -7,9 +7,6 @@ include tools/tools.mk
 -include tools/trace.mk
 -include tools/checks.mk
 -include tools/power.mk
--include tools/eco.mk
--include tools/eco_bench.mk
--include tools/eco_checks.mk
 -include tools/hold.mk
 
 LEVELS := vrs_slice lualaba_vrs
@@ -56,54 +53,52 @@ release-bad-rtl:
 	  echo "release-bad-rtl: patched $$name.sv"; diff rtl/$$name.sv $(RELEASE_BAD)/rtl/$$name.sv || true; \
 	done
 
-# Release 1.2: the patches of eco/ applied to a copy of the RTL, the model and the testbench
-# Each patch must apply exactly, with no fuzz, or the copy is removed.
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/patches.hash
-$(ECO_SRC)/patches.hash: FORCE
-	@mkdir -p $(@D)
-	@hash=$$(cat $(ECO_PATCHES) $$(find rtl model tb -type f | sort) | sha256sum | cut -d' ' -f1); \
-	if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ] || [ ! -d $(ECO_SRC)/rtl ]; then \
-	  rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb && cp -r rtl model tb $(ECO_SRC)/; \
-	  for patch in $(ECO_PATCHES); do \
-	    patch -p1 -d $(ECO_SRC) --fuzz=0 --batch --forward --no-backup-if-mismatch < $$patch > $(ECO_SRC)/patch.log 2>&1 || \
-	      { cat $(ECO_SRC)/patch.log; echo "eco-sources: FAIL, $$patch does not apply"; \
-	        rm -rf $@ $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb; exit 1; }; \
-	    echo "eco-sources: applied $$patch"; \
-	  done; \
-	  echo "$$hash" > $@; \
-	else echo "eco-sources: patched copy in $(ECO_SRC) is up to date"; fi
+# Release 1.3 folds release 1.2's patches into the sources: rtl/, the top's testbench and the top's reference model
+# must equal byte for byte what release 1.2's patches give on release 1.2's sources. Release 1.2 is named by its
+# commit (tag v1.2), since a checkout made anew may come without its tags.
+FOLD_REF ?= d14e97d8512fab2b26f6e72a2b5f5a292e6191ab
+FOLD_DIR := build/fold
+FOLD_FILES := rtl model tb
+.PHONY: fold-check fold-check-bad
 
-# The patched copy must not be made where a patch does not apply: the patches of eco/ and then one whose context
-# matches no line of the sweep tracker, into a folder of their own
-ECO_SOURCES_BAD := build/eco/sources_bad
-.PHONY: eco-sources-bad
-eco-sources-bad:
-	@rm -rf $(ECO_SOURCES_BAD)
-	@if $(MAKE) --no-print-directory eco-sources ECO_SRC=$(ECO_SOURCES_BAD) \
-	  ECO_PATCHES="$(ECO_PATCHES) tests/cases/eco_sources_bad/stale_context.patch" > $(ECO_SOURCES_BAD).log 2>&1; then \
-	  cat $(ECO_SOURCES_BAD).log; echo "eco-sources-bad: FAIL, a patch that does not apply was taken"; exit 1; \
-	elif grep -q "eco-sources: FAIL, tests/cases/eco_sources_bad/stale_context.patch does not apply" $(ECO_SOURCES_BAD).log && \
-	  [ ! -e $(ECO_SOURCES_BAD)/patches.hash ] && [ ! -e $(ECO_SOURCES_BAD)/rtl ]; then \
-	  grep "FAIL" $(ECO_SOURCES_BAD).log; echo "eco-sources-bad: the patch that does not apply was refused, as it must"; \
+# $(1) folder to make the patched copy in, $(2) sed script applied to the copy after the patches, or nothing
+define fold_copy
+	@git rev-parse -q --verify "$(FOLD_REF)^{commit}" > /dev/null || \
+	  { echo "fold-check: FAIL, no commit $(FOLD_REF) in this repository to take release 1.2's sources from"; exit 1; }
+	@rm -rf $(1) && mkdir -p $(1)
+	@git archive "$(FOLD_REF)" $(FOLD_FILES) eco | tar -x -C $(1)
+	@for patch in $(1)/eco/*.patch; do \
+	  patch -p1 -d $(1) --fuzz=0 --batch --forward --no-backup-if-mismatch < $$patch > $(1)/patch.log 2>&1 || \
+	    { cat $(1)/patch.log; echo "fold-check: FAIL, $$patch does not apply to release 1.2's sources"; exit 1; }; \
+	done
+	@rm -rf $(1)/eco
+	$(if $(2),@sed -i -f $(2) $(1)/rtl/vrs_sweep.sv)
+endef
+
+fold-check:
+	$(call fold_copy,$(FOLD_DIR)/patched)
+	@diff -r $(FOLD_DIR)/patched/rtl rtl && diff -r $(FOLD_DIR)/patched/model model && diff -r $(FOLD_DIR)/patched/tb tb || \
+	  { echo "fold-check: FAIL, the sources differ from release 1.2's patched sources"; exit 1; }
+	@echo "fold-check: PASS, $(FOLD_FILES) equal release 1.2's patched sources ($(FOLD_REF)) byte for byte"
+
+# The comparison must reject a patched copy with one changed line in the sweep tracker
+fold-check-bad: tests/cases/fold_bad/vrs_sweep.sed
+	$(call fold_copy,$(FOLD_DIR)/bad,tests/cases/fold_bad/vrs_sweep.sed)
+	@if diff -r $(FOLD_DIR)/bad/rtl rtl > $(FOLD_DIR)/bad.log; then \
+	  echo "fold-check-bad: FAIL, the comparison passed a changed copy"; exit 1; \
+	elif grep -q "vrs_sweep.sv" $(FOLD_DIR)/bad.log || grep -q "^[<>]" $(FOLD_DIR)/bad.log; then \
+	  head -5 $(FOLD_DIR)/bad.log; echo "fold-check-bad: the comparison rejected the changed copy, as it must"; \
 	else \
-	  cat $(ECO_SOURCES_BAD).log; echo "eco-sources-bad: FAIL, the copy failed, but not on the stale patch"; exit 1; \
+	  cat $(FOLD_DIR)/bad.log; echo "fold-check-bad: FAIL, the comparison failed, but not on the changed line"; exit 1; \
 	fi
 
 # Sign off each level from its own layout, the slice first, then the project's own checks
-# Release 1.2's ECO is then made on release 1.1's routed top and signed off, with the project's checks on its database.
 signoff: layout layout-views
 	signoff run signoff/vrs_slice.toml
 	signoff run signoff/lualaba_vrs.toml
 	$(MAKE) checks checks-bad equiv equiv-bad
-	$(MAKE) eco-layout eco-layout-views
-	signoff run signoff/lualaba_vrs_eco.toml
-	$(MAKE) eco-sources-bad eco-cones eco-cones-bad checks-eco checks-eco-bad equiv-eco equiv-eco-bad trace-eco trace-eco-bad
 
 # Hand-off views of both levels, built into build/handoff once the layouts exist
-# The top's come from the layout folder HANDOFF_TOP_LAYOUT, release 1.2's ECO unless another is given.
 # The abstracts, timing models, parasitics and netlists with supplies come from the layout include. The GDS and the
 # netlists are copies, made again only when their content differs, and the constraints are written from the flow's
 # with the clock arrivals of the routed netlists. Every view must exist and hold data, and the list of views with

@@ -46,14 +46,14 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=lanes",
-      "+test=reset_core",
+      "+test=lanes,lane_counters",
+      "+test=reset_core,offset_after_reset",
       "+test=reset_lane",
       "+test=pitch2_limit",
       "+test=pitch2_beyond",
       "+test=pitch2_flat",
-      "+test=registers",
-      "+test=sweep",
+      "+test=registers,register_map",
+      "+test=sweep,phase_offset,offset_timing",
       "+test=flush_ring",
       "+test=saturate",
       "+test=pairs"

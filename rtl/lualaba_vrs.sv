@@ -79,6 +79,8 @@ module lualaba_vrs
   // sweep
   logic [31:0]                           phase;
   logic [31:0]                           phase_inc;
+  logic [9:0]                            phase_offset;
+  logic                                  phase_offset_write;
   logic                                  sweep_locked;
   logic                                  tag_valid;
   logic [31:0]                           tag_stage;
@@ -299,9 +301,11 @@ module lualaba_vrs
     .cfg_depth_amp    (cfg_depth_amp),
     .phase_write      (phase_write),
     .phase_inc_write  (phase_inc_write),
+    .phase_offset_write (phase_offset_write),
     .write_data       (write_data),
     .phase            (phase),
     .phase_inc        (phase_inc),
+    .phase_offset     (phase_offset),
     .locked           (sweep_locked),
     .tag_valid        (tag_valid),
     .tag_stage        (tag_stage),
@@ -521,6 +525,7 @@ module lualaba_vrs
     .flush_start      (flush_start),
     .phase_write      (phase_write),
     .phase_inc_write  (phase_inc_write),
+    .phase_offset_write (phase_offset_write),
     .write_data       (write_data),
     .sts_ready        (slices_ready),
     .sts_sweep_locked (sweep_locked),
@@ -531,6 +536,7 @@ module lualaba_vrs
     .sts_ring_empty   (ring_empty),
     .sweep_phase      (phase),
     .sweep_phase_inc  (phase_inc),
+    .sweep_phase_offset (phase_offset),
     .ev_lane_error    (event_lane_error),
     .ev_dropped_line  (event_dropped),
     .ev_late_line     (ev_late_line),

@@ -24,6 +24,7 @@ module vrs_regs (
   output logic        flush_start,
   output logic        phase_write,
   output logic        phase_inc_write,
+  output logic        phase_offset_write,
   output logic [31:0] write_data,
   input  logic        sts_ready,
   input  logic        sts_sweep_locked,
@@ -34,6 +35,7 @@ module vrs_regs (
   input  logic        sts_ring_empty,
   input  logic [31:0] sweep_phase,
   input  logic [31:0] sweep_phase_inc,
+  input  logic [9:0]  sweep_phase_offset,
   input  logic [3:0]  ev_lane_error,
   input  logic        ev_dropped_line,
   input  logic        ev_late_line,
@@ -68,6 +70,7 @@ module vrs_regs (
   localparam logic [7:0] ADDR_ROWS_RETIRED  = 8'h60;
   localparam logic [7:0] ADDR_PIXELS_IN     = 8'h64;
   localparam logic [7:0] ADDR_STALL_CYCLES  = 8'h68;
+  localparam logic [7:0] ADDR_PHASE_OFFSET  = 8'h74;
 
   localparam logic [31:0] ID_VALUE = 32'h5652_5301;
 
@@ -381,6 +384,7 @@ module vrs_regs (
   assign flush_start = write_ctrl && wdata_reg[1];
   assign phase_write = access_write && (addr_reg == ADDR_PHASE);
   assign phase_inc_write = access_write && (addr_reg == ADDR_PHASE_INC);
+  assign phase_offset_write = access_write && (addr_reg == ADDR_PHASE_OFFSET);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -600,6 +604,7 @@ module vrs_regs (
       ADDR_ROWS_RETIRED: read_value = rows_retired;
       ADDR_PIXELS_IN: read_value = pixels_in;
       ADDR_STALL_CYCLES: read_value = stall_cycles;
+      ADDR_PHASE_OFFSET: read_value = {22'h0, sweep_phase_offset};
       default: read_value = 32'h0;
     endcase
   end

@@ -14,9 +14,11 @@ module vrs_sweep (
   input  logic [15:0] cfg_depth_amp,
   input  logic        phase_write,
   input  logic        phase_inc_write,
+  input  logic        phase_offset_write,
   input  logic [31:0] write_data,
   output logic [31:0] phase,
   output logic [31:0] phase_inc,
+  output logic [9:0]  phase_offset,
   output logic        locked,
   output logic        tag_valid,
   output logic [31:0] tag_stage,
@@ -33,6 +35,8 @@ module vrs_sweep (
   logic        error_small;
   logic [31:0] stage_reg;
 
+  logic        offset_clk;
+  logic [9:0]  lookup_phase;
   logic [7:0]  table_index;
   logic [14:0] table_value;
   logic signed [15:0] sine;
@@ -133,15 +137,33 @@ module vrs_sweep (
     end
   end
 
-  // look up the quadrant sine of the running phase
-  assign table_index = phase[30] ? ~phase[29:22] : phase[29:22];
+  // phase offset of the lookup, in 1/1024 of a sweep period, on a clock
+  // gated by its write strobe
+  vrs_clock_gate u_offset_gate (
+    .clk     (clk),
+    .enable  (phase_offset_write || in_reset),
+    .scan_en (scan_en),
+    .gclk    (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_offset <= 10'h0;
+    end else begin
+      phase_offset <= write_data[9:0];
+    end
+  end
+
+  // look up the quadrant sine of the running phase plus the offset
+  assign lookup_phase = phase[31:22] + phase_offset;
+  assign table_index = lookup_phase[8] ? ~lookup_phase[7:0] : lookup_phase[7:0];
 
   vrs_sine_table u_table (
     .index (table_index),
     .value (table_value)
   );
 
-  assign sine = phase[31] ? -$signed({1'b0, table_value}) : $signed({1'b0, table_value});
+  assign sine = lookup_phase[9] ? -$signed({1'b0, table_value}) : $signed({1'b0, table_value});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -37,54 +37,6 @@ verdict() {
 
 mkdir -p build/ci
 
-# Run a job of steps in the background, counting its steps in a file of its own that job_end adds to the totals
-# $1 job name, then the function that holds its steps
-job_start() {
-  local name="$1"
-  shift
-  rm -f "build/ci/${name}.counts"
-  (
-    passed=0
-    failed=0
-    failures=()
-    "$@"
-    printf '%s\n' "${passed}" "${failed}" "${failures[@]}" > "build/ci/${name}.counts"
-  ) > "build/ci/${name}.log" 2>&1 &
-  job_pids[${name}]=$!
-  job_starts[${name}]=$SECONDS
-  echo "=== ${name}: started in the background, log in build/ci/${name}.log"
-}
-
-# Wait for a background job, show its log and add its steps
-job_end() {
-  local name="$1"
-  echo "=== ${name}: waiting"
-  wait "${job_pids[${name}]}"
-  cat "build/ci/${name}.log"
-  if [ -s "build/ci/${name}.counts" ]; then
-    local counts
-    mapfile -t counts < "build/ci/${name}.counts"
-    passed=$((passed + counts[0]))
-    failed=$((failed + counts[1]))
-    failures+=("${counts[@]:2}")
-  else
-    failed=$((failed + 1))
-    failures+=("${name}")
-  fi
-  echo "=== ${name}: ended $((SECONDS - job_starts[${name}])) s after its start, at ${SECONDS} s of CI"
-}
-declare -A job_pids job_starts
-
-# Release 1.2's testbench and mutants, beside release 1.1's function runs
-eco_function() {
-  step eco-sources make eco-sources
-  step eco-sources-bad make eco-sources-bad
-  step function-eco verdict build/ci/function_eco.log \
-    signoff run signoff/lualaba_vrs_eco.toml --only "${CI_ECO_FUNCTION_CHECKS:-lock,design,bench,mutants}" \
-    --out build/signoff/lualaba_vrs_eco.function
-}
-job_start eco-function eco_function
-
 # Locked limits
 step lock signoff lock
 
@@ -145,23 +97,6 @@ routed_level() {
 step routed-vrs_slice routed_level vrs_slice
 step routed-lualaba_vrs routed_level lualaba_vrs
 
-# Release 1.2's ECO on the routed top, beside the own checks, which do not depend on it
-# The hand-off takes the top's views from the ECO, so it runs in this job once the ECO's views exist.
-eco_layout() {
-  step eco-cones make eco-cones
-  step eco-cones-bad make eco-cones-bad
-  step eco-layout make eco-layout eco-layout-views
-  step routed-lualaba_vrs_eco routed_level lualaba_vrs_eco build/eco/lualaba_vrs/layout eco_route_drc.rpt
-  step handoff make handoff
-  step handoff-checks make handoff-checks
-  step handoff-checks-bad make handoff-checks-bad
-  step equivalence-eco make equiv-eco
-  step equivalence-eco-bad make equiv-eco-bad
-  step trace-eco make trace-eco
-  step trace-eco-bad make trace-eco-bad
-}
-job_start eco-layout eco_layout
-
 # Constraints of each level on its placed layout
 step early-vrs_slice verdict build/ci/early_vrs_slice.log \
   signoff run signoff/vrs_slice.toml --early build/vrs_slice/layout/6_place.def
@@ -172,12 +107,12 @@ step early-lualaba_vrs verdict build/ci/early_lualaba_vrs.log \
 step equivalence make equiv
 step equivalence-bad make equiv-bad
 
-# The RTL against release 1.0: the slice by proof, the top's ports cycle by cycle in every run of the locked bench
-# (the top's proof against release 1.0 gives no answer within its budget), and each one's bad case
+# The slice's RTL against release 1.0 by proof, and the sources against release 1.2's patched sources byte for byte,
+# each with its bad case
 step equivalence-release-slice make equiv-release-slice
 step equivalence-release-bad make equiv-release-bad
-step trace-release make trace-release
-step trace-release-bad make trace-release-bad
+step fold-check make fold-check
+step fold-check-bad make fold-check-bad
 
 # Own checks: reset in four states, scan shift, Gray buses, clock trees, and their bad cases
 step checks make checks
@@ -187,9 +122,10 @@ step checks-bad make checks-bad
 step repair-cells make repair-cells
 step repair-cells-bad make repair-cells-bad
 
-# Background jobs: release 1.2's bench, and its ECO with the hand-off views and their checks
-job_end eco-function
-job_end eco-layout
+# Hand-off views of both levels and their checks
+step handoff make handoff
+step handoff-checks make handoff-checks
+step handoff-checks-bad make handoff-checks-bad
 
 echo
 for name in "${failures[@]}"; do

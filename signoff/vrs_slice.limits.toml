@@ -37,15 +37,16 @@ uncertainty_ns = [0.05, 1.2]
 figure = "die_area_um2"
 max = 1389600
 
-# release 1.1, clock gating throughout: the slice's power on the workload run stays at release 1.0's 27.7 mW
+# release 1.3, a new layout with spare groups: release 1.0's 27.7 mW, with 1% for the new clock tree and repairs,
+# since the spares add leakage only
 [[goal]]
 figure = "power_mw"
-max = 27.8
+max = 28.0
 
-# release 1.1: cell area no larger than release 1.0's 0.2735 mm2
+# release 1.3: release 1.0's 0.2735 mm2 plus 2% for about 13 spare groups of 300 um2 and the new layout's repairs
 [[goal]]
 figure = "cell_area_um2"
-max = 275000
+max = 279000
 
 # power comes from the sustained workload run
 [power]

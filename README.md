@@ -20,6 +20,13 @@ routed top is `doc/images/lualaba_vrs_final.png`, the routed slice
 `doc/images/vrs_slice_final.png`, and the placed levels
 `doc/images/vrs_slice_place.png` and `doc/images/lualaba_vrs_place.png`.
 
+**Release 1.3 is in work and not signed off: a base-layer revision with
+spare groups at both levels, local tie cells and release 1.2's phase offset
+folded into the RTL. So far the fold alone has landed (section RTL freeze);
+`make ci` and `make signoff` no longer build release 1.2's ECO, which is built
+from its tag (section Building a release from its tag). The figures below are
+release 1.2's until release 1.3's run replaces them.**
+
 **Status: release 1.2, the sweep phase offset as a functional ECO on
 release 1.1's routed top, is signed off (tag `v1.2`; release run of commit
 `208e0ea`).
@@ -234,9 +241,15 @@ The RTL was frozen at commit `07a9794` for release 1.0. It was opened for
 release 1.1's clock gates alone, on the release 1.0 power report and the
 requirement of clock gating throughout, and is frozen again at commit
 `4d23806`, the last RTL change of release 1.1. Later changes need a reason
-from a report, a review or a failing test. Release 1.2 leaves `rtl/` as
-release 1.1 froze it: its change is `eco/rtl.patch`, applied to a copy. The
-measured sizes and the outline they give are:
+from a report, a review or a failing test. Release 1.2 left `rtl/` as
+release 1.1 froze it: its change was `eco/rtl.patch`, applied to a copy.
+Release 1.3 opens the freeze for one change alone, the fold of release 1.2's
+patches: `rtl/`, `tb/lualaba_vrs_tb.sv` and `model/vrs_model_pkg.sv` are
+byte for byte what release 1.2's patches give on release 1.2's sources
+(`make fold-check`, with its bad case `make fold-check-bad`), and `eco/`
+left main in the same change. The RTL is frozen again at that commit.
+Releases 1.1 and 1.2 are built from their tags (section Building a release
+from its tag). The measured sizes and the outline they give are:
 
 | Item | Measured | Run |
 |---|---|---|
@@ -261,7 +274,7 @@ sign-off: only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, testbench, coverage and mutants at both levels, synthesis and layout of both levels to a routed GDS, the layout views, floorplan, slack and early checks, equivalence, the slice's proof and the top's port traces against release 1.0, the project's own checks with their bad cases, the repair-cell report; beside these, release 1.2's patched sources, bench and mutants, cone count, ECO layout with its routed slack and router violations, the hand-off views from it with their checks, the ECO's proof and the port traces against release 1.1 |
+| `make ci` | the test command: lock, testbench, coverage and mutants at both levels, synthesis and layout of both levels to a routed GDS, the layout views, floorplan, slack and early checks, equivalence, the slice's proof against release 1.0, the fold check against release 1.2's patched sources, the project's own checks with their bad cases, the repair-cell report, the hand-off views with their checks |
 | `make synth` | synthesis of both levels |
 | `make layout` | floorplan to GDS of both levels, the slice first |
 | `make layout-views` | the top's abstract, and its timing models and parasitics for each corner in its layout folder |
@@ -269,31 +282,30 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make checks` | four-state reset run, scan shift through every chain, Gray bus and clock tree reports |
 | `make equiv` | equivalence of the final netlists with the RTL (the top's in two proofs, through its copy with the clock gate copies merged), and its bad cases (`equiv-bad`, `equiv-copies-bad`) |
 | `make equiv-release` | the current RTL proved equal to release 1.0's at the ports of both levels; the slice's proof passes, the top's gives no answer within its budget (exit 2) (`equiv-release-bad` shows the proof failing on a patched slice) |
-| `make trace-release` | the top's ports in every bench run compared cycle by cycle with release 1.0's (`trace-release-bad` shows the comparison failing on a patched slice) |
+| `make trace-release` | the top's ports in every bench run compared cycle by cycle with release 1.0's; outside CI since release 1.3, because the locked bench now writes the phase offset, which release 1.0 lacks, so the runs that write it differ by design |
+| `make fold-check` | `rtl/`, `model/` and `tb/` against release 1.2's sources with its patches applied, byte for byte (`fold-check-bad` shows the comparison failing on a changed copy) |
 | `make repair-cells` | the routed top's rebuffer, fanout, hold and antenna cells by the class of the net each serves, and the trees with the most of them (`repair-cells-bad` shows it failing) |
 | `make power-breakdown` | the top's sign-off power by unit, kind and register group, held to the report's own totals (`power-breakdown-bad` shows it failing) |
 | `make power-trial` | trial power of a netlist before placement (`POWER_NETLIST`, the synthesized top by default), described in *Power estimates* |
 | `make clock-gates` | enable duty and flip-flops of every clock gate in the workload run (`clock-gates-bad` shows it failing) |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | layout, the full sign-off of both levels and the project's own checks, then release 1.2's ECO, its sign-off and the project's checks on it |
-| `make eco-sources` | the patches of `eco/` applied to a copy of the RTL, model and testbench in `build/eco/src` (fails where a patch does not apply, as `eco-sources-bad` shows) |
-| `make eco-synth`, `make eco-cones` | synthesis of the patched top with release 1.1's script, and the count of its changed cones, confirmed against release 1.1's netlist (`eco-cones-bad` shows the confirmation failing) |
-| `make eco-layout` | release 1.2's ECO on a copy of release 1.1's routed top, to its final database, DEF, netlist, SPEF, GDS and picture in `build/eco/lualaba_vrs/layout` (`eco-layout-views` adds its abstract and timing models) |
-| `make checks-eco` | the project's checks on the ECO: flat timing, clock trees with the new gate, Gray buses, floorplan and scan check, the abstract against release 1.1's, scan shift through every chain and the four-state runs (`checks-eco-bad` shows them failing) |
-| `make equiv-eco` | the ECO's final netlist proved equal to the patched RTL (`equiv-eco-bad` shows the proof failing) |
-| `make trace-eco` | the top's ports in every run of the locked bench compared cycle by cycle between release 1.1's RTL and the patched RTL (`trace-eco-bad` shows the comparison failing) |
-| `make equiv-eco-release` | the patched RTL against release 1.1's with writes to 0x74 taken as reads; gives no answer within its budget (exit 2), so `trace-eco` stands in (`equiv-eco-release-bad` shows it failing) |
+| `make signoff` | layout, the full sign-off of both levels and the project's own checks |
 | `make hold-correlation` | hold slack of the flow's extraction against sign-off's on a signed-off top, with the margins it gives (`hold-correlation-bad` shows it failing) |
-| `make handoff` | GDS, abstracts, timing models, netlists with and without supplies, parasitics, SDCs and the Gray bus report of both levels in `build/handoff`, after the layouts exist; the top's come from release 1.2's ECO (`HANDOFF_TOP_LAYOUT=build/lualaba_vrs/layout` gives release 1.1's) |
+| `make handoff` | GDS, abstracts, timing models, netlists with and without supplies, parasitics, SDCs and the Gray bus report of both levels in `build/handoff`, after the layouts exist; from `build/<level>/layout` |
 | `make handoff-checks` | the abstracts, the top's pins against release 1.0, timing models, netlists and the port slacks of the stand-alone SDCs checked as a user takes them (`handoff-checks-bad` shows each check failing on a bad view) |
 
 A release is `make signoff`, then `make handoff handoff-checks` and
 `signoff run --release` for each configuration, from a clean checkout.
-Release 1.1 is built by the same checkout: `make layout layout-views`,
-`signoff run signoff/lualaba_vrs.toml` and `make handoff
-HANDOFF_TOP_LAYOUT=build/lualaba_vrs/layout` give its top as tagged in
-`v1.1`, byte for byte in the DEF. Release 1.2 is built on it by
-`make eco-layout eco-layout-views` and signed off by
-`signoff run signoff/lualaba_vrs_eco.toml`. `build/` holds everything that is built; nothing in it is committed. The
+
+### Building a release from its tag
+
+Releases 1.1 and 1.2 are built from their tags, each in a clone of its own
+with `build/` empty: `git checkout v1.1` and `make signoff` give release 1.1
+(both levels); `git checkout v1.2` and `make signoff` give release 1.1's
+levels and then release 1.2's ECO on release 1.1's routed top, signed off by
+`signoff/lualaba_vrs_eco.toml`, and `make handoff` there takes the top's views
+from the ECO. Release 1.0 is `git checkout v1.0` and `make signoff`.
+
+`build/` holds everything that is built; nothing in it is committed. The
 documents are in `doc/`: the specification, the interface, the integration
 notes and the design review.
