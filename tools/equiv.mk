@@ -90,32 +90,3 @@ equiv-release-bad: equiv-release-slice release-bad-rtl
 	  echo "equiv-release-bad: FAIL, exit $$status on the patched slice, where 1 with a difference at u_addend_gate was expected"; \
 	  exit 1; \
 	fi
-
-# Release 1.2: the ECO's final netlist against the patched RTL, in the same two proofs as the top's
-# The netlist is an input, not a target, so that a proof never starts the ECO's layout. Give EQUIV_ECO_NETLIST to
-# prove another netlist of the patched top, such as its synthesized one.
-EQUIV_ECO_DIR := build/eco/equiv
-EQUIV_ECO_NETLIST ?= build/eco/lualaba_vrs/layout/$(EQUIV_STAGE).v
-EQUIV_ECO_ENV := $(EQUIV_ENV) EQUIV_DESIGN=designs/lualaba_vrs_eco.json EQUIV_DIR=$(EQUIV_ECO_DIR)
-.PHONY: equiv-eco equiv-eco-bad
-
-equiv-eco: eco-sources
-	@[ -s $(EQUIV_ECO_NETLIST) ] || { echo "equiv-eco: FAIL, no netlist $(EQUIV_ECO_NETLIST)"; exit 1; }
-	@$(EQUIV_ECO_ENV) bash tools/equiv.sh lualaba_vrs eco_lualaba_vrs $(EQUIV_ECO_NETLIST)
-
-# The check must reject the ECO's netlist with the data inputs of two offset register bits swapped, and name one of
-# those registers as a suspect. It runs after the ECO's check, because a rejection says nothing while the unchanged
-# netlist fails too.
-EQUIV_ECO_BAD := $(EQUIV_ECO_DIR)/lualaba_vrs_offset_bad.v
-equiv-eco-bad: equiv-eco tests/cases/equiv_eco_bad/swap_offset_bits.py
-	@mkdir -p $(EQUIV_ECO_DIR)
-	@python3 tests/cases/equiv_eco_bad/swap_offset_bits.py $(EQUIV_ECO_NETLIST) $(EQUIV_ECO_BAD)
-	@status=0; $(EQUIV_ECO_ENV) bash tools/equiv.sh lualaba_vrs eco_offset_bad $(EQUIV_ECO_BAD) \
-	  > $(EQUIV_ECO_DIR)/eco_offset_bad.log 2>&1 || status=$$?; cat $(EQUIV_ECO_DIR)/eco_offset_bad.log; \
-	if [ $$status -eq 1 ] && grep -q "Found difference for" $(EQUIV_ECO_DIR)/eco_offset_bad.log && \
-	  grep -q "suspect: u_sweep.phase_offset\[[01]\]" $(EQUIV_ECO_DIR)/eco_offset_bad.log; then \
-	  echo "equiv-eco-bad: the check rejected the swapped offset bits (exit 1), naming them, as it must"; \
-	else \
-	  echo "equiv-eco-bad: FAIL, exit $$status on the swapped offset bits, where 1 naming u_sweep.phase_offset was expected"; \
-	  exit 1; \
-	fi

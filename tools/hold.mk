@@ -1,6 +1,6 @@
 # Hold correlation commands
 
-HOLD_DIR := build/eco/hold
+HOLD_DIR := build/hold
 HOLD_THREADS := 3
 HOLD_LAYOUT ?= build/lualaba_vrs/layout
 HOLD_SIGNOFF ?= build/signoff/lualaba_vrs

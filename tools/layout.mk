@@ -140,8 +140,8 @@ $(TOP_LAYOUT)/lualaba_vrs_%.lib: $(TOP_LAYOUT)/final.odb flow/layout/timing_mode
 # A view is redone only when the content of one of its inputs changes, so its stamp holds their hash, not a date.
 VIEW_DIR := build/handoff
 VIEW_WORK := build/handoff_work
-# The top's views come from release 1.2's ECO database; give build/lualaba_vrs/layout for release 1.1's.
-HANDOFF_TOP_LAYOUT ?= build/eco/lualaba_vrs/layout
+# The top's views come from its layout folder; give another in HANDOFF_TOP_LAYOUT to take them from there.
+HANDOFF_TOP_LAYOUT ?= build/lualaba_vrs/layout
 view_layout_dir = $(if $(filter lualaba_vrs,$(1)),$(HANDOFF_TOP_LAYOUT),build/$(1)/layout)
 VIEW_LEVELS := vrs_slice lualaba_vrs
 VIEW_MODES := func shift
