@@ -157,3 +157,5 @@ release-1.2 (hold correlation on the ECO's layout of the release run; largest 0.
 "release-1.2-work (first whole sign-off of the ECO: slack, frozen, equiv, bench, gatesim, power PASS, sine path +0.084 ns; lvs ERROR, the slice's GDS had been streamed again since its own run; stopped by hand in DRC once flat timing had failed)",2026-12-24,514b830,lualaba_vrs_eco,signoff,0.084,,0.143,,,,
 "release-1.2-work (the slice's own sign-off again on its streamed-again GDS; SIGNOFF PASS vrs_slice: 30 passed)",2026-12-24,d25a0b1,vrs_slice,signoff,0.372,,0.097,,0,273470,20166
 release-1.2 (.ci/run by hand in a clean clone with an empty HOME after the review mends; 36 passed 0 failed; 1705 s),2026-12-24,3e900b3,lualaba_vrs_eco,ci,,,,,,,
+fold-baseline (the folded RTL through release 1.1's layout scripts; not signed off),2026-12-24,5349406,vrs_slice,final,0.082,0.000,0.096,,0,,
+fold-baseline (the folded RTL through release 1.1's layout scripts; not signed off),2026-12-24,5349406,lualaba_vrs,final,0.435,0.000,0.141,,0,,

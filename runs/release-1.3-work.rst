@@ -1,0 +1,122 @@
+Release 1.3 work: the fold and a layout of the folded RTL with release 1.1's flow
+================================================================================
+
+Release 1.3 is a base-layer revision: spare groups at both levels, local tie
+cells, release 1.2's phase offset folded into the RTL, and a hold margin of
+0.12 ns in the routed timing ECO. This record holds what has been run so far.
+Only the fold has landed; every other part of release 1.3 is open (README,
+*What is closed and what is open*).
+
+Fold (commit ``f964248``)
+-------------------------
+
+``rtl/``, ``tb/lualaba_vrs_tb.sv`` and ``model/vrs_model_pkg.sv`` are byte for
+byte what release 1.2's patches give on release 1.2's sources; ``make
+fold-check`` repeats the comparison against commit ``d14e97d`` (tag ``v1.2``)
+and passed, and ``make fold-check-bad`` failed, as it must, on a copy with
+one changed line in the sweep tracker. The top's testbench and reference model
+equal the locked copies, the slice's limits file takes the locked goals for the
+spare groups, and ``signoff lock`` passed (``LOCK PASS``, 7 locked files). The
+ECO flow, its configuration, its make targets and its CI jobs left main in the
+same commit and in ``5349406`` (its files under ``tools/``).
+
+Run ``fold-baseline``: the folded RTL through release 1.1's flow
+-----------------------------------------------------------------
+
+``make layout`` in the working checkout at ``5349406``: synthesis of both
+levels from the folded RTL and release 1.1's layout scripts unchanged, with no
+spare groups, no local tie cells and release 1.1's hold margins. It was run to
+see the offset's path synthesized with the rest of the top and to find the
+causes of the tie findings; it is not a release 1.3 layout and was not signed
+off.
+
+============================  ============  ============
+Figure (flow's own reports)   vrs_slice     lualaba_vrs
+============================  ============  ============
+Setup WNS at placement        -0.245 ns     -0.056 ns
+Setup WNS at global route     +0.092 ns     +0.340 ns
+Setup WNS routed (final)      +0.082 ns     +0.435 ns
+Hold WNS routed (final)       +0.096 ns     +0.141 ns
+Router violations             0             0
+Cells added by the shift ECO  0             481
+============================  ============  ============
+
+The offset's path closes in the top without the ECO's routed repair: the
+routed top's worst setup slack is +0.435 ns in the flow, against +0.476 ns for
+release 1.2's ECO in sign-off (a different extraction, so the two are not
+compared further).
+
+Tie cells in this run
+---------------------
+
+Read from the DEFs of run ``fold-baseline`` with a throw-away script (not
+committed) that follows each tie cell's output net:
+
+- The slice's synthesized netlist ties 1,024 pins to two constant nets (about
+  200 and 700 loads each) after scan stitching. The placement stage's design
+  repair then gives each load a tie cell of its own: ``Tie cells held too many
+  pins or too much wire: added 1023`` in the placement log, 1,024 tie cells of
+  one load each in the routed slice, about 7,430 um2 of tie cells. Tie cells of
+  eight loads each would take 128 (about 930 um2).
+- The top's constant nets after scan stitching: 38 tie cells, one with 2,318
+  loads (the reset pins of flip-flops without a reset), 36 with one load and
+  one with none. Placement repair buffers the large one as a tree:
+  ``make repair-cells`` on this run's routed top lists ``_2270_ from
+  _2546_/L_HI: wide net, 2318 sinks, 1171 um; 389 rebuffer`` (release 1.1:
+  394). At eight loads a tie it would take about 290 tie cells.
+- Eight tie cells in the routed top drive only an antenna diode, as in
+  release 1.1 (``no sink: 8`` antenna diodes in ``make repair-cells``). Cause,
+  read from the stage logs: the placement stage's repair gives each slice
+  input that is tied (``slice_id``) a tie cell of its own beside the slice
+  (``added 8`` in ``place.log``, cells named after the slice, such as
+  ``u_slice0_9366``). The routing stage then puts an antenna diode beside each
+  slice input, on that tie's net, and its own design repair splits those eight
+  nets once more (``added 8, moved 0, removed 0 buffers`` in ``route.log``):
+  the slice pin moves to a new tie cell and the old one keeps the diode
+  alone. A remedy, not yet made: give the constant nets their tie cells in the
+  placement stage and hold them (nets and tie cells ``dont_touch``), so that
+  no later repair splits or buffers them.
+
+Repair cells of this run's routed top by class (``make repair-cells``):
+4,680 rebuffer and 351 fanout cells on wide nets, 8 and 0 on scan links, 20
+and 5 on bundles, 59 on block edges, 514 and 134 across bands, 570 and 148
+between units, 1,753 and 504 inside one unit; 1,973 hold cells; 1,192 antenna
+diodes, 8 with no sink. The report has no class for constant nets yet; the
+tie-high tree above falls under wide nets.
+
+Spare grid, worked from the band outlines (not yet built)
+---------------------------------------------------------
+
+Worked by hand from the top's band fences in the scan-stitched DEF and the
+slice's SRAM places; no layout has spare groups yet. A group on a grid point at
+the centre of a cell of the grid serves the cell's corners at half its
+diagonal, so a band W x H split nx by ny needs
+sqrt((W/2nx)^2 + (H/2ny)^2) <= 180 um (200 um less about 20 um for the
+group's own spread):
+
+=================  ======================  =======  ======
+Area               W x H (um)              nx x ny  groups
+=================  ======================  =======  ======
+West band          485 x 2,302             2 x 9    18
+East band          133 x 2,111             1 x 7    7
+North band         1,019 x 191             4 x 1    4
+Northeast band     1,924 x 191             7 x 1    7
+Slice logic rows   2,796 x 250             11 x 1   11
+=================  ======================  =======  ======
+
+By the kit's slow Liberty a group is 301 um2: two sdfrbpq_1 (127.0), one
+slgcp_1 (30.8), two nand2_1 and two nor2_1 (29.0), two inv_1 (10.9), mux2_1
+(18.1), a22oi_1 (10.8), o21ai_1 (9.1), xor2_1 (14.5), buf_4 (14.5) and five
+tie cells (36.3). Its 36 inputs fit five tie cells at eight loads at most only
+if the tie-high cell takes eight (the two resets and six other inputs) and the
+four tie-low cells seven each. The top would take 36 groups (about 10,840
+um2), the slice 11 (about 3,310 um2).
+
+Not done in this work
+---------------------
+
+The spare groups, the local tie cells, the stray tie remedy, the hold margin of
+0.12 ns, the gate-lead attempt, the new checks, the spare map, the
+specification and integration sections, the design review rows, sign-off of
+release 1.3 and its release run. CI at ``5349406`` is recorded in
+``runs.csv``.

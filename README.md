@@ -22,10 +22,14 @@ routed top is `doc/images/lualaba_vrs_final.png`, the routed slice
 
 **Release 1.3 is in work and not signed off: a base-layer revision with
 spare groups at both levels, local tie cells and release 1.2's phase offset
-folded into the RTL. So far the fold alone has landed (section RTL freeze);
-`make ci` and `make signoff` no longer build release 1.2's ECO, which is built
-from its tag (section Building a release from its tag). The figures below are
-release 1.2's until release 1.3's run replaces them.**
+folded into the RTL. Only the fold has landed (commit `f964248`, section RTL
+freeze): `make ci` and `make signoff` now build the folded RTL with release
+1.1's layout scripts, without spare groups or local tie cells, and no longer
+build release 1.2's ECO, which is built from its tag (section Building a
+release from its tag). Release 1.2 stays the signed-off release; the figures
+below are release 1.2's. What release 1.3 has run so far, and the causes it
+found, are in `runs/release-1.3-work.rst`; its open items are listed under
+*What is closed and what is open*.**
 
 **Status: release 1.2, the sweep phase offset as a functional ECO on
 release 1.1's routed top, is signed off (tag `v1.2`; release run of commit
@@ -115,6 +119,40 @@ revision's retirement logic and alignment FIFOs added about 9,600 cells. A
 smaller value could no longer keep up with the lanes.
 
 ## What is closed and what is open
+
+### Release 1.3 (in work)
+
+Closed: the fold of release 1.2's patches into `rtl/`, the top's testbench
+and the top's reference model, byte for byte (`make fold-check`, with its bad
+case), with the lock copied in (the slice's goals for spare groups: cell area
+at most 279,000 um2, power at most 28.0 mW) and `signoff lock` passing; release
+1.2's ECO flow out of main, releases 1.1 and 1.2 built from their tags; CI
+without the ECO job. A layout of the folded RTL with release 1.1's flow (run
+`fold-baseline`, commit `5349406`, not signed off) routed both levels with no
+router violations, top setup +0.435 ns and hold +0.141 ns in the flow's own
+reports, slice +0.082 and +0.096 ns.
+
+Found, not yet mended (run `fold-baseline`, `runs/release-1.3-work.rst`): the
+eight tie cells that drive only an antenna diode come from the routing stage's
+design repair, which splits a tied slice input's net again once its antenna
+diode joins it; the placement stage's repair gives each of the slice's 1,024
+tied pins a tie cell of its own and buffers the top's tie-high net of 2,318
+sinks with 389 repair buffers.
+
+Open, each not started unless said: the spare groups at both levels (the grid
+is worked out in the record: 36 groups in the top, 11 in a slice; none built),
+local tie cells of at most eight loads held against repair, the remedy for the
+stray tie cells, the routed ECO's hold margin of 0.12 ns, the gate-lead attempt,
+the floorplan and scan check for spare groups with its bad cases, the spare
+map and the integration notes, the specification's sections on spare groups
+and tie cells, the design review rows 25 to 29, a constant-net class in the
+repair-cell report, the proofs and checks on release 1.3 layouts, sign-off of
+both levels of release 1.3, `make signoff` and the release run, `runs/release-1.3.rst`
+and tag `v1.3`. The top's port-trace comparison with release 1.0 left CI in
+the fold, because the locked bench now writes the offset register, which
+release 1.0 lacks; the fold check stands in its place for the top's sources.
+
+### Releases 1.0 to 1.2
 
 Closed: the specification (`doc/`), two Murphi models of the retire and
 credit protocol and of one bank's pipeline (`make model`), the RTL at
