@@ -84,6 +84,44 @@ between units, 1,753 and 504 inside one unit; 1,973 hold cells; 1,192 antenna
 diodes, 8 with no sink. The report has no class for constant nets yet; the
 tie-high tree above falls under wide nets.
 
+Run ``ties-local-1``: local tie cells, one trial, switched off
+---------------------------------------------------------------
+
+The placement stage gave every constant net tie cells beside its loads (groups
+of at most eight loads whose box spans at most 50 um of half perimeter, made
+by halving along the longer side), held the new nets and tie cells
+``dont_touch``, and let the routing stage lift that hold for the one
+connection of each antenna diode. Made ahead of the timing-driven placement:
+made after it, in a first try, the placer's own repair had already buffered
+the slice's constant nets, and the hold then kept those buffers. ``make
+layout`` in the working checkout on ``2f8d6c8`` with that change; the flow's
+own reports, against run ``fold-baseline``:
+
+==========================================  =================  ================
+Figure                                      fold-baseline      ties-local-1
+==========================================  =================  ================
+Slice tie cells (loads each)                1,024 (1)          196 (2 to 6)
+Top tie cells (largest load)                33 (8)             622 (5)
+Tie cells driving only a diode (top)        8                  0
+Top tie-high tree (rebuffer cells)          389                none
+Top setup WNS at placement                  -0.056 ns          -3.985 ns
+Top setup / hold WNS routed                 +0.435 / +0.141    +0.583 / +0.141
+Slice setup / hold WNS routed               +0.082 / +0.096    +0.096 / +0.071
+Top design area (flow, with the slices)     6,627,343 um2      6,743,658 um2
+Slice design area (flow, with the SRAMs)    856,771 um2        866,231 um2
+Top rebuffer / hold cells                   7,604 / 1,973      9,439 / 2,613
+Router violations                           0                  0
+==========================================  =================  ================
+
+The tie findings are gone, but the top missed setup by 3.985 ns at placement,
+on a path from ``u_slice1/sts_saturate`` to ``u_regs.saturations[4]`` through
+a string of slew buffers, and the repair that closed it grew the top by about
+116,000 um2 and the slice by about 9,500 um2 in the flow's area report. The
+cause was not found in this work: the paths were read at placement only, and
+no congestion map or picture was compared. The change stays in the scripts
+switched off (``tie_localize 0`` in ``flow/layout/kit.tcl``); with it off, both
+levels' routed DEFs equal byte for byte those that CI built from ``5349406``. Neither layout was signed off.
+
 Spare grid, worked from the band outlines (not yet built)
 ---------------------------------------------------------
 
@@ -115,7 +153,8 @@ um2), the slice 11 (about 3,310 um2).
 Not done in this work
 ---------------------
 
-The spare groups, the local tie cells, the stray tie remedy, the hold margin of
+The spare groups, local tie cells that keep the layout's area and timing, the
+stray tie remedy in a released layout, the hold margin of
 0.12 ns, the gate-lead attempt, the new checks, the spare map, the
 specification and integration sections, the design review rows, sign-off of
 release 1.3 and its release run. CI at ``5349406`` is recorded in

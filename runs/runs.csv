@@ -159,3 +159,5 @@ release-1.2 (hold correlation on the ECO's layout of the release run; largest 0.
 release-1.2 (.ci/run by hand in a clean clone with an empty HOME after the review mends; 36 passed 0 failed; 1705 s),2026-12-24,3e900b3,lualaba_vrs_eco,ci,,,,,,,
 fold-baseline (the folded RTL through release 1.1's layout scripts; not signed off),2026-12-24,5349406,vrs_slice,final,0.082,0.000,0.096,,0,,
 fold-baseline (the folded RTL through release 1.1's layout scripts; not signed off),2026-12-24,5349406,lualaba_vrs,final,0.435,0.000,0.141,,0,,
+ties-local-1 (local tie cells held against repair; placement setup -3.985 ns at the top; not signed off; switched off after),2026-12-24,2f8d6c8,vrs_slice,final,0.096,0.000,0.071,,0,,
+ties-local-1 (local tie cells held against repair; placement setup -3.985 ns at the top; not signed off; switched off after),2026-12-24,2f8d6c8,lualaba_vrs,final,0.583,0.000,0.141,,0,,

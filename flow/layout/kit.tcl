@@ -49,6 +49,15 @@ set tie_high_cell sg13g2_tiehi
 set tie_high_pin L_HI
 set tie_low_cell sg13g2_tielo
 set tie_low_pin L_LO
+# Local tie cells: a constant net gets one tie cell for each group of at most tie_loads neighbouring loads, whose box
+# spans at most tie_reach um of half perimeter. The tie cells have no timing arcs, so only the library's default limits
+# bind them: fanout 8 and 0.3 pF. Eight loads of about 5 fF and a star of eight wires of at most 50 um each (about
+# 0.2 fF/um on Metal2) come to about 0.12 pF, well under 0.3 pF.
+# Off: the one trial (run ties-local-1) left no stray tie cell and no buffered constant net, but its top missed setup by
+# 3.985 ns at placement and grew by about 116,000 um2 of design area to close, for a cause not yet found.
+set tie_localize 0
+set tie_loads 8
+set tie_reach 50.0
 
 # Antenna diode and fillers
 # Decap cells are left out of the fill, because they break rule M1.b of the kit's DRC deck.

@@ -260,11 +260,103 @@ proc order_scan_chains {label} {
   puts [format "place: scan chains ordered %s, %.0f um of scan links before, %.0f um after" $label $before $after]
 }
 
+# Give every constant net tie cells beside its loads, at most tie_loads loads each, and hold them
+# Repair would otherwise give each tied pin a tie cell of its own (1,024 in the slice), buffer a constant of many
+# loads as a tree (the top's tie-high net of 2,318 flip-flop resets took 389 buffers), and, in the routing stage,
+# split a tied slice input's net again once its antenna diode joins it, which left the old tie cell driving the diode
+# alone. Held nets and cells stay whole through every later repair. A net that reaches a port keeps its tie cell.
+proc tie_clusters {loads size reach} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $size && $width + $height <= $reach} {
+    return [list $loads]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [tie_clusters [lrange $sorted 0 [expr {$half - 1}]] $size $reach] \
+    [tie_clusters [lrange $sorted $half end] $size $reach]]
+}
+
+proc localize_ties {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set reach [expr {round($::tie_reach * [$block getDbUnitsPerMicron])}]
+  set tie_pins [dict create $::tie_high_cell $::tie_high_pin $::tie_low_cell $::tie_low_pin]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $tie_pins [[$inst getMaster] getName]]} {
+      lappend ties $inst
+    }
+  }
+  set before 0
+  set after 0
+  set kept 0
+  set largest 0
+  foreach tie $ties {
+    set master [$tie getMaster]
+    set net [[$tie findITerm [dict get $tie_pins [$master getName]]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr before
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set largest [expr {max($largest, [llength $loads])}]
+    if {[llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
+      $tie setDoNotTouch 1
+      $net setDoNotTouch 1
+      incr kept
+      incr after
+      continue
+    }
+    foreach cluster [tie_clusters $loads $::tie_loads $reach] {
+      set name "tie_local_[incr ::local_ties]"
+      set cell [odb::dbInst_create $block $master $name]
+      set local [odb::dbNet_create $block "${name}_net"]
+      [$cell findITerm [dict get $tie_pins [$master getName]]] connect $local
+      set sum_x 0
+      set sum_y 0
+      foreach load $cluster {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $local
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $cluster]
+      $cell setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $cell setPlacementStatus PLACED
+      $cell setDoNotTouch 1
+      $local setDoNotTouch 1
+      incr after
+    }
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $tie
+  }
+  puts "place: $before constant nets (largest $largest loads) now driven by $after tie cells of at most $::tie_loads\
+    loads, $kept kept as they were (a port or no load), all held against repair"
+}
 # Place again for timing, from the first places
 set scan_strip 20.0
 set scan_order_nets 0
 if {$scan_block_master ne ""} {
   order_scan_chains "by band"
+}
+# Local tie cells before the timing-driven placement, whose own repair would otherwise buffer the constant nets
+set local_ties 0
+if {$tie_localize} {
+  localize_ties
 }
 global_placement -timing_driven -skip_initial_place -density $place_density
 puts "place: [place_read_registers] read registers back under their SRAM pins"

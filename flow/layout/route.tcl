@@ -36,7 +36,11 @@ foreach inst [$block getInsts] {
     foreach pin $pins {
       set box [$pin getBBox]
       set diode [odb::dbInst_create $block $diode_master "antenna_diode_$diodes"]
+      # A held constant net takes its diode too: its hold is lifted for the connection alone
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
       [$diode findITerm $antenna_pin] connect $net
+      $net setDoNotTouch $held
       $diode setLocation [$box xMin] [$box yMin]
       $diode setPlacementStatus PLACED
       incr diodes

@@ -139,10 +139,17 @@ diode joins it; the placement stage's repair gives each of the slice's 1,024
 tied pins a tie cell of its own and buffers the top's tie-high net of 2,318
 sinks with 389 repair buffers.
 
+One trial of local tie cells (run `ties-local-1`, not signed off) removed the
+stray tie cells and every buffer on constant nets (the slice's tie cells fell
+from 1,024 to 196), but the top missed setup by 3.985 ns at placement and grew
+by about 116,000 um2 of design area in the flow's report to close; its cause
+was not found, and the change stays in the scripts switched off
+(`tie_localize 0`).
+
 Open, each not started unless said: the spare groups at both levels (the grid
 is worked out in the record: 36 groups in the top, 11 in a slice; none built),
-local tie cells of at most eight loads held against repair, the remedy for the
-stray tie cells, the routed ECO's hold margin of 0.12 ns, the gate-lead attempt,
+local tie cells of at most eight loads held against repair (one trial, above),
+the remedy for the stray tie cells in a released layout, the routed ECO's hold margin of 0.12 ns, the gate-lead attempt,
 the floorplan and scan check for spare groups with its bad cases, the spare
 map and the integration notes, the specification's sections on spare groups
 and tie cells, the design review rows 25 to 29, a constant-net class in the
