@@ -161,3 +161,4 @@ fold-baseline (the folded RTL through release 1.1's layout scripts; not signed o
 fold-baseline (the folded RTL through release 1.1's layout scripts; not signed off),2026-12-24,5349406,lualaba_vrs,final,0.435,0.000,0.141,,0,,
 ties-local-1 (local tie cells held against repair; placement setup -3.985 ns at the top; not signed off; switched off after),2026-12-24,2f8d6c8,vrs_slice,final,0.096,0.000,0.071,,0,,
 ties-local-1 (local tie cells held against repair; placement setup -3.985 ns at the top; not signed off; switched off after),2026-12-24,2f8d6c8,lualaba_vrs,final,0.583,0.000,0.141,,0,,
+release-1.3-work (.ci/run by hand in a clean clone with an empty HOME; 25 passed 0 failed; about 2990 s with two layouts and a second CI run sharing the machine),2026-12-24,5349406,both,ci,,,,,,,

@@ -158,6 +158,11 @@ both levels of release 1.3, `make signoff` and the release run, `runs/release-1.
 and tag `v1.3`. The top's port-trace comparison with release 1.0 left CI in
 the fold, because the locked bench now writes the offset register, which
 release 1.0 lacks; the fold check stands in its place for the top's sources.
+CI without the ECO job ran by hand on `5349406` in a clean clone with an empty
+HOME: 25 passed, 0 failed, in about 50 minutes while two layout runs and a
+second CI run shared the machine, so that time says nothing of CI's own length
+(`runs/runs.csv`). Commit `4d835e3` changes no routed DEF (checked byte for
+byte against that run's build).
 
 ### Releases 1.0 to 1.2
 
