@@ -41,6 +41,10 @@ Router violations             0             0
 Cells added by the shift ECO  0             481
 ============================  ============  ============
 
+The routed top of this run is ``doc/images/lualaba_vrs_fold_baseline_final.png``
+(drawn by ``make layout`` from the build with the tie switch off, whose routed
+DEF equals this run's flow byte for byte; see below).
+
 The offset's path closes in the top without the ECO's routed repair: the
 routed top's worst setup slack is +0.435 ns in the flow, against +0.476 ns for
 release 1.2's ECO in sign-off (a different extraction, so the two are not
@@ -54,9 +58,8 @@ committed) that follows each tie cell's output net:
 
 - The slice's synthesized netlist ties 1,024 pins to two constant nets (about
   200 and 700 loads each) after scan stitching. The placement stage's design
-  repair then gives each load a tie cell of its own: ``Tie cells held too many
-  pins or too much wire: added 1023`` in the placement log, 1,024 tie cells of
-  one load each in the routed slice, about 7,430 um2 of tie cells. Tie cells of
+  repair then gives each load a tie cell of its own (its log counts 1,023 tie
+  cells added), 1,024 tie cells of one load each in the routed slice, about 7,430 um2 of tie cells. Tie cells of
   eight loads each would take 128 (about 930 um2).
 - The top's constant nets after scan stitching: 38 tie cells, one with 2,318
   loads (the reset pins of flip-flops without a reset), 36 with one load and
@@ -68,10 +71,10 @@ committed) that follows each tie cell's output net:
   release 1.1 (``no sink: 8`` antenna diodes in ``make repair-cells``). Cause,
   read from the stage logs: the placement stage's repair gives each slice
   input that is tied (``slice_id``) a tie cell of its own beside the slice
-  (``added 8`` in ``place.log``, cells named after the slice, such as
+  (eight added, by the placement log; cells named after the slice, such as
   ``u_slice0_9366``). The routing stage then puts an antenna diode beside each
   slice input, on that tie's net, and its own design repair splits those eight
-  nets once more (``added 8, moved 0, removed 0 buffers`` in ``route.log``):
+  nets once more (eight more tie cells added, by the routing log):
   the slice pin moves to a new tie cell and the old one keeps the diode
   alone. A remedy, not yet made: give the constant nets their tie cells in the
   placement stage and hold them (nets and tie cells ``dont_touch``), so that
@@ -84,8 +87,23 @@ between units, 1,753 and 504 inside one unit; 1,973 hold cells; 1,192 antenna
 diodes, 8 with no sink. The report has no class for constant nets yet; the
 tie-high tree above falls under wide nets.
 
+Run ``ties-local-0``: local tie cells after the timing-driven placement, stopped
+-------------------------------------------------------------------------------
+
+The first try made the local tie cells after the timing-driven placement. By
+then the placer's own repair had already buffered the slice's two constant
+nets, so the tie cells found at most seven loads each (four tie cells in all),
+and the hold kept the repair buffers on the constant nets. The slice was read
+at placement and the run was not used further; the tie cells were moved ahead
+of the timing-driven placement for ``ties-local-1``.
+
 Run ``ties-local-1``: local tie cells, one trial, switched off
 ---------------------------------------------------------------
+
+Its first pass stopped in the top's routing stage: the diode beside a tied
+slice input could not be connected to a held net. The routing stage now lifts
+the hold for that one connection and sets it back; the figures below are from
+the pass after that mend.
 
 The placement stage gave every constant net tie cells beside its loads (groups
 of at most eight loads whose box spans at most 50 um of half perimeter, made
@@ -121,6 +139,29 @@ cause was not found in this work: the paths were read at placement only, and
 no congestion map or picture was compared. The change stays in the scripts
 switched off (``tie_localize 0`` in ``flow/layout/kit.tcl``); with it off, both
 levels' routed DEFs equal byte for byte those that CI built from ``5349406``. Neither layout was signed off.
+
+Release 1.2 built from its tag
+------------------------------
+
+Run ``v1.2-from-tag``: a clone at ``v1.2`` with ``build/`` empty, ``make layout
+layout-views eco-layout eco-layout-views`` (layout only; no sign-off). It
+finished, and its routed top (release 1.1's layout) showed the same eight tie
+cells driving only a diode and the same tie-high tree, which led to the causes
+above.
+
+CI on ``5349406``, sign-off verdicts
+------------------------------------
+
+Sign-off's own verdict lines from that CI run (``.ci/run`` in a clean clone
+with an empty HOME, 25 passed, 0 failed). CI runs only parts of sign-off, so
+each verdict is PARTIAL by design; no full sign-off of release 1.3 was run::
+
+  function, lualaba_vrs:  PASS design 14 of 14, bench 20 of 20, coverage 3 of 3, mutants 2 of 2
+  SIGNOFF PARTIAL lualaba_vrs (not signed off): 4 passed; not applicable: lock; not run: gatesim, size, equiv, ...
+  function, vrs_slice:    PASS design 14 of 14, bench 14 of 14, coverage 3 of 3, mutants 2 of 2
+  SIGNOFF PARTIAL vrs_slice (not signed off): 4 passed; not applicable: lock; not run: gatesim, size, equiv, rtl, ...
+  early, lualaba_vrs:     PASS constrained 19 of 19, exceptions 3 of 3, sdc 27 of 27
+  early, vrs_slice:       PASS exceptions 3 of 3, constrained 19 of 19, sdc 22 of 22
 
 Spare grid, worked from the band outlines (not yet built)
 ---------------------------------------------------------

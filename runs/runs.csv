@@ -162,3 +162,6 @@ fold-baseline (the folded RTL through release 1.1's layout scripts; not signed o
 ties-local-1 (local tie cells held against repair; placement setup -3.985 ns at the top; not signed off; switched off after),2026-12-24,2f8d6c8,vrs_slice,final,0.096,0.000,0.071,,0,,
 ties-local-1 (local tie cells held against repair; placement setup -3.985 ns at the top; not signed off; switched off after),2026-12-24,2f8d6c8,lualaba_vrs,final,0.583,0.000,0.141,,0,,
 release-1.3-work (.ci/run by hand in a clean clone with an empty HOME; 25 passed 0 failed; about 2990 s with two layouts and a second CI run sharing the machine),2026-12-24,5349406,both,ci,,,,,,,
+v1.2-from-tag (a clone at v1.2 with build/ empty; make layout layout-views eco-layout eco-layout-views; layout only; eight stray tie cells and the tie-high tree seen in release 1.1's routed top),2026-12-24,d14e97d,lualaba_vrs,final,,,,,,,
+ties-local-0 (local tie cells made after the timing-driven placement; the placer had already buffered the slice's constant nets; read at placement and not used),2026-12-24,2f8d6c8,vrs_slice,place,,,,,,,
+ties-local-1 (first pass stopped in the top's routing stage: an antenna diode could not join a held net; mended in the routing stage),2026-12-24,2f8d6c8,lualaba_vrs,route,,,,,,,

@@ -149,13 +149,14 @@ was not found, and the change stays in the scripts switched off
 Open, each not started unless said: the spare groups at both levels (the grid
 is worked out in the record: 36 groups in the top, 11 in a slice; none built),
 local tie cells of at most eight loads held against repair (one trial, above),
-the remedy for the stray tie cells in a released layout, the routed ECO's hold margin of 0.12 ns, the gate-lead attempt,
-the floorplan and scan check for spare groups with its bad cases, the spare
+the remedy for the stray tie cells in a released layout, the routed ECO's
+hold margin of 0.12 ns, the gate-lead attempt, the floorplan and scan check for spare groups with its bad cases, the spare
 map and the integration notes, the specification's sections on spare groups
 and tie cells, the design review rows 25 to 29, a constant-net class in the
 repair-cell report, the proofs and checks on release 1.3 layouts, sign-off of
-both levels of release 1.3, `make signoff` and the release run, `runs/release-1.3.rst`
-and tag `v1.3`. The top's port-trace comparison with release 1.0 left CI in
+both levels of release 1.3, `make signoff` and the release run,
+`runs/release-1.3.rst` and tag `v1.3`. The routed top of run `fold-baseline`
+is `doc/images/lualaba_vrs_fold_baseline_final.png`. The top's port-trace comparison with release 1.0 left CI in
 the fold, because the locked bench now writes the offset register, which
 release 1.0 lacks; the fold check stands in its place for the top's sources.
 CI without the ECO job ran by hand on `5349406` in a clean clone with an empty
