@@ -52,12 +52,39 @@ set tie_low_pin L_LO
 # Local tie cells: a constant net gets one tie cell for each group of at most tie_loads neighbouring loads, whose box
 # spans at most tie_reach um of half perimeter. The tie cells have no timing arcs, so only the library's default limits
 # bind them: fanout 8 and 0.3 pF. Eight loads of about 5 fF and a star of eight wires of at most 50 um each (about
-# 0.2 fF/um on Metal2) come to about 0.12 pF, well under 0.3 pF.
-# Off: the one trial (run ties-local-1) left no stray tie cell and no buffered constant net, but its top missed setup by
-# 3.985 ns at placement and grew by about 116,000 um2 of design area to close, for a cause not yet found.
-set tie_localize 0
+# 0.2 fF/um on Metal2) come to about 0.12 pF, well under 0.3 pF. The buffers and inverters that the timing-driven
+# placement put on constant nets (constant_buffer_cells, constant_inverter_cells) are taken out first.
+# The first trial (run ties-local-1) made the local ties before the timing-driven placement; its top missed setup by
+# 3.985 ns at placement. They are now made after it, once the fences are down, and that placement stays as it was.
+set tie_localize 1
 set tie_loads 8
 set tie_reach 50.0
+set constant_buffer_cells {sg13g2_buf_*}
+set constant_inverter_cells {sg13g2_inv_*}
+
+# Spare groups: kind, cell, count. Two scan flip-flops with reset, a clock gate with test enable, two NAND2, two NOR2,
+# two inverters, a 2:1 mux, an AOI22, an OAI21, an XOR2 and a 4x buffer: 36 inputs. The tie-high takes the
+# flip-flops' resets and the NAND and inverter inputs (8 loads); the four tie-lows take the other 28 (7 each).
+# The flip-flops stay free of dont_touch, which would stop the clock tree builder; every other cell is held.
+set spare_group_cells {
+  sdff sg13g2_sdfrbpq_1 2
+  cg sg13g2_slgcp_1 1
+  nand2 sg13g2_nand2_1 2
+  nor2 sg13g2_nor2_1 2
+  inv sg13g2_inv_1 2
+  mux2 sg13g2_mux2_1 1
+  aoi22 sg13g2_a22oi_1 1
+  oai21 sg13g2_o21ai_1 1
+  xor2 sg13g2_xor2_1 1
+  buf sg13g2_buf_4 1
+}
+set spare_high_pins {sg13g2_sdfrbpq_1/RESET_B sg13g2_nand2_1/* sg13g2_inv_1/*}
+set spare_tie_lows 4
+set spare_free_cells {sg13g2_sdfrbpq_1}
+# Every standard cell of a band or of the slice's logic rows lies within spare_reach um of a group; the grid keeps
+# spare_margin um of that for the spread of a group's cells about its grid point.
+set spare_reach 200.0
+set spare_margin 20.0
 
 # Antenna diode and fillers
 # Decap cells are left out of the fill, because they break rule M1.b of the kit's DRC deck.

@@ -280,6 +280,101 @@ proc tie_clusters {loads size reach} {
     [tie_clusters [lrange $sorted $half end] $size $reach]]
 }
 
+# Take out the buffers and inverters that stand on a constant net, so that tie cells drive the last loads of each
+# tree again. The timing-driven placement repairs long constant nets as it repairs any other, with buffers and pairs
+# of inverters, and keeps them. A buffer of a constant drives the same constant, an inverter the other one: loads
+# behind an odd number of inverters go to a tie cell of the other kind. A tree that reaches a port is left whole.
+proc collapse_constant_buffers {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set tie_pins [dict create $::tie_high_cell $::tie_high_pin $::tie_low_cell $::tie_low_pin]
+  set other [dict create $::tie_high_cell $::tie_low_cell $::tie_low_cell $::tie_high_cell]
+  set removed 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $tie_pins [[$inst getMaster] getName]]} {
+      lappend ties $inst
+    }
+  }
+  foreach tie $ties {
+    set master [[$tie getMaster] getName]
+    set root [[$tie findITerm [dict get $tie_pins $master]] getNet]
+    if {$root eq "NULL"} {
+      continue
+    }
+    set repeaters {}
+    set nets [list [list $root 0]]
+    set leaves {}
+    set port 0
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+      lassign [lindex $nets $i] net inverted
+      if {[llength [$net getBTerms]] > 0} {
+        set port 1
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        set kind ""
+        foreach pattern $::constant_buffer_cells {
+          if {[string match $pattern $cell]} {
+            set kind buffer
+          }
+        }
+        foreach pattern $::constant_inverter_cells {
+          if {[string match $pattern $cell]} {
+            set kind inverter
+          }
+        }
+        if {$kind ne "" && ![$inst isDoNotTouch]} {
+          lappend repeaters $inst
+          foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+              lappend nets [list [$pin getNet] [expr {$kind eq "inverter" ? !$inverted : $inverted}]]
+            }
+          }
+        } else {
+          lappend leaves [list $iterm $inverted]
+        }
+      }
+    }
+    if {$port || [llength $repeaters] == 0} {
+      continue
+    }
+    set opposite ""
+    foreach leaf $leaves {
+      lassign $leaf iterm inverted
+      $iterm disconnect
+      if {!$inverted} {
+        $iterm connect $root
+        continue
+      }
+      if {$opposite eq ""} {
+        set opposite_master [dict get $other $master]
+        set name "tie_opposite_[incr ::opposite_ties]"
+        set cell [odb::dbInst_create $block [$db findMaster $opposite_master] $name]
+        set opposite [odb::dbNet_create $block "${name}_net"]
+        [$cell findITerm [dict get $tie_pins $opposite_master]] connect $opposite
+        lassign [$tie getLocation] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+      }
+      $iterm connect $opposite
+    }
+    foreach item [lrange $nets 1 end] {
+      odb::dbNet_destroy [lindex $item 0]
+    }
+    foreach inst $repeaters {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "place: $removed buffers and inverters on constant nets taken out, $::opposite_ties tie cells of the other kind\
+    for the loads behind an odd number of inverters"
+}
+
 proc localize_ties {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -347,16 +442,176 @@ proc localize_ties {} {
   puts "place: $before constant nets (largest $largest loads) now driven by $after tie cells of at most $::tie_loads\
     loads, $kept kept as they were (a port or no load), all held against repair"
 }
+# The areas that take spare groups, each {name xmin ymin xmax ymax} in database units. In the top, one per band: a
+# band's outline is the box around its fence and every fence inside that box (the gate copies' fences beside the
+# slices lie in the west band). In the slice, the logic rows below the SRAMs' south halos.
+proc spare_areas {band_boxes} {
+  set block [ord::get_db_block]
+  set areas {}
+  if {[dict size $band_boxes] > 0} {
+    set outlines {}
+    dict for {name boxes} $band_boxes {
+      set xs {}
+      set ys {}
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+      }
+      lappend outlines [list $name [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+    foreach outline $outlines {
+      lassign $outline name x0 y0 x1 y1
+      set inside 0
+      foreach other $outlines {
+        lassign $other other_name u0 v0 u1 v1
+        if {$other_name ne $name && $x0 >= $u0 && $y0 >= $v0 && $x1 <= $u1 && $y1 <= $v1} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        regsub {_band$} $name "" band
+        lappend areas [list $band $x0 $y0 $x1 $y1]
+      }
+    }
+    return $areas
+  }
+  set core [$block getCoreArea]
+  set top [$core yMax]
+  set halo [expr {round($::sram_halo_south * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set top [expr {min($top, [[$inst getBBox] yMin] - $halo)}]
+    }
+  }
+  return [list [list "" [$core xMin] [$core yMin] [$core xMax] $top]]
+}
+
+# Grid of one area: the fewest points, nx by ny at the centres of equal tiles, that leave no place in the area
+# farther than spare_reach less spare_margin from its tile's centre, the margin standing for the spread of a group
+proc spare_grid {width height} {
+  set limit [expr {2.0 * ($::spare_reach - $::spare_margin)}]
+  set best {}
+  for {set nx 1} {$nx <= 64} {incr nx} {
+    set tile_x [expr {double($width) / $nx}]
+    if {$tile_x >= $limit} {
+      continue
+    }
+    set ny [expr {int(ceil($height / sqrt($limit * $limit - $tile_x * $tile_x)))}]
+    set ny [expr {max($ny, 1)}]
+    if {$best eq "" || $nx * $ny < [lindex $best 0] * [lindex $best 1]} {
+      set best [list $nx $ny]
+    }
+  }
+  return $best
+}
+
+proc make_spare_groups {areas} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set groups 0
+  set cells 0
+  set area 0.0
+  set tie_pins [dict create $::tie_high_cell $::tie_high_pin $::tie_low_cell $::tie_low_pin]
+  foreach area_box $areas {
+    lassign $area_box band x0 y0 x1 y1
+    lassign [spare_grid [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]] nx ny
+    set prefix [expr {$band eq "" ? "spare" : "spare_$band"}]
+    puts [format "place: spare grid %s %d x %d over %.1f x %.1f um" $prefix $nx $ny \
+      [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+    for {set ix 0} {$ix < $nx} {incr ix} {
+      for {set iy 0} {$iy < $ny} {incr iy} {
+        set cx [expr {round($x0 + ($ix + 0.5) * ($x1 - $x0) / double($nx))}]
+        set cy [expr {round($y0 + ($iy + 0.5) * ($y1 - $y0) / double($ny))}]
+        set name "${prefix}_${ix}_${iy}"
+        # Cells, then the ties, each tie net held like its cells
+        set members {}
+        foreach {kind master_name count} $::spare_group_cells {
+          for {set k 0} {$k < $count} {incr k} {
+            set inst [odb::dbInst_create $block [$db findMaster $master_name] "${name}_${kind}_$k"]
+            lappend members $inst
+          }
+        }
+        set ties {}
+        foreach {kind master_name count} [list tiehi $::tie_high_cell 1 tielo $::tie_low_cell $::spare_tie_lows] {
+          for {set k 0} {$k < $count} {incr k} {
+            set tie [odb::dbInst_create $block [$db findMaster $master_name] "${name}_${kind}_$k"]
+            set net [odb::dbNet_create $block "${name}_${kind}_$k"]
+            [$tie findITerm [dict get $tie_pins $master_name]] connect $net
+            lappend ties $tie
+            dict set tie_nets $kind $k $net
+          }
+        }
+        # Each input on the group's own ties: the named pins high, every other input low, the lows dealt in turn
+        set high 0
+        set low 0
+        foreach inst $members {
+          set master_name [[$inst getMaster] getName]
+          foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+              continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set high_pin 0
+            foreach pattern $::spare_high_pins {
+              if {[string match $pattern "$master_name/$pin"]} {
+                set high_pin 1
+              }
+            }
+            if {$high_pin} {
+              $iterm connect [dict get $tie_nets tiehi [expr {$high / $::tie_loads}]]
+              incr high
+            } else {
+              $iterm connect [dict get $tie_nets tielo [expr {$low % $::spare_tie_lows}]]
+              incr low
+            }
+          }
+        }
+        # Stand the group's cells in three rows about the grid point, for detailed placement to legalize
+        set all [concat $members $ties]
+        set width 0
+        foreach inst $all {
+          incr width [[$inst getMaster] getWidth]
+        }
+        set row_width [expr {$width / 3 + 1}]
+        set x [expr {$cx - $row_width / 2}]
+        set y [expr {$cy - $row_height}]
+        foreach inst $all {
+          set w [[$inst getMaster] getWidth]
+          if {$x + $w > $cx + $row_width / 2} {
+            set x [expr {$cx - $row_width / 2}]
+            incr y $row_height
+          }
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          incr x $w
+          incr cells
+          set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+          if {[lsearch -exact $::spare_free_cells [[$inst getMaster] getName]] < 0} {
+            $inst setDoNotTouch 1
+          }
+        }
+        dict for {kind nets} $tie_nets {
+          dict for {k net} $nets {
+            $net setDoNotTouch 1
+          }
+        }
+        unset tie_nets
+        incr groups
+      }
+    }
+  }
+  puts [format "place: %d spare groups, %d cells, %.1f um2" $groups $cells $area]
+}
+
 # Place again for timing, from the first places
 set scan_strip 20.0
 set scan_order_nets 0
 if {$scan_block_master ne ""} {
   order_scan_chains "by band"
-}
-# Local tie cells before the timing-driven placement, whose own repair would otherwise buffer the constant nets
-set local_ties 0
-if {$tie_localize} {
-  localize_ties
 }
 global_placement -timing_driven -skip_initial_place -density $place_density
 puts "place: [place_read_registers] read registers back under their SRAM pins"
@@ -423,7 +678,12 @@ puts "place: $beside lockup latches moved beside their launch registers"
 # Take the fences down once the cells stand in them. The router keeps every cell outside a fence that does not
 # hold it, even in a fence left empty, so the port buffers, tie cells, repairs and clock trees would find no rows.
 set fences 0
+set band_boxes {}
 foreach region [[ord::get_db_block] getRegions] {
+  set name [$region getName]
+  foreach box [$region getBoundaries] {
+    dict lappend band_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {
       $group removeInst $inst
@@ -434,6 +694,14 @@ foreach region [[ord::get_db_block] getRegions] {
   incr fences
 }
 puts "place: $fences fences taken down"
+
+# Local tie cells, now that the cells stand where they will stay, and before any repair can buffer a constant again
+set local_ties 0
+set opposite_ties 0
+if {$tie_localize} {
+  collapse_constant_buffers
+  localize_ties
+}
 
 # Put a buffer on every port, then repair slew, load and fanout, the scan enable among them
 estimate_parasitics -placement
@@ -460,6 +728,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "place: $idle_ties tie cells without a load removed"
+
+# Spare groups on a grid over the bands (the top) or the logic rows (the slice), so that a later fix in the metal
+# layers alone finds a group within spare_reach of any cell. Made here, after the scan stitch, the fences, the design
+# repair and the tie sweep, so that no chain takes a spare flip-flop and no repair buffers a spare's tie.
+make_spare_groups [spare_areas $band_boxes]
 detailed_placement
 improve_placement
 connect_supplies

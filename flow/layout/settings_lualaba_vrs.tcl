@@ -116,11 +116,11 @@ set antenna_ratio_margin 30
 set antenna_blocks [list $slice_master]
 
 # routed timing ECO
-# Hold on the routed layout is repaired to these margins over the flow's extraction, which is not sign-off's; how far
-# the two differ on hold was not measured on one layout. Shift paths have not been repaired since placement, and their
-# port paths into the lane trees missed by up to 0.062 ns on the routed layout; a margin of 0.15 ns there took
-# 2,694 buffers, most on scan links that toggle in functional mode too.
-set eco_hold_margin 0.05
-set eco_shift_hold_margin 0.1
+# Hold on the routed layout is repaired to 0.12 ns over the flow's extraction in both modes: the hold correlation
+# (run record "Hold correlation") found that sign-off's hold slack can fall short of the flow's by up to that much on
+# an endpoint, so a smaller margin does not guarantee sign-off's hold. Release 1.1 used 0.05 and 0.1 ns at the top
+# and 0.03 ns in the slice.
+set eco_hold_margin 0.12
+set eco_shift_hold_margin 0.12
 set eco_rounds 3
 set abstract_source final

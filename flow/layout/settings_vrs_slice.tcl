@@ -77,9 +77,12 @@ set antenna_ratio_margin 30
 set antenna_blocks {}
 
 # routed timing ECO
-# The slice met sign-off's hold with the routed margins of release 1.0, so the ECO only acts on a miss.
-set eco_hold_margin 0.03
-set eco_shift_hold_margin 0.03
+# Hold on the routed layout is repaired to 0.12 ns over the flow's extraction in both modes: the hold correlation
+# (run record "Hold correlation") found that sign-off's hold slack can fall short of the flow's by up to that much on
+# an endpoint, so a smaller margin does not guarantee sign-off's hold. Release 1.1 used 0.05 and 0.1 ns at the top
+# and 0.03 ns in the slice.
+set eco_hold_margin 0.12
+set eco_shift_hold_margin 0.12
 set eco_rounds 3
 
 # abstract
