@@ -50,15 +50,16 @@ set tie_high_pin L_HI
 set tie_low_cell sg13g2_tielo
 set tie_low_pin L_LO
 # Local tie cells: a constant net gets one tie cell for each group of at most tie_loads neighbouring loads, whose box
-# spans at most tie_reach um of half perimeter. The tie cells have no timing arcs, so only the library's default limits
-# bind them: fanout 8 and 0.3 pF. Eight loads of about 5 fF and a star of eight wires of at most 50 um each (about
-# 0.2 fF/um on Metal2) come to about 0.12 pF, well under 0.3 pF. The buffers and inverters that the timing-driven
+# spans at most tie_reach um of half perimeter, with the tie cell at the box's centre. The tie cells have no timing
+# arcs, so only the library's default limits bind them: fanout 8 and 0.3 pF. Eight loads of about 5 fF and a star of
+# eight wires of at most 50 um each (half the box's half perimeter, about 0.2 fF/um on Metal2) come to about 0.12 pF,
+# well under 0.3 pF. The buffers and inverters that the timing-driven
 # placement put on constant nets (constant_buffer_cells, constant_inverter_cells) are taken out first.
 # The first trial (run ties-local-1) made the local ties before the timing-driven placement; its top missed setup by
 # 3.985 ns at placement. They are now made after it, once the fences are down, and that placement stays as it was.
 set tie_localize 1
 set tie_loads 8
-set tie_reach 50.0
+set tie_reach 100.0
 set constant_buffer_cells {sg13g2_buf_*}
 set constant_inverter_cells {sg13g2_inv_*}
 

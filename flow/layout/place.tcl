@@ -420,17 +420,16 @@ proc localize_ties {} {
       set cell [odb::dbInst_create $block $master $name]
       set local [odb::dbNet_create $block "${name}_net"]
       [$cell findITerm [dict get $tie_pins [$master getName]]] connect $local
-      set sum_x 0
-      set sum_y 0
       foreach load $cluster {
         lassign $load iterm x y
         $iterm disconnect
         $iterm connect $local
-        incr sum_x $x
-        incr sum_y $y
       }
-      set count [llength $cluster]
-      $cell setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      set xs [lmap load $cluster {lindex $load 1}]
+      set ys [lmap load $cluster {lindex $load 2}]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      $cell setLocation $x $y
       $cell setPlacementStatus PLACED
       $cell setDoNotTouch 1
       $local setDoNotTouch 1
@@ -539,7 +538,7 @@ proc make_spare_groups {areas} {
         foreach {kind master_name count} [list tiehi $::tie_high_cell 1 tielo $::tie_low_cell $::spare_tie_lows] {
           for {set k 0} {$k < $count} {incr k} {
             set tie [odb::dbInst_create $block [$db findMaster $master_name] "${name}_${kind}_$k"]
-            set net [odb::dbNet_create $block "${name}_${kind}_$k"]
+            set net [odb::dbNet_create $block "${name}_${kind}_${k}_net"]
             [$tie findITerm [dict get $tie_pins $master_name]] connect $net
             lappend ties $tie
             dict set tie_nets $kind $k $net
