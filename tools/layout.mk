@@ -110,18 +110,29 @@ layout-check: build/vrs_slice/layout/6_place.odb build/lualaba_vrs/layout/6_plac
 	$(call layout_env,lualaba_vrs) openroad -no_splash -exit flow/check_floorplan.tcl
 
 # The check must reject a slice with a flipped SRAM and a pin on the wrong side, and a top with a wide die, a north
-# pin over the west band and the register port's cells outside the north band
+# pin over the west band and the register port's cells outside the north band. Both bad layouts also lack a spare
+# cell, tie a spare input wrong, load a spare output, clock or chain a spare flip-flop and leave cells far from every
+# spare group, and each of those parts must report its own failure.
 layout-check-bad: build/vrs_slice/layout/6_place.odb build/lualaba_vrs/layout/6_place.odb tests/cases/bad_floorplan/make_bad_floorplan.tcl
 	@for level in vrs_slice lualaba_vrs; do \
 	  bad=build/$$level/layout/bad_floorplan.def; \
+	  log=build/$$level/layout/check_bad.log; \
 	  $(call layout_env,$$level) BAD_DEF=$$bad openroad -no_splash -exit tests/cases/bad_floorplan/make_bad_floorplan.tcl \
 	    > build/$$level/layout/bad_floorplan.log 2>&1 || { tail -20 build/$$level/layout/bad_floorplan.log; exit 1; }; \
-	  grep -E "^(flipped|moved|widened)" build/$$level/layout/bad_floorplan.log; \
-	  if $(call layout_env,$$level) CHECK_DEF=$$bad openroad -no_splash -exit flow/check_floorplan.tcl \
-	    > build/$$level/layout/check_bad.log 2>&1; then \
+	  grep -E "^(flipped|moved|widened|deleted|connected|spliced)" build/$$level/layout/bad_floorplan.log; \
+	  if $(call layout_env,$$level) CHECK_DEF=$$bad openroad -no_splash -exit flow/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "the check passed a bad floorplan of $$level"; exit 1; \
 	  fi; \
-	  grep "^FAIL" build/$$level/layout/check_bad.log; echo "the check rejected the bad floorplan of $$level"; \
+	  grep "^FAIL" $$log; \
+	  grep -q "^check: [0-9]* failed" $$log || { tail -20 $$log; echo "the check did not finish on the bad floorplan of $$level"; exit 1; }; \
+	  case $$level in \
+	    vrs_slice) parts="orientation pin_sides groups spare_ties spare_outputs spare_flops spare_spacing";; \
+	    *) parts="aspect north_pins band groups spare_ties spare_outputs spare_flops spare_spacing";; \
+	  esac; \
+	  for part in $$parts; do \
+	    grep -q "^FAIL $$part:" $$log || { echo "the check did not fail $$part on the bad floorplan of $$level"; exit 1; }; \
+	  done; \
+	  echo "the check rejected the bad floorplan of $$level in each of: $$parts"; \
 	done
 
 # Abstract and timing models of the top, for the hand-off
