@@ -406,6 +406,7 @@ foreach inst $cells {
 result [expr {$plain == 0}] scan_registers "$scan_total scan registers, $plain plain registers left"
 
 set chained 0
+set chained_spares {}
 for {set k 0} {$k < $chain_count} {incr k} {
   set bterm [$block findBTerm "$scan_in_port\[$k\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -440,6 +441,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
       }
       set last_root $root
       set last_register [$object getName]
+      if {[string match spare_* $last_register]} {
+        lappend chained_spares $last_register
+      }
       set latch_since 0
       incr length
       set net [[$object findITerm Q] getNet]
@@ -474,7 +478,280 @@ for {set k 0} {$k < $chain_count} {incr k} {
   result [expr {$problem eq ""}] chain "chain $k: $length registers [llength $blocks] blocks $problem"
   incr chained $length
 }
-result [expr {$chained == $scan_total}] scan_coverage "$chained of $scan_total scan registers on the chains"
+
+# Leave the spare flip-flops out of the coverage, because their scan input, scan enable and clock are tied low
+set spare_registers 0
+foreach inst $cells {
+  if {[[$inst getMaster] getName] in $scan_masters && [string match spare_* [$inst getName]]} {
+    incr spare_registers
+  }
+}
+set chained [expr {$chained - [llength $chained_spares]}]
+set scan_total [expr {$scan_total - $spare_registers}]
+result [expr {$chained == $scan_total}] scan_coverage \
+  "$chained of $scan_total scan registers on the chains, $spare_registers spare flip-flops left out"
+
+# List the first faults of a part
+proc faults {problems} {
+  if {[llength $problems] == 0} {
+    return "no faults"
+  }
+  set count [llength $problems]
+  return "$count [expr {$count == 1 ? "fault" : "faults"}]: [join [lrange $problems 0 4] {, }]"
+}
+
+# Gather the spare groups by name
+set spare_kinds [concat $spare_group_cells [list tiehi $tie_high_cell 1 tielo $tie_low_cell $spare_tie_lows]]
+set group_size 0
+foreach {kind master_name count} $spare_kinds {
+  dict set kind_master $kind $master_name
+  dict set kind_count $kind $count
+  incr group_size $count
+}
+if {$design eq "lualaba_vrs"} {
+  set band_names [lsort -unique [dict keys $band_boxes]]
+  set spare_boxes [dict values $band_boxes]
+} else {
+  set band_names [list ""]
+  set rows_top [$core yMax]
+  foreach inst $macros {
+    set rows_top [expr {min($rows_top, [[$inst getBBox] yMin] - round($sram_halo_south * 1000))}]
+  }
+  set spare_boxes [list [list [$core xMin] [$core yMin] [$core xMax] $rows_top]]
+}
+set groups [dict create]
+set strays {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {![regexp {^(spare_(?:([a-z]+)_)?\d+_\d+)_([a-z0-9]+)_(\d+)$} $name -> group band kind index] ||
+      $band ni $band_names || ![dict exists $kind_master $kind] ||
+      [dict get $kind_master $kind] ne [[$inst getMaster] getName] || $index >= [dict get $kind_count $kind]} {
+    lappend strays $name
+    continue
+  }
+  dict lappend groups $group $inst
+}
+
+# Check that every group is complete and stands in a band or in the rows
+proc inside {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set problems {}
+foreach name $strays {
+  lappend problems "stray cell $name"
+}
+set group_boxes [dict create]
+dict for {group members} $groups {
+  set found [dict create]
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    regexp {_([a-z0-9]+)_\d+$} [$inst getName] -> kind
+    dict incr found $kind
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  dict for {kind count} $kind_count {
+    if {![dict exists $found $kind] || [dict get $found $kind] != $count} {
+      lappend problems "$group incomplete"
+      break
+    }
+  }
+  set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  dict set group_boxes $group $box
+  lassign $box x0 y0 x1 y1
+  if {![inside [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $spare_boxes]} {
+    lappend problems "$group outside the spare areas"
+  }
+}
+result [expr {[dict size $groups] > 0 && [llength $problems] == 0}] groups \
+  "[dict size $groups] groups of $group_size cells, [faults $problems]"
+
+# Check that every spare input is on its own group's ties and that each tie serves its own group alone
+set tie_pins [dict create $tie_high_cell $tie_high_pin $tie_low_cell $tie_low_pin]
+set problems {}
+set spare_inputs 0
+set tie_nets 0
+set most_loads 0
+dict for {group members} $groups {
+  set own [dict create]
+  foreach inst $members {
+    dict set own $inst 1
+  }
+  set high_nets {}
+  set low_nets {}
+  foreach inst $members {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $tie_pins $master_name]} {
+      continue
+    }
+    set net [[$inst findITerm [dict get $tie_pins $master_name]] getNet]
+    if {$net eq "NULL"} {
+      lappend problems "[$inst getName] drives no net"
+      continue
+    }
+    incr tie_nets
+    if {$master_name eq $tie_high_cell} {
+      lappend high_nets $net
+    } else {
+      lappend low_nets $net
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![dict exists $own $load]} {
+        lappend problems "[$load getName] on [$net getName]"
+      } elseif {[$iterm isOutputSignal] && $load ne $inst} {
+        lappend problems "[$load getName] drives [$net getName]"
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend problems "port [$bterm getName] on [$net getName]"
+    }
+    if {$loads > $tie_loads} {
+      lappend problems "$loads loads on [$net getName]"
+    }
+    set most_loads [expr {max($most_loads, $loads)}]
+  }
+  foreach inst $members {
+    set master_name [[$inst getMaster] getName]
+    if {[dict exists $tie_pins $master_name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr spare_inputs
+      set pin [[$iterm getMTerm] getName]
+      set level low
+      foreach pattern $spare_high_pins {
+        if {[string match $pattern "$master_name/$pin"]} {
+          set level high
+        }
+      }
+      if {[lsearch -exact [set ${level}_nets] [$iterm getNet]] < 0} {
+        set net [expr {[$iterm getNet] eq "NULL" ? "no net" : [[$iterm getNet] getName]}]
+        lappend problems "[$inst getName]/$pin on $net, not on its group's tie-$level"
+      }
+    }
+  }
+}
+result [expr {[llength $problems] == 0 && $spare_inputs > 0}] spare_ties \
+  "$spare_inputs spare inputs on $tie_nets tie nets of at most $most_loads loads, [faults $problems]"
+
+# Check that no spare output has a load
+set problems {}
+set spare_outputs 0
+dict for {group members} $groups {
+  foreach inst $members {
+    if {[dict exists $tie_pins [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr spare_outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
+      }
+    }
+  }
+}
+result [expr {[llength $problems] == 0 && $spare_outputs > 0}] spare_outputs \
+  "$spare_outputs spare outputs, [faults $problems]"
+
+# Check that the spare flip-flops and clock gates stand in no chain and take their clock from their own tie
+set problems {}
+foreach name $chained_spares {
+  lappend problems "$name in a chain"
+}
+set spare_clocked 0
+dict for {group members} $groups {
+  foreach inst $members {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+      continue
+    }
+    incr spare_clocked
+    set root [clock_root $clock]
+    if {![string match "cell ${group}_tielo_*" $root]} {
+      lappend problems "[$inst getName] clocked from $root"
+    }
+  }
+}
+result [expr {[llength $problems] == 0 && $spare_clocked > 0}] spare_flops \
+  "$spare_clocked spare flip-flops and clock gates, [faults $problems]"
+
+# Measure the distance from each cell's centre to the nearest group's box
+# The top's band outlines are the band test's, from the die and the slice stack. They take in the strip between the
+# west band's fence and the stack, where the flow places west band cells. Every cell of the slice is measured.
+# Clock tree buffers, repair buffers and their diodes stand in the channels between the slices and below the stack,
+# outside every band. They are left out by name, because a fix on a net that crosses a channel is made at its ends.
+set channel_cells {^(clkbuf_\S+|rebuffer\d+|load_slew\d+|remap\d+|antenna_diode_\d+|ANTENNA_\d+)$}
+set reach [expr {$spare_reach * [$block getDbUnitsPerMicron]}]
+set measured 0
+set far {}
+set left_out 0
+set outside {}
+set largest -1
+set largest_cell ""
+set largest_place {0 0}
+set corners [concat {*}[dict values $group_boxes]]
+foreach inst $cells {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set name [$inst getName]
+  if {$design eq "lualaba_vrs" && ![inside $x $y $spare_boxes]} {
+    if {[regexp $channel_cells $name]} {
+      incr left_out
+    } else {
+      lappend outside $name
+    }
+    continue
+  }
+  incr measured
+  set nearest Inf
+  foreach {x0 y0 x1 y1} $corners {
+    set dx [expr {max($x0 - $x, $x - $x1, 0)}]
+    set dy [expr {max($y0 - $y, $y - $y1, 0)}]
+    set nearest [expr {min($nearest, hypot($dx, $dy))}]
+  }
+  if {$nearest > $reach} {
+    lappend far $name
+  }
+  if {$nearest > $largest} {
+    set largest $nearest
+    set largest_cell $name
+    set largest_place [list [um $x] [um $y]]
+  }
+}
+set problems {}
+foreach name $far {
+  lappend problems "$name over $spare_reach um"
+}
+foreach name $outside {
+  lappend problems "$name outside the bands"
+}
+result [expr {$measured > 0 && [dict size $group_boxes] > 0 && [llength $problems] == 0}] spare_spacing \
+  [format "%d cells within %.1f um of a group, the farthest %s at %.1f %.1f, %d in the channels left out, %s" \
+    $measured [um $largest] $largest_cell {*}$largest_place $left_out [faults $problems]]
 
 if {$failures > 0} {
   puts "check: $failures failed"

@@ -173,12 +173,14 @@ def main():
                          f"slice registers {min(registers):.3f} to {max(registers):.3f} ns.")
 
     # Count the gated sinks and each gate's lead over its registers
-    gate_header = ("Level", "Corner", "Gates", "Gated sinks", "Ungated sinks", "Buffer levels", "Lead min", "Lead max",
-                   "Verdict")
+    gate_header = ("Level", "Corner", "Gates", "Spare gates", "Gated sinks", "Ungated sinks", "Buffer levels",
+                   "Lead min", "Lead median", "Lead max", "Verdict")
     gate_table = []
     for level in layouts:
         for corner in CORNERS:
-            gates = gate_rows[(level, corner)]
+            # Leave out the spare groups' clock gates, which stand unconnected until a metal-only fix uses them
+            gates = [gate for gate in gate_rows[(level, corner)] if not gate["gate"].startswith("spare_")]
+            spares = len(gate_rows[(level, corner)]) - len(gates)
             registers = latencies(rows[f"{level} {corner}"], "core_clk", "register")
             for lane in range(LANES):
                 registers.update(latencies(rows[f"{level} {corner}"], f"rx_clk{lane}", "register"))
@@ -197,11 +199,14 @@ def main():
             if deep:
                 problems.append(f"{len(deep)} clock gates of {level} have more than {arguments.gate_buffer_levels} "
                                 f"buffer level behind them at {corner}, for example {deep[0]}")
-            gate_table.append((level, corner, str(len(gates)), str(gated), str(len(registers) - gated), str(levels),
-                               f"{min(leads):.3f}" if leads else "-", f"{max(leads):.3f}" if leads else "-",
+            latest = sorted(float(gate["latest_sink"]) - float(gate["gate_arrival"]) for gate in clocked)
+            gate_table.append((level, corner, str(len(gates)), str(spares), str(gated), str(len(registers) - gated),
+                               str(levels), f"{min(leads):.3f}" if leads else "-",
+                               f"{latest[len(latest) // 2]:.3f}" if latest else "-", f"{max(leads):.3f}" if leads else "-",
                                "FAIL" if deep or empty else "pass" if held else "not held"))
     lines += ["Clock gates: lead is a register's arrival minus its gate's clock arrival, over every register that",
-              "the gate clocks. Gated sinks are the register clock pins behind a gate. Levels held to at most",
+              "the gate clocks; the median is taken over the gates, of each gate's latest register. The spare groups'",
+              "gates clock nothing until a fix uses them and are counted apart. Gated sinks are the register clock pins behind a gate. Levels held to at most",
               f"{arguments.gate_buffer_levels} buffer level behind a gate: {', '.join(arguments.gate_levels_held)}. "
               "A level marked 'not held' keeps the tree builder's own branches behind its gates.", ""]
     lines += corner_sessions.table(gate_header, gate_table) + [""]

@@ -11,6 +11,7 @@ SCAN_FLOPS = re.compile(r"sg13g2_sdfrbpq?_\d+$")
 LOCKUP_LATCH = re.compile(r"sg13g2_dllrq_\d+$")
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTERS = re.compile(r"sg13g2_inv_\d+$")
+SPARE_PREFIX = "spare_"
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -299,8 +300,12 @@ def main():
         print(f"scan chains: reading {arguments.netlist}", flush=True)
         directions = read_directions(arguments.liberty)
         netlist = Netlist(arguments.netlist, arguments.top, directions)
-        scan_total = sum(1 for master, _ in netlist.instances.values() if SCAN_FLOPS.match(master))
-        print(f"scan chains: {len(netlist.instances)} instances, {scan_total} scan flip-flops", flush=True)
+        # Leave out the spare flip-flops, which belong to no chain: their scan input, scan enable and clock are tied low
+        spares = {name for name, (master, _) in netlist.instances.items()
+                  if SCAN_FLOPS.match(master) and name.startswith(SPARE_PREFIX)}
+        scan_total = sum(1 for master, _ in netlist.instances.values() if SCAN_FLOPS.match(master)) - len(spares)
+        print(f"scan chains: {len(netlist.instances)} instances, {scan_total} scan flip-flops, "
+              f"{len(spares)} spare flip-flops left out", flush=True)
         block_lengths = [0] * arguments.chains
         if arguments.block:
             with open(arguments.block_chains) as text:
@@ -313,6 +318,10 @@ def main():
             print(f"scan chains: chain {chain}: {entry['registers']} flip-flops, {entry['lockups']} lockup latches, "
                   f"{len(entry['blocks'])} blocks, {entry['length']} shift stages"
                   f"{', inverting' if entry['inverted'] else ''}", flush=True)
+        chained_spares = [element.split()[1] for entry in chains for element in entry["elements"]
+                          if element.split()[1] in spares]
+        if chained_spares:
+            raise NetlistError(f"spare flip-flops on the chains: {', '.join(chained_spares[:5])}")
         on_chains = sum(entry["registers"] for entry in chains)
         if on_chains != scan_total:
             raise NetlistError(f"{on_chains} of {scan_total} scan flip-flops are on the chains")
