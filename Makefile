@@ -363,20 +363,33 @@ flat-timing-bad: tests/cases/flat_timing_bad/make_fast_clock_sdc.py
 	  echo "flat-timing-bad: the check failed, but not on setup"; exit 1; \
 	fi
 
-# Repair cells of the routed top (rebuffer, fanout, hold, antenna) by the class of the net each serves, and the trees
-# with the most of them. The band widths are those of the floorplan (README, RTL freeze).
+# Repair cells of each routed level by the class of the net each serves, the trees with the most of them, and the
+# tie cells. Either level fails on a repair buffer behind a tie cell. The band widths are the top's, from the
+# floorplan (README, RTL freeze). The slice has no bands, and its SRAMs stand as its hardened blocks.
+# Give REPAIR_BUILD to read the layouts of another build folder, and REPAIR_DIR to write the reports elsewhere.
 .PHONY: repair-cells repair-cells-bad
-REPAIR_DIR := build/checks/repair_cells
-REPAIR_ARGS := --lef build/vrs_slice/layout/vrs_slice.lef --west 496.7 --north 191.3 --east 121.7
+REPAIR_BUILD ?= build
+REPAIR_DIR ?= build/checks/repair_cells
+REPAIR_ARGS = --lef $(REPAIR_BUILD)/vrs_slice/layout/vrs_slice.lef --west 496.7 --north 191.3 --east 121.7 \
+  --no-constant-buffers
+REPAIR_SLICE_ARGS = --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  --no-constant-buffers
 
+# Write each report before showing it, so that a failing report fails the target
 repair-cells:
 	@mkdir -p $(REPAIR_DIR)
-	python3 scripts/repair_cells.py build/lualaba_vrs/layout/final.def $(REPAIR_ARGS) | tee $(REPAIR_DIR)/repair_cells.txt
+	@echo "repair-cells: lualaba_vrs"
+	@python3 scripts/repair_cells.py $(REPAIR_BUILD)/lualaba_vrs/layout/final.def $(REPAIR_ARGS) \
+	  > $(REPAIR_DIR)/lualaba_vrs.txt 2>&1; code=$$?; cat $(REPAIR_DIR)/lualaba_vrs.txt; exit $$code
+	@echo "repair-cells: vrs_slice"
+	@python3 scripts/repair_cells.py $(REPAIR_BUILD)/vrs_slice/layout/final.def $(REPAIR_SLICE_ARGS) \
+	  > $(REPAIR_DIR)/vrs_slice.txt 2>&1; code=$$?; cat $(REPAIR_DIR)/vrs_slice.txt; exit $$code
 
-# The report must fail on a DEF in which a rebuffer cell's input is on no net
-repair-cells-bad: tests/cases/repair_cells_bad/drop_input.py
+# The report must fail on a DEF in which a rebuffer cell's input is on no net, and on a DEF with a rebuffer on a
+# local tie net, which it must show in the class constant
+repair-cells-bad: tests/cases/repair_cells_bad/drop_input.py tests/cases/repair_cells_bad/buffer_tie.py
 	@mkdir -p $(REPAIR_DIR)
-	@python3 $< build/lualaba_vrs/layout/final.def $(REPAIR_DIR)/bad.def
+	@python3 tests/cases/repair_cells_bad/drop_input.py $(REPAIR_BUILD)/lualaba_vrs/layout/final.def $(REPAIR_DIR)/bad.def
 	@if python3 scripts/repair_cells.py $(REPAIR_DIR)/bad.def $(REPAIR_ARGS) > $(REPAIR_DIR)/bad.log 2>&1; then \
 	  cat $(REPAIR_DIR)/bad.log; echo "repair-cells-bad: the report passed a rebuffer cell without an input"; exit 1; \
 	elif grep -q "^repair cells: FAIL, repair cell rebuffer[0-9]* has no net on its input A" $(REPAIR_DIR)/bad.log; then \
@@ -384,6 +397,44 @@ repair-cells-bad: tests/cases/repair_cells_bad/drop_input.py
 	  echo "repair-cells-bad: the report rejected the rebuffer cell without an input, as it must"; \
 	else \
 	  cat $(REPAIR_DIR)/bad.log; echo "repair-cells-bad: the report failed, but not on the lost input"; exit 1; \
+	fi
+	@python3 tests/cases/repair_cells_bad/buffer_tie.py $(REPAIR_BUILD)/lualaba_vrs/layout/final.def $(REPAIR_DIR)/tie_buffer.def
+	@if python3 scripts/repair_cells.py $(REPAIR_DIR)/tie_buffer.def $(REPAIR_ARGS) > $(REPAIR_DIR)/tie_buffer.log 2>&1; then \
+	  cat $(REPAIR_DIR)/tie_buffer.log; echo "repair-cells-bad: the report passed a rebuffer on a tie net"; exit 1; \
+	elif grep -q "^constant  *1  *0  *0  *0  *0 " $(REPAIR_DIR)/tie_buffer.log && \
+	  grep -q "^repair cells: FAIL, repair buffers on constant nets: 1, the first rebuffer[0-9]*$$" $(REPAIR_DIR)/tie_buffer.log; then \
+	  grep "^constant\|FAIL" $(REPAIR_DIR)/tie_buffer.log; \
+	  echo "repair-cells-bad: the report put the rebuffer on the tie net in the class constant and failed, as it must"; \
+	else \
+	  cat $(REPAIR_DIR)/tie_buffer.log; echo "repair-cells-bad: the report failed, but not on the rebuffer on the tie net"; exit 1; \
+	fi
+
+# Map of the spare groups of both routed levels, checked as it is written. doc/spare_map.rst is generated here and
+# committed with the script. Give SPARE_BUILD to read the layouts of another build folder.
+.PHONY: spare-map spare-map-bad
+SPARE_BUILD ?= build
+SPARE_DIR ?= build/checks/spare_map
+SPARE_DOC ?= doc/spare_map.rst
+SPARE_CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SPARE_BAD_GROUP := spare_north_1_0
+
+spare-map:
+	python3 scripts/spare_map.py $(SPARE_BUILD)/lualaba_vrs/layout/final.def $(SPARE_BUILD)/vrs_slice/layout/final.def \
+	  --cell-lef $(SPARE_CELL_LEF) --out $(SPARE_DOC)
+
+# The map must fail on a top whose group $(SPARE_BAD_GROUP) lacks a NAND
+spare-map-bad: tests/cases/spare_map_bad/drop_spare.py
+	@mkdir -p $(SPARE_DIR)
+	@python3 $< $(SPARE_BUILD)/lualaba_vrs/layout/final.def $(SPARE_DIR)/bad.def $(SPARE_BAD_GROUP)_nand2_1
+	@if python3 scripts/spare_map.py $(SPARE_DIR)/bad.def $(SPARE_BUILD)/vrs_slice/layout/final.def \
+	  --cell-lef $(SPARE_CELL_LEF) --out $(SPARE_DIR)/spare_map.rst > $(SPARE_DIR)/bad.log 2>&1; then \
+	  cat $(SPARE_DIR)/bad.log; echo "spare-map-bad: the map passed a group without its NAND"; exit 1; \
+	elif grep -q "^spare map: FAIL, lualaba_vrs group $(SPARE_BAD_GROUP) is incomplete, it lacks $(SPARE_BAD_GROUP)_nand2_1$$" \
+	  $(SPARE_DIR)/bad.log; then \
+	  grep "FAIL" $(SPARE_DIR)/bad.log; \
+	  echo "spare-map-bad: the map rejected the group without its NAND, as it must"; \
+	else \
+	  cat $(SPARE_DIR)/bad.log; echo "spare-map-bad: the map failed, but not on the incomplete group"; exit 1; \
 	fi
 
 # Power of the top by unit and kind, and the trial power of a netlist before placement

@@ -118,9 +118,13 @@ step fold-check-bad make fold-check-bad
 step checks make checks
 step checks-bad make checks-bad
 
-# Repair cells of the routed top by net class, and the report failing on a cell without an input
+# Repair cells of both routed levels by net class, none on a constant net, and the report's bad cases
 step repair-cells make repair-cells
 step repair-cells-bad make repair-cells-bad
+
+# Spare map of both routed levels, and the map failing on an incomplete group
+step spare-map make spare-map
+step spare-map-bad make spare-map-bad
 
 # Hand-off views of both levels and their checks
 step handoff make handoff

@@ -1,23 +1,31 @@
 #!/usr/bin/env python3
 """Repair cells of a routed layout, by the class of the net that each one serves.
 
-Reads one DEF (cells, places, connections) and the LEF of each hardened block placed in it, for the
-direction of the block's pins. A repair cell is one that the layout tools added by name: rebuffer*
-(timing and electrical repair), fanout* (fanout repair), hold* (hold repair) and antenna_diode* (antenna
-repair). For each rebuffer, fanout or hold cell the net it serves is followed back through other repair cells
-to its first driver, and forward to its last sinks. The classes, the first that fits:
+Reads one DEF (cells, places, connections) and the LEF of each hardened block placed in it (the slices in the
+top, the SRAMs in the slice), for the direction of the block's pins. A repair cell is one that the layout tools
+added by name: rebuffer* (timing and electrical repair, buffers and inverters), fanout* (fanout repair), hold*
+(hold repair), load_slew*, max_cap* and split* (other electrical repair, the column "other") and antenna diodes
+(antenna_diode* and any other instance of the kit's diode). The cells of the spare groups (spare_*) are not repair
+cells. For each repair buffer the net it serves is followed back through other repair cells, inverters among
+them, to its first driver, and forward to its last sinks. The classes, the first that fits:
 
+  constant       the first driver is a tie cell (a buffer or inverter on a constant net)
   wide net       more than --wide last sinks (resets, scan enable, selects: fanout trees)
   scan link      every last sink is a scan data pin (SCD)
   scan enable    every last sink is a scan enable pin (SCE)
-  bundle         the sinks reach two or more hardened blocks (the slices)
+  bundle         the sinks reach two or more hardened blocks
   block edge     the driver or a sink is a pin of one hardened block
   port           the driver or a sink is a port of the level
-  band crossing  the driver and a sink lie in different bands of the floorplan (west, north, east)
+  band crossing  the driver and a sink lie in different bands of the floorplan (west, north, east), only
+                 when the band widths are given
   between units  the driver's unit differs from a sink's
   in one unit    driver and sinks in one unit
 
-An antenna diode is classed by the net that it sits on, with the same rules from that net.
+An antenna diode is classed by the net that it sits on, with the same rules from that net. A diode on a
+constant net is counted in a line of its own, "constant (antenna diodes)", apart from the buffers.
+With --no-constant-buffers the report fails on any repair buffer in the class constant.
+The tie cells are counted apart: those of the spare groups, the local ones (tie_local*, tie_opposite*), the
+largest tie outside the spare groups, and the ties whose only sinks are antenna diodes.
 The figures are counts and the span, the driver to its farthest last sink, in um (Manhattan distance between the
 cells' placement origins, a hardened block's pins at the block's origin). A tree that a port drives, or that
 drives only ports, has no span. The trees with the most repair cells are listed by their first net.
@@ -31,7 +39,11 @@ import sys
 
 # Output pins of the kit's cells that the tools insert or that drive nets
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "Z", "ZN", "SO", "L_HI", "L_LO"}
-BUFFER_PREFIXES = ("rebuffer", "fanout", "hold")
+BUFFER_PREFIXES = ("rebuffer", "fanout", "hold", "load_slew", "max_cap", "split")
+OTHER_PREFIXES = ("load_slew", "max_cap", "split")
+TIE_PINS = {"L_HI", "L_LO"}
+TIE_CELLS = {"sg13g2_tiehi", "sg13g2_tielo"}
+LOCAL_TIE_PREFIXES = ("tie_local", "tie_opposite")
 
 
 def fail(text):
@@ -117,12 +129,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block placed in the DEF")
-    parser.add_argument("--west", type=float, required=True, help="west band width, um")
-    parser.add_argument("--north", type=float, required=True, help="north band height, um")
-    parser.add_argument("--east", type=float, required=True, help="east band width, um")
+    parser.add_argument("--west", type=float, help="west band width, um (the top)")
+    parser.add_argument("--north", type=float, help="north band height, um (the top)")
+    parser.add_argument("--east", type=float, help="east band width, um (the top)")
+    parser.add_argument("--diode-cell", default="sg13g2_antennanp", help="the kit's antenna diode")
+    parser.add_argument("--no-constant-buffers", action="store_true",
+                        help="fail on any repair buffer or inverter whose first driver is a tie cell")
     parser.add_argument("--wide", type=int, default=64, help="last sinks above which a net is a wide net")
     parser.add_argument("--list", type=int, default=12, help="trees to list, with the most repair cells")
     args = parser.parse_args()
+    band_widths = [args.west, args.north, args.east]
+    if any(width is None for width in band_widths) and any(width is not None for width in band_widths):
+        fail("give all three band widths (--west, --north, --east) or none")
+    bands = band_widths[0] is not None
 
     block_pins = read_lef_directions(args.lef)
     dbu, die, cells, nets = read_def(args.def_file)
@@ -168,6 +187,9 @@ def main():
     def is_repair(inst):
         return inst.startswith(BUFFER_PREFIXES)
 
+    def is_diode(inst):
+        return inst.startswith("antenna_diode") or cells[inst][0] == args.diode_cell
+
     def input_net(inst):
         net = pin_net.get((inst, "A"))
         if net is None:
@@ -203,7 +225,7 @@ def main():
             for inst, pin in sinks[current]:
                 if inst != "PIN" and is_repair(inst):
                     stack.append(output_net(inst))
-                elif inst != "PIN" and inst.startswith("antenna_diode"):
+                elif inst != "PIN" and is_diode(inst):
                     continue
                 else:
                     result.append((inst, pin))
@@ -233,8 +255,6 @@ def main():
     def classify_tree(root):
         source = first_driver(root)
         ends = last_sinks(root)
-        if not ends:
-            return "no sink", None, 0
         source_place = place_of(source[0])
         # A port has no place here, so a tree that a port drives, or that drives only ports, has no span
         span = None
@@ -244,6 +264,10 @@ def main():
                 if place:
                     distance = (abs(place[0] - source_place[0]) + abs(place[1] - source_place[1])) / dbu
                     span = distance if span is None else max(span, distance)
+        if source[1] in TIE_PINS:
+            return "constant", span, len(ends)
+        if not ends:
+            return "no sink", None, 0
         sink_pins = {pin for _, pin in ends}
         if len(ends) > args.wide:
             return "wide net", span, len(ends)
@@ -259,20 +283,29 @@ def main():
             return "block edge", span, len(ends)
         if source[0] == "PIN" or any(inst == "PIN" for inst, _ in ends):
             return "port", span, len(ends)
-        source_band = band(source_place)
-        if any(place_of(inst) and band(place_of(inst)) != source_band for inst, _ in ends):
-            return "band crossing", span, len(ends)
+        if bands:
+            source_band = band(source_place)
+            if any(place_of(inst) and band(place_of(inst)) != source_band for inst, _ in ends):
+                return "band crossing", span, len(ends)
         if any(unit_of(inst) != unit_of(source[0]) for inst, _ in ends):
             return "between units", span, len(ends)
         return "in one unit", span, len(ends)
 
     counts = collections.defaultdict(lambda: collections.Counter())
     spans = collections.defaultdict(list)
-    kinds = ("rebuffer", "fanout", "hold", "antenna_diode")
+    kinds = ("rebuffer", "fanout", "hold", "antenna_diode", "other")
     total = collections.Counter()
     trees = collections.defaultdict(collections.Counter)
+    constant_buffers = []
     for inst, (master, _) in cells.items():
-        kind = next((k for k in kinds if inst.startswith(k)), None)
+        if inst.startswith("spare_"):
+            continue
+        if is_diode(inst):
+            kind = "antenna_diode"
+        elif inst.startswith(OTHER_PREFIXES):
+            kind = "other"
+        else:
+            kind = next((k for k in kinds if inst.startswith(k)), None)
         if kind is None:
             continue
         total[kind] += 1
@@ -283,6 +316,10 @@ def main():
         else:
             net = input_net(inst)
         root, (cls, span, fanout) = classify(net)
+        if cls == "constant" and kind == "antenna_diode":
+            cls = "constant (antenna diodes)"
+        elif cls == "constant":
+            constant_buffers.append((inst, root))
         trees[root][kind] += 1
         counts[kind][cls] += 1
         if span is not None:
@@ -290,21 +327,25 @@ def main():
     if not total:
         fail(f"{args.def_file} holds no repair cell")
 
-    classes = ["wide net", "scan link", "scan enable", "bundle", "block edge", "port", "band crossing", "between units",
-               "in one unit", "no sink"]
+    classes = ["constant", "constant (antenna diodes)", "wide net", "scan link", "scan enable", "bundle", "block edge",
+               "port", "band crossing", "between units", "in one unit", "no sink"]
     print(f"Repair cells of {args.def_file}, by the class of the net that each serves")
+    if not bands:
+        print("No band widths given, so no class band crossing")
     print()
-    header = f"{'Class':14} " + " ".join(f"{k:>14}" for k in kinds) + "   span median / max (um), buffers"
+    # Show both constant lines even when empty, so that the rule on constant nets reads off the table
+    shown = [cls for cls in classes if cls.startswith("constant") or any(counts[k][cls] for k in kinds)]
+    width = max([14] + [len(cls) for cls in shown])
+    header = f"{'Class':{width}} " + " ".join(f"{k:>14}" for k in kinds) + "   span median / max (um), buffers"
     print(header)
     print("-" * len(header))
-    for cls in classes:
+    for cls in shown:
         row = [counts[k][cls] for k in kinds]
-        if not any(row):
-            continue
-        both = sorted(spans[("rebuffer", cls)] + spans[("fanout", cls)] + spans[("hold", cls)])
-        span_text = f"{both[len(both) // 2]:.0f} / {both[-1]:.0f}" if both else "-"
-        print(f"{cls:14} " + " ".join(f"{n:>14}" for n in row) + f"   {span_text}")
-    print(f"{'total':14} " + " ".join(f"{total[k]:>14}" for k in kinds))
+        buffers = sorted(sum((spans[(k, cls)] for k in kinds if k != "antenna_diode"), []))
+        span_text = f"{buffers[len(buffers) // 2]:.0f} / {buffers[-1]:.0f}" if buffers else "-"
+        print(f"{cls:{width}} " + " ".join(f"{n:>14}" for n in row) + f"   {span_text}")
+    print(f"{'total':{width}} " + " ".join(f"{total[k]:>14}" for k in kinds))
+    print(f"other: {', '.join(p + '*' for p in OTHER_PREFIXES)}")
     for kind in kinds:
         if sum(counts[kind].values()) != total[kind]:
             fail(f"{kind}: {sum(counts[kind].values())} classed of {total[kind]}")
@@ -316,7 +357,46 @@ def main():
         cells_text = ", ".join(f"{kinds_of[k]} {k}" for k in kinds if kinds_of[k])
         span_text = "no span (driven by a port, or driving only ports)" if span is None else f"{span:.0f} um"
         print(f"  {root} from {source[0]}/{source[1]}: {cls}, {fanout} sinks, {span_text}; {cells_text}")
+
+    # Tie cells and their sinks
+    ties = collections.Counter()
+    largest = (0, None)
+    widest = (0, None)
+    diode_only = []
+    for inst, (master, _) in cells.items():
+        outputs = [(inst, pin) for pin in TIE_PINS if (inst, pin) in pin_net]
+        if not outputs and master not in TIE_CELLS:
+            continue
+        ties["all"] += 1
+        if inst.startswith("spare_"):
+            ties["spare"] += 1
+            continue
+        ties["local" if inst.startswith(LOCAL_TIE_PREFIXES) else "other"] += 1
+        ends = sinks[pin_net[outputs[0]]] if outputs else []
+        if len(ends) > widest[0]:
+            widest = (len(ends), inst)
+        loads = len(last_sinks(pin_net[outputs[0]])) if outputs else 0
+        if loads > largest[0]:
+            largest = (loads, inst)
+        if ends and all(other != "PIN" and is_diode(other) for other, _ in ends):
+            diode_only.append(inst)
+        if not ends:
+            ties["idle"] += 1
     print()
+    print(f"Tie cells: {ties['all']}, of which {ties['spare']} in spare groups, {ties['local']} local "
+          f"({', '.join(p + '*' for p in LOCAL_TIE_PREFIXES)}) and {ties['other']} others")
+    print(f"Largest tie outside the spare groups: {largest[0]} last sinks through repair cells ({largest[1]}), "
+          f"{widest[0]} pins on its own net with antenna diodes ({widest[1]})")
+    print(f"Tie cells that drive only antenna diodes: {len(diode_only)}"
+          + (f" ({', '.join(sorted(diode_only)[:8])})" if diode_only else ""))
+    print(f"Tie cells without a sink: {ties['idle']}")
+
+    print()
+    if args.no_constant_buffers and constant_buffers:
+        for inst, root in sorted(constant_buffers)[:8]:
+            source = first_driver(root)
+            print(f"  {inst} on the tree of {root} from {source[0]}/{source[1]}")
+        fail(f"repair buffers on constant nets: {len(constant_buffers)}, the first {sorted(constant_buffers)[0][0]}")
     print("repair cells: every repair cell classed")
 
 
