@@ -4,8 +4,9 @@ lualaba-vrs design review
 
 The plan was reviewed twice before design work, and its revision after the
 first full pass once more, by reviewers who had no part in it and worked from
-the requirements and the plan alone. Each row gives the
-failing case that was shown, its severity, what changed and what covers it.
+the requirements and the plan alone. The plans of later releases that changed
+the architecture got the same review. Each row gives the failing case that
+was shown, its severity, what changed and what covers it.
 
 
 First review
@@ -315,3 +316,75 @@ findings.
        depend on it, and CI prints its time.
      - ``.ci/run``, with the time of the ECO job, in the record of run
        ``release-1.2``
+
+
+Review of the release 1.3 plan
+==============================
+
+The plan for release 1.3, a base-layer revision with spare groups at both
+levels, local tie cells and a larger routed hold margin, was reviewed against
+the requirements, the released flow, the locked limits and the kit's Liberty.
+The rows keep the numbers of the plan's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 25
+     - A spare group takes 301.2 um2 by the kit's LEF sizes, and the slice's
+       12 groups (3,614 um2) take it from 273,470 um2 to about 277,100 um2,
+       over the locked 275,000 um2. The locked 27.8 mW leaves 0.06 mW for a
+       new layout. A configuration can tighten a locked limit but never
+       loosen it, so a goal of 279,000 um2 in the slice's own configuration
+       still leaves the locked one failing.
+     - High
+     - The slice's locked goals are reset to 279,000 um2 and 28.0 mW, with
+       their reason, in the same lock change that brings in release 1.2's
+       bench and model.
+     - Sign-off's goals check on the release 1.3 slice
+   * - 26
+     - A group has 36 inputs, ten on the flip-flops, three on the clock gate
+       and 23 on the logic. Two tie cells would drive up to 34 of them, and
+       the kit's fanout limit is 8. If the groups exist when design repair
+       runs, it buffers each tie net. If they are made after it, sign-off's
+       electrical check fails every group.
+     - High
+     - Five tie cells a group, one tie-high with eight loads and four
+       tie-lows with seven each, held with their nets (``dont_touch``).
+     - Sign-off's electrical check; the floorplan and scan check's group
+       test; the report of repair cells by net class
+   * - 27
+     - Scan stitching after global placement takes every scan flip-flop by
+       its cell, so both spare flip-flops of each group join a chain with
+       their clock and scan enable tied low, and the shift run fails. The
+       band fences, still up, push the groups into the channels.
+     - High
+     - The placement stage makes the groups after the fences come down,
+       after design repair and the sweep of idle tie cells, and just before
+       detailed placement.
+     - Scan shift run through every chain; the floorplan and scan check (no
+       spare flip-flop in a chain, groups inside the bands)
+   * - 28
+     - The core clock tree and its repeaters stand in the 40 um channels
+       between the slices. A clock buffer at (1930, 1059) um is over
+       1,000 um from every band, so a 200 um rule on every standard cell
+       fails there by about 855 um.
+     - High
+     - The rule holds for cells in the top's bands and in the slice's logic
+       rows. Clock buffers and repeaters in the channels are left out by
+       name, because a fix on a net that crosses a channel is made at its
+       ends.
+     - The floorplan and scan check's spacing test, with its bad case
+   * - 29
+     - Each group's buffer and inverters take their inputs from the group's
+       tie cells, so a rule of no buffer on a constant net fails in every
+       group.
+     - Low
+     - The rule reads "no repair buffer on a constant net". A group's own
+       cells are the only loads of its tie cells.
+     - The report of repair cells by net class

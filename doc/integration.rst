@@ -149,7 +149,8 @@ chain runs through its segment of the top and then through chain i of each
 slice, in the order ``u_slice0`` to ``u_slice3``. A lockup latch sits where a
 chain enters a slice and wherever a top segment passes from one clock tree
 to another (36 in the block, from the release run's netlist). No chain
-ends on the first stage of a synchronizer.
+ends on the first stage of a synchronizer, and the flip-flops of the spare
+groups are in no chain.
 
 =====  ======================  ====================  ===========
 Chain  Top segment flip-flops  Slice chain, each     Total
@@ -220,14 +221,38 @@ overflow, and the deskew unit drops whole lines and counts them in
 ``DROPPED_LINES``.
 
 
+Spare cells
+===========
+
+Both levels carry spare groups for a fix in the metal layers alone. The top
+has 36 over its bands and each slice 12 in its logic rows, so that every
+standard cell of a band or of a slice's logic rows lies within 200 um of a
+group. A
+group contains two scan flip-flops with reset, a clock gate with test
+enable, two NAND2, two NOR2, two inverters, a 2:1 multiplexer, an AOI22, an
+OAI21, an XOR2 and a 4x buffer. Every input is on one of the group's five
+tie cells, and every output is open. The specification (Spare cells) gives
+the names and the grid.
+
+To use a group in a metal-only fix:
+
+1. Find the nearest group in the generated document *lualaba-vrs spare map*,
+   which lists every group of both levels with its place and its cells.
+2. Leave the base layers as they are. The ``[frozen]`` section of the
+   sign-off configuration keeps them.
+3. In metal, cut the connection of each spare input that you use from its
+   tie cell, and connect the fix's nets. A tie cell serves up to eight inputs
+   of its group, so cut only the branch to that input.
+4. Take a spare flip-flop's clock from the nearest clock leaf of the same
+   domain, and its reset from the domain's reset.
+5. Leave every unused input on its tie cell.
+
+
 Hand-off views
 ==============
 
 ``make handoff`` builds the views of both levels into ``build/handoff/``,
-one folder a level, once the routed layouts exist. From release 1.2 the top's
-views come from the ECO's database (``build/eco/lualaba_vrs/layout``), whose
-abstract equals release 1.1's in outline and every pin; give
-``HANDOFF_TOP_LAYOUT=build/lualaba_vrs/layout`` for release 1.1's. It does not build the
+one folder a level, once the routed layouts exist. It does not build the
 layouts. It makes a view again only when the content of one of its inputs
 has changed, and it fails if any view is missing or empty. The list of
 views with their sizes and hashes is written to ``build/handoff/MANIFEST``.

@@ -180,10 +180,11 @@ Expected setup slack with the add                               about +0.4 ns
 The add costs 0.49 ns, which leaves about +0.4 ns once the longer path's wires
 and derate are counted, so it stays in the cycle. Forming the index a cycle
 early from the next phase and the next offset, and registering it, was the
-other form. It is not needed. On the routed ECO, after the repair that the
-section *Release 1.2 ECO* describes, the path to ``sine_reg`` is the block's
-worst at slow: +0.476 ns in sign-off and +0.107 ns in the project's flat
-timing check, which extracts its own parasitics for each corner.
+other form. It is not needed. In release 1.2, whose top was an ECO on
+release 1.1's routed top with a setup repair of the new paths, the path to
+``sine_reg`` was the block's worst at slow: +0.476 ns in sign-off and
++0.107 ns in the project's flat timing check, which extracts its own
+parasitics for each corner.
 
 
 Grid mapping
@@ -750,7 +751,8 @@ synchronizer passes its pin straight through, and every clock gate
 ``scan_clk``. Its paths are those of ``func`` at five times the period, so it
 is not a timing mode of its own.
 
-Full scan covers every flip-flop. Wide enable-loaded register groups, such as
+Full scan covers every flip-flop except the two of each spare group, which
+are in no chain (see Spare cells). Wide enable-loaded register groups, such as
 the buffer entries, the configuration registers and the bank pipeline
 registers, sit behind ``vrs_clock_gate``. There are eight chains at the top's
 ports, and each runs through its top segment and then one chain of each slice,
@@ -807,8 +809,10 @@ Each divider lane stands beside its own slice, so only the quotients, half
 as many wires as the retire records, run up the east band to the output
 stage. The placer gets each band as a fence and takes the fences down after
 timing-driven placement, because repair buffers and the clock tree need rows
-in every band. Normalizer cells that no module pattern names follow most of
-their neighbours.
+in every band. The local tie cells and the spare groups are made after that,
+the groups over the bands' outlines (see Tie cells and Spare cells).
+Normalizer cells that no module pattern names follow most of their
+neighbours.
 
 Each slice's copy of the bundle has a fence of its own in the west band,
 beside the span of that slice's west pins, so that the copy's wires to the
@@ -950,10 +954,184 @@ that a slice drives (the bundle broadcast and the retire records to the east
 band, about 1,260), because the slice's abstract carries no antenna areas.
 Hold buffers on scan links and on paths between the core and lane trees in
 shift mode, whose repair runs on placement estimates with a margin of
-0.15 ns; a margin of 0.05 ns left those paths up to 0.112 ns short once the
-fast corner was extracted. Hold buffers on functional paths between the
-branches of different clock gates. The scan chains keep each gate's
+0.15 ns, because a margin of 0.05 ns left those paths up to 0.112 ns short
+once the fast corner was extracted. Hold buffers on functional paths between
+the branches of different clock gates. The scan chains keep each gate's
 registers together to keep scan links off those branch boundaries.
+
+No repair cell stands on a constant net at either level. Local tie cells
+drive the constant nets instead (see Tie cells). The buffer and inverters of
+a spare group take their inputs from the group's own tie cells, and they are
+spare cells, not repair cells. The report of repair cells by net class
+(``make repair-cells``) has a class for constant nets, which must stay
+empty.
+
+The routed layout gets a timing ECO stage for each mode
+(``flow/layout/eco.tcl``). It repairs every hold check below 0.12 ns on the
+flow's own extraction, in both modes and at both levels, routes the touched
+nets again around the routed ones and keeps a round only where it gains. The
+margin covers the largest amount by which the flow read an endpoint's hold
+better than sign-off on release 1.1's routed top, 0.116 ns (run record *Hold
+correlation of the routed top*), so that a path repaired to the margin also
+meets hold in sign-off. Release 1.1 used 0.05 ns in functional mode and
+0.1 ns in shift mode at the top, and 0.03 ns in the slice. In run
+``spares-1`` the slice's shift-mode stage added 763 hold cells to reach the
+new margin. At the top the stage also adds buffers on the shift-mode paths
+from the ports into the lane trees, which arrive up to 0.3 ns after the scan
+clock's mean arrival that the tester's budgets follow.
+
+
+Tie cells
+=========
+
+Synthesis drives the constant inputs from a few tie cells. The timing-driven
+global placement repairs a long constant net like any other, with buffers and
+pairs of inverters, and keeps them. Once the band fences are down, the
+placement stage rebuilds every constant net:
+
+1. It takes out the buffers and inverters on the net. Loads behind an odd
+   number of inverters move to a new tie cell of the other kind.
+2. It splits the loads in halves along the longer side of their box until
+   each cluster has at most 8 loads and a box of at most 100 um half
+   perimeter.
+3. It places a tie cell at the centre of each cluster's box, and holds the new tie
+   cells and their nets (``dont_touch``), so that no later repair merges,
+   splits or buffers them.
+
+A net that reaches a port keeps its tie cell.
+
+The neighbourhood follows from the limits that bind a tie cell. Tie cells
+have no timing arcs, so only the library's default limits apply, a fanout of
+8 and 0.3 pF. From the centre of a box of 100 um half perimeter no load is
+more than 50 um away, so eight loads of about 5 fF and a star of eight wires
+of at most 50 um at about 0.2 fF/um come to about 0.12 pF, well under 0.3 pF. A tie
+never switches, so it has no slew to meet.
+
+=================================  ======================  ======================
+Run ``spares-2``                   ``vrs_slice``           ``lualaba_vrs``
+=================================  ======================  ======================
+Buffers and inverters taken out    284                     405
+Constant nets (largest)            2 (760 loads)           38 (2,322 loads)
+Tie cells                          168                     591
+Release 1.1 flow                   1,024 tie cells of one  one tie-high net of
+                                   load each, made by      2,318 loads, buffered
+                                   placement repair        by 389 to 394 buffers
+=================================  ======================  ======================
+
+The top's largest constant net holds the reset pins of the flip-flops without
+a reset.
+
+No tie cell in either routed level may drive only an antenna diode. In
+releases 1.0 to 1.2 eight tie cells of the routed top did. Placement repair
+gave each tied slice input (``slice_id``) a tie cell of its own, the routing
+stage put an antenna diode beside each slice input on that net, and the
+routing stage's own design repair then split the net again, which left the
+old tie cell driving the diode alone. The local tie nets are held, so repair
+no longer splits them. The routing stage lifts the hold only to connect the
+diode, and then sets it back.
+
+
+Spare cells
+===========
+
+Both levels carry spare groups, so that a later fix can be made in the metal
+layers alone. A group contains 14 logic cells and 5 tie cells, 301.2 um2 by
+the kit's LEF sizes:
+
+=========  ====================  =====  ==========================================
+Kind       Cell                  Count  Inputs
+=========  ====================  =====  ==========================================
+``sdff``   ``sg13g2_sdfrbpq_1``  2      ``RESET_B`` high, ``CLK``, ``D``, ``SCD``
+                                        and ``SCE`` low
+``cg``     ``sg13g2_slgcp_1``    1      ``GATE``, ``SCE`` and ``CLK`` low
+``nand2``  ``sg13g2_nand2_1``    2      high
+``nor2``   ``sg13g2_nor2_1``     2      low
+``inv``    ``sg13g2_inv_1``      2      high
+``mux2``   ``sg13g2_mux2_1``     1      low
+``aoi22``  ``sg13g2_a22oi_1``    1      low
+``oai21``  ``sg13g2_o21ai_1``    1      low
+``xor2``   ``sg13g2_xor2_1``     1      low
+``buf``    ``sg13g2_buf_4``      1      low
+``tiehi``  ``sg13g2_tiehi``      1      drives the 8 high inputs
+``tielo``  ``sg13g2_tielo``      4      each drives 7 of the 28 low inputs
+=========  ====================  =====  ==========================================
+
+No tie cell drives more than eight inputs, because the kit's fanout limit
+(``max_fanout``) holds on constant nets too. Every input of a group is on the
+group's own tie cells, and every output stays open. The combinational cells,
+the tie cells and the five tie nets are held (``dont_touch``). The two
+flip-flops are left free, because a held flip-flop stops the clock tree
+builder. Their clock is tied low, so they are on no clock net and in no scan
+chain.
+
+The top's cells are named ``spare_<band>_<ix>_<iy>_<kind>_<k>``, with band
+``west``, ``east``, ``north`` or ``northeast`` (for example
+``spare_north_2_0_nand2_1``). The slice's are named
+``spare_<ix>_<iy>_<kind>_<k>``. ix counts from 0 west to east and iy from 0
+south to north. Each tie net has the name of its tie cell with ``_net``
+added (``spare_north_2_0_tielo_3_net``).
+
+The placement stage makes the groups just before detailed placement, after
+the timing-driven global placement, the moves of the lockup latches, the
+removal of the band fences, the local tie cells, the port buffers, design
+repair and the sweep of idle tie cells. Scan stitching runs in an earlier
+stage and never sees the spare flip-flops, and design repair has already run,
+so it never buffers a spare tie. The cells of a group are stood in three rows
+about the group's grid point, and detailed placement legalizes them.
+
+Spacing
+-------
+
+Every standard cell in the top's bands and in the slice's logic rows must
+lie within 200 um of a group. The clock buffers and repeaters in the 40 um
+channels between the slices are left out of that rule by name, because a fix
+on a net that crosses a channel is made at its ends, in a band or a slice. A
+clock buffer in a channel can stand more than 1,000 um from every band.
+
+Each area (a band of the top, or the slice's logic rows) of width W and
+height H is cut into nx by ny equal tiles, with a group at the centre of each
+tile. The farthest place from its tile's centre is half the tile's diagonal,
+sqrt((W/nx)^2 + (H/ny)^2) / 2. It must not exceed 180 um, which is the 200 um
+rule less 20 um for the spread of a group's cells, and the placement stage
+takes the fewest points nx x ny that meet it. A band's outline is the box
+around its fence. The west band's fence has fingers beside the slices, and
+the fences of the gate copies beside the slices lie inside it. The slice's
+logic rows end below the 12 um south halos of the SRAMs.
+
+==================  =================  =======  ===============  =============  ======
+Area                W x H (um)         Grid     Tile (um)        Half diagonal  Groups
+==================  =================  =======  ===============  =============  ======
+West band           485.2 x 2302.0     2 x 9    242.6 x 255.8    176.3 um       18
+East band           133.2 x 2110.7     1 x 7    133.2 x 301.5    164.8 um       7
+North band          1029.2 x 191.3     4 x 1    257.3 x 191.3    160.3 um       4
+Northeast band      1915.1 x 191.3     7 x 1    273.6 x 191.3    166.9 um       7
+Slice logic rows    2796.5 x 255.8     12 x 1   233.0 x 255.8    173.0 um       12
+==================  =================  =======  ===============  =============  ======
+
+In run ``spares-1`` the top has 36 groups (684 cells, 10,842.9 um2) and each
+slice 12 groups (228 cells, 3,614.3 um2). With 11 groups the slice's half
+diagonal would be 180.3 um, just over the limit.
+
+Checks and goals
+----------------
+
+The floorplan and scan check holds every placed level to these rules: each
+group complete, its inputs on its own tie cells with at most 8 loads a tie,
+no load on a spare output, no spare flip-flop in a chain or on a clock net,
+and every cell of a band or of the slice's logic rows within 200 um of a
+group, with the channel exception above. The scan checks leave the spare
+flip-flops out by name, because they belong to no chain.
+
+The slice's goals are a cell area of at most 279,000 um2 and a power of at
+most 28.0 mW. The area is release 1.0's 273,500 um2 plus 2%, which leaves
+room for about 12 groups and the new layout's own repairs. The spares add
+leakage only, and the power goal allows for the new layout's clock tree and
+repairs. In run ``spares-1`` the slice's standard cells take 272,605 um2 by
+the kit's LEF sizes.
+
+A generated document, *lualaba-vrs spare map*, lists every group of both
+levels with its place and its cells, from the routed DEFs. The integration
+notes (Spare cells) describe how a metal-only fix uses a group.
 
 
 Clock gating
@@ -1007,8 +1185,8 @@ These groups stay on their enable multiplexers or have none:
 - the weight unit's pipeline stages and delay registers, whose enable
   (``advance``) is high in every cycle of the workload, and its map and
   bundle-copy registers, which load in every cycle;
-- the slices' input registers (the slice is not changed in this release,
-  and its bank groups are gated already);
+- the slices' input registers (the slice was not changed in release 1.1,
+  and its bank groups were gated already);
 - the register port's request registers, which sample the pins in every
   cycle, and every group under 8 bits.
 
@@ -1040,7 +1218,7 @@ registers spread over more than 300 um (half perimeter) is split, because
 seven registers of one elastic buffer entry 800 um apart gave 150.2 ps. The
 gate's lead over its registers grows with the leaves it drives, since the
 gate cell comes in one drive strength: with up to eight leaves a gate, the
-first routed top of this release had leads of 0.42 ns (median, slow corner)
+first routed top of release 1.1 had leads of 0.42 ns (median, slow corner)
 with two leaves, 0.70 ns with four and 0.88 ns with eight, and 1.455 ns at
 worst. A gate that needs more than two leaves is therefore copied in layout,
 each copy taking two neighbouring leaves, and a gate drives registers itself
@@ -1053,87 +1231,18 @@ stands it beside that register once placement has moved the registers. The
 scan chains keep each gate's registers together, which puts most scan links
 on one clock branch.
 
-Hold in shift mode is repaired at the scan clock stage on placement
-estimates, and the routed layout then gets a timing ECO stage for each mode
-(``flow/layout/eco.tcl``): it repairs every hold check below its margin on
-the extracted wires (0.1 ns in shift mode, 0.05 ns in functional mode at the
-top, 0.03 ns in the slice), routes the touched nets again around the routed
-ones and keeps a round only where it gains. At the top it adds buffers on the
-shift-mode paths from the ports into the lane trees, which arrive up to
-0.3 ns after the scan clock's mean arrival that the tester's budgets follow.
-
 
 Release 1.2 ECO
 ===============
 
-Release 1.2 adds ``PHASE_OFFSET`` after release 1.1 was handed off, so it is
-made as a functional ECO on release 1.1's routed top, not by a new layout.
-Release 1.1's RTL, testbench, models and flow scripts stay as they are, and
-``make`` still rebuilds release 1.1's databases from them. The change is held
-as patches in ``eco/`` (RTL, reference model, top testbench), which
-``make eco-sources`` applies to a copy in ``build/eco/src``. A patch that
-does not apply exactly stops the build.
-
-The ECO is built in these steps, each from the database of the one before:
-
-===========================  ==================================================================
-Step (make target)           Work
-===========================  ==================================================================
-``eco-synth``                Synthesis of the patched top with release 1.1's script and settings
-``eco-cones``                Count of the changed registers and their fan-in cones, confirmed
-                             by equivalence with release 1.1's netlist
-``eco_patch``                Cones copied into a copy of release 1.1's ``9_eco`` database,
-                             dead gates swept, new flip-flops swapped to scan and spliced, the
-                             new clock gate and its leaves, placement with every release cell
-                             locked, setup repair of the new paths, incremental global route
-``eco_route``                Detailed route of the touched nets, antenna check, setup repair
-                             of the new paths on the extracted wires
-``9_eco_shift``, ``9_eco``   Release 1.1's routed timing ECO stage, shift then functional mode
-``final``                    Release 1.1's finishing stage (fill, final database, DEF, netlist,
-                             SPEF), then the GDS and the picture
-===========================  ==================================================================
-
-The count compares the patched netlist with release 1.1's register by
-register. With the new registers tied low (an offset of 0) the two are equal,
-and tied high exactly the 26 changed registers differ: ``u_sweep.sine_reg``
-(16 bits) and ``u_regs.read_data[9:0]``. Their cones hold 1,401 cells
-(12,131 um2), and the patch adds ten flip-flops and a clock gate. The copy
-leaves 1,265 cells of the routed release without loads (11,008 um2), which
-are removed.
-
-The ten new flip-flops are swapped in place to scan flip-flops on
-``scan_en`` and spliced into chain 4 between ``u_regs.pixels_in[5]`` and
-``u_regs.pixels_in[0]``. One link is cut and eleven are made, and the chain
-grows from 1,392 to 1,402 registers. Stitching the chains again would move
-every cut point. The new gate ``u_sweep.u_offset_gate`` takes its clock from
-a leaf net of the ``core_clk`` tree, one level above the leaves as release
-1.1's gates do, and drives two leaf buffers of five flip-flops each, so that
-its clock slew stays within the limit. The gate's scan enable and the new
-flip-flops' reset come from the nearest existing branches of their trees.
-
-Release 1.1's cells are locked while the new cells are placed, and held
-(placement locked, cells and untouched nets marked do-not-touch) while the new
-paths are repaired. Left free, the repair resized 1,963 cells of the release
-and took out 1,424 of its buffers. The new paths are repaired to 0.65 ns of
-setup slack at placement and to 0.4 ns on the routed, extracted wires. The
-flow extracts nominal wires at every corner, and the flat timing check scales
-them as sign-off does, which put the sine path 0.33 ns apart in the two
-(+0.094 ns against -0.233 ns) before the routed repair. The timing ECO stage
-repairs hold to 0.12 ns over the flow's extraction in both modes, the largest
-difference between the flow's and sign-off's hold slack measured on release
-1.1's signed-off top (run record *Hold correlation of the routed top*).
-
-The ECO's sign-off configuration ``signoff/lualaba_vrs_eco.toml`` includes
-the top's limits unchanged and reads release 1.1's slice views. Its
-``[frozen]`` table starts from release 1.1's ``9_eco`` database, which
-``make`` rebuilds byte for byte, and keeps the ports, pins, pin order,
-outline, placement and clock tree. The gate, its two leaves and the ten
-flip-flops are listed as clock tree changes, and the 1,265 removed cells as
-placement changes, each group with its reason. Fill counts as neither added
-nor removed. The tapped clock net and the spliced scan nets are nets, which
-no kept item compares, so they stand in a comment. The goals were set from
-the cone count before the first ECO run: no start cell moved, at most 1,800
-cells added and 1,400 removed, and at most 3,600 nets rerouted.
+Release 1.2 added ``PHASE_OFFSET`` as a functional ECO on release 1.1's
+routed top, with the change held as patches. Release 1.3 takes those patches
+into the RTL, the top testbench and the reference model. The offset register
+is synthesized, swapped to scan and stitched like every other register,
+behind its RTL clock gate ``u_sweep.u_offset_gate``, and both levels are laid
+out again. The ECO's patches, make targets and sign-off configuration are no
+longer in the repository, so you build releases 1.1 and 1.2 from their tags
+(``v1.1`` and ``v1.2``).
 
 
 Budgets
