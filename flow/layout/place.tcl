@@ -731,7 +731,22 @@ puts "place: $idle_ties tie cells without a load removed"
 # Spare groups on a grid over the bands (the top) or the logic rows (the slice), so that a later fix in the metal
 # layers alone finds a group within spare_reach of any cell. Made here, after the scan stitch, the fences, the design
 # repair and the tie sweep, so that no chain takes a spare flip-flop and no repair buffers a spare's tie.
+# Legalize the design first and hold it while the groups are legalized into the free sites about their grid points.
+# Legalized together, a group dropped on a full patch of the east band pushed functional flip-flops 300 um into a
+# channel between the slices.
+detailed_placement
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 make_spare_groups [spare_areas $band_boxes]
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 improve_placement
 connect_supplies
