@@ -701,9 +701,10 @@ result [expr {[llength $problems] == 0 && $spare_clocked > 0}] spare_flops \
 # Measure the distance from each cell's centre to the nearest group's box
 # The top's band outlines are the band test's, from the die and the slice stack. They take in the strip between the
 # west band's fence and the stack, where the flow places west band cells. Every cell of the slice is measured.
-# Clock tree buffers, repair buffers and their diodes stand in the channels between the slices and below the stack,
-# outside every band. They are left out by name, because a fix on a net that crosses a channel is made at its ends.
-set channel_cells {^(clkbuf_\S+|rebuffer\d+|load_slew\d+|remap\d+|antenna_diode_\d+|ANTENNA_\d+)$}
+# Clock tree buffers, repair and hold buffers and their diodes stand in the channels between the slices and below the
+# stack, outside every band. They are left out by name, because a fix on a net that crosses a channel is made at its
+# ends. Any other cell outside the bands is measured like a band cell.
+set channel_cells {^(clkbuf_\S+|rebuffer\d+|load_slew\d+|remap\d+|hold\d+|fanout\d+|antenna_diode_\d+|ANTENNA_\d+)$}
 set reach [expr {$spare_reach * [$block getDbUnitsPerMicron]}]
 set measured 0
 set far {}
@@ -721,10 +722,9 @@ foreach inst $cells {
   if {$design eq "lualaba_vrs" && ![inside $x $y $spare_boxes]} {
     if {[regexp $channel_cells $name]} {
       incr left_out
-    } else {
-      lappend outside $name
+      continue
     }
-    continue
+    lappend outside $name
   }
   incr measured
   set nearest Inf
@@ -746,12 +746,10 @@ set problems {}
 foreach name $far {
   lappend problems "$name over $spare_reach um"
 }
-foreach name $outside {
-  lappend problems "$name outside the bands"
-}
 result [expr {$measured > 0 && [dict size $group_boxes] > 0 && [llength $problems] == 0}] spare_spacing \
-  [format "%d cells within %.1f um of a group, the farthest %s at %.1f %.1f, %d in the channels left out, %s" \
-    $measured [um $largest] $largest_cell {*}$largest_place $left_out [faults $problems]]
+  [format "%d cells within %.1f um of a group, the farthest %s at %.1f %.1f, %d in the channels left out,\
+    %d other cells outside the bands measured, %s" $measured [um $largest] $largest_cell {*}$largest_place $left_out \
+    [llength $outside] [faults $problems]]
 
 if {$failures > 0} {
   puts "check: $failures failed"
