@@ -104,10 +104,13 @@ layout-pictures: $(LAYOUT_PICTURES)
 	  echo "layout: copied $$picture to doc/images/$${level}_$$(basename $$picture)"; \
 	done
 
-# Floorplan and scan targets of both placed levels
-layout-check: build/vrs_slice/layout/6_place.odb build/lualaba_vrs/layout/6_place.odb
+# Floorplan and scan targets of both levels, placed and routed
+layout-check: build/vrs_slice/layout/6_place.odb build/lualaba_vrs/layout/6_place.odb \
+  build/vrs_slice/layout/final.odb build/lualaba_vrs/layout/final.odb
 	$(call layout_env,vrs_slice) openroad -no_splash -exit flow/check_floorplan.tcl
 	$(call layout_env,lualaba_vrs) openroad -no_splash -exit flow/check_floorplan.tcl
+	$(call layout_env,vrs_slice) CHECK_DEF=build/vrs_slice/layout/final.def openroad -no_splash -exit flow/check_floorplan.tcl
+	$(call layout_env,lualaba_vrs) CHECK_DEF=build/lualaba_vrs/layout/final.def openroad -no_splash -exit flow/check_floorplan.tcl
 
 # The check must reject a slice with a flipped SRAM and a pin on the wrong side, and a top with a wide die, a north
 # pin over the west band and the register port's cells outside the north band. Both bad layouts also lack a spare
