@@ -187,9 +187,12 @@ check-abstract-bad: $(VIEW_DIR)/vrs_slice/vrs_slice.lef tests/cases/abstract_bad
 	fi
 
 # Outline, pin names, directions, layers, sides and places of the top's abstract against the released ones
+# The slice's against release 1.2's abstract, summarized from a build of tag v1.2
 RELEASE_PINS := tests/cases/release_pins/lualaba_vrs_1.0.txt
-check-release-pins: $(VIEW_DIR)/lualaba_vrs/lualaba_vrs.lef $(RELEASE_PINS)
+RELEASE_SLICE_PINS := tests/cases/release_pins/vrs_slice_1.2.txt
+check-release-pins: $(VIEW_DIR)/lualaba_vrs/lualaba_vrs.lef $(VIEW_DIR)/vrs_slice/vrs_slice.lef $(RELEASE_PINS) $(RELEASE_SLICE_PINS)
 	python3 scripts/release_pins.py check --lef $< --release $(RELEASE_PINS)
+	python3 scripts/release_pins.py check --level vrs_slice --lef $(VIEW_DIR)/vrs_slice/vrs_slice.lef --release $(RELEASE_SLICE_PINS)
 
 # The check must reject a top abstract with vox_valid moved to the west edge, stage_pos[0] renamed and stage_pos[1]
 # moved 10 um along its edge
@@ -208,6 +211,16 @@ check-release-pins-bad: $(VIEW_DIR)/lualaba_vrs/lualaba_vrs.lef tests/cases/rele
 	  echo "check-release-pins-bad: the check rejected the moved, the renamed and the shifted pin, as it must"; \
 	else \
 	  cat $(RELEASE_PINS_BAD)/check.log; echo "check-release-pins-bad: the check failed, but not on the three pins"; exit 1; \
+	fi
+	@python3 tests/cases/release_pins/make_bad_slice_pins.py $(VIEW_DIR)/vrs_slice/vrs_slice.lef $(RELEASE_PINS_BAD)/vrs_slice.lef
+	@if python3 scripts/release_pins.py check --level vrs_slice --lef $(RELEASE_PINS_BAD)/vrs_slice.lef \
+	  --release $(RELEASE_SLICE_PINS) > $(RELEASE_PINS_BAD)/slice_check.log 2>&1; then \
+	  cat $(RELEASE_PINS_BAD)/slice_check.log; echo "check-release-pins-bad: the check passed a bad slice abstract"; exit 1; \
+	elif grep -q "pin ret_valid moved 10.000 um along its edge" $(RELEASE_PINS_BAD)/slice_check.log; then \
+	  grep "ret_valid\|FAIL" $(RELEASE_PINS_BAD)/slice_check.log; \
+	  echo "check-release-pins-bad: the check rejected the slice pin moved along its edge, as it must"; \
+	else \
+	  cat $(RELEASE_PINS_BAD)/slice_check.log; echo "check-release-pins-bad: the check failed, but not on the moved slice pin"; exit 1; \
 	fi
 
 # Summary of a released top abstract, written again only from the abstract of that release
