@@ -354,7 +354,7 @@ OpenSTA:
    read_sdc lualaba_vrs_func.sdc
 
 Sign-off reads the flow's own constraints, which reach the mean through a
-helper of the sign-off installation that counts each budget from the one
+procedure of the sign-off installation that counts each budget from the one
 register nearest the mean. With the routed netlists of release 1.0 the port
 slacks of the two differ by at most 6.2 ps, which ``check-netlists`` checks
 at every corner.
