@@ -47,6 +47,7 @@ clock_pattern = re.compile(r"clkbuf|clkload|sram_clock_delay|.*clock_mux")
 repair_pattern = re.compile(r"(rebuffer|fanout|input|output|load_slew|hold|split|wire|antenna_diode)_?\d")
 fill_pattern = re.compile(r"FILLER")
 lockup_pattern = re.compile(r"scan_lockup")
+spare_pattern = re.compile(r"spare_")
 
 # Netlist gates without a module in their name, and logic restructured by the repair, take their unit from the cells
 # around them
@@ -56,6 +57,7 @@ unit_patterns = [(name, re.compile(pattern)) for name, _, pattern in units]
 unit_names = {name for name, _, _ in units}
 unit_colours = {name: colour for name, colour, _ in units}
 other_units = [
+    ("spare groups", "#ff00ff"),
     ("scan lockup latches", "#5a3a1a"),
     ("other logic", "#a0785a"),
     ("clock tree", "#000000"),
@@ -69,6 +71,8 @@ legend_units = [name for name, _, _ in units] + [name for name, _ in other_units
 def classify(name):
     if fill_pattern.match(name):
         return "fill"
+    if spare_pattern.match(name):
+        return "spare groups"
     if clock_pattern.match(name):
         return "clock tree"
     if repair_pattern.match(name):
@@ -253,6 +257,18 @@ for name, master, x, y, orient in components:
         macro_boxes[name] = box
 for unit in legend_units:
     print(f"image: {unit}: {counts[unit]} cells")
+
+# Ring each spare group, whose cells are a few pixels wide at this scale, with a frame 20 um out from its box
+spare_frame_layer = layout.layer(15, 0)
+group_boxes = {}
+for name, master, x, y, orient in components:
+    if unit_of.get(name) == "spare groups":
+        group = re.sub(r"_[a-z]+[0-9]*_\d+$", "", name)
+        width, height = sizes[master]
+        group_boxes[group] = group_boxes.get(group, pya.DBox()) + pya.DBox(x, y, x + width, y + height)
+for box in group_boxes.values():
+    top.shapes(spare_frame_layer).insert(box.enlarged(20, 20))
+print(f"image: {len(group_boxes)} spare groups framed")
 die_box = pya.DBox(*die)
 top.shapes(die_layer).insert(die_box)
 
@@ -266,6 +282,8 @@ margin = 14
 title_height = 24
 row_height = 18
 legend_items = [(name, f"{name} ({counts[name]})") for name in legend_units if counts[name]]
+legend_items = [(name, f"{label[:-1]} cells, {len(group_boxes)} framed)" if name == "spare groups" else label)
+                for name, label in legend_items]
 legend_items.append(("macro", "slice block" if design == "lualaba_vrs" else "SRAM macro"))
 if wires:
     legend_items.append(("wires", f"wires of {long_wire:.0f} um or more"))
@@ -351,9 +369,11 @@ add_layer(view, macro_layer, "#f4f1e8", "#f4f1e8")
 add_layer(view, layers["fill"], unit_colours["fill"], unit_colours["fill"])
 add_layer(view, wire_layer, "#bdbdbd", "#bdbdbd")
 for name in reversed(legend_units):
-    if name not in ("clock tree", "fill"):
+    if name not in ("clock tree", "fill", "spare groups"):
         add_layer(view, layers[name], unit_colours[name], unit_colours[name])
 add_layer(view, layers["clock tree"], unit_colours["clock tree"], unit_colours["clock tree"])
+add_layer(view, layers["spare groups"], unit_colours["spare groups"], unit_colours["spare groups"])
+add_layer(view, spare_frame_layer, unit_colours["spare groups"], unit_colours["spare groups"], pattern=1, width=2)
 for name in legend_units:
     add_layer(view, swatch_layers[name], unit_colours[name], "#303030")
 add_layer(view, macro_frame_layer, "#303030", "#303030", pattern=1, width=2)
