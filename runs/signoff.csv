@@ -4,7 +4,7 @@ lualaba_vrs,bench_mpixel_per_s,512.16
 lualaba_vrs,cell_area_um2,1.14499e+06
 lualaba_vrs,core_area_um2,7.95247e+06
 lualaba_vrs,die_area_um2,8.00075e+06
-lualaba_vrs,excepted_endpoints,482
+lualaba_vrs,excepted_endpoints,478
 lualaba_vrs,exceptions,14
 lualaba_vrs,hold_slack_ns,0.143109
 lualaba_vrs,max_delays_ns,3.5
@@ -13,7 +13,7 @@ lualaba_vrs,power_mw,165.852
 lualaba_vrs,setup_slack_ns,0.581048
 lualaba_vrs,synth_cells,44961
 lualaba_vrs,timed_endpoints,65477
-lualaba_vrs,wire_length_um,3.4882e+06
+lualaba_vrs,wire_length_um,3.57621e+06
 lualaba_vrs_eco,bench_cycles,18877
 lualaba_vrs_eco,bench_mpixel_per_s,512.16
 lualaba_vrs_eco,cell_area_um2,1.14861e+06
