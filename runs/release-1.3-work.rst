@@ -1,11 +1,10 @@
-Release 1.3 work: the fold and a layout of the folded RTL with release 1.1's flow
-================================================================================
+Release 1.3 work: the fold, local tie cells, spare groups and the gate-lead attempt
+==================================================================================
 
 Release 1.3 is a base-layer revision: spare groups at both levels, local tie
 cells, release 1.2's phase offset folded into the RTL, and a hold margin of
-0.12 ns in the routed timing ECO. This record holds what has been run so far.
-Only the fold has landed; every other part of release 1.3 is open (README,
-*What is closed and what is open*).
+0.12 ns in the routed timing ECO. This record holds the runs that led to the
+release layout; the release run itself is in ``runs/release-1.3.rst``.
 
 Fold (commit ``f964248``)
 -------------------------
@@ -163,40 +162,129 @@ each verdict is PARTIAL by design; no full sign-off of release 1.3 was run::
   early, lualaba_vrs:     PASS constrained 19 of 19, exceptions 3 of 3, sdc 27 of 27
   early, vrs_slice:       PASS exceptions 3 of 3, constrained 19 of 19, sdc 22 of 22
 
-Spare grid, worked from the band outlines (not yet built)
----------------------------------------------------------
+Local tie cells after the timing-driven placement (run ``spares-1``)
+--------------------------------------------------------------------
 
-Worked by hand from the top's band fences in the scan-stitched DEF and the
-slice's SRAM places; no layout has spare groups yet. A group on a grid point at
-the centre of a cell of the grid serves the cell's corners at half its
-diagonal, so a band W x H split nx by ny needs
-sqrt((W/2nx)^2 + (H/2ny)^2) <= 180 um (200 um less about 20 um for the
-group's own spread):
+Read at placement, the trial ``ties-local-0`` had shown why tie cells made
+after the timing-driven placement kept a tree: that placement's own repair
+leaves buffers and pairs of inverters (named ``rebuffer``) on the constant
+nets. The placement stage now takes those repeaters out once the fences are
+down, moves the loads behind an odd number of inverters to a tie cell of the
+other kind, and only then makes the local tie cells. The timing-driven
+placement runs as in release 1.1, so the top's setup at placement stayed near
+release 1.1's, unlike ``ties-local-1``. The same commit made the spare groups
+and set the routed ECO's hold margin to 0.12 ns in both modes at both levels.
 
-=================  ======================  =======  ======
-Area               W x H (um)              nx x ny  groups
-=================  ======================  =======  ======
-West band          485 x 2,302             2 x 9    18
-East band          133 x 2,111             1 x 7    7
-North band         1,019 x 191             4 x 1    4
-Northeast band     1,924 x 191             7 x 1    7
-Slice logic rows   2,796 x 250             11 x 1   11
-=================  ======================  =======  ======
+``make layout`` on ``eb67edf``; the flow's own reports and a count of the
+routed DEFs by cell name and the kit's LEF sizes:
 
-By the kit's slow Liberty a group is 301 um2: two sdfrbpq_1 (127.0), one
-slgcp_1 (30.8), two nand2_1 and two nor2_1 (29.0), two inv_1 (10.9), mux2_1
-(18.1), a22oi_1 (10.8), o21ai_1 (9.1), xor2_1 (14.5), buf_4 (14.5) and five
-tie cells (36.3). Its 36 inputs fit five tie cells at eight loads at most only
-if the tie-high cell takes eight (the two resets and six other inputs) and the
-four tie-low cells seven each. The top would take 36 groups (about 10,840
-um2), the slice 11 (about 3,310 um2).
+==========================================  ==============  ==============
+Figure                                      vrs_slice       lualaba_vrs
+==========================================  ==============  ==============
+Repeaters on constant nets taken out        284             403
+Local tie cells (largest load)              196 (8)         615 (8)
+Spare groups, cells, area                   12, 228,        36, 684,
+                                            3,614.3 um2     10,842.9 um2
+Setup WNS at placement                      -0.244 ns       -0.337 ns
+Setup / hold WNS routed                     +0.083 /        +0.625 /
+                                            +0.146 ns       +0.148 ns
+Cells added by the shift ECO (0.12 ns)      763             805
+Cell area, standard cells                   272,605 um2     1,164,222 um2
+Tie cells driving only a diode              0               0
+==========================================  ==============  ==============
+
+Sign-off of this layout stopped at its netlist: a spare tie net had the name
+of its tie cell, and the sign-off's netlist reader refused a cell and a wire
+of the same name, so the structure, crossings, equivalence and RTL checks
+gave errors at both levels. The tie nets now end in ``_net``.
+
+Run ``spares-2``: own tie net names, ties within 100 um
+-------------------------------------------------------
+
+``make layout`` on ``edd270c``: the tie nets renamed, and the local tie cells
+at the centre of their loads' box, up to 100 um of half perimeter (the
+derivation in the specification, *Tie cells*, allows 50 um from the tie to a
+load). Tie cells fell to 168 in the slice and 591 in the top; routed setup
+and hold +0.121 / +0.152 ns in the slice and +0.268 / +0.150 ns in the top;
+cell area 274,223 and 1,165,055 um2.
+
+Both levels were signed off from a copy of this build, in parallel:
+
+- ``SIGNOFF PASS vrs_slice: 30 passed`` (``signoff run signoff/vrs_slice.toml
+  -j 4``), with the spare groups in the netlist, the equivalence proof and
+  every electrical check;
+- the top failed two items. Its LVS gave an error on the slice, ``nothing
+  shows that this macro is clean``, because the slice's sign-off had not
+  finished when the top's LVS ran; ``make signoff`` signs the slice off
+  first. Its electrical check failed ``capacitance/func/slow_1p08V_125C`` and
+  the same in shift: ``input9207/X 333 fF (at most 300)``. That port buffer
+  (``sg13g2_buf_1``) drives a scan input's 1,639 um route to the first
+  flip-flop of its chain; the flow's own limit report showed no violation.
+  The release layout's longest port-buffer route is 939 um (a count of the
+  routed DEF), so its figure is left to the release run.
+
+The new floorplan and scan check failed this layout's spacing test: four
+functional cells (``_2544_`` and three flip-flops of lane 1's divider) stood
+in the channels between the slices, over 200 um from every group. At the
+scan-stitched stage they stood in the west and east bands. Detailed placement
+had legalized the spare groups together with the design, and a group dropped
+on a full patch of the east band pushed those cells up to 300 um into the
+channel rows.
+
+Run ``spares-3``: groups legalized into free sites (the release layout)
+----------------------------------------------------------------------
+
+``make layout`` on ``3e46aca``: the placement stage legalizes the design
+first, holds it, and then legalizes the groups into the free sites about
+their grid points. No functional cell stands in a channel, and the check
+passes at placement and routed (the farthest cell 175.0 um from a group at
+placement in the top, 151.9 um in the slice). The flow reads setup -5.877 ns
+at placement in the top, on the reset recovery paths through the reset tree
+with ideal clocks (``spares-2``: -1.900 ns on the same paths), and the clock
+tree and routing stages repair them: routed setup / hold +0.476 / +0.139 ns
+in the top and +0.082 / +0.154 ns in the slice, cell area 1,161,454 and
+270,353 um2. This layout is the one that ``make signoff`` rebuilds from a
+clean clone for the release (its routed DEFs equal the working build's byte
+for byte).
+
+Gate-lead attempt (run ``gate-lead-1``)
+---------------------------------------
+
+The plan asks a gate's lead over its registers of about 0.3 ns at slow, each
+gate copy driving one leaf buffer beside it. One attempt: ``gate_leaves 1``
+in ``flow/layout/settings_lualaba_vrs.tcl`` on ``edd270c`` (a worktree with
+its own build), ``make layout-top layout-views clock-report`` and sign-off's
+power check alone (``--only power``, not a sign-off). Against ``spares-2``,
+the same scripts with ``gate_leaves 2``:
+
+===========================================  ==============  ==============
+Figure                                       spares-2        gate-lead-1
+===========================================  ==============  ==============
+Clock gates and copies (copies)              489 (307)       902 (720)
+Leaf buffers                                 904             895
+Lead at slow, min / median / max             0.325 / 0.460   0.237 / 0.346
+                                             / 0.654 ns      / 0.398 ns
+Lead at fast, min / median / max             0.136 / 0.184   0.099 / 0.145
+                                             / 0.250 ns      / 0.163 ns
+core_clk skew over the block, slow           0.343 ns        0.251 ns
+Top's own power, of which clock tree         54.77 mW,       57.43 mW,
+                                             13.72 mW        16.27 mW
+Top cell area (goal 1,170,000 um2)           1,165,055 um2   1,179,404 um2
+Routed setup / hold (flow)                   +0.268 /        +0.608 /
+                                             +0.150 ns       +0.139 ns
+===========================================  ==============  ==============
+
+The power figures are sign-off's power check on the workload run at the
+typical corner, the top's own cells alone (in both runs the slices' power was
+not yet signed off and counts zero): from the sign-off of ``spares-2`` and
+from ``--only power`` on ``gate-lead-1``. The lead comes near 0.3 ns (median
+0.346 ns) and the skew falls, for 2.66 mW more (2.55 mW of it in the clock
+tree), which the block's 170 mW would hold (release layout 165.04 mW), but
+the top takes 14,349 um2 more cells and misses its area goal by 9,404 um2,
+so the attempt is not kept and ``gate_leaves`` stays 2. The median is taken over the
+gates, of each gate's latest register (the clock report's own definition).
 
 Not done in this work
 ---------------------
 
-The spare groups, local tie cells that keep the layout's area and timing, the
-stray tie remedy in a released layout, the hold margin of
-0.12 ns, the gate-lead attempt, the new checks, the spare map, the
-specification and integration sections, the design review rows, sign-off of
-release 1.3 and its release run. CI at ``5349406`` is recorded in
-``runs.csv``.
+The gate lead of about 0.3 ns (one attempt, above, not kept for its area).

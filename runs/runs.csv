@@ -165,3 +165,12 @@ release-1.3-work (.ci/run by hand in a clean clone with an empty HOME; 25 passed
 v1.2-from-tag (a clone at v1.2 with build/ empty; make layout layout-views eco-layout eco-layout-views; layout only; eight stray tie cells and the tie-high tree seen in release 1.1's routed top),2026-12-24,d14e97d,lualaba_vrs,final,,,,,,,
 ties-local-0 (local tie cells made after the timing-driven placement; the placer had already buffered the slice's constant nets; read at placement and not used),2026-12-24,2f8d6c8,vrs_slice,place,,,,,,,
 ties-local-1 (first pass stopped in the top's routing stage: an antenna diode could not join a held net; mended in the routing stage),2026-12-24,2f8d6c8,lualaba_vrs,route,,,,,,,
+spares-1 (local ties after the timing-driven placement; spare groups; hold margin 0.12 ns; flow's reports; sign-off stopped at the netlist: tie nets named as their cells),2026-12-24,eb67edf,vrs_slice,final,0.083,0.000,0.146,,0,272605,
+spares-1,2026-12-24,eb67edf,lualaba_vrs,final,0.625,0.000,0.148,,0,1164222,
+spares-2 (tie nets renamed; ties within 100 um; slice SIGNOFF PASS 30 passed),2026-12-24,edd270c,vrs_slice,final,0.121,0.000,0.152,,0,274223,
+spares-2 (top sign-off failed: LVS run before the slice was signed off; capacitance 333 fF on a scan-in port buffer; four functional cells in the channels found by the new floorplan check),2026-12-24,edd270c,lualaba_vrs,final,0.268,0.000,0.150,,0,1165055,
+gate-lead-1 (gate_leaves 1 on edd270c; lead median 0.346 ns at slow; not kept: top cell area over its goal),2026-12-24,edd270c,lualaba_vrs,final,0.608,0.000,0.139,,0,1179404,
+spares-3 (groups legalized into free sites; the release layout; flow's reports),2026-12-24,3e46aca,vrs_slice,final,0.082,0.000,0.154,,0,270353,
+spares-3,2026-12-24,3e46aca,lualaba_vrs,final,0.476,0.000,0.139,,0,1161454,
+release-1.3-r1 (make signoff in a clean clone; SIGNOFF PASS vrs_slice 30 passed; top SIGNOFF FAIL on record alone: wire length and excepted endpoints moved from release 1.1's record),2026-12-24,84f4cb9,both,signoff,0.602,,0.153,,0,1161454,
+record-top (--only routing exceptions --record on release-1.3-r1's build),2026-12-24,84f4cb9,lualaba_vrs,signoff,,,,,0,,
