@@ -94,8 +94,9 @@ foreach line [split $annotation "\n"] {
   set pin [get_pins -quiet $name]
   set loads -1
   if {[llength $pin] == 1} {
+    # An output left open (the spare groups') gives a null net, which has no pins at all
     set net [get_nets -quiet -of_objects $pin]
-    set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net]] - 1 : 0}]
+    set loads [expr {[llength $net] ? max([llength [get_pins -quiet -of_objects $net]] - 1, 0) : 0}]
   }
   if {$loads == 0} {
     incr unloaded
