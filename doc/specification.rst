@@ -974,9 +974,9 @@ margin covers the largest amount by which the flow read an endpoint's hold
 better than sign-off on release 1.1's routed top, 0.116 ns (run record *Hold
 correlation of the routed top*), so that a path repaired to the margin also
 meets hold in sign-off. Release 1.1 used 0.05 ns in functional mode and
-0.1 ns in shift mode at the top, and 0.03 ns in the slice. In run
-``spares-1`` the slice's shift-mode stage added 763 hold cells to reach the
-new margin. At the top the stage also adds buffers on the shift-mode paths
+0.1 ns in shift mode at the top, and 0.03 ns in the slice. In the
+release 1.3 layout (run ``release-1.3``) the shift-mode stage added 723 hold
+cells in the slice and 686 in the top to reach the new margin. At the top the stage also adds buffers on the shift-mode paths
 from the ports into the lane trees, which arrive up to 0.3 ns after the scan
 clock's mean arrival that the tester's budgets follow.
 
@@ -1008,7 +1008,7 @@ of at most 50 um at about 0.2 fF/um come to about 0.12 pF, well under 0.3 pF. A 
 never switches, so it has no slew to meet.
 
 =================================  ======================  ======================
-Run ``spares-2``                   ``vrs_slice``           ``lualaba_vrs``
+Run ``release-1.3``                ``vrs_slice``           ``lualaba_vrs``
 =================================  ======================  ======================
 Buffers and inverters taken out    284                     405
 Constant nets (largest)            2 (760 loads)           38 (2,322 loads)
@@ -1108,7 +1108,7 @@ Northeast band      1915.1 x 191.3     7 x 1    273.6 x 191.3    166.9 um       
 Slice logic rows    2796.5 x 255.8     12 x 1   233.0 x 255.8    173.0 um       12
 ==================  =================  =======  ===============  =============  ======
 
-In run ``spares-1`` the top has 36 groups (684 cells, 10,842.9 um2) and each
+In run ``release-1.3`` the top has 36 groups (684 cells, 10,842.9 um2) and each
 slice 12 groups (228 cells, 3,614.3 um2). With 11 groups the slice's half
 diagonal would be 180.3 um, just over the limit.
 
@@ -1126,8 +1126,8 @@ The slice's goals are a cell area of at most 279,000 um2 and a power of at
 most 28.0 mW. The area is release 1.0's 273,500 um2 plus 2%, which leaves
 room for about 12 groups and the new layout's own repairs. The spares add
 leakage only, and the power goal allows for the new layout's clock tree and
-repairs. In run ``spares-1`` the slice's standard cells take 272,605 um2 by
-the kit's LEF sizes.
+repairs. In run ``release-1.3`` the slice's standard cells take 270,353 um2 and
+27.49 mW in sign-off.
 
 A generated document, *lualaba-vrs spare map*, lists every group of both
 levels with its place and its cells, from the routed DEFs. The integration

@@ -1,5 +1,5 @@
 Release 1.3 work: the fold, local tie cells, spare groups and the gate-lead attempt
-==================================================================================
+===================================================================================
 
 Release 1.3 is a base-layer revision: spare groups at both levels, local tie
 cells, release 1.2's phase offset folded into the RTL, and a hold margin of
@@ -20,7 +20,7 @@ ECO flow, its configuration, its make targets and its CI jobs left main in the
 same commit and in ``5349406`` (its files under ``tools/``).
 
 Run ``fold-baseline``: the folded RTL through release 1.1's flow
------------------------------------------------------------------
+----------------------------------------------------------------
 
 ``make layout`` in the working checkout at ``5349406``: synthesis of both
 levels from the folded RTL and release 1.1's layout scripts unchanged, with no
@@ -87,7 +87,7 @@ diodes, 8 with no sink. The report has no class for constant nets yet; the
 tie-high tree above falls under wide nets.
 
 Run ``ties-local-0``: local tie cells after the timing-driven placement, stopped
--------------------------------------------------------------------------------
+--------------------------------------------------------------------------------
 
 The first try made the local tie cells after the timing-driven placement. By
 then the placer's own repair had already buffered the slice's two constant
@@ -97,7 +97,7 @@ at placement and the run was not used further; the tie cells were moved ahead
 of the timing-driven placement for ``ties-local-1``.
 
 Run ``ties-local-1``: local tie cells, one trial, switched off
----------------------------------------------------------------
+--------------------------------------------------------------
 
 Its first pass stopped in the top's routing stage: the diode beside a tied
 slice input could not be connected to a held net. The routing stage now lifts
@@ -232,7 +232,7 @@ on a full patch of the east band pushed those cells up to 300 um into the
 channel rows.
 
 Run ``spares-3``: groups legalized into free sites (the release layout)
-----------------------------------------------------------------------
+-----------------------------------------------------------------------
 
 ``make layout`` on ``3e46aca``: the placement stage legalizes the design
 first, holds it, and then legalizes the groups into the free sites about
