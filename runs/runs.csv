@@ -174,3 +174,7 @@ spares-3 (groups legalized into free sites; the release layout; flow's reports),
 spares-3,2026-12-24,3e46aca,lualaba_vrs,final,0.476,0.000,0.139,,0,1161454,
 release-1.3-r1 (make signoff in a clean clone; SIGNOFF PASS vrs_slice 30 passed; top SIGNOFF FAIL on record alone: wire length and excepted endpoints moved from release 1.1's record),2026-12-24,84f4cb9,both,signoff,0.602,,0.153,,0,1161454,
 record-top (--only routing exceptions --record on release-1.3-r1's build),2026-12-24,84f4cb9,lualaba_vrs,signoff,,,,,0,,
+release-1.3-r2 (make signoff in a clean clone; stopped before its own checks: the flat timing check could not run on the spare groups' open outputs),2026-12-24,905acf4,both,signoff,,,,,,,
+release-1.3 (make signoff in a clean clone in 76 minutes; SIGNOFF PASS vrs_slice 30 passed),2026-12-24,60884a9,vrs_slice,signoff,0.268,,0.154,,0,270353,19695
+release-1.3 (SIGNOFF PASS lualaba_vrs 31 passed; own checks passed; release bars passed at both levels; hand-off and its checks passed),2026-12-24,60884a9,lualaba_vrs,signoff,0.602,,0.153,,0,1161454,58370
+ci-1.3 (.ci/run by hand in a clean clone with no HOME; 27 passed 0 failed; 3380 s; the first step shared the machine with the release run),2026-12-24,e447b34,both,ci,,,,,,,

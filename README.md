@@ -11,107 +11,96 @@ contributions are divided by their weight and streamed to the chip's DMA as
 levels, the slice `vrs_slice` (placed four times) and the top `lualaba_vrs`,
 in the modes `func` and `shift`.
 
-![Routed top of release 1.2: west band, north band, four slices and east band](doc/images/lualaba_vrs_eco_final.png)
+![Routed top of release 1.3: west band, north band, four slices and east band, spare groups framed in magenta](doc/images/lualaba_vrs_final.png)
 
-The picture is the routed top of release 1.2 (run `release-1.2`, commit
-`208e0ea`), with the cells coloured by unit (`flow/layout/image.py`); the
-ECO's copied cones are drawn as other logic in the north band. Release 1.1's
-routed top is `doc/images/lualaba_vrs_final.png`, the routed slice
-`doc/images/vrs_slice_final.png`, and the placed levels
-`doc/images/vrs_slice_place.png` and `doc/images/lualaba_vrs_place.png`.
+The picture is the routed top of release 1.3 (run `release-1.3`, commit
+`60884a9`), with the cells coloured by unit and the 36 spare groups framed
+in magenta (`flow/layout/image.py`). The routed slice is
+`doc/images/vrs_slice_final.png`, the placed levels
+`doc/images/vrs_slice_place.png` and `doc/images/lualaba_vrs_place.png`;
+release 1.2's routed top is `doc/images/lualaba_vrs_eco_final.png`.
 
-**Release 1.3 is in work and not signed off: a base-layer revision with
-spare groups at both levels, local tie cells and release 1.2's phase offset
-folded into the RTL. Only the fold has landed (commit `f964248`, section RTL
-freeze): `make ci` and `make signoff` now build the folded RTL with release
-1.1's layout scripts, without spare groups or local tie cells, and no longer
-build release 1.2's ECO, which is built from its tag (section Building a
-release from its tag). Release 1.2 stays the signed-off release; the figures
-below are release 1.2's. What release 1.3 has run so far, and the causes it
-found, are in `runs/release-1.3-work.rst`; its open items are listed under
-*What is closed and what is open*.**
+**Status: release 1.3, a base-layer revision, is signed off (tag `v1.3`;
+release run of commit `60884a9`). Releases 1.2, 1.1 and 1.0 stay tagged
+`v1.2`, `v1.1` and `v1.0` and are built from their tags (section Building a
+release from its tag).**
+Release 1.3 folds release 1.2's phase offset into the RTL, where it is
+synthesized, swapped to scan and stitched like every other register, and
+lays both levels out again from synthesis with the same level, clock, mode
+and port names, the same outline and every pin in place. It adds spare
+groups for a later fix in the metal layers alone (36 in the top's bands and
+12 in each slice's logic rows, every band and slice-row cell within 200 um
+of one; *Spare cells* in the specification, *Spare cells* in the
+integration notes and the generated *lualaba-vrs spare map*), gives every
+constant net tie cells of at most eight loads beside them in place of the
+top's buffered tie-high tree and the eight tie cells that drove only a diode
+(*Tie cells*), and repairs routed hold to 0.12 ns in both modes, the margin
+that the hold correlation derived. One `make signoff` from a clean clone of commit `60884a9`, with `build/`
+empty (run `release-1.3`, 76 minutes), rebuilt both levels and gave
+`SIGNOFF PASS vrs_slice: 30 passed` and `SIGNOFF PASS lualaba_vrs: 31
+passed`, and every own check passed. The release bars then passed at both
+levels (`signoff run --release`, the same two verdicts), and `make handoff
+handoff-checks handoff-checks-bad` passed with the spare map written from
+the same build (`runs/release-1.3.rst`). The commits after `60884a9` add
+records and documents only; none changes what `make signoff` builds.
 
-**Status: release 1.2, the sweep phase offset as a functional ECO on
-release 1.1's routed top, is signed off (tag `v1.2`; release run of commit
-`208e0ea`).
-Release 1.1 stays tagged `v1.1` (commit `b56a0cb`) and release 1.0 `v1.0`.**
-Release 1.2 adds the register `PHASE_OFFSET` (0x74, field [9:0], in 1/1024 of
-a sweep period), which shifts the depth lookup against the phase (see
-*Phase offset (release 1.2)* in the specification and the register map in
-the interface). The change came after release 1.1 was handed off, so release
-1.1's RTL, testbench, models and flow scripts are unchanged and still build
-release 1.1's databases; the change is a set of patches in `eco/` and an ECO
-script that works on a copy of release 1.1's routed top (see *Release 1.2
-ECO* in the specification). One `make signoff` from a clean clone of commit
-`208e0ea`, with `build/` empty (run `release-1.2`), rebuilt release 1.1 and
-the ECO and gave `SIGNOFF PASS vrs_slice: 30 passed`, `SIGNOFF PASS
-lualaba_vrs: 31 passed` and `SIGNOFF PASS lualaba_vrs_eco: 32 passed`, each
-top's comparison with the recorded figures included, and every own check on
-both tops passed. The three configurations then passed the release bars
-(`signoff run --release`: `SIGNOFF PASS vrs_slice: 30 passed`, `SIGNOFF
-PASS lualaba_vrs: 31 passed`, `SIGNOFF PASS lualaba_vrs_eco: 32 passed`),
-`make handoff handoff-checks handoff-checks-bad` passed with the top's views
-made from the ECO's database (its abstract equal to release 1.1's in outline
-and every pin), and `.ci/run`, run by hand in a clean clone with an empty HOME,
-passed all 36 steps on `0afbf77` in 1,839 s and again on `3e900b3`, after
-the review's mends, in 1,705 s (`runs/release-1.2.rst`).
-The commits after `208e0ea` change the CI script, make `eco-sources` remove
-its copy where a patch fails, add the bad case `eco-sources-bad`, and add
-records and documents; none changes what `make signoff` builds.
-
-| Figure (`workload` run, typical corner for power) | Release 1.1 | Release 1.2 | Goal |
+| Figure (`workload` run, typical corner for power) | Release 1.2 | Release 1.3 | Goal |
 |---|---|---|---|
-| Power of the block | 165.85 mW | 166.15 mW | at most 170 mW |
-| Top's own cells, of which clock tree / sequential / combinational | 54.9 mW; 13.93 / 34.07 / 6.90 | 55.18 mW; 13.94 / 34.07 / 7.17 | |
-| Top cell area | 1,144,992 um2 | 1,148,611 um2 | at most 1,170,000 um2 |
-| Top setup, slow / hold, fast (sign-off) | +0.581 / +0.143 ns | +0.476 / +0.143 ns | slack >= 0 |
-| Flat setup, slow / hold, fast (func) | +0.258 / +0.086 ns | +0.107 / +0.086 ns | slack >= 0 |
-| Gating setup, slow / hold, fast (flat) | +0.441 / +0.311 ns | +0.441 / +0.311 ns | slack >= 0 |
-| core_clk insertion / skew over the block (slow) | 2.974 / 0.262 ns | 3.028 / 0.310 ns | 5.1 / 0.8 ns |
-| Clock gates / lead over their registers (slow) | 486 / 0.316 to 0.656 ns | 487 / 0.316 to 0.656 ns, new gate 0.528 to 0.537 ns | about 0.3 ns |
-| Gray buses, worst delay / spread (slow) | 1.458 / 0.132 ns | 1.458 / 0.132 ns | 3.5 / 0.8 ns |
-| Static IR drop of the top | 0.071% | 0.071% | 2% |
-| Cells added / removed / resized / moved against release 1.1's routed top | | 1,564 / 1,265 / 0 / 0 | goals 1,800 / 1,400 / - / 0 |
-| Nets rerouted | | 3,498 | goal 3,600 |
-| Outline and pins | release 1.0's | release 1.1's abstract, unchanged | unchanged |
+| Power of the block | 166.15 mW | 165.04 mW | at most 170 mW |
+| Top's own cells, of which clock tree | 55.18 mW; 13.94 mW | 55.07 mW; 14.03 mW | |
+| Top cell area | 1,148,611 um2 | 1,161,454 um2 | at most 1,170,000 um2 |
+| Slice power / cell area | 27.7 mW / 273,470 um2 | 27.49 mW / 270,353 um2 | at most 28.0 mW / 279,000 um2 |
+| Top setup, slow / hold, fast (sign-off) | +0.476 / +0.143 ns | +0.602 / +0.153 ns | slack >= 0 |
+| Slice setup, slow / hold, fast (sign-off) | +0.372 / +0.097 ns | +0.268 / +0.154 ns | slack >= 0 |
+| Flat setup, slow / hold, fast (func; shift hold) | +0.107 / +0.086 ns; +0.086 ns | +0.325 / +0.128 ns; +0.111 ns | slack >= 0 |
+| Gating setup, slow / hold, fast (flat) | +0.441 / +0.311 ns | +0.975 / +0.314 ns | slack >= 0 |
+| core_clk insertion / skew over the block (slow) | 3.028 / 0.310 ns | 3.587 / 0.418 ns | 5.1 / 0.8 ns |
+| Clock gates / lead over their registers (slow) | 487 / 0.316 to 0.656 ns | 489 / 0.319 to 0.633 ns, median 0.456 ns | about 0.3 ns |
+| Gray buses, worst delay / spread (slow) | 1.458 / 0.132 ns | 1.757 / 0.254 ns | 3.5 / 0.8 ns |
+| Static IR drop of the top | 0.071% | 0.064% | 2% |
+| Spare groups, top / slice | none | 36 / 12 (301.2 um2 each) | every band and slice-row cell within 200 um |
+| Tie cells, top / slice (largest load) | 33 / 1,024 (2,318 on one net) | 771 / 228 (8) | at most 8 loads |
+| Repair buffers on constant nets / ties driving only a diode (top) | 394 / 8 | 0 / 0 | none / none |
+| Outline and pins | release 1.0's | top release 1.0's, slice release 1.2's | unchanged |
 
-Release 1.1's figures are those of its run `release-1.1-r2` (commit
-`b56a0cb`, `runs/release-1.1.rst`); release 1.2's come from run
-`release-1.2` (commit `208e0ea`, `runs/release-1.2.rst`): sign-off of the
-three configurations, `make checks-eco` (flat timing, clock and Gray bus
-reports of the ECO's top) and the ECO's stage reports.
+Release 1.2's figures are those of its run `release-1.2` (commit `208e0ea`,
+`runs/release-1.2.rst`), its tie cells counted on run `fold-baseline`
+(release 1.1's flow, `runs/release-1.3-work.rst`); release 1.3's come from
+run `release-1.3` (commit `60884a9`, `runs/release-1.3.rst`): sign-off of
+both levels, `make checks` (flat timing, clock and Gray bus reports) and
+`make repair-cells`.
 
 ## Targets and results
 
 The runs are recorded in `runs/` (table `runs/runs.csv`), and sign-off
 figures are also in `runs/signoff.csv`. The project's own reports (flat
 timing, clock trees, Gray buses) read the same layouts, with parasitics
-extracted for each corner. Release 1.0's RTL last changed in `07a9794`,
-release 1.1's in `4d23806`; release 1.2's change is `eco/rtl.patch`. The
-figures are release 1.2's, from run `release-1.2` (commit `208e0ea`), with the
-top being the ECO's; release 1.1's are in the table above, in its tag and in
-`runs/release-1.1.rst`.
+extracted for each corner. The RTL last changed in `f964248` (the fold of
+release 1.2's patches). The figures are release 1.3's, from run
+`release-1.3` (commit `60884a9`); release 1.2's are in the table above, in
+its tag and in `runs/release-1.2.rst`.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.372 ns, top +0.476 ns, flat +0.107 ns | sign-off and flat timing in release-1.2 (208e0ea) |
-| Hold, fast, func | slack >= 0 | slice +0.097 ns, top +0.143 ns, flat +0.086 ns | sign-off and flat timing in release-1.2 (208e0ea) |
-| Hold, fast, shift | slack >= 0 | slice +0.097 ns, top +0.143 ns, flat +0.086 ns | sign-off and flat timing in release-1.2 (208e0ea) |
-| Clock gating checks | slack >= 0 at both corners | worst gating setup +0.441 ns (slow), hold +0.311 ns (fast) | flat timing in release-1.2 (208e0ea) |
-| core_clk insertion | under 5.1 ns | 3.028 ns at slow over the block, 1.50 ns in a slice | the project's clock report in release-1.2 (208e0ea) |
-| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.152 ns, 0.310 ns | the project's clock report in release-1.2 (208e0ea) |
-| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.43 to 1.57 ns, at most 0.14 ns | the project's clock report in release-1.2 (208e0ea) |
-| Clock gates | lead about 0.3 ns, at most one buffer after a gate | one leaf level, at most two leaf buffers a gate; lead 0.316 to 0.656 ns at slow, 0.135 to 0.247 ns at fast; the new gate 0.528 to 0.537 ns at slow with 164 ps of slew, 102 ps at typ (see the weaknesses) | the project's clock report in release-1.2 (208e0ea) |
-| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.458 ns, spread 0.132 ns (slow) | the project's Gray bus report in release-1.2 (208e0ea) |
-| Static IR drop | 1% slice, 2% top | slice 0.046%, top 0.071%, fed at every supply pin (no bump map) | sign-off in release-1.2 (208e0ea) |
-| Slice utilization | 62% | 62.8% placed (cells and SRAMs over the core), 64.2% routed | floorplan check in layout-revision (900cccb); sign-off in release-1.2 (208e0ea) |
-| Channels between slices | at most 60 um | 40 um | floorplan, unchanged since release-1.1-r2 (b56a0cb) |
-| Outline and pins | about 1.5:1, long side east-west; release 1.0's outline and pins | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2, every pin at release 1.0's place, abstract equal to release 1.1's in outline and pins; slice 2806.08 x 495.18 um, 1.39 mm2 | sign-off goals check, `check-release-pins` and `eco-abstract` in release-1.2 (208e0ea) |
-| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 44,800 synthesized | sign-off in release-1.2 (208e0ea) |
-| Power, area | top at most 170 mW and 1,170,000 um2; slice 27.8 mW and 275,000 um2 | 166.15 mW and 1,148,611 um2; 27.7 mW and 273,470 um2 | sign-off in release-1.2 (208e0ea) |
-| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` in release-1.2 (208e0ea) |
+| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.268 ns, top +0.602 ns, flat +0.325 ns | sign-off and flat timing in release-1.3 (60884a9) |
+| Hold, fast, func | slack >= 0 | slice +0.154 ns, top +0.153 ns, flat +0.128 ns | sign-off and flat timing in release-1.3 (60884a9) |
+| Hold, fast, shift | slack >= 0 | slice +0.154 ns, top +0.153 ns, flat +0.111 ns | sign-off and flat timing in release-1.3 (60884a9) |
+| Clock gating checks | slack >= 0 at both corners | worst gating setup +0.975 ns (slow), hold +0.314 ns (fast) | flat timing in release-1.3 (60884a9) |
+| core_clk insertion | under 5.1 ns | 3.587 ns at slow over the block, 1.654 ns in a slice | the project's clock report in release-1.3 (60884a9) |
+| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.158 ns, 0.418 ns | the project's clock report in release-1.3 (60884a9) |
+| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.41 to 1.78 ns, at most 0.17 ns | the project's clock report in release-1.3 (60884a9) |
+| Clock gates | lead about 0.3 ns, at most one buffer after a gate | one leaf level, at most two leaf buffers a gate; lead 0.319 to 0.633 ns at slow (median 0.456 ns), 0.136 to 0.244 ns at fast (see the open items) | the project's clock report in release-1.3 (60884a9) |
+| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.757 ns, spread 0.254 ns (slow) | the project's Gray bus report in release-1.3 (60884a9) |
+| Static IR drop | 1% slice, 2% top | slice 0.043%, top 0.064%, fed at every supply pin (no bump map) | sign-off in release-1.3 (60884a9) |
+| Slice utilization | 62% | 62.6% placed (cells and SRAMs over the core), 64.0% routed | floorplan check and sign-off in release-1.3 (60884a9) |
+| Channels between slices | at most 60 um | 40 um | floorplan check in release-1.3 (60884a9) |
+| Outline and pins | about 1.5:1, long side east-west; release 1.0's outline and pins | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2, every pin at release 1.0's place; slice 2806.08 x 495.18 um, 1.39 mm2, its abstract equal to release 1.2's in outline and every pin | sign-off goals check and `check-release-pins` in release-1.3 (60884a9) |
+| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 44,800 synthesized; 19,695 and 58,370 placed and routed, spare groups included | sign-off in release-1.3 (60884a9) |
+| Power, area | top at most 170 mW and 1,170,000 um2; slice 28.0 mW and 279,000 um2 | 165.04 mW and 1,161,454 um2; 27.49 mW and 270,353 um2 | sign-off in release-1.3 (60884a9) |
+| Spare cells | a group within 200 um of every band and slice-row cell | 36 groups in the top, 12 in each slice; farthest cell 177.2 um (top) and 152.8 um (slice) from a group, routed | floorplan and scan check in release-1.3 (60884a9) |
+| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` in release-1.3 (60884a9) |
 | Shortest lossless grid row, pitch 2, SPLIT 0 | derived in the specification | 1,920 pixels without stall; 1,856 stalls; 1,792 loses lines | bench runs `pitch2_limit` and `pitch2_beyond` in release-1.0 (9e5af12), the locked bench passing unchanged since; the 1,856 case a trial with 928-pixel lines, recorded in bench-revision |
-| DRC, LVS | clean | clean at both levels and on the ECO's top (tops without the kit's extra DRC rules) | sign-off in release-1.2 (208e0ea) |
+| DRC, LVS | clean | clean at both levels (the top without the kit's extra DRC rules) | sign-off in release-1.3 (60884a9) |
 
 `PIXELS_PER_CYCLE` stays 4. The slice is 34% under its cell estimate and the
 top 67% over it. The top was already 37% over before the revision, and the
@@ -120,52 +109,84 @@ smaller value could no longer keep up with the lanes.
 
 ## What is closed and what is open
 
-### Release 1.3 (in work)
+### Release 1.3
 
 Closed: the fold of release 1.2's patches into `rtl/`, the top's testbench
-and the top's reference model, byte for byte (`make fold-check`, with its bad
-case), with the lock copied in (the slice's goals for spare groups: cell area
-at most 279,000 um2, power at most 28.0 mW) and `signoff lock` passing; release
-1.2's ECO flow out of main, releases 1.1 and 1.2 built from their tags; CI
-without the ECO job. A layout of the folded RTL with release 1.1's flow (run
-`fold-baseline`, commit `5349406`, not signed off) routed both levels with no
-router violations, top setup +0.435 ns and hold +0.141 ns in the flow's own
-reports, slice +0.082 and +0.096 ns.
+and reference model, byte for byte (`make fold-check`, with its bad case),
+with the lock copied in (the slice's goals for the spare groups: cell area at
+most 279,000 um2, power at most 28.0 mW) and `signoff lock` passing; release
+1.2's ECO flow out of main, releases 1.1 and 1.2 built from their tags; the
+spare groups at both levels, made in the placement stage after design repair
+and the sweep of idle tie cells, legalized into free sites with the design
+held; local tie cells of at most eight loads held against repair, after the
+repeaters that the timing-driven placement leaves on constant nets are taken
+out (no repair buffer on a constant net at either level, no tie cell driving
+only a diode); the routed ECO's hold margin of 0.12 ns in both modes at both
+levels; the floorplan and scan check for the spare groups (complete groups,
+their ties, open outputs, no spare flip-flop in a chain or on a clock, the
+200 um spacing with the channel exception), run on the placed and the routed
+DEF of each level, with a bad case for each part; the scan tracer and the
+clock report leaving the spare flip-flops and gates out by name; the spare
+map and the integration notes; the report of repair cells by net class at
+both levels with a constant class that fails on any repair buffer behind a
+tie cell; the slice's abstract checked against release 1.2's and the top's
+against release 1.0's, each with a bad case; the specification's sections on
+spare cells and tie cells and the design review rows 25 to 29; sign-off of
+both levels, the release bars, the hand-off and CI (figures above and in
+`runs/release-1.3.rst`). `.ci/run`, run by hand in a clean clone of
+`e447b34` with no HOME, passed all 27 steps in 3,380 s (run `ci-1.3`); its
+first 15 minutes shared the machine with the release run's top sign-off and
+hand-off, and its time stays open below.
 
-Found, not yet mended (run `fold-baseline`, `runs/release-1.3-work.rst`): the
-eight tie cells that drive only an antenna diode come from the routing stage's
-design repair, which splits a tied slice input's net again once its antenna
-diode joins it; the placement stage's repair gives each of the slice's 1,024
-tied pins a tie cell of its own and buffers the top's tie-high net of 2,318
-sinks with 389 repair buffers.
+Open: nothing in `tb/pending`, since no sign-off item fails. Open against
+the plan, with no sign-off check behind it: a clock gate's lead over its
+registers, 0.319 to 0.633 ns at slow (median 0.456 ns) where the plan asks
+about 0.3 ns. One attempt gave each gate copy one leaf buffer (run
+`gate-lead-1`, `runs/release-1.3-work.rst`): median 0.346 ns and at most
+0.398 ns at slow, skew over the block 0.251 ns, 2.66 mW more, but 1,179,404
+um2 of top cells against the goal of 1,170,000, so it was not kept. Not
+proved: release 1.1's and 1.2's top RTL against release 1.0 (as listed for
+those releases below). Not run: the kit's extra DRC rules at the top, metal
+density, and IR drop with a bump or pad map, as in release 1.2. Known
+weaknesses of release 1.3:
 
-One trial of local tie cells (run `ties-local-1`, not signed off) removed the
-stray tie cells and every buffer on constant nets (the slice's tie cells fell
-from 1,024 to 196), but the top missed setup by 3.985 ns at placement and grew
-by about 116,000 um2 of design area in the flow's report to close; its cause
-was not found, and the change stays in the scripts switched off
-(`tie_localize 0`).
-
-Open, each not started unless said: the spare groups at both levels (the grid
-is worked out in the record: 36 groups in the top, 11 in a slice; none built),
-local tie cells of at most eight loads held against repair (one trial, above),
-the remedy for the stray tie cells in a released layout, the routed ECO's
-hold margin of 0.12 ns, the gate-lead attempt, the floorplan and scan check for spare groups with its bad cases, the spare
-map and the integration notes, the specification's sections on spare groups
-and tie cells, the design review rows 25 to 29, a constant-net class in the
-repair-cell report, the proofs and checks on release 1.3 layouts, sign-off of
-both levels of release 1.3, `make signoff` and the release run,
-`runs/release-1.3.rst` and tag `v1.3`. The routed top of run `fold-baseline`
-is `doc/images/lualaba_vrs_fold_baseline_final.png`. The top's port-trace comparison with release 1.0 left CI in
-the fold, because the locked bench now writes the offset register, which
-release 1.0 lacks; the fold check stands in its place for the top's sources.
-CI without the ECO job ran by hand on `5349406` in a clean clone with an empty
-HOME: 25 passed, 0 failed, in about 50 minutes while two layout runs and a
-second CI run shared the machine, so that time says nothing of CI's own length
-(`runs/runs.csv`). Commit `4d835e3` changes no routed DEF (checked byte for
-byte against that run's build).
+- the spare groups' spacing check takes the top's band outlines from the die
+  and the slice stack, as the band test does, so the north and northeast
+  bands are one box and the east box overlaps them; the grid itself is made
+  from the band fences;
+- the floorplan check reads a DEF, which carries no `dont_touch`, so the
+  hold on the spare cells and tie nets is not checked after the placement
+  stage that sets it; the scan tracer's failure on a scan flip-flop outside
+  every chain that is not a spare was tried by hand only (no make target);
+- the spare map holds the group's cells and the tie of each input as a
+  fixed table and requires every group to be tied alike;
+- the repair-cell report counts a tie cell that drives only diodes but does
+  not fail on it (none exists in release 1.3);
+- the scan input ports are buffered by a 1x buffer beside the port, whose
+  route to the first flip-flop of its chain is up to 939 um long in the
+  release layout; in run `spares-2` one such route of 1,639 um gave 333 fF
+  at the slow corner and failed sign-off's capacitance limit of 300 fF, which
+  the flow's own limit report did not show;
+- the flow reads the top's setup at placement as -5.877 ns on the reset
+  recovery paths through the reset tree with ideal clocks; the clock tree and
+  routing stages repair them (routed +0.476 ns in the flow, +0.602 ns in
+  sign-off), but the placement figure is no guide for those paths;
+- `runs/signoff.csv` holds release 1.1's figures except the two that moved
+  beyond 2% (the top's wire length and excepted endpoints), which were
+  renewed with `--record` on their checks alone;
+- CI took 3,380 s for its 27 steps against release 1.1's 26 minutes: the
+  top's bench with its mutants (633 s), the own checks (420 s) and the
+  hand-off checks (495 s) now run one after another, where release 1.2 ran
+  its ECO job beside them; no run on a quiet machine was made, so the
+  sharing's part in that time is not known;
+- mutant survivors: the top's five are release 1.2's (below), the slice's
+  six those that the run record *Bench revision* explains; no other draw was
+  run.
 
 ### Releases 1.0 to 1.2
+
+Release 1.3 mends the tie findings and the short hold margins listed below;
+they stay as they were in the tagged releases.
 
 Closed: the specification (`doc/`), two Murphi models of the retire and
 credit protocol and of one bank's pipeline (`make model`), the RTL at
@@ -325,7 +346,7 @@ sign-off: only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, testbench, coverage and mutants at both levels, synthesis and layout of both levels to a routed GDS, the layout views, floorplan, slack and early checks, equivalence, the slice's proof against release 1.0, the fold check against release 1.2's patched sources, the project's own checks with their bad cases, the repair-cell report, the hand-off views with their checks |
+| `make ci` | the test command: lock, testbench, coverage and mutants at both levels, synthesis and layout of both levels to a routed GDS, the layout views, floorplan, slack and early checks, equivalence, the slice's proof against release 1.0, the fold check against release 1.2's patched sources, the project's own checks with their bad cases, the repair-cell report of both levels and the spare map with their bad cases, the hand-off views with their checks |
 | `make synth` | synthesis of both levels |
 | `make layout` | floorplan to GDS of both levels, the slice first |
 | `make layout-views` | the top's abstract, and its timing models and parasitics for each corner in its layout folder |
@@ -335,7 +356,9 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make equiv-release` | the current RTL proved equal to release 1.0's at the ports of both levels; the slice's proof passes, the top's gives no answer within its budget (exit 2) (`equiv-release-bad` shows the proof failing on a patched slice) |
 | `make trace-release` | the top's ports in every bench run compared cycle by cycle with release 1.0's; outside CI since release 1.3, because the locked bench now writes the phase offset, which release 1.0 lacks, so the runs that write it differ by design |
 | `make fold-check` | `rtl/`, `model/` and `tb/` against release 1.2's sources with its patches applied, byte for byte (`fold-check-bad` shows the comparison failing on a changed copy) |
-| `make repair-cells` | the routed top's rebuffer, fanout, hold and antenna cells by the class of the net each serves, and the trees with the most of them (`repair-cells-bad` shows it failing) |
+| `make repair-cells` | each routed level's rebuffer, fanout, hold and antenna cells by the class of the net each serves, the trees with the most of them and the tie cells; fails on any repair buffer on a constant net (`repair-cells-bad` shows it failing) |
+| `make spare-map` | writes the generated document *lualaba-vrs spare map* (`doc/spare_map.rst`) from both routed levels, failing on an incomplete or wrongly tied group (`spare-map-bad` shows it failing) |
+| `make layout-check` | the floorplan and scan check of both levels, placed and routed, spare groups included (`layout-check-bad` shows each part failing) |
 | `make power-breakdown` | the top's sign-off power by unit, kind and register group, held to the report's own totals (`power-breakdown-bad` shows it failing) |
 | `make power-trial` | trial power of a netlist before placement (`POWER_NETLIST`, the synthesized top by default), described in *Power estimates* |
 | `make clock-gates` | enable duty and flip-flops of every clock gate in the workload run (`clock-gates-bad` shows it failing) |
@@ -343,15 +366,16 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make signoff` | layout, the full sign-off of both levels and the project's own checks |
 | `make hold-correlation` | hold slack of the flow's extraction against sign-off's on a signed-off top, with the margins it gives (`hold-correlation-bad` shows it failing) |
 | `make handoff` | GDS, abstracts, timing models, netlists with and without supplies, parasitics, SDCs and the Gray bus report of both levels in `build/handoff`, after the layouts exist; from `build/<level>/layout` |
-| `make handoff-checks` | the abstracts, the top's pins against release 1.0, timing models, netlists and the port slacks of the stand-alone SDCs checked as a user takes them (`handoff-checks-bad` shows each check failing on a bad view) |
+| `make handoff-checks` | the abstracts, the top's pins against release 1.0 and the slice's against release 1.2, timing models, netlists and the port slacks of the stand-alone SDCs checked as a user takes them (`handoff-checks-bad` shows each check failing on a bad view) |
 
 A release is `make signoff`, then `make handoff handoff-checks` and
 `signoff run --release` for each configuration, from a clean checkout.
 
 ### Building a release from its tag
 
-Releases 1.1 and 1.2 are built from their tags, each in a clone of its own
-with `build/` empty: `git checkout v1.1` and `make signoff` give release 1.1
+Release 1.3 is `git checkout v1.3` and `make signoff`, in a clone with
+`build/` empty. Releases 1.1 and 1.2 are built from their tags, each in a
+clone of its own with `build/` empty: `git checkout v1.1` and `make signoff` give release 1.1
 (both levels); `git checkout v1.2` and `make signoff` give release 1.1's
 levels and then release 1.2's ECO on release 1.1's routed top, signed off by
 `signoff/lualaba_vrs_eco.toml`, and `make handoff` there takes the top's views
