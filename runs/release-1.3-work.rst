@@ -171,8 +171,9 @@ leaves buffers and pairs of inverters (named ``rebuffer``) on the constant
 nets. The placement stage now takes those repeaters out once the fences are
 down, moves the loads behind an odd number of inverters to a tie cell of the
 other kind, and only then makes the local tie cells. The timing-driven
-placement runs as in release 1.1, so the top's setup at placement stayed near
-release 1.1's, unlike ``ties-local-1``. The same commit made the spare groups
+placement runs as in release 1.1, and the top's setup at placement was
+-0.337 ns against ``ties-local-1``'s -3.985 ns (release 1.1's flow on the
+folded RTL: -0.056 ns). The same commit made the spare groups
 and set the routed ECO's hold margin to 0.12 ns in both modes at both levels.
 
 ``make layout`` on ``eb67edf``; the flow's own reports and a count of the
@@ -182,7 +183,7 @@ routed DEFs by cell name and the kit's LEF sizes:
 Figure                                      vrs_slice       lualaba_vrs
 ==========================================  ==============  ==============
 Repeaters on constant nets taken out        284             403
-Local tie cells (largest load)              196 (8)         615 (8)
+Local tie cells (largest load)              196 (6)         615 (5)
 Spare groups, cells, area                   12, 228,        36, 684,
                                             3,614.3 um2     10,842.9 um2
 Setup WNS at placement                      -0.244 ns       -0.337 ns

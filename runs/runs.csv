@@ -178,3 +178,7 @@ release-1.3-r2 (make signoff in a clean clone; stopped before its own checks: th
 release-1.3 (make signoff in a clean clone in 76 minutes; SIGNOFF PASS vrs_slice 30 passed),2026-12-24,60884a9,vrs_slice,signoff,0.268,,0.154,,0,270353,19695
 release-1.3 (SIGNOFF PASS lualaba_vrs 31 passed; own checks passed; release bars passed at both levels; hand-off and its checks passed),2026-12-24,60884a9,lualaba_vrs,signoff,0.602,,0.153,,0,1161454,58370
 ci-1.3 (.ci/run by hand in a clean clone with no HOME; 27 passed 0 failed; 3380 s; the first step shared the machine with the release run),2026-12-24,e447b34,both,ci,,,,,,,
+release-1.3-r1-checks (make checks on release-1.3-r1's build: flat timing could not run on the spare groups' 1176 open outputs; after the mend flat timing and every other own check and bad case passed),2026-12-24,84f4cb9,lualaba_vrs,checks,0.325,,0.111,,,,
+gate-lead-1-power (sign-off --only power on gate-lead-1: top's own 57.43 mW of which clock tree 16.27 mW; not a sign-off),2026-12-24,edd270c,lualaba_vrs,power,,,,,,,
+release-1.3-bars (signoff run --release at both levels in the clone of release-1.3: SIGNOFF PASS vrs_slice 30 passed and lualaba_vrs 31 passed),2026-12-24,60884a9,both,release,0.602,,0.153,,0,,
+release-1.3-handoff (make handoff handoff-checks handoff-checks-bad spare-map repair-cells layout-check in the clone of release-1.3: passed),2026-12-24,60884a9,both,handoff,,,,,,,

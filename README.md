@@ -64,8 +64,10 @@ records and documents only; none changes what `make signoff` builds.
 | Outline and pins | release 1.0's | top release 1.0's, slice release 1.2's | unchanged |
 
 Release 1.2's figures are those of its run `release-1.2` (commit `208e0ea`,
-`runs/release-1.2.rst`), its tie cells counted on run `fold-baseline`
-(release 1.1's flow, `runs/release-1.3-work.rst`); release 1.3's come from
+`runs/release-1.2.rst`), its repair buffers and stray ties those of release
+1.1's routed top (run `release-1.1-r2`), which its ECO kept, and its tie
+cells counted on run `fold-baseline` (release 1.1's flow,
+`runs/release-1.3-work.rst`); release 1.3's come from
 run `release-1.3` (commit `60884a9`, `runs/release-1.3.rst`): sign-off of
 both levels, `make checks` (flat timing, clock and Gray bus reports) and
 `make repair-cells`.
@@ -135,7 +137,7 @@ spare cells and tie cells and the design review rows 25 to 29; sign-off of
 both levels, the release bars, the hand-off and CI (figures above and in
 `runs/release-1.3.rst`). `.ci/run`, run by hand in a clean clone of
 `e447b34` with no HOME, passed all 27 steps in 3,380 s (run `ci-1.3`); its
-first 15 minutes shared the machine with the release run's top sign-off and
+first step (633 s) shared the machine with the release run's top sign-off and
 hand-off, and its time stays open below.
 
 Open: nothing in `tb/pending`, since no sign-off item fails. Open against
