@@ -291,9 +291,15 @@ check-netlists-bad: $(filter %.lib %.v %.sdc %.spef,$(HANDOFF_VIEWS)) tests/case
 	fi
 
 # Continuous integration: every step runs, and the last line counts them
-.PHONY: ci
+.PHONY: ci ci-accounting
 ci:
 	bash scripts/ci.sh
+
+# CI's step accounting, with make and signoff replaced by stand-ins: all steps counted when all pass, and a failed
+# step and a step whose lane died counted as failed
+ci-accounting: tests/cases/ci_accounting/run.sh scripts/ci.sh
+	@bash $< pass
+	@bash $< bad
 
 # Project checks, and each one's failure on a bad input
 

@@ -1,24 +1,36 @@
 #!/usr/bin/env bash
 # Continuous integration steps
+# The steps run in lanes side by side: the testbench lane from the start, and once both levels are laid out, the
+# hand-off, the own checks and the equivalence lanes beside the floorplan, early and report steps. A lane runs its
+# steps in order, and a step that needs another's output stands in the same lane after it. Every step runs, however
+# others end, and the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+# Cores of the testbench lane and of the early runs, and make's jobs in the hand-off and checks lanes
+FUNCTION_CORES=${CI_FUNCTION_CORES:-8}
+EARLY_CORES=${CI_EARLY_CORES:-4}
+LANE_JOBS=${CI_LANE_JOBS:-2}
 
-# Run one step, count it, and keep going so that every result is seen
+mkdir -p build/ci
+results=build/ci/steps.txt
+begun=build/ci/steps_begun.txt
+: > "${results}"
+: > "${begun}"
+started=$SECONDS
+
+# Run one step, write its result, and keep going so that every result is seen
 step() {
   local name="$1"
   shift
   echo "=== ${name}: $*"
+  echo "${name}" >> "${begun}"
   local start=$SECONDS
   if "$@"; then
-    passed=$((passed + 1))
+    echo "${name} passed $((SECONDS - start))" >> "${results}"
     echo "=== ${name}: passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("${name}")
+    echo "${name} FAILED $((SECONDS - start))" >> "${results}"
     echo "=== ${name}: FAILED after $((SECONDS - start)) s"
   fi
 }
@@ -35,24 +47,38 @@ verdict() {
   [ "${status}" -eq 0 ] && [[ "${last}" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
 }
 
-mkdir -p build/ci
+# Start a lane in the background, its output in a log of its own
+lanes=()
+lane() {
+  local name="$1"
+  shift
+  echo "=== lane ${name} started at $((SECONDS - started)) s"
+  ( "$@" ) > "build/ci/lane_${name}.log" 2>&1 &
+  lanes+=("${name}:$!")
+}
 
-# Locked limits
-step lock signoff lock
+# Wait for every lane, and show each one's log once it has ended
+join_lanes() {
+  local entry name pid
+  for entry in "${lanes[@]}"; do
+    name=${entry%%:*}
+    pid=${entry##*:}
+    wait "${pid}"
+    echo "=== lane ${name} ended by $((SECONDS - started)) s; its log:"
+    cat "build/ci/lane_${name}.log"
+  done
+  lanes=()
+}
 
 # Testbench on the RTL at each level
-for level in lualaba_vrs vrs_slice; do
-  step "function-${level}" verdict "build/ci/function_${level}.log" \
-    signoff run "signoff/${level}.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
-    --out "build/signoff/${level}.function"
-done
-
-# Flow at full size, then the floorplan check and its bad case
-step synthesis make synth
-step layout make layout
-step views make layout-views
-step floorplan-check make layout-check
-step floorplan-check-bad make layout-check-bad
+function_lane() {
+  local level
+  for level in lualaba_vrs vrs_slice; do
+    step "function-${level}" verdict "build/ci/function_${level}.log" \
+      signoff run "signoff/${level}.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
+      -j "${FUNCTION_CORES}" --out "build/signoff/${level}.function"
+  done
+}
 
 # Routed slack and router violations of each level, unless the pending list names the miss
 # $1 name in tb/pending, $2 layout folder, $3 router violation report
@@ -94,29 +120,62 @@ routed_level() {
   fi
   return "${status}"
 }
+
+# Hand-off views of both levels, then their checks and the checks' bad cases side by side, since both only read
+# the views that the first step made
+handoff_lane() {
+  step handoff make -j "${LANE_JOBS}" handoff
+  ( step handoff-checks-bad make handoff-checks-bad ) > build/ci/lane_handoff_bad.log 2>&1 &
+  local bad=$!
+  step handoff-checks make handoff-checks
+  wait "${bad}"
+  cat build/ci/lane_handoff_bad.log
+}
+
+# Own checks: reset in four states, scan shift, Gray buses, clock trees, flat timing, and their bad cases
+checks_lane() {
+  step checks make -j "${LANE_JOBS}" checks
+  step checks-bad make -j "${LANE_JOBS}" checks-bad
+}
+
+# Equivalence of the last netlists with the RTL, and its bad case; the slice's RTL against release 1.0 by proof,
+# and the sources against release 1.2's patched sources byte for byte, each with its bad case
+equivalence_lane() {
+  step equivalence make equiv
+  step equivalence-bad make equiv-bad
+  step equivalence-release-slice make equiv-release-slice
+  step equivalence-release-bad make equiv-release-bad
+  step fold-check make fold-check
+  step fold-check-bad make fold-check-bad
+}
+
+# Locked limits, and this script's step accounting on stand-in commands
+step lock signoff lock
+step ci-accounting make ci-accounting
+
+lane function function_lane
+
+# Flow at full size
+step synthesis make synth
+step layout make layout
+step views make layout-views
 step routed-vrs_slice routed_level vrs_slice
 step routed-lualaba_vrs routed_level lualaba_vrs
 
+# Everything below reads the routed layouts and their views, and writes its own folders
+lane handoff handoff_lane
+lane checks checks_lane
+lane equivalence equivalence_lane
+
+# Floorplan check and its bad case
+step floorplan-check make layout-check
+step floorplan-check-bad make layout-check-bad
+
 # Constraints of each level on its placed layout
 step early-vrs_slice verdict build/ci/early_vrs_slice.log \
-  signoff run signoff/vrs_slice.toml --early build/vrs_slice/layout/6_place.def
+  signoff run signoff/vrs_slice.toml -j "${EARLY_CORES}" --early build/vrs_slice/layout/6_place.def
 step early-lualaba_vrs verdict build/ci/early_lualaba_vrs.log \
-  signoff run signoff/lualaba_vrs.toml --early build/lualaba_vrs/layout/6_place.def
-
-# Equivalence of the last netlists with the RTL, and its bad case
-step equivalence make equiv
-step equivalence-bad make equiv-bad
-
-# The slice's RTL against release 1.0 by proof, and the sources against release 1.2's patched sources byte for byte,
-# each with its bad case
-step equivalence-release-slice make equiv-release-slice
-step equivalence-release-bad make equiv-release-bad
-step fold-check make fold-check
-step fold-check-bad make fold-check-bad
-
-# Own checks: reset in four states, scan shift, Gray buses, clock trees, and their bad cases
-step checks make checks
-step checks-bad make checks-bad
+  signoff run signoff/lualaba_vrs.toml -j "${EARLY_CORES}" --early build/lualaba_vrs/layout/6_place.def
 
 # Repair cells of both routed levels by net class, none on a constant net, and the report's bad cases
 step repair-cells make repair-cells
@@ -126,14 +185,18 @@ step repair-cells-bad make repair-cells-bad
 step spare-map make spare-map
 step spare-map-bad make spare-map-bad
 
-# Hand-off views of both levels and their checks
-step handoff make handoff
-step handoff-checks make handoff-checks
-step handoff-checks-bad make handoff-checks-bad
+join_lanes
+
+# A step that began and wrote no result, as when its lane was killed, counts as failed
+while read -r name; do
+  grep -q "^${name} " "${results}" || echo "${name} FAILED without a result" >> "${results}"
+done < "${begun}"
 
 echo
-for name in "${failures[@]}"; do
-  echo "failed: ${name}"
-done
-echo "${passed} passed, ${failed} failed"
-[ "${failed}" -eq 0 ]
+passed=$(grep -c " passed " "${results}")
+failed=$(grep -c " FAILED " "${results}")
+echo "steps in the order they ended, with seconds:"
+cat "${results}"
+grep " FAILED " "${results}" | sed 's/^\([^ ]*\) .*/failed: \1/'
+echo "${passed} passed, ${failed} failed, in $((SECONDS - started)) s"
+[ "${failed}" -eq 0 ] && [ "$((passed + failed))" -gt 0 ]
