@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # Continuous integration steps
-# The steps run in lanes side by side: the testbench lane from the start, and once both levels are laid out, the
-# hand-off, the own checks and the equivalence lanes beside the floorplan, early and report steps. A lane runs its
-# steps in order, and a step that needs another's output stands in the same lane after it. Every step runs, however
-# others end, and the last line counts them.
+# The steps run in lanes side by side: a testbench lane for each level from the start, and once both levels are
+# laid out, the hand-off, the own checks and the equivalence lanes beside the floorplan, early and report steps. A
+# lane runs its steps in order, and a step that needs another's output stands in the same lane after it. Every step
+# runs, however others end, and the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Cores of the testbench lane and of the early runs, and make's jobs in the hand-off and checks lanes
+# Cores of the two testbench lanes and of the early runs, and make's jobs in the hand-off and checks lanes
 FUNCTION_CORES=${CI_FUNCTION_CORES:-8}
+SLICE_FUNCTION_CORES=${CI_SLICE_FUNCTION_CORES:-4}
 EARLY_CORES=${CI_EARLY_CORES:-4}
 LANE_JOBS=${CI_LANE_JOBS:-2}
 
@@ -70,14 +71,11 @@ join_lanes() {
   lanes=()
 }
 
-# Testbench on the RTL at each level
+# Testbench on the RTL of one level; $1 level, $2 cores
 function_lane() {
-  local level
-  for level in lualaba_vrs vrs_slice; do
-    step "function-${level}" verdict "build/ci/function_${level}.log" \
-      signoff run "signoff/${level}.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
-      -j "${FUNCTION_CORES}" --out "build/signoff/${level}.function"
-  done
+  step "function-$1" verdict "build/ci/function_$1.log" \
+    signoff run "signoff/$1.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
+    -j "$2" --out "build/signoff/$1.function"
 }
 
 # Routed slack and router violations of each level, unless the pending list names the miss
@@ -153,7 +151,8 @@ equivalence_lane() {
 step lock signoff lock
 step ci-accounting make ci-accounting
 
-lane function function_lane
+lane function-top function_lane lualaba_vrs "${FUNCTION_CORES}"
+lane function-slice function_lane vrs_slice "${SLICE_FUNCTION_CORES}"
 
 # Flow at full size
 step synthesis make synth
