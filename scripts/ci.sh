@@ -1,17 +1,19 @@
 #!/usr/bin/env bash
 # Continuous integration steps
-# The steps run in lanes side by side: a testbench lane for each level from the start, and once both levels are
-# laid out, the hand-off, the own checks and the equivalence lanes beside the floorplan, early and report steps. A
-# lane runs its steps in order, and a step that needs another's output stands in the same lane after it. Every step
-# runs, however others end, and the last line counts them.
+# The steps run in lanes side by side: the testbench lane from the start, and once both levels are laid out, the
+# equivalence, hand-off, own-check and report lanes. A lane runs its steps in order, and a step that needs another's
+# output stands in the same lane after it. The testbench lane, the longest, and the equivalence lane, whose bad case
+# needs the prover's diagnosis to finish within its time, run at normal priority; the other lanes, which end well
+# before the testbench lane, run at a lower one. Every step runs, however others end, and the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Cores of the two testbench lanes and of the early runs, and make's jobs in the hand-off and checks lanes
-FUNCTION_CORES=${CI_FUNCTION_CORES:-8}
-SLICE_FUNCTION_CORES=${CI_SLICE_FUNCTION_CORES:-4}
+# Cores of the testbench lane and of the early runs, make's jobs in the hand-off and checks lanes, and the
+# niceness of the lanes with time to spare
+FUNCTION_CORES=${CI_FUNCTION_CORES:-10}
 EARLY_CORES=${CI_EARLY_CORES:-4}
 LANE_JOBS=${CI_LANE_JOBS:-2}
+SPARE_NICENESS=${CI_SPARE_NICENESS:-10}
 
 mkdir -p build/ci
 results=build/ci/steps.txt
@@ -48,13 +50,15 @@ verdict() {
   [ "${status}" -eq 0 ] && [[ "${last}" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
 }
 
-# Start a lane in the background, its output in a log of its own
+# Start a lane in the background at a niceness, its output in a log of its own; $1 name, $2 niceness, then the
+# function and its arguments
 lanes=()
 lane() {
   local name="$1"
-  shift
-  echo "=== lane ${name} started at $((SECONDS - started)) s"
-  ( "$@" ) > "build/ci/lane_${name}.log" 2>&1 &
+  local niceness="$2"
+  shift 2
+  echo "=== lane ${name} started at $((SECONDS - started)) s, niceness ${niceness}"
+  ( renice -n "${niceness}" -p "${BASHPID}" > /dev/null && "$@" ) > "build/ci/lane_${name}.log" 2>&1 &
   lanes+=("${name}:$!")
 }
 
@@ -71,11 +75,14 @@ join_lanes() {
   lanes=()
 }
 
-# Testbench on the RTL of one level; $1 level, $2 cores
+# Testbench on the RTL at each level
 function_lane() {
-  step "function-$1" verdict "build/ci/function_$1.log" \
-    signoff run "signoff/$1.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
-    -j "$2" --out "build/signoff/$1.function"
+  local level
+  for level in lualaba_vrs vrs_slice; do
+    step "function-${level}" verdict "build/ci/function_${level}.log" \
+      signoff run "signoff/${level}.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
+      -j "${FUNCTION_CORES}" --out "build/signoff/${level}.function"
+  done
 }
 
 # Routed slack and router violations of each level, unless the pending list names the miss
@@ -151,8 +158,7 @@ equivalence_lane() {
 step lock signoff lock
 step ci-accounting make ci-accounting
 
-lane function-top function_lane lualaba_vrs "${FUNCTION_CORES}"
-lane function-slice function_lane vrs_slice "${SLICE_FUNCTION_CORES}"
+lane function 0 function_lane
 
 # Flow at full size
 step synthesis make synth
@@ -161,28 +167,26 @@ step views make layout-views
 step routed-vrs_slice routed_level vrs_slice
 step routed-lualaba_vrs routed_level lualaba_vrs
 
+# Floorplan check and its bad case, constraints of each level on its placed layout, repair cells of both routed
+# levels by net class (none on a constant net), and the spare map of both routed levels, each with its bad case
+reports_lane() {
+  step floorplan-check make layout-check
+  step floorplan-check-bad make layout-check-bad
+  step early-vrs_slice verdict build/ci/early_vrs_slice.log \
+    signoff run signoff/vrs_slice.toml -j "${EARLY_CORES}" --early build/vrs_slice/layout/6_place.def
+  step early-lualaba_vrs verdict build/ci/early_lualaba_vrs.log \
+    signoff run signoff/lualaba_vrs.toml -j "${EARLY_CORES}" --early build/lualaba_vrs/layout/6_place.def
+  step repair-cells make repair-cells
+  step repair-cells-bad make repair-cells-bad
+  step spare-map make spare-map
+  step spare-map-bad make spare-map-bad
+}
+
 # Everything below reads the routed layouts and their views, and writes its own folders
-lane handoff handoff_lane
-lane checks checks_lane
-lane equivalence equivalence_lane
-
-# Floorplan check and its bad case
-step floorplan-check make layout-check
-step floorplan-check-bad make layout-check-bad
-
-# Constraints of each level on its placed layout
-step early-vrs_slice verdict build/ci/early_vrs_slice.log \
-  signoff run signoff/vrs_slice.toml -j "${EARLY_CORES}" --early build/vrs_slice/layout/6_place.def
-step early-lualaba_vrs verdict build/ci/early_lualaba_vrs.log \
-  signoff run signoff/lualaba_vrs.toml -j "${EARLY_CORES}" --early build/lualaba_vrs/layout/6_place.def
-
-# Repair cells of both routed levels by net class, none on a constant net, and the report's bad cases
-step repair-cells make repair-cells
-step repair-cells-bad make repair-cells-bad
-
-# Spare map of both routed levels, and the map failing on an incomplete group
-step spare-map make spare-map
-step spare-map-bad make spare-map-bad
+lane equivalence 0 equivalence_lane
+lane handoff "${SPARE_NICENESS}" handoff_lane
+lane checks "${SPARE_NICENESS}" checks_lane
+lane reports "${SPARE_NICENESS}" reports_lane
 
 join_lanes
 
