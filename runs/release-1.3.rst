@@ -210,14 +210,60 @@ by name.
 CI
 --
 
-``.ci/run`` was run by hand in a clean clone of ``e447b34`` (the release
-commit's code with its documents) with no HOME: 27 passed, 0 failed, in
-3,380 s. Its first step, the top's bench with its mutants (633 s), ran while
-this run's top sign-off and hand-off were still running; the rest had the
-machine to itself. The longest steps were the hand-off checks (495 s), the
-own checks (420 s), the layout (285 s), the hand-off (241 s), the
-equivalence proofs (218 s) and the slice's bench (215 s). CI is over release
-1.1's 26 minutes; the time was not measured again on a quiet machine.
+``.ci/run`` was first run by hand in a clean clone of ``e447b34`` (the
+release commit's code with its documents) with no HOME (run ``ci-1.3``): 27
+passed, 0 failed, in 3,380 s, with its steps one after another. Its first
+step, the top's bench with its mutants (633 s), ran while this run's top
+sign-off and hand-off were still running. The longest steps were the
+hand-off checks (495 s), the own checks (420 s), the layout (285 s), the
+hand-off (241 s), the equivalence proofs (218 s) and the slice's bench
+(215 s), none of which used all 15 cores.
+
+CI then ran its steps in lanes side by side (``scripts/ci.sh``): the
+testbench lane from the start, and after the layout and its views the
+equivalence, hand-off, own-check and report lanes. Each run below was
+``.ci/run`` by hand in a clean clone with no HOME, on an otherwise quiet
+machine; the layouts were byte for byte the same in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Lanes
+     - Result
+     - Time
+   * - ``ci-15``
+     - ``a880663``
+     - testbench lane on 8 cores, both benches in it
+     - 28 passed, 0 failed
+     - 1,468 s
+   * - ``ci-16``
+     - ``3945a2b``
+     - the slice's bench in a lane of its own on 4 cores
+     - 27 passed, 1 failed (equivalence)
+     - 1,476 s
+   * - ``ci-17``
+     - ``9655287``
+     - testbench lane on 10 cores; equivalence lane at normal priority,
+       hand-off, checks and report lanes at niceness 10
+     - 28 passed, 0 failed
+     - 968 s
+
+In ``ci-15`` every other lane had ended by 915 s while the top's bench and
+mutants took 1,101 s on 8 cores. ``ci-16`` oversubscribed the machine (a
+load near 11 on 15 cores): every step ran slower, and the bad case of the
+gate-copy proof failed, because the prover's search took 440 s and its
+diagnosis did not name the changed gate copy, which the case requires. The
+same case alone on a quiet machine passed in that clone (183 s, the copy
+named; run ``ci-16-copies``). ``ci-17`` gives the testbench lane 10 cores
+and lowers the priority of the lanes with time to spare: the top's bench
+and mutants took 723 s, the slice's 243 s, and the run 968 s (16 minutes)
+against release 1.1's 26; the copy was named. The 28th step, ``make
+ci-accounting``, runs the script on stand-in commands and shows it counting
+a failed step and a step whose lane died. The two benches' mutant survivors
+in ``ci-17`` are the ones listed below. The gate-copy bad case stays
+sensitive to load (README, weaknesses).
 
 Mutants
 -------

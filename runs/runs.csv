@@ -182,3 +182,7 @@ release-1.3-r1-checks (make checks on release-1.3-r1's build: flat timing could 
 gate-lead-1-power (sign-off --only power on gate-lead-1: top's own 57.43 mW of which clock tree 16.27 mW; not a sign-off),2026-12-24,edd270c,lualaba_vrs,power,,,,,,,
 release-1.3-bars (signoff run --release at both levels in the clone of release-1.3: SIGNOFF PASS vrs_slice 30 passed and lualaba_vrs 31 passed),2026-12-24,60884a9,both,release,0.602,,0.153,,0,,
 release-1.3-handoff (make handoff handoff-checks handoff-checks-bad spare-map repair-cells layout-check in the clone of release-1.3: passed),2026-12-24,60884a9,both,handoff,,,,,,,
+ci-15 (.ci/run by hand in a clean clone with no HOME; CI in lanes with the testbench lane on 8 cores; 28 passed 0 failed; 1468 s; the testbench lane ended last and the others by 915 s),2026-12-24,a880663,both,ci,,,,,,,
+ci-16 (.ci/run by hand in a clean clone with no HOME; the slice's testbench in a lane of its own; 27 passed 1 failed in 1476 s; equiv-copies-bad failed: the prover's search took 440 s on the oversubscribed machine and its diagnosis did not name the changed copy),2026-12-24,3945a2b,both,ci,,,,,,,
+ci-16-copies (make equiv-copies-bad alone in the clone of ci-16 on a quiet machine: passed; the search took 183 s and the diagnosis named the changed copy),2026-12-24,3945a2b,lualaba_vrs,equivalence,,,,,,,
+ci-17 (.ci/run by hand in a clean clone with no HOME; testbench lane on 10 cores and equivalence lane at normal priority with the other lanes at niceness 10; 28 passed 0 failed; 968 s),2026-12-24,9655287,both,ci,,,,,,,

@@ -42,7 +42,8 @@ passed`, and every own check passed. The release bars then passed at both
 levels (`signoff run --release`, the same two verdicts), and `make handoff
 handoff-checks handoff-checks-bad` passed with the spare map written from
 the same build (`runs/release-1.3.rst`). The commits after `60884a9` add
-records and documents only; none changes what `make signoff` builds.
+records and documents and run CI's steps in lanes side by side (`9655287`,
+CI 968 s in run `ci-17`); none changes what `make signoff` builds.
 
 | Figure (`workload` run, typical corner for power) | Release 1.2 | Release 1.3 | Goal |
 |---|---|---|---|
@@ -134,11 +135,12 @@ both levels with a constant class that fails on any repair buffer behind a
 tie cell; the slice's abstract checked against release 1.2's and the top's
 against release 1.0's, each with a bad case; the specification's sections on
 spare cells and tie cells and the design review rows 25 to 29; sign-off of
-both levels, the release bars, the hand-off and CI (figures above and in
-`runs/release-1.3.rst`). `.ci/run`, run by hand in a clean clone of
-`e447b34` with no HOME, passed all 27 steps in 3,380 s (run `ci-1.3`); its
-first step (633 s) shared the machine with the release run's top sign-off and
-hand-off, and its time stays open below.
+both levels, the release bars, the hand-off (figures above and in
+`runs/release-1.3.rst`); CI in lanes side by side, near release 1.1's 26
+minutes: `.ci/run`, run by hand in a clean clone of `9655287` with no HOME on
+an otherwise quiet machine, passed all 28 steps in 968 s (run `ci-17`),
+where the same steps one after another had taken 3,380 s (run `ci-1.3`, on
+`e447b34`, partly sharing the machine).
 
 Open: nothing in `tb/pending`, since no sign-off item fails. Open against
 the plan, with no sign-off check behind it: a clock gate's lead over its
@@ -176,11 +178,14 @@ weaknesses of release 1.3:
 - `runs/signoff.csv` holds release 1.1's figures except the two that moved
   beyond 2% (the top's wire length and excepted endpoints), which were
   renewed with `--record` on their checks alone;
-- CI took 3,380 s for its 27 steps against release 1.1's 26 minutes: the
-  top's bench with its mutants (633 s), the own checks (420 s) and the
-  hand-off checks (495 s) now run one after another, where release 1.2 ran
-  its ECO job beside them; no run on a quiet machine was made, so the
-  sharing's part in that time is not known;
+- the bad case of the gate-copy proof (`equiv-copies-bad`) needs the
+  prover's diagnosis to name the changed copy, and that diagnosis depends on
+  the time the search takes: in run `ci-16`, with the machine oversubscribed,
+  the search took 440 s, the copy was not named and the case (and CI)
+  failed, while the same case alone on a quiet machine named it (183 s, run
+  `ci-16-copies`); CI therefore runs the equivalence lane at normal priority
+  and the lanes with time to spare at niceness 10, and a slower or busier CI
+  machine may still fail this case;
 - mutant survivors: the top's five are release 1.2's (below), the slice's
   six those that the run record *Bench revision* explains; no other draw was
   run.
@@ -348,7 +353,8 @@ sign-off: only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, testbench, coverage and mutants at both levels, synthesis and layout of both levels to a routed GDS, the layout views, floorplan, slack and early checks, equivalence, the slice's proof against release 1.0, the fold check against release 1.2's patched sources, the project's own checks with their bad cases, the repair-cell report of both levels and the spare map with their bad cases, the hand-off views with their checks |
+| `make ci` | the test command, its steps in lanes side by side (`scripts/ci.sh`): lock, CI's own step accounting, testbench, coverage and mutants at both levels, synthesis and layout of both levels to a routed GDS, the layout views, floorplan, slack and early checks, equivalence, the slice's proof against release 1.0, the fold check against release 1.2's patched sources, the project's own checks with their bad cases, the repair-cell report of both levels and the spare map with their bad cases, the hand-off views with their checks |
+| `make ci-accounting` | CI's script on stand-in commands: every step counted when all pass, and a failed step and a step whose lane died counted as failed |
 | `make synth` | synthesis of both levels |
 | `make layout` | floorplan to GDS of both levels, the slice first |
 | `make layout-views` | the top's abstract, and its timing models and parasitics for each corner in its layout folder |
