@@ -249,6 +249,11 @@ machine; the layouts were byte for byte the same in each.
        hand-off, checks and report lanes at niceness 10
      - 28 passed, 0 failed
      - 968 s
+   * - ``ci-18``
+     - ``a6a47d9``
+     - as ``ci-17`` (the commits between change records only)
+     - 28 passed, 0 failed
+     - 967 s
 
 In ``ci-15`` every other lane had ended by 915 s while the top's bench and
 mutants took 1,101 s on 8 cores. ``ci-16`` oversubscribed the machine (a
@@ -259,7 +264,8 @@ same case alone on a quiet machine passed in that clone (183 s, the copy
 named; run ``ci-16-copies``). ``ci-17`` gives the testbench lane 10 cores
 and lowers the priority of the lanes with time to spare: the top's bench
 and mutants took 723 s, the slice's 243 s, and the run 968 s (16 minutes)
-against release 1.1's 26; the copy was named. The 28th step, ``make
+against release 1.1's 26; the copy was named. ``ci-18`` repeated it on
+the records commit that follows: 967 s, the copy named. The 28th step, ``make
 ci-accounting``, runs the script on stand-in commands and shows it counting
 a failed step and a step whose lane died. The two benches' mutant survivors
 in ``ci-17`` are the ones listed below. The gate-copy bad case stays

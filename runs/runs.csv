@@ -186,3 +186,4 @@ ci-15 (.ci/run by hand in a clean clone with no HOME; CI in lanes with the testb
 ci-16 (.ci/run by hand in a clean clone with no HOME; the slice's testbench in a lane of its own; 27 passed 1 failed in 1476 s; equiv-copies-bad failed: the prover's search took 440 s on the oversubscribed machine and its diagnosis did not name the changed copy),2026-12-24,3945a2b,both,ci,,,,,,,
 ci-16-copies (make equiv-copies-bad alone in the clone of ci-16 on a quiet machine: passed; the search took 183 s and the diagnosis named the changed copy),2026-12-24,3945a2b,lualaba_vrs,equivalence,,,,,,,
 ci-17 (.ci/run by hand in a clean clone with no HOME; testbench lane on 10 cores and equivalence lane at normal priority with the other lanes at niceness 10; 28 passed 0 failed; 968 s),2026-12-24,9655287,both,ci,,,,,,,
+ci-18 (.ci/run by hand in a clean clone with no HOME; the lanes of ci-17; 28 passed 0 failed; 967 s; the gate-copy bad case named the copy),2026-12-25,a6a47d9,both,ci,,,,,,,

@@ -138,9 +138,10 @@ spare cells and tie cells and the design review rows 25 to 29; sign-off of
 both levels, the release bars, the hand-off (figures above and in
 `runs/release-1.3.rst`); CI in lanes side by side, near release 1.1's 26
 minutes: `.ci/run`, run by hand in a clean clone of `9655287` with no HOME on
-an otherwise quiet machine, passed all 28 steps in 968 s (run `ci-17`),
-where the same steps one after another had taken 3,380 s (run `ci-1.3`, on
-`e447b34`, partly sharing the machine).
+an otherwise quiet machine, passed all 28 steps in 968 s (run `ci-17`), and
+again in 967 s in a clean clone of `a6a47d9` (run `ci-18`), where the same
+steps one after another had taken 3,380 s (run `ci-1.3`, on `e447b34`,
+partly sharing the machine).
 
 Open: nothing in `tb/pending`, since no sign-off item fails. Open against
 the plan, with no sign-off check behind it: a clock gate's lead over its
