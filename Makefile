@@ -306,7 +306,7 @@ ci-accounting: tests/cases/ci_accounting/run.sh scripts/ci.sh
 .PHONY: checks checks-bad gray-report gray-report-bad clock-report clock-report-bad
 
 checks: fourstate scan gray-report clock-report flat-timing
-checks-bad: fourstate-bad scan-bad gray-report-bad clock-report-bad flat-timing-bad
+checks-bad: fourstate-bad scan-bad scan-trace-bad gray-report-bad clock-report-bad flat-timing-bad flat-timing-parasitics-bad
 
 # Gray pointer buses of the top at both corners, from its latest layout
 gray-report:
@@ -365,7 +365,7 @@ clock-report-bad: build/vrs_slice/layout/7_cts.def tests/cases/delayed_pin/delay
 	fi
 
 # Setup and hold of the whole block with the slices flat in the top, every mode at both corners
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-bad flat-timing-parasitics-bad
 flat-timing:
 	python3 scripts/flat_timing.py --out-dir build/flat
 
@@ -380,6 +380,26 @@ flat-timing-bad: tests/cases/flat_timing_bad/make_fast_clock_sdc.py
 	  echo "flat-timing-bad: the check rejected the 5 ns core clock on setup, as it must"; \
 	else \
 	  echo "flat-timing-bad: the check failed, but not on setup"; exit 1; \
+	fi
+
+# The check must fail on a top whose parasitics lack 200 nets with loads (0.15% of the flat block's 137,253 driver
+# pins in release 1.3, against the limit of 0.1%): counting open outputs as unloaded must not hide a loaded net
+FLAT_PARASITICS_BAD := build/flat/bad_parasitics
+flat-timing-parasitics-bad: build/lualaba_vrs/layout/final.v build/lualaba_vrs/layout/lualaba_vrs_slow.spef \
+  tests/cases/flat_timing_bad/drop_parasitics.py
+	@rm -rf $(FLAT_PARASITICS_BAD) && mkdir -p $(FLAT_PARASITICS_BAD)/top
+	@ln -s $(CURDIR)/build/lualaba_vrs/layout/final.v $(FLAT_PARASITICS_BAD)/top/final.v
+	@python3 tests/cases/flat_timing_bad/drop_parasitics.py build/lualaba_vrs/layout/lualaba_vrs_slow.spef \
+	  $(FLAT_PARASITICS_BAD)/top/lualaba_vrs_slow.spef --count 200
+	@if python3 scripts/flat_timing.py --top-layout-dir $(FLAT_PARASITICS_BAD)/top --modes func --corners slow \
+	  --out-dir $(FLAT_PARASITICS_BAD); then \
+	  echo "flat-timing-parasitics-bad: the check passed a top without the parasitics of 200 loaded nets"; exit 1; \
+	elif grep -q "cannot run, parasitics missing on 200 of [0-9]* driver pins" $(FLAT_PARASITICS_BAD)/func_slow.log; then \
+	  grep "no parasitics at\|without full parasitics\|cannot run" $(FLAT_PARASITICS_BAD)/func_slow.log | head -4; \
+	  echo "flat-timing-parasitics-bad: the check refused the top without those parasitics, as it must"; \
+	else \
+	  tail -5 $(FLAT_PARASITICS_BAD)/func_slow.log; \
+	  echo "flat-timing-parasitics-bad: the check failed, but not on the missing parasitics"; exit 1; \
 	fi
 
 # Repair cells of each routed level by the class of the net each serves, the trees with the most of them, and the

@@ -133,6 +133,28 @@ scan-top: $(SCAN_DIR)/cells.v $(SCAN_DIR)/lualaba_vrs/chains.json
 	$(call scan_verdict,$(SCAN_DIR)/lualaba_vrs/sim,$(SCAN_DIR)/lualaba_vrs/chains.json,lualaba_vrs)
 
 # The check must reject a slice netlist whose chain 3 is broken by two swapped scan inputs
+# The chain tracer must fail on a slice whose spare flip-flop spare_0_0_sdff_0 is renamed out of the spares: the
+# tracer leaves spare flip-flops out by name only, so a scan flip-flop outside every chain under any other name
+# must count as missing from the chains
+SCAN_TRACE_BAD := $(CHECKS_DIR)/scan_trace_bad
+SCAN_TRACE_BAD_FLOP := spare_0_0_sdff_0
+.PHONY: scan-trace-bad
+scan-trace-bad: $(SCAN_DIR)/vrs_slice/netlist.v scripts/scan_chains.py
+	@rm -rf $(SCAN_TRACE_BAD) && mkdir -p $(SCAN_TRACE_BAD)
+	@grep -q " $(SCAN_TRACE_BAD_FLOP) (" $< || { echo "scan-trace-bad: FAIL, no $(SCAN_TRACE_BAD_FLOP) in $<"; exit 1; }
+	@sed 's/ $(SCAN_TRACE_BAD_FLOP) (/ unchained_0_0_sdff_0 (/' $< > $(SCAN_TRACE_BAD)/netlist.v
+	@if python3 scripts/scan_chains.py $(SCAN_TRACE_BAD)/netlist.v --top vrs_slice --liberty $(CELL_LIB) --liberty $(SRAM_LIB) \
+	  --output $(SCAN_TRACE_BAD)/chains.json --header $(SCAN_TRACE_BAD)/chains.svh > $(SCAN_TRACE_BAD)/trace.log 2>&1; then \
+	  cat $(SCAN_TRACE_BAD)/trace.log; echo "scan-trace-bad: the tracer passed a scan flip-flop outside every chain"; exit 1; \
+	elif grep -q "spare flip-flops left out" $(SCAN_TRACE_BAD)/trace.log && \
+	  grep "FAIL, [0-9]* of [0-9]* scan flip-flops are on the chains" $(SCAN_TRACE_BAD)/trace.log | \
+	  awk '{ for (i = 1; i <= NF; i++) if ($$i == "of") ok = ($$(i + 1) == $$(i - 1) + 1) } END { exit !ok }'; then \
+	  grep "left out\|FAIL" $(SCAN_TRACE_BAD)/trace.log; \
+	  echo "scan-trace-bad: the tracer counted the renamed flip-flop as missing from the chains, as it must"; \
+	else \
+	  cat $(SCAN_TRACE_BAD)/trace.log; echo "scan-trace-bad: the tracer failed, but not on the one missing flip-flop"; exit 1; \
+	fi
+
 SCAN_BAD := $(CHECKS_DIR)/scan_bad
 scan-bad: $(SCAN_DIR)/cells.v $(SCAN_DIR)/vrs_slice/chains.json tests/cases/scan_swap/swap_scan_inputs.py
 	@mkdir -p $(SCAN_BAD)
