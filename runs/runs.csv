@@ -187,3 +187,4 @@ ci-16 (.ci/run by hand in a clean clone with no HOME; the slice's testbench in a
 ci-16-copies (make equiv-copies-bad alone in the clone of ci-16 on a quiet machine: passed; the search took 183 s and the diagnosis named the changed copy),2026-12-24,3945a2b,lualaba_vrs,equivalence,,,,,,,
 ci-17 (.ci/run by hand in a clean clone with no HOME; testbench lane on 10 cores and equivalence lane at normal priority with the other lanes at niceness 10; 28 passed 0 failed; 968 s),2026-12-24,9655287,both,ci,,,,,,,
 ci-18 (.ci/run by hand in a clean clone with no HOME; the lanes of ci-17; 28 passed 0 failed; 967 s; the gate-copy bad case named the copy),2026-12-25,a6a47d9,both,ci,,,,,,,
+checks-bad-18 (make -j2 checks-bad in the clone of ci-18 with scan-trace-bad and flat-timing-parasitics-bad added: passed; flat timing refused 200 of 137253 driver pins without parasitics and the tracer counted 1494 of 1495 scan flip-flops on the chains),2026-12-25,5d5f423,both,checks,,,,,,,

@@ -161,8 +161,7 @@ weaknesses of release 1.3:
   from the band fences;
 - the floorplan check reads a DEF, which carries no `dont_touch`, so the
   hold on the spare cells and tie nets is not checked after the placement
-  stage that sets it; the scan tracer's failure on a scan flip-flop outside
-  every chain that is not a spare was tried by hand only (no make target);
+  stage that sets it;
 - the spare map holds the group's cells and the tie of each input as a
   fixed table and requires every group to be tied alike;
 - the repair-cell report counts a tie cell that drives only diodes but does
@@ -360,7 +359,7 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make layout` | floorplan to GDS of both levels, the slice first |
 | `make layout-views` | the top's abstract, and its timing models and parasitics for each corner in its layout folder |
 | `make layout-pictures` | pictures of both levels with the cells coloured by unit, copied into `doc/images` |
-| `make checks` | four-state reset run, scan shift through every chain, Gray bus and clock tree reports |
+| `make checks` | four-state reset run, scan shift through every chain, Gray bus and clock tree reports, flat timing; `checks-bad` shows each failing, the scan tracer on a scan flip-flop outside every chain that is not a spare (`scan-trace-bad`) and flat timing on a top without the parasitics of 200 loaded nets (`flat-timing-parasitics-bad`) among them |
 | `make equiv` | equivalence of the final netlists with the RTL (the top's in two proofs, through its copy with the clock gate copies merged), and its bad cases (`equiv-bad`, `equiv-copies-bad`) |
 | `make equiv-release` | the current RTL proved equal to release 1.0's at the ports of both levels; the slice's proof passes, the top's gives no answer within its budget (exit 2) (`equiv-release-bad` shows the proof failing on a patched slice) |
 | `make trace-release` | the top's ports in every bench run compared cycle by cycle with release 1.0's; outside CI since release 1.3, because the locked bench now writes the phase offset, which release 1.0 lacks, so the runs that write it differ by design |
