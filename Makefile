@@ -410,9 +410,9 @@ flat-timing-parasitics-bad: build/lualaba_vrs/layout/final.v build/lualaba_vrs/l
 REPAIR_BUILD ?= build
 REPAIR_DIR ?= build/checks/repair_cells
 REPAIR_ARGS = --lef $(REPAIR_BUILD)/vrs_slice/layout/vrs_slice.lef --west 496.7 --north 191.3 --east 121.7 \
-  --no-constant-buffers
+  --no-constant-buffers --no-diode-only-ties
 REPAIR_SLICE_ARGS = --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
-  --no-constant-buffers
+  --no-constant-buffers --no-diode-only-ties
 
 # Write each report before showing it, so that a failing report fails the target
 repair-cells:
@@ -424,9 +424,11 @@ repair-cells:
 	@python3 scripts/repair_cells.py $(REPAIR_BUILD)/vrs_slice/layout/final.def $(REPAIR_SLICE_ARGS) \
 	  > $(REPAIR_DIR)/vrs_slice.txt 2>&1; code=$$?; cat $(REPAIR_DIR)/vrs_slice.txt; exit $$code
 
-# The report must fail on a DEF in which a rebuffer cell's input is on no net, and on a DEF with a rebuffer on a
-# local tie net, which it must show in the class constant
-repair-cells-bad: tests/cases/repair_cells_bad/drop_input.py tests/cases/repair_cells_bad/buffer_tie.py
+# The report must fail on a DEF in which a rebuffer cell's input is on no net, on a DEF with a rebuffer on a
+# local tie net, which it must show in the class constant, and on a DEF with a stray tie cell that drives only an
+# antenna diode
+repair-cells-bad: tests/cases/repair_cells_bad/drop_input.py tests/cases/repair_cells_bad/buffer_tie.py \
+  tests/cases/repair_cells_bad/diode_tie.py
 	@mkdir -p $(REPAIR_DIR)
 	@python3 tests/cases/repair_cells_bad/drop_input.py $(REPAIR_BUILD)/lualaba_vrs/layout/final.def $(REPAIR_DIR)/bad.def
 	@if python3 scripts/repair_cells.py $(REPAIR_DIR)/bad.def $(REPAIR_ARGS) > $(REPAIR_DIR)/bad.log 2>&1; then \
@@ -446,6 +448,16 @@ repair-cells-bad: tests/cases/repair_cells_bad/drop_input.py tests/cases/repair_
 	  echo "repair-cells-bad: the report put the rebuffer on the tie net in the class constant and failed, as it must"; \
 	else \
 	  cat $(REPAIR_DIR)/tie_buffer.log; echo "repair-cells-bad: the report failed, but not on the rebuffer on the tie net"; exit 1; \
+	fi
+	@python3 tests/cases/repair_cells_bad/diode_tie.py $(REPAIR_BUILD)/lualaba_vrs/layout/final.def $(REPAIR_DIR)/diode_tie.def
+	@if python3 scripts/repair_cells.py $(REPAIR_DIR)/diode_tie.def $(REPAIR_ARGS) > $(REPAIR_DIR)/diode_tie.log 2>&1; then \
+	  cat $(REPAIR_DIR)/diode_tie.log; echo "repair-cells-bad: the report passed a tie cell that drives only a diode"; exit 1; \
+	elif grep -q "^Tie cells that drive only antenna diodes: 1 (tie_stray_bad)$$" $(REPAIR_DIR)/diode_tie.log && \
+	  grep -q "^repair cells: FAIL, tie cells that drive only antenna diodes: 1, the first tie_stray_bad$$" $(REPAIR_DIR)/diode_tie.log; then \
+	  grep "only antenna diodes" $(REPAIR_DIR)/diode_tie.log; \
+	  echo "repair-cells-bad: the report counted the stray tie cell and failed, as it must"; \
+	else \
+	  cat $(REPAIR_DIR)/diode_tie.log; echo "repair-cells-bad: the report failed, but not on the stray tie cell"; exit 1; \
 	fi
 
 # Map of the spare groups of both routed levels, checked as it is written. doc/spare_map.rst is generated here and

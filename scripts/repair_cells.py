@@ -23,7 +23,8 @@ them, to its first driver, and forward to its last sinks. The classes, the first
 
 An antenna diode is classed by the net that it sits on, with the same rules from that net. A diode on a
 constant net is counted in a line of its own, "constant (antenna diodes)", apart from the buffers.
-With --no-constant-buffers the report fails on any repair buffer in the class constant.
+With --no-constant-buffers the report fails on any repair buffer in the class constant, and with
+--no-diode-only-ties on any tie cell whose only sinks are antenna diodes.
 The tie cells are counted apart: those of the spare groups, the local ones (tie_local*, tie_opposite*), the
 largest tie outside the spare groups, and the ties whose only sinks are antenna diodes.
 The figures are counts and the span, the driver to its farthest last sink, in um (Manhattan distance between the
@@ -135,6 +136,8 @@ def main():
     parser.add_argument("--diode-cell", default="sg13g2_antennanp", help="the kit's antenna diode")
     parser.add_argument("--no-constant-buffers", action="store_true",
                         help="fail on any repair buffer or inverter whose first driver is a tie cell")
+    parser.add_argument("--no-diode-only-ties", action="store_true",
+                        help="fail on any tie cell whose only sinks are antenna diodes")
     parser.add_argument("--wide", type=int, default=64, help="last sinks above which a net is a wide net")
     parser.add_argument("--list", type=int, default=12, help="trees to list, with the most repair cells")
     args = parser.parse_args()
@@ -397,6 +400,8 @@ def main():
             source = first_driver(root)
             print(f"  {inst} on the tree of {root} from {source[0]}/{source[1]}")
         fail(f"repair buffers on constant nets: {len(constant_buffers)}, the first {sorted(constant_buffers)[0][0]}")
+    if args.no_diode_only_ties and diode_only:
+        fail(f"tie cells that drive only antenna diodes: {len(diode_only)}, the first {sorted(diode_only)[0]}")
     print("repair cells: every repair cell classed")
 
 
