@@ -1028,7 +1028,9 @@ stage put an antenna diode beside each slice input on that net, and the
 routing stage's own design repair then split the net again, which left the
 old tie cell driving the diode alone. The local tie nets are held, so repair
 no longer splits them. The routing stage lifts the hold only to connect the
-diode, and then sets it back.
+diode, and then sets it back. The report of repair cells by net class
+(``make repair-cells``) fails on any tie cell whose only sinks are antenna
+diodes.
 
 
 Spare cells

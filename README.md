@@ -164,8 +164,6 @@ weaknesses of release 1.3:
   stage that sets it;
 - the spare map holds the group's cells and the tie of each input as a
   fixed table and requires every group to be tied alike;
-- the repair-cell report counts a tie cell that drives only diodes but does
-  not fail on it (none exists in release 1.3);
 - the scan input ports are buffered by a 1x buffer beside the port, whose
   route to the first flip-flop of its chain is up to 939 um long in the
   release layout; in run `spares-2` one such route of 1,639 um gave 333 fF
@@ -364,7 +362,7 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make equiv-release` | the current RTL proved equal to release 1.0's at the ports of both levels; the slice's proof passes, the top's gives no answer within its budget (exit 2) (`equiv-release-bad` shows the proof failing on a patched slice) |
 | `make trace-release` | the top's ports in every bench run compared cycle by cycle with release 1.0's; outside CI since release 1.3, because the locked bench now writes the phase offset, which release 1.0 lacks, so the runs that write it differ by design |
 | `make fold-check` | `rtl/`, `model/` and `tb/` against release 1.2's sources with its patches applied, byte for byte (`fold-check-bad` shows the comparison failing on a changed copy) |
-| `make repair-cells` | each routed level's rebuffer, fanout, hold and antenna cells by the class of the net each serves, the trees with the most of them and the tie cells; fails on any repair buffer on a constant net (`repair-cells-bad` shows it failing) |
+| `make repair-cells` | each routed level's rebuffer, fanout, hold and antenna cells by the class of the net each serves, the trees with the most of them and the tie cells; fails on any repair buffer on a constant net and on any tie cell that drives only antenna diodes (`repair-cells-bad` shows it failing on each, and on a repair cell without an input) |
 | `make spare-map` | writes the generated document *lualaba-vrs spare map* (`doc/spare_map.rst`) from both routed levels, failing on an incomplete or wrongly tied group (`spare-map-bad` shows it failing) |
 | `make layout-check` | the floorplan and scan check of both levels, placed and routed, spare groups included (`layout-check-bad` shows each part failing) |
 | `make power-breakdown` | the top's sign-off power by unit, kind and register group, held to the report's own totals (`power-breakdown-bad` shows it failing) |
