@@ -254,6 +254,16 @@ machine; the layouts were byte for byte the same in each.
      - as ``ci-17`` (the commits between change records only)
      - 28 passed, 0 failed
      - 967 s
+   * - ``ci-19``
+     - ``d1ce26a``
+     - as ``ci-17``, with two more bad cases in the checks lane
+     - 28 passed, 0 failed
+     - 1,168 s
+   * - ``ci-20``
+     - ``ef38b46``
+     - as ``ci-19``, with a third bad case in the report lane
+     - 28 passed, 0 failed
+     - 965 s
 
 In ``ci-15`` every other lane had ended by 915 s while the top's bench and
 mutants took 1,101 s on 8 cores. ``ci-16`` oversubscribed the machine (a
@@ -265,7 +275,13 @@ named; run ``ci-16-copies``). ``ci-17`` gives the testbench lane 10 cores
 and lowers the priority of the lanes with time to spare: the top's bench
 and mutants took 723 s, the slice's 243 s, and the run 968 s (16 minutes)
 against release 1.1's 26; the copy was named. ``ci-18`` repeated it on
-the records commit that follows: 967 s, the copy named. The 28th step, ``make
+the records commit that follows: 967 s, the copy named. ``ci-19`` and
+``ci-20`` ran the checks that came after (the scan tracer on a flip-flop
+renamed out of the spares, flat timing on a top without the parasitics of
+200 loaded nets, the repair-cell report on a stray tie cell driving only a
+diode): 1,168 s and 965 s. In ``ci-19`` every step from the layout on was
+slower (the layout 352 s against 268 to 284 s in the other runs) with no
+other run of the project on the machine; the cause was not found. The 28th step, ``make
 ci-accounting``, runs the script on stand-in commands and shows it counting
 a failed step and a step whose lane died. The two benches' mutant survivors
 in ``ci-17`` are the ones listed below. The gate-copy bad case stays

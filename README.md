@@ -42,8 +42,11 @@ passed`, and every own check passed. The release bars then passed at both
 levels (`signoff run --release`, the same two verdicts), and `make handoff
 handoff-checks handoff-checks-bad` passed with the spare map written from
 the same build (`runs/release-1.3.rst`). The commits after `60884a9` add
-records and documents and run CI's steps in lanes side by side (`9655287`,
-CI 968 s in run `ci-17`); none changes what `make signoff` builds.
+records and documents, run CI's steps in lanes side by side (`9655287`; CI
+965 s in run `ci-20`, on `ef38b46`), make the repair-cell report fail on a
+tie cell that drives only diodes (none in release 1.3) and add bad cases to
+three own checks (`5d5f423`, `898736b`); none changes what `make signoff`
+builds.
 
 | Figure (`workload` run, typical corner for power) | Release 1.2 | Release 1.3 | Goal |
 |---|---|---|---|
@@ -137,10 +140,11 @@ against release 1.0's, each with a bad case; the specification's sections on
 spare cells and tie cells and the design review rows 25 to 29; sign-off of
 both levels, the release bars, the hand-off (figures above and in
 `runs/release-1.3.rst`); CI in lanes side by side, near release 1.1's 26
-minutes: `.ci/run`, run by hand in a clean clone of `9655287` with no HOME on
-an otherwise quiet machine, passed all 28 steps in 968 s (run `ci-17`), and
-again in 967 s in a clean clone of `a6a47d9` (run `ci-18`), where the same
-steps one after another had taken 3,380 s (run `ci-1.3`, on `e447b34`,
+minutes: `.ci/run`, run by hand in clean clones with no HOME on an
+otherwise quiet machine, passed all 28 steps in 968 s on `9655287` (run
+`ci-17`), 967 s on `a6a47d9` (`ci-18`), 1,168 s on `d1ce26a` (`ci-19`, every
+step slower, cause not found) and 965 s on `ef38b46` (`ci-20`), where the
+same steps one after another had taken 3,380 s (run `ci-1.3`, on `e447b34`,
 partly sharing the machine).
 
 Open: nothing in `tb/pending`, since no sign-off item fails. Open against
