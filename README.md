@@ -135,7 +135,8 @@ DEF of each level, with a bad case for each part; the scan tracer and the
 clock report leaving the spare flip-flops and gates out by name; the spare
 map and the integration notes; the report of repair cells by net class at
 both levels with a constant class that fails on any repair buffer behind a
-tie cell; the slice's abstract checked against release 1.2's and the top's
+tie cell, and failing on a tie cell that drives only diodes; the slice's
+abstract checked against release 1.2's and the top's
 against release 1.0's, each with a bad case; the specification's sections on
 spare cells and tie cells and the design review rows 25 to 29; sign-off of
 both levels, the release bars, the hand-off (figures above and in
@@ -166,6 +167,12 @@ weaknesses of release 1.3:
 - the floorplan check reads a DEF, which carries no `dont_touch`, so the
   hold on the spare cells and tie nets is not checked after the placement
   stage that sets it;
+- the spacing part of that check was loosened (`f5cc7b2`) after its first
+  version had caught four cells pushed into the channels and the layout had
+  been mended (`3e46aca`): hold and fanout buffers in the channels are now
+  left out by name, and any other cell outside the bands is measured against
+  the 200 um rule instead of failing for its place; its bad case still fails
+  each part, but a non-repair cell in a channel now passes if a group is near;
 - the spare map holds the group's cells and the tie of each input as a
   fixed table and requires every group to be tied alike;
 - the scan input ports are buffered by a 1x buffer beside the port, whose
