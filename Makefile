@@ -305,8 +305,8 @@ ci-accounting: tests/cases/ci_accounting/run.sh scripts/ci.sh
 
 .PHONY: checks checks-bad gray-report gray-report-bad clock-report clock-report-bad
 
-checks: fourstate scan gray-report clock-report flat-timing
-checks-bad: fourstate-bad scan-bad scan-trace-bad gray-report-bad clock-report-bad flat-timing-bad flat-timing-parasitics-bad
+checks: fourstate fourstate-netlist scan gray-report clock-report flat-timing
+checks-bad: fourstate-bad fourstate-netlist-bad scan-bad scan-trace-bad gray-report-bad clock-report-bad flat-timing-bad flat-timing-parasitics-bad
 
 # Gray pointer buses of the top at both corners, from its latest layout
 gray-report:

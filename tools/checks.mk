@@ -132,7 +132,36 @@ scan-top: $(SCAN_DIR)/cells.v $(SCAN_DIR)/lualaba_vrs/chains.json
 	$(call run_scan,$(SCAN_DIR)/lualaba_vrs/sim,$(SCAN_DIR)/vrs_slice/netlist.v $(SCAN_DIR)/lualaba_vrs/netlist.v,$(SCAN_DIR)/lualaba_vrs,-DTOP_LEVEL)
 	$(call scan_verdict,$(SCAN_DIR)/lualaba_vrs/sim,$(SCAN_DIR)/lualaba_vrs/chains.json,lualaba_vrs)
 
-# The check must reject a slice netlist whose chain 3 is broken by two swapped scan inputs
+# Four-state reset run on the routed top with its routed slices, the netlists that the scan check takes
+# The run takes the cell models that the scan check makes from the kit's Liberty, with the clock gate's own.
+.PHONY: fourstate-netlist fourstate-netlist-bad
+FOURSTATE_NETLIST := $(CHECKS_DIR)/fourstate_netlist
+FOURSTATE_NETLISTS = tests/scan/clock_gate_cells.v $(SCAN_DIR)/vrs_slice/netlist.v
+fourstate-netlist: $(SCAN_DIR)/cells.v $(SCAN_DIR)/vrs_slice/netlist.v $(SCAN_DIR)/lualaba_vrs/netlist.v
+	$(call run_fourstate,$(FOURSTATE_NETLIST),,,$(FOURSTATE_NETLISTS) $(SCAN_DIR)/lualaba_vrs/netlist.v,$(SCAN_DIR)/cells.v)
+	@if [ "$$(cat $(FOURSTATE_NETLIST)/exit_code)" = 0 ] && grep -q "^fourstate: PASS" $(FOURSTATE_NETLIST)/run.log; then \
+	  echo "fourstate routed top: PASS"; \
+	else \
+	  grep -m 10 "^ERROR\|unknown:" $(FOURSTATE_NETLIST)/run.log; \
+	  echo "fourstate routed top: FAIL, exit code $$(cat $(FOURSTATE_NETLIST)/exit_code), log in $(FOURSTATE_NETLIST)/run.log"; \
+	  exit 1; \
+	fi
+
+# The check must reject the routed top with the normalizer's FIFO read pointer out of reset
+FOURSTATE_NETLIST_BAD := $(CHECKS_DIR)/fourstate_netlist_bad
+fourstate-netlist-bad: $(SCAN_DIR)/cells.v $(SCAN_DIR)/vrs_slice/netlist.v $(SCAN_DIR)/lualaba_vrs/netlist.v \
+  tests/cases/eco_checks/unreset_registers.py
+	@rm -rf $(FOURSTATE_NETLIST_BAD) && mkdir -p $(FOURSTATE_NETLIST_BAD)
+	@python3 tests/cases/eco_checks/unreset_registers.py $(SCAN_DIR)/lualaba_vrs/netlist.v u_normalizer.read_pointer \
+	  $(FOURSTATE_NETLIST_BAD)/netlist.v
+	$(call run_fourstate,$(FOURSTATE_NETLIST_BAD),,,$(FOURSTATE_NETLISTS) $(FOURSTATE_NETLIST_BAD)/netlist.v,$(SCAN_DIR)/cells.v)
+	@if grep -q "^fourstate: FAIL" $(FOURSTATE_NETLIST_BAD)/run.log && grep -q "unknown:" $(FOURSTATE_NETLIST_BAD)/run.log; then \
+	  grep -m 3 "unknown:" $(FOURSTATE_NETLIST_BAD)/run.log; \
+	  echo "fourstate-netlist-bad: the check rejected the routed top with the read pointer out of reset, as it must"; \
+	else \
+	  echo "fourstate-netlist-bad: FAIL, the check did not report unknown outputs on the changed top"; exit 1; \
+	fi
+
 # The chain tracer must fail on a slice whose spare flip-flop spare_0_0_sdff_0 is renamed out of the spares: the
 # tracer leaves spare flip-flops out by name only, so a scan flip-flop outside every chain under any other name
 # must count as missing from the chains
@@ -155,6 +184,7 @@ scan-trace-bad: $(SCAN_DIR)/vrs_slice/netlist.v scripts/scan_chains.py
 	  cat $(SCAN_TRACE_BAD)/trace.log; echo "scan-trace-bad: the tracer failed, but not on the one missing flip-flop"; exit 1; \
 	fi
 
+# The check must reject a slice netlist whose chain 3 is broken by two swapped scan inputs
 SCAN_BAD := $(CHECKS_DIR)/scan_bad
 scan-bad: $(SCAN_DIR)/cells.v $(SCAN_DIR)/vrs_slice/chains.json tests/cases/scan_swap/swap_scan_inputs.py
 	@mkdir -p $(SCAN_BAD)
