@@ -184,8 +184,13 @@ Checks
 ``make signoff`` ran the project's own checks after both sign-offs
 (``checks checks-bad equiv equiv-bad``), all passing:
 
-- the four-state reset run on the RTL and on the routed tops (2,333 core
-  cycles, none with an unknown output);
+- the four-state reset run on the RTL (2,333 core cycles, none with an
+  unknown output); the run on the routed top with its routed slices was not
+  part of this make signoff, since it had left main with release 1.2's ECO
+  checks in the fold: it came back in ``ff52479`` and ran on the build of
+  run ``ci-20``, whose routed DEFs equal this run's byte for byte (2,333 core
+  cycles, none with an unknown output; its bad case, the normalizer's read
+  pointer out of reset, rejected; run ``fourstate-netlist-20``);
 - scan shift through every chain of both levels: 1,494 scan flip-flops on the
   slice's eight chains and 11,203 on the top's, the spare flip-flops (24 in a
   slice, 72 in the top) left out by name and on no chain;
@@ -222,8 +227,11 @@ hand-off (241 s), the equivalence proofs (218 s) and the slice's bench
 CI then ran its steps in lanes side by side (``scripts/ci.sh``): the
 testbench lane from the start, and after the layout and its views the
 equivalence, hand-off, own-check and report lanes. Each run below was
-``.ci/run`` by hand in a clean clone with no HOME, on an otherwise quiet
-machine; the layouts were byte for byte the same in each.
+``.ci/run`` by hand in a clean clone with no HOME, on a machine without
+other runs of the project except where said. The final netlists of
+``ci-15`` and ``ci-16`` were compared and are byte for byte the same, as are
+the routed DEFs of ``ci-19``, ``ci-20`` and the release run; the builds of
+``ci-17`` and ``ci-18`` were removed before a comparison.
 
 .. list-table::
    :header-rows: 1
@@ -280,10 +288,13 @@ the records commit that follows: 967 s, the copy named. ``ci-19`` and
 renamed out of the spares, flat timing on a top without the parasitics of
 200 loaded nets, the repair-cell report on a stray tie cell driving only a
 diode): 1,168 s and 965 s. In ``ci-19`` every step from the layout on was
-slower (the layout 352 s against 268 to 284 s in the other runs) with no
-other run of the project on the machine; the cause was not found. The 28th step, ``make
-ci-accounting``, runs the script on stand-in commands and shows it counting
-a failed step and a step whose lane died. The two benches' mutant survivors
+slower (the layout 352 s against 268 to 284 s in the other runs); beside it
+ran only the repair-cell report and its bad cases on another build, single
+threaded for about a minute, which does not account for it, and the cause
+was not found. The 28th step, ``make ci-accounting``, runs the script on
+stand-in commands and shows it counting a failed step and a step whose lane
+died. The four-state run on the routed top (``ff52479``) came after these
+runs and has not run in CI yet. The two benches' mutant survivors
 in ``ci-17`` are the ones listed below. The gate-copy bad case stays
 sensitive to load (README, weaknesses).
 

@@ -189,5 +189,6 @@ ci-17 (.ci/run by hand in a clean clone with no HOME; testbench lane on 10 cores
 ci-18 (.ci/run by hand in a clean clone with no HOME; the lanes of ci-17; 28 passed 0 failed; 967 s; the gate-copy bad case named the copy),2026-12-25,a6a47d9,both,ci,,,,,,,
 checks-bad-18 (make -j2 checks-bad in the clone of ci-18 with scan-trace-bad and flat-timing-parasitics-bad added: passed; flat timing refused 200 of 137253 driver pins without parasitics and the tracer counted 1494 of 1495 scan flip-flops on the chains),2026-12-25,5d5f423,both,checks,,,,,,,
 repair-cells-bad-18 (make repair-cells repair-cells-bad on the build of ci-18 with --no-diode-only-ties and the stray-tie case: passed; the report failed on tie_stray_bad as it must),2026-12-25,898736b,both,checks,,,,,,,
-ci-19 (.ci/run by hand in a clean clone with no HOME; with scan-trace-bad and flat-timing-parasitics-bad; 28 passed 0 failed; 1168 s; every step slower from the layout on (layout 352 s against 268 to 284) with no other run of the project on the machine),2026-12-25,d1ce26a,both,ci,,,,,,,
+ci-19 (.ci/run by hand in a clean clone with no HOME; with scan-trace-bad and flat-timing-parasitics-bad; 28 passed 0 failed; 1168 s; every step slower from the layout on (layout 352 s against 268 to 284); only the repair-cell report and its bad cases ran beside it for about a minute),2026-12-25,d1ce26a,both,ci,,,,,,,
 ci-20 (.ci/run by hand in a clean clone with no HOME; with the repair-cell report failing on a tie that drives only diodes; 28 passed 0 failed; 965 s; the gate copy named),2026-12-25,ef38b46,both,ci,,,,,,,
+fourstate-netlist-20 (make fourstate-netlist fourstate-netlist-bad on the build of ci-20: the routed top with its routed slices 2333 core cycles none with an unknown output; the bad case with the read pointer out of reset rejected),2026-12-25,ff52479,lualaba_vrs,checks,,,,,,,

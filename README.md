@@ -44,9 +44,10 @@ handoff-checks handoff-checks-bad` passed with the spare map written from
 the same build (`runs/release-1.3.rst`). The commits after `60884a9` add
 records and documents, run CI's steps in lanes side by side (`9655287`; CI
 965 s in run `ci-20`, on `ef38b46`), make the repair-cell report fail on a
-tie cell that drives only diodes (none in release 1.3) and add bad cases to
-three own checks (`5d5f423`, `898736b`); none changes what `make signoff`
-builds.
+tie cell that drives only diodes (none in release 1.3), add bad cases to
+three own checks (`5d5f423`, `898736b`) and bring back the four-state run
+on the routed top (`ff52479`), which had left main with release 1.2's ECO
+checks; none changes what `make signoff` builds.
 
 | Figure (`workload` run, typical corner for power) | Release 1.2 | Release 1.3 | Goal |
 |---|---|---|---|
@@ -195,6 +196,11 @@ weaknesses of release 1.3:
   `ci-16-copies`); CI therefore runs the equivalence lane at normal priority
   and the lanes with time to spare at niceness 10, and a slower or busier CI
   machine may still fail this case;
+- the four-state reset run on the routed top with its routed slices left
+  main with release 1.2's ECO checks in the fold, so the release run's `make
+  signoff` ran it on the RTL only; it came back in `ff52479` and passed on
+  the build of run `ci-20`, whose routed DEFs equal the release run's (run
+  `fourstate-netlist-20`);
 - mutant survivors: the top's five are release 1.2's (below), the slice's
   six those that the run record *Bench revision* explains; no other draw was
   run.
@@ -368,7 +374,7 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make layout` | floorplan to GDS of both levels, the slice first |
 | `make layout-views` | the top's abstract, and its timing models and parasitics for each corner in its layout folder |
 | `make layout-pictures` | pictures of both levels with the cells coloured by unit, copied into `doc/images` |
-| `make checks` | four-state reset run, scan shift through every chain, Gray bus and clock tree reports, flat timing; `checks-bad` shows each failing, the scan tracer on a scan flip-flop outside every chain that is not a spare (`scan-trace-bad`) and flat timing on a top without the parasitics of 200 loaded nets (`flat-timing-parasitics-bad`) among them |
+| `make checks` | four-state reset run on the RTL and on the routed top with its routed slices (`fourstate-netlist`), scan shift through every chain, Gray bus and clock tree reports, flat timing; `checks-bad` shows each failing, the scan tracer on a scan flip-flop outside every chain that is not a spare (`scan-trace-bad`) and flat timing on a top without the parasitics of 200 loaded nets (`flat-timing-parasitics-bad`) among them |
 | `make equiv` | equivalence of the final netlists with the RTL (the top's in two proofs, through its copy with the clock gate copies merged), and its bad cases (`equiv-bad`, `equiv-copies-bad`) |
 | `make equiv-release` | the current RTL proved equal to release 1.0's at the ports of both levels; the slice's proof passes, the top's gives no answer within its budget (exit 2) (`equiv-release-bad` shows the proof failing on a patched slice) |
 | `make trace-release` | the top's ports in every bench run compared cycle by cycle with release 1.0's; outside CI since release 1.3, because the locked bench now writes the phase offset, which release 1.0 lacks, so the runs that write it differ by design |
