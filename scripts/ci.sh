@@ -18,8 +18,10 @@ SPARE_NICENESS=${CI_SPARE_NICENESS:-10}
 mkdir -p build/ci
 results=build/ci/steps.txt
 begun=build/ci/steps_begun.txt
+lanes_ended=build/ci/lanes_ended.txt
 : > "${results}"
 : > "${begun}"
+: > "${lanes_ended}"
 started=$SECONDS
 
 # Run one step, write its result, and keep going so that every result is seen
@@ -58,11 +60,16 @@ lane() {
   local niceness="$2"
   shift 2
   echo "=== lane ${name} started at $((SECONDS - started)) s, niceness ${niceness}"
-  ( renice -n "${niceness}" -p "${BASHPID}" > /dev/null && "$@" ) > "build/ci/lane_${name}.log" 2>&1 &
+  (
+    renice -n "${niceness}" -p "${BASHPID}" > /dev/null || echo "lane ${name}: niceness not set, running at its parent's"
+    "$@"
+    echo "${name}" >> "${lanes_ended}"
+  ) > "build/ci/lane_${name}.log" 2>&1 &
   lanes+=("${name}:$!")
 }
 
-# Wait for every lane, and show each one's log once it has ended
+# Wait for every lane, and show each one's log once it has ended; a lane that died before its end counts as a
+# failed step of its own, since the steps it never began wrote nothing
 join_lanes() {
   local entry name pid
   for entry in "${lanes[@]}"; do
@@ -71,6 +78,7 @@ join_lanes() {
     wait "${pid}"
     echo "=== lane ${name} ended by $((SECONDS - started)) s; its log:"
     cat "build/ci/lane_${name}.log"
+    grep -qx "${name}" "${lanes_ended}" || echo "lane-${name} FAILED before the lane's end" >> "${results}"
   done
   lanes=()
 }

@@ -3,7 +3,8 @@
 # but make and signoff are stand-ins on PATH that end at once.
 #   run.sh pass   every stand-in passes: CI must count all steps passed and exit 0
 #   run.sh bad    the checks-bad step fails and the equivalence lane dies in equiv-release-bad: CI must exit 1, list
-#                 checks-bad as failed and count equivalence-release-bad, which wrote no result, as failed
+#                 checks-bad as failed, count equivalence-release-bad, which wrote no result, as failed, and count
+#                 the lane that died before its end as failed
 set -uo pipefail
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "${here}/../../.." && pwd)"
@@ -47,8 +48,9 @@ case "${case}" in
     if [ "${code}" -ne 0 ] && grep -q "^failed: checks-bad$" "${work}/ci.log" \
       && grep -q "^equivalence-release-bad FAILED without a result$" "${work}/ci.log" \
       && grep -q "^failed: equivalence-release-bad$" "${work}/ci.log" \
+      && grep -q "^failed: lane-equivalence$" "${work}/ci.log" \
       && ! grep -q "^=== fold-check:" "${work}/ci.log"; then
-      echo "ci-accounting bad: CI failed, counting the failed step and the step of the lane that died, as it must"
+      echo "ci-accounting bad: CI failed, counting the failed step, the step of the lane that died and that lane, as it must"
     else
       echo "ci-accounting bad: FAIL, exit ${code}, the failures were not both counted"; exit 1
     fi ;;
