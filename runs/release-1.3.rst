@@ -272,6 +272,17 @@ the routed DEFs of ``ci-19``, ``ci-20`` and the release run; the builds of
      - as ``ci-19``, with a third bad case in the report lane
      - 28 passed, 0 failed
      - 965 s
+   * - ``ci-21``
+     - ``89b5a5d``
+     - as ``ci-20``, with the four-state run on the routed top and its bad
+       case in the checks lane
+     - 28 passed, 0 failed
+     - 956 s
+   * - ``ci-22``
+     - ``98c0040``
+     - as ``ci-21``, a lane that dies counted as a failed step
+     - 28 passed, 0 failed
+     - 990 s
 
 In ``ci-15`` every other lane had ended by 915 s while the top's bench and
 mutants took 1,101 s on 8 cores. ``ci-16`` oversubscribed the machine (a
@@ -293,8 +304,8 @@ ran only the repair-cell report and its bad cases on another build, single
 threaded for about a minute, which does not account for it, and the cause
 was not found. The 28th step, ``make ci-accounting``, runs the script on
 stand-in commands and shows it counting a failed step and a step whose lane
-died. The four-state run on the routed top (``ff52479``) came after these
-runs and has not run in CI yet. The two benches' mutant survivors
+died. The four-state run on the routed top (``ff52479``) passed in CI in
+``ci-21`` and ``ci-22``, with its bad case rejected. The two benches' mutant survivors
 in ``ci-17`` are the ones listed below. The gate-copy bad case stays
 sensitive to load (README, weaknesses).
 

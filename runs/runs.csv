@@ -192,3 +192,5 @@ repair-cells-bad-18 (make repair-cells repair-cells-bad on the build of ci-18 wi
 ci-19 (.ci/run by hand in a clean clone with no HOME; with scan-trace-bad and flat-timing-parasitics-bad; 28 passed 0 failed; 1168 s; every step slower from the layout on (layout 352 s against 268 to 284); only the repair-cell report and its bad cases ran beside it for about a minute),2026-12-25,d1ce26a,both,ci,,,,,,,
 ci-20 (.ci/run by hand in a clean clone with no HOME; with the repair-cell report failing on a tie that drives only diodes; 28 passed 0 failed; 965 s; the gate copy named),2026-12-25,ef38b46,both,ci,,,,,,,
 fourstate-netlist-20 (make fourstate-netlist fourstate-netlist-bad on the build of ci-20: the routed top with its routed slices 2333 core cycles none with an unknown output; the bad case with the read pointer out of reset rejected),2026-12-25,ff52479,lualaba_vrs,checks,,,,,,,
+ci-21 (.ci/run by hand in a clean clone with no HOME; with the four-state run on the routed top and its bad case in the checks lane; 28 passed 0 failed; 956 s),2026-12-25,89b5a5d,both,ci,,,,,,,
+ci-22 (.ci/run by hand in a clean clone with no HOME; a lane that dies counted as failed; 28 passed 0 failed; 990 s),2026-12-25,98c0040,both,ci,,,,,,,

@@ -43,7 +43,7 @@ levels (`signoff run --release`, the same two verdicts), and `make handoff
 handoff-checks handoff-checks-bad` passed with the spare map written from
 the same build (`runs/release-1.3.rst`). The commits after `60884a9` add
 records and documents, run CI's steps in lanes side by side (`9655287`; CI
-965 s in run `ci-20`, on `ef38b46`), make the repair-cell report fail on a
+990 s in run `ci-22`, on `98c0040`), make the repair-cell report fail on a
 tie cell that drives only diodes (none in release 1.3), add bad cases to
 three own checks (`5d5f423`, `898736b`) and bring back the four-state run
 on the routed top (`ff52479`), which had left main with release 1.2's ECO
@@ -142,10 +142,12 @@ against release 1.0's, each with a bad case; the specification's sections on
 spare cells and tie cells and the design review rows 25 to 29; sign-off of
 both levels, the release bars, the hand-off (figures above and in
 `runs/release-1.3.rst`); CI in lanes side by side, near release 1.1's 26
-minutes: `.ci/run`, run by hand in clean clones with no HOME on an
-otherwise quiet machine, passed all 28 steps in 968 s on `9655287` (run
+minutes: `.ci/run`, run by hand in clean clones with no HOME on a machine
+without other runs of the project (beside `ci-19`, about a minute of the
+repair-cell report on another build), passed all 28 steps in 968 s on `9655287` (run
 `ci-17`), 967 s on `a6a47d9` (`ci-18`), 1,168 s on `d1ce26a` (`ci-19`, every
-step slower, cause not found) and 965 s on `ef38b46` (`ci-20`), where the
+step slower, cause not found), 965 s on `ef38b46` (`ci-20`), 956 s on
+`89b5a5d` (`ci-21`) and 990 s on `98c0040` (`ci-22`), where the
 same steps one after another had taken 3,380 s (run `ci-1.3`, on `e447b34`,
 partly sharing the machine).
 
@@ -200,7 +202,7 @@ weaknesses of release 1.3:
   main with release 1.2's ECO checks in the fold, so the release run's `make
   signoff` ran it on the RTL only; it came back in `ff52479` and passed on
   the build of run `ci-20`, whose routed DEFs equal the release run's (run
-  `fourstate-netlist-20`);
+  `fourstate-netlist-20`), and in CI since (runs `ci-21` and `ci-22`);
 - mutant survivors: the top's five are release 1.2's (below), the slice's
   six those that the run record *Bench revision* explains; no other draw was
   run.
