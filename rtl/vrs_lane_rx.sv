@@ -46,6 +46,7 @@ module vrs_lane_rx
   logic                        idle_shape;
   logic                        marker_shape;
   logic                        any_disparity_error;
+  logic                        any_code_error;
   logic                        idle;
   logic                        marker;
   logic                        flag_code;
@@ -137,10 +138,13 @@ module vrs_lane_rx
   // classify the word
   assign idle_shape = (control == 4'b1111) && (data == IDLE_DATA);
   assign marker_shape = (control == 4'b0011) && (data == MARKER_DATA);
+  // An invalid symbol decodes as byte 00 without a K flag, the same as D0.0, so a code error must
+  // also keep the word from being a marker. The K flags of an idle already require valid codes.
   assign any_disparity_error = |disparity_error;
+  assign any_code_error = |code_error;
   assign idle = idle_shape && !any_disparity_error;
-  assign marker = marker_shape && !any_disparity_error;
-  assign flag_code = (|code_error) || ((|control) && !idle && !marker);
+  assign marker = marker_shape && !any_disparity_error && !any_code_error;
+  assign flag_code = any_code_error || ((|control) && !idle && !marker);
 
   // assemble the buffer word, LOST is added by the buffer
   // zero the K bytes of any word that is not a marker
