@@ -46,6 +46,7 @@ module vrs_deskew
   logic         output_free;
   logic         any_reset;
   logic         any_marker;
+  logic [3:0]   lost_here;
   logic         any_lost;
   logic         take_set;
   logic         drop;
@@ -84,7 +85,8 @@ module vrs_deskew
   assign output_free = !set_valid || set_ready;
   assign any_reset = |lane_reset;
   assign any_marker = |head_marker;
-  assign any_lost = |head_lost;
+  assign lost_here = head_valid & head_lost;
+  assign any_lost = |lost_here;
   assign last_set = (sets_left == 9'd1);
 
   // decide pops, drops and the next state
@@ -113,8 +115,10 @@ module vrs_deskew
       end else if (set_complete && any_marker) begin
         drop = 1'b1;
         state_next = HUNT;
-      end else if (set_complete && any_lost) begin
-        lane_pop = 4'b1111;
+      end else if (any_lost) begin
+        // Abort on a lost word at once, without a set. The lane that lost the tail of a line
+        // may hold nothing else, and a marker behind the loss is kept for the hunt.
+        lane_pop = lost_here & ~head_marker;
         drop = 1'b1;
         state_next = HUNT;
       end else if (set_complete && output_free) begin

@@ -80,7 +80,9 @@ module vrs_elastic_buffer
 
   // compare for full in Gray code
   assign full = (write_gray == {~read_gray_rx[4:3], read_gray_rx[2:0]});
-  assign write_enable = wr_valid && !full;
+  // A drop that no word follows still writes an entry of its own, flagged LOST, once there is room,
+  // so that the deskew unit ends a line whose tail was lost before the camera stopped.
+  assign write_enable = (wr_valid || lost_pending) && !full;
   assign write_pointer_next = write_pointer + 5'd1;
 
   // advance the write pointer, remember a dropped word
@@ -98,9 +100,10 @@ module vrs_elastic_buffer
     end
   end
 
-  // mark the first word written after a drop
+  // mark the first entry written after a drop, and never a lone LOST entry as a marker
   always_comb begin
     stored_word = wr_word;
+    stored_word[FLAG_MARKER] = wr_word[FLAG_MARKER] && wr_valid;
     stored_word[FLAG_LOST] = wr_word[FLAG_LOST] || lost_pending;
   end
 
