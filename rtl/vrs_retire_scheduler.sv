@@ -8,6 +8,8 @@ module vrs_retire_scheduler
   input  logic                                           scan_en,
   input  logic [1:0]                                     cfg_split,
   input  logic                                           flush_start,
+  input  logic                                           line_opened,
+  input  logic                                           line_discarded,
   input  logic                                           slices_ready,
   input  logic                                           credit_return,
   input  logic                                           group_valid,
@@ -37,11 +39,18 @@ module vrs_retire_scheduler
 
   localparam int STEP_BITS = $clog2(STEPS_PER_WALK) + 1;
   localparam int CREDIT_BITS = $clog2(CREDIT_STEPS + 2);
+  localparam int LINE_COUNT_BITS = 4;
 
   // Rows carry one extra bit so that base + 4 never wraps.
   logic [ROW_BITS:0]      base;
   logic [ROW_BITS:0]      retire_limit;
   logic                   flush_request;
+  logic [LINE_COUNT_BITS-1:0] lines_upstream;
+  logic [LINE_COUNT_BITS-1:0] lines_upstream_next;
+  logic [LINE_COUNT_BITS-1:0] flush_ahead;
+  logic [LINE_COUNT_BITS-1:0] flush_ahead_left;
+  logic                   flush_snapshot;
+  logic                   flush_due;
   logic                   flushing;
   logic                   jump_pending;
   logic                   line_active;
@@ -102,14 +111,17 @@ module vrs_retire_scheduler
   assign more_group = group_valid && !group_first;
   assign line_over = !line_active || new_line || (line_torn && !groups_upstream);
 
-  assign flush_go = flush_request && !flushing && line_over;
+  // A flush goes after every line whose markers popped before it was requested, and holds back the
+  // lines that start later.
+  assign flush_due = flush_request && flush_ahead == '0;
+  assign flush_go = flush_due && !flushing && line_over;
   assign flush_done = flushing && (ring_empty || base == retire_limit);
 
   // The late and fits flags are a cycle old. Neither can turn wrong while the
   // head stays, because base and the retire limit only grow, and a stale
   // "does not fit" costs one wait cycle at a deadline. A line that must skip
   // rows waits for its jump even when it would fit earlier.
-  assign line_start_ok = header_valid && header_fresh && !flush_request && !flushing && slices_ready;
+  assign line_start_ok = header_valid && header_fresh && !flush_due && !flushing && slices_ready;
   assign fits_now = header_fits && !jump_pending;
   assign line_wait = new_line && !(line_start_ok && (ring_empty || header_late || fits_now));
   assign line_take = new_line && !line_wait;
@@ -307,6 +319,30 @@ module vrs_retire_scheduler
 
   assign flush_busy = flush_request || flushing;
 
+  // Count the lines between the deskew unit and the decision stage, and the oldest of them that a
+  // flush request must let pass. They are taken in order, and a line dropped before its first set
+  // is always the youngest, so a drop lowers the flush's count only when every line is ahead of it.
+  assign lines_upstream_next = lines_upstream + LINE_COUNT_BITS'(line_opened) - LINE_COUNT_BITS'(line_take)
+                               - LINE_COUNT_BITS'(line_discarded);
+  assign flush_ahead_left = flush_ahead - LINE_COUNT_BITS'(line_take && flush_ahead != '0);
+  assign flush_snapshot = flush_start && (!flush_request || flush_go);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lines_upstream <= '0;
+      flush_ahead <= '0;
+    end else begin
+      lines_upstream <= lines_upstream_next;
+      if (flush_snapshot) begin
+        flush_ahead <= lines_upstream_next;
+      end else if (flush_ahead_left > lines_upstream_next) begin
+        flush_ahead <= lines_upstream_next;
+      end else begin
+        flush_ahead <= flush_ahead_left;
+      end
+    end
+  end
+
   // count each slice's steps
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_position
     logic position_clk;
@@ -391,5 +427,7 @@ module vrs_retire_scheduler
   credit_range : assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_BITS'(CREDIT_STEPS));
   walk_idle : assert property (@(posedge clk) disable iff (!rst_n) (!ring_empty && base < retire_limit) || position == '0);
   limit_above_base : assert property (@(posedge clk) disable iff (!rst_n) ring_empty || retire_limit >= base);
+  lines_in_range : assert property (@(posedge clk) disable iff (!rst_n) lines_upstream != '1);
+  ahead_in_range : assert property (@(posedge clk) disable iff (!rst_n) flush_ahead <= lines_upstream);
 
 endmodule

@@ -702,6 +702,8 @@ module vrs_weight
     .scan_en         (scan_en),
     .cfg_split       (cfg_split),
     .flush_start     (flush_start),
+    .line_opened     (line_start),
+    .line_discarded  (fate_push && !fate_value),
     .slices_ready    (slices_ready),
     .credit_return   (credit_return),
     .group_valid     (decide.pixels.valid),
