@@ -188,12 +188,30 @@ module lualaba_vrs
       .rst_n_out (rx_reset_n[lane])
     );
 
+    logic       invert_synced;
+    logic [1:0] invert_count;
+    logic       invert_held;
+
     vrs_sync u_invert_sync (
       .clk   (rx_clock[lane]),
       .rst_n (rx_reset_n[lane]),
       .d     (cfg_lane_invert[lane]),
-      .q     (lane_invert[lane])
+      .q     (invert_synced)
     );
+
+    // Take LANES.INVERT in the third cycle after the lane reset and hold it until the next. A core
+    // reset alone clears the register, and a running receiver must keep its polarity.
+    always_ff @(posedge rx_clock[lane] or negedge rx_reset_n[lane]) begin
+      if (!rx_reset_n[lane]) begin
+        invert_count <= 2'd0;
+        invert_held <= 1'b0;
+      end else if (invert_count != 2'd3) begin
+        invert_count <= invert_count + 2'd1;
+        invert_held <= invert_synced;
+      end
+    end
+
+    assign lane_invert[lane] = invert_held;
 
     vrs_lane_rx u_lane_rx (
       .rx_clk   (rx_clock[lane]),
