@@ -111,8 +111,9 @@ At nominal rates 100 ns covers both. A normal start is therefore:
    clocks for at least 100 ns.
 2. Release ``core_rst_n``. The register port takes requests from the fourth
    rising edge of ``core_clk`` after the release.
-3. If a lane needs ``LANES.INVERT``, write ``LANES`` now, because the
-   inversion may only change while that lane is in reset.
+3. If a lane needs ``LANES.INVERT``, write ``LANES`` now. Each receiver
+   takes its bit in the third ``rx_clkN`` cycle after its lane reset is
+   released and keeps it until its next lane reset.
 4. Release ``rx_rst_n0`` to ``rx_rst_n3``.
 5. Wait for ``STATUS.READY``. After the core reset each slice clears its
    memories for 512 cycles (4.0 us), and ``READY`` rises between the 512th
@@ -123,7 +124,11 @@ A lane reset alone drops the line in progress and marks the lane absent
 (``STATUS.LANE_PRESENT``). Every line needs all four lanes, so the block
 carries no lines while any lane is held in reset. A core reset alone clears
 both sides of all four elastic buffers and loses the voxels of the rows in
-flight. The interface document, Ports in reset, gives each port's behaviour.
+flight. The receivers keep their alignment and their inversion, and
+``LANES`` reads 0. After a core reset alone, wait for ``READY``, write the
+configuration and ``ENABLE`` again, and write ``LANES`` before you next
+release a lane reset. The interface document, Ports in reset, gives each
+port's behaviour.
 
 
 Modes and scan

@@ -66,18 +66,20 @@ The camera sends three kinds of word:
 ======================  ===============================  ==================================
 Word                    Symbols 0 to 3                   Meaning
 ======================  ===============================  ==================================
-Idle                    K28.5, K28.5, K28.5, K28.5       Between lines, never buffered
+Idle                    K28.5, K28.5, K28.5, K28.5       Between lines or between payload
+                                                         words, never buffered
 Line marker             K28.5, K27.7, D0.0, D0.0         Starts a line on that lane
 Payload                 four data symbols                Pixel data
 ======================  ===============================  ==================================
 
-A word is an idle or a marker only when all four symbols decode exactly as
-in the table, without a disparity error. Every other word is written as
-payload. A symbol that is not a valid code decodes as byte 00 and sets the
-word's CODE flag, and so does a K symbol in a word that is neither an idle
-nor a marker. A running-disparity error sets DISP. The running disparity
-starts negative after a reset and then follows the received symbols, also
-after an error.
+A word is an idle or a marker only when all four symbols are valid codes
+that decode exactly as in the table, without a disparity error. Every other
+word is written as payload. A symbol that is not a valid code decodes as
+byte 00 and sets the word's CODE flag, so a marker with such a symbol in
+place of D0.0 is payload, and so is a K symbol in a word that is neither an
+idle nor a marker. A valid code of the other disparity column decodes to its
+byte and sets DISP, not CODE. The running disparity starts negative after a
+reset and then follows the received symbols, also after an error.
 
 When ``LANES.INVERT[N]`` is 1, the receiver inverts all 40 bits of
 ``rx_dataN`` before it aligns them.
@@ -97,8 +99,10 @@ receiver moves to it at once and clears ``aligned``. ``aligned`` is set after
 two consecutive idle words at the current offset. Words are decoded and
 written only while ``aligned`` is 1. After a reset a lane therefore takes its
 offset from the first marker and carries lines once two idle words have
-followed at that offset. The camera must send at least two idle words before
-a line for a lane to realign. Idle words never move the alignment, because
+followed at that offset. The offset is 0 after a reset, so two idle words
+that decode at offset 0 set ``aligned`` before any marker, and the first
+line is then carried if its marker also lies at offset 0. The camera must
+send at least two idle words before a line for a lane to realign. Idle words never move the alignment, because
 they hold no K27.7.
 
 Lines
@@ -112,6 +116,12 @@ is bits 12x+11 to 12x of that string. For example pixel 0 is bits 11 to 0 of
 lane 0's first word, and pixel 2 takes its low eight bits from bits 31 to 24
 of lane 0's first word and its high four bits from bits 3 to 0 of lane 1's
 first word.
+
+Idle words may come between the payload words of a line. They are never
+buffered, so they only space the line out. The core takes P x 128 Mpixel/s,
+which at P = 2 is 256 Mpixel/s against the lanes' 427. At P = 2 the camera
+must therefore pace every line to 256 Mpixel/s or less, for example with
+two idle words after every three payload words on each lane.
 
 The markers of one line may arrive up to eight words apart on the four
 lanes. The specification, Lane input and deskew, gives the outcome for larger
@@ -133,7 +143,9 @@ Bit   Flag        Set when
 ====  ==========  ===========================================================
 
 When the buffer is full, the write side drops the word and sets LOST on the
-next word it writes.
+next word it writes. If no word follows, it writes an entry of its own with
+LOST set, and no other flag, as soon as there is room, so the deskew unit
+always learns of the loss.
 
 
 Stage position and sweep pulse
@@ -205,7 +217,8 @@ Address       Name                       Access     Reset        Fields
 0x10          ``COL_STEP``               RW         128          [7:0] grid columns a pixel, in 1/256
 0x14          ``ROW_ORIGIN``             RW         0            [31:0] stage position of grid row 0
 0x18          ``ROW_SCALE``              RW         256          [15:0] grid rows a stage unit, Q0.16
-0x1C          ``DEPTH_CENTER``           RW         0            [15:0] depth at zero sine, in 1/256 depth
+0x1C          ``DEPTH_CENTER``           RW         0            [15:0] depth at zero sine, in 1/256 depth,
+                                                                 unsigned
 0x20          ``DEPTH_AMP``              RW         0            [15:0] depth amplitude, in 1/256 depth
 0x24          ``PHASE_INC``              RW         0            [31:0] phase increment a cycle
 0x28          ``PHASE``                  RW         0            [31:0] phase
@@ -245,8 +258,8 @@ cycles, so the bit may read 0 at once.
 unpack offers pixels and the weight unit does not take them. ``LANE_PRESENT``
 bit N is 0 while lane N is in reset, as seen through its synchronizer, and
 ``LANE_ALIGNED`` bit N is the receiver's ``aligned`` flag. After a core reset
-every ``STATUS`` bit is 0 except ``LANE_PRESENT``, which follows the lane
-resets two cycles later.
+every ``STATUS`` bit is 0 except ``LANE_PRESENT`` and ``LANE_ALIGNED``, which
+follow the lane resets and the receivers two cycles later.
 
 ``LINE_PIXELS`` accepts multiples of 32 from 32 to 4096. ``COL_STEP`` accepts
 1 to 128, a pitch of at least two pixels. Any other value is dropped and sets
@@ -266,8 +279,12 @@ SPLIT and ENABLE together.
 shift of the phase error in the increment correction, and ``SWEEP.TRACK``
 enables tracking.
 
-Change ``LANES.INVERT[N]`` only while lane N is held in reset. Its words are
-not defined from a change in operation to that lane's next marker.
+Write ``LANES.INVERT[N]`` while lane N is held in reset. The receiver takes
+the bit in the third ``rx_clkN`` cycle after its reset is released and keeps
+it until its next lane reset, so a write while the lane runs has no effect
+until then. A core reset alone clears ``LANES`` to 0 and leaves every
+running receiver's inversion as it was. Write ``LANES`` again before you
+release a lane from a later lane reset.
 
 ``LANE_ERRORSN`` counts each word of a line with CODE or DISP, once a word.
 Words discarded outside a line are not counted. ``DROPPED_LINES``,
@@ -471,24 +488,29 @@ Flush and ring:
    * - Case
      - Outcome
    * - 1 written to ``FLUSH`` while a flush runs
-     - A second flush follows the first on the empty ring. It sends nothing,
-       and ``FLUSH`` reads 0 a few cycles later
+     - A second flush follows the first, after any line whose markers popped
+       before the write. On an empty ring it sends nothing, and ``FLUSH``
+       reads 0 a few cycles later
    * - ``FLUSH`` = 1 and ``ENABLE`` = 0 in one write
      - Both take effect. The line in progress completes, then the flush walks
        the ring
    * - ``FLUSH`` written while a walk runs
      - The walk runs to its end, when every slice has taken its last step. The
-       flush then walks the remaining resident rows, lowest first, after the
-       line in progress. The voxel stream carries the rows in increasing order
-       without a gap or a repeat
+       flush walks rows ``base`` to ``base`` + 3 as they stand when it starts,
+       lowest first, after the line in progress. The row in its walk is one
+       of them, and the flush does not add four rows beyond the walks that
+       are pending. The voxel stream
+       carries the rows in increasing order without a gap or a repeat
    * - A line that starts during a flush
      - It waits until every slice has taken the last step of the flush. If the
        buffers overflow first, it is torn and counted in ``DROPPED_LINES``
    * - ``FLUSH`` written shortly after a line's markers pop
-     - The order is free within a window. The line goes first if its first
-       pixel group reaches the weight unit's decision stage before the flush
-       is pending, which is about 33 edges after its last marker. Either way
-       the line stays whole and the two do not interleave
+     - The edge at which the markers pop sets the order, with no window. A
+       line whose markers pop at edge s+2 of the write or earlier goes first
+       and stays whole, also when the write clears ``ENABLE``. A line whose
+       markers pop later waits for the flush. The markers pop a number of
+       core cycles after the last marker word that depends on the clock
+       phases (Stage position and sweep pulse)
    * - A flush behind a torn line
      - The flush starts once the torn line's delivered groups are sent
    * - A line at a ring deadline
@@ -502,6 +524,8 @@ Flush and ring:
        on from the step at which they stopped
    * - A line while ``ENABLE`` = 0 or ``READY`` = 0
      - Discarded, not counted
+   * - A line whose markers straddle the rise of ``ENABLE`` or of ``READY``
+     - Carried whole, discarded, or dropped and counted in ``DROPPED_LINES``
    * - A marker in the middle of a line
      - The line is dropped and counted, and the marker may start the next line
    * - A lane reset during a line

@@ -92,17 +92,26 @@ marker discards it, and a lane whose head is a marker waits. When all four
 lanes wait, the four markers are popped together and a line starts. If a lane
 waits at its marker while its buffer holds ten words or more (the marker
 included) and the other lanes have not all arrived, the line is dropped. The
-waiting markers are then popped and ``DROPPED_LINES`` counts one. In LINE one set
-of four words is popped in every cycle in which all four lanes have a word
-and unpack is ready, until the line's L = 3 x ``LINE_PIXELS`` / 32 sets are
-done. A marker in the middle of a line, a word flagged LOST or a lane reset
-aborts the line.
+waiting markers are then popped and ``DROPPED_LINES`` counts one. It counts
+each such drop, so a line whose late lane arrives ten or more words late
+counts twice when that lane's marker then waits alone past the window. In
+LINE one set of four words is popped in every cycle in which all four lanes
+have a word and unpack is ready, until the line's L = 3 x ``LINE_PIXELS`` /
+32 sets are done. A marker in the middle of a line, a word flagged LOST or a
+lane reset aborts the line. A LOST word aborts it as soon as it reaches the
+head of its buffer, whatever the other lanes hold. A buffer that has dropped
+words and receives no more writes a LOST entry of its own once it has room,
+so a line whose tail was lost before the camera stopped is still ended.
 
 Eight words of skew between the first and the last marker are always
-accepted, because the first lane then holds nine words. Ten words or more are
-always dropped. At nine words the outcome depends on the phases of the lane
-clocks, and either outcome is correct provided that the line is kept whole or
-dropped whole.
+accepted, because the first lane then holds nine words. At nine words the
+outcome depends on the phases of the lane clocks, and either outcome is
+correct provided that the line is kept whole or dropped whole. Skew beyond
+eight words is outside the camera's specification. Ten words or more are
+dropped when lines are longer than about the skew plus the ten-word window.
+With shorter lines sent back to back the outcome is undefined, because the
+early lanes' markers time out, wait at the next line's marker and can meet
+the late lane's marker of the earlier line.
 
 Lines start only while ``STATUS.READY`` = 1 and ``CTRL.ENABLE`` = 1.
 Otherwise markers are discarded in HUNT like data and are not counted. A line
@@ -124,7 +133,8 @@ number), restarts the phase so that it holds ``inc`` after that edge, and
 corrects the increment to inc - (e >>> ``SWEEP.GAIN``), with an arithmetic
 shift and a 32-bit wrap. ``STATUS.SWEEP_LOCKED`` is set to (\|e\| < 2^24) at
 every pulse. With ``TRACK`` = 0 the pulses are ignored, the phase runs free
-and ``SWEEP_LOCKED`` is 0.
+and ``SWEEP_LOCKED`` is 0. When ``TRACK`` is set again, ``SWEEP_LOCKED``
+stays 0 until the first tracked pulse.
 
 The sine is looked up in a quarter-wave table of 256 entries,
 T[i] = round(32767 x sin(2 pi (i + 0.5) / 1024)) with halves rounded away from
@@ -416,7 +426,8 @@ Retirement
 The weight unit tracks ``base``, the lowest resident row. Rows ``base`` to
 ``base`` + 3 are resident. After reset and after a flush the ring is empty,
 and the first line sets ``base`` to its r0. The weight unit also keeps ``top``,
-the highest r0 of any line since the ring was last empty.
+the highest r0 of any line since the ring was last empty. A line dropped
+before its first set leaves ``base``, ``top`` and the ring as they were.
 
 * A line with r0 < ``top`` is late. It is dropped whole (its pixels are taken
   and discarded) and ``LATE_LINES`` counts it. Rows below ``top`` may already
@@ -524,13 +535,18 @@ slot is released only after every slice has taken the last step of that
 slot's walk, and the deadline counts from that step.
 
 Writing 1 to ``CTRL.FLUSH`` walks every resident row (``base`` to
-``base`` + 3) after the line in progress, then empties the ring. The flush
-ends when every slice has taken the last step of the last walk. A flush of an
-empty ring emits nothing and ends at once. A line that starts during a flush
-waits, and its pixels hold the input until the flush ends. A flush of a full
-ring takes at least 2,048 cycles, far longer than the buffers cover, so such
-a line loses words and is torn and counted. Stop the camera before you
-flush.
+``base`` + 3, as they stand when the flush starts, the row in its walk
+included) and then empties the ring. The flush goes after every line whose
+markers popped at or before the edge at which the write takes effect, and
+those lines stay whole. The weight unit counts the lines between the deskew
+unit and its decision stage to keep this order. The flush ends when every
+slice has taken the last step of the last walk. A flush of an empty ring
+emits nothing and ends at once. A line whose markers pop later waits, and
+its pixels hold the input until the flush ends. A flush of a full ring takes
+at least 2,048 cycles, far longer than the buffers cover, so such a line
+loses words and is torn and counted. Stop the camera before you flush, and
+stop it only between lines. A line that the camera cuts short stays in
+progress until the next marker, and a flush waits for it.
 
 
 Lossless grid-row period
@@ -595,6 +611,14 @@ Above 8            580 cycles,         580 cycles,         570 cycles,         5
                    1,910 pixels        1,900 pixels        1,880 pixels        1,880 pixels
 =================  ==================  ==================  ==================  ==================
 
+The table holds for lines of at most two periods. A line that spans more
+than two periods makes r0 step by three rows, and the next line then waits
+at the ring deadline for a whole walk and tears. No period shorter than half
+a line is therefore lossless. With lines of Nu x pitch pixels (up to 4,096)
+half a line is longer than the tabled period from about pitch 7.8 at
+SPLIT 0, 14.8 at SPLIT 1, 29.4 at SPLIT 2 and 58.8 at SPLIT 3, and there the
+period must be at least half the line.
+
 Pitch 8/3 with SPLIT = 0 binds, at 2,260 pixels a row. The hardest case of
 the requirements, pitch 2 in both directions with SPLIT = 0 and lines of
 1,024 pixels, has 2,048 pixels (about 621 cycles with the markers) a row,
@@ -607,11 +631,11 @@ lane rate was counted.
 The bench measures the pitch-2 row of the table at SPLIT = 0 with two lines
 a grid row. Run ``pitch2_limit`` holds rows of two 960-pixel lines (1,920
 pixels) for 30 rows with no stall cycle and no lost line. Rows of 1,856
-pixels lose no line but stall the input about 13 cycles a row, and rows of
-1,792 pixels (run ``pitch2_beyond``) lose lines, which the deskew unit drops
-and counts. The counted limit of 1,960 pixels is therefore about 2% above the
-measured one. The sustained run ``workload`` holds the required case,
-2,048-pixel rows, for 25 rows with no stall.
+pixels stall the input and can lose lines, depending on the lane clock
+phases, and rows of 1,792 pixels (run ``pitch2_beyond``) lose lines, which
+the deskew unit drops and counts. The counted limit of 1,960 pixels is
+therefore about 2% above the measured one. The sustained run ``workload``
+holds the required case, 2,048-pixel rows, for 25 rows with no stall.
 
 A shorter period makes the walks fall behind. The ring deadline then holds
 the input for longer than the elastic buffers cover, words are lost and the
@@ -634,6 +658,10 @@ Errors and counters
      - ``LANE_ERRORS0-3``
    * - Markers not all within the window
      - Line dropped
+     - ``DROPPED_LINES``
+   * - Marker with an invalid symbol or a disparity error
+     - Written as payload, so the lane has no marker and the window rule
+       drops the line
      - ``DROPPED_LINES``
    * - Marker in the middle of a line
      - Line aborted
@@ -708,7 +736,9 @@ that the top's share of the cycle stays short.
 
 A core reset alone returns every core register and both sides of all four
 elastic buffers to their reset values. Words held in the buffers and beats in
-the normalizer are lost, and the lane receivers keep their alignment. After
+the normalizer are lost. The lane receivers keep their alignment and the
+inversion that each took from ``LANES.INVERT`` after its last lane reset,
+while ``LANES`` reads 0. After
 the release each slice writes zero to addresses 0 to 511 of its four banks
 through port B (512 cycles, 4.0 us). ``STATUS.READY`` is 0 until all slices
 are done, and it becomes 1 between the 512th and the 520th rising edge of
