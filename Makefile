@@ -54,9 +54,11 @@ release-bad-rtl:
 	done
 
 # Release 1.3 folds release 1.2's patches into the sources: rtl/, the top's testbench and the top's reference model
-# must equal byte for byte what release 1.2's patches give on release 1.2's sources. Release 1.2 is named by its
-# commit (tag v1.2), since a checkout made anew may come without its tags.
+# of release 1.3 must equal byte for byte what release 1.2's patches give on release 1.2's sources. Both releases
+# are named by their commits (tags v1.2 and v1.3, release run of 1.3), since a checkout made anew may come without
+# its tags, and later releases change the sources.
 FOLD_REF ?= d14e97d8512fab2b26f6e72a2b5f5a292e6191ab
+FOLD_AT ?= 60884a926713d82aef510bc3231622ee47fa7528
 FOLD_DIR := build/fold
 FOLD_FILES := rtl model tb
 .PHONY: fold-check fold-check-bad
@@ -73,18 +75,23 @@ define fold_copy
 	done
 	@rm -rf $(1)/eco
 	$(if $(2),@sed -i -f $(2) $(1)/rtl/vrs_sweep.sv)
+	@git rev-parse -q --verify "$(FOLD_AT)^{commit}" > /dev/null || \
+	  { echo "fold-check: FAIL, no commit $(FOLD_AT) in this repository to take release 1.3's sources from"; exit 1; }
+	@rm -rf $(FOLD_DIR)/release && mkdir -p $(FOLD_DIR)/release
+	@git archive "$(FOLD_AT)" $(FOLD_FILES) | tar -x -C $(FOLD_DIR)/release
 endef
 
 fold-check:
 	$(call fold_copy,$(FOLD_DIR)/patched)
-	@diff -r $(FOLD_DIR)/patched/rtl rtl && diff -r $(FOLD_DIR)/patched/model model && diff -r $(FOLD_DIR)/patched/tb tb || \
-	  { echo "fold-check: FAIL, the sources differ from release 1.2's patched sources"; exit 1; }
-	@echo "fold-check: PASS, $(FOLD_FILES) equal release 1.2's patched sources ($(FOLD_REF)) byte for byte"
+	@diff -r $(FOLD_DIR)/patched/rtl $(FOLD_DIR)/release/rtl && diff -r $(FOLD_DIR)/patched/model $(FOLD_DIR)/release/model && \
+	  diff -r $(FOLD_DIR)/patched/tb $(FOLD_DIR)/release/tb || \
+	  { echo "fold-check: FAIL, release 1.3's sources differ from release 1.2's patched sources"; exit 1; }
+	@echo "fold-check: PASS, $(FOLD_FILES) of release 1.3 ($(FOLD_AT)) equal release 1.2's patched sources ($(FOLD_REF)) byte for byte"
 
 # The comparison must reject a patched copy with one changed line in the sweep tracker
 fold-check-bad: tests/cases/fold_bad/vrs_sweep.sed
 	$(call fold_copy,$(FOLD_DIR)/bad,tests/cases/fold_bad/vrs_sweep.sed)
-	@if diff -r $(FOLD_DIR)/bad/rtl rtl > $(FOLD_DIR)/bad.log; then \
+	@if diff -r $(FOLD_DIR)/bad/rtl $(FOLD_DIR)/release/rtl > $(FOLD_DIR)/bad.log; then \
 	  echo "fold-check-bad: FAIL, the comparison passed a changed copy"; exit 1; \
 	elif grep -q "vrs_sweep.sv" $(FOLD_DIR)/bad.log || grep -q "^[<>]" $(FOLD_DIR)/bad.log; then \
 	  head -5 $(FOLD_DIR)/bad.log; echo "fold-check-bad: the comparison rejected the changed copy, as it must"; \

@@ -75,7 +75,7 @@ reason = "lane alignment status, a level read by the status register"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cfg_lane_invert"]
-reason = "static lane configuration, changed only while the lane is in reset or unused"
+reason = "LANES.INVERT, taken by each receiver in the third cycle after its lane reset and held until the next; written while the lane is in reset, and a core reset alone clears it without reaching the held copy"
 
 # Scan path into the slices
 [[crossing]]
