@@ -371,6 +371,16 @@ clock-report-bad: build/vrs_slice/layout/7_cts.def tests/cases/delayed_pin/delay
 	  echo "clock-report-bad: the report failed on the slice without a tree for another reason"; exit 1; \
 	fi
 
+# Latest settling of scan_en at a flip-flop of the routed block at the slow corner, which neither mode times
+.PHONY: scan-enable
+scan-enable:
+	@mkdir -p build/scan_enable
+	@CORNER=slow TOP_LAYOUT_DIR=build/lualaba_vrs/layout SLICE_LAYOUT_DIR=build/vrs_slice/layout \
+	  sta -no_init -threads 1 -exit scripts/scan_enable_arrival.tcl > build/scan_enable/slow.rpt 2>&1 \
+	  || { tail -5 build/scan_enable/slow.rpt; echo "scan-enable: FAIL, the timer did not finish"; exit 1; }
+	@grep "^scan enable: slow corner, settled" build/scan_enable/slow.rpt \
+	  || { tail -5 build/scan_enable/slow.rpt; echo "scan-enable: FAIL, no figure in the report"; exit 1; }
+
 # Setup and hold of the whole block with the slices flat in the top, every mode at both corners
 .PHONY: flat-timing flat-timing-bad flat-timing-parasitics-bad
 flat-timing:

@@ -160,31 +160,37 @@ groups are in no chain.
 =====  ======================  ====================  ===========
 Chain  Top segment flip-flops  Slice chain, each     Total
 =====  ======================  ====================  ===========
-0      1,400                   187                   2,148
-1      1,413                   187                   2,161
-2      1,407                   187                   2,155
-3      1,406                   186                   2,150
-4      1,391                   187                   2,139
-5      1,393                   187                   2,141
-6      1,391                   187                   2,139
-7      1,392                   186                   2,136
+0      1,404                   187                   2,152
+1      1,417                   187                   2,165
+2      1,411                   187                   2,159
+3      1,408                   186                   2,152
+4      1,396                   187                   2,144
+5      1,396                   187                   2,144
+6      1,395                   187                   2,143
+7      1,396                   186                   2,140
 =====  ======================  ====================  ===========
 
-The table gives release 1.0's netlist. In release 1.2 the top segments hold
-1,400, 1,413, 1,414, 1,398, 1,402, 1,393, 1,391 and 1,392 flip-flops on chains
-0 to 7, with the ten ``PHASE_OFFSET`` flip-flops on chain 4, and a full load
-takes 2,162 cycles of ``scan_clk`` (chain 2).
+The table gives the netlist of release 1.4.
 
-To shift, hold all resets asserted, set ``test_mode`` and then ``scan_en``
-to 1, and apply ``scan_clk``. Drive ``scan_in`` at most 8 ns after each
-rising edge of ``scan_clk`` and sample ``scan_out`` no earlier than 8 ns
-before the next one. A full load takes 2,161 cycles of ``scan_clk``, or
-86.4 us at 25 MHz. For a capture, set ``scan_en`` to 0 and give one pulse
-on ``scan_clk``. The clock multiplexers are plain gates and can glitch when
-they switch, so change ``test_mode`` only while all resets are asserted. To
-return to ``func``, set ``scan_en`` and ``test_mode`` to 0 with the resets
-asserted and then reset the block as above.
+To shift, hold all resets asserted while you set ``test_mode`` to 1,
+because the clock multiplexers are plain gates and can glitch when they
+switch. With ``test_mode`` at 1 every reset synchronizer and each slice's
+reset select pass their pins straight through, and a flip-flop whose reset
+is asserted does not shift. Release every reset before the first shift and
+keep them released through shift and capture. Then set ``scan_en`` to 1 and
+apply ``scan_clk``. Drive ``scan_in`` at most 8 ns after each rising edge of
+``scan_clk`` and sample ``scan_out`` no earlier than 8 ns before the next
+one. A full load takes 2,165 cycles of ``scan_clk`` (chain 1), or 86.6 us at
+25 MHz.
 
+For a capture, set ``scan_en`` to 0 at most 8 ns after a rising edge of
+``scan_clk`` and give the capture pulse at the next rising edge or later,
+then set ``scan_en`` back to 1 in the same way before the next shift.
+Neither mode times ``scan_en``. It settles at every flip-flop at most 9.0 ns
+after it changes at the slow corner, setup time included (``make
+scan-enable``), so one period of ``scan_clk`` covers it with the 8 ns
+budget. To return to ``func``, assert all resets, set ``scan_en`` and
+``test_mode`` to 0, and then reset the block as above.
 
 Power
 =====
