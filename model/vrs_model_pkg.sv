@@ -72,14 +72,17 @@ package vrs_model_pkg;
   } word_kind_t;
 
   // Faults that decode as byte 00, except FAULT_DISPARITY7, which decodes as D7.1
-  typedef enum bit [2:0] {
+  typedef enum bit [3:0] {
     FAULT_NONE,
     FAULT_CODE,
     FAULT_PRIMARY7,
     FAULT_ALTERNATE7,
     FAULT_CONTROL,
     FAULT_DISPARITY,
-    FAULT_DISPARITY7
+    FAULT_DISPARITY7,
+    FAULT_FGHJ_ZEROS,
+    FAULT_FGHJ_ONES,
+    FAULT_CROSSED_COLUMNS
   } symbol_fault_t;
 
   localparam bit [7:0] DISPARITY7_BYTE = 8'h27;
@@ -349,6 +352,13 @@ package vrs_model_pkg;
         FAULT_CONTROL: return encode(8'hBC, 1);
         FAULT_DISPARITY: return wrong_disparity_symbol();
 
+        // D0's 6b block with a 4b block that no code group has
+        FAULT_FGHJ_ZEROS: return raw(positive ? 6'b011000 : 6'b100111, 4'b0000);
+        FAULT_FGHJ_ONES: return raw(positive ? 6'b011000 : 6'b100111, 4'b1111);
+
+        // D0.0's 6b block with the 4b block of the other column, a code group of neither column
+        FAULT_CROSSED_COLUMNS: return positive ? raw(6'b011000, 4'b0100) : raw(6'b100111, 4'b1011);
+
         // D7.1 from the other column, whose 6b block is one of the two balanced codes with a set disparity
         default: return positive ? raw(6'b111000, 4'b1001) : raw(6'b000111, 4'b1001);
       endcase
@@ -360,7 +370,16 @@ package vrs_model_pkg;
         bit [9:0] symbol;
         case (word.kind)
           WORD_IDLE: symbol = encode(8'hBC, 1);
-          WORD_MARKER: symbol = k == 0 ? encode(8'hBC, 1) : k == 1 ? encode(8'hFB, 1) : encode(8'h00, 0);
+          WORD_MARKER: begin
+            if (k == 0)
+              symbol = encode(8'hBC, 1);
+            else if (k == 1)
+              symbol = encode(8'hFB, 1);
+            else if (word.fault != FAULT_NONE && word.fault_symbol == k)
+              symbol = fault_symbol(word.fault);
+            else
+              symbol = encode(8'h00, 0);
+          end
           default: begin
             if (word.fault != FAULT_NONE && word.fault_symbol == k)
               symbol = fault_symbol(word.fault);
