@@ -95,6 +95,10 @@ module lualaba_vrs_tb;
     int        pause_lane = -1;
     int        pause_word;
     int        pause_words;
+    int        marker_fault_lane = -1;
+    int        marker_fault_symbol;
+    symbol_fault_t marker_fault_kind;
+    int        idle_after_word = 0;
 
     function new(int line_pixels);
       pixels = new[line_pixels];
@@ -713,6 +717,10 @@ module lualaba_vrs_tb;
       word.fault = FAULT_NONE;
       word.fault_symbol = 0;
       word.data = 0;
+      if (lane == plan.marker_fault_lane) begin
+        word.fault = plan.marker_fault_kind;
+        word.fault_symbol = 2'(plan.marker_fault_symbol);
+      end
       if (lane != plan.lost_marker_lane)
         words[lane].push_back(word);
       for (int s = 0; s < line_words; s++) begin
@@ -736,6 +744,12 @@ module lualaba_vrs_tb;
           for (int k = 0; k < plan.pause_words; k++)
             words[lane].push_back(word);
         end
+
+        // idle words after every payload word, which lower the line's rate
+        word.kind = WORD_IDLE;
+        word.data = 0;
+        for (int k = 0; k < plan.idle_after_word; k++)
+          words[lane].push_back(word);
       end
     end
 
@@ -754,7 +768,7 @@ module lualaba_vrs_tb;
         gap = largest_skew() + 8 - line_words;
       if (plan.skew_words >= 0)
         gap += plan.skew_words + 1;
-      spacing_ns = (line_words + 2 + gap) * 25.006;
+      spacing_ns = (line_words * (1 + plan.idle_after_word) + 2 + gap) * 25.006;
     end
     if ($realtime < camera_next_ns)
       #(camera_next_ns - $realtime);
