@@ -54,8 +54,8 @@
       "+test=pitch2_flat",
       "+test=registers,register_map",
       "+test=sweep,phase_offset,offset_timing",
-      "+test=flush_ring",
-      "+test=saturate",
+      "+test=flush_ring,flush_torn",
+      "+test=saturate,flush_popped",
       "+test=pairs"
     ]
   },

@@ -2906,6 +2906,168 @@ module lualaba_vrs_tb;
     check_counters(0, 0, 0, "lane counters");
   endtask
 
+  // Tests run by their own process
+
+  // The simulator builds each process as one function, and the initial block's is already the longest part of
+  // the bench's build, so these tests run in a process of their own.
+  bit    process_request = 0;
+  string process_test;
+
+  always begin
+    wait (process_request);
+    case (process_test)
+      "flush_torn": test_flush_torn();
+      "flush_popped": test_flush_popped();
+    endcase
+    process_request = 0;
+  end
+
+  task automatic run_in_process(string name);
+    process_test = name;
+    process_request = 1;
+    wait (!process_request);
+  endtask
+
+  // Read a register until its masked value matches or the cycles run out, and return the last value read.
+  task automatic poll_register(input bit [7:0] address, input bit [31:0] mask, input bit [31:0] value,
+                               input longint timeout_cycles, output bit [31:0] data);
+    longint deadline;
+    deadline = core_cycles + timeout_cycles;
+    reg_read_word(address, data);
+    while ((data & mask) != value && core_cycles < deadline) begin
+      repeat (8) @(negedge core_clk);
+      reg_read_word(address, data);
+    end
+  endtask
+
+  // Random line at a rate that the weight unit takes whole. Below four pixels a cycle the lanes' full rate is
+  // too fast, so an idle word follows every payload word.
+  function automatic line_plan rated_line(int line_pixels, bit [31:0] stage);
+    line_plan plan;
+    plan = random_line(line_pixels, stage);
+    plan.idle_after_word = PIXELS < 4 ? 1 : 0;
+    return plan;
+  endfunction
+
+  // Line B waits at a ring deadline until its buffers overflow, and the camera then stops. Line B must be
+  // dropped and counted, and a flush behind it must walk the ring and end. PIXELS_IN gives the pixels that
+  // line B delivered, since the cycle in which the loss ends it depends on the clock phases.
+  localparam int TORN_FLUSH_CYCLES = 4000;
+
+  task automatic test_flush_torn();
+    grid_config_t g;
+    line_plan     plan;
+    bit [31:0]    status;
+    bit [31:0]    pixels;
+    bit [31:0]    dropped;
+    longint       flush_cycle;
+    int           delivered;
+
+    g = base_config(512, 0);
+    setup_lanes(2, 0, 0, -1);
+    start_block(g, 0);
+
+    // line A sets the base at row 10, and line B at row 13 waits for the walk of row 10
+    send_line(rated_line(g.line_pixels, stage_at(10, $urandom_range(20, 235))));
+    plan = rated_line(g.line_pixels, stage_at(13, $urandom_range(20, 235)));
+    plan.to_model = 0;
+    beats_deferred = 1;
+    send_line(plan);
+    wait_camera();
+    wait_register(ADDR_ROWS_RETIRED, 32'hFFFF_FFFF, 3, 5000, "walks of rows 10 to 12");
+    note("rows 10 to 12 walked with the camera stopped");
+
+    // flush, bounded well below a hang
+    reg_write_word(ADDR_CTRL, ctrl_value | (1 << CTRL_FLUSH));
+    flush_cycle = last_ack_cycle;
+    poll_register(ADDR_STATUS, 1 << STATUS_FLUSHING, 0, TORN_FLUSH_CYCLES, status);
+    reg_read_word(ADDR_PIXELS_IN, pixels);
+    reg_read_word(ADDR_DROPPED_LINES, dropped);
+    if (status[STATUS_FLUSHING])
+      fail($sformatf("flush behind a line torn at a ring deadline still running %0d cycles after its write: DROPPED_LINES %0d, PIXELS_IN %0d",
+                     core_cycles - flush_cycle, dropped, pixels));
+    note($sformatf("flush behind the torn line ended within %0d cycles of its write", core_cycles - flush_cycle));
+    check_register(ADDR_CTRL, ctrl_value, "CTRL after the flush behind a torn line");
+    if (dropped != 1)
+      fail($sformatf("line torn at a ring deadline: DROPPED_LINES %0d, expected 1", dropped));
+
+    // Every buffer held 16 payload words of line B when the deadline released it.
+    delivered = int'(pixels - 32'(model.pixels_in));
+    if (delivered < pixels_of_sets(16) || delivered >= g.line_pixels || delivered % PIXELS != 0)
+      fail($sformatf("line torn at a ring deadline delivered %0d pixels, expected whole groups from %0d to %0d",
+                     delivered, pixels_of_sets(16), g.line_pixels - PIXELS));
+    last_line.delivered = delivered;
+    model.line(last_line);
+    model.flush();
+    release_beats();
+    quiesce();
+    check_counters(1, 0, 0, "flush behind a torn line");
+    check_lane_errors('{0, 0, 0, 0}, "flush behind a torn line");
+    note($sformatf("line B delivered %0d of %0d pixels and was counted, and the flush walked rows 13 to 16",
+                   delivered, g.line_pixels));
+  endtask
+
+  // A FLUSH written just after a line's markers pop, in effect from 22 to 29 edges after the line's last
+  // marker edge, with ENABLE kept and cleared in the same write on alternate steps. The markers pop 20 or 21
+  // edges after that edge, as this bench's lanes give it, and the first group reaches the decision stage
+  // about 13 edges later. The line must go first and stay whole, and the flush then walks the ring.
+  localparam int POPPED_STEPS = 6;
+  localparam int POPPED_EDGES[POPPED_STEPS] = '{22, 23, 24, 25, 27, 29};
+
+  task automatic test_flush_popped();
+    grid_config_t g;
+    bit [31:0]    pixels;
+    longint       effect;
+    int           row;
+    bit           clear_enable;
+
+    g = base_config(1024, 0);
+    setup_lanes(3, 0, 0, -1);
+    start_block(g, 0);
+
+    // two lines on row 10 and two on row 11, and every walk ends
+    row = 10;
+    for (int n = 0; n < 4; n++)
+      send_line(rated_line(g.line_pixels, stage_at(row + n / 2, 40 + 120 * (n % 2))));
+    quiesce();
+    row++;
+
+    for (int step = 0; step < POPPED_STEPS; step++) begin
+      clear_enable = step % 2 == 1;
+
+      // after the first step, one line on an empty ring
+      if (step > 0) begin
+        row += 6;
+        send_line(rated_line(g.line_pixels, stage_at(row, $urandom_range(20, 120))));
+        quiesce();
+      end
+
+      // the line, and the write behind it
+      send_line(rated_line(g.line_pixels, stage_at(row, $urandom_range(130, 250))));
+      model.flush();
+      beats_deferred = 1;
+      ctrl_value[CTRL_ENABLE] = !clear_enable;
+      flush_at(marker_edge() + POPPED_EDGES[step]);
+      effect = last_ack_cycle - 1 - marker_edge();
+      wait_register(ADDR_CTRL, 1 << CTRL_FLUSH, 0, 5000, "flush after a line's markers pop");
+      wait_camera();
+
+      // line whole, then the beats of the line and the flush
+      poll_register(ADDR_PIXELS_IN, 32'hFFFF_FFFF, 32'(model.pixels_in), 400, pixels);
+      if (pixels != model.pixels_in)
+        fail($sformatf("line torn by a FLUSH in effect %0d edges after its last marker, once its markers had popped, ENABLE %0d: %0d of its %0d pixels taken",
+                       effect, !clear_enable, g.line_pixels - (int'(model.pixels_in) - int'(pixels)), g.line_pixels));
+      check_register(ADDR_DROPPED_LINES, 0, "DROPPED_LINES after a flush behind a popped line");
+      release_beats();
+      quiesce();
+      if (clear_enable)
+        set_enable(1);
+      note($sformatf("FLUSH in effect %0d edges after the last marker, ENABLE %0d: line whole, then the flush",
+                     effect, !clear_enable));
+    end
+    check_counters(0, 0, 0, "flushes after a line's markers pop");
+  endtask
+
   // Run
 
   // Hold the design's assertions off until the first resets have reached every
@@ -2964,6 +3126,8 @@ module lualaba_vrs_tb;
         "flush_ring": watchdog_us += 2000.0;
         "pairs": watchdog_us += 1500.0;
         "offset_timing": watchdog_us += 1500.0;
+        "flush_torn": watchdog_us += 100.0;
+        "flush_popped": watchdog_us += 300.0;
         default: watchdog_us += 600.0;
       endcase
     fork
@@ -2996,6 +3160,7 @@ module lualaba_vrs_tb;
         "offset_after_reset": test_offset_after_reset();
         "register_map": test_register_map();
         "lane_counters": test_lane_counters();
+        "flush_torn", "flush_popped": run_in_process(tests[k]);
         default: fail($sformatf("unknown test %s", tests[k]));
       endcase
     end
