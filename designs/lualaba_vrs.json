@@ -46,8 +46,8 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=lanes,lane_counters",
-      "+test=reset_core,offset_after_reset",
+      "+test=lanes,lane_counters,marker_code",
+      "+test=reset_core,offset_after_reset,reset_invert",
       "+test=reset_lane",
       "+test=pitch2_limit",
       "+test=pitch2_beyond",

@@ -2918,6 +2918,8 @@ module lualaba_vrs_tb;
     case (process_test)
       "flush_torn": test_flush_torn();
       "flush_popped": test_flush_popped();
+      "marker_code": test_marker_code();
+      "reset_invert": test_reset_invert();
     endcase
     process_request = 0;
   end
@@ -2939,6 +2941,20 @@ module lualaba_vrs_tb;
       reg_read_word(address, data);
     end
   endtask
+
+  // Count the voxels of the held beats that differ from the model's, and those that hold data in either.
+  function automatic void count_deferred_errors(output int errors, output int filled);
+    errors = 0;
+    filled = 0;
+    foreach (deferred_beats[k])
+      if (k < model.expected.size())
+        for (int s = 0; s < SLICE_COUNT; s++) begin
+          if (deferred_beats[k][16 * s +: 16] != model.expected[k][16 * s +: 16])
+            errors++;
+          if (deferred_beats[k][16 * s +: 16] != 0 || model.expected[k][16 * s +: 16] != 0)
+            filled++;
+        end
+  endfunction
 
   // Random line at a rate that the weight unit takes whole. Below four pixels a cycle the lanes' full rate is
   // too fast, so an idle word follows every payload word.
@@ -3068,6 +3084,106 @@ module lualaba_vrs_tb;
     check_counters(0, 0, 0, "flushes after a line's markers pop");
   endtask
 
+  // Lines whose marker on one lane carries an invalid code in symbol 2 or 3, each of three forms in both
+  // symbols, among whole lines. Such a marker is payload with CODE, and the window rule drops its line. The
+  // word is discarded outside a line, so no lane counts an error.
+  task automatic test_marker_code();
+    grid_config_t  g;
+    line_plan      plan;
+    symbol_fault_t kinds[3];
+    bit [31:0]     dropped;
+    int            lines;
+
+    g = base_config(1024, 0);
+    setup_lanes(3, 0, 0, -1);
+    start_block(g, 0);
+    kinds = '{FAULT_FGHJ_ZEROS, FAULT_FGHJ_ONES, FAULT_CROSSED_COLUMNS};
+    lines = 0;
+
+    for (int n = 0; n < 6; n++) begin
+      if (n % 2 == 0)
+        send_line(rated_line(g.line_pixels, stage_at(20 + n / 2, $urandom_range(255))));
+      plan = rated_line(g.line_pixels, stage_at(20 + n / 2, 128));
+      plan.marker_fault_lane = n % LANE_COUNT;
+      plan.marker_fault_symbol = 2 + n % 2;
+      plan.marker_fault_kind = kinds[n / 2];
+      plan.to_model = 0;
+      send_line(plan);
+      lines++;
+      wait_camera();
+      reg_read_word(ADDR_DROPPED_LINES, dropped);
+      if (dropped != lines)
+        fail($sformatf("marker with %s in symbol %0d on lane %0d taken as a marker: DROPPED_LINES %0d, expected %0d",
+                       plan.marker_fault_kind.name(), plan.marker_fault_symbol, plan.marker_fault_lane, dropped, lines));
+      check_register(ADDR_PIXELS_IN, 32'(model.pixels_in), "PIXELS_IN after a marker with an invalid symbol");
+      note($sformatf("line with %s in symbol %0d of lane %0d's marker dropped", plan.marker_fault_kind.name(),
+                     plan.marker_fault_symbol, plan.marker_fault_lane));
+    end
+    flush_ring();
+    check_counters(lines, 0, 0, "markers with an invalid symbol");
+    check_lane_errors('{0, 0, 0, 0}, "markers with an invalid symbol");
+  endtask
+
+  // LANES.INVERT set for lane 1 before the lane resets are released, then a core reset alone of 12 cycles in
+  // mid-traffic. LANES may not be written again while the lanes run, and the lines after READY must decode as
+  // sent. The beats are held until every row is out, so that a failure counts the wrong voxels. Lines of 128
+  // pixels fit the buffers whole, so one line a row may wait at a ring deadline without loss.
+  task automatic test_reset_invert();
+    grid_config_t g;
+    bit [31:0]    errors;
+    longint       deadline;
+    longint       beats;
+    int           wrong;
+    int           filled;
+
+    g = base_config(128, 0);
+    setup_lanes(3, 0, 0, 1);
+    start_block(g, 4'b0010);
+    check_register(ADDR_LANES, 32'h2, "LANES before the core reset");
+
+    // three grid rows of lines, and the reset in the walk of the first
+    beats = beats_received;
+    for (int n = 0; n < 3; n++)
+      send_line(random_line(g.line_pixels, stage_at(8 + n, $urandom_range(20, 235))));
+    while (beats_received < beats + 100 + $urandom_range(200))
+      @(negedge core_clk);
+    #($urandom_range(2000) / 100.0);
+    note($sformatf("core reset alone in mid-traffic after %0d beats", beats_received));
+    core_reset_pulse(12.0 * core_period_ns, 0, 0);
+    wait_camera();
+    check_register(ADDR_LANES, 0, "LANES after a core reset alone");
+    check_register(ADDR_STATUS, 32'hFF1, "STATUS after a core reset alone");
+
+    // four grid rows of lines and a flush
+    restart_after_reset(g);
+    deferred_beats.delete();
+    beats_deferred = 1;
+    for (int n = 0; n < 4; n++)
+      send_line(random_line(g.line_pixels, stage_at(3 + n, $urandom_range(20, 235))));
+    wait_camera();
+    wait_register(ADDR_PIXELS_IN, 32'hFFFF_FFFF, 32'(model.pixels_in), 2000, "lines after the core reset");
+    wait_register(ADDR_ROWS_RETIRED, 32'hFFFF_FFFF, 32'(model.rows_walked), 5000, "walks after the core reset");
+    model.flush();
+    reg_write_word(ADDR_CTRL, ctrl_value | (1 << CTRL_FLUSH));
+    wait_register(ADDR_CTRL, 1 << CTRL_FLUSH, 0, 8000, "flush after the core reset");
+    deadline = core_cycles + 2000;
+    while (deferred_beats.size() < model.expected.size() && core_cycles < deadline)
+      @(negedge core_clk);
+
+    // compare every voxel before the scoreboard stops at the first
+    count_deferred_errors(wrong, filled);
+    if (wrong != 0) begin
+      reg_read_word(ADDR_LANE_ERRORS + 4, errors);
+      fail($sformatf("lines after a core reset alone differ from the model in %0d of the %0d voxels with data, with lane 1 inverted and LANE_ERRORS1 %0d",
+                     wrong, filled, errors));
+    end
+    release_beats();
+    quiesce();
+    check_counters(0, 0, 0, "lines after a core reset alone");
+    check_lane_errors('{0, 0, 0, 0}, "lines after a core reset alone");
+    note($sformatf("%0d rows after a core reset alone decoded as sent", model.rows_walked));
+  endtask
+
   // Run
 
   // Hold the design's assertions off until the first resets have reached every
@@ -3128,6 +3244,8 @@ module lualaba_vrs_tb;
         "offset_timing": watchdog_us += 1500.0;
         "flush_torn": watchdog_us += 100.0;
         "flush_popped": watchdog_us += 300.0;
+        "marker_code": watchdog_us += 150.0;
+        "reset_invert": watchdog_us += 100.0;
         default: watchdog_us += 600.0;
       endcase
     fork
@@ -3160,7 +3278,7 @@ module lualaba_vrs_tb;
         "offset_after_reset": test_offset_after_reset();
         "register_map": test_register_map();
         "lane_counters": test_lane_counters();
-        "flush_torn", "flush_popped": run_in_process(tests[k]);
+        "flush_torn", "flush_popped", "marker_code", "reset_invert": run_in_process(tests[k]);
         default: fail($sformatf("unknown test %s", tests[k]));
       endcase
     end
