@@ -3132,7 +3132,7 @@ module lualaba_vrs_tb;
     grid_config_t g;
     bit [31:0]    errors;
     longint       deadline;
-    longint       beats;
+    longint       reset_beat;
     int           wrong;
     int           filled;
 
@@ -3142,10 +3142,10 @@ module lualaba_vrs_tb;
     check_register(ADDR_LANES, 32'h2, "LANES before the core reset");
 
     // three grid rows of lines, and the reset in the walk of the first
-    beats = beats_received;
+    reset_beat = beats_received + 100 + $urandom_range(200);
     for (int n = 0; n < 3; n++)
       send_line(random_line(g.line_pixels, stage_at(8 + n, $urandom_range(20, 235))));
-    while (beats_received < beats + 100 + $urandom_range(200))
+    while (beats_received < reset_beat)
       @(negedge core_clk);
     #($urandom_range(2000) / 100.0);
     note($sformatf("core reset alone in mid-traffic after %0d beats", beats_received));
