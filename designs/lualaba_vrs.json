@@ -46,16 +46,16 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=lanes,lane_counters",
-      "+test=reset_core,offset_after_reset",
+      "+test=lanes,lane_counters,marker_code",
+      "+test=reset_core,offset_after_reset,reset_invert",
       "+test=reset_lane",
       "+test=pitch2_limit",
       "+test=pitch2_beyond",
       "+test=pitch2_flat",
       "+test=registers,register_map",
       "+test=sweep,phase_offset,offset_timing",
-      "+test=flush_ring",
-      "+test=saturate",
+      "+test=flush_ring,flush_torn",
+      "+test=saturate,flush_popped",
       "+test=pairs"
     ]
   },
