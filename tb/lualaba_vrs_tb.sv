@@ -3086,7 +3086,8 @@ module lualaba_vrs_tb;
 
   // Lines whose marker on one lane carries an invalid code in symbol 2 or 3, each of three forms in both
   // symbols, among whole lines. Such a marker is payload with CODE, and the window rule drops its line. The
-  // word is discarded outside a line, so no lane counts an error.
+  // word is discarded outside a line, so no lane counts an error. Lane 0 is inverted, since the run that
+  // inverts a lane draws it from its seed.
   task automatic test_marker_code();
     grid_config_t  g;
     line_plan      plan;
@@ -3095,8 +3096,8 @@ module lualaba_vrs_tb;
     int            lines;
 
     g = base_config(1024, 0);
-    setup_lanes(3, 0, 0, -1);
-    start_block(g, 0);
+    setup_lanes(3, 0, 0, 0);
+    start_block(g, 4'b0001);
     kinds = '{FAULT_FGHJ_ZEROS, FAULT_FGHJ_ONES, FAULT_CROSSED_COLUMNS};
     lines = 0;
 
