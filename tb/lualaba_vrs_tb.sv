@@ -533,7 +533,8 @@ module lualaba_vrs_tb;
   endfunction
 
   // Draw lane clocks, phases, alignments and skews, and start the lane clocks.
-  task automatic setup_lanes(int skew_limit, bit full_skew, bit extreme_ppm, int inverted_lane);
+  task automatic setup_lanes(int skew_limit, bit full_skew, bit extreme_ppm, int inverted_lane,
+                             int second_inverted_lane = -1);
     int ppm[LANE_COUNT];
     ppm[0] = extreme_ppm ? 200 : $urandom_range(200);
     ppm[1] = extreme_ppm ? -200 : -$urandom_range(200);
@@ -557,10 +558,10 @@ module lualaba_vrs_tb;
       int  offset;
       phase_ns = 1.0 + $urandom_range(23999) / 1000.0;
       offset = $urandom_range(39);
-      lane_configure(lane, real'(ppm[lane]), phase_ns, offset, lane == inverted_lane);
+      lane_configure(lane, real'(ppm[lane]), phase_ns, offset, lane == inverted_lane || lane == second_inverted_lane);
       note($sformatf("lane %0d: %0d ppm, phase %.3f ns, bit offset %0d, skew %0d words", lane, ppm[lane], phase_ns,
                      offset, lane_skew[lane]));
-      if (lane == inverted_lane)
+      if (lane == inverted_lane || lane == second_inverted_lane)
         note($sformatf("lane %0d inverted", lane));
       lane_run(lane, 1);
     end
@@ -3125,9 +3126,9 @@ module lualaba_vrs_tb;
     check_lane_errors('{0, 0, 0, 0}, "markers with an invalid symbol");
   endtask
 
-  // LANES.INVERT set for lane 1 before the lane resets are released, then a core reset alone of 12 cycles in
-  // mid-traffic. LANES may not be written again while the lanes run, and the lines after READY must decode as
-  // sent. The beats are held until every row is out, so that a failure counts the wrong voxels. Lines of 128
+  // LANES.INVERT set for lanes 0 and 1 before the lane resets are released, then a core reset alone of 12
+  // cycles in mid-traffic. LANES may not be written again while the lanes run, and the lines after READY must
+  // decode as sent. The beats are held until every row is out, so that a failure counts the wrong voxels. Lines of 128
   // pixels fit the buffers whole, so one line a row may wait at a ring deadline without loss.
   task automatic test_reset_invert();
     grid_config_t g;
@@ -3138,9 +3139,9 @@ module lualaba_vrs_tb;
     int           filled;
 
     g = base_config(128, 0);
-    setup_lanes(3, 0, 0, 1);
-    start_block(g, 4'b0010);
-    check_register(ADDR_LANES, 32'h2, "LANES before the core reset");
+    setup_lanes(3, 0, 0, 1, 0);
+    start_block(g, 4'b0011);
+    check_register(ADDR_LANES, 32'h3, "LANES before the core reset");
 
     // three grid rows of lines, and the reset in the walk of the first
     reset_beat = beats_received + 100 + $urandom_range(200);
@@ -3175,7 +3176,7 @@ module lualaba_vrs_tb;
     count_deferred_errors(wrong, filled);
     if (wrong != 0) begin
       reg_read_word(ADDR_LANE_ERRORS + 4, errors);
-      fail($sformatf("lines after a core reset alone differ from the model in %0d of the %0d voxels with data, with lane 1 inverted and LANE_ERRORS1 %0d",
+      fail($sformatf("lines after a core reset alone differ from the model in %0d of the %0d voxels with data, with lanes 0 and 1 inverted and LANE_ERRORS1 %0d",
                      wrong, filled, errors));
     end
     release_beats();
