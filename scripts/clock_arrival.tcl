@@ -23,10 +23,8 @@ if {[llength $real_clocks] == 0} {
 set_propagated_clock $real_clocks
 
 # Average each flip-flop's latency, midway between the early and late arrival of the clock's rising edge, over the
-# flip-flops that the clock reaches, and give the early and late arrival of the flip-flop nearest that mean, from
-# which the flow's constraints count their budgets. Clock gates, lockup latches and macros are left out, as
-# sign-off leaves them out of its mean. In shift mode the lane trees take the scan clock about 0.3 ns after the
-# core, the mean falls between the two, and the mean itself stood 10 to 11 ps from that flip-flop.
+# flip-flops that the clock reaches, for the log, and give the early and late arrival of the register from which
+# the flow's constraints count their budgets.
 set output [open $::env(OUTPUT) w]
 puts $output "clock,registers,early,late"
 foreach clock $real_clocks {
@@ -56,17 +54,27 @@ foreach clock $real_clocks {
     exit 2
   }
   set mean [expr {($early_sum + $late_sum) / 2.0 / $count}]
-  set nearest ""
-  foreach entry [lsort -index 0 $arrivals] {
-    set off [expr {abs(([lindex $entry 1] + [lindex $entry 2]) / 2.0 - $mean)}]
-    if {$nearest eq "" || $off < $nearest_off} {
-      set nearest $entry
-      set nearest_off $off
-    }
+
+  # Take the reference register from the procedure that the flow's constraints call, so that the hand-off
+  # counts from the same flip-flop. Its mean also takes the lockup latches, and in shift mode, where the mean
+  # falls between the core and the lane trees, the flip-flop nearest this script's own mean stood 17.5 ps
+  # from it at the typical corner.
+  set ::clock_tree_built 1
+  set words [at_mean_arrival $name]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    puts "arrival: cannot run, at_mean_arrival gave no reference register for $name"
+    exit 2
+  }
+  set reference [get_full_name [lindex $words $at+1]]
+  set nearest [lsearch -inline -index 0 -exact $arrivals $reference]
+  if {$nearest eq ""} {
+    puts "arrival: cannot run, the reference register $reference of $name is no register that it clocks"
+    exit 2
   }
   lassign $nearest reference early late
   puts $output [format "%s,%d,%.6f,%.6f" $name $count $early $late]
-  puts [format "arrival: %s at %d registers, mean latency %.3f ns; nearest %s, early %.3f ns, late %.3f ns" \
+  puts [format "arrival: %s at %d registers, mean latency %.3f ns; reference %s, early %.3f ns, late %.3f ns" \
     $name $count $mean $reference $early $late]
 }
 close $output
