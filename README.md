@@ -11,103 +11,94 @@ contributions are divided by their weight and streamed to the chip's DMA as
 levels, the slice `vrs_slice` (placed four times) and the top `lualaba_vrs`,
 in the modes `func` and `shift`.
 
-![Routed top of release 1.3: west band, north band, four slices and east band, spare groups framed in magenta](doc/images/lualaba_vrs_final.png)
+![Routed top of release 1.4: west band, north band, four slices and east band, spare groups framed in magenta](doc/images/lualaba_vrs_final.png)
 
-The picture is the routed top of release 1.3 (run `release-1.3`, commit
-`60884a9`), with the cells coloured by unit and the 36 spare groups framed
+The picture is the routed top of release 1.4 (run `release-1.4`, commit
+`f36e557`), with the cells coloured by unit and the 36 spare groups framed
 in magenta (`flow/layout/image.py`). The routed slice is
 `doc/images/vrs_slice_final.png`, the placed levels
 `doc/images/vrs_slice_place.png` and `doc/images/lualaba_vrs_place.png`;
 release 1.2's routed top is `doc/images/lualaba_vrs_eco_final.png`.
 
-**Status: release 1.3, a base-layer revision, is signed off (tag `v1.3`;
-release run of commit `60884a9`). Releases 1.2, 1.1 and 1.0 stay tagged
-`v1.2`, `v1.1` and `v1.0` and are built from their tags (section Building a
-release from its tag).**
-Release 1.3 folds release 1.2's phase offset into the RTL, where it is
-synthesized, swapped to scan and stitched like every other register, and
-lays both levels out again from synthesis with the same level, clock, mode
-and port names, the same outline and every pin in place. It adds spare
-groups for a later fix in the metal layers alone (36 in the top's bands and
-12 in each slice's logic rows, every band and slice-row cell within 200 um
-of one; *Spare cells* in the specification, *Spare cells* in the
-integration notes and the generated *lualaba-vrs spare map*), gives every
-constant net tie cells of at most eight loads beside them in place of the
-top's buffered tie-high tree and the eight tie cells that drove only a diode
-(*Tie cells*), and repairs routed hold to 0.12 ns in both modes, the margin
-that the hold correlation derived. One `make signoff` from a clean clone of commit `60884a9`, with `build/`
-empty (run `release-1.3`, 76 minutes), rebuilt both levels and gave
-`SIGNOFF PASS vrs_slice: 30 passed` and `SIGNOFF PASS lualaba_vrs: 31
-passed`, and every own check passed. The release bars then passed at both
-levels (`signoff run --release`, the same two verdicts), and `make handoff
-handoff-checks handoff-checks-bad` passed with the spare map written from
-the same build (`runs/release-1.3.rst`). The commits after `60884a9` add
-records and documents, run CI's steps in lanes side by side (`9655287`; CI
-990 s in run `ci-22`, on `98c0040`), make the repair-cell report fail on a
-tie cell that drives only diodes (none in release 1.3), add bad cases to
-three own checks (`5d5f423`, `898736b`) and bring back the four-state run
-on the routed top (`ff52479`), which had left main with release 1.2's ECO
-checks; none changes what `make signoff` builds.
+**Status: release 1.4, a revision of the top's RTL, is signed off (tag
+`v1.4`; release run of commit `f36e557`, the top's release bars on
+`deee3e1`). Releases 1.3, 1.2, 1.1 and 1.0
+stay tagged `v1.3`, `v1.2`, `v1.1` and `v1.0` and are built from their tags
+(section Building a release from its tag).**
+Release 1.4 mends four defects of the top that release 1.3 showed at its
+ports with legal input, each with a testbench test that fails on release
+1.3's RTL and passes now:
 
-| Figure (`workload` run, typical corner for power) | Release 1.2 | Release 1.3 | Goal |
+| Defect of release 1.3 | Mend | Test (run) |
+|---|---|---|
+| A line torn by a buffer overflow with the camera then stopped was never ended, so it was not counted and a flush behind it never ended | A buffer that dropped words writes a LOST entry of its own once it has room, and the deskew unit aborts a line on a LOST head word without waiting for the other lanes (`3f7ac35`) | `flush_torn` (`flush_ring,flush_torn`) |
+| A FLUSH acting after a line's markers had popped went first, and the line, held for the whole flush, was torn | The weight unit counts the lines between the deskew unit and its decision stage, and a flush goes after every line whose markers popped at or before the edge at which the write takes effect (`440f480`) | `flush_popped` (`saturate,flush_popped`) |
+| A marker whose D0.0 symbol was an invalid code was taken as a marker | A code error keeps a word from being a marker (`9674a17`) | `marker_code` (`lanes,lane_counters,marker_code`) |
+| A core reset alone cleared `LANES.INVERT` under a running receiver | Each receiver takes its inversion in the third cycle after its lane reset and holds it until the next; `LANES` reads 0 after a core reset (`c2ca911`) | `reset_invert` (`reset_core,offset_after_reset,reset_invert`) |
+
+The slice is unchanged, and the top was laid out again from synthesis with
+the same names, outline, pins and spare groups. One `make signoff` from a
+clean clone of commit `f36e557`, with `build/` empty (run `release-1.4`, 87
+minutes), rebuilt both levels and gave `SIGNOFF PASS vrs_slice: 30 passed`
+and `SIGNOFF PASS lualaba_vrs: 31 passed`, and every own check passed. Its
+mutant check kept a survivor that a port can see, so `deee3e1` gave the
+top's bench a better test input (a change of the testbench alone), and the
+release bars then passed at both levels, the top's on `deee3e1` (`signoff
+run --release`, `SIGNOFF PASS lualaba_vrs: 31 passed`). `make handoff handoff-checks
+handoff-checks-bad` passed in the same clone (`runs/release-1.4.rst`).
+
+| Figure (`workload` run, typical corner for power) | Release 1.3 | Release 1.4 | Goal |
 |---|---|---|---|
-| Power of the block | 166.15 mW | 165.04 mW | at most 170 mW |
-| Top's own cells, of which clock tree | 55.18 mW; 13.94 mW | 55.07 mW; 14.03 mW | |
-| Top cell area | 1,148,611 um2 | 1,161,454 um2 | at most 1,170,000 um2 |
-| Slice power / cell area | 27.7 mW / 273,470 um2 | 27.49 mW / 270,353 um2 | at most 28.0 mW / 279,000 um2 |
-| Top setup, slow / hold, fast (sign-off) | +0.476 / +0.143 ns | +0.602 / +0.153 ns | slack >= 0 |
-| Slice setup, slow / hold, fast (sign-off) | +0.372 / +0.097 ns | +0.268 / +0.154 ns | slack >= 0 |
-| Flat setup, slow / hold, fast (func; shift hold) | +0.107 / +0.086 ns; +0.086 ns | +0.325 / +0.128 ns; +0.111 ns | slack >= 0 |
-| Gating setup, slow / hold, fast (flat) | +0.441 / +0.311 ns | +0.975 / +0.314 ns | slack >= 0 |
-| core_clk insertion / skew over the block (slow) | 3.028 / 0.310 ns | 3.587 / 0.418 ns | 5.1 / 0.8 ns |
-| Clock gates / lead over their registers (slow) | 487 / 0.316 to 0.656 ns | 489 / 0.319 to 0.633 ns, median 0.456 ns | about 0.3 ns |
-| Gray buses, worst delay / spread (slow) | 1.458 / 0.132 ns | 1.757 / 0.254 ns | 3.5 / 0.8 ns |
-| Static IR drop of the top | 0.071% | 0.064% | 2% |
-| Spare groups, top / slice | none | 36 / 12 (301.2 um2 each) | every band and slice-row cell within 200 um |
-| Tie cells, top / slice (largest load) | 33 / 1,024 (2,318 on one net) | 771 / 228 (8) | at most 8 loads |
-| Repair buffers on constant nets / ties driving only a diode (top) | 394 / 8 | 0 / 0 | none / none |
-| Outline and pins | release 1.0's | top release 1.0's, slice release 1.2's | unchanged |
+| Power of the block | 165.04 mW | 164.64 mW | at most 170 mW |
+| Top cell area | 1,161,454 um2 | 1,168,468 um2 | at most 1,170,000 um2 |
+| Slice power / cell area | 27.49 mW / 270,353 um2 | the same (slice unchanged) | at most 28.0 mW / 279,000 um2 |
+| Top setup, slow / hold, fast (sign-off) | +0.602 / +0.153 ns | +0.519 / +0.143 ns | slack >= 0 |
+| Slice setup, slow / hold, fast (sign-off) | +0.268 / +0.154 ns | +0.268 / +0.154 ns | slack >= 0 |
+| Flat setup, slow / hold, fast (func; shift hold) | +0.325 / +0.128 ns; +0.111 ns | +0.248 / +0.140 ns; +0.140 ns | slack >= 0 |
+| Gating setup, slow / hold, fast (flat) | +0.975 / +0.314 ns | +0.497 / +0.314 ns | slack >= 0 |
+| core_clk insertion / skew over the block (slow) | 3.587 / 0.418 ns | 3.130 / 0.439 ns | 5.1 / 0.8 ns |
+| Clock gates / lead over their registers (slow) | 489 / 0.319 to 0.633 ns, median 0.456 ns | 488 / 0.219 to 0.691 ns, median 0.458 ns | about 0.3 ns |
+| Gray buses, worst delay / spread (slow) | 1.757 / 0.254 ns | 1.254 / 0.130 ns | 3.5 / 0.8 ns |
+| Static IR drop of the top | 0.064% | 0.074% | 2% |
+| Top cells synthesized / placed and routed | 44,800 / 58,370 | 44,984 / 59,047 | |
 
-Release 1.2's figures are those of its run `release-1.2` (commit `208e0ea`,
-`runs/release-1.2.rst`), its repair buffers and stray ties those of release
-1.1's routed top (run `release-1.1-r2`), which its ECO kept, and its tie
-cells counted on run `fold-baseline` (release 1.1's flow,
-`runs/release-1.3-work.rst`); release 1.3's come from
-run `release-1.3` (commit `60884a9`, `runs/release-1.3.rst`): sign-off of
-both levels, `make checks` (flat timing, clock and Gray bus reports) and
-`make repair-cells`.
+Release 1.3's figures are those of its run `release-1.3` (commit `60884a9`,
+`runs/release-1.3.rst`); release 1.4's come from run `release-1.4` (commit
+`f36e557`, `runs/release-1.4.rst`): sign-off of both levels and `make
+checks` (flat timing, clock and Gray bus reports).
 
 ## Targets and results
 
 The runs are recorded in `runs/` (table `runs/runs.csv`), and sign-off
 figures are also in `runs/signoff.csv`. The project's own reports (flat
 timing, clock trees, Gray buses) read the same layouts, with parasitics
-extracted for each corner. The RTL last changed in `f964248` (the fold of
-release 1.2's patches). The figures are release 1.3's, from run
-`release-1.3` (commit `60884a9`); release 1.2's are in the table above, in
-its tag and in `runs/release-1.2.rst`.
+extracted for each corner. The RTL last changed in `c2ca911` (the last of
+release 1.4's four mends). The figures are release 1.4's, from run
+`release-1.4` (commit `f36e557`), except where a row names another run;
+release 1.3's are in the table above, in its tag and in
+`runs/release-1.3.rst`.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.268 ns, top +0.602 ns, flat +0.325 ns | sign-off and flat timing in release-1.3 (60884a9) |
-| Hold, fast, func | slack >= 0 | slice +0.154 ns, top +0.153 ns, flat +0.128 ns | sign-off and flat timing in release-1.3 (60884a9) |
-| Hold, fast, shift | slack >= 0 | slice +0.154 ns, top +0.153 ns, flat +0.111 ns | sign-off and flat timing in release-1.3 (60884a9) |
-| Clock gating checks | slack >= 0 at both corners | worst gating setup +0.975 ns (slow), hold +0.314 ns (fast) | flat timing in release-1.3 (60884a9) |
-| core_clk insertion | under 5.1 ns | 3.587 ns at slow over the block, 1.654 ns in a slice | the project's clock report in release-1.3 (60884a9) |
-| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.158 ns, 0.418 ns | the project's clock report in release-1.3 (60884a9) |
-| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.41 to 1.78 ns, at most 0.17 ns | the project's clock report in release-1.3 (60884a9) |
-| Clock gates | lead about 0.3 ns, at most one buffer after a gate | one leaf level, at most two leaf buffers a gate; lead 0.319 to 0.633 ns at slow (median 0.456 ns), 0.136 to 0.244 ns at fast (see the open items) | the project's clock report in release-1.3 (60884a9) |
-| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.757 ns, spread 0.254 ns (slow) | the project's Gray bus report in release-1.3 (60884a9) |
-| Static IR drop | 1% slice, 2% top | slice 0.043%, top 0.064%, fed at every supply pin (no bump map) | sign-off in release-1.3 (60884a9) |
-| Slice utilization | 62% | 62.6% placed (cells and SRAMs over the core), 64.0% routed | floorplan check and sign-off in release-1.3 (60884a9) |
-| Channels between slices | at most 60 um | 40 um | floorplan check in release-1.3 (60884a9) |
-| Outline and pins | about 1.5:1, long side east-west; release 1.0's outline and pins | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2, every pin at release 1.0's place; slice 2806.08 x 495.18 um, 1.39 mm2, its abstract equal to release 1.2's in outline and every pin | sign-off goals check and `check-release-pins` in release-1.3 (60884a9) |
-| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 44,800 synthesized; 19,695 and 58,370 placed and routed, spare groups included | sign-off in release-1.3 (60884a9) |
-| Power, area | top at most 170 mW and 1,170,000 um2; slice 28.0 mW and 279,000 um2 | 165.04 mW and 1,161,454 um2; 27.49 mW and 270,353 um2 | sign-off in release-1.3 (60884a9) |
-| Spare cells | a group within 200 um of every band and slice-row cell | 36 groups in the top, 12 in each slice; farthest cell 177.2 um (top) and 152.8 um (slice) from a group, routed | floorplan and scan check in release-1.3 (60884a9) |
-| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` in release-1.3 (60884a9) |
-| Shortest lossless grid row, pitch 2, SPLIT 0 | derived in the specification | 1,920 pixels without stall; 1,856 stalls; 1,792 loses lines | bench runs `pitch2_limit` and `pitch2_beyond` in release-1.0 (9e5af12), the locked bench passing unchanged since; the 1,856 case a trial with 928-pixel lines, recorded in bench-revision |
-| DRC, LVS | clean | clean at both levels (the top without the kit's extra DRC rules) | sign-off in release-1.3 (60884a9) |
+| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.268 ns, top +0.519 ns, flat +0.248 ns | sign-off and flat timing in release-1.4 (f36e557) |
+| Hold, fast, func | slack >= 0 | slice +0.154 ns, top +0.143 ns, flat +0.140 ns | sign-off and flat timing in release-1.4 (f36e557) |
+| Hold, fast, shift | slack >= 0 | slice +0.154 ns, top +0.143 ns, flat +0.140 ns | sign-off and flat timing in release-1.4 (f36e557) |
+| Clock gating checks | slack >= 0 at both corners | worst gating setup +0.497 ns (slow), hold +0.314 ns (fast) | flat timing in release-1.4 (f36e557) |
+| core_clk insertion | under 5.1 ns | 3.130 ns at slow over the block, 1.654 ns in a slice | the project's clock report in release-1.4 (f36e557) |
+| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.158 ns, 0.439 ns | the project's clock report in release-1.4 (f36e557) |
+| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.44 to 1.89 ns, at most 0.16 ns | the project's clock report in release-1.4 (f36e557) |
+| Clock gates | lead about 0.3 ns, at most one buffer after a gate | one leaf level, at most two leaf buffers a gate; lead 0.219 to 0.691 ns at slow (median 0.458 ns), 0.090 to 0.260 ns at fast (see the open items) | the project's clock report in release-1.4 (f36e557) |
+| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.254 ns, spread 0.130 ns (slow) | the project's Gray bus report in release-1.4 (f36e557) |
+| Static IR drop | 1% slice, 2% top | slice 0.043%, top 0.074%, fed at every supply pin (no bump map) | sign-off in release-1.4 (f36e557) |
+| Slice utilization | 62% | 62.6% placed (cells and SRAMs over the core), 64.0% routed | floorplan check and sign-off in release-1.4 (f36e557) |
+| Channels between slices | at most 60 um | 40 um | floorplan check in release-1.4 (f36e557) |
+| Outline and pins | about 1.5:1, long side east-west; release 1.0's outline and pins | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2, every pin at release 1.0's place; slice 2806.08 x 495.18 um, 1.39 mm2, its abstract equal to release 1.2's in outline and every pin | sign-off goals check and `check-release-pins` in release-1.4 (f36e557) |
+| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 44,984 synthesized; 19,695 and 59,047 placed and routed, spare groups included | sign-off in release-1.4 (f36e557) |
+| Power, area | top at most 170 mW and 1,170,000 um2; slice 28.0 mW and 279,000 um2 | 164.64 mW and 1,168,468 um2; 27.49 mW and 270,353 um2 | sign-off in release-1.4 (f36e557) |
+| Spare cells | a group within 200 um of every band and slice-row cell | 36 groups in the top, 12 in each slice; farthest cell 174.6 um (top) and 152.8 um (slice) from a group, routed | floorplan and scan check in release-1.4 (f36e557) |
+| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` in release-1.4 (f36e557) |
+| Shortest lossless grid row, pitch 2, SPLIT 0 | derived in the specification | 1,920 pixels without stall; 1,856 stalls and can lose lines, depending on the lane clock phases; 1,792 loses lines | bench runs `pitch2_limit` and `pitch2_beyond` in release-1.0 (9e5af12), the locked bench passing unchanged since; the 1,856 case a trial with 928-pixel lines, recorded in bench-revision |
+| DRC, LVS | clean | clean at both levels (the top without the kit's extra DRC rules) | sign-off in release-1.4 (f36e557) |
 
 `PIXELS_PER_CYCLE` stays 4. The slice is 34% under its cell estimate and the
 top 67% over it. The top was already 37% over before the revision, and the
@@ -115,6 +106,71 @@ revision's retirement logic and alignment FIFOs added about 9,600 cells. A
 smaller value could no longer keep up with the lanes.
 
 ## What is closed and what is open
+
+### Release 1.4
+
+Closed: the four mends above, each with its testbench test, which fails on
+release 1.3's RTL (`6540946`) and passes on the mended RTL, at
+`PIXELS_PER_CYCLE` = 4 in sign-off and, in copies built outside the
+repository, at 2; the specification, the interface and the integration
+notes brought into line with the mends, and fifteen of their statements
+corrected or completed (skew beyond eight words, 1,856-pixel rows, the
+period table's half-line limit, `STATUS` after a core reset, the scan order
+of resets and `scan_en`, idle words inside lines and pacing at P = 2,
+alignment at offset 0, a line dropped before its first set,
+`DEPTH_CENTER`, `SWEEP_LOCKED`, the rows that a flush walks, lines that
+straddle `ENABLE` or `READY`, double counts in `DROPPED_LINES`, codes of
+the other disparity column, stopping the camera only between lines); the
+chain table and full scan load of the new netlist, and `make scan-enable`,
+which times `scan_en` on the routed block (9.008 ns at slow, setup
+included); the reference model's marker symbol faults; the crossing entry
+of `LANES.INVERT` with its new reason; the hand-off SDCs' clock arrival
+taken from the register that the flow's constraints count from (on the new
+top the register nearest the script's own mean was 17.5 ps away at the
+typical corner in shift mode, and every port slack there failed the
+hand-off check's 10 ps); the top laid out again from
+synthesis and signed off with the slice, the release bars and the hand-off
+(figures above and in `runs/release-1.4.rst`); the fold check now compares
+release 1.3's own sources with release 1.2's patched ones, since `rtl/`,
+`tb/` and `model/` changed after it.
+
+Open: nothing in `tb/pending`, since no sign-off item fails. Known
+weaknesses of release 1.4, beside those of release 1.3 below:
+
+- the top's cell area is 1,168,468 um2 against its goal of 1,170,000, a
+  margin of 0.13%, which a later change of the top's RTL may use up;
+- the top's bench runs took 37 s together in the release bars' run but 47 s
+  in run `fn1`, beside other runs, where sign-off notes that over 40 s
+  makes gate-level simulation and mutants slow; without the four new tests
+  they took 45 s on the same RTL (run `release-1.4-early`);
+- `LANES` reads 0 after a core reset alone while the receivers keep
+  inverting, so software cannot read back the polarity in use, and a
+  `LANES` write while a lane runs takes effect only at its next lane reset,
+  without any flag; no counter shows a lane decoded with the wrong
+  polarity, only the data;
+- the flush order rests on a four-bit count of the lines between the
+  deskew unit and the decision stage, with assertions that it never wraps
+  and never falls below the flush's share; very short lines queued at a
+  ring deadline, where the count is highest, were not tried;
+- the torn line's delivered pixels in `flush_torn` are read from
+  `PIXELS_IN`, not predicted, because the cycle in which the loss ends the
+  line depends on the clock phases; the test holds them to whole groups of
+  at least the sixteen buffered sets and checks every voxel against them;
+- `flush_popped` places its writes from the pop latency that this bench's
+  lanes give (markers pop 20 or 21 edges after the last marker edge); a
+  longer latency would move the first write before the pop, where the line
+  must wait;
+- at P = 2, ten of the twelve existing runs fail on release 1.3's RTL and
+  on the mended RTL alike, because they send lines at the lanes' full rate,
+  which P = 2 cannot take; only the new tests and `registers,register_map`
+  pace their lines;
+- mutant survivors: the top's five are release 1.2's (three removed resets
+  on registers that are loaded before they are read, the saturation gate's
+  enable stuck at 1, the scheduler's redundant `flushing` term), 27 of 30
+  and 18 of 20 caught in the release bars' run; a sixth, lane 0's receiver
+  following `LANES` after its count, survived the release run's
+  `make signoff` and is caught since `deee3e1`; the slice's six are release
+  1.3's, its bench unchanged.
 
 ### Release 1.3
 
@@ -344,6 +400,14 @@ patches: `rtl/`, `tb/lualaba_vrs_tb.sv` and `model/vrs_model_pkg.sv` are
 byte for byte what release 1.2's patches give on release 1.2's sources
 (`make fold-check`, with its bad case `make fold-check-bad`), and `eco/`
 left main in the same change. The RTL is frozen again at that commit.
+Release 1.4 opens the freeze for four mends alone, each for a defect seen at
+the top's ports with legal input and shown by a testbench run that fails on
+release 1.3's RTL: a lane buffer that dropped words writes a LOST entry of
+its own and the deskew unit aborts on it at once (`3f7ac35`), a flush is
+ordered after every line whose markers popped before it (`440f480`), a
+marker with an invalid symbol is payload (`9674a17`), and each receiver
+keeps its inversion through a core reset alone (`c2ca911`). The slice is
+unchanged. The RTL is frozen again at `c2ca911`.
 Releases 1.1 and 1.2 are built from their tags (section Building a release
 from its tag). The measured sizes and the outline they give are:
 
@@ -380,10 +444,11 @@ sign-off: only SIGNOFF PASS counts as signed off.
 | `make equiv` | equivalence of the final netlists with the RTL (the top's in two proofs, through its copy with the clock gate copies merged), and its bad cases (`equiv-bad`, `equiv-copies-bad`) |
 | `make equiv-release` | the current RTL proved equal to release 1.0's at the ports of both levels; the slice's proof passes, the top's gives no answer within its budget (exit 2) (`equiv-release-bad` shows the proof failing on a patched slice) |
 | `make trace-release` | the top's ports in every bench run compared cycle by cycle with release 1.0's; outside CI since release 1.3, because the locked bench now writes the phase offset, which release 1.0 lacks, so the runs that write it differ by design |
-| `make fold-check` | `rtl/`, `model/` and `tb/` against release 1.2's sources with its patches applied, byte for byte (`fold-check-bad` shows the comparison failing on a changed copy) |
+| `make fold-check` | `rtl/`, `model/` and `tb/` of release 1.3 (its release run's commit) against release 1.2's sources with its patches applied, byte for byte (`fold-check-bad` shows the comparison failing on a changed copy) |
 | `make repair-cells` | each routed level's rebuffer, fanout, hold and antenna cells by the class of the net each serves, the trees with the most of them and the tie cells; fails on any repair buffer on a constant net and on any tie cell that drives only antenna diodes (`repair-cells-bad` shows it failing on each, and on a repair cell without an input) |
 | `make spare-map` | writes the generated document *lualaba-vrs spare map* (`doc/spare_map.rst`) from both routed levels, failing on an incomplete or wrongly tied group (`spare-map-bad` shows it failing) |
 | `make layout-check` | the floorplan and scan check of both levels, placed and routed, spare groups included (`layout-check-bad` shows each part failing) |
+| `make scan-enable` | the latest settling of `scan_en` at a flip-flop of the routed block at the slow corner, which neither mode times; fails without the block's parasitics |
 | `make power-breakdown` | the top's sign-off power by unit, kind and register group, held to the report's own totals (`power-breakdown-bad` shows it failing) |
 | `make power-trial` | trial power of a netlist before placement (`POWER_NETLIST`, the synthesized top by default), described in *Power estimates* |
 | `make clock-gates` | enable duty and flip-flops of every clock gate in the workload run (`clock-gates-bad` shows it failing) |
@@ -398,8 +463,8 @@ A release is `make signoff`, then `make handoff handoff-checks` and
 
 ### Building a release from its tag
 
-Release 1.3 is `git checkout v1.3` and `make signoff`, in a clone with
-`build/` empty. Releases 1.1 and 1.2 are built from their tags, each in a
+Release 1.4 is `git checkout v1.4` and `make signoff`, in a clone with
+`build/` empty, and release 1.3 likewise from `v1.3`. Releases 1.1 and 1.2 are built from their tags, each in a
 clone of its own with `build/` empty: `git checkout v1.1` and `make signoff` give release 1.1
 (both levels); `git checkout v1.2` and `make signoff` give release 1.1's
 levels and then release 1.2's ECO on release 1.1's routed top, signed off by
