@@ -278,6 +278,15 @@ density; IR drop static with every supply pin fed; the RTL proof of the top leav
 points to 20,000 random cycles.
 
 
+CI
+--
+
+``.ci/run`` by hand in a clean clone of ``53cb1cc`` with no HOME, on a
+machine without other runs of the project (run ``ci-23``): 28 passed, 0
+failed, in 1,062 s, with the steps in lanes as in release 1.3. Its routed
+DEFs of both levels equal the release run's byte for byte, and the spare
+map that it wrote equals the committed one.
+
 Not run or open
 ---------------
 

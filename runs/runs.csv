@@ -194,3 +194,16 @@ ci-20 (.ci/run by hand in a clean clone with no HOME; with the repair-cell repor
 fourstate-netlist-20 (make fourstate-netlist fourstate-netlist-bad on the build of ci-20: the routed top with its routed slices 2333 core cycles none with an unknown output; the bad case with the read pointer out of reset rejected),2026-12-25,ff52479,lualaba_vrs,checks,,,,,,,
 ci-21 (.ci/run by hand in a clean clone with no HOME; with the four-state run on the routed top and its bad case in the checks lane; 28 passed 0 failed; 956 s),2026-12-25,89b5a5d,both,ci,,,,,,,
 ci-22 (.ci/run by hand in a clean clone with no HOME; a lane that dies counted as failed; 28 passed 0 failed; 990 s),2026-12-25,98c0040,both,ci,,,,,,,
+release-1.4-early (layout and sign-off of the mended RTL in a clone of its own; the slice passed with 30 checks),2026-12-25,c2ca911,vrs_slice,signoff,0.268,0.000,0.154,,0,270352.9,19695
+release-1.4-early (the top failed only its bench pending row and its record: cell area 2.05% and excepted endpoints 478 to 480 from release 1.1's figures; renewed with --record on placement and exceptions),2026-12-25,c2ca911,lualaba_vrs,signoff,0.519,0.000,0.143,,0,1168468.2,59047
+bench-3 (the top's bench with the four new tests on release 1.3's RTL: flush_torn flush_popped marker_code and reset_invert fail and every other test passes),2026-12-25,6540946,lualaba_vrs,bench,,,,,,,
+bench-m3 (the same bench on the mended RTL: every run passes),2026-12-25,c2ca911,lualaba_vrs,bench,,,,,,,
+fn1 (bench coverage and mutants of the top on the mended RTL: 27 of 30 and 17 of 20 caught; survivor 104 lane 0's inversion),2026-12-25,0c593ea,lualaba_vrs,mutants,,,,,,,
+mut104 (mutant 104 in one form applied by hand to lane 0: marker_code fails),2026-12-25,ae2ba9d,lualaba_vrs,bench,,,,,,,
+mut104b (mutant 104 as sign-off draws it applied by hand to lane 0: reset_invert fails),2026-12-25,deee3e1,lualaba_vrs,bench,,,,,,,
+fn3 (the full bench with reset_invert on lanes 0 and 1: every run passes),2026-12-25,deee3e1,lualaba_vrs,bench,,,,,,,
+release-1.4 (make signoff in a clean clone: SIGNOFF PASS vrs_slice 30 passed; release bars passed),2026-12-25,f36e557,vrs_slice,signoff,0.268,0.000,0.154,,0,270352.9,19695
+release-1.4 (make signoff in a clean clone: SIGNOFF PASS lualaba_vrs 31 passed; flat func +0.248 / +0.140 ns; release bars passed on deee3e1 with 27 of 30 and 18 of 20 mutants caught),2026-12-25,f36e557,lualaba_vrs,signoff,0.519,0.000,0.143,,0,1168468.2,59047
+release-1.4-handoff (make handoff handoff-checks in the release clone: the shift typ port slacks 17.5 ps off; after 309abb2 all 20 read-backs within 0.5 ps and every bad case rejected),2026-12-25,309abb2,both,handoff,,,,,,,
+scan-enable (make scan-enable on the release layout: scan_en settled 9.008 ns after a scan_clk edge at the slow corner with setup),2026-12-25,f36e557,lualaba_vrs,checks,,,,,,,
+ci-23 (.ci/run by hand in a clean clone with no HOME on release 1.4; 28 passed 0 failed; 1062 s; routed DEFs equal the release run's),2026-12-25,53cb1cc,both,ci,,,,,,,

@@ -46,6 +46,8 @@ top's bench a better test input (a change of the testbench alone), and the
 release bars then passed at both levels, the top's on `deee3e1` (`signoff
 run --release`, `SIGNOFF PASS lualaba_vrs: 31 passed`). `make handoff handoff-checks
 handoff-checks-bad` passed in the same clone (`runs/release-1.4.rst`).
+`.ci/run` in a clean clone of `53cb1cc` with no HOME passed all 28 steps in
+1,062 s (run `ci-23`), its routed layouts equal to the release run's.
 
 | Figure (`workload` run, typical corner for power) | Release 1.3 | Release 1.4 | Goal |
 |---|---|---|---|
