@@ -44,8 +44,12 @@ and `SIGNOFF PASS lualaba_vrs: 31 passed`, and every own check passed. Its
 mutant check kept a survivor that a port can see, so `deee3e1` gave the
 top's bench a better test input (a change of the testbench alone), and the
 release bars then passed at both levels, the top's on `deee3e1` (`signoff
-run --release`, `SIGNOFF PASS lualaba_vrs: 31 passed`). `make handoff handoff-checks
-handoff-checks-bad` passed in the same clone (`runs/release-1.4.rst`).
+run --release`, `SIGNOFF PASS lualaba_vrs: 31 passed`). `make handoff
+handoff-checks handoff-checks-bad` passed in the same clone once the hand-off
+SDCs took their clock arrival from the register that the flow's constraints
+count from (`309abb2`, `runs/release-1.4.rst`). The commits after `309abb2`
+add records alone, and none after `f36e557` changes what `make signoff`
+builds.
 `.ci/run` in a clean clone of `53cb1cc` with no HOME passed all 28 steps in
 1,062 s (run `ci-23`), its routed layouts equal to the release run's.
 
