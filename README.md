@@ -96,14 +96,14 @@ release 1.3's are in the table above, in its tag and in
 | Clock gates | lead about 0.3 ns, at most one buffer after a gate | one leaf level, at most two leaf buffers a gate; lead 0.219 to 0.691 ns at slow (median 0.458 ns), 0.090 to 0.260 ns at fast (see the open items) | the project's clock report in release-1.4 (f36e557) |
 | Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.254 ns, spread 0.130 ns (slow) | the project's Gray bus report in release-1.4 (f36e557) |
 | Static IR drop | 1% slice, 2% top | slice 0.043%, top 0.074%, fed at every supply pin (no bump map) | sign-off in release-1.4 (f36e557) |
-| Slice utilization | 62% | 62.6% placed (cells and SRAMs over the core), 64.0% routed | floorplan check and sign-off in release-1.4 (f36e557) |
-| Channels between slices | at most 60 um | 40 um | floorplan check in release-1.4 (f36e557) |
-| Outline and pins | about 1.5:1, long side east-west; release 1.0's outline and pins | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2, every pin at release 1.0's place; slice 2806.08 x 495.18 um, 1.39 mm2, its abstract equal to release 1.2's in outline and every pin | sign-off goals check and `check-release-pins` in release-1.4 (f36e557) |
+| Slice utilization | 62% | 62.6% placed (cells and SRAMs over the core), 64.0% routed | floorplan check in release-1.4-handoff (309abb2, on the release layout), sign-off in release-1.4 (f36e557) |
+| Channels between slices | at most 60 um | 40 um | floorplan check in release-1.4-handoff (309abb2, on the release layout) |
+| Outline and pins | about 1.5:1, long side east-west; release 1.0's outline and pins | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2, every pin at release 1.0's place; slice 2806.08 x 495.18 um, 1.39 mm2, its abstract equal to release 1.2's in outline and every pin | sign-off goals check in release-1.4 (f36e557), `check-release-pins` in release-1.4-handoff (309abb2, on the release layout) |
 | Cells | 24,000 a slice, 32,000 in the top | 15,882 and 44,984 synthesized; 19,695 and 59,047 placed and routed, spare groups included | sign-off in release-1.4 (f36e557) |
 | Power, area | top at most 170 mW and 1,170,000 um2; slice 28.0 mW and 279,000 um2 | 164.64 mW and 1,168,468 um2; 27.49 mW and 270,353 um2 | sign-off in release-1.4 (f36e557) |
-| Spare cells | a group within 200 um of every band and slice-row cell | 36 groups in the top, 12 in each slice; farthest cell 174.6 um (top) and 152.8 um (slice) from a group, routed | floorplan and scan check in release-1.4 (f36e557) |
+| Spare cells | a group within 200 um of every band and slice-row cell | 36 groups in the top, 12 in each slice; farthest cell 174.6 um (top) and 152.8 um (slice) from a group, routed | floorplan and scan check (`make layout-check`) in release-1.4-handoff (309abb2, on the release layout) |
 | Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` in release-1.4 (f36e557) |
-| Shortest lossless grid row, pitch 2, SPLIT 0 | derived in the specification | 1,920 pixels without stall; 1,856 stalls and can lose lines, depending on the lane clock phases; 1,792 loses lines | bench runs `pitch2_limit` and `pitch2_beyond` in release-1.0 (9e5af12), the locked bench passing unchanged since; the 1,856 case a trial with 928-pixel lines, recorded in bench-revision |
+| Shortest lossless grid row, pitch 2, SPLIT 0 | derived in the specification | 1,920 pixels without stall; 1,856 stalls; 1,792 loses lines | bench runs `pitch2_limit` and `pitch2_beyond` in release-1.0 (9e5af12), the locked bench passing unchanged since; the 1,856 case a trial with 928-pixel lines and one set of lane clock phases, recorded in bench-revision, which lost no line; with other phases 1,856-pixel rows can lose lines (specification, Lossless grid-row period), which no run of the project measured |
 | DRC, LVS | clean | clean at both levels (the top without the kit's extra DRC rules) | sign-off in release-1.4 (f36e557) |
 
 `PIXELS_PER_CYCLE` stays 4. The slice is 34% under its cell estimate and the
