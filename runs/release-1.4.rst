@@ -21,9 +21,11 @@ levels and signed them off, then ran the project's own checks::
 
 The top's mutant check in that run kept a survivor that a port can see
 (see Mutants), so the top's bench gained a test input in ``deee3e1``, a
-change of ``tb/lualaba_vrs_tb.sv`` alone. The clone was moved to that commit
-while ``make signoff`` ran the project's own checks, which do not read that
-file. The release bars, with ``tb/pending`` empty, ran the slice on
+change of ``tb/lualaba_vrs_tb.sv`` alone. The top's release bars, started
+on ``f36e557`` beside that run's own checks, were stopped by hand before a
+verdict (run ``release-1.4-bars-stopped``). The clone was moved to
+``deee3e1`` while ``make signoff`` ran the project's own checks, which do
+not read the testbench. The release bars, with ``tb/pending`` empty, ran the slice on
 ``f36e557`` and the top on ``deee3e1``, each a full sign-off in the same
 clone::
 
@@ -170,7 +172,10 @@ gives. The slice's bench and draw are release 1.3's, with its six survivors.
 Early runs
 ----------
 
-Before the release run, the mended RTL of ``c2ca911`` was laid out and
+With the mended RTL and the bench before the new tests, every one of the
+twelve runs passed, and only the pending row's item failed, since nothing
+failed under it (run ``bench-mended-1``). Before the release run, the
+mended RTL of ``c2ca911`` was laid out and
 signed off in a clone of its own (run ``release-1.4-early``). The slice
 passed with 30 checks; the top failed only its bench, whose pending row then
 had nothing to fail, and its record: the cell area had moved 2.05% from
@@ -227,7 +232,9 @@ Checks
 - each level's final netlist proved equal to its RTL, and the bad cases of
   every check rejected.
 
-``make scan-enable`` on the release layout: ``scan enable: slow corner,
+``make scan-enable`` failed, as it must, on the early layout with the
+slice's slow parasitics taken away (run ``scan-enable-early``), and on the
+release layout gave: ``scan enable: slow corner,
 settled 9.008 ns after a scan_clk edge at the latest, setup included``,
 the same as on the early run's layout.
 

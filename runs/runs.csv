@@ -207,3 +207,12 @@ release-1.4 (make signoff in a clean clone: SIGNOFF PASS lualaba_vrs 31 passed; 
 release-1.4-handoff (make handoff handoff-checks in the release clone: the shift typ port slacks 17.5 ps off; after 309abb2 all 20 read-backs within 0.5 ps and every bad case rejected),2026-12-25,309abb2,both,handoff,,,,,,,
 scan-enable (make scan-enable on the release layout: scan_en settled 9.008 ns after a scan_clk edge at the slow corner with setup),2026-12-25,f36e557,lualaba_vrs,checks,,,,,,,
 ci-23 (.ci/run by hand in a clean clone with no HOME on release 1.4; 28 passed 0 failed; 1062 s; routed DEFs equal the release run's),2026-12-25,53cb1cc,both,ci,,,,,,,
+bench-mended-1 (the top's bench before the new tests on the mended RTL: all 12 runs pass; only the pending row's item fails since nothing failed under it),2026-12-25,c2ca911,lualaba_vrs,bench,,,,,,,
+bench-0 (the top's bench before the new tests on release 1.3's RTL: all 12 runs pass in 43.3 s; the pending row's item fails since nothing failed under it),2026-12-25,6540946,lualaba_vrs,bench,,,,,,,
+bench-1 (first run of the four new tests on release 1.3's RTL: the four runs that hold them fail in them),2026-12-25,6540946,lualaba_vrs,bench,,,,,,,
+bench-p2 (the bench at PIXELS_PER_CYCLE 2 in a copy outside the repository on release 1.3's RTL: 12 runs fail; the existing tests send at the full lane rate),2026-12-25,6540946,lualaba_vrs,bench,,,,,,,
+bench-p2m (the same at P 2 on the mended RTL: 11 runs fail and saturate with flush_popped passes; the four new tests alone fail on release 1.3 and pass on the mended RTL),2026-12-25,c2ca911,lualaba_vrs,bench,,,,,,,
+tb-scratch (scratch copies of the bench: each flush_popped write time and each marker_code form alone on both RTLs; six to ten seeds of each new test; a probe of the marker pop latency; not kept),2026-12-25,c2ca911,lualaba_vrs,bench,,,,,,,
+fn2 (the full bench after marker_code inverts lane 0: every run passes),2026-12-25,ae2ba9d,lualaba_vrs,bench,,,,,,,
+scan-enable-early (make scan-enable on the early layout: 9.008 ns; with the slice's slow parasitics removed it failed as it must),2026-12-25,c2ca911,lualaba_vrs,checks,,,,,,,
+release-1.4-bars-stopped (the top's release bars on f36e557 stopped by hand before a verdict once its make signoff counterpart had kept mutant 104),2026-12-25,f36e557,lualaba_vrs,signoff,,,,,,,
