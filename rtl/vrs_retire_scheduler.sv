@@ -40,16 +40,16 @@ module vrs_retire_scheduler
   localparam int STEP_BITS = $clog2(STEPS_PER_WALK) + 1;
   localparam int CREDIT_BITS = $clog2(CREDIT_STEPS + 2);
   localparam int LINE_COUNT_BITS = 4;
+  localparam int LINE_SLOTS = 2 ** LINE_COUNT_BITS - 1;
 
   // Rows carry one extra bit so that base + 4 never wraps.
   logic [ROW_BITS:0]      base;
   logic [ROW_BITS:0]      retire_limit;
-  logic                   flush_request;
   logic [LINE_COUNT_BITS-1:0] lines_upstream;
   logic [LINE_COUNT_BITS-1:0] lines_upstream_next;
-  logic [LINE_COUNT_BITS-1:0] flush_ahead;
-  logic [LINE_COUNT_BITS-1:0] flush_ahead_left;
-  logic                   flush_snapshot;
+  logic [LINE_SLOTS-1:0]  flush_after;
+  logic [LINE_SLOTS-1:0]  flush_after_next;
+  logic [LINE_SLOTS:0]    flush_places;
   logic                   flush_due;
   logic                   flushing;
   logic                   jump_pending;
@@ -113,7 +113,6 @@ module vrs_retire_scheduler
 
   // A flush goes after every line whose markers popped before it was requested, and holds back the
   // lines that start later.
-  assign flush_due = flush_request && flush_ahead == '0;
   assign flush_go = flush_due && !flushing && line_over;
   assign flush_done = flushing && (ring_empty || base == retire_limit);
 
@@ -297,49 +296,55 @@ module vrs_retire_scheduler
     end
   end
 
-  // flush request and walk
+  // flush walk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flush_request <= 1'b0;
       flushing <= 1'b0;
-    end else begin
-      if (flush_start) begin
-        flush_request <= 1'b1;
-      end else if (flush_go) begin
-        flush_request <= 1'b0;
-      end
-
-      if (flush_go) begin
-        flushing <= 1'b1;
-      end else if (flush_done) begin
-        flushing <= 1'b0;
-      end
+    end else if (flush_go) begin
+      flushing <= 1'b1;
+    end else if (flush_done) begin
+      flushing <= 1'b0;
     end
   end
 
-  assign flush_busy = flush_request || flushing;
+  assign flush_busy = flush_after != '0 || flushing;
 
-  // Count the lines between the deskew unit and the decision stage, and the oldest of them that a
-  // flush request must let pass. They are taken in order, and a line dropped before its first set
-  // is always the youngest, so a drop lowers the flush's count only when every line is ahead of it.
+  // Count the lines between the deskew unit and the decision stage, and mark each place among them where
+  // a requested flush waits: bit k is set when a flush must hold back the k youngest lines. A write puts
+  // its flush behind every line counted after this cycle, each write a flush of its own, and the flush is
+  // due once every older line is taken. A line dropped before its first set leaves the count a cycle
+  // late, in the cycle in which the next line's markers may pop, so it is the youngest line but the one
+  // that opens then, and the flushes on either side of it meet.
   assign lines_upstream_next = lines_upstream + LINE_COUNT_BITS'(line_opened) - LINE_COUNT_BITS'(line_take)
                                - LINE_COUNT_BITS'(line_discarded);
-  assign flush_ahead_left = flush_ahead - LINE_COUNT_BITS'(line_take && flush_ahead != '0);
-  assign flush_snapshot = flush_start && (!flush_request || flush_go);
+  assign flush_places = {1'b0, flush_after};
+  assign flush_due = flush_places[lines_upstream];
+
+  always_comb begin
+    flush_after_next = flush_after;
+    for (int slot = 0; slot < LINE_SLOTS; slot++) begin
+      if (flush_go && lines_upstream == LINE_COUNT_BITS'(slot)) begin
+        flush_after_next[slot] = 1'b0;
+      end
+    end
+    case ({line_opened, line_discarded})
+      2'b10: flush_after_next = flush_after_next << 1;
+      2'b01: flush_after_next = {1'b0, flush_after_next[LINE_SLOTS-1:2], flush_after_next[1] || flush_after_next[0]};
+      2'b11: flush_after_next = {flush_after_next[LINE_SLOTS-1:2], flush_after_next[1] || flush_after_next[0], 1'b0};
+      default: ;
+    endcase
+    if (flush_start) begin
+      flush_after_next[0] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lines_upstream <= '0;
-      flush_ahead <= '0;
+      flush_after <= '0;
     end else begin
       lines_upstream <= lines_upstream_next;
-      if (flush_snapshot) begin
-        flush_ahead <= lines_upstream_next;
-      end else if (flush_ahead_left > lines_upstream_next) begin
-        flush_ahead <= lines_upstream_next;
-      end else begin
-        flush_ahead <= flush_ahead_left;
-      end
+      flush_after <= flush_after_next;
     end
   end
 
@@ -428,6 +433,6 @@ module vrs_retire_scheduler
   walk_idle : assert property (@(posedge clk) disable iff (!rst_n) (!ring_empty && base < retire_limit) || position == '0);
   limit_above_base : assert property (@(posedge clk) disable iff (!rst_n) ring_empty || retire_limit >= base);
   lines_in_range : assert property (@(posedge clk) disable iff (!rst_n) lines_upstream != '1);
-  ahead_in_range : assert property (@(posedge clk) disable iff (!rst_n) flush_ahead <= lines_upstream);
+  flush_in_range : assert property (@(posedge clk) disable iff (!rst_n) (flush_after >> lines_upstream) <= LINE_SLOTS'(1));
 
 endmodule
