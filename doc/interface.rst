@@ -247,8 +247,9 @@ Fields
 ``CTRL.ENABLE`` lets the deskew unit start lines. A line in progress
 completes when it falls, and retirement of retirable rows goes on.
 
-``CTRL.FLUSH`` starts a flush when written with 1, and reads 1 until the ring
-is empty. Writing 0 has no effect. A flush of an empty ring ends within a few
+``CTRL.FLUSH`` starts a flush when written with 1, and reads 1 until that
+flush and every flush written before it have ended, which leaves the ring
+empty. Writing 0 has no effect. A flush of an empty ring ends within a few
 cycles, so the bit may read 0 at once.
 
 ``CTRL.SPLIT`` selects Nz = 4 << SPLIT depths and Nu = 2048 / Nz columns.
@@ -487,10 +488,13 @@ Flush and ring:
 
    * - Case
      - Outcome
-   * - 1 written to ``FLUSH`` while a flush runs
-     - A second flush follows the first, after any line whose markers popped
-       before the write. On an empty ring it sends nothing, and ``FLUSH``
-       reads 0 a few cycles later
+   * - 1 written to ``FLUSH`` while it reads 1
+     - A further flush follows the earlier one, whether that one still waits
+       for a line or walks. It goes after every line whose markers popped
+       before the write, with the edges of the row on a write shortly after a
+       line's markers pop, and the lines whose markers pop later wait for it.
+       ``FLUSH`` reads 1 until the last flush ends. A further flush of an
+       empty ring sends nothing and ends a few cycles after the one before it
    * - ``FLUSH`` = 1 and ``ENABLE`` = 0 in one write
      - Both take effect. The line in progress completes, then the flush walks
        the ring
@@ -511,6 +515,10 @@ Flush and ring:
        markers pop later waits for the flush. The markers pop a number of
        core cycles after the last marker word that depends on the clock
        phases (Stage position and sweep pulse)
+   * - A line dropped before its first set, with a flush written behind it
+     - The flush goes after the lines ahead of the dropped one. A line whose
+       markers pop after the write waits for the flush, also when the drop is
+       found only as its markers pop
    * - A flush behind a torn line
      - The flush starts once the torn line's delivered groups are sent
    * - A line at a ring deadline

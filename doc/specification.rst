@@ -538,13 +538,18 @@ Writing 1 to ``CTRL.FLUSH`` walks every resident row (``base`` to
 ``base`` + 3, as they stand when the flush starts, the row in its walk
 included) and then empties the ring. The flush goes after every line whose
 markers popped at or before the edge at which the write takes effect, and
-those lines stay whole. The weight unit counts the lines between the deskew
-unit and its decision stage to keep this order. The flush ends when every
+those lines stay whole. A line whose markers pop later waits, and its pixels
+hold the input until the flush ends. Every write of 1 is a flush of its own,
+also while an earlier flush waits for its lines or walks, and the flushes go
+in the order of their writes. The weight unit counts the lines between the
+deskew unit and its decision stage, and marks the place of each flush among
+them, to keep this order. A line dropped before its first set gives up its
+place, so a line whose markers pop after the write waits for the flush even
+when the drop is found only as its markers pop. The flush ends when every
 slice has taken the last step of the last walk. A flush of an empty ring
-emits nothing and ends at once. A line whose markers pop later waits, and
-its pixels hold the input until the flush ends. A flush of a full ring takes
-at least 2,048 cycles, far longer than the buffers cover, so such a line
-loses words and is torn and counted. Stop the camera before you flush, and
+emits nothing and ends at once. A flush of a full ring takes at least 2,048
+cycles, far longer than the buffers cover, so a line that waits for it loses
+words and is torn and counted. Stop the camera before you flush, and
 stop it only between lines. A line that the camera cuts short stays in
 progress until the next marker, and a flush waits for it.
 
