@@ -54,8 +54,8 @@
       "+test=pitch2_flat",
       "+test=registers,register_map",
       "+test=sweep,phase_offset,offset_timing",
-      "+test=flush_ring,flush_torn",
-      "+test=saturate,flush_popped",
+      "+test=flush_ring,flush_torn,flush_again",
+      "+test=saturate,flush_popped,flush_dropped",
       "+test=pairs"
     ]
   },

@@ -2921,6 +2921,8 @@ module lualaba_vrs_tb;
       "flush_popped": test_flush_popped();
       "marker_code": test_marker_code();
       "reset_invert": test_reset_invert();
+      "flush_dropped": test_flush_dropped();
+      "flush_again": test_flush_again();
     endcase
     process_request = 0;
   end
@@ -3186,6 +3188,156 @@ module lualaba_vrs_tb;
     note($sformatf("%0d rows after a core reset alone decoded as sent", model.rows_walked));
   endtask
 
+  // Hold the next line back until the given number of idle words has followed, on every lane, the line that
+  // send_line has just started.
+  function automatic void idle_after_line(line_plan plan, int idle_words);
+    int words;
+    words = 1 + words_per_line(plan.pixels.size()) * (1 + plan.idle_after_word);
+    camera_next_ns = $realtime + 25.006 * (words + idle_words);
+  endfunction
+
+  // Line A is a marker with no payload, so the deskew unit drops it before its first set only when the marker
+  // of line N reaches the heads, and pops line N's markers in the next cycle. A FLUSH in effect between the
+  // two pops goes after line A alone, so line N waits for the flush and then starts a new ring at its row.
+  // Lines of 128 pixels fit the buffers whole while they wait. The markers pop 20 or 21 edges after the last
+  // marker edge, as this bench's lanes give it, so the FLUSH takes effect about 35 edges after line A's pop
+  // and about 65 before line N's.
+  localparam int DROPPED_IDLE_WORDS = 30;
+  localparam int DROPPED_FLUSH_EDGES = 55;
+
+  task automatic test_flush_dropped();
+    grid_config_t g;
+    line_plan     plan;
+    bit [31:0]    dropped;
+    longint       effect;
+    longint       deadline;
+    int           row;
+    int           wrong;
+    int           filled;
+
+    g = base_config(128, 0);
+    setup_lanes(2, 0, 0, -1);
+    start_block(g, 0);
+    row = 10 + $urandom_range(20);
+
+    // fill rows R and R + 1, and let the walk of row R end
+    for (int n = 0; n < 8; n++)
+      send_line(rated_line(g.line_pixels, stage_at(row + n / 4, 20 + 60 * (n % 4))));
+    quiesce();
+    note($sformatf("rows %0d and %0d filled, row %0d walked", row, row + 1, row));
+
+    // send line A, then idle words on every lane
+    plan = new(0);
+    plan.stage = stage_at(row + 1, 240);
+    plan.to_model = 0;
+    send_line(plan);
+    idle_after_line(plan, DROPPED_IDLE_WORDS);
+
+    // write FLUSH after line A's markers pop and well before line N's arrive
+    beats_deferred = 1;
+    model.flush();
+    flush_at(marker_edge() + DROPPED_FLUSH_EDGES);
+    effect = last_ack_cycle - 1 - marker_edge();
+
+    // send line N, and flush again once the first flush is done
+    send_line(rated_line(g.line_pixels, stage_at(row + 1, $urandom_range(20, 235))));
+    wait_camera();
+    wait_register(ADDR_CTRL, 1 << CTRL_FLUSH, 0, 5000, "flush behind a line dropped before its first set");
+    model.flush();
+    reg_write_word(ADDR_CTRL, ctrl_value | (1 << CTRL_FLUSH));
+    wait_register(ADDR_CTRL, 1 << CTRL_FLUSH, 0, 5000, "flush after line N");
+    deadline = core_cycles + 500;
+    while (deferred_beats.size() < model.expected.size() && core_cycles < deadline)
+      @(negedge core_clk);
+
+    // count the differing voxels before any beat is checked
+    count_deferred_errors(wrong, filled);
+    reg_read_word(ADDR_DROPPED_LINES, dropped);
+    if (wrong != 0 || deferred_beats.size() != model.expected.size())
+      fail($sformatf("flush behind line A, dropped before its first set, with line N after it: %0d beats out, expected %0d, and %0d of the %0d voxels with data differ from the model (FLUSH in effect %0d edges after line A's last marker, DROPPED_LINES %0d)",
+                     deferred_beats.size(), model.expected.size(), wrong, filled, effect, dropped));
+    release_beats();
+    quiesce();
+    check_counters(1, 0, 0, "flush behind a line dropped before its first set");
+    check_lane_errors('{0, 0, 0, 0}, "flush behind a line dropped before its first set");
+    note($sformatf("FLUSH in effect %0d edges after line A's last marker went after line A alone, and line N started a new ring at row %0d",
+                   effect, row + 1));
+  endtask
+
+  // Line L1 waits at a ring deadline, and FLUSH is written just after its markers pop and again just after the
+  // markers of line L2 pop. Each write is a flush of its own, so L2 goes between the two flushes on a ring of
+  // its own, and the second flush empties that ring before CTRL.FLUSH reads 0. A line on a lower row then
+  // starts a new ring and is not late. With the markers 20 or 21 edges behind the last marker edge, the writes
+  // take effect about 8 edges after L1's pop and about 20 after L2's, some 450 edges before L1 is taken.
+  localparam int AGAIN_IDLE_WORDS = 10;
+  localparam int AGAIN_FIRST_EDGES = 28;
+  localparam int AGAIN_SECOND_EDGES = 40;
+
+  task automatic test_flush_again();
+    grid_config_t g;
+    line_plan     plan;
+    bit [31:0]    data;
+    bit [31:0]    rows;
+    longint       first_effect;
+    longint       second_effect;
+    longint       deadline;
+    int           row;
+
+    g = base_config(32, 0);
+    setup_lanes(2, 0, 0, -1);
+    start_block(g, 0);
+    row = 10 + $urandom_range(20);
+
+    // send two lines on row R, one on row R + 1, and L1 on row R + 3 right behind them
+    send_line(rated_line(g.line_pixels, stage_at(row, $urandom_range(20, 120))));
+    send_line(rated_line(g.line_pixels, stage_at(row, $urandom_range(130, 235))));
+    send_line(rated_line(g.line_pixels, stage_at(row + 1, $urandom_range(20, 235))));
+    plan = rated_line(g.line_pixels, stage_at(row + 3, $urandom_range(20, 235)));
+    send_line(plan);
+    idle_after_line(plan, AGAIN_IDLE_WORDS);
+
+    // write the first FLUSH, which waits for L1
+    flush_at(marker_edge() + AGAIN_FIRST_EDGES);
+    first_effect = last_ack_cycle - 1 - marker_edge();
+    model.flush(1);
+
+    // send L2, and write FLUSH again while the first flush still waits
+    send_line(rated_line(g.line_pixels, stage_at(row + 3, $urandom_range(20, 235))));
+    wait_cycle(marker_edge() + AGAIN_SECOND_EDGES - 16);
+    reg_read_word(ADDR_CTRL, data);
+    if (!data[CTRL_FLUSH])
+      fail($sformatf("CTRL 0x%08h before the second FLUSH, expected FLUSH 1 while the first flush waits for L1", data));
+    reg_read_word(ADDR_ROWS_RETIRED, rows);
+    if (rows != 0)
+      fail($sformatf("ROWS_RETIRED %0d before the second FLUSH, expected 0 while L1 waits for the walk of row %0d",
+                     rows, row));
+    flush_at(marker_edge() + AGAIN_SECOND_EDGES);
+    second_effect = last_ack_cycle - 1 - marker_edge();
+    model.flush();
+    note($sformatf("FLUSH in effect %0d edges after L1's last marker and again %0d edges after L2's", first_effect,
+                   second_effect));
+
+    // wait for both flushes to end with the ring empty
+    wait_camera();
+    wait_register(ADDR_CTRL, 1 << CTRL_FLUSH, 0, 10000, "two flushes");
+    deadline = core_cycles + 300;
+    while (model.expected.size() != 0 && core_cycles < deadline)
+      @(negedge core_clk);
+    if (model.expected.size() != 0) begin
+      reg_read_word(ADDR_ROWS_RETIRED, rows);
+      fail($sformatf("CTRL.FLUSH reads 0 with %0d of the %0d expected beats not sent and ROWS_RETIRED %0d, expected %0d: no second flush followed L2",
+                     model.expected.size(), BEATS_PER_ROW * model.rows_walked, rows, model.rows_walked));
+    end
+    note($sformatf("two flushes walked %0d rows, L2's ring the last four", model.rows_walked));
+
+    // start a new ring with a line on row R + 1
+    send_line(rated_line(g.line_pixels, stage_at(row + 1, $urandom_range(20, 235))));
+    flush_ring();
+    check_counters(0, 0, 0, "a second FLUSH while the first waits");
+    check_lane_errors('{0, 0, 0, 0}, "a second FLUSH while the first waits");
+    note($sformatf("line on row %0d after the two flushes started a new ring", row + 1));
+  endtask
+
   // Run
 
   // Hold the design's assertions off until the first resets have reached every
@@ -3248,6 +3400,8 @@ module lualaba_vrs_tb;
         "flush_popped": watchdog_us += 300.0;
         "marker_code": watchdog_us += 150.0;
         "reset_invert": watchdog_us += 100.0;
+        "flush_dropped": watchdog_us += 100.0;
+        "flush_again": watchdog_us += 100.0;
         default: watchdog_us += 600.0;
       endcase
     fork
@@ -3281,6 +3435,7 @@ module lualaba_vrs_tb;
         "register_map": test_register_map();
         "lane_counters": test_lane_counters();
         "flush_torn", "flush_popped", "marker_code", "reset_invert": run_in_process(tests[k]);
+        "flush_dropped", "flush_again": run_in_process(tests[k]);
         default: fail($sformatf("unknown test %s", tests[k]));
       endcase
     end
