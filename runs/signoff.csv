@@ -4,7 +4,7 @@ lualaba_vrs,bench_mpixel_per_s,512.16
 lualaba_vrs,cell_area_um2,1.16847e+06
 lualaba_vrs,core_area_um2,7.95247e+06
 lualaba_vrs,die_area_um2,8.00075e+06
-lualaba_vrs,excepted_endpoints,480
+lualaba_vrs,excepted_endpoints,478
 lualaba_vrs,exceptions,14
 lualaba_vrs,hold_slack_ns,0.143109
 lualaba_vrs,max_delays_ns,3.5
