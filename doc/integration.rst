@@ -160,17 +160,17 @@ groups are in no chain.
 =====  ======================  ====================  ===========
 Chain  Top segment flip-flops  Slice chain, each     Total
 =====  ======================  ====================  ===========
-0      1,404                   187                   2,152
-1      1,417                   187                   2,165
-2      1,411                   187                   2,159
-3      1,408                   186                   2,152
-4      1,396                   187                   2,144
-5      1,396                   187                   2,144
-6      1,395                   187                   2,143
-7      1,396                   186                   2,140
+0      1,405                   187                   2,153
+1      1,418                   187                   2,166
+2      1,413                   187                   2,161
+3      1,409                   186                   2,153
+4      1,397                   187                   2,145
+5      1,398                   187                   2,146
+6      1,396                   187                   2,144
+7      1,397                   186                   2,141
 =====  ======================  ====================  ===========
 
-The table gives the netlist of release 1.4.
+The table gives the netlist of release 1.5.
 
 To shift, hold all resets asserted while you set ``test_mode`` to 1,
 because the clock multiplexers are plain gates and can glitch when they
@@ -180,13 +180,13 @@ is asserted does not shift. Release every reset before the first shift and
 keep them released through shift and capture. Then set ``scan_en`` to 1 and
 apply ``scan_clk``. Drive ``scan_in`` at most 8 ns after each rising edge of
 ``scan_clk`` and sample ``scan_out`` no earlier than 8 ns before the next
-one. A full load takes 2,165 cycles of ``scan_clk`` (chain 1), or 86.6 us at
+one. A full load takes 2,166 cycles of ``scan_clk`` (chain 1), or 86.6 us at
 25 MHz.
 
 For a capture, set ``scan_en`` to 0 at most 8 ns after a rising edge of
 ``scan_clk`` and give the capture pulse at the next rising edge or later,
 then set ``scan_en`` back to 1 in the same way before the next shift.
-Neither mode times ``scan_en``. It settles at every flip-flop at most 9.0 ns
+Neither mode times ``scan_en``. It settles at every flip-flop at most 10.6 ns
 after it changes at the slow corner, setup time included (``make
 scan-enable``), so one period of ``scan_clk`` covers it with the 8 ns
 budget. To return to ``func``, assert all resets, set ``scan_en`` and
