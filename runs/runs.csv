@@ -216,3 +216,18 @@ tb-scratch (scratch copies of the bench: each flush_popped write time and each m
 fn2 (the full bench after marker_code inverts lane 0: every run passes),2026-12-25,ae2ba9d,lualaba_vrs,bench,,,,,,,
 scan-enable-early (make scan-enable on the early layout: 9.008 ns; with the slice's slow parasitics removed it failed as it must),2026-12-25,c2ca911,lualaba_vrs,checks,,,,,,,
 release-1.4-bars-stopped (the top's release bars on f36e557 stopped by hand before a verdict once its make signoff counterpart had kept mutant 104),2026-12-25,f36e557,lualaba_vrs,signoff,,,,,,,
+bench-m1 (the top's bench on a first form of the scheduler mend with the flush places counted from the oldest line; not kept: all 12 runs pass; only the pending row's item fails since nothing failed under it),2026-12-25,55611d2,lualaba_vrs,bench,,,,,,,
+synth-area (synthesis of the top at 4 threads: release 1.4's RTL 867165.3 um2; the first form 868983.4 with the weight unit 1673 um2 larger; the kept form 867725.5 with the weight unit 1079 um2 larger),2026-12-25,21909d7,lualaba_vrs,synthesis,,,,,,867725.5,45031
+bench-m2 (the top's bench on the kept mend before the new tests: all 12 runs pass; only the pending row's item fails),2026-12-25,21909d7,lualaba_vrs,bench,,,,,,,
+release-1.5-early (the mended top laid out from synthesis in the working build; the flow's final timing after the routed ECO),2026-12-25,21909d7,lualaba_vrs,final,0.624,0.000,0.150,,,1165726.6,58402
+top-pre (full sign-off of the top on the early layout before the new tests: failed only bench with nothing under its pending row; lvs and levels with the slice not signed off in that build; record with excepted endpoints 478 against 480 and power without the slices),2026-12-25,21909d7,lualaba_vrs,signoff,0.658,0.000,0.148,,0,1165726.6,58402
+rec1 (signoff run --only exceptions --record on the early layout: 14 exceptions and 478 excepted endpoints written to the record),2026-12-25,21909d7,lualaba_vrs,signoff,,,,,,,
+tb30-old (the top's bench with flush_dropped and flush_again on release 1.4's RTL: exactly the two runs that hold them fail in them; seeds 1 to 12 and P 2 copies fail too),2026-12-25,55611d2,lualaba_vrs,bench,,,,,,,
+tb30-new (the same bench on the mended scheduler: all 12 runs pass; seeds 1 to 12 and P 2 copies of the new tests pass),2026-12-25,21909d7,lualaba_vrs,bench,,,,,,,
+release-1.5-stopped (make signoff in a clean clone of e17df4d stopped by hand at the top's timing views once top-pre showed that its record would fail),2026-12-25,e17df4d,both,signoff,,,,,,,
+release-1.5-bars-early (the release bars of both levels in the working build: SIGNOFF PASS vrs_slice 30 passed and lualaba_vrs 31 passed; 27 of 30 and 18 of 20 top mutants caught; DEFs equal to the release run's),2026-12-25,8cb934b,both,signoff,,,,,,,
+release-1.5 (make signoff in a clean clone in 78 minutes: SIGNOFF PASS vrs_slice 30 passed),2026-12-25,8cb934b,vrs_slice,signoff,0.268,0.000,0.154,,0,270352.9,19695
+release-1.5 (make signoff in a clean clone: SIGNOFF PASS lualaba_vrs 31 passed; flat func +0.325 / +0.144 ns and shift hold +0.101 ns),2026-12-25,8cb934b,lualaba_vrs,signoff,0.658,0.000,0.148,,0,1165726.6,58402
+release-1.5-handoff-early (make layout-views and then make handoff handoff-checks handoff-checks-bad spare-map repair-cells layout-check scan-enable in the working build: all passed; the first attempt without the layout views stopped at the Gray bus report),2026-12-25,8cb934b,both,handoff,,,,,,,
+release-1.5-bars (the release bars in the release clone: SIGNOFF PASS vrs_slice 30 passed and lualaba_vrs 31 passed; 27 of 30 and 18 of 20 top mutants caught; the top's bench 30.3 s),2026-12-25,8cb934b,both,signoff,,,,,,,
+release-1.5-handoff (make handoff handoff-checks handoff-checks-bad spare-map repair-cells layout-check scan-enable layout-pictures in the release clone: all passed; 20 read-backs within 0.5 ps; scan_en settled 10.521 ns at slow),2026-12-25,8cb934b,both,handoff,,,,,,,

@@ -11,23 +11,154 @@ contributions are divided by their weight and streamed to the chip's DMA as
 levels, the slice `vrs_slice` (placed four times) and the top `lualaba_vrs`,
 in the modes `func` and `shift`.
 
-![Routed top of release 1.4: west band, north band, four slices and east band, spare groups framed in magenta](doc/images/lualaba_vrs_final.png)
+![Routed top of release 1.5: west band, north band, four slices and east band, spare groups framed in magenta](doc/images/lualaba_vrs_final.png)
 
-The picture is the routed top of release 1.4 (run `release-1.4`, commit
-`f36e557`), with the cells coloured by unit and the 36 spare groups framed
+The picture is the routed top of release 1.5 (run `release-1.5`, commit
+`8cb934b`), with the cells coloured by unit and the 36 spare groups framed
 in magenta (`flow/layout/image.py`). The routed slice is
 `doc/images/vrs_slice_final.png`, the placed levels
 `doc/images/vrs_slice_place.png` and `doc/images/lualaba_vrs_place.png`;
 release 1.2's routed top is `doc/images/lualaba_vrs_eco_final.png`.
 
-**Status: release 1.4, a revision of the top's RTL, is signed off (tag
-`v1.4`; release run of commit `f36e557`, the top's release bars on
-`deee3e1`). Releases 1.3, 1.2, 1.1 and 1.0
-stay tagged `v1.3`, `v1.2`, `v1.1` and `v1.0` and are built from their tags
-(section Building a release from its tag).**
-Release 1.4 mends four defects of the top that release 1.3 showed at its
-ports with legal input, each with a testbench test that fails on release
-1.3's RTL and passes now:
+**Status: release 1.5, a revision of the top's RTL, is signed off (tag
+`v1.5`; release run of commit `8cb934b`). Releases 1.4, 1.3, 1.2, 1.1 and
+1.0 stay tagged `v1.4`, `v1.3`, `v1.2`, `v1.1` and `v1.0` and are built from
+their tags (section Building a release from its tag).**
+Release 1.5 mends two defects of the top's flush order that release 1.4
+showed at its ports with legal input, each with a testbench test that fails
+on release 1.4's RTL and passes now:
+
+| Defect of release 1.4 | Mend | Test (run) |
+|---|---|---|
+| The line after one dropped before its first set went before a flush written earlier, since the drop reached the scheduler in the cycle in which the next line's markers popped | The scheduler marks the place of each written flush among the lines between the deskew unit and the decision stage, and a drop merges the places on either side of the dropped line (`21909d7`) | `flush_dropped` (`saturate,flush_popped,flush_dropped`) |
+| A FLUSH written while a flush still waited for a popped line was absorbed, so `CTRL.FLUSH` read 0 with rows resident | Every write of 1 to `CTRL.FLUSH` is a flush of its own, in the order of the writes, whether the earlier flush waits or walks (`21909d7`) | `flush_again` (`flush_ring,flush_torn,flush_again`) |
+
+The slice is unchanged, and the top was laid out again from synthesis with
+the same flow, names, outline, pins and spare groups; no ECO was made.
+One `make signoff` from a
+clean clone of commit `8cb934b`, with `build/` empty (run `release-1.5`,
+78 minutes), rebuilt both levels and gave `SIGNOFF PASS vrs_slice: 30
+passed` and `SIGNOFF PASS lualaba_vrs: 31 passed`, and every own check
+passed. The release bars (`signoff run --release`) then passed at both
+levels in the same clone, with the same two verdict lines, and `make handoff
+handoff-checks handoff-checks-bad spare-map repair-cells layout-check
+scan-enable` passed there (`runs/release-1.5.rst`).
+
+| Figure (`workload` run, typical corner for power) | Release 1.4 | Release 1.5 | Goal |
+|---|---|---|---|
+| Power of the block | 164.64 mW | 165.26 mW | at most 170 mW |
+| Top cell area | 1,168,468 um2 | 1,165,727 um2 | at most 1,170,000 um2 |
+| Slice power / cell area | 27.49 mW / 270,353 um2 | the same (slice unchanged) | at most 28.0 mW / 279,000 um2 |
+| Top setup, slow / hold, fast (sign-off) | +0.519 / +0.143 ns | +0.658 / +0.148 ns | slack >= 0 |
+| Slice setup, slow / hold, fast (sign-off) | +0.268 / +0.154 ns | +0.268 / +0.154 ns | slack >= 0 |
+| Flat setup, slow / hold, fast (func; shift hold) | +0.248 / +0.140 ns; +0.140 ns | +0.325 / +0.144 ns; +0.101 ns | slack >= 0 |
+| Gating setup, slow / hold, fast (flat) | +0.497 / +0.314 ns | +0.741 / +0.314 ns | slack >= 0 |
+| core_clk insertion / skew over the block (slow) | 3.130 / 0.439 ns | 3.415 / 0.380 ns | 5.1 / 0.8 ns |
+| Clock gates / lead over their registers (slow) | 488 / 0.219 to 0.691 ns, median 0.458 ns | 495 / 0.200 to 0.712 ns, median 0.456 ns | about 0.3 ns |
+| Gray buses, worst delay / spread (slow) | 1.254 / 0.130 ns | 1.279 / 0.057 ns | 3.5 / 0.8 ns |
+| Static IR drop of the top | 0.074% | 0.056% | 2% |
+| Top cells synthesized / placed and routed | 44,984 / 59,047 | 45,136 / 58,402 | |
+
+Release 1.4's figures are those of its run `release-1.4` (commit `f36e557`,
+`runs/release-1.4.rst`); release 1.5's come from run `release-1.5` (commit
+`8cb934b`, `runs/release-1.5.rst`): sign-off of both levels and `make
+checks` (flat timing, clock and Gray bus reports).
+
+## Targets and results
+
+The runs are recorded in `runs/` (table `runs/runs.csv`), and sign-off
+figures are also in `runs/signoff.csv`. The project's own reports (flat
+timing, clock trees, Gray buses) read the same layouts, with parasitics
+extracted for each corner. The RTL last changed in `21909d7` (release 1.5's
+mend of the flush order). The figures are release 1.5's, from run
+`release-1.5` (commit `8cb934b`), except where a row names another run;
+release 1.4's are in the table above, in its tag and in
+`runs/release-1.4.rst`.
+
+| Target | Requirement | Measured | Run (commit) |
+|---|---|---|---|
+| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.268 ns, top +0.658 ns, flat +0.325 ns | sign-off and flat timing in release-1.5 (8cb934b) |
+| Hold, fast, func | slack >= 0 | slice +0.154 ns, top +0.148 ns, flat +0.144 ns | sign-off and flat timing in release-1.5 (8cb934b) |
+| Hold, fast, shift | slack >= 0 | slice +0.154 ns, top +0.148 ns, flat +0.101 ns | sign-off and flat timing in release-1.5 (8cb934b) |
+| Clock gating checks | slack >= 0 at both corners | worst gating setup +0.741 ns (slow), hold +0.314 ns (fast) | flat timing in release-1.5 (8cb934b) |
+| core_clk insertion | under 5.1 ns | 3.415 ns at slow over the block, 1.654 ns in a slice | the project's clock report in release-1.5 (8cb934b) |
+| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.158 ns, 0.380 ns | the project's clock report in release-1.5 (8cb934b) |
+| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.42 to 1.66 ns, at most 0.15 ns | the project's clock report in release-1.5 (8cb934b) |
+| Clock gates | lead about 0.3 ns, at most one buffer after a gate | one leaf level, at most two leaf buffers a gate; lead 0.200 to 0.712 ns at slow (median 0.456 ns), 0.086 to 0.259 ns at fast (see the open items) | the project's clock report in release-1.5 (8cb934b) |
+| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.279 ns, spread 0.057 ns (slow) | the project's Gray bus report in release-1.5 (8cb934b) |
+| Static IR drop | 1% slice, 2% top | slice 0.043%, top 0.056%, fed at every supply pin (no bump map) | sign-off in release-1.5 (8cb934b) |
+| Slice utilization | 62% | 62.6% placed (cells and SRAMs over the core), 64.0% routed | floorplan check in release-1.5-handoff (8cb934b, on the release layout), sign-off in release-1.5 (8cb934b) |
+| Channels between slices | at most 60 um | 40 um | floorplan check in release-1.5-handoff (8cb934b, on the release layout) |
+| Outline and pins | about 1.5:1, long side east-west; release 1.0's outline and pins | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2, every pin at release 1.0's place; slice 2806.08 x 495.18 um, 1.39 mm2, its abstract equal to release 1.2's in outline and every pin | sign-off goals check in release-1.5 (8cb934b), `check-release-pins` in release-1.5-handoff (8cb934b, on the release layout) |
+| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 45,136 synthesized; 19,695 and 58,402 placed and routed, spare groups included | sign-off in release-1.5 (8cb934b) |
+| Power, area | top at most 170 mW and 1,170,000 um2; slice 28.0 mW and 279,000 um2 | 165.26 mW and 1,165,727 um2; 27.49 mW and 270,353 um2 | sign-off in release-1.5 (8cb934b) |
+| Spare cells | a group within 200 um of every band and slice-row cell | 36 groups in the top, 12 in each slice; farthest cell 174.1 um (top) and 152.8 um (slice) from a group, routed | floorplan and scan check (`make layout-check`) in release-1.5-handoff (8cb934b, on the release layout) |
+| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` in release-1.5 (8cb934b) |
+| Shortest lossless grid row, pitch 2, SPLIT 0 | derived in the specification | 1,920 pixels without stall; 1,856 stalls; 1,792 loses lines | bench runs `pitch2_limit` and `pitch2_beyond` in release-1.0 (9e5af12), the locked bench passing unchanged since; the 1,856 case a trial with 928-pixel lines and one set of lane clock phases, recorded in bench-revision, which lost no line; with other phases 1,856-pixel rows can lose lines (specification, Lossless grid-row period), which no run of the project measured |
+| DRC, LVS | clean | clean at both levels (the top without the kit's extra DRC rules) | sign-off in release-1.5 (8cb934b) |
+
+`PIXELS_PER_CYCLE` stays 4. The slice is 34% under its cell estimate and the
+top 67% over it. The top was already 37% over before the revision, and the
+revision's retirement logic and alignment FIFOs added about 9,600 cells. A
+smaller value could no longer keep up with the lanes.
+
+## What is closed and what is open
+
+### Release 1.5
+
+Closed: the two mends above, each with its testbench test, which fails on
+release 1.4's RTL (`55611d2`) and passes on the mended RTL, at
+`PIXELS_PER_CYCLE` = 4 in sign-off and, in copies built outside the
+repository, at 2; the specification (Deadline and flush) and the interface
+(Fields, and the rows of Requests that meet on a write while `FLUSH` reads 1
+and on a line dropped before its first set with a flush behind it) brought
+into line with the mends; the integration notes' chain table, full scan
+load (2,166 cycles, 86.6 us) and `scan_en` settling (10.521 ns at slow,
+from 9.008 ns in release 1.4) of the new netlist; the top's excepted
+endpoints renewed in the sign-off record (478, from 480); the top laid out
+again from synthesis and signed off with the slice, the release bars and the
+hand-off (figures above and in `runs/release-1.5.rst`). The reference model
+needed no change: it walks the ring at each flush in the order in which the
+bench calls it, which the two tests give as the documents now state.
+
+Open: nothing in `tb/pending`, since no sign-off item fails. Open against
+the plan, with no sign-off check behind it, as in release 1.4: a clock
+gate's lead over its registers, 0.200 to 0.712 ns at slow (median 0.456 ns)
+where the plan asks about 0.3 ns. Not run, as in release 1.4: the kit's
+extra DRC rules and metal density at the top, and IR drop with a bump or pad
+map. Known weaknesses of release 1.5, beside those of release 1.4 below:
+
+- the flush places rest on the four-bit line count, whose assertion says
+  that it never reaches 15, and a new assertion that no place lies above
+  the count; a third write with lines between each, a write in the cycle of
+  a drop, and very short lines queued at a ring deadline, where the count is
+  highest, were not tried;
+- both new tests place their writes from the pop latency of this bench's
+  lanes (20 or 21 edges after the last marker edge), and `flush_again`'s
+  first write lands about 7 edges after L1's markers pop; a longer latency
+  would make the mended RTL fail the test, not pass it by mistake;
+- `flush_dropped` needs the deskew unit to drop a line with no payload only
+  when the next line's markers reach the heads; if that changed, the test
+  would still pass but no longer reach the defect. Its failure message
+  counts the differing voxels over the four rows of the first flush, not
+  over row R + 1 alone;
+- `flush_again` waits at most 300 cycles after `CTRL.FLUSH` reads 0 for
+  the last beats, which rests on the retire latency of about 23 cycles; at
+  P = 2 it was run alone, because its run already fails in `flush_ring`
+  there on both RTLs;
+- the top's bench took 30.3 s in the release bars' run but 39.0 s in run
+  `release-1.5-bars-early`, beside the release run, close to sign-off's
+  note at 40 s; the two new tests add under a second;
+- `scan_en` settles 10.521 ns after a `scan_clk` edge at the slow corner,
+  1.5 ns later than in release 1.4, with the scan enable tree built anew;
+  one period of 40 ns still covers it with the 8 ns input budget;
+- the top's cell area is 1,165,727 um2 against its goal of 1,170,000, a
+  margin of 0.37%.
+
+### Release 1.4
+
+Release 1.4 mended four defects of the top that release 1.3 showed at its
+ports with legal input:
 
 | Defect of release 1.3 | Mend | Test (run) |
 |---|---|---|
@@ -36,7 +167,7 @@ ports with legal input, each with a testbench test that fails on release
 | A marker whose D0.0 symbol was an invalid code was taken as a marker | A code error keeps a word from being a marker (`9674a17`) | `marker_code` (`lanes,lane_counters,marker_code`) |
 | A core reset alone cleared `LANES.INVERT` under a running receiver | Each receiver takes its inversion in the third cycle after its lane reset and holds it until the next; `LANES` reads 0 after a core reset (`c2ca911`) | `reset_invert` (`reset_core,offset_after_reset,reset_invert`) |
 
-The slice is unchanged, and the top was laid out again from synthesis with
+The slice was unchanged, and the top was laid out again from synthesis with
 the same names, outline, pins and spare groups. One `make signoff` from a
 clean clone of commit `f36e557`, with `build/` empty (run `release-1.4`, 87
 minutes), rebuilt both levels and gave `SIGNOFF PASS vrs_slice: 30 passed`
@@ -52,68 +183,6 @@ add records alone, and none after `f36e557` changes what `make signoff`
 builds.
 `.ci/run` in a clean clone of `53cb1cc` with no HOME passed all 28 steps in
 1,062 s (run `ci-23`), its routed layouts equal to the release run's.
-
-| Figure (`workload` run, typical corner for power) | Release 1.3 | Release 1.4 | Goal |
-|---|---|---|---|
-| Power of the block | 165.04 mW | 164.64 mW | at most 170 mW |
-| Top cell area | 1,161,454 um2 | 1,168,468 um2 | at most 1,170,000 um2 |
-| Slice power / cell area | 27.49 mW / 270,353 um2 | the same (slice unchanged) | at most 28.0 mW / 279,000 um2 |
-| Top setup, slow / hold, fast (sign-off) | +0.602 / +0.153 ns | +0.519 / +0.143 ns | slack >= 0 |
-| Slice setup, slow / hold, fast (sign-off) | +0.268 / +0.154 ns | +0.268 / +0.154 ns | slack >= 0 |
-| Flat setup, slow / hold, fast (func; shift hold) | +0.325 / +0.128 ns; +0.111 ns | +0.248 / +0.140 ns; +0.140 ns | slack >= 0 |
-| Gating setup, slow / hold, fast (flat) | +0.975 / +0.314 ns | +0.497 / +0.314 ns | slack >= 0 |
-| core_clk insertion / skew over the block (slow) | 3.587 / 0.418 ns | 3.130 / 0.439 ns | 5.1 / 0.8 ns |
-| Clock gates / lead over their registers (slow) | 489 / 0.319 to 0.633 ns, median 0.456 ns | 488 / 0.219 to 0.691 ns, median 0.458 ns | about 0.3 ns |
-| Gray buses, worst delay / spread (slow) | 1.757 / 0.254 ns | 1.254 / 0.130 ns | 3.5 / 0.8 ns |
-| Static IR drop of the top | 0.064% | 0.074% | 2% |
-| Top cells synthesized / placed and routed | 44,800 / 58,370 | 44,984 / 59,047 | |
-
-Release 1.3's figures are those of its run `release-1.3` (commit `60884a9`,
-`runs/release-1.3.rst`); release 1.4's come from run `release-1.4` (commit
-`f36e557`, `runs/release-1.4.rst`): sign-off of both levels and `make
-checks` (flat timing, clock and Gray bus reports).
-
-## Targets and results
-
-The runs are recorded in `runs/` (table `runs/runs.csv`), and sign-off
-figures are also in `runs/signoff.csv`. The project's own reports (flat
-timing, clock trees, Gray buses) read the same layouts, with parasitics
-extracted for each corner. The RTL last changed in `c2ca911` (the last of
-release 1.4's four mends). The figures are release 1.4's, from run
-`release-1.4` (commit `f36e557`), except where a row names another run;
-release 1.3's are in the table above, in its tag and in
-`runs/release-1.3.rst`.
-
-| Target | Requirement | Measured | Run (commit) |
-|---|---|---|---|
-| core_clk setup, slow, 5% OCV | 7.81 ns, slack >= 0 | slice +0.268 ns, top +0.519 ns, flat +0.248 ns | sign-off and flat timing in release-1.4 (f36e557) |
-| Hold, fast, func | slack >= 0 | slice +0.154 ns, top +0.143 ns, flat +0.140 ns | sign-off and flat timing in release-1.4 (f36e557) |
-| Hold, fast, shift | slack >= 0 | slice +0.154 ns, top +0.143 ns, flat +0.140 ns | sign-off and flat timing in release-1.4 (f36e557) |
-| Clock gating checks | slack >= 0 at both corners | worst gating setup +0.497 ns (slow), hold +0.314 ns (fast) | flat timing in release-1.4 (f36e557) |
-| core_clk insertion | under 5.1 ns | 3.130 ns at slow over the block, 1.654 ns in a slice | the project's clock report in release-1.4 (f36e557) |
-| core_clk skew | 0.5 ns in a slice, 0.8 ns across the block | 0.158 ns, 0.439 ns | the project's clock report in release-1.4 (f36e557) |
-| rx clock insertion and skew | under 2.7 ns, 0.5 ns | 1.44 to 1.89 ns, at most 0.16 ns | the project's clock report in release-1.4 (f36e557) |
-| Clock gates | lead about 0.3 ns, at most one buffer after a gate | one leaf level, at most two leaf buffers a gate; lead 0.219 to 0.691 ns at slow (median 0.458 ns), 0.090 to 0.260 ns at fast (see the open items) | the project's clock report in release-1.4 (f36e557) |
-| Gray pointer buses, both corners | 3.5 ns, spread 0.8 ns | worst 1.254 ns, spread 0.130 ns (slow) | the project's Gray bus report in release-1.4 (f36e557) |
-| Static IR drop | 1% slice, 2% top | slice 0.043%, top 0.074%, fed at every supply pin (no bump map) | sign-off in release-1.4 (f36e557) |
-| Slice utilization | 62% | 62.6% placed (cells and SRAMs over the core), 64.0% routed | floorplan check in release-1.4-handoff (309abb2, on the release layout), sign-off in release-1.4 (f36e557) |
-| Channels between slices | at most 60 um | 40 um | floorplan check in release-1.4-handoff (309abb2, on the release layout) |
-| Outline and pins | about 1.5:1, long side east-west; release 1.0's outline and pins | top 3464.16 x 2309.58 um, 1.500:1, 8.00 mm2, every pin at release 1.0's place; slice 2806.08 x 495.18 um, 1.39 mm2, its abstract equal to release 1.2's in outline and every pin | sign-off goals check in release-1.4 (f36e557), `check-release-pins` in release-1.4-handoff (309abb2, on the release layout) |
-| Cells | 24,000 a slice, 32,000 in the top | 15,882 and 44,984 synthesized; 19,695 and 59,047 placed and routed, spare groups included | sign-off in release-1.4 (f36e557) |
-| Power, area | top at most 170 mW and 1,170,000 um2; slice 28.0 mW and 279,000 um2 | 164.64 mW and 1,168,468 um2; 27.49 mW and 270,353 um2 | sign-off in release-1.4 (f36e557) |
-| Spare cells | a group within 200 um of every band and slice-row cell | 36 groups in the top, 12 in each slice; farthest cell 174.6 um (top) and 152.8 um (slice) from a group, routed | floorplan and scan check (`make layout-check`) in release-1.4-handoff (309abb2, on the release layout) |
-| Sustained rate | 512 Mpixel/s, lossless at pitch 2 x 2, SPLIT 0, 1,024-pixel lines | 512.16 Mpixel/s, 25 rows with no lost line and no stall | bench run `workload` in release-1.4 (f36e557) |
-| Shortest lossless grid row, pitch 2, SPLIT 0 | derived in the specification | 1,920 pixels without stall; 1,856 stalls; 1,792 loses lines | bench runs `pitch2_limit` and `pitch2_beyond` in release-1.0 (9e5af12), the locked bench passing unchanged since; the 1,856 case a trial with 928-pixel lines and one set of lane clock phases, recorded in bench-revision, which lost no line; with other phases 1,856-pixel rows can lose lines (specification, Lossless grid-row period), which no run of the project measured |
-| DRC, LVS | clean | clean at both levels (the top without the kit's extra DRC rules) | sign-off in release-1.4 (f36e557) |
-
-`PIXELS_PER_CYCLE` stays 4. The slice is 34% under its cell estimate and the
-top 67% over it. The top was already 37% over before the revision, and the
-revision's retirement logic and alignment FIFOs added about 9,600 cells. A
-smaller value could no longer keep up with the lanes.
-
-## What is closed and what is open
-
-### Release 1.4
 
 Closed: the four mends above, each with its testbench test, which fails on
 release 1.3's RTL (`6540946`) and passes on the mended RTL, at
@@ -414,6 +483,12 @@ ordered after every line whose markers popped before it (`440f480`), a
 marker with an invalid symbol is payload (`9674a17`), and each receiver
 keeps its inversion through a core reset alone (`c2ca911`). The slice is
 unchanged. The RTL is frozen again at `c2ca911`.
+Release 1.5 opens the freeze for one mend of the retire scheduler alone
+(`21909d7`), for two defects of the flush order seen at the top's ports with
+legal input and shown by testbench runs that fail on release 1.4's RTL: the
+line after one dropped before its first set went before a flush written
+earlier, and a FLUSH written while a flush waited was lost. The slice is
+unchanged. The RTL is frozen again at `21909d7`.
 Releases 1.1 and 1.2 are built from their tags (section Building a release
 from its tag). The measured sizes and the outline they give are:
 
@@ -469,8 +544,8 @@ A release is `make signoff`, then `make handoff handoff-checks` and
 
 ### Building a release from its tag
 
-Release 1.4 is `git checkout v1.4` and `make signoff`, in a clone with
-`build/` empty, and release 1.3 likewise from `v1.3`. Releases 1.1 and 1.2 are built from their tags, each in a
+Release 1.5 is `git checkout v1.5` and `make signoff`, in a clone with
+`build/` empty, and releases 1.4 and 1.3 likewise from `v1.4` and `v1.3`. Releases 1.1 and 1.2 are built from their tags, each in a
 clone of its own with `build/` empty: `git checkout v1.1` and `make signoff` give release 1.1
 (both levels); `git checkout v1.2` and `make signoff` give release 1.1's
 levels and then release 1.2's ECO on release 1.1's routed top, signed off by
