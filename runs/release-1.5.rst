@@ -251,7 +251,10 @@ leaves 403 of 34,820 compare points to 20,000 random cycles.
 CI
 --
 
-@@CI@@
+``.ci/run`` by hand in a clean clone of ``4e56286`` with no HOME (run
+``ci-24``): 28 passed, 0 failed, in 1,316 s, with the steps in lanes as in
+release 1.4. Its routed DEFs of both levels equal the release run's byte for
+byte, and the spare map that it wrote equals the committed one.
 
 Not run or open
 ---------------

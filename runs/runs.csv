@@ -231,3 +231,4 @@ release-1.5 (make signoff in a clean clone: SIGNOFF PASS lualaba_vrs 31 passed; 
 release-1.5-handoff-early (make layout-views and then make handoff handoff-checks handoff-checks-bad spare-map repair-cells layout-check scan-enable in the working build: all passed; the first attempt without the layout views stopped at the Gray bus report),2026-12-25,8cb934b,both,handoff,,,,,,,
 release-1.5-bars (the release bars in the release clone: SIGNOFF PASS vrs_slice 30 passed and lualaba_vrs 31 passed; 27 of 30 and 18 of 20 top mutants caught; the top's bench 30.3 s),2026-12-25,8cb934b,both,signoff,,,,,,,
 release-1.5-handoff (make handoff handoff-checks handoff-checks-bad spare-map repair-cells layout-check scan-enable layout-pictures in the release clone: all passed; 20 read-backs within 0.5 ps; scan_en settled 10.521 ns at slow),2026-12-25,8cb934b,both,handoff,,,,,,,
+ci-24 (.ci/run by hand in a clean clone with no HOME on release 1.5; 28 passed 0 failed; 1316 s; routed DEFs equal the release run's),2026-12-25,4e56286,both,ci,,,,,,,

@@ -42,7 +42,11 @@ passed` and `SIGNOFF PASS lualaba_vrs: 31 passed`, and every own check
 passed. The release bars (`signoff run --release`) then passed at both
 levels in the same clone, with the same two verdict lines, and `make handoff
 handoff-checks handoff-checks-bad spare-map repair-cells layout-check
-scan-enable` passed there (`runs/release-1.5.rst`).
+scan-enable` passed there (`runs/release-1.5.rst`). The commits after
+`8cb934b` change the integration notes, the pictures, the spare map, the
+README and `runs/` alone, so none changes what `make signoff` builds.
+`.ci/run` in a clean clone of `4e56286` with no HOME passed all 28 steps in
+1,316 s (run `ci-24`), its routed layouts equal to the release run's.
 
 | Figure (`workload` run, typical corner for power) | Release 1.4 | Release 1.5 | Goal |
 |---|---|---|---|
