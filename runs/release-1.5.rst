@@ -11,7 +11,7 @@ The release run rebuilt both levels from a clean clone of commit
    make signoff
    signoff run signoff/vrs_slice.toml --release --out build/signoff_release/vrs_slice
    signoff run signoff/lualaba_vrs.toml --release --out build/signoff_release/lualaba_vrs
-   make handoff handoff-checks handoff-checks-bad spare-map repair-cells layout-check scan-enable
+   make handoff handoff-checks handoff-checks-bad spare-map repair-cells layout-check scan-enable layout-pictures
 
 ``make signoff`` (78 minutes, exit 0) synthesized and laid out both
 levels and signed them off, then ran the project's own checks::
@@ -145,7 +145,7 @@ Early runs
 The mended RTL was laid out in the working build before the tests were
 merged (run ``release-1.5-early``): flow setup +0.624 ns and hold +0.150 ns
 after the routed ECO, 1,165,727 um2 of top cells. A full sign-off of the top
-on that layout (``top-pre``) passed every check but five: the bench, whose
+on that layout (``top-pre``) passed every check but four: the bench, whose
 pending row then had nothing to fail; LVS and levels, since the slice had
 not been signed off in that build; and the record, where the excepted
 endpoints read 478 against release 1.4's 480 and the power counted no
