@@ -144,7 +144,8 @@ Early runs
 
 The mended RTL was laid out in the working build before the tests were
 merged (run ``release-1.5-early``): flow setup +0.624 ns and hold +0.150 ns
-after the routed ECO, 1,165,727 um2 of top cells. A full sign-off of the top
+after the routed ECO, 1,165,727 um2 of top cells (sign-off's placement check
+alone, run ``place1``). A full sign-off of the top
 on that layout (``top-pre``) passed every check but four: the bench, whose
 pending row then had nothing to fail; LVS and levels, since the slice had
 not been signed off in that build; and the record, where the excepted

@@ -232,3 +232,5 @@ release-1.5-handoff-early (make layout-views and then make handoff handoff-check
 release-1.5-bars (the release bars in the release clone: SIGNOFF PASS vrs_slice 30 passed and lualaba_vrs 31 passed; 27 of 30 and 18 of 20 top mutants caught; the top's bench 30.3 s),2026-12-25,8cb934b,both,signoff,,,,,,,
 release-1.5-handoff (make handoff handoff-checks handoff-checks-bad spare-map repair-cells layout-check scan-enable layout-pictures in the release clone: all passed; 20 read-backs within 0.5 ps; scan_en settled 10.521 ns at slow),2026-12-25,8cb934b,both,handoff,,,,,,,
 ci-24 (.ci/run by hand in a clean clone with no HOME on release 1.5; 28 passed 0 failed; 1316 s; routed DEFs equal the release run's),2026-12-25,4e56286,both,ci,,,,,,,
+slice-1.5-early (make layout-slice in the working build at the start of this release: the unchanged slice laid out again; its DEF and netlist equal the release run's),2026-12-25,55611d2,vrs_slice,final,,,,,,,
+place1 (signoff run --only placement on the early top layout: cell area 1165726.6 um2 against the goal of 1170000),2026-12-25,21909d7,lualaba_vrs,placement,,,,,,1165726.6,58402

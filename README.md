@@ -139,7 +139,7 @@ map. Known weaknesses of release 1.5, beside those of release 1.4 below:
   highest, were not tried;
 - both new tests place their writes from the pop latency of this bench's
   lanes (20 or 21 edges after the last marker edge), and `flush_again`'s
-  first write lands about 7 edges after L1's markers pop; a longer latency
+  first write lands 7 or 8 edges after L1's markers pop; a longer latency
   would make the mended RTL fail the test, not pass it by mistake;
 - `flush_dropped` needs the deskew unit to drop a line with no payload only
   when the next line's markers reach the heads; if that changed, the test
